@@ -1,0 +1,189 @@
+.. =============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. =============================================================================
+
+=============================
+Murchison-PRACH design review
+=============================
+
+1 Findings
+==========
+
+Before design work the architecture plan, whose settled form is the
+Murchison-PRACH specification, was reviewed against the Murchison-PRACH
+requirements in independent reviews. They worked concrete cases through it
+and recomputed its budgets, and findings R1 to R11 come from them. A second
+review of the settled control and interface rules gave cases S1 to S6. Each
+fault is listed below with its failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. The status stays open
+until that test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - ``N_CS`` = 13, shift 3, delay 0. The peak lies at lag 100 (bin
+       184.17), so bin 184 falls in zone 4 and shift 4 is reported, while
+       zone 3's maximum sits beside a larger bin and fits to -65 bins. At
+       shift 0 and delay 0 the last bin of zone 1 is reported as shift 1.
+     - serious
+     - A zone starts at the floor of its first lag's bin and is half-open.
+       It detects only at a local maximum over its cyclic neighbours. The
+       offset is clamped to 8/16 either way, and a negative timing advance
+       is reported as 0.
+     - bench run zones
+     - open
+   * - R2
+     - ``N_CS`` = 0 is legal, but the zone was lag 0 alone and the zone
+       count ``floor(139 / N_CS)`` divided by zero. A preamble at delay 20
+       was missed.
+     - serious
+     - ``N_CS`` = 0 is one zone of all 256 bins.
+     - bench run zones
+     - open
+   * - R3
+     - Shift 3, delay 5 samples. The timing advance came out as 145 in 1/16
+       bin, where 80 in 1/16 sample is required.
+     - serious
+     - The advance is ``floor((16 b + offset) 139 / 256) - 16 s_v`` in
+       1/16 sample, 12 bits.
+     - bench runs zones and random
+     - open
+   * - R4
+     - Pause set during accumulation with ``res_tready`` high.
+       ``spec_tready`` followed only ``res_tready``, so beats were accepted
+       at held edges and lost, and the occasion was dropped at its last
+       beat.
+     - serious
+     - ``spec_tready`` is reloaded from the combined stall term of
+       ``res_tready`` and the synchronized pause.
+     - bench run pause
+     - open
+   * - R5
+     - The unit estimates gave 38,000 cells at two lanes and 49,000 at three,
+       so a rule of the count nearest 50,000 chose three lanes. Three lanes
+       still need two passes and leave two lanes idle. One lane needs 49,728
+       cycles for 16 roots.
+     - serious
+     - ``LANES`` = 2, fixed by throughput. The first synthesis counts 1, 2
+       and 3 lanes, and a count far from plan corrects the planned size.
+     - first synthesis run record
+     - open
+   * - R6
+     - ``rst_n`` asserted while ``res_tready`` is low. The stall kept every
+       clock gate off, so the synchronous resets saw no edge, the old sweep
+       resumed after release and ``spec_tready`` was unknown.
+     - serious
+     - In reset the clock gates are forced on, the SRAM enables off and the
+       stall registers reset to run. The minimum reset length counts these
+       stages.
+     - bench run resets, four-state reset simulation
+     - open
+   * - R7
+     - An AHB write arriving in the cycle after ``hresetn`` release completed
+       with OKAY while the synchronizer still held the address phase in
+       reset, and was lost. ``rst_n`` falling between edges left
+       ``spec_tready`` high at the next edge, so a beat was accepted during
+       reset.
+     - serious
+     - ``spec_tready`` and ``res_tvalid`` are gated by the asynchronously
+       asserted core reset. An AHB transfer before release is held with
+       ``ahb_hreadyout`` low and completed after release.
+     - bench runs resets and reset_cdc
+     - open
+   * - R8
+     - The 256x128 macro is 84 um tall against a core of about 68 um. Turned
+       by 90 degrees, its M4 pins lie inside its own M4 obstruction on a
+       horizontal edge. Upright it needs a 336 x 84 um core, 35%
+       utilization.
+     - serious
+     - Each 256x128 memory is two upright 256x64 macros behind one wrapper.
+       Seven SRAMs use nine macros.
+     - first full route
+     - open
+   * - R9
+     - 73.5 mW over 272 x 68 um is 4 W/mm2. Scaled from a recorded ASAP7 case,
+       the static drop is 6.7% with one source point a bump, and 3.2% with
+       the sources spread over the pad area.
+     - serious
+     - Sources spread over the straps under each pad, an M7 to M9 mesh sized
+       by analysis at placement, SRAM clocks gated when idle, and the logic
+       power estimate revised to 20 to 60 mW.
+     - placement trial, sign-off ir
+     - open
+   * - R10
+     - A 12-repetition occasion in every 0.5 ms slot ends accumulation at
+       415 us, and the 194 us sweep holds the buffer until 609 us, so the
+       next occasion waits about 60 us upstream.
+     - serious
+     - No change to the buffer, since the memories hold one occasion. The
+       interface specification, section 3.2, states that spectrum beats
+       wait upstream until the START that follows DONE, and the
+       specification, section 4, estimates the sweep time.
+     - bench run occasions
+     - open
+   * - R11
+     - SRAM read data leaves 240 ps after the clock with its 10% derate,
+       which leaves about 570 ps of logic where 700 ps were planned.
+     - minor
+     - 650 ps of logic between flops and 550 ps at SRAM pins. Read data is
+       registered at the macro, and the ingest's read-add-write takes two
+       cycles.
+     - placement trial
+     - open
+   * - S1
+     - A strong preamble near zero delay hides a weaker one in the adjacent
+       zone, because the flank of the strong peak is that zone's largest
+       bin.
+     - serious
+     - The zone maximum is taken over local maxima only.
+     - bench run zones
+     - open
+   * - S2
+     - The block hangs if the result receiver waits for ``res_tvalid``
+       before raising ``res_tready``.
+     - serious
+     - No design change, because the stall from ``res_tready`` is required.
+       The interface specification, section 4.3, requires the receiver to
+       assert ``res_tready`` independently.
+     - bench run backpressure, which drives ``res_tready`` independently
+     - open
+   * - S3
+     - A bad symbol or a core reset misaligns every later occasion.
+     - serious
+     - ``spec_tuser`` marks the first beat of an occasion. After reset or an
+       error, beats are discarded until the next mark, and a mark at an
+       unexpected beat is flagged.
+     - bench run framing
+     - open
+   * - S4
+     - An AHB reset during a start launches a sweep with a torn
+       configuration.
+     - serious
+     - The core waits 4 cycles after the capture and discards it if the
+       synchronized AHB in-reset flag appears.
+     - bench run reset_cdc
+     - open
+   * - S5
+     - The next occasion is accumulated with the previous repetition count.
+     - serious
+     - START arms one occasion, ``spec_tready`` stays low until then, and
+       that START's configuration serves both the accumulation and the
+       sweep.
+     - bench run occasions
+     - open
+   * - S6
+     - The done interrupt can come before the last result beat has been
+       accepted.
+     - serious
+     - DONE means that the search has finished and the last beat has been
+       accepted.
+     - bench run occasions
+     - open

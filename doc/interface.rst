@@ -1,0 +1,694 @@
+.. =============================================================================
+.. interface.rst : ports, registers and their behaviour
+.. =============================================================================
+
+=========================================
+Murchison-PRACH interface specification
+=========================================
+
+1 Overview
+==========
+
+The block ``prach`` has three interfaces. The spectrum stream brings one PRACH
+occasion of four antennas in on the north edge, and the result stream takes one
+64-bit beat per detection out on the south edge. Both are AXI4-Stream
+interfaces on the core clock ``clk``. The AHB-Lite slave on the south edge
+configures the sweep and reports its status on a separate clock ``hclk``, which
+is asynchronous to ``clk``.
+
+Software writes the configuration and then START, which arms the block for
+one occasion. The block accumulates that occasion, sweeps the configured
+roots, streams the detections and sets DONE once the last beat has been
+accepted. The algorithm and its arithmetic are given in the Murchison-PRACH
+specification. The rules of the AMBA 4
+AXI4-Stream Protocol Specification and of the AMBA 3 AHB-Lite Protocol
+Specification apply wherever this document does not depart from them.
+
+2 Ports
+=======
+
+The ports of ``prach`` are listed in the following table. The stream ports
+are timed on ``clk`` and the AHB ports on ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1105.92 MHz.
+   * - ``hclk``
+     - in
+     - 1
+     - AHB clock, 250 MHz, asynchronous to ``clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous assertion.
+   * - ``hresetn``
+     - in
+     - 1
+     - AHB reset, active low, asynchronous assertion.
+   * - ``spec_tdata``
+     - in
+     - 128
+     - One subcarrier of four antennas (section 3.1).
+   * - ``spec_tvalid``
+     - in
+     - 1
+     - Spectrum beat valid.
+   * - ``spec_tlast``
+     - in
+     - 1
+     - Last (139th) beat of a symbol.
+   * - ``spec_tuser``
+     - in
+     - 1
+     - First beat of an occasion.
+   * - ``spec_tready``
+     - out
+     - 1
+     - Spectrum beat accepted at this edge if ``spec_tvalid`` is 1.
+   * - ``res_tdata``
+     - out
+     - 64
+     - One detection (section 4.1).
+   * - ``res_tvalid``
+     - out
+     - 1
+     - Result beat valid.
+   * - ``res_tready``
+     - in
+     - 1
+     - Result beat accepted. Low stalls the whole block (section 4.3).
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - Slave select, on ``hclk``.
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - Byte address, on ``hclk``.
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - Transfer type, on ``hclk``.
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - Write, on ``hclk``.
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - Transfer size, on ``hclk``.
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - Write data, on ``hclk``.
+   * - ``ahb_hready``
+     - in
+     - 1
+     - Previous transfer complete on the bus, on ``hclk``.
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - Read data, on ``hclk``.
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - Transfer complete, on ``hclk``. Low only during the AHB reset.
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - Always 0 (OKAY).
+   * - ``ahb_irq``
+     - out
+     - 1
+     - Interrupt, level, registered on ``hclk`` (section 7).
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in scan test. Bypasses the reset synchronizers.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Also drives the test enable of the clock gates.
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs, chain 15 on ``hclk``. Unused in the RTL.
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs, chain 15 on ``hclk``. Tied to 0 in the RTL and
+       driven by the stitched chains in the netlist.
+
+In functional use ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+3 Spectrum stream
+=================
+
+3.1 Beat layout
+---------------
+
+A beat carries one subcarrier of the four antennas, as shown below. Each
+value is a signed 16-bit number.
+
+=========================  ======================
+Bits                       Field
+=========================  ======================
+``32a + 15 : 32a``         I of antenna ``a``
+``32a + 31 : 32a + 16``    Q of antenna ``a``
+=========================  ======================
+
+Antenna 0 thus occupies bits 31:0 and antenna 3 bits 127:96.
+
+3.2 Framing
+-----------
+
+A symbol is 139 beats. Beat ``k`` (0 to 138) carries element ``k`` of the
+received frequency-domain preamble sequence, and ``spec_tlast`` is 1 on beat
+138 and on no other beat. An occasion is as many symbols in a row as REPS
+gives. ``spec_tuser`` is 1 on the first beat of the occasion and on no other
+beat.
+
+The block accepts at most one beat every second ``clk`` cycle, and a symbol
+takes at least 278 cycles. ``spec_tready`` is high only while the block is
+armed and can take a beat. It is low in the following cases.
+
+- Before the first START after reset, and from the end of an occasion until
+  the next START is accepted, because the buffer holds one occasion.
+- In the cycles between accepted beats during accumulation.
+- During a stall. ``spec_tready`` is low at the second edge after
+  ``res_tready`` is sampled low, or after the synchronized PAUSE reaches the
+  stall port register, and stays low until the stall ends (specification,
+  section 5).
+- From the fall of ``rst_n``, at once, and while the core is in reset.
+
+``spec_tready`` can fall while ``spec_tvalid`` is low or high, and the source
+must hold its beat until it is accepted.
+
+The sweep of an occasion holds the buffer until DONE, and the next occasion
+needs a START of its own after that. An occasion that begins before then waits
+upstream. The sweep durations are estimated in the specification, section 4,
+and a 138-root sweep fits in one 0.5 ms slot.
+
+3.3 Errors and resynchronization
+--------------------------------
+
+After START the ingest hunts for a marked beat. Beats accepted before it are
+discarded without a flag, and the marked beat becomes subcarrier 0 of
+repetition 1. The framing is then checked on each beat, as the following
+table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Beat
+     - Outcome
+   * - ``spec_tlast`` on a beat before the 139th, or a 139th beat without
+       ``spec_tlast``
+     - LEN_ERR is set. The occasion is dropped, the beat is discarded and
+       the ingest hunts again for a marked beat. The block stays armed.
+   * - ``spec_tuser`` on any beat other than the occasion's first
+     - MARK_ERR is set. The partial occasion is dropped, and this beat
+       starts a new occasion as subcarrier 0 of repetition 1.
+   * - 139th beat of the last repetition, with ``spec_tlast``
+     - The occasion is complete. ARMED falls after its last write, and the
+       sweep starts.
+
+An armed block waits for a marked beat without limit. A core reset is the
+only way to abandon an armed occasion.
+
+4 Result stream
+===============
+
+4.1 Beat format
+---------------
+
+Each result beat carries one detection, in the format below. The quantities
+are defined in the specification, section 3.
+
+=======  ============================================  =======================
+Bits     Field                                         Range
+=======  ============================================  =======================
+31:0     Peak power, the PDP bin value                 0 to 2^32 - 1
+43:32    Timing advance, 1/16 sample                   0 to 4095
+50:44    Cyclic shift ``v``                            0 to 68
+58:51    Root ``u``                                    1 to 138
+62:59    Sweep tag, TAG.TAG                            0 to 15
+63       Reserved, 0
+=======  ============================================  =======================
+
+4.2 Ordering
+------------
+
+The roots appear in sweep order, from ROOTS.FIRST upward with 138 followed by
+1. The detections of a root appear in increasing order of their zone's first
+bin, which is zone 0 followed by zones ``Z - 1`` down to 1. A zone without a
+detection produces no beat, and a root may produce none. The stream has no
+``tlast``. The end of a sweep is reported by DONE and ``ahb_irq``.
+
+Once ``res_tvalid`` is 1, ``res_tdata`` holds until the beat is accepted. A
+core reset is the one exception. It drops ``res_tvalid`` at once and the beat
+is lost.
+
+4.3 Ready rule
+--------------
+
+The receiver must assert ``res_tready`` without waiting for ``res_tvalid``.
+This departs from AXI4-Stream, where a receiver may wait. ``res_tready`` low
+stalls the whole block, the spectrum stream included, from the second edge
+after it is sampled. A receiver that waits for ``res_tvalid`` can therefore
+hang the block, because no further result is produced while it holds
+``res_tready`` low. The stall is required for backpressure, and the rule
+stands in place of a design change. Holding ``res_tready`` low at any time,
+independently of ``res_tvalid``, is allowed and leaves the results bit-exact.
+
+5 AHB-Lite slave
+================
+
+The slave has 32-bit data and a 12-bit byte address, and it decodes the
+registers from ``ahb_haddr[11:2]``. A transfer takes place when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are 1 at an edge (NONSEQ or SEQ). IDLE
+and BUSY transfers are ignored. All transfers complete with zero wait
+states and an OKAY response.
+
+Writes with ``ahb_hsize`` other than a word (``010``) are ignored. A read of
+any size returns the whole register word, from which the master takes its
+byte lanes. Addresses outside the register map read 0, and writes there are
+ignored.
+
+``ahb_hreadyout`` is low while the AHB reset synchronizer is asserted, from
+the fall of ``hresetn`` until the second ``hclk`` edge after it rises. A
+transfer presented in that time stays in its address phase and is taken at
+the first edge after release. A transfer whose data phase is under way when
+``hresetn`` falls is abandoned. Its write may be lost, and its read data is
+not valid. Note that AHB-Lite slaves usually drive HREADYOUT high in reset.
+This block holds it low because its AHB reset can be asserted while the
+master keeps running, and a transfer must not complete unseen.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The registers are 32-bit words, listed in the following table. Bits not
+listed read 0 and ignore writes. RO fields ignore writes. W1C bits are
+cleared by writing 1, and writing 0 leaves them unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 13 8 14 8 13 35
+
+   * - Address
+     - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ID
+     - 31:0
+     - ID
+     - RO
+     - 0x5052_4143
+     - Block identifier.
+   * - 0x004
+     - VERSION
+     - 31:16
+     - VERSION
+     - RO
+     - 1
+     - Interface version.
+   * -
+     -
+     - 7:0
+     - LANES
+     - RO
+     - 2
+     - Number of lanes.
+   * - 0x008
+     - CTRL
+     - 0
+     - START
+     - W
+     - 0
+     - Writing 1 requests a start (section 6.2). Reads 0.
+   * -
+     -
+     - 1
+     - PAUSE
+     - RW
+     - 0
+     - 1 stalls the block.
+   * -
+     -
+     - 2
+     - IRQ_EN
+     - RW
+     - 0
+     - Enables ``ahb_irq``.
+   * - 0x00C
+     - STATUS
+     - 0
+     - BUSY
+     - RO
+     - core
+     - From the arming of an occasion until DONE.
+   * -
+     -
+     - 1
+     - DONE
+     - W1C
+     - 0
+     - The sweep has finished and its last beat was accepted.
+   * -
+     -
+     - 2
+     - CFG_ERR
+     - W1C
+     - 0
+     - START refused for an invalid configuration.
+   * -
+     -
+     - 3
+     - START_ERR
+     - W1C
+     - 0
+     - START refused while busy, in flight or in core reset.
+   * -
+     -
+     - 4
+     - LEN_ERR
+     - W1C
+     - 0
+     - A symbol had the wrong length.
+   * -
+     -
+     - 5
+     - MARK_ERR
+     - W1C
+     - 0
+     - An occasion mark came at an unexpected beat.
+   * -
+     -
+     - 6
+     - ABORT
+     - W1C
+     - 0
+     - The core entered reset while busy or with a start in flight.
+   * -
+     -
+     - 7
+     - CORE_RESET
+     - RO
+     - core
+     - The core domain is in reset.
+   * -
+     -
+     - 8
+     - ARMED
+     - RO
+     - core
+     - The ingest waits for or accumulates an occasion.
+   * - 0x010
+     - REPS
+     - 3:0
+     - REPS
+     - RW
+     - 1
+     - Symbol repetitions of an occasion, 1 to 12.
+   * - 0x014
+     - ROOTS
+     - 7:0
+     - FIRST
+     - RW
+     - 1
+     - First root of the sweep, 1 to 138.
+   * -
+     -
+     - 15:8
+     - COUNT
+     - RW
+     - 1
+     - Number of roots, 1 to 138.
+   * - 0x018
+     - ZONE
+     - 7:0
+     - NCS
+     - RW
+     - 0
+     - Zone length ``N_CS`` in samples, 0 or 2 to 69.
+   * - 0x01C
+     - SCALE
+     - 4:0
+     - SHIFT
+     - RW
+     - 0
+     - Right shift of the product, 0 to 31.
+   * - 0x020
+     - THRESH
+     - 15:0
+     - FACTOR
+     - RW
+     - 0x0A00
+     - Threshold factor over the bin mean, unsigned Q8.8.
+   * - 0x024
+     - TAG
+     - 3:0
+     - TAG
+     - RW
+     - 0
+     - Sweep tag copied into each result beat.
+   * - 0x028
+     - PERF_CORR
+     - 31:0
+     - CYCLES
+     - RO
+     - 0
+     - Longest lane correlation of the last sweep, in running cycles from
+       ``load_start`` to the lane's done.
+   * - 0x02C
+     - PERF_SWEEP
+     - 31:0
+     - CYCLES
+     - RO
+     - 0
+     - ``clk`` cycles of the last sweep, from the end of accumulation to
+       DONE.
+   * - 0x030
+     - DETECTIONS
+     - 31:0
+     - COUNT
+     - RO
+     - 0
+     - Result beats of the last sweep.
+
+ID reads as the ASCII characters "PRAC", and VERSION reads 0x0001_0002. The
+fields marked "core" follow the core domain through a synchronizer. During a
+core reset BUSY and ARMED read 0, and CORE_RESET reads 1 until the release
+has crossed to ``hclk``. Configuration fields store any value written, and
+their ranges are checked at START. The performance registers are loaded when
+DONE is set and hold until the next DONE.
+
+6.2 Start
+---------
+
+A write of 1 to CTRL.START is handled in the order below. The same write also
+updates PAUSE and IRQ_EN.
+
+1. If REPS is not 1 to 12, FIRST or COUNT is not 1 to 138, or NCS is 1 or
+   above 69, CFG_ERR is set and nothing else happens.
+2. Otherwise, if BUSY is 1, an earlier start is still in flight, or the core
+   domain is in reset, START_ERR is set and nothing else happens.
+3. Otherwise the configuration registers are copied into a held register, and
+   the request crosses to the core. The copy contains all writes that
+   completed before the START write, and no later one.
+
+The core captures the held configuration at the synchronized request and
+waits 4 cycles. If the synchronized AHB in-reset flag appears in that window,
+the capture is discarded. Otherwise the core arms the ingest, BUSY and ARMED
+rise, and the acknowledge ends the flight. One START arms one occasion only,
+and the repetition count and the sweep both use that START's configuration.
+
+6.3 Status events
+-----------------
+
+DONE is set when the search of the last root has finished and the last result
+beat has been accepted on the result stream. BUSY falls with DONE, and a START
+written after DONE has been read is accepted. PERF_CORR, PERF_SWEEP and
+DETECTIONS then hold the figures of the finished sweep.
+
+LEN_ERR and MARK_ERR are set by the framing rules of section 3.3. ABORT is
+set when the core domain enters reset while BUSY is 1 or a start is in
+flight. An event that occurs while the other domain is in reset is lost.
+
+7 Interrupt
+===========
+
+``ahb_irq`` is a level, registered on ``hclk``:
+
+``ahb_irq = IRQ_EN & (DONE | CFG_ERR | START_ERR | LEN_ERR | MARK_ERR | ABORT)``
+
+It follows the status bits by one ``hclk`` edge. It falls when the set bits
+are cleared or IRQ_EN is cleared, and it is 0 during the AHB reset.
+
+8 Programming sequence
+======================
+
+A sweep is run as follows.
+
+1. After reset, wait until STATUS.CORE_RESET reads 0. ID and VERSION may be
+   read to identify the block.
+2. Write REPS, ROOTS, ZONE, SCALE, THRESH and TAG, in any order.
+3. Write CTRL with START set, and with PAUSE and IRQ_EN as required.
+4. Read STATUS. CFG_ERR or START_ERR means that the start was refused. BUSY
+   and ARMED rise a few cycles after an accepted START.
+5. Send the occasion on the spectrum stream, beginning with its marked beat.
+   LEN_ERR or MARK_ERR reports a framing error, after which the block waits
+   for the next marked beat.
+6. Take the result beats, with ``res_tready`` driven as section 4.3 requires.
+7. Wait for DONE by polling or by ``ahb_irq``. Read PERF_CORR, PERF_SWEEP and
+   DETECTIONS if required, and write 1 to DONE to clear it.
+8. For the next occasion, change the configuration as required and write
+   START again.
+
+If ABORT is set, the core was reset and the occasion is lost. The sequence
+then restarts at step 1.
+
+9 Resets
+========
+
+Each reset may be asserted at any time and released at any time, alone or
+together with the other, in either order. Each of ``rst_n`` and ``hresetn``
+must be held low for at least 4 ``hclk`` periods and at least 20 ``clk``
+periods. In ``func`` mode this is 18.1 ns, and 20 ns meets the rule. The
+derivation is in the specification, section 6.3. In ``test_mode`` the reset
+pins act directly on their domains.
+
+No port accepts a transfer while the logic behind it is in reset. The effect
+of each reset is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Core reset alone
+     - AHB reset alone
+   * - Spectrum stream
+     - ``spec_tready`` falls at once. The ingest is idle after release and
+       takes no beat before the next START.
+     - Unaffected. An armed occasion goes on.
+   * - Result stream
+     - ``res_tvalid`` falls at once. The FIFO and output register are
+       cleared.
+     - Unaffected. The sweep goes on.
+   * - Sweep
+     - Abandoned. DONE is not set.
+     - Goes on with its captured configuration. Its DONE is seen if it comes
+       after release.
+   * - AHB port
+     - Unaffected. A START is refused with START_ERR while CORE_RESET is 1.
+     - ``ahb_hreadyout`` is low. Transfers wait until release.
+   * - Registers
+     - Unchanged. ABORT is set if BUSY was 1 or a start was in flight. BUSY
+       and ARMED read 0 and CORE_RESET reads 1.
+     - Return to their reset values. PAUSE returns to 0, and a paused sweep
+       resumes. A start in flight is abandoned.
+   * - ``ahb_irq``
+     - Rises with ABORT if IRQ_EN is 1.
+     - Held at 0.
+
+While one domain is in reset, the other holds its side of each handshake at
+the idle value, and no event appears at release. When both domains are reset
+together, the block returns to its reset state.
+
+10 Concurrent requests
+======================
+
+The following table gives the outcome wherever two requests meet on one
+address or resource. Where the order is free, both outcomes are listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Configuration write in the transfer just before START
+     - Included in the START's configuration.
+   * - Configuration write in the transfer just after START, or while BUSY
+     - Stored, but not used by the running occasion or sweep. It applies to
+       the next START.
+   * - START with an invalid configuration while BUSY
+     - CFG_ERR only. The configuration is checked first.
+   * - START while BUSY
+     - START_ERR. The running occasion and sweep are unaffected. The PAUSE
+       and IRQ_EN bits of the same write take effect.
+   * - START while a start is in flight
+     - START_ERR. The first start goes on.
+   * - START while the core is in reset, or before CORE_RESET has fallen
+       after its release
+     - START_ERR.
+   * - Core reset while a start is in flight
+     - The start is abandoned and ABORT is set.
+   * - AHB reset while a start is in flight
+     - Order free. Either the core discards the capture and no occasion is
+       armed, or the AHB reset came after the core's 4-cycle window and the
+       occasion is armed with the complete configuration. A torn
+       configuration is never used. BUSY and ARMED show the outcome after
+       release.
+   * - PAUSE set and ``res_tready`` low together
+     - The block stalls while either holds. The units advance again two
+       edges after the stall port register loads 0, which needs both
+       released. PAUSE takes two more ``clk`` edges for its synchronizer.
+       Queued results drain whenever ``res_tready`` is high, paused or not.
+   * - Spectrum beat while the sweep holds the buffer
+     - Not accepted. The beat waits upstream until the next START arms the
+       ingest, and an unmarked beat is then discarded while the ingest hunts
+       for a mark.
+   * - Spectrum beat at an edge where the block is stalled
+     - Not accepted.
+   * - ``rst_n`` falls while ``spec_tvalid`` is 1
+     - The beat is not accepted.
+   * - Spectrum beat in the first cycle after the core reset ends
+     - Not accepted. The ingest stays idle until the next START.
+   * - AHB access while the AHB reset synchronizer is asserted
+     - Held with ``ahb_hreadyout`` low and taken at the first edge after
+       release.
+   * - AHB access in the first cycle after the AHB reset ends
+     - Completes normally with zero wait states.
+   * - Back-to-back occasions
+     - Each occasion needs a separate START, accepted once the previous
+       DONE has been read. Beats of the next occasion wait upstream, and
+       none is lost. The second START's REPS applies to the second
+       occasion.
+   * - W1C write to a status bit in the same cycle as its event
+     - The event wins, and the bit stays 1.
+   * - STATUS read in the same cycle as an event
+     - Order free. The read returns the bit before or after the event. The
+       bit stays set, and the next read sees it.
+   * - Performance register read in the same cycle as DONE is set
+     - Order free. The read returns the old or the new figure. A read after
+       DONE reads 1 returns the new figure.
+   * - Core reset during a sweep
+     - The sweep, the FIFO and the output register are cleared, and
+       ``res_tvalid`` falls at once. ABORT is set, BUSY falls and DONE is
+       not set. The performance registers keep the previous sweep's figures.
+   * - AHB reset during a sweep
+     - The registers return to their reset values, and the sweep goes on with
+       its captured configuration. BUSY reads 1 after release until the sweep
+       ends. If DONE comes during the reset it is lost, and BUSY then reads 0
+       with DONE 0.
+   * - Status event while the AHB domain is in reset
+     - Lost.

@@ -1,0 +1,905 @@
+.. =============================================================================
+.. specification.rst : design specification of the PRACH correlator
+.. =============================================================================
+
+=============================
+Murchison-PRACH specification
+=============================
+
+1 Design
+========
+
+Murchison-PRACH (block ``prach``) detects the short-sequence (139-point) NR
+PRACH preambles of the 3GPP NR specification "Physical channels and
+modulation", section 6.3.3, in the analyzer of a
+base-station conformance tester. The analyzer carries four copies, one for
+each carrier under test.
+
+The block accumulates one PRACH occasion of four antennas over 1 to 12 symbol
+repetitions and then sweeps a list of Zadoff-Chu roots. For each root and
+antenna it multiplies the stored spectrum by the conjugated reference spectrum
+of the root, takes the 256-point inverse DFT of the zero-padded product and
+adds the squared magnitudes of the four antennas into a power-delay profile
+(PDP). A peak search then reports every cyclic-shift zone whose maximum clears
+a programmable threshold, with its timing advance in 1/16 sample. Each
+detection leaves the block as one 64-bit result beat.
+
+The block is one flat ASAP7 macro with top module ``prach``. The core clock
+``clk`` runs at 1105.92 MHz, nine times the 122.88 MHz capture rate. The
+AHB-Lite configuration port runs on a separate clock ``hclk`` at 250 MHz,
+asynchronous to ``clk``. Ports, registers and their behaviour are given in the
+Murchison-PRACH interface specification.
+
+1.1 Data path
+-------------
+
+Data flows from the north edge to the south edge. The spectrum stream enters
+the ingest, which sums the repetitions of each subcarrier into accumulators
+held in two memories, one for each antenna pair. Once the occasion is
+complete, the sequencer runs two passes for each root. In a pass the ingest
+reads the accumulators of all four antennas, one subcarrier a cycle, while the
+reference generator at the center of the block computes the same subcarrier
+of the root's reference and broadcasts it to every lane. Each lane multiplies
+the accumulator of its antenna by the reference, stores the products,
+transforms them in place in two local memories and streams squared
+magnitudes to the combiner. After the second pass the combiner holds the
+root's PDP. The peak search reads it and pushes one result for each detection
+into the result FIFO, which drives the result stream on the south edge. The
+AHB-Lite registers and the clock-domain crossings sit at the west end on
+``hclk``.
+
+The six units are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingest
+     - ``prach_ingest``
+     - Spectrum stream slave. Sums 1 to 12 repetitions into 24-bit I/Q
+       accumulators and reads them out for each pass.
+   * - Reference generator
+     - ``prach_refgen``
+     - Conjugated Zadoff-Chu spectrum of the current root, 12-bit I/Q, one
+       sample a cycle, broadcast to the lanes with a root descriptor.
+   * - Correlation lane
+     - ``prach_lane`` (``LANES`` copies)
+     - Complex product, 256-point inverse DFT and squared magnitude.
+   * - Power-delay combiner
+     - ``prach_combiner``
+     - Adds the squared magnitudes of the four antennas into 32-bit bins and
+       sums the bins for the mean.
+   * - Peak search
+     - ``prach_peak``
+     - Zone maximum over local maxima, threshold test, parabolic fit and
+       timing advance.
+   * - Control
+     - ``prach_ctrl``
+     - AHB-Lite registers, clock-domain crossings, sweep sequencer, stall port
+       register, result FIFO and result stream master.
+
+1.2 Size parameter
+------------------
+
+The number of lanes is the localparam ``LANES`` of the package
+``rtl/prach_pkg.sv``, and the build uses 2. Each lane takes one antenna in each
+of two passes, which keeps both lanes busy in each pass. One lane would need
+four passes a root and misses the sustained-sweep limit of section 4. Three
+lanes still need two passes and leave two lanes idle in the second. The first
+synthesis counts 1, 2 and 3 lanes for the size table, and a cell count far from
+the planned 50,000 corrects the planned size rather than the design.
+
+The package fixes the sizes below.
+
+==================  =====  ==================================================
+Name                Value  Meaning
+==================  =====  ==================================================
+``LANES``           2      correlation lanes
+``ANTENNAS``        4      receive antennas
+``PASSES``          2      passes a root, ``ANTENNAS / LANES`` rounded up
+``SUBCARRIERS``     139    preamble length
+``POINTS``          256    transform length
+``STAGES``          8      radix-2 stages of the transform
+``LOAD_LATENCY``    4      cycles from ``load_start`` to the first sample
+==================  =====  ==================================================
+
+1.3 Memories
+------------
+
+The block contains seven SRAMs built from nine macros of the PDK, as the
+following table shows. Each SRAM sits behind a wrapper, as do the clock
+gates and synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - Instance
+     - Wrapper
+     - Macros
+     - Use
+   * - ``u_ingest.u_ram_0``
+     - ``prach_ram_256x128``
+     - ``u_macro_0``, ``u_macro_1`` (``fakeram_256x64``)
+     - antennas 0 and 1
+   * - ``u_ingest.u_ram_1``
+     - ``prach_ram_256x128``
+     - ``u_macro_0``, ``u_macro_1`` (``fakeram_256x64``)
+     - antennas 2 and 3
+   * - ``gen_lane[l].u_lane.u_store_0``, ``u_store_1``
+     - ``prach_regfile_128x64``
+     - ``u_macro`` (``fakeregfile_128x64``)
+     - transform store of lane ``l``
+   * - ``u_combiner.u_pdp``
+     - ``prach_regfile_128x64``
+     - ``u_macro`` (``fakeregfile_128x64``)
+     - power-delay profile
+
+The PDK's single 256x128 macro is 84 um tall, taller than the core
+(section 8). Each 256x128 memory is therefore two 256x64 macros side by side,
+one for each antenna, with the same bits and area. A 256x128 wrapper is single
+port. A 128x64 wrapper has one read port and one write port with a bit mask
+(1 writes the bit).
+
+The wrappers register their read data. A read issued in cycle ``c`` is
+returned in cycle ``c + 2`` and held until the next read's data arrives. Each
+macro clock passes through a separate clock gate, enabled only on an access,
+and an idle macro sees no edge. The project writes the simulation models of
+both macros (``model/macros/``) with the pin names of the PDK's LEF, because
+the PDK's register-file model does not match its LEF. In these models a write
+replaces the masked bits, and the read data changes only on a read.
+
+2 Data flow and units
+=====================
+
+2.1 Ingest
+----------
+
+The ingest accepts the spectrum stream (interface specification, section 3)
+and runs the states listed below.
+
+=========  ================================================================
+State      Behaviour
+=========  ================================================================
+IDLE       Not armed. ``spec_tready`` is low.
+HUNT       Armed by START. Beats are accepted and discarded until a beat
+           with ``spec_tuser`` set starts the occasion.
+ACCUM      Repetitions are summed, one subcarrier a beat.
+FULL       The occasion is complete and is read by the passes.
+           ``spec_tready`` stays low until the next START arms the ingest.
+=========  ================================================================
+
+Subcarrier ``k`` (0 to 138) of antenna ``a`` is held at address ``k`` of the
+macro of that antenna. Bits 23:0 of the word hold I, bits 47:24 hold Q, and
+bits 63:48 are zero. Addresses 139 to 255 are not used. The first repetition
+writes without reading. Later repetitions read, add and write back, with reads
+and writes interleaved on the single port, so at most one beat is accepted
+every second cycle. The ingest reports the end of the occasion after its last
+write has completed.
+
+A pass starts with ``load_start``, which the ingest honours only in FULL.
+Counting the cycle of ``load_start`` as cycle 0, the accumulators of
+subcarrier ``k`` of all four antennas appear at the ingest output register in
+cycle ``LOAD_LATENCY + k``, with I in bits 23:0 and Q in bits 47:24 of each
+antenna's 48-bit field.
+
+2.2 Reference generator
+-----------------------
+
+For root ``u`` the reference at subcarrier ``k`` is ``x_u(m)`` with
+``m = u_inv k mod 139``, where ``u_inv`` is the inverse of ``u`` modulo 139.
+This equals the conjugated DFT of the Zadoff-Chu sequence up to a constant
+factor, which the power detection ignores. The phase index is
+``p = u m (m + 1) / 2 mod 139``, and a 139-entry table gives cosine and sine
+(section 3).
+
+The generator computes ``m`` and ``p`` with modular additions only. At each
+step ``m`` grows by ``u_inv`` and ``p`` grows by the previous ``m`` plus
+``c_u = 70 (u_inv + 1) mod 139``, all modulo 139. The three tables (cosine,
+sine and ``u_inv``) are generated by ``scripts/gen_tables.py`` into
+``rtl/prach_tables_pkg.sv``.
+
+Sample ``k`` leaves the generator's output register in cycle
+``LOAD_LATENCY + k`` after ``load_start``, together with the root descriptor
+(root, pass, first sample, last sample). The register drives each lane's
+multiplier input register directly (section 5).
+
+2.3 Correlation lane
+--------------------
+
+In pass ``p``, lane ``l`` takes antenna ``a = l * PASSES + p``. Lane 0 thus
+handles antennas 0 and 1 and lane 1 handles antennas 2 and 3. A lane whose
+antenna number reaches ``ANTENNAS`` uses zero input.
+
+The lane forms the complex product of the accumulator and the reference,
+rounds and saturates it to 16-bit I/Q (section 3) and writes it into a
+256-sample buffer as ``x[0]`` to ``x[138]``, with ``x[139]`` to ``x[255]``
+zero. The inverse DFT then runs as eight stages of a constant-geometry radix-2
+transform. In stage ``s`` (0 to 7), butterfly ``j`` (0 to 127) reads ``x[j]``
+and ``x[j + 128]`` and writes ``y[2j]`` and ``y[2j + 1]``. All stages
+therefore use the same addressing. After the last stage, position ``q`` holds
+bin ``bitrev8(q)``.
+
+The buffer layout is given in the following table. Each of the two memories
+holds one half of two 256-sample buffers, and the stages alternate between
+the buffers.
+
+=================  ==========================================================
+Item               Rule
+=================  ==========================================================
+Sample             ``{Q[15:0], I[15:0]}``
+Word ``w``         ``{x[w + 128], x[w]}``, ``w`` = 0 to 127
+Memory             ``w[6] ^ w[0]``
+Local address      ``{buffer, w[5:0]}``
+Load               samples 0 to 127 in the low halves, samples 128 to 138 in
+                   the high halves of words 0 to 10 through the write mask,
+                   high halves of words 11 to 127 written as zero
+Stages 0 to 6      butterflies ``j`` and ``j + 64`` in one cycle, reading
+                   words ``j`` and ``j + 64`` and writing words ``2j`` and
+                   ``2j + 1``
+Stage 7            one butterfly a cycle, ``j`` = 0 to 127 in order
+=================  ==========================================================
+
+Words ``j`` and ``j + 64`` differ in bit 6 only, and words ``2j`` and
+``2j + 1`` differ in bit 0 only. The memory select ``w[6] ^ w[0]`` therefore
+places the two reads of a cycle in different memories, and also the two
+writes. A stage starts reading only after the previous stage's last write has
+landed.
+
+The last stage runs at half rate because the combiner takes two bins a cycle.
+Butterfly ``j`` of stage 7 yields bins ``bitrev7(j)`` and ``bitrev7(j) + 128``.
+The lane squares both and sends them to the combiner with the index
+``bitrev7(j)`` and a descriptor that marks the first and last output of the
+pass. The lane signals done in the cycle after its last output.
+
+2.4 Power-delay combiner
+------------------------
+
+Word ``b`` (0 to 127) of the PDP memory holds bin ``b`` in bits 31:0 and bin
+``b + 128`` in bits 63:32, each a 32-bit unsigned value. The combiner adds
+the two lanes' powers of each bin. Pass 0 writes the lane sum, and pass 1
+reads, adds and writes back, one word a cycle. During the last pass the
+combiner also sums the new bins into the 40-bit bin sum. It signals the PDP
+ready after the last write of the last pass and holds the root and the sum
+until the next PDP is ready. The peak search reads the PDP through a second
+read port with the wrapper's latency of two cycles. The sequencer never lets
+the peak search and the accumulation of the next root overlap.
+
+2.5 Peak search
+---------------
+
+The peak search streams the 256 bins in order, with their cyclic neighbours,
+and keeps for each zone the local maximum with the largest value. It pauses
+its bin stream while the divider of the parabolic fit works. A zone whose
+candidate clears the threshold produces one result beat. The rules are those
+of section 3, and the design target is about ``300 + 10 Z`` cycles a root for
+``Z`` zones.
+
+The results of a root leave in increasing order of their zone's first bin.
+Zone 0 starts at bin 0 and zone 1 at the highest lag. The order is therefore
+zone 0 followed by zones ``Z - 1`` down to 1.
+
+2.6 Control
+-----------
+
+The control unit holds the AHB-Lite registers on ``hclk``, the crossings
+between the two clocks, the sweep sequencer, the stall port register, the
+result FIFO and the result output register. Configuration crosses to the core
+as held data, captured at a synchronized start request and acknowledged back.
+Pause, status levels and the in-reset flags cross through two-flop
+synchronizers, and events cross through handshakes that survive a reset of
+either side. Each crossing is either a two-flop synchronizer whose first
+flop takes a single signal from the other domain, or held data whose capture
+enable comes from such a synchronizer.
+
+The result FIFO holds 4 entries ahead of the output register. Both run on the
+free-running clock outside the stall (section 5), and the FIFO never receives
+a push while full.
+
+The sequencer also counts three figures for the performance registers. The
+correlation count is the number of running edges from ``load_start`` to the
+lane's done, the longest pass of the sweep. The sweep count includes all
+``clk`` cycles from the end of accumulation to DONE. The detection count is the
+number of result beats of the sweep.
+
+3 Arithmetic
+============
+
+The following table gives the widths and rounding rules. The bit-exact model
+(``model/prach_model_pkg.sv``) follows it, and the RTL must match the model
+bit for bit. ``rhu(x)`` is ``floor(x + 0.5)``, ``>>>`` is an arithmetic shift
+(a floor), and ``sat16`` saturates to the signed 16-bit range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Input sample
+     - 16-bit signed I/Q
+     - As received.
+   * - Accumulator
+     - 24-bit signed I/Q
+     - Sum of 1 to 12 samples. It cannot overflow, since 12 full-scale
+       samples need 20 bits.
+   * - Reference
+     - 12-bit signed I/Q
+     - ``ref_i = rhu(2047 cos(2 pi p / 139))``,
+       ``ref_q = -rhu(2047 sin(2 pi p / 139))``.
+   * - Product
+     - 37-bit signed, then 16-bit signed I/Q
+     - ``re = aI rI - aQ rQ``, ``im = aI rQ + aQ rI``. Each part becomes
+       ``sat16((x + r) >>> shift)`` with ``r = 2^(shift - 1)`` for a shift
+       of 1 to 31 and ``r = 0`` for a shift of 0.
+   * - Twiddle
+     - 14-bit signed I/Q
+     - ``twiddle[n] = (min(rhu(8192 cos(2 pi n / 256)), 8191),
+       min(rhu(8192 sin(2 pi n / 256)), 8191))``, ``n`` = 0 to 127.
+       ``twiddle[0]`` is ``8191 + 0j``, and all butterflies multiply.
+   * - Butterfly sum
+     - 16-bit signed I/Q
+     - ``y[2j] = sat16(floor((a + b + 1) / 2))``, for I and Q apart.
+   * - Butterfly difference
+     - 17-bit, then 16-bit signed I/Q
+     - ``d = a - b``, ``W = twiddle[(j >> s) << s]``,
+       ``re = dI wI - dQ wQ``, ``im = dI wQ + dQ wI``. Each part becomes
+       ``sat16(floor((x + 2^13) / 2^14))`` as ``y[2j + 1]``.
+   * - Squared magnitude
+     - 30-bit unsigned
+     - ``(I*I + Q*Q) >> 2``, truncated.
+   * - PDP bin ``y[b]``
+     - 32-bit unsigned
+     - Sum of the four antennas' squared magnitudes of bin ``b``.
+   * - Bin sum ``S``
+     - 40-bit unsigned
+     - Sum of the 256 bins of the root.
+   * - Threshold factor ``F``
+     - 16-bit unsigned, Q8.8
+     - From the THRESH register.
+   * - Zones
+     - ``Z`` zones
+     - ``B(L) = floor(256 L / 139)``. For ``N_CS > 0``,
+       ``Z = floor(139 / N_CS)`` and zone ``v`` covers bins
+       ``B(s_v)`` up to, not including, ``B(s_v + N_CS)``, with
+       ``s_v = (139 - v N_CS) mod 139``. For ``N_CS = 0`` one zone covers
+       all 256 bins with ``s_0 = 0``.
+   * - Local maximum
+     - comparison
+     - ``y[b] >= y[(b - 1) mod 256]`` and ``y[b] >= y[(b + 1) mod 256]``.
+   * - Candidate
+     - bin index
+     - The local maximum of the zone with the largest ``y``. Ties go to the
+       lowest bin. A zone without a local maximum has no candidate.
+   * - Detection
+     - exact integers
+     - The zone has a candidate and ``y * 65536 > S * F``.
+   * - Fit offset
+     - 1/16 bin, -8 to +8
+     - ``num = 8 (y[b-1] - y[b+1])``, ``den = y[b-1] - 2 y[b] + y[b+1]``
+       with cyclic neighbours. The offset is 0 when ``den`` is 0, else
+       ``num / den`` truncated toward zero and clamped to -8 to +8.
+   * - Timing advance
+     - 12-bit unsigned, 1/16 sample
+     - ``floor((16 b + offset) * 139 / 256) - 16 s_v``, reported as 0 when
+       negative.
+
+Bin ``b`` is the lag ``139 b / 256`` samples. A preamble sent with cyclic
+shift ``C_v = v N_CS`` and delay ``d`` appears at lag ``(d - C_v) mod 139``,
+so zone ``v`` starts at lag ``s_v``. Its timing advance is about ``16 d``
+for a delay below ``N_CS``. The local-maximum test keeps the flank of a strong
+peak in the next zone from being reported as a preamble of that zone, and it
+also keeps a weaker preamble there from being hidden by that flank. Lags that
+lie in no zone (when ``N_CS`` does not divide 139) are not searched.
+
+4 Sweep sequence and cycle budget
+=================================
+
+A sweep follows one START. The ingest accumulates the occasion with the
+repetition count of that START, and the sweep then runs the following steps
+with the configuration of the same START.
+
+1. The first root is ROOTS.FIRST. Each later root is the previous one plus
+   one, with 138 followed by 1, until ROOTS.COUNT roots are done.
+2. For each pass of a root the sequencer issues ``load_start`` and waits for
+   the done of lane 0.
+3. After the last pass it waits for the peak search to finish the root.
+4. After the last root it waits until the result FIFO and the output register
+   are empty, and then sets DONE.
+
+The budget of one antenna-root correlation in one lane is derived in the
+table below. A stage drains for 7 cycles (two of read latency, the butterfly
+pipeline and the write register) before the next stage may read its output.
+
+=====================================================  =======
+Step                                                   Cycles
+=====================================================  =======
+Load: 139 samples, 6 of generator and product latency  145
+Stages 0 to 6: 7 x (64 + 7)                            497
+Stage 7 at half rate, with squaring: 128 + 7           135
+Total (limit 1,152)                                    777
+=====================================================  =======
+
+The figures of a root and of a sweep are estimates from this budget and from
+the peak-search target of section 2.5. They are listed in the following
+table and are replaced by the measured figures in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Cycles
+     - Time
+   * - One root: two passes of 778, about 10 for turnaround and the last PDP
+       write, peak search of ``300 + 10 Z``
+     - ``1,866 + 10 Z``
+     - 1.7 us + 9 ns per zone
+   * - 16 roots, ``N_CS`` = 13 (10 zones), limit 40,000
+     - about 31,500
+     - 28 us
+   * - 138 roots, ``N_CS`` = 0 (1 zone)
+     - about 259,000
+     - 234 us
+   * - 138 roots, ``N_CS`` = 13 (10 zones)
+     - about 271,000
+     - 245 us
+   * - 138 roots, ``N_CS`` = 2 (69 zones)
+     - about 353,000
+     - 319 us
+   * - One 0.5 ms slot
+     - 552,960
+     - 500 us
+
+A blind 138-root sweep therefore fits in one slot at any zone count. Even with
+each pass at the limit of 1,152 cycles, 69 zones need about 456,000 cycles. The
+PERF_CORR and PERF_SWEEP registers report the measured figures of each sweep.
+
+5 Stall and broadcast
+=====================
+
+A global stall is raised by ``res_tready`` low or by CTRL.PAUSE after its
+two-flop synchronizer. Both terms are combined into one port register,
+``stall_port``, placed next to the ``res_tready`` pin. The port register
+feeds one stall register ``stall_q`` in each unit (ingest, reference
+generator, each lane, combiner, peak search and the stalled part of control).
+Each unit has one clock gate with the enable ``run = ~stall_q | rst``, and
+all its pipeline registers, counters, state machines and memory accesses use
+the gated clock. The stall timing is shown in the following table, where
+``res_tready`` is sampled low at edge ``n``.
+
+==========  ==================================================================
+Edge        Effect
+==========  ==================================================================
+``n``       ``stall_port`` loads 1.
+``n + 1``   Each ``stall_q`` loads 1, and the ingest's ready register loads
+            0. This is the last edge at which the units advance and a
+            spectrum beat can be accepted.
+``n + 2``   No register or SRAM of any unit advances while the stall lasts,
+            and ``spec_tready`` is low.
+==========  ==================================================================
+
+Release follows the same count. With ``res_tready`` sampled high at edge
+``m``, the units advance again at edge ``m + 2``. All units stop and restart
+on the same edge, which keeps the pipelines aligned without any handshake
+between units. A one-cycle pulse between two stalled units is seen
+exactly once. A pulse from a stalled unit into free-running logic, such as a
+result pushed into the FIFO, is qualified with the producer's ``run``.
+
+The result FIFO and output register stay outside the stall, and queued results
+keep draining during a pause. Their 4 entries cover the results that the peak
+search can still produce at edges ``n`` and ``n + 1``.
+
+While ``rst`` is asserted the clock gates are forced on, the SRAM enables are
+forced off and the stall registers reset to run. The synchronous resets
+therefore act even when ``res_tready`` is low.
+
+The reference sample and the root descriptor reach each lane's multiplier
+input register one cycle after the generator's output register, with no logic
+and no register between them. The generator sits at the center of the
+outline, and each broadcast path crosses about half the core length, past the
+macros. The stall path from ``stall_port`` to the regional stall registers
+crosses the same distance. A project script reports worst slack and worst
+slew of the stall paths and of the broadcast paths as separate figures from
+the routed design. Neither path may take another cycle.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed below. Their names are those of the
+constraints and of the sign-off limits.
+
+===========  ===========================================  ====================
+Name         Kind                                         Value
+===========  ===========================================  ====================
+``clk``      core clock                                   0.9042 ns in
+                                                          ``func``, 10 ns in
+                                                          ``shift``
+``hclk``     AHB clock, asynchronous to ``clk``           4.0 ns in ``func``,
+                                                          10 ns in ``shift``
+``func``     mode                                         ``test_mode`` = 0,
+                                                          ``scan_en`` = 0
+``shift``    mode                                         ``test_mode`` = 1,
+                                                          ``scan_en`` = 1
+===========  ===========================================  ====================
+
+The ``clk`` tree starts at the west pin and runs as a balanced trunk to the
+center, then along the long axis to both halves. The SRAM clock pins join the
+register tree after it is built, to avoid clocking the macros early. Each
+clock gate is an ``ICGx1_ASAP7_75t_L`` behind ``prach_clock_gate``, with
+``scan_en`` on its test enable.
+
+6.2 Resets
+----------
+
+Each domain has an active-low reset pin and a reset synchronizer
+(``prach_reset_sync``, instances ``u_core_reset`` and ``u_ahb_reset``). The
+synchronizer asserts its active-high output (``rst`` or ``hrst``) at once and
+releases it on the second clock edge after the pin rises. Its two flops are
+the only flops with an asynchronous reset. All other registers take a
+synchronous reset from its domain's synchronizer output, or none in the
+datapath, because the scan flops of the PDK have no reset pin. In
+``test_mode`` the synchronizers are bypassed and the pins drive ``rst`` and
+``hrst`` directly.
+
+The core reset (``rst_n``) alone clears the ingest, the sequencer, the
+pipelines, the result FIFO and the output register, and it drops
+``spec_tready`` and ``res_tvalid`` at once. The AHB domain sees the core
+reset through a synchronized in-reset flag, abandons a start in flight and
+sets ABORT if the core was busy.
+
+The AHB reset (``hresetn``) alone returns the registers to their reset values
+and holds ``ahb_hreadyout`` low. The core sees it through a synchronized
+in-reset flag, discards a configuration captured in the last 4 cycles and
+holds its side of each handshake idle. A sweep that has already started runs
+on with its captured configuration.
+
+While one domain is in reset, the other holds its side of each handshake at the
+idle value. No spurious event can then appear at release. The outcome seen at
+the ports is given in the interface specification, section 9.
+
+6.3 Minimum reset length
+------------------------
+
+A reset must stay low until all the stages listed below have acted. The clock
+gates are forced on by ``rst`` through their latches, and the gated registers
+reset at the second ``clk`` edge. The in-reset flags cross through two-flop
+synchronizers, and one more edge is counted for an input that changes between
+edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Stage
+     - Clock
+     - Edges after assertion
+   * - Stall port, stall registers, pause synchronizer, result FIFO
+     - ``clk``
+     - 1
+   * - Gated registers, through the forced-on clock gates
+     - ``clk``
+     - 2
+   * - AHB in-reset flag into the core, then discard of a capture and idle
+       handshake side
+     - ``clk``
+     - 3 + 1
+   * - Core in-reset flag into the AHB domain
+     - ``hclk``
+     - 3
+   * - Start request abandoned and ABORT set on the AHB side
+     - ``hclk``
+     - 4
+
+A core reset must therefore last 4 ``hclk`` periods (16 ns), because the AHB
+side must drop its request before the core leaves reset. An AHB reset needs
+4 ``clk`` periods for the core side and 2 ``hclk`` edges for its own
+registers. One rule therefore serves both pins, and the interface
+specification (section 9) states it. Each reset is held low for at least 4
+``hclk`` periods and at least 20 ``clk`` periods. In ``func`` mode the 20
+``clk`` periods (18.1 ns) bind. They exceed 16 ns by about half an ``hclk``
+period, which covers the unknown phase of ``hclk`` against the reset edge. In
+``test_mode`` the pins act directly, and a reset must span two edges of its
+domain's clock.
+
+7 Scan
+======
+
+The design is full scan with 16 chains. Chains 0 to 14 hold ``clk`` registers
+and chain 15 holds ``hclk`` registers. No chain crosses a clock domain. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by
+location after a first placement, and the two reset synchronizers stay off the
+chains. The scan flop of the PDK has only an inverted output, and a pattern is
+inverted at each flop along a chain. The scan shift simulation expects this. In
+the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unused.
+
+In ``shift`` mode both clocks run at 100 MHz, ``scan_en`` shifts the chains
+and enables all clock gates, and ``test_mode`` bypasses the reset
+synchronizers. Chain lengths are set by the stitching and recorded in
+``runs/``.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The block sits in the channel between the subcarrier extraction block and
+the measurement processor, so its outline is four times as wide as tall. The
+outline follows from the area at 54% utilization, counted as standard-cell
+plus macro area over core area. The derivation below uses planning
+estimates. The first synthesis replaces them, and the outline is fixed at RTL
+freeze from the cell and macro area of the first routed design.
+
+=========================================================  ===============
+Item                                                       Value
+=========================================================  ===============
+Standard cells, about 6,000 of them scan flops (estimate)  5,800 um2
+Macros: 4 x (16.72 x 42.0) + 5 x (8.36 x 33.6)             4,213 um2
+Core area: (5,800 + 4,213) / 0.54                          18,543 um2
+Core height: sqrt(18,543 / 4)                              about 68 um
+Core width: 4 x height                                     about 272 um
+=========================================================  ===============
+
+8.2 Macro placement
+-------------------
+
+All macros stand upright (R0, or MY for mirrored copies). Their signal pins
+lie on one vertical edge on M4, which is a horizontal layer. Turned by 90
+degrees, the pins would lie on a horizontal edge and could only leave in the
+wrong direction for M4, inside the macro's M4 obstruction. The same rule
+excludes the 84 um 256x128 macro, which would need a core at least 84 um tall
+(336 x 84 um, 35% utilization).
+
+The 42 um ingest macros lie flush with the north edge, next to the spectrum
+pins, and the 33.6 um lane and combiner macros lie flush with the south edge,
+next to the result pins. Together the two heights (75.6 um) exceed the core
+height. North and south macros therefore occupy different columns. The block is
+built as two mirrored halves around a center column, as the following table
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - West end
+     - AHB-Lite registers and crossings (``hclk``), clock, reset and scan
+       pins, reset synchronizers.
+   * - West half
+     - Macros of antennas 0 and 1 (north) with the ingest logic, lane 0 with
+       its two macros (south). Macro pin edges face the logic of the half.
+   * - Center column
+     - Sequencer, reference generator, combiner macro (south), peak search,
+       result FIFO, ``res_*`` pins and the stall port register.
+   * - East half
+     - Mirror of the west half, with antennas 2 and 3 and lane 1.
+
+Each macro keeps a halo on its pin edge for the hold buffers of its inputs
+(the macros' hold requirement is 50 ps at every corner) and a narrower halo on
+its other edges. Channels narrower than a row of logic get a soft placement
+blockage. The macro and pin placement scripts find the macros by querying
+their masters. Halo widths are set in the floorplan scripts and recorded in
+``runs/``.
+
+8.3 Pins
+--------
+
+The ports are grouped by interface, each group on one edge, as listed below.
+
+================  ============================================================
+Edge              Ports
+================  ============================================================
+North             ``spec_tdata``, ``spec_tvalid``, ``spec_tlast``,
+                  ``spec_tuser``, ``spec_tready``. The bits of antenna ``a``
+                  lie above that antenna's macro.
+South, center     ``res_tdata``, ``res_tvalid``, ``res_tready``
+South, west part  ``ahb_*``
+West              ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``,
+                  ``scan_en``, ``scan_in``, ``scan_out``
+================  ============================================================
+
+9 Power grid
+============
+
+The grid uses the layers below. Signals use M1 to M7, and M8 and M9 carry
+power only.
+
+============  ================================================================
+Layer         Use
+============  ================================================================
+M1, M2        standard-cell rails
+M5, M6        straps over the standard cells, and macro grids that reach the
+              macros' M4 supply pins
+M7, M8, M9    mesh to the bump sites
+============  ================================================================
+
+The grid is fed at bump sites on M9 spaced no more than 50 um apart for each
+rail, and each site is spread over the straps under its pad. The static drop
+limit is 2% of the supply on each rail, for this block's share. The
+analysis counts 1.5 mW for each ``fakeram_256x64`` (half of the 3.0 mW of a
+256x128 memory) and 1.5 mW for each ``fakeregfile_128x64``, 13.5 mW in all,
+added to what their Liberty views give.
+
+The planning estimate is 20 to 60 mW of logic at the typical corner. With the
+macros, that is up to about 4 W/mm2 over the 272 x 68 um core. The mesh
+pitch is sized by a grid analysis at the first placement, and the sign-off
+drop is recorded in ``runs/``.
+
+10 Timing budgets
+=================
+
+10.1 Corners and clocks
+-----------------------
+
+Slack is checked in both modes at the three corners of the PDK listed
+below. Setup binds at the slow corner and hold at the fast corner. The SRAM
+macros have typical views only, which serve at all corners.
+
+========  ======================  ============================================
+Corner    Conditions              Binding checks
+========  ======================  ============================================
+SS        0.63 V, 100 C           setup, the stage budgets of section 10.2
+TT        0.70 V, 25 C            clock slew at register clock pins, at most
+                                  60 ps
+FF        0.77 V, 0 C             hold
+========  ======================  ============================================
+
+The constraints use a ``clk`` period of 904.2 ps with an uncertainty of 27 ps
+for setup and 8 ps for hold, and an ``hclk`` period of 4.0 ns with 120 ps for
+setup and 8 ps for hold. On-chip variation is a 5% derate, early and late, on
+cells and nets, and 10% on the SRAM macros. Each path between the clocks is
+bounded to the shorter period of the mode with clock latency ignored, and has
+no hold check, because each is a synchronizer input or held data. Each reset
+pin is bounded to one period of its domain.
+
+10.2 Stage budget
+-----------------
+
+Logic between flops is budgeted at 650 ps at the slow corner, and at 550 ps
+where a stage starts or ends at an SRAM pin. Each multiplier spans two
+pipeline stages. The derivation follows. The flop figures are read from the
+PDK's slow Liberty for a scan flop at moderate load, and the clock allowance
+is an estimate for the difference in clock arrival and its derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item (ps)
+     - Flop to flop
+     - SRAM to flop
+     - Flop to SRAM
+   * - Period
+     - 904
+     - 904
+     - 904
+   * - Setup uncertainty
+     - -27
+     - -27
+     - -27
+   * - Launch: flop clock-to-output, or SRAM 218 + 10%
+     - -70
+     - -240
+     - -70
+   * - Capture: flop setup, or SRAM 50 + 10%
+     - -25
+     - -25
+     - -55
+   * - 5% late derate on the logic
+     - -33
+     - -28
+     - -28
+   * - Clock allowance
+     - -20
+     - -20
+     - -20
+   * - Left for logic and wires
+     - 729
+     - 564
+     - 704
+   * - Budget for logic
+     - 650
+     - 550
+     - 550
+
+Flop to flop, the 79 ps left above the budget absorb wire growth after
+placement. At the SRAM inputs the difference is kept for the hold buffers
+that the 50 ps macro hold time needs. The SRAM read data is registered
+before any logic, and the ingest's read-add-write spans two cycles.
+
+10.3 Port budgets
+-----------------
+
+Port delays count from the mean clock arrival at the registers. The inputs are
+driven by ``BUFx2_ASAP7_75t_R`` (the clocks by ``BUFx4_ASAP7_75t_R``), and
+each output drives 4 fF. The following table gives the outside delays of
+``func`` mode and the time left inside after the setup uncertainty. Each
+stream port has a register next to its pin.
+
+=================================  ========  =====================
+Ports                              Outside   Inside
+=================================  ========  =====================
+``spec_tdata``, ``spec_tvalid``,   400 ps    477 ps
+``spec_tlast``, ``spec_tuser``
+``spec_tready``                    450 ps    427 ps
+``res_tdata``, ``res_tvalid``      360 ps    517 ps
+``res_tready``                     500 ps    377 ps
+``ahb_*``, on ``hclk``             1.8 ns    2.08 ns
+``scan_in``, ``scan_out``          40%       of the chain's clock
+=================================  ========  =====================
+
+In ``shift`` mode the ports are timed at 40% of the 10 ns period of the
+clock that serves them. Minimum delays are 0, and each port keeps its hold
+check.
+
+11 Verification and sign-off
+============================
+
+The specification and the bit-exact model come before the RTL. The model
+(``model/prach_model_pkg.sv``) implements section 3 with tables of its own,
+computed independently of ``scripts/gen_tables.py``, whose ``--check`` option
+fails if the committed table package differs from its output. The macro
+models are in ``model/macros/``, and ``model/cells/`` holds the simulation
+model of the clock-gate cell.
+
+Each unit has a testbench in ``tests/unit/``, checked against the model
+with random stalls. The top-level testbench (``tb/``) is written from this
+specification and the interface specification by an author other than the
+RTL's. It is self-checking against the model, and its runs are listed below.
+
+=================  ===========================================================
+Run                Content
+=================  ===========================================================
+``workload``       sustained 16-root sweep, ``N_CS`` = 13, one repetition,
+                   prints ``FIGURE sweep_cycles`` and
+                   ``FIGURE correlation_cycles``, activity for power
+``backpressure``   random ``res_tready``, independent of ``res_tvalid``
+``pause``          PAUSE toggled during accumulation and during passes
+``resets``         each reset alone in mid-traffic and with ``res_tready``
+                   low, an access in the first cycle after release
+``reset_cdc``      resets at minimum length, alone and together, at every
+                   offset of the start and done crossings
+``config``         illegal fields, START while busy, writes around START,
+                   write-1-to-clear, ``ahb_irq``
+``saturation``     full-scale inputs at 12 repetitions
+``zones``          ``N_CS`` = 0 and 2, zone edges, adjacent strong and weak
+                   preambles
+``framing``        length errors, misplaced marks, resynchronization
+``occasions``      back-to-back occasions with different repetition counts,
+                   DONE after the last beat
+``random``         random legal configurations and preamble sets
+=================  ===========================================================
+
+Every run compares each result beat with the model, and the backpressure
+run also checks at the ports that no spectrum beat is accepted two edges or
+more after ``res_tready`` was sampled low. The runs stay under 40 s together.
+
+Sign-off uses the sign-off command with the configuration
+``signoff/prach.toml``, in modes ``func`` and ``shift`` at SS, TT and FF. It
+covers the testbench on the RTL and the netlists, coverage, mutants,
+equivalence, clock-domain crossings, timing with extracted parasitics,
+electrical limits, placement, routing, the power grid, static drop, DRC and
+LVS. Scripts of the project cover the rest, as listed below.
+
+- A scan shift simulation through all 16 chains.
+- A short four-state simulation in which no control output is unknown after
+  reset.
+- Worst slack and slew of the stall and broadcast paths (section 5).
+- Outline, utilization, pin sides, macro orientation, keep-outs, routing
+  layers and scan chains against this specification.
+- The SLVT share, at most 32% of cells.
+
+Continuous integration runs the testbench, the flow through global
+placement with the floorplan and scan check, and an equivalence proof of that
+netlist against the RTL. The full sign-off run rebuilds the design from a
+clean checkout to GDS outside continuous integration. A check that cannot run
+counts as failed.
