@@ -1,0 +1,21 @@
+// =============================================================================
+// ICGx1_ASAP7_75t_L.sv : behavioural clock gate cell for simulation
+// =============================================================================
+
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  // Transparent while the clock is low
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
