@@ -1,0 +1,200 @@
+// =============================================================================
+// prach_sram_tb.sv : unit testbench of the SRAM wrappers
+// =============================================================================
+
+module prach_sram_tb;
+
+  localparam int CYCLES = 20000;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic stall_q = 1'b0;
+  logic run;
+  logic unit_clk;
+  int   cycle = 0;
+  int   errors = 0;
+  int   ram_reads = 0;
+  int   regfile_reads = 0;
+
+  always #1 clk = ~clk;
+
+  // Unit clock with random stalls
+  assign run = ~stall_q | rst;
+
+  prach_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (run),
+    .test_enable (1'b0),
+    .gated_clk   (unit_clk)
+  );
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == 4) begin
+      rst <= 1'b0;
+    end
+    stall_q <= ($urandom_range(0, 3) == 0);
+  end
+
+  // ===========================================================================
+  // 256x128 single-port RAM
+  // ===========================================================================
+
+  logic         ram_enable;
+  logic         ram_write;
+  logic [7:0]   ram_address;
+  logic [127:0] ram_write_data;
+  logic [127:0] ram_read_data;
+
+  prach_ram_256x128 u_ram (
+    .clk        (unit_clk),
+    .scan_en    (1'b0),
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
+    .read_data  (ram_read_data)
+  );
+
+  logic [127:0] ram_reference [256];
+  logic [255:0] ram_written = '0;
+  logic [127:0] ram_stage;
+  logic         ram_stage_valid = 1'b0;
+  logic         ram_stage_known = 1'b0;
+  logic [127:0] ram_expected;
+  logic         ram_expected_known = 1'b0;
+
+  // Random accesses, mostly to a few addresses
+  always @(posedge unit_clk) begin
+    if (rst) begin
+      ram_enable <= 1'b0;
+    end
+    else begin
+      ram_enable <= ($urandom_range(0, 2) != 0);
+    end
+    ram_write <= 1'($urandom_range(0, 1));
+    ram_address <= ($urandom_range(0, 1) == 0) ? 8'($urandom_range(0, 7)) : 8'($urandom);
+    ram_write_data <= {$urandom, $urandom, $urandom, $urandom};
+  end
+
+  // Reference: data two edges after the read, held otherwise
+  always @(posedge unit_clk) begin
+    if (!rst) begin
+      if (ram_expected_known && ram_read_data !== ram_expected) begin
+        errors <= errors + 1;
+        $error("ram: read data %h, expected %h", ram_read_data, ram_expected);
+      end
+      if (ram_enable && ram_write) begin
+        ram_reference[ram_address] <= ram_write_data;
+        ram_written[ram_address] <= 1'b1;
+      end
+      ram_stage_valid <= ram_enable && !ram_write;
+      if (ram_enable && !ram_write) begin
+        ram_stage <= ram_reference[ram_address];
+        ram_stage_known <= ram_written[ram_address];
+      end
+      if (ram_stage_valid) begin
+        ram_expected <= ram_stage;
+        ram_expected_known <= ram_stage_known;
+        ram_reads <= ram_reads + int'(ram_stage_known);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // 128x64 two-port register file
+  // ===========================================================================
+
+  logic        regfile_read_enable;
+  logic [6:0]  regfile_read_address;
+  logic [63:0] regfile_read_data;
+  logic        regfile_write_enable;
+  logic [6:0]  regfile_write_address;
+  logic [63:0] regfile_write_data;
+  logic [63:0] regfile_write_mask;
+
+  prach_regfile_128x64 u_regfile (
+    .clk           (unit_clk),
+    .scan_en       (1'b0),
+    .read_enable   (regfile_read_enable),
+    .read_address  (regfile_read_address),
+    .read_data     (regfile_read_data),
+    .write_enable  (regfile_write_enable),
+    .write_address (regfile_write_address),
+    .write_data    (regfile_write_data),
+    .write_mask    (regfile_write_mask)
+  );
+
+  logic [63:0]  regfile_reference [128];
+  logic [127:0] regfile_written = '0;
+  logic [63:0]  regfile_stage;
+  logic         regfile_stage_valid = 1'b0;
+  logic         regfile_stage_known = 1'b0;
+  logic [63:0]  regfile_expected;
+  logic         regfile_expected_known = 1'b0;
+  logic [6:0]   next_read_address;
+  logic [6:0]   next_write_address;
+  logic         next_write;
+
+  // Random accesses, never both ports on one word; the first write of a word is full
+  always @(posedge unit_clk) begin
+    next_read_address = 7'($urandom_range(0, 15));
+    next_write_address = 7'($urandom_range(0, 15));
+    next_write = ($urandom_range(0, 2) != 0) && (next_write_address != next_read_address);
+    if (rst) begin
+      regfile_read_enable <= 1'b0;
+      regfile_write_enable <= 1'b0;
+    end
+    else begin
+      regfile_read_enable <= ($urandom_range(0, 2) != 0);
+      regfile_write_enable <= next_write;
+    end
+    regfile_read_address <= next_read_address;
+    regfile_write_address <= next_write_address;
+    regfile_write_data <= {$urandom, $urandom};
+    regfile_write_mask <= regfile_written[next_write_address] ? {$urandom, $urandom} : '1;
+    if (!rst && next_write) begin
+      regfile_written[next_write_address] <= 1'b1;
+    end
+  end
+
+  always @(posedge unit_clk) begin
+    if (!rst) begin
+      if (regfile_expected_known && regfile_read_data !== regfile_expected) begin
+        errors <= errors + 1;
+        $error("regfile: read data %h, expected %h", regfile_read_data, regfile_expected);
+      end
+      if (regfile_write_enable) begin
+        regfile_reference[regfile_write_address] <= (regfile_reference[regfile_write_address] & ~regfile_write_mask)
+                                                  | (regfile_write_data & regfile_write_mask);
+      end
+      regfile_stage_valid <= regfile_read_enable;
+      if (regfile_read_enable) begin
+        regfile_stage <= regfile_reference[regfile_read_address];
+        regfile_stage_known <= regfile_written[regfile_read_address];
+      end
+      if (regfile_stage_valid) begin
+        regfile_expected <= regfile_stage;
+        regfile_expected_known <= regfile_stage_known;
+        regfile_reads <= regfile_reads + int'(regfile_stage_known);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // End of run
+  // ===========================================================================
+
+  always @(posedge clk) begin
+    if (cycle == CYCLES) begin
+      if (errors == 0 && ram_reads > 1000 && regfile_reads > 1000) begin
+        $display("PASS prach_sram_tb: %0d ram reads, %0d regfile reads checked", ram_reads, regfile_reads);
+      end
+      else begin
+        $error("FAIL prach_sram_tb: %0d errors, %0d ram reads, %0d regfile reads", errors, ram_reads, regfile_reads);
+      end
+      $finish;
+    end
+  end
+
+endmodule
