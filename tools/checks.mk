@@ -1,0 +1,91 @@
+# ==============================================================================
+# checks.mk : project checks beyond the sign-off command
+# ==============================================================================
+
+# Included by the Makefile after tools.mk. Each input may be given on the
+# command line, for example make stall-broadcast TIMING_DEF=... TIMING_SPEF=...
+
+POPPY          ?= poppy
+LAYPNR         ?= laypnr
+CHECKS_DIR     := $(BUILD_DIR)/checks
+KIT_CELLS      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_OPTIONS    := --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
+
+XCHECK_NETLIST ?= $(NETLIST)
+SCAN_NETLIST   ?= $(LAYOUT_DIR)/3_place.v
+TIMING_DEF     ?= $(LAYOUT_DIR)/3_place.def
+TIMING_SPEF    ?=
+VT_DESIGN      ?= $(TIMING_DEF)
+
+# A run passes only if the tool ends cleanly and its log holds the pass line
+# (log, pass pattern, lines to show)
+define checked
+status=$$?; grep -E "$(3)" $(1); grep -q "$(2)" $(1) && exit $$status; echo "no '$(2)' in $(1)"; exit 1
+endef
+
+.PHONY: project-checks xcheck xcheck-rtl xcheck-netlist scan-chains stall-broadcast vt-share
+
+project-checks: xcheck scan-chains stall-broadcast vt-share
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+xcheck: xcheck-rtl xcheck-netlist
+
+# Each design runs once with res_tready high and once low, since a stall held
+# through reset must not leave a control output unknown either
+xcheck-rtl: $(RTL_FILES)
+	mkdir -p $(CHECKS_DIR)/xcheck
+	$(POPPY) sim $(SIM_OPTIONS) -f tests/xcheck/prach_xcheck_rtl.f $(RTL_FILES) --top prach_xcheck_tb \
+	    > $(CHECKS_DIR)/xcheck/rtl.log 2>&1; \
+	    $(call checked,$(CHECKS_DIR)/xcheck/rtl.log,^XCHECK PASS,XCHECK|unknown|ERROR)
+	$(POPPY) sim $(SIM_OPTIONS) -f tests/xcheck/prach_xcheck_rtl.f $(RTL_FILES) --top prach_xcheck_tb +stall \
+	    > $(CHECKS_DIR)/xcheck/rtl_stall.log 2>&1; \
+	    $(call checked,$(CHECKS_DIR)/xcheck/rtl_stall.log,^XCHECK PASS,XCHECK|unknown|ERROR)
+
+# Cell models are the kit's RVT models renamed for each flavour, written here
+xcheck-netlist: $(XCHECK_NETLIST)
+	mkdir -p $(CHECKS_DIR)/xcheck
+	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELLS) --out $(CHECKS_DIR)/xcheck/cells.v $(XCHECK_NETLIST)
+	$(POPPY) sim $(SIM_OPTIONS) -nospecify -f tests/xcheck/prach_xcheck_netlist.f $(CHECKS_DIR)/xcheck/cells.v \
+	    $(XCHECK_NETLIST) --top prach_xcheck_tb > $(CHECKS_DIR)/xcheck/netlist.log 2>&1; \
+	    $(call checked,$(CHECKS_DIR)/xcheck/netlist.log,^XCHECK PASS,XCHECK|unknown|ERROR)
+	$(POPPY) sim $(SIM_OPTIONS) -nospecify -f tests/xcheck/prach_xcheck_netlist.f $(CHECKS_DIR)/xcheck/cells.v \
+	    $(XCHECK_NETLIST) --top prach_xcheck_tb +stall > $(CHECKS_DIR)/xcheck/netlist_stall.log 2>&1; \
+	    $(call checked,$(CHECKS_DIR)/xcheck/netlist_stall.log,^XCHECK PASS,XCHECK|unknown|ERROR)
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+# The chains are traced in the netlist, which gives each chain's length and
+# inversion to the testbench.
+scan-chains: $(SCAN_NETLIST)
+	mkdir -p $(CHECKS_DIR)/scan
+	$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_DIR)/scan/chains.args \
+	    --order $(CHECKS_DIR)/scan/chains.txt
+	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELLS) --out $(CHECKS_DIR)/scan/cells.v $(SCAN_NETLIST)
+	$(POPPY) sim $(SIM_OPTIONS) -nospecify -f tests/scan/prach_scan_tb.f $(CHECKS_DIR)/scan/cells.v \
+	    $(SCAN_NETLIST) --top prach_scan_tb $$(cat $(CHECKS_DIR)/scan/chains.args) > $(CHECKS_DIR)/scan/shift.log 2>&1; \
+	    $(call checked,$(CHECKS_DIR)/scan/shift.log,^SCAN PASS,SCAN|wrong|ERROR)
+
+$(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb ;
+
+# ------------------------------------------------------------------------------
+# Stall and broadcast paths
+# ------------------------------------------------------------------------------
+
+stall-broadcast: $(TIMING_DEF)
+	mkdir -p $(CHECKS_DIR)/timing
+	RESULTS_DIR=$(abspath $(CHECKS_DIR)/timing) TIMING_DEF=$(abspath $(TIMING_DEF)) \
+	    TIMING_SPEF=$(if $(TIMING_SPEF),$(abspath $(TIMING_SPEF))) \
+	    $(LAYPNR) -exit scripts/stall_broadcast.tcl > $(CHECKS_DIR)/timing/stall_broadcast.log 2>&1; \
+	    $(call checked,$(CHECKS_DIR)/timing/stall_broadcast.log,^STALL BROADCAST PASS,^(parasitics|FIGURE|FAIL|STALL)|paths)
+
+# ------------------------------------------------------------------------------
+# Threshold flavours
+# ------------------------------------------------------------------------------
+
+vt-share: $(VT_DESIGN)
+	$(PYTHON) scripts/vt_share.py $(VT_DESIGN)

@@ -1,0 +1,30 @@
+# ==============================================================================
+# sim.mk : simulator recipes for the unit and top-level benches
+# ==============================================================================
+
+POPPY       ?= poppy
+SIM_DIR     := $(BUILD_DIR)/sim
+UNIT_BENCHES := $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
+BENCH_FILES := $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS  := workload backpressure pause resets reset_cdc config saturation zones framing occasions random
+SEED        ?= 1
+
+.PHONY: units bench $(addprefix unit-,$(UNIT_BENCHES)) $(addprefix bench-,$(BENCH_RUNS))
+
+# Unit benches: each file list names its bench last
+units: $(addprefix unit-,$(UNIT_BENCHES))
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	mkdir -p $(SIM_DIR)/units
+	top=$$(basename $$(tail -1 tests/unit/$*.f) .sv); \
+	$(POPPY) sim -f tests/unit/$*.f --top $$top --seed $(SEED) > $(SIM_DIR)/units/$*.log 2>&1; \
+	status=$$?; tail -3 $(SIM_DIR)/units/$*.log; exit $$status
+
+# Top-level bench in the four-state simulator, one run a plusarg set
+bench: $(addprefix bench-,$(BENCH_RUNS))
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%:
+	mkdir -p $(SIM_DIR)/bench
+	$(POPPY) sim model/macros/fakeram_256x64.sv model/macros/fakeregfile_128x64.sv model/cells/ICGx1_ASAP7_75t_L.sv \
+	  $(BENCH_FILES) -I tb --top prach_tb --seed $(SEED) +test=$* +seed=$(SEED) +period_ns=0.9042 > $(SIM_DIR)/bench/$*.log 2>&1; \
+	status=$$?; tail -3 $(SIM_DIR)/bench/$*.log; grep -q "^BENCH PASS" $(SIM_DIR)/bench/$*.log && exit $$status || exit 1
