@@ -1,0 +1,83 @@
+# ==============================================================================
+# settings.tcl : libraries, layers and sizes of the prach layout
+# ==============================================================================
+
+set flow_dir        [file dirname [file normalize [info script]]]
+set project_dir     [file dirname $flow_dir]
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set results_dir     $::env(RESULTS_DIR)
+set design_top      prach
+set func_sdc        $project_dir/constraints/prach_func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries (slow corner: SS, 0.63 V, 100 C)
+# ------------------------------------------------------------------------------
+
+set lib_dir $platform_dir/lib/NLDM
+set liberty_files {}
+foreach flavour {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend liberty_files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]] 0]
+    }
+    lappend liberty_files $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
+# RVT buffers only model the port drivers of the constraints
+lappend liberty_files $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+lappend liberty_files $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib
+
+set lef_files [list \
+    $platform_dir/lef/asap7_tech_1x_201209.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/fakeram_256x64.lef \
+    $platform_dir/lef/fakeregfile_128x64.lef]
+
+# Fractional drives as the platform bars them, the flop without a scan twin,
+# and RVT cells, which only model the port drivers
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
+
+proc load_libraries {} {
+    foreach file $::liberty_files { read_liberty $file }
+}
+
+proc load_constraints {} {
+    read_sdc $::func_sdc
+    source $::platform_dir/setRC.tcl
+    # Clock wires run on M5, whose resistance is far below the platform's
+    # mixed figure for clock nets.
+    set_wire_rc -clock -layer M5
+    set_dont_use $::dont_use_cells
+}
+
+proc save_stage {name} {
+    write_db  $::results_dir/$name.odb
+    write_def $::results_dir/$name.def
+}
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set signal_layers        M2-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site_name          asap7sc7p5t
+set tap_master         TAPCELL_ASAP7_75t_L
+set tap_distance       25
+set target_utilization 0.54
+set outline_aspect     4.0
+set core_margin        1.08
+
+# Expected growth of the standard cell area after scan: buffers and sizing of
+# placement repair, then clock tree and hold buffers
+set placement_growth   1.05
+set tree_growth        1.05
+
+# Rows are kept this far from every macro, wide enough for the grid's macro
+# halo so that every row keeps its rails
+set macro_halo         2.16

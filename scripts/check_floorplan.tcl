@@ -1,0 +1,300 @@
+# ==============================================================================
+# check_floorplan.tcl : placed prach against its floorplan and scan targets
+# ==============================================================================
+
+# Reads the placed DEF named by CHECK_DEF with the flow's settings, prints one
+# line a check and exits 1 if any fails.
+
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+foreach file $lef_files { read_lef $file }
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set failed 0
+set checked 0
+
+proc expect {condition text} {
+    incr ::checked
+    if {$condition} {
+        puts "pass  $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failed
+    }
+}
+
+proc um {value} { expr {$value / double($::dbu)} }
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+
+set specified_utilization 54.0
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+expect [expr {abs($die_width / $die_height - 4.0) < 0.001}] \
+    [format "outline %.3f x %.3f um is 4:1" $die_width $die_height]
+
+set cell_area  0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set placed    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set projected [expr {100.0 * ($cell_area * $tree_growth + $macro_area) / $core_area}]
+expect [expr {abs(100.0 * $target_utilization - $specified_utilization) < 1e-6}] \
+    "flow sizes the core for $specified_utilization% utilization"
+expect [expr {abs($projected - $specified_utilization) <= 1.0}] \
+    [format "utilization %.1f%% placed, %.1f%% with the tree and hold growth, within 1 of %.0f%%" \
+        $placed $projected $specified_utilization]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set m4_pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+set mirror_sum [expr {[$core xMin] + [$core xMax]}]
+set boxes {}
+foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    expect [expr {[$inst getOrient] in {R0 MY}}] "$name stands upright ([$inst getOrient])"
+    if {$master eq "fakeram_256x64"} {
+        expect [expr {[um [expr {[$core yMax] - [$box yMax]}]] >= 0 && [um [expr {[$core yMax] - [$box yMax]}]] < $m4_pitch}] \
+            "$name is flush with the north edge"
+    } else {
+        expect [expr {[um [expr {[$box yMin] - [$core yMin]}]] >= 0 && [um [expr {[$box yMin] - [$core yMin]}]] < $m4_pitch}] \
+            "$name is flush with the south edge"
+    }
+    set twin 0
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[[$other getMaster] getName] eq $master && [$other_box yMin] == [$box yMin]
+            && abs([$other_box xMin] + [$box xMax] - $mirror_sum) <= 1
+            && ($other eq $inst || [$other getOrient] ne [$inst getOrient])} {
+            set twin 1
+        }
+    }
+    expect $twin "$name has a mirrored twin in the other half"
+    lappend boxes [list $name [$inst getOrient] \
+        [expr {[$box xMin] - round($macro_halo * $dbu)}] [expr {[$box yMin] - round($macro_halo * $dbu)}] \
+        [expr {[$box xMax] + round($macro_halo * $dbu)}] [expr {[$box yMax] + round($macro_halo * $dbu)}] \
+        [$box xMin] [$box xMax]]
+}
+expect [expr {[llength $macros] == 9}] "9 macros are placed"
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+proc overlaps {a_left a_bottom a_right a_top b_left b_bottom b_right b_top} {
+    expr {$a_left < $b_right && $b_left < $a_right && $a_bottom < $b_top && $b_bottom < $a_top}
+}
+
+foreach entry $boxes {
+    lassign $entry name orient left bottom right top macro_left macro_right
+    set row_inside 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[overlaps $left $bottom $right $top [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]} { incr row_inside }
+    }
+    expect [expr {$row_inside == 0}] "$name keeps rows $macro_halo um away"
+
+    set pin_x [expr {$orient eq "R0" ? $left : $right}]
+    set strip 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] && $bottom < [$box yMax] && [$box yMin] < $top
+            && ([$box xMax] == $pin_x || [$box xMin] == $pin_x)} { set strip 1 }
+    }
+    expect $strip "$name has a soft blockage along its pin edge"
+}
+
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach entry $boxes {
+        lassign $entry name orient left bottom right top
+        if {[overlaps $left $bottom $right $top [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { incr intruders }
+    }
+}
+expect [expr {$intruders == 0}] "no cell within the macro halos ($intruders found)"
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc pin_side {bterm} {
+    set box [$bterm getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+set store_left [$die xMax]
+foreach entry $boxes {
+    if {[string match *u_store_* [lindex $entry 0]]} { set store_left [expr {min($store_left, [lindex $entry 6])}] }
+}
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set side [pin_side $bterm]
+    set x [[$bterm getBBox] xCenter]
+    switch -glob -- $name {
+        spec_tdata* {
+            regexp {\[(\d+)\]} $name -> bit
+            set antenna [expr {$bit / 32}]
+            set span [lsearch -inline -regexp $boxes "u_ram_[expr {$antenna / 2}]\\W+u_macro_[expr {$antenna % 2}] "]
+            set good [expr {$side eq "north" && $x >= [lindex $span 6] && $x <= [lindex $span 7]}]
+        }
+        spec_*  { set good [expr {$side eq "north"}] }
+        res_*   { set good [expr {$side eq "south"}] }
+        ahb_*   { set good [expr {$side eq "south" && $x < $store_left}] }
+        default { set good [expr {$side eq "west"}] }
+    }
+    if {!$good} { lappend misplaced "$name ($side)" }
+}
+expect [expr {[llength $misplaced] == 0}] "every port on its side: [lrange $misplaced 0 5]"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+# Loads of a net behind buffers and inverters
+proc loads_behind {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            set loads [concat $loads [loads_behind [[$inst getFirstOutput] getNet]]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Port that a net comes from, behind buffers and inverters
+proc source_port {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} { return "" }
+        set net [[[$driver getInst] getFirstInput] getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+# Whether a net reaches the named port, behind buffers and inverters
+proc reaches_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_repeater $inst] && [reaches_port [[$inst getFirstOutput] getNet] $port]} { return 1 }
+    }
+    return 0
+}
+
+# Clock port behind a clock pin, through gates and buffers
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set inst [[$net getFirstOutput] getInst]
+        set input [expr {[string match ICGx* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst getFirstInput]}]
+        set net [$input getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+}
+set wrong_enable 0
+dict for {name seen} $scan_flops {
+    if {[source_port [[[$block findInst $name] findITerm SE] getNet]] ne "scan_en"} { incr wrong_enable }
+}
+expect [expr {$wrong_enable == 0}] "every scan flop shifts on scan_en ($wrong_enable do not)"
+
+set chains 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set clocks {}
+    set ended 0
+    while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+        set next ""
+        foreach iterm [loads_behind $net] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+        }
+        if {$next eq ""} break
+        dict incr scan_flops [$next getName]
+        dict set clocks [clock_port [$next findITerm CLK]] 1
+        incr length
+        set net [[$next findITerm QN] getNet]
+        if {[reaches_port $net "scan_out\[$chain\]"]} { set ended 1; break }
+    }
+    set domain [expr {$chain == 15 ? "hclk" : "clk"}]
+    set good [expr {$ended && $length > 0 && [dict keys $clocks] eq $domain}]
+    expect $good "chain $chain: $length flops on [dict keys $clocks] from scan_in\[$chain\] to scan_out\[$chain\]"
+    incr chains $good
+}
+set loose 0
+set repeated 0
+dict for {name count} $scan_flops {
+    if {$count == 0} { incr loose }
+    if {$count > 1} { incr repeated }
+}
+expect [expr {$chains == 16 && $loose == 0 && $repeated == 0}] \
+    "16 chains hold every scan flop once ($loose left out, $repeated repeated)"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set top_signal [lindex [split $signal_layers -] 1]
+set top_level  [[[ord::get_db_tech] findLayer $top_signal] getRoutingLevel]
+expect [expr {$top_level <= [[[ord::get_db_tech] findLayer M7] getRoutingLevel]}] \
+    "signals are routed on $signal_layers, at most M7"
+
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+            if {(!$supply && $level > $top_level) || ($supply && [[$box getTechLayer] getName] ne "M9")} {
+                lappend high_pins [$bterm getName]
+            }
+        }
+    }
+}
+expect [expr {[llength $high_pins] == 0}] "signal pins at most on $top_signal, supply pins on M9: [lrange $high_pins 0 5]"
+
+puts "$checked checks, $failed failed"
+if {$failed} { exit 1 }
