@@ -113,12 +113,16 @@ proc stitch_scan_chains {} {
         }
         set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
 
-        # A synchronizer's first stage moves away from the end of the chain
+        # A synchronizer's first stage moves away from the end of the chain.
+        # Buffers placed on a long crossing hide its source, so the register
+        # names of the synchronizer wrappers are trusted as well.
         set position [expr {[llength $flops] - 1}]
         while {$position > 0} {
             set flop [lindex $flops $position]
             set source [data_source [$flop findITerm D]]
-            if {$source eq "NULL" || [clock_root [$source findITerm CLK]] eq [clock_root [$flop findITerm CLK]]} break
+            set first_stage [string match {*first_stage*} [$flop getName]]
+            set foreign [expr {$source ne "NULL" && [clock_root [$source findITerm CLK]] ne [clock_root [$flop findITerm CLK]]}]
+            if {!$first_stage && !$foreign} break
             incr position -1
         }
         if {$position != [llength $flops] - 1} {
