@@ -58,11 +58,10 @@
     "top": "prach_tb",
     "files": [
       "model/prach_model_pkg.sv",
+      "tb/prach_tb_pkg.sv",
       "tb/prach_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
