@@ -58,6 +58,8 @@ module prach_ctrl
   logic        start_acknowledge;
   logic        pause;
   logic        busy;
+  logic        busy_status;
+  logic        done_in_flight;
   logic        done_request;
   logic        done_acknowledge;
   logic        length_error_request;
@@ -87,7 +89,7 @@ module prach_ctrl
     .start_acknowledge        (start_acknowledge),
     .pause                    (pause),
     .core_reset               (rst),
-    .core_busy                (busy),
+    .core_busy                (busy_status),
     .core_armed               (armed),
     .done_request             (done_request),
     .done_acknowledge         (done_acknowledge),
@@ -228,8 +230,21 @@ module prach_ctrl
     .event_pulse (done & run),
     .far_reset   (ahb_reset_sync),
     .acknowledge (done_acknowledge),
-    .request     (done_request)
+    .request     (done_request),
+    .in_flight   (done_in_flight)
   );
+
+  // BUSY as the AHB side sees it stays set until DONE has crossed, so that a
+  // STATUS read at the end of a sweep always shows one of the two bits and a
+  // START cannot overtake the DONE of the sweep before it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_status <= 1'b0;
+    end
+    else begin
+      busy_status <= busy | (done & run) | done_in_flight;
+    end
+  end
 
   prach_event_sender u_length_error_sender (
     .clk         (clk),
@@ -237,7 +252,8 @@ module prach_ctrl
     .event_pulse (len_error & run),
     .far_reset   (ahb_reset_sync),
     .acknowledge (length_error_acknowledge),
-    .request     (length_error_request)
+    .request     (length_error_request),
+    .in_flight   ()
   );
 
   prach_event_sender u_mark_error_sender (
@@ -246,7 +262,8 @@ module prach_ctrl
     .event_pulse (mark_error & run),
     .far_reset   (ahb_reset_sync),
     .acknowledge (mark_error_acknowledge),
-    .request     (mark_error_request)
+    .request     (mark_error_request),
+    .in_flight   ()
   );
 
   // ===========================================================================

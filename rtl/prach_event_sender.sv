@@ -8,7 +8,8 @@ module prach_event_sender (
   input  logic event_pulse,
   input  logic far_reset,
   input  logic acknowledge,
-  output logic request
+  output logic request,
+  output logic in_flight
 );
 
   logic acknowledge_sync;
@@ -54,5 +55,7 @@ module prach_event_sender (
       pending <= 1'b0;
     end
   end
+
+  assign in_flight = request | pending;
 
 endmodule

@@ -548,6 +548,9 @@ module prach_ctrl_tb;
     clear_status();
     ahb_write(ADDR_CTRL, CTRL_RUN);
     wait_status(DONE, 1'b1, 20000, name);
+
+    // BUSY stays set until DONE has crossed, then falls within a few cycles
+    wait_status(BUSY, 1'b0, 8, name);
     read_status(status);
     if (status[BUSY] || status[ARMED] || (status & (EVENTS & ~32'h2)) != (inject_errors ? 32'h30 : 32'h0)) begin
       $display("ERROR %t %s: STATUS %h at DONE", $realtime, name, status);
