@@ -183,7 +183,10 @@ armed and can take a beat. It is low in the following cases.
 
 - Before the first START after reset, and from the end of an occasion until
   the next START is accepted, because the buffer holds one occasion.
-- In the cycles between accepted beats during accumulation.
+- On every second cycle while the block is armed, whether or not a beat is
+  offered. Beats are taken on one phase of a two-cycle rhythm that starts
+  with the arm, so ``spec_tready`` toggles while the block waits for the
+  first marked beat and between accepted beats.
 - During a stall. ``spec_tready`` is low at the second edge after
   ``res_tready`` is sampled low, or after the synchronized PAUSE reaches the
   stall port register, and stays low until the stall ends (specification,
@@ -524,13 +527,20 @@ and the repetition count and the sweep both use that START's configuration.
 -----------------
 
 DONE is set when the search of the last root has finished and the last result
-beat has been accepted on the result stream. BUSY falls with DONE, and a START
-written after DONE has been read is accepted. PERF_CORR, PERF_SWEEP and
+beat has been accepted on the result stream. DONE is set first, and BUSY
+falls within eight ``hclk`` cycles after it, once the DONE handshake has
+completed, so a read at the end of a sweep always shows BUSY, DONE or both.
+A START written after BUSY has been read as 0 is accepted. PERF_CORR, PERF_SWEEP and
 DETECTIONS then hold the figures of the finished sweep.
 
 LEN_ERR and MARK_ERR are set by the framing rules of section 3.3. ABORT is
-set when the core domain enters reset while BUSY is 1 or a start is in
-flight. An event that occurs while the other domain is in reset is lost.
+set when the core domain enters reset while BUSY is 1, or within two
+``hclk`` cycles after BUSY has fallen, or while a start is in flight. The two
+cycles cover a BUSY that crosses ahead of the core's in-reset flag, because
+the two pass through separate synchronizer flops. A core reset in the few
+cycles between DONE and the fall of BUSY therefore sets ABORT as well as
+DONE. The results of that sweep were all delivered, and DONE is the bit that
+says so. An event that occurs while the other domain is in reset is lost.
 
 7 Interrupt
 ===========
