@@ -78,6 +78,59 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	    status=$$?; grep -E "^(pass|FAIL) |checks," $(LAYOUT_DIR)/check_floorplan.log; exit $$status
 
 # ------------------------------------------------------------------------------
+# Clock trees, routing and ECO
+# ------------------------------------------------------------------------------
+
+.PHONY: cts route final views
+
+FINAL_DIR   := $(BUILD_DIR)/final
+VIEWS_DIR   := $(BUILD_DIR)/views
+FINAL       := $(FINAL_DIR)/$(TOP)
+
+$(eval $(call layout_stage,4_cts,$(LAYOUT_DIR)/3_place.odb,cts,))
+$(eval $(call layout_stage,5_route,$(LAYOUT_DIR)/4_cts.odb,route,))
+
+$(FINAL).odb: $(LAYOUT_DIR)/5_route.odb flow/eco.tcl flow/settings.tcl
+	mkdir -p $(FINAL_DIR)
+	$(LAYOUT_ENV) FINAL_DIR=$(abspath $(FINAL_DIR)) $(LAYPNR) -exit flow/eco.tcl > $(LAYOUT_DIR)/6_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_eco.log; exit 1; }
+	grep "^eco:" $(LAYOUT_DIR)/6_eco.log
+
+$(FINAL).def $(FINAL).v: $(FINAL).odb ;
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+	head -3 $(LAYOUT_DIR)/4_cts_timing.rpt
+
+route: $(LAYOUT_DIR)/5_route.odb
+	grep "^route:" $(LAYOUT_DIR)/5_route.log
+
+final: $(FINAL).odb
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Constraints of both modes, then each corner in a session of its own
+VIEW_ENV := $(LAYOUT_ENV) FINAL_DIR=$(abspath $(FINAL_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+define view_session
+$(VIEWS_DIR)/$(1): $(FINAL).odb flow/views.tcl flow/settings.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEW=$(2) $(VIEW_ENV) $(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(2).log; exit 1; }
+endef
+
+$(eval $(call view_session,$(TOP)_ss.lib,slow))
+$(eval $(call view_session,$(TOP)_ff.lib,fast))
+$(eval $(call view_session,$(TOP)_func.sdc,func))
+$(eval $(call view_session,$(TOP)_shift.sdc,shift))
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+views: $(addprefix $(VIEWS_DIR)/$(TOP),_ss.lib _ff.lib _func.sdc _shift.sdc .gds)
+	ls -l $(VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ------------------------------------------------------------------------------
 
