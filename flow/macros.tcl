@@ -74,8 +74,26 @@ set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}
 set ingest_y [expr {floor(($core_top - $ram_height) / $m4_pitch) * $m4_pitch}]
 set store_y  [expr {ceil($core_bottom / $m4_pitch) * $m4_pitch}]
 
+# SRAM pins are 24 nm squares on the pin edge, reached along M4. The west
+# macro moves by less than one M3 pitch so that its pin centres lie on the M3
+# track grid, where the vias of M4 stop. With a track through the far end of
+# the pins, the router ran the wire ends into the SRAM's own supply bars. The
+# east twin mirrors it and keeps a track just outside its pin edge.
+set m3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+lassign [$m3_grid getGridPatternX 0] m3_origin m3_count m3_step
+set pin_half_width 12
+
+proc snap_to_pin_track {x orient width} {
+    set edge [expr {round(($orient eq "R0" ? $x : $x + $width) * $::dbu)}]
+    set center [expr {$orient eq "R0" ? $edge + $::pin_half_width : $edge - $::pin_half_width}]
+    set offset [expr {($center - $::m3_origin) % $::m3_step}]
+    set shift [expr {$offset <= $::m3_step / 2 ? -$offset : $::m3_step - $offset}]
+    expr {$x + $shift / double($::dbu)}
+}
+
 # West half: x, orientation facing the channel. The east half mirrors it.
 proc place_mirrored {west_inst east_inst west_x y west_orient width} {
+    set west_x [snap_to_pin_track $west_x $west_orient $width]
     set east_x [expr {$::core_left + $::core_right - $west_x - $width}]
     set east_orient [expr {$west_orient eq "R0" ? "MY" : "R0"}]
     place_macro -macro_name [$west_inst getName] -location [list $west_x $y] -orientation $west_orient

@@ -10,20 +10,26 @@ set design_top      prach
 set func_sdc        $project_dir/constraints/prach_func.sdc
 
 # ------------------------------------------------------------------------------
-# Libraries (slow corner: SS, 0.63 V, 100 C)
+# Libraries (SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold)
 # ------------------------------------------------------------------------------
 
 set lib_dir $platform_dir/lib/NLDM
-set liberty_files {}
-foreach flavour {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        lappend liberty_files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]] 0]
+
+# Cells of one process corner (SS or FF), then the SRAM views, which exist
+# at the typical corner only and serve both
+proc corner_liberty_files {process} {
+    set files {}
+    foreach flavour {LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib.gz]] 0]
+        }
+        lappend files $::lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
     }
-    lappend liberty_files $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+    # RVT buffers only model the port drivers of the constraints
+    lappend files $::lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
+    lappend files $::lib_dir/fakeram_256x64.lib $::lib_dir/fakeregfile_128x64.lib
 }
-# RVT buffers only model the port drivers of the constraints
-lappend liberty_files $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-lappend liberty_files $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib
+set liberty_files [corner_liberty_files SS]
 
 set lef_files [list \
     $platform_dir/lef/asap7_tech_1x_201209.lef \
@@ -38,6 +44,17 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 
 proc load_libraries {} {
     foreach file $::liberty_files { read_liberty $file }
+}
+
+# From the clock tree on, setup is repaired at SS and hold at FF (0.77 V, 0 C)
+# in one session
+set timing_corners {slow SS fast FF}
+
+proc load_corner_libraries {} {
+    define_corners {*}[dict keys $::timing_corners]
+    dict for {corner process} $::timing_corners {
+        foreach file [corner_liberty_files $process] { read_liberty -corner $corner $file }
+    }
 }
 
 proc load_constraints {} {
@@ -59,6 +76,7 @@ proc save_stage {name} {
 # ------------------------------------------------------------------------------
 
 set signal_layers        M2-M7
+set clock_layers         M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
@@ -81,3 +99,19 @@ set tree_growth        1.05
 # Rows are kept this far from every macro, wide enough for the grid's macro
 # halo so that every row keeps its rails
 set macro_halo         2.16
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Hold slack kept at both corners on top of the 8 ps of uncertainty
+set hold_margin        5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to detailed routing
+set routing_adjustment 0.25
+set extraction_rules   $platform_dir/rcx_patterns.rules
+set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}

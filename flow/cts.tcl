@@ -1,0 +1,185 @@
+# ==============================================================================
+# cts.tcl : clock trees and timing repair of prach
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count 8
+load_corner_libraries
+read_db $results_dir/3_place.odb
+load_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# Every SRAM clock pin hangs on a clock gate of its own. The tree builder
+# would balance the SRAMs as a macro tree of their own, clocked well before
+# the registers that read them, so the pins leave their gates while the tree
+# is built and return to them after it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        lappend sram_clock_pins $iterm $net
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off their gates"
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+# The limits hold at SS, so the typical corner's 60 ps at the clock pins
+# holds with margin.
+set tree_max_slew 60
+set tree_max_skew 30
+
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -max_slew $tree_max_slew \
+    -max_skew $tree_max_skew
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins back on the tree
+# ------------------------------------------------------------------------------
+
+# Every SRAM gate drives its pins through a buffer beside each pin, and moves
+# up the register tree by four buffer levels. The SRAM clock then comes a
+# little ahead of the registers that feed it, which takes part of the SRAMs'
+# 50 ps of hold off the data paths, and setup into the SRAMs can spare it.
+set sram_gates {}
+foreach {iterm net} $sram_clock_pins {
+    $iterm connect $net
+    set gate [[$net getFirstOutput] getInst]
+    if {$gate ni $sram_gates} { lappend sram_gates $gate }
+}
+
+set db [ord::get_db]
+set sram_gate_levels 4
+foreach gate $sram_gates {
+    $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < $sram_gate_levels} {incr level} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver getFirstInput] getNet]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+}
+
+foreach {iterm net} $sram_clock_pins {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set outward [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
+    set location [list [expr {$x / double($dbu) + $outward * ($macro_halo + 1.0)}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
+        -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location $location -buffer_name sram_clock_buffer -net_name sram_clock
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Hold repair may use the LVT delay cells that the fractional-drive rule bars:
+# each gives about three buffers' delay in less area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+
+# In shift mode the tester releases a reset pin with the clock, and the
+# synchronizer, clocked late in the tree, needs up to 70 ps more removal time
+# than the wire gives. Func mode holds no hold check on these pins (they are
+# asynchronous there), so repair never pads them: each pin reaches its
+# synchronizer's clear pins through a fixed delay chain instead. Recovery in
+# func mode has some 800 ps to spare.
+set reset_delay_cells 3
+set delay_chain {}
+foreach port {rst_n hresetn} {
+    set clear_pins {}
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] in {RESETN SETN}} {
+            lappend clear_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {![llength $clear_pins]} { error "cts: $port reaches no clear pin" }
+    for {set stage 0} {$stage < $reset_delay_cells} {incr stage} {
+        set delay_cell [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $clear_pins \
+            -buffer_name ${port}_delay -net_name ${port}_delayed]
+        lappend delay_chain $delay_cell
+        set clear_pins [get_pins -of_objects $delay_cell -filter "direction == input"]
+    }
+}
+
+# Sign-off wants a buffer or pad at each port that switches, and the AHB read
+# mux drove its pins directly. Every output gets a buffer of its own.
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# So does every input that meets logic, the reset pins ahead of their delay
+# chains too. Repair takes the buffers off ports that have a delay and a
+# driver, so these and the chains are kept from it.
+set input_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk}} continue
+    set net [$bterm getNet]
+    set logic_loads [lmap iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
+    if {![llength $logic_loads]} continue
+    lappend input_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -buffer_name input_buffer -net_name input_net]
+}
+set_dont_touch [concat $input_buffers $delay_chain]
+
+# ------------------------------------------------------------------------------
+# Repair at both corners
+# ------------------------------------------------------------------------------
+
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_file $results_dir/4_cts_timing.rpt
+report_worst_slack -max > $report_file
+report_worst_slack -min >> $report_file
+report_tns >> $report_file
+report_clock_skew >> $report_file
+report_clock_latency >> $report_file
+report_checks -path_delay max -fields {slew cap fanout} >> $report_file
+report_checks -path_delay min -fields {slew cap fanout} >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area >> $report_file
+
+save_stage 4_cts

@@ -1,0 +1,81 @@
+# ==============================================================================
+# eco.tcl : last timing repairs on the routed prach
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count 8
+load_corner_libraries
+read_db $results_dir/5_route.odb
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+set final_dir $::env(FINAL_DIR)
+file mkdir $final_dir
+
+# Setup and hold WNS in ps, and the count of slew, capacitance and fanout
+# violations, on extracted wires
+proc routed_timing {} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $::results_dir/6_eco.spef
+    foreach corner [dict keys $::timing_corners] { read_spef -corner $corner $::results_dir/6_eco.spef }
+    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $violations
+}
+
+lassign [routed_timing] setup_wns hold_wns violations
+puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps, %d electrical violations" \
+    $setup_wns $hold_wns $violations]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Only what misses is repaired. Fill leaves the rows first, so that new and
+# resized cells find room, and comes back after the touched nets are routed.
+if {$setup_wns < 0 || $hold_wns < 0 || $violations > 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route \
+        -output_drc $results_dir/6_eco_drc.rpt \
+        -droute_end_iter 64 \
+        -or_seed 1 \
+        -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+
+    lassign [routed_timing] setup_wns hold_wns violations
+    puts [format "eco: repaired setup WNS %.1f ps, hold WNS %.1f ps, %d electrical violations" \
+        $setup_wns $hold_wns $violations]
+} else {
+    puts "eco: nothing to repair"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set report_file $results_dir/6_eco_timing.rpt
+report_worst_slack -max > $report_file
+report_worst_slack -min >> $report_file
+report_tns >> $report_file
+report_clock_skew >> $report_file
+report_checks -path_delay max -fields {slew cap fanout} >> $report_file
+report_checks -path_delay min -fields {slew cap fanout} >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area >> $report_file
+
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
+
+write_db  $final_dir/$design_top.odb
+write_def $final_dir/$design_top.def
+write_verilog -remove_cells [list $tap_master {*}$fill_cells] $final_dir/$design_top.v
