@@ -1,0 +1,27 @@
+.. =============================================================================
+.. index.rst : table of the layout runs of prach
+.. =============================================================================
+
+Runs
+====
+
+Each run of the layout that decided something is listed below, the failed
+ones too. Setup is the worst slack at SS and hold the worst at FF, both in
+mode func. Figures marked *flow* come from the flow's own timing on the stage
+named (estimated wires before routing, its own extraction after it), the
+others from the sign-off command. Overflow counts gcell edges over their full
+capacity, and DRC the router's violations at the end of detailed routing.
+Area is the standard-cell area with taps and buffers, SRAMs included.
+
+===  ==========================  ==================  ==============  ===  =============  ========  ===  ==================
+Run  Record                      Stage reached       Setup WNS (ps)  TNS  Hold WNS (ps)  Overflow  DRC  Area (utilization)
+===  ==========================  ==================  ==============  ===  =============  ========  ===  ==================
+001  001_first_synthesis         synthesis           0, estimate     0    not run        \-        \-   9,603 um2 of cells
+002  002_placement_trial         placement           +29.4 flow      0    not run        \-        \-   52.4% placed
+003  003_clock_tree_sram_clocks  clock tree          +2.7 flow       0    -164.4 flow    \-        \-   11,642 um2 (58%)
+003  003_clock_tree_sram_clocks  clock tree, fixed   +4.0 flow       0    met, flow      \-        \-   11,210 um2 (56%)
+004  004_route_sram_pins         detailed route      \-              \-   \-             0         382  \-
+005  005_signoff_timing_ports    sign-off timing     +98.7           0    +10.6          0         0    11,172 um2 (55.4%)
+006  006_full_signoff            whole sign-off run  +102.7          0    +10.6          0         0    11,218 um2 (55.6%)
+007  007_reset_chains            sign-off timing     +122.1          0    +10.7          0         0    11,179 um2 (55.4%)
+===  ==========================  ==================  ==============  ===  =============  ========  ===  ==================
