@@ -16,7 +16,9 @@ and recomputed its budgets, and findings R1 to R11 come from them. A second
 review of the settled control and interface rules gave cases S1 to S6. Each
 fault is listed below with its failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The status stays open
-until that test or run has passed.
+until that test or run has passed. Bench runs were read from the sign-off
+command's bench check on the RTL, and layout runs from the records in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,7 @@ until that test or run has passed.
        offset is clamped to 8/16 either way, and a negative timing advance
        is reported as 0.
      - bench run zones
-     - open
+     - met
    * - R2
      - ``N_CS`` = 0 is legal, but the zone was lag 0 alone and the zone
        count ``floor(139 / N_CS)`` divided by zero. A preamble at delay 20
@@ -47,7 +49,7 @@ until that test or run has passed.
      - serious
      - ``N_CS`` = 0 is one zone of all 256 bins.
      - bench run zones
-     - open
+     - met
    * - R3
      - Shift 3, delay 5 samples. The timing advance came out as 145 in 1/16
        bin, where 80 in 1/16 sample is required.
@@ -55,7 +57,7 @@ until that test or run has passed.
      - The advance is ``floor((16 b + offset) 139 / 256) - 16 s_v`` in
        1/16 sample, 12 bits.
      - bench runs zones and random
-     - open
+     - met
    * - R4
      - Pause set during accumulation with ``res_tready`` high.
        ``spec_tready`` followed only ``res_tready``, so beats were accepted
@@ -65,7 +67,7 @@ until that test or run has passed.
      - ``spec_tready`` is reloaded from the combined stall term of
        ``res_tready`` and the synchronized pause.
      - bench run pause
-     - open
+     - met
    * - R5
      - The unit estimates gave 38,000 cells at two lanes and 49,000 at three,
        so a rule of the count nearest 50,000 chose three lanes. Three lanes
@@ -75,7 +77,7 @@ until that test or run has passed.
      - ``LANES`` = 2, fixed by throughput. The first synthesis counts 1, 2
        and 3 lanes, and a count far from plan corrects the planned size.
      - first synthesis run record
-     - open
+     - met
    * - R6
      - ``rst_n`` asserted while ``res_tready`` is low. The stall kept every
        clock gate off, so the synchronous resets saw no edge, the old sweep
@@ -85,7 +87,7 @@ until that test or run has passed.
        stall registers reset to run. The minimum reset length counts these
        stages.
      - bench run resets, four-state reset simulation
-     - open
+     - met
    * - R7
      - An AHB write arriving in the cycle after ``hresetn`` release completed
        with OKAY while the synchronizer still held the address phase in
@@ -97,7 +99,7 @@ until that test or run has passed.
        asserted core reset. An AHB transfer before release is held with
        ``ahb_hreadyout`` low and completed after release.
      - bench runs resets and reset_cdc
-     - open
+     - met
    * - R8
      - The 256x128 macro is 84 um tall against a core of about 68 um. Turned
        by 90 degrees, its M4 pins lie inside its own M4 obstruction on a
@@ -107,7 +109,7 @@ until that test or run has passed.
      - Each 256x128 memory is two upright 256x64 macros behind one wrapper.
        Seven SRAMs use nine macros.
      - first full route
-     - open
+     - met
    * - R9
      - 73.5 mW over 272 x 68 um is 4 W/mm2. Scaled from a recorded ASAP7 case,
        the static drop is 6.7% with one source point a bump, and 3.2% with
@@ -117,7 +119,7 @@ until that test or run has passed.
        by analysis at placement, SRAM clocks gated when idle, and the logic
        power estimate revised to 20 to 60 mW.
      - placement trial, sign-off ir
-     - open
+     - open, 2.94% on VDD in run 006
    * - R10
      - A 12-repetition occasion in every 0.5 ms slot ends accumulation at
        415 us, and the 194 us sweep holds the buffer until 609 us, so the
@@ -128,7 +130,7 @@ until that test or run has passed.
        wait upstream until the START that follows DONE, and the
        specification, section 4, estimates the sweep time.
      - bench run occasions
-     - open
+     - met
    * - R11
      - SRAM read data leaves 240 ps after the clock with its 10% derate,
        which leaves about 570 ps of logic where 700 ps were planned.
@@ -137,7 +139,7 @@ until that test or run has passed.
        registered at the macro, and the ingest's read-add-write takes two
        cycles.
      - placement trial
-     - open
+     - met
    * - S1
      - A strong preamble near zero delay hides a weaker one in the adjacent
        zone, because the flank of the strong peak is that zone's largest
@@ -145,7 +147,7 @@ until that test or run has passed.
      - serious
      - The zone maximum is taken over local maxima only.
      - bench run zones
-     - open
+     - met
    * - S2
      - The block hangs if the result receiver waits for ``res_tvalid``
        before raising ``res_tready``.
@@ -154,7 +156,7 @@ until that test or run has passed.
        The interface specification, section 4.3, requires the receiver to
        assert ``res_tready`` independently.
      - bench run backpressure, which drives ``res_tready`` independently
-     - open
+     - met
    * - S3
      - A bad symbol or a core reset misaligns every later occasion.
      - serious
@@ -162,7 +164,7 @@ until that test or run has passed.
        error, beats are discarded until the next mark, and a mark at an
        unexpected beat is flagged.
      - bench run framing
-     - open
+     - met
    * - S4
      - An AHB reset during a start launches a sweep with a torn
        configuration.
@@ -170,7 +172,7 @@ until that test or run has passed.
      - The core waits 4 cycles after the capture and discards it if the
        synchronized AHB in-reset flag appears.
      - bench run reset_cdc
-     - open
+     - met
    * - S5
      - The next occasion is accumulated with the previous repetition count.
      - serious
@@ -178,7 +180,7 @@ until that test or run has passed.
        that START's configuration serves both the accumulation and the
        sweep.
      - bench run occasions
-     - open
+     - met
    * - S6
      - The done interrupt can come before the last result beat has been
        accepted.
@@ -186,4 +188,4 @@ until that test or run has passed.
      - DONE means that the search has finished and the last beat has been
        accepted.
      - bench run occasions
-     - open
+     - met
