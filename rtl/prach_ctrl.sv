@@ -236,13 +236,15 @@ module prach_ctrl
 
   // BUSY as the AHB side sees it stays set until DONE has crossed, so that a
   // STATUS read at the end of a sweep always shows one of the two bits and a
-  // START cannot overtake the DONE of the sweep before it.
+  // START cannot overtake the DONE of the sweep before it. The done pulse is
+  // taken unqualified here, because a stall that begins on its edge holds it
+  // until the stall ends, and BUSY must stay set through that stall.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_status <= 1'b0;
     end
     else begin
-      busy_status <= busy | (done & run) | done_in_flight;
+      busy_status <= busy | done | done_in_flight;
     end
   end
 
