@@ -49,11 +49,13 @@ are timed on ``clk`` and the AHB ports on ``hclk``.
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, asynchronous assertion.
+     - Core reset, active low. Asserts at once and releases at the second
+       ``clk`` edge after the pin rises.
    * - ``hresetn``
      - in
      - 1
-     - AHB reset, active low, asynchronous assertion.
+     - AHB reset, active low. Asserts at once and releases at the second
+       ``hclk`` edge after the pin rises.
    * - ``spec_tdata``
      - in
      - 128
@@ -178,19 +180,24 @@ gives. ``spec_tuser`` is 1 on the first beat of the occasion and on no other
 beat.
 
 The block accepts at most one beat every second ``clk`` cycle, and a symbol
-takes at least 278 cycles. ``spec_tready`` is high only while the block is
-armed and can take a beat. It is low in the following cases.
+takes at least 278 cycles. ``spec_tready`` does not depend on
+``spec_tvalid``, and it is high only while the block is armed and can take a
+beat. It is low in the following cases.
 
-- Before the first START after reset, and from the end of an occasion until
-  the next START is accepted, because the buffer holds one occasion.
-- On every second cycle while the block is armed, whether or not a beat is
-  offered. Beats are taken on one phase of a two-cycle rhythm that starts
-  with the arm, so ``spec_tready`` toggles while the block waits for the
-  first marked beat and between accepted beats.
-- During a stall. ``spec_tready`` is low at the second edge after
-  ``res_tready`` is sampled low, or after the synchronized PAUSE reaches the
-  stall port register, and stays low until the stall ends (specification,
-  section 5).
+- Before the first START after reset, and from the last beat of an occasion
+  until the next START arms the ingest, because the buffer holds one
+  occasion.
+- In every second running cycle while the block is armed. A phase register
+  toggles at every edge at which the ingest runs, counting from the end of
+  the core reset, and holds during a stall. ``spec_tready`` can be high only
+  while this register is 0. Because START does not restart the rhythm,
+  ``spec_tready`` first rises in the first or the second cycle after the
+  ingest is armed.
+- During a stall. If ``res_tready`` is sampled low at edge ``n``, a beat can
+  still be accepted at edge ``n + 1``, and ``spec_tready`` is low from edge
+  ``n + 1`` until the stall ends (specification, section 5). PAUSE acts in
+  the same way once it reaches the stall port register, which is at the
+  third or fourth ``clk`` edge after the write that sets it.
 - From the fall of ``rst_n``, at once, and while the core is in reset.
 
 ``spec_tready`` can fall while ``spec_tvalid`` is low or high, and the source
@@ -198,7 +205,7 @@ must hold its beat until it is accepted.
 
 The sweep of an occasion holds the buffer until DONE, and the next occasion
 needs a START of its own after that. An occasion that begins before then waits
-upstream. The sweep durations are estimated in the specification, section 4,
+upstream. The sweep durations are given in the specification, section 4,
 and a 138-root sweep fits in one 0.5 ms slot.
 
 3.3 Errors and resynchronization
@@ -219,12 +226,17 @@ table shows.
        ``spec_tlast``
      - LEN_ERR is set. The occasion is dropped, the beat is discarded and
        the ingest hunts again for a marked beat. The block stays armed.
-   * - ``spec_tuser`` on any beat other than the occasion's first
+   * - ``spec_tuser`` without ``spec_tlast`` on any beat other than the
+       occasion's first
      - MARK_ERR is set. The partial occasion is dropped, and this beat
        starts a new occasion as subcarrier 0 of repetition 1.
+   * - ``spec_tuser`` and ``spec_tlast`` on the same beat
+     - LEN_ERR is set, and MARK_ERR as well if an occasion was being
+       accumulated. The occasion is dropped, the beat is discarded and the
+       ingest hunts again for a marked beat.
    * - 139th beat of the last repetition, with ``spec_tlast``
-     - The occasion is complete. ARMED falls after its last write, and the
-       sweep starts.
+     - The occasion is complete. ARMED falls, and the sweep starts once the
+       beat's write has completed.
 
 An armed block waits for a marked beat without limit. A core reset is the
 only way to abandon an armed occasion.
@@ -241,8 +253,8 @@ are defined in the specification, section 3.
 =======  ============================================  =======================
 Bits     Field                                         Range
 =======  ============================================  =======================
-31:0     Peak power, the PDP bin value                 0 to 2^32 - 1
-43:32    Timing advance, 1/16 sample                   0 to 4095
+31:0     Peak power, the PDP bin value                 1 to 2^31
+43:32    Timing advance, 1/16 sample                   0 to 2219
 50:44    Cyclic shift ``v``                            0 to 68
 58:51    Root ``u``                                    1 to 138
 62:59    Sweep tag, TAG.TAG                            0 to 15
@@ -257,6 +269,14 @@ The roots appear in sweep order, from ROOTS.FIRST upward with 138 followed by
 bin, which is zone 0 followed by zones ``Z - 1`` down to 1. A zone without a
 detection produces no beat, and a root may produce none. The stream has no
 ``tlast``. The end of a sweep is reported by DONE and ``ahb_irq``.
+
+Results pass through a 4-entry FIFO into the output register that drives
+``res_tdata`` and ``res_tvalid``. A result enters the FIFO at the edge at
+which the peak search produces it, and it moves to the output register at the
+next edge at which that register is empty or its beat is accepted. Neither
+the FIFO nor the output register is stalled. ``res_tvalid`` can therefore
+rise while ``res_tready`` is low, and queued results drain whenever
+``res_tready`` is high.
 
 Once ``res_tvalid`` is 1, ``res_tdata`` holds until the beat is accepted. A
 core reset is the one exception. It drops ``res_tvalid`` at once and the beat
@@ -292,10 +312,10 @@ ignored.
 the fall of ``hresetn`` until the second ``hclk`` edge after it rises. A
 transfer presented in that time stays in its address phase and is taken at
 the first edge after release. A transfer whose data phase is under way when
-``hresetn`` falls is abandoned. Its write may be lost, and its read data is
-not valid. Note that AHB-Lite slaves usually drive HREADYOUT high in reset.
-This block holds it low because its AHB reset can be asserted while the
-master keeps running, and a transfer must not complete unseen.
+``hresetn`` falls is abandoned. Its write is lost, and a read returns 0 when
+it completes after release. Note that AHB-Lite slaves usually drive HREADYOUT
+high in reset. This block holds it low because its AHB reset can be asserted
+while the master keeps running, and a transfer must not complete unseen.
 
 6 Registers
 ===========
@@ -366,7 +386,8 @@ cleared by writing 1, and writing 0 leaves them unchanged.
      - BUSY
      - RO
      - core
-     - From the arming of an occasion until DONE.
+     - From the arming of an occasion until the DONE handshake has
+       completed (section 6.3).
    * -
      -
      - 1
@@ -474,23 +495,23 @@ cleared by writing 1, and writing 0 leaves them unchanged.
      - Sweep tag copied into each result beat.
    * - 0x028
      - PERF_CORR
-     - 31:0
+     - 15:0
      - CYCLES
      - RO
      - 0
-     - Longest lane correlation of the last sweep, in running cycles from
-       ``load_start`` to the lane's done.
+     - Longest correlation pass of the last sweep, in running cycles.
+       Saturates at 0xFFFF.
    * - 0x02C
      - PERF_SWEEP
      - 31:0
      - CYCLES
      - RO
      - 0
-     - ``clk`` cycles of the last sweep, from the end of accumulation to
-       DONE.
+     - ``clk`` cycles of the last sweep, held cycles included. Saturates at
+       0xFFFF_FFFF.
    * - 0x030
      - DETECTIONS
-     - 31:0
+     - 15:0
      - COUNT
      - RO
      - 0
@@ -500,38 +521,59 @@ ID reads as the ASCII characters "PRAC", and VERSION reads 0x0001_0002. The
 fields marked "core" follow the core domain through a synchronizer. During a
 core reset BUSY and ARMED read 0, and CORE_RESET reads 1 until the release
 has crossed to ``hclk``. Configuration fields store any value written, and
-their ranges are checked at START. The performance registers are loaded when
-DONE is set and hold until the next DONE.
+their ranges are checked at START.
+
+The performance figures are counted in the core on counters that are cleared
+when the sequencer arms the next occasion. PERF_CORR counts, for each pass,
+the running cycles from the cycle in which ``load_start`` is asserted up to,
+not including, the cycle in which lane 0 asserts its done, and keeps the
+largest count of the sweep. Held cycles are not counted. PERF_SWEEP counts
+every ``clk`` edge, held ones included, after the edge at which the sequencer
+issues the first ``load_start`` of the sweep, up to and including the edge at
+which it issues the core's DONE. The crossing of DONE to ``hclk`` is not
+included. DETECTIONS counts the results that enter the result FIFO. It cannot
+wrap, because a sweep yields at most 9,522 results (138 roots of 69 zones).
+The three registers are loaded from the counters when DONE is set and hold
+until the next DONE. A core reset leaves them unchanged, and an AHB reset
+returns them to 0.
 
 6.2 Start
 ---------
 
-A write of 1 to CTRL.START is handled in the order below. The same write also
-updates PAUSE and IRQ_EN.
+A write of 1 to CTRL.START is handled in the order below. The same write
+also loads PAUSE and IRQ_EN from its bits 1 and 2, whether the start is
+accepted or refused. A START written with PAUSE clear therefore ends a pause.
 
 1. If REPS is not 1 to 12, FIRST or COUNT is not 1 to 138, or NCS is 1 or
    above 69, CFG_ERR is set and nothing else happens.
-2. Otherwise, if BUSY is 1, an earlier start is still in flight, or the core
-   domain is in reset, START_ERR is set and nothing else happens.
+2. Otherwise, if BUSY or CORE_RESET would read 1 in the same cycle, or an
+   earlier start is still in flight, START_ERR is set and nothing else
+   happens. A start is in flight from its acceptance until the fall of the
+   core's acknowledge has crossed back to ``hclk``.
 3. Otherwise the configuration registers are copied into a held register, and
    the request crosses to the core. The copy contains all writes that
    completed before the START write, and no later one.
 
-The core captures the held configuration at the synchronized request and
-waits 4 cycles. If the synchronized AHB in-reset flag appears in that window,
-the capture is discarded. Otherwise the core arms the ingest, BUSY and ARMED
-rise, and the acknowledge ends the flight. One START arms one occasion only,
-and the repetition count and the sweep both use that START's configuration.
+The core captures the held configuration at the synchronized request, but
+only while its sequencer is idle, and then waits 4 ``clk`` cycles. A request
+that reaches the core while the sequencer is busy waits in the crossing until
+the sweep has ended. The checks of step 2 keep this from occurring. If the
+synchronized AHB in-reset flag appears in the 4-cycle window, the capture is
+discarded. Otherwise the core arms the ingest, BUSY and ARMED rise, and the
+acknowledge ends the flight. The arm waits while the block is stalled. One
+START arms one occasion only, and the repetition count and the sweep both use
+that START's configuration.
 
 6.3 Status events
 -----------------
 
 DONE is set when the search of the last root has finished and the last result
 beat has been accepted on the result stream. DONE is set first, and BUSY
-falls within eight ``hclk`` cycles after it, once the DONE handshake has
-completed, so a read at the end of a sweep always shows BUSY, DONE or both.
-A START written after BUSY has been read as 0 is accepted. PERF_CORR, PERF_SWEEP and
-DETECTIONS then hold the figures of the finished sweep.
+falls once the DONE handshake has completed, within four ``hclk`` cycles after
+DONE in ``func`` mode. A read at the end of a sweep thus always shows BUSY,
+DONE or both. A START written after BUSY has been read as 0 is accepted.
+PERF_CORR, PERF_SWEEP and DETECTIONS then hold the figures of the finished
+sweep.
 
 LEN_ERR and MARK_ERR are set by the framing rules of section 3.3. ABORT is
 set when the core domain enters reset while BUSY is 1, or within two
@@ -550,7 +592,8 @@ says so. An event that occurs while the other domain is in reset is lost.
 ``ahb_irq = IRQ_EN & (DONE | CFG_ERR | START_ERR | LEN_ERR | MARK_ERR | ABORT)``
 
 It follows the status bits by one ``hclk`` edge. It falls when the set bits
-are cleared or IRQ_EN is cleared, and it is 0 during the AHB reset.
+are cleared or IRQ_EN is cleared. During the AHB reset it is 0 from the first
+``hclk`` edge after ``hresetn`` falls.
 
 8 Programming sequence
 ======================
@@ -570,7 +613,7 @@ A sweep is run as follows.
 7. Wait for DONE by polling or by ``ahb_irq``. Read PERF_CORR, PERF_SWEEP and
    DETECTIONS if required, and write 1 to DONE to clear it.
 8. For the next occasion, change the configuration as required and write
-   START again.
+   START again once BUSY reads 0. DONE need not be cleared first.
 
 If ABORT is set, the core was reset and the occasion is lost. The sequence
 then restarts at step 1.
@@ -579,11 +622,11 @@ then restarts at step 1.
 ========
 
 Each reset may be asserted at any time and released at any time, alone or
-together with the other, in either order. Each of ``rst_n`` and ``hresetn``
-must be held low for at least 4 ``hclk`` periods and at least 20 ``clk``
-periods. In ``func`` mode this is 18.1 ns, and 20 ns meets the rule. The
-derivation is in the specification, section 6.3. In ``test_mode`` the reset
-pins act directly on their domains.
+together with the other, in either order. In ``func`` mode each of
+``rst_n`` and ``hresetn`` must be held low for at least 5 ``hclk`` periods,
+which is 20 ns. The derivation is in the specification, section 6.3. In
+``test_mode`` the reset pins act directly on their domains, and a reset must
+span two edges of its domain's clock.
 
 No port accepts a transfer while the logic behind it is in reset. The effect
 of each reset is listed in the following table.
@@ -614,10 +657,11 @@ of each reset is listed in the following table.
      - Unchanged. ABORT is set if BUSY was 1 or a start was in flight. BUSY
        and ARMED read 0 and CORE_RESET reads 1.
      - Return to their reset values. PAUSE returns to 0, and a paused sweep
-       resumes. A start in flight is abandoned.
+       resumes. A start in flight is either abandoned or completed
+       (section 10).
    * - ``ahb_irq``
      - Rises with ABORT if IRQ_EN is 1.
-     - Held at 0.
+     - 0 from the first ``hclk`` edge after ``hresetn`` falls.
 
 While one domain is in reset, the other holds its side of each handshake at
 the idle value, and no event appears at release. When both domains are reset
@@ -647,9 +691,13 @@ address or resource. Where the order is free, both outcomes are listed.
        and IRQ_EN bits of the same write take effect.
    * - START while a start is in flight
      - START_ERR. The first start goes on.
-   * - START while the core is in reset, or before CORE_RESET has fallen
-       after its release
+   * - START while CORE_RESET reads 1, during the core reset or before the
+       release has crossed to ``hclk``
      - START_ERR.
+   * - START after ``rst_n`` has fallen but before CORE_RESET reads 1
+     - Refused with START_ERR if BUSY reads 1 or a start is in flight.
+       Otherwise it is accepted, then abandoned when CORE_RESET rises, and
+       ABORT is set.
    * - Core reset while a start is in flight
      - The start is abandoned and ABORT is set.
    * - AHB reset while a start is in flight
@@ -679,9 +727,9 @@ address or resource. Where the order is free, both outcomes are listed.
    * - AHB access in the first cycle after the AHB reset ends
      - Completes normally with zero wait states.
    * - Back-to-back occasions
-     - Each occasion needs a separate START, accepted once the previous
-       DONE has been read. Beats of the next occasion wait upstream, and
-       none is lost. The second START's REPS applies to the second
+     - Each occasion needs a separate START, accepted once BUSY has fallen
+       after the previous DONE. Beats of the next occasion wait upstream,
+       and none is lost. The second START's REPS applies to the second
        occasion.
    * - W1C write to a status bit in the same cycle as its event
      - The event wins, and the bit stays 1.
