@@ -224,6 +224,8 @@ module prach_tb;
   int            ready_mode = READY_HIGH;
   int            ready_percent = 50;
   int            hold_last = 0;
+  int            end_hold_offset = -1;
+  int            end_hold_cycles = 0;
   longint        results_received = 0;
   longint        result_last_cycle = 0;
   logic          res_valid_edge = 1'b0;
@@ -232,10 +234,16 @@ module prach_tb;
   logic          rst_n_edge = 1'b0;
   int            held_rises = 0;
 
-  // res_tready never waits for res_tvalid, except for the hold of a last beat
+  // res_tready never waits for res_tvalid, except for the hold of a last beat.
+  // The hold after the last beat of a sweep starts end_hold_offset cycles after
+  // the edge that accepted it.
   always @(negedge clk) begin
     if (hold_last > 0 && expected.size() == 1 && res_tvalid === 1'b1) begin
       hold_last--;
+      res_tready = 1'b0;
+    end
+    else if (end_hold_offset >= 0 && expected.size() == 0 && cycle - result_last_cycle > end_hold_offset &&
+             cycle - result_last_cycle <= end_hold_offset + end_hold_cycles) begin
       res_tready = 1'b0;
     end
     else begin
@@ -585,6 +593,18 @@ module prach_tb;
     return 1'b0;
   endfunction
 
+  // Sweep length with res_tready high and PAUSE clear: one cycle, 1,816 a
+  // root, 5 a detection and 3 more for one in the last zone of the bin order
+  function automatic longint sweep_cycles_of(input model_config_t sweep_cfg);
+    longint cycles;
+    cycles = 1 + 1816 * sweep_cfg.root_count;
+    foreach (predicted[index]) begin
+      cycles += 5;
+      if (int'(predicted[index][50:44]) == ((sweep_cfg.ncs == 0) ? 0 : 1)) cycles += 3;
+    end
+    return cycles;
+  endfunction
+
   task automatic require_detection(input int root, input int zone, input string what);
     if (!predicted_has(root, zone)) fail($sformatf("%s: the model reports no detection of root %0d in zone %0d", what, root, zone));
   endtask
@@ -608,6 +628,13 @@ module prach_tb;
   logic [31:0]   first_corr = '0;
   longint        sweep_measured = 0;
   int            sweep_slack = 16;
+  longint        done_read_cycle = 0;
+  int            end_pause_offset = -1;
+  longint        pause_clear_cycle = 0;
+
+  // The writes that set and clear PAUSE wait for hclk edges and cross a
+  // synchronizer, so a pause lasts its nominal cycles to within this many
+  localparam int PAUSE_SPREAD = 8;
 
   logic [31:0]   sweep_status;
   longint        sweep_wait;
@@ -722,6 +749,131 @@ module prach_tb;
   endtask
 
   // ===========================================================================
+  // End of a sweep: STATUS on every hclk cycle and holds at DONE
+  // ===========================================================================
+
+  // STATUS read on every hclk cycle from the last spectrum beat of the
+  // occasion until DONE is set and BUSY has fallen. BUSY falls only after
+  // DONE, so no read may show neither, and it falls within four hclk cycles
+  // of DONE.
+  task automatic watch_busy_to_done(input string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit          status_read[$];
+    bit          pause_wanted;
+    longint      elapsed;
+    int          reads;
+    int          neither;
+    int          both;
+
+    while (stream_accepted < occasion_target) tick(1);
+    ahb_data.delete();
+    status          = ST_BUSY;
+    done_read_cycle = -1;
+    reads           = 0;
+    neither         = 0;
+    both            = 0;
+    while (status[0] || !status[1] || pause_set) begin
+      // PAUSE set or cleared in place of a read
+      elapsed      = cycle - occasion_end_cycle;
+      pause_wanted = end_pause_offset >= 0 && elapsed > end_pause_offset && elapsed <= end_pause_offset + end_hold_cycles;
+      if (ahb_queue.size() == 0 && pause_wanted != pause_set) begin
+        pause_set = pause_wanted;
+        if (!pause_set) pause_clear_cycle = cycle;
+        ahb_write(REG_CTRL, ctrl_value(1'b0));
+        status_read.push_back(1'b0);
+      end
+      else if (ahb_queue.size() == 0) begin
+        ahb_read(REG_STATUS);
+        status_read.push_back(1'b1);
+      end
+
+      tick(1);
+      if (ahb_data.size() > 0) begin
+        data = ahb_data.pop_front();
+        if (!status_read.pop_front()) continue;
+        status = data;
+        reads++;
+        if (status[1] && done_read_cycle < 0) done_read_cycle = cycle;
+        if (!status[0] && !status[1]) neither++;
+        if (status[0] && status[1]) both++;
+        if (reads > 4000) begin
+          fail($sformatf("%s: STATUS reads 0x%03h after %0d reads", what, status, reads));
+          finish_bench();
+        end
+      end
+    end
+    ahb_run();
+    if (neither > 0) fail($sformatf("%s: %0d of %0d STATUS reads showed neither BUSY nor DONE", what, neither, reads));
+    if (both > 4) fail($sformatf("%s: BUSY read 1 in %0d reads after DONE was set", what, both));
+    note($sformatf("%s: %0d STATUS reads to DONE, %0d of them with DONE and BUSY", what, reads, both));
+  endtask
+
+  // res_tready low, or PAUSE set, for a while from each offset of a window at
+  // the end of the sweep, so that one hold begins on the edge that issues
+  // DONE. A hold begun before that edge adds its cycles to PERF_SWEEP. One
+  // begun on it adds none, but keeps the DONE event back until the hold ends.
+  // A detection in zone 2 of 34 places that edge a few cycles after the last
+  // result beat. res_tready falls from 0 to 8 cycles after that beat. PAUSE
+  // takes 8 to 16 cycles to act, so its write comes from 16 cycles before the
+  // beat, timed from the last spectrum beat as in the sweep without a hold.
+  task automatic holds_at_done(input bit by_pause, input int last_offset, input string what);
+    string  name;
+    longint reference;
+    longint result_lag;
+    longint hold_end;
+    longint excess;
+    int     holds_before;
+    int     holds_on_edge;
+    int     holds_after;
+
+    cfg = make_config(1, 43, 1, 4, default_shift(1), 32'h0800, 0);
+    clear_preambles();
+    add_preamble(43, 2, 0.0, 0.06);
+    compute(BUILD);
+    end_hold_cycles = 300;
+    holds_before  = 0;
+    holds_on_edge = 0;
+    holds_after   = 0;
+    for (int offset = -1; offset <= last_offset; offset++) begin
+      if (offset >= 0 && by_pause) end_pause_offset = result_lag - 16 + offset;
+      else if (offset >= 0) end_hold_offset = offset;
+      cfg.tag = offset + 1;
+      if (offset < 0) name = $sformatf("%s: end of sweep", what);
+      else if (by_pause) name = $sformatf("%s: PAUSE %0d cycles after the last spectrum beat", what, end_pause_offset);
+      else name = $sformatf("%s: res_tready low %0d cycles after the last result", what, offset);
+      start_sweep(name);
+      send_occasion(0, 0);
+      watch_busy_to_done(name);
+      finish_sweep(name);
+
+      if (offset < 0) begin
+        reference  = perf_sweep;
+        result_lag = result_last_cycle - occasion_end_cycle;
+        if (perf_sweep != sweep_cycles_of(cfg)) fail($sformatf("%s: PERF_SWEEP reads %0d, expected %0d", name, perf_sweep, sweep_cycles_of(cfg)));
+        continue;
+      end
+
+      // Classes by PERF_SWEEP and by the time of DONE
+      hold_end = by_pause ? pause_clear_cycle : result_last_cycle + offset + end_hold_cycles;
+      excess   = longint'(perf_sweep) - reference;
+      if (excess == 0 && done_read_cycle < hold_end) holds_after++;
+      else if (excess == 0) holds_on_edge++;
+      else if (excess >= end_hold_cycles - (by_pause ? PAUSE_SPREAD : 0) && excess <= end_hold_cycles + (by_pause ? PAUSE_SPREAD : 0) &&
+               done_read_cycle > hold_end) holds_before++;
+      else fail($sformatf("%s: PERF_SWEEP reads %0d cycles over the sweep without hold, DONE %0d cycles after the hold", name, excess, done_read_cycle - hold_end));
+    end
+    end_hold_offset  = -1;
+    end_pause_offset = -1;
+    note($sformatf("%s: %0d holds began before the edge that issues DONE, %0d on it, %0d after it", what, holds_before, holds_on_edge, holds_after));
+
+    // Two writes of PAUSE can act on the same edge
+    if (by_pause ? holds_on_edge == 0 : holds_on_edge != 1) begin
+      fail($sformatf("%s: %0d holds began on the edge that issues DONE, expected %s", what, holds_on_edge, by_pause ? "some" : "1"));
+    end
+  endtask
+
+  // ===========================================================================
   // workload: the sustained 16-root sweep
   // ===========================================================================
 
@@ -748,7 +900,7 @@ module prach_tb;
   // ===========================================================================
 
   task automatic test_backpressure();
-    watchdog = 80000;
+    watchdog = 90000;
     set_irq(1'b1);
     cfg = make_config(2, 40, 3, 11, default_shift(2), 32'h0800, 7);
     add_preamble(40, 1, 2.0, 0.05);
@@ -771,6 +923,9 @@ module prach_tb;
     // The result stream must not wait for res_tready before it offers a beat
     note($sformatf("backpressure: %0d result beats offered while res_tready was low", held_rises));
     if (held_rises == 0) fail("backpressure: res_tvalid never rose while res_tready was low");
+
+    // Holds at the end of a sweep
+    holds_at_done(1'b0, 8, "backpressure");
   endtask
 
   // ===========================================================================
@@ -793,7 +948,7 @@ module prach_tb;
   endtask
 
   task automatic test_pause();
-    watchdog = 40000;
+    watchdog = 60000;
     set_irq(1'b1);
 
     // Reference figures without a pause
@@ -836,6 +991,9 @@ module prach_tb;
     tick(60);
     ready_mode = READY_HIGH;
     finish_sweep("pause");
+
+    // PAUSE at the end of a sweep
+    holds_at_done(1'b1, 10, "pause");
   endtask
 
   // ===========================================================================
@@ -1238,24 +1396,6 @@ module prach_tb;
     if (irq_enable) check_irq(1'b0, {what, ", cleared"});
   endtask
 
-  // STATUS read on every hclk cycle from the last result beat to DONE; BUSY
-  // falls with DONE, so no read may show neither
-  task automatic watch_busy_to_done(input string what);
-    bit done_seen;
-    while (stream_accepted < occasion_target || expected.size() > 0) tick(1);
-    done_seen = 1'b0;
-    for (int batch = 0; batch < 40 && !done_seen; batch++) begin
-      ahb_data.delete();
-      repeat (8) ahb_read(REG_STATUS);
-      ahb_run();
-      foreach (ahb_data[index]) begin
-        if (ahb_data[index][1]) done_seen = 1'b1;
-        else if (!ahb_data[index][0]) fail($sformatf("%s: STATUS reads 0x%03h, BUSY fell before DONE was set", what, ahb_data[index]));
-      end
-    end
-    if (!done_seen) fail($sformatf("%s: no DONE", what));
-  endtask
-
   task automatic test_config();
     model_config_t good;
     watchdog = 60000;
@@ -1603,6 +1743,9 @@ module prach_tb;
   endtask
 
   task automatic test_framing();
+    string what;
+    int    partial;
+
     watchdog = 40000;
     set_irq(1'b1);
     cfg = make_config(2, 70, 1, 13, default_shift(2), 32'h0800, 6);
@@ -1647,6 +1790,32 @@ module prach_tb;
     framing_error(ST_MARK_ERR, 1'b0, "framing: mark at a symbol boundary");
     check_status(ST_STICKY, 32'h0, "framing: before DONE");
     finish_sweep("framing");
+
+    // A beat with both tuser and tlast while hunting, in mid symbol, as the
+    // 139th beat of a symbol, as the first beat of the second repetition and
+    // as the last beat of the occasion. The hunt then discards unmarked beats,
+    // and the next marked occasion is swept.
+    for (int place = 0; place < 5; place++) begin
+      case (place)
+        0:       partial = 0;
+        1:       partial = 70;
+        2:       partial = SUBCARRIERS - 1;
+        3:       partial = SUBCARRIERS;
+        default: partial = 2 * SUBCARRIERS - 1;
+      endcase
+      what    = $sformatf("framing: tuser with tlast after %0d beats of an occasion", partial);
+      cfg.tag = 8 + place;
+      start_sweep(what);
+      for (int index = 0; index < partial; index++) begin
+        queue_beat(random_beat(test_state), index == 0, (index % SUBCARRIERS) == SUBCARRIERS - 1, 0);
+      end
+      queue_beat(random_beat(test_state), 1'b1, 1'b1, 0);
+      for (int index = 0; index < 20; index++) queue_beat(random_beat(test_state), 1'b0, 1'b0, 0);
+      send_and_wait(partial + 21, what);
+      framing_error((partial == 0) ? ST_LEN_ERR : ST_LEN_ERR | ST_MARK_ERR, 1'b1, what);
+      send_occasion(0, 0);
+      finish_sweep(what);
+    end
   endtask
 
   // ===========================================================================
