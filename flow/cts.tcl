@@ -91,6 +91,13 @@ foreach {iterm net} $sram_clock_pins {
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+source $flow_dir/scan.tcl
+order_scan_chains_by_leaf
+
+# ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
 
@@ -116,14 +123,26 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # func mode has some 800 ps to spare.
 set reset_delay_cells 3
 set delay_chain {}
+# Placement repair may have put a slew buffer between a pin and its clear
+# pins, so the chain goes on the net that holds them.
 foreach port {rst_n hresetn} {
     set clear_pins {}
-    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] in {RESETN SETN}} {
-            lappend clear_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set clear_nets {}
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] in {RESETN SETN}} {
+                lappend clear_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                if {$net ni $clear_nets} { lappend clear_nets $net }
+            } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            }
         }
     }
     if {![llength $clear_pins]} { error "cts: $port reaches no clear pin" }
+    if {[llength $clear_nets] > 1} { error "cts: the clear pins of $port lie on [llength $clear_nets] nets" }
     for {set stage 0} {$stage < $reset_delay_cells} {incr stage} {
         set delay_cell [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $clear_pins \
             -buffer_name ${port}_delay -net_name ${port}_delayed]

@@ -14,14 +14,22 @@ set_propagated_clock [all_clocks]
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 
+# The functional constraints hold scan_en and test_mode constant, which hides
+# the slew of their buffer trees, and on routed wires the scan_en tree came
+# out 80 ps over the slow corner's limit. Their violations are counted and
+# repaired with the case analysis lifted.
+set test_ports [get_ports {scan_en test_mode}]
+
 # Setup and hold WNS in ps, and the count of slew, capacitance and fanout
 # violations, on extracted wires
 proc routed_timing {} {
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $::results_dir/6_eco.spef
     foreach corner [dict keys $::timing_corners] { read_spef -corner $corner $::results_dir/6_eco.spef }
+    unset_case_analysis $::test_ports
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [sta::max_fanout_violation_count]}]
+    set_case_analysis 0 $::test_ports
     list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $violations
 }
 
@@ -38,7 +46,9 @@ puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps, %d electrical vio
 if {$setup_wns < 0 || $hold_wns < 0 || $violations > 0} {
     remove_fillers
     global_route -start_incremental
+    unset_case_analysis $test_ports
     repair_design
+    set_case_analysis 0 $test_ports
     repair_timing -setup -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental

@@ -72,13 +72,20 @@ if {$ingest_outer_x - $core_left < 15.0} {
 # M4 pitch, so the north row snaps down to stay inside the core.
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 set ingest_y [expr {floor(($core_top - $ram_height) / $m4_pitch) * $m4_pitch}]
-set store_y  [expr {ceil($core_bottom / $m4_pitch) * $m4_pitch}]
 
-# SRAM pins are 24 nm squares on the pin edge, reached along M4. The west
-# macro moves by less than one M3 pitch so that its pin centres lie on the M3
-# track grid, where the vias of M4 stop. With a track through the far end of
-# the pins, the router ran the wire ends into the SRAM's own supply bars. The
-# east twin mirrors it and keeps a track just outside its pin edge.
+# The south row stands one halo above the core edge, which leaves a channel
+# free of rows under it. Some nets reach a store's pins from behind it, round
+# its south end, and with the stores flush with the edge the single row of
+# gcells there overflowed.
+set store_y  [expr {ceil(($core_bottom + $macro_halo) / $m4_pitch) * $m4_pitch}]
+
+# SRAM pins are 24 nm squares on the pin edge, reached along M4, where the
+# vias of M4 stop on M3 tracks. With a track through the far end of the pins,
+# the router ran the wire ends into the SRAM's own supply bars, and with the
+# pin centres on tracks every such macro kept violations there. Each macro
+# moves by less than one M3 pitch so that its pin centres lie halfway between
+# tracks, with a track just outside the pin edge. Mirroring alone does not
+# keep that, since it moves the centres by half a pitch in this core.
 set m3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
 lassign [$m3_grid getGridPatternX 0] m3_origin m3_count m3_step
 set pin_half_width 12
@@ -86,16 +93,38 @@ set pin_half_width 12
 proc snap_to_pin_track {x orient width} {
     set edge [expr {round(($orient eq "R0" ? $x : $x + $width) * $::dbu)}]
     set center [expr {$orient eq "R0" ? $edge + $::pin_half_width : $edge - $::pin_half_width}]
-    set offset [expr {($center - $::m3_origin) % $::m3_step}]
+    set offset [expr {($center - $::m3_origin - $::m3_step / 2) % $::m3_step}]
     set shift [expr {$offset <= $::m3_step / 2 ? -$offset : $::m3_step - $offset}]
     expr {$x + $shift / double($::dbu)}
 }
 
-# West half: x, orientation facing the channel. The east half mirrors it.
+# An M5 track that crosses a pin within 20 nm of its outer end gives the
+# router a via whose M4 pad comes too close to the supply bar behind the pin.
+# R0 stores with such a track 3, 9 and 15 nm into their pins kept 300 to 700
+# violations there, while 21 and 39 nm routed clean. Each macro moves by whole
+# M3 pitches, which keep its pin centres where they lie between the M3
+# tracks, until no M5 track lies there.
+set pin_track_clearance 20
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+
+proc clear_pin_of_m5_track {x orient width} {
+    for {set step 0} {$step < 4} {incr step} {
+        set moved [expr {$x + $step * $::m3_step / double($::dbu)}]
+        set edge [expr {round(($orient eq "R0" ? $moved : $moved + $width) * $::dbu)}]
+        set depth [expr {$orient eq "R0" ? ($::m5_origin - $edge) % $::m5_step : ($edge - $::m5_origin) % $::m5_step}]
+        if {$depth > $::pin_track_clearance} { return $moved }
+    }
+    error "macros: no place near $x keeps M5 tracks off the pins"
+}
+
+# West half: x, orientation facing the channel. The east half mirrors it,
+# within a pitch.
 proc place_mirrored {west_inst east_inst west_x y west_orient width} {
-    set west_x [snap_to_pin_track $west_x $west_orient $width]
-    set east_x [expr {$::core_left + $::core_right - $west_x - $width}]
+    set west_x [clear_pin_of_m5_track [snap_to_pin_track $west_x $west_orient $width] $west_orient $width]
     set east_orient [expr {$west_orient eq "R0" ? "MY" : "R0"}]
+    set east_x [expr {$::core_left + $::core_right - $west_x - $width}]
+    set east_x [clear_pin_of_m5_track [snap_to_pin_track $east_x $east_orient $width] $east_orient $width]
     place_macro -macro_name [$west_inst getName] -location [list $west_x $y] -orientation $west_orient
     place_macro -macro_name [$east_inst getName] -location [list $east_x $y] -orientation $east_orient
 }
@@ -110,7 +139,8 @@ place_mirrored [dict get $store_macro 0 1] [dict get $store_macro 1 1] $store_in
 
 # Combiner store on the center line, pins west
 place_macro -macro_name [[lindex $pdp_macro 0] getName] \
-    -location [list [expr {$center_x - $rf_width / 2.0}] $store_y] -orientation R0
+    -location [list [clear_pin_of_m5_track [snap_to_pin_track [expr {$center_x - $rf_width / 2.0}] R0 $rf_width] R0 $rf_width] $store_y] \
+    -orientation R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

@@ -158,3 +158,109 @@ proc stitch_scan_chains {} {
         puts "scan: chain $chain holds [llength $flops] flops"
     }
 }
+
+# ------------------------------------------------------------------------------
+# Order by clock leaf
+# ------------------------------------------------------------------------------
+
+# The scan input behind a net, through the buffers and inverter pairs that
+# repair may have placed
+proc scan_successor {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINVDC)x} [[$inst getMaster] getName]]} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set found [scan_successor [$output getNet]]
+        if {$found ne "NULL"} { return $found }
+    }
+    return "NULL"
+}
+
+# Stitched by location, a chain crosses between gated branches of the tree
+# at almost every link, and hold repair padded some 2,500 links. Once the
+# tree is built, each chain keeps its flops but takes them leaf by leaf, so
+# that most links join flops that share a leaf net. The first flop stays
+# next to its scan input, whose hold repair is set by the port budget, and
+# the last stays at the end, where the synchronizer rule put it.
+proc order_scan_chains_by_leaf {} {
+    set block [ord::get_db_block]
+    set band  [expr {round(5.4 * [$block getDefUnits])}]
+    set unchanged_links 0
+    set leaf_changes 0
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flop [scan_successor $port_net]
+        if {$flop eq "NULL"} { error "scan: chain $chain has no first flop" }
+        set head_net [[$flop findITerm SI] getNet]
+        set flops {}
+        while {$flop ne "NULL"} {
+            lappend flops $flop
+            set flop [scan_successor [[$flop findITerm QN] getNet]]
+        }
+
+        # Leaf groups up the strip, each a serpentine through bands of rows
+        set first [lindex $flops 0]
+        set last [lindex $flops end]
+        set groups {}
+        foreach flop [lrange $flops 1 end-1] {
+            dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        set keyed {}
+        dict for {leaf members} $groups {
+            set sum 0
+            set ordered {}
+            foreach flop $members {
+                lassign [$flop getLocation] x y
+                set sum [expr {$sum + $y}]
+                set row_band [expr {$y / $band}]
+                lappend ordered [list $row_band [expr {$row_band % 2 ? -$x : $x}] $flop]
+            }
+            set members [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
+            lappend keyed [list [expr {$sum / [llength $members]}] $members]
+        }
+        set order [list $first]
+        foreach entry [lsort -integer -index 0 $keyed] { lappend order {*}[lindex $entry 1] }
+        lappend order $last
+
+        # Rewire, then remove buffers and inverters left without a load
+        set net $head_net
+        set previous_leaf ""
+        foreach flop $order {
+            set scan_input [$flop findITerm SI]
+            if {[$scan_input getNet] eq $net} {
+                incr unchanged_links
+            } else {
+                $scan_input disconnect
+                $scan_input connect $net
+            }
+            set leaf [[$flop findITerm CLK] getNet]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr leaf_changes }
+            set previous_leaf $leaf
+            set net [[$flop findITerm QN] getNet]
+        }
+        if {[llength $order] != [llength $flops]} { error "scan: chain $chain lost flops" }
+    }
+
+    set removed 1
+    set buffers_removed 0
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|CKINVDC)x} [[$inst getMaster] getName]]} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL"} continue
+            set net [$output getNet]
+            if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            incr buffers_removed
+        }
+    }
+    puts "scan: chains ordered by clock leaf, $leaf_changes links between leaves, $unchanged_links links kept, $buffers_removed buffers removed"
+}

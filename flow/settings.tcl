@@ -91,10 +91,12 @@ set target_utilization 0.54
 set outline_aspect     4.0
 set core_margin        1.08
 
-# Expected growth of the standard cell area after scan: buffers and sizing of
-# placement repair, then clock tree and hold buffers
-set placement_growth   1.05
-set tree_growth        1.05
+# Growth of the standard cell area after scan, measured on the routed design
+# of run 009 (5,955 um2 after scan, 6,351 um2 placed, 6,912 um2 routed):
+# buffers and sizing of placement repair, then clock tree and hold buffers.
+# With these the first core that holds 54% has 264 rows.
+set placement_growth   1.066
+set tree_growth        1.088
 
 # Rows are kept this far from every macro, wide enough for the grid's macro
 # halo so that every row keeps its rails
