@@ -688,8 +688,9 @@ excludes the 84 um 256x128 macro, which would need a core at least 84 um tall
 (336 x 84 um, 35% utilization).
 
 The 42 um ingest macros lie flush with the north edge, next to the spectrum
-pins, and the 33.6 um lane and combiner macros lie flush with the south edge,
-next to the result pins. Together the two heights (75.6 um) exceed the core
+pins. The 33.6 um lane and combiner macros lie next to the result pins, one
+halo (2.16 um, rounded up to the M4 pitch) above the south edge, which leaves
+a routing channel under their pin edges. Together the two heights (75.6 um) exceed the core
 height. North and south macros therefore occupy different columns. The block is
 built as two mirrored halves around a center column, as the following table
 shows.
@@ -711,6 +712,13 @@ shows.
        result FIFO, ``res_*`` pins and the stall port register.
    * - East half
      - Mirror of the west half, with antennas 2 and 3 and lane 1.
+
+Each macro is moved by less than one M3 pitch so that its pin centres lie
+halfway between M3 tracks, and by up to two more M3 pitches so that no M5
+track crosses the outer end of a pin. With pin centres on the tracks, the
+router left violations at every such pin edge (run 010). A mirrored pair
+therefore stands up to three M3 pitches off an exact mirror, because the core
+width is a whole number of M3 pitches.
 
 Each macro keeps a halo on its pin edge for the hold buffers of its inputs
 (the macros' hold requirement is 50 ps at every corner) and a narrower halo on

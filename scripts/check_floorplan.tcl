@@ -66,6 +66,12 @@ expect [expr {abs($projected - $specified_utilization) <= 1.0}] \
 
 set m4_pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
 set mirror_sum [expr {[$core xMin] + [$core xMax]}]
+
+# Each macro moves by less than one M3 pitch to put its pin centres between
+# M3 tracks, and by up to two more to keep M5 tracks off its pin ends, so a
+# mirrored pair may stand three M3 pitches off an exact mirror.
+set m3_pitch [[[ord::get_db_tech] findLayer M3] getPitch]
+set mirror_tolerance [expr {3 * $m3_pitch}]
 set boxes {}
 foreach inst $macros {
     set name [$inst getName]
@@ -76,14 +82,15 @@ foreach inst $macros {
         expect [expr {[um [expr {[$core yMax] - [$box yMax]}]] >= 0 && [um [expr {[$core yMax] - [$box yMax]}]] < $m4_pitch}] \
             "$name is flush with the north edge"
     } else {
-        expect [expr {[um [expr {[$box yMin] - [$core yMin]}]] >= 0 && [um [expr {[$box yMin] - [$core yMin]}]] < $m4_pitch}] \
-            "$name is flush with the south edge"
+        set lift [um [expr {[$box yMin] - [$core yMin]}]]
+        expect [expr {$lift >= $macro_halo && $lift < $macro_halo + $m4_pitch}] \
+            [format "%s stands one halo above the south edge (%.3f um)" $name $lift]
     }
     set twin 0
     foreach other $macros {
         set other_box [$other getBBox]
         if {[[$other getMaster] getName] eq $master && [$other_box yMin] == [$box yMin]
-            && abs([$other_box xMin] + [$box xMax] - $mirror_sum) <= 1
+            && abs([$other_box xMin] + [$box xMax] - $mirror_sum) <= $mirror_tolerance
             && ($other eq $inst || [$other getOrient] ne [$inst getOrient])} {
             set twin 1
         }

@@ -57,6 +57,12 @@ class Netlist:
             if port.startswith("scan_out["):
                 self.loads[self.resolve(net)].append((None, port))
 
+        # A port buffer may drive the port's own net, with no assign behind it
+        driven = {net for pins in self.pins.values() for net in pins.values()}
+        for net in driven:
+            if net.startswith("scan_out[") and net not in self.alias:
+                self.loads[net].append((None, net))
+
     def resolve(self, net):
         seen = set()
         while net in self.alias and net not in seen:
