@@ -24,4 +24,10 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS  Hold W
 005  005_signoff_timing_ports    sign-off timing     +98.7           0    +10.6          0         0    11,172 um2 (55.4%)
 006  006_full_signoff            whole sign-off run  +102.7          0    +10.6          0         0    11,218 um2 (55.6%)
 007  007_reset_chains            sign-off timing     +122.1          0    +10.7          0         0    11,179 um2 (55.4%)
+008  008_rebuild_scan_order      sign-off timing     +108.4          0    +11.6          0         0    11,335 um2 (56.2%)
+008  008_rebuild_scan_order      routed, leaf order  +26.0 flow      0    +4.4 flow      0         0    11,222 um2 (55.7%)
+009  009_sram_grids              power and drop      +32.9 flow      0    +4.3 flow      0         0    11,236 um2 (55.7%)
+010  010_outline_sram_pins       detailed route      \-              \-   \-             0         749  \-
+010  010_outline_sram_pins       routed, final       +5.8 flow       0    +4.7 flow      0         0    11,169 um2 (53.7%)
+011  011_full_signoff            whole sign-off run  +55.0           0    +10.7          0         0    11,169 um2 (53.7%)
 ===  ==========================  ==================  ==============  ===  =============  ========  ===  ==================

@@ -44,9 +44,10 @@ model = ["model/macros/fakeregfile_128x64.sv"]
 # ------------------------------------------------------------------------------
 
 # Bump sites of the parent on M9, in two rows 36 um apart (y = 18 and 54 um).
-# Each rail has a bump on every second M9 strap of its own, staggered between
-# the rows, so that bumps of one rail stand 42 to 43.2 um apart. A bump feeds
-# the strap under its 16 um pad at four points.
+# Each rail has a bump on every fourth M9 strap of its own (10.8 um pitch),
+# staggered between the rows, so that bumps of one rail stand 42 to 43.2 um
+# apart. A bump feeds the one strap of its rail under its 16 um pad at four
+# points.
 [power]
 sources.VDD = [
     ["M9", 7.68, 12.00], ["M9", 7.68, 16.00], ["M9", 7.68, 20.00], ["M9", 7.68, 24.00],
