@@ -75,11 +75,13 @@ picture: $(FINAL).def
 # ------------------------------------------------------------------------------
 
 # The whole run, from synthesis to GDS, then the project's own checks on the
-# final layout
+# final layout. Both always run, and the target fails if either does.
 signoff: $(FINAL).gds views
-	$(SIGNOFF) run $(CONFIG) -D layout=$(FINAL)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -D layout=$(FINAL) || status=1; \
 	$(MAKE) project-checks XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
-	    TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
+	    TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def || status=1; \
+	exit $$status
 
 # Timing groups only, between layouts
 signoff-timing: $(FINAL).def

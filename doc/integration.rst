@@ -21,16 +21,16 @@ receives.
 ==================
 
 The outline and its figures are listed in the following table. The figures
-come from the routed design and are recorded in ``runs/``. The planning
+come from the routed design of run 011. The planning
 estimate is derived in the specification, section 8.1.
 
 ==========================  ==============================  ===============
 Item                        Rule                            Figure
 ==========================  ==============================  ===============
-Core width x height         4:1                             see runs
-Die width x height          core plus margin                see runs
-Utilization                 54% of the core area            see runs
-Routing layers              M1 to M7 signals, M8 and M9     see runs
+Core width x height         4:1                             291.60 x 71.28 um
+Die width x height          core plus margin                293.76 x 73.44 um
+Utilization                 54% of the core area            53.7%
+Routing layers              M1 to M7 signals, M8 and M9     as specified
                             power only
 ==========================  ==============================  ===============
 
@@ -100,12 +100,26 @@ reset.
 The parent feeds the block's grid at bump sites on M9 over the block, at most
 50 um apart for each rail (VDD and VSS), and spreads each site over the
 straps under its pad. This is a requirement on the parent, and the block's
-static drop was analysed with it.
+static drop was analysed with it. The sites used are 16 um pads in two rows,
+each fed at four points on the M9 strap of its rail under the pad, as listed
+below (x and y from the die's lower left corner).
+
+======  ======================  ===============================  ============
+Rail    Row                     x of the pad centres (um)        y (um)
+======  ======================  ===============================  ============
+VDD     south                   7.68 + 43.2 k, k = 0 to 6        12 to 24
+VDD     north                   29.28 + 43.2 k, k = 0 to 5       48 to 60
+VSS     south                   26.68 + 43.2 k, k = 0 to 6       12 to 24
+VSS     north                   5.08 + 43.2 k, k = 0 to 6        48 to 60
+======  ======================  ===============================  ============
+
+Sites of one rail stand 42 to 43.2 um apart.
 
 The static drop limit is shared between the levels because their drops add.
 The block's share is 2% of the supply on each rail, measured from the M9
-bump sites. The parent's drop to those sites comes on top of it. The block's
-power and drop are recorded in ``runs/``.
+bump sites. The parent's drop to those sites comes on top of it. In run 011
+the block drew 50.2 mW at the typical corner and dropped 1.46% on VDD and
+1.05% on VSS, both estimates because the SRAM views are typical only.
 
 6 Scan
 ======
@@ -114,8 +128,8 @@ The block has 16 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 ``hclk``. Shift uses ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks
 at 100 MHz and the scan ports timed at 40% of the period. The scan flops have
-an inverted output, and a pattern is inverted at each flop along a chain. The
-chain lengths are recorded in ``runs/``. In functional use ``scan_en`` and
+an inverted output, and a pattern is inverted at each flop along a chain. Chains 0 to
+14 hold 433 or 434 flops and chain 15 holds 213 (run 011). In functional use ``scan_en`` and
 ``scan_in`` are held at 0.
 
 7 Hand-off views
@@ -140,6 +154,5 @@ carries fast clock-to-output times for hold checks at the parent. The SRAM
 macros are the PDK's placeholder memories, with timing and power views at
 the typical corner only. Every figure that depends on them is therefore an
 estimate. This covers the timing arcs through SRAM paths, the power, the
-static drop and the macro area. The bit-exact model
-(``model/prach_model_pkg.sv``) and the specifications are delivered with the
+static drop and the macro area. The bit-exact reference model and the specifications are delivered with the
 views.

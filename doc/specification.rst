@@ -677,6 +677,22 @@ Core height: sqrt(18,543 / 4)                              about 68 um
 Core width: 4 x height                                     about 272 um
 =========================================================  ===============
 
+The outline was fixed from the routed area of run 009 (6,912 um2 of cells,
+110 um2 of taps and 4,213 um2 of macros, 11,236 um2 in all). At 54% that is a
+core of 20,807 um2. With a row height of 0.27 um and a 6.48 um margin for the
+end caps, 264 rows give the outline below, and the final design of run 011
+fills it to 53.7%.
+
+==========================  =====================
+Item                        Value
+==========================  =====================
+Core                        291.60 x 71.28 um
+Die                         293.76 x 73.44 um
+Standard cells, run 011     6,838 um2
+Macros                      4,213 um2
+Utilization, run 011        53.7%
+==========================  =====================
+
 8.2 Macro placement
 -------------------
 
@@ -766,10 +782,12 @@ analysis counts 1.5 mW for each ``fakeram_256x64`` (half of the 3.0 mW of a
 256x128 memory) and 1.5 mW for each ``fakeregfile_128x64``, 13.5 mW in all,
 added to what their Liberty views give.
 
-The planning estimate is 20 to 60 mW of logic at the typical corner. With the
-macros, that is up to about 4 W/mm2 over the 272 x 68 um core. The mesh
-pitch is sized by a grid analysis at the first placement, and the sign-off
-drop is recorded in ``runs/``.
+The planning estimate was 20 to 60 mW of logic at the typical corner, up to
+about 4 W/mm2 over the core. Run 011 measured 50.2 mW in all (30.9 mW in the
+SRAMs). With the core's M5 straps alone feeding the SRAMs' M4 supply bars the
+drop was 2.98% on VDD (run 008), so each SRAM has its own M5 to M7 straps and
+the M8 and M9 mesh is at a 10.8 um pitch. The drop is then 1.46% on VDD and
+1.05% on VSS (run 011), estimates that rest on the SRAMs' typical views.
 
 10 Timing budgets
 =================
