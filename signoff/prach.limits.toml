@@ -102,3 +102,12 @@ max    = 39999
 [[goal]]
 figure = "bench_correlation_cycles"
 max    = 1152
+
+# ------------------------------------------------------------------------------
+# Outline fixed at RTL freeze: 293.76 x 73.44 um, 4:1, for 54% utilization
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 21573.7
+max    = 21573.8
