@@ -89,8 +89,11 @@ The result receiver must assert ``res_tready`` without waiting for
 stream included, so a receiver that waits for a beat before raising it can
 hang the block.
 
-``ahb_hreadyout`` is low while the block's AHB reset is asserted. The AHB
-interconnect must therefore accept a slave that holds a transfer during its
+A transfer to the block while its AHB reset is asserted gets wait states
+and completes after release (interface specification, section 5). After
+power-up the interconnect must drive ``ahb_hready`` high at one ``hclk`` edge
+or more while ``hresetn`` is low. A bus on which the block is the only slave
+must therefore not feed ``ahb_hreadyout`` back as ``ahb_hready`` during
 reset.
 ``ahb_hresp`` is always OKAY.
 

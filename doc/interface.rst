@@ -123,7 +123,8 @@ are timed on ``clk`` and the AHB ports on ``hclk``.
    * - ``ahb_hreadyout``
      - out
      - 1
-     - Transfer complete, on ``hclk``. Low only during the AHB reset.
+     - Transfer complete, on ``hclk``. Low only in the data phase of a
+       transfer to this block while the AHB reset is asserted (section 5).
    * - ``ahb_hresp``
      - out
      - 1
@@ -300,22 +301,37 @@ independently of ``res_tvalid``, is allowed and leaves the results bit-exact.
 The slave has 32-bit data and a 12-bit byte address, and it decodes the
 registers from ``ahb_haddr[11:2]``. A transfer takes place when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are 1 at an edge (NONSEQ or SEQ). IDLE
-and BUSY transfers are ignored. All transfers complete with zero wait
-states and an OKAY response.
+and BUSY transfers are ignored. Outside the AHB reset every transfer
+completes with zero wait states, and every response is OKAY.
 
 Writes with ``ahb_hsize`` other than a word (``010``) are ignored. A read of
 any size returns the whole register word, from which the master takes its
 byte lanes. Addresses outside the register map read 0, and writes there are
 ignored.
 
-``ahb_hreadyout`` is low while the AHB reset synchronizer is asserted, from
-the fall of ``hresetn`` until the second ``hclk`` edge after it rises. A
-transfer presented in that time stays in its address phase and is taken at
-the first edge after release. A transfer whose data phase is under way when
-``hresetn`` falls is abandoned. Its write is lost, and a read returns 0 when
-it completes after release. Note that AHB-Lite slaves usually drive HREADYOUT
-high in reset. This block holds it low because its AHB reset can be asserted
-while the master keeps running, and a transfer must not complete unseen.
+The address phase is registered at every ``hclk`` edge at which
+``ahb_hready`` is 1, also while the AHB reset is asserted, because these
+registers have no reset. ``ahb_hreadyout`` is 0 only in the data phase of a
+transfer to this block while the AHB reset synchronizer is asserted, from the
+fall of ``hresetn`` until the second ``hclk`` edge after it rises. It is 1 at
+every other time, in reset included. The master therefore sees the following.
+
+- A transfer whose address phase ends while the AHB reset is asserted, with
+  ``ahb_hready`` driven by this block or by another slave, gets wait states
+  until release. Its data phase ends at the first ``hclk`` edge after
+  release, with an OKAY response. A write is then made to the register as it
+  is after reset, and a read returns the register's value after reset.
+- A transfer whose data phase is under way when ``hresetn`` falls gets wait
+  states in the same way and completes after release.
+- A transfer in the first cycle after release completes with zero wait
+  states.
+
+After power-up, ``ahb_hready`` must be 1 at one ``hclk`` edge or more while
+``hresetn`` is low, so that the address-phase registers hold a defined value
+before release. An AHB-Lite interconnect meets this, because its slaves drive
+HREADYOUT high in reset. A system in which this block is the only slave, and
+in which ``ahb_hready`` is wired from ``ahb_hreadyout``, must force
+``ahb_hready`` to 1 while ``hresetn`` is low.
 
 6 Registers
 ===========
@@ -652,7 +668,8 @@ of each reset is listed in the following table.
        after release.
    * - AHB port
      - Unaffected. A START is refused with START_ERR while CORE_RESET is 1.
-     - ``ahb_hreadyout`` is low. Transfers wait until release.
+     - A transfer to the block waits with ``ahb_hreadyout`` low and
+       completes after release.
    * - Registers
      - Unchanged. ABORT is set if BUSY was 1 or a start was in flight. BUSY
        and ARMED read 0 and CORE_RESET reads 1.
@@ -722,8 +739,9 @@ address or resource. Where the order is free, both outcomes are listed.
    * - Spectrum beat in the first cycle after the core reset ends
      - Not accepted. The ingest stays idle until the next START.
    * - AHB access while the AHB reset synchronizer is asserted
-     - Held with ``ahb_hreadyout`` low and taken at the first edge after
-       release.
+     - Its address phase is registered. Its data phase waits with
+       ``ahb_hreadyout`` low and ends at the first edge after release, on the
+       register values after reset.
    * - AHB access in the first cycle after the AHB reset ends
      - Completes normally with zero wait states.
    * - Back-to-back occasions

@@ -584,8 +584,10 @@ pipelines, the result FIFO and the output register, and it drops
 reset through a synchronized in-reset flag, abandons a start in flight and
 sets ABORT if the core was busy.
 
-The AHB reset (``hresetn``) alone returns the registers to their reset values
-and holds ``ahb_hreadyout`` low. The core sees it through a synchronized
+The AHB reset (``hresetn``) alone returns the registers to their reset values.
+The address-phase registers have no reset, so a transfer addressed to the
+block in reset is held with ``ahb_hreadyout`` low and completed after
+release. The core sees it through a synchronized
 in-reset flag, discards a configuration captured in the last 4 cycles and
 holds its side of each handshake idle. A sweep that has already started runs
 on with its captured configuration.
