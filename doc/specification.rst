@@ -559,11 +559,20 @@ Name         Kind                                         Value
                                                           ``scan_en`` = 1
 ===========  ===========================================  ====================
 
-The ``clk`` tree starts at the west pin and runs as a balanced trunk to the
-center, then along the long axis to both halves. The SRAM clock pins join the
-register tree after it is built, to avoid clocking the macros early. Each
-clock gate is an ``ICGx1_ASAP7_75t_L`` behind ``prach_clock_gate``, with
-``scan_en`` on its test enable.
+The ``clk`` tree starts at the west pin. A trunk of two buffers takes it to
+the center of the registers next to the center column (x = 132 um in run
+011), where the clock gates of the seven units sit. The gated tree of each
+unit spreads from there over that unit's registers and is balanced against
+the others, so both halves are clocked from one point near the center. The
+SRAM clock pins join the register tree after it is built, to avoid clocking
+the macros early. Each clock gate is an ``ICGx1_ASAP7_75t_L`` behind
+``prach_clock_gate``, with ``scan_en`` on its test enable.
+
+A designed trunk, from the pin to the center column and on to one tap in
+each half, is kept in the flow behind a setting that is off. The ingest and
+the units of the center column span both halves, so each half's tree was as
+deep as the whole. The designed trunk added 76 ps of mean clock arrival and
+a third more hold cells for 12 ps of setup slack (run 012).
 
 6.2 Resets
 ----------
@@ -664,36 +673,44 @@ the run records.
 
 The block sits in the channel between the subcarrier extraction block and
 the measurement processor, so its outline is four times as wide as tall. The
-outline follows from the area at 54% utilization, counted as standard-cell
-plus macro area over core area. The derivation below uses planning
-estimates. The first synthesis replaces them, and the outline is fixed at RTL
-freeze from the cell and macro area of the first routed design.
+outline was fixed at RTL freeze and is held as fixed numbers in the flow's
+settings, as listed below.
 
-=========================================================  ===============
-Item                                                       Value
-=========================================================  ===============
-Standard cells, about 6,000 of them scan flops (estimate)  5,800 um2
-Macros: 4 x (16.72 x 42.0) + 5 x (8.36 x 33.6)             4,213 um2
-Core area: (5,800 + 4,213) / 0.54                          18,543 um2
-Core height: sqrt(18,543 / 4)                              about 68 um
-Core width: 4 x height                                     about 272 um
-=========================================================  ===============
-
-The outline was fixed from the routed area of run 009 (6,912 um2 of cells,
-110 um2 of taps and 4,213 um2 of macros, 11,236 um2 in all). At 54% that is a
-core of 20,807 um2. With a row height of 0.27 um and a 6.48 um margin for the
-end caps, 264 rows give the outline below, and the final design of run 011
-fills it to 53.7%.
-
-==========================  =====================
+==========================  ==========================================
 Item                        Value
-==========================  =====================
-Core                        291.60 x 71.28 um
-Die                         293.76 x 73.44 um
-Standard cells, run 011     6,838 um2
-Macros                      4,213 um2
-Utilization, run 011        53.7%
-==========================  =====================
+==========================  ==========================================
+Die                         293.76 x 73.44 um (21,573.7 um2)
+Core                        291.60 x 71.28 um (20,785.2 um2)
+Core margin                 1.08 um on every side
+Rows                        264 rows of 5,400 sites (0.27 x 0.054 um)
+==========================  ==========================================
+
+The outline follows from the routed area of run 009 at the specified 54%
+utilization, counted as standard-cell, tap and macro area over core area.
+Run 009 held 6,912 um2 of cells, 110 um2 of taps and 4,213 um2 of macros
+(11,236 um2 in all), which needs a core of 20,807 um2 at 54%. For a 4:1 die
+with a margin of 1.08 um, a core of r rows is 0.27 r um tall and
+1.08 r + 6.48 um wide. The row counts near that area give the following
+utilizations, and 264 rows come closest to 54%.
+
+======  ======================  ======================  ======================
+Rows    Die (um)                Core (um)               Utilization, run 009
+======  ======================  ======================  ======================
+263     292.68 x 73.17          290.52 x 71.01          54.5%
+264     293.76 x 73.44          291.60 x 71.28          54.1%
+265     294.84 x 73.71          292.68 x 71.55          53.7%
+======  ======================  ======================  ======================
+
+Run 011 fills the same outline to 53.7%, with 6,838 um2 of cells, 118 um2 of
+taps and 4,213 um2 of macros.
+
+The floorplan stage never moves the outline. It estimates the routed
+utilization from the synthesized netlist, with every flop counted as its
+scan twin and the cell area grown by 1.066 for placement repair and by 1.088
+for the clock tree and hold repair, the growth measured from run 009 to
+routing. The stage stops with an error when the estimate lies more than one
+point from 54%, which is the band that the floorplan check accepts on the
+placed design. The netlist of run 011 gives 54.0%.
 
 8.2 Macro placement
 -------------------

@@ -35,6 +35,120 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off their gates"
 
 # ------------------------------------------------------------------------------
+# Trunk of clk
+# ------------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set center_x    [expr {($core_left + $core_right) / 2.0}]
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Register clock pins behind a clock pin, through clock gates at any depth
+proc registers_behind {iterm} {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} { return [list $iterm] }
+    set registers {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend registers {*}[registers_behind $load] }
+    }
+    return $registers
+}
+
+# A point inside a macro or its halo moves to the edge of the halo that faces
+# the middle of the core, where the rows are.
+proc clear_of_macros {x y} {
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set left   [expr {[$box xMin] / double($::dbu) - $::macro_halo}]
+        set right  [expr {[$box xMax] / double($::dbu) + $::macro_halo}]
+        set bottom [expr {[$box yMin] / double($::dbu) - $::macro_halo}]
+        set top    [expr {[$box yMax] / double($::dbu) + $::macro_halo}]
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set y [expr {$bottom + $top > 2 * $::core_middle ? $bottom - 0.5 : $top + 0.5}]
+        }
+    }
+    list $x $y
+}
+
+# One trunk buffer at a point, after the driver of a net or before given
+# loads; returns the net that it drives
+set trunk_cells {}
+proc trunk_buffer {name location args} {
+    set inst [insert_buffer -buffer_cell $::trunk_buffer -location $location \
+        -buffer_name $name -net_name $name {*}$args]
+    lappend ::trunk_cells $inst
+    [[$::block findInst [get_full_name $inst]] getFirstOutput] getNet
+}
+
+# Trunk from the west pin to the center column, then one tap in each half
+set tap_clocks {}
+if {$clock_trunk} {
+    set clock_port [$block findBTerm clk]
+    set clock_net  [$clock_port getNet]
+
+    # Each load of clk goes to the half that holds its registers, a clock
+    # gate by the mean place of the registers behind it.
+    set side_loads {west {} east {}}
+    set side_x     {west {} east {}}
+    set register_y {}
+    foreach iterm [$clock_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set xs {}
+        foreach register [registers_behind $iterm] {
+            lassign [$register getAvgXY] found x y
+            lappend xs [expr {$x / double($dbu)}]
+            lappend register_y [expr {$y / double($dbu)}]
+        }
+        set side [expr {[mean $xs] < $center_x ? "west" : "east"}]
+        dict lappend side_loads $side [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        dict set side_x $side [concat [dict get $side_x $side] $xs]
+    }
+    if {![llength [dict get $side_loads west]] || ![llength [dict get $side_loads east]]} {
+        error "cts: the registers of clk lie in one half only"
+    }
+
+    # Both taps stand at the mean distance of the registers from the center
+    # line, so that the two branches are equal.
+    set tap_offset [expr {($center_x - [mean [dict get $side_x west]] + [mean [dict get $side_x east]] - $center_x) / 2.0}]
+    set tap_y      [mean $register_y]
+    set center     [clear_of_macros $center_x $tap_y]
+
+    # From the pin to the center, one buffer at most every trunk_spacing; the
+    # port's own driver takes the first stretch.
+    set start    [list $core_left [expr {[[$clock_port getBBox] yCenter] / double($dbu)}]]
+    set distance [expr {abs([lindex $center 0] - [lindex $start 0]) + abs([lindex $center 1] - [lindex $start 1])}]
+    set segments [expr {int(ceil($distance / $trunk_spacing))}]
+    set net $clock_net
+    for {set stage 1} {$stage < $segments} {incr stage} {
+        set share [expr {double($stage) / $segments}]
+        set location [clear_of_macros \
+            [expr {[lindex $start 0] + $share * ([lindex $center 0] - [lindex $start 0])}] \
+            [expr {[lindex $start 1] + $share * ([lindex $center 1] - [lindex $start 1])}]]
+        set net [trunk_buffer clk_trunk $location -net [get_nets [$net getName]]]
+    }
+    trunk_buffer clk_center $center -net [get_nets [$net getName]]
+
+    # Split at the center into two equal branches
+    foreach side {west east} sign {-1 1} {
+        set tap [clear_of_macros [expr {$center_x + $sign * $tap_offset}] $tap_y]
+        set tap_net [trunk_buffer clk_${side}_tap $tap -load_pins [dict get $side_loads $side]]
+        puts [format "cts: clk %s tap at (%.1f, %.1f) with %d loads" $side {*}$tap [llength [dict get $side_loads $side]]]
+        lappend tap_clocks clk_$side [$tap_net getFirstOutput]
+    }
+    puts [format "cts: clk trunk of %d buffers to the center at (%.1f, %.1f)" [llength $trunk_cells] {*}$center]
+
+    # Repair would size or remove the trunk buffers
+    set_dont_touch $trunk_cells
+    detailed_placement
+}
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
@@ -43,11 +157,24 @@ puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the
 set tree_max_slew 60
 set tree_max_skew 30
 
+# From the clk pin the builder moves sinks between the trunk buffers, and on
+# nets given with -clk_nets it leaves the gated branches unbalanced (650 ps of
+# skew in run 012). Each tap output is therefore the source of a clock of its
+# own while the trees are built, which keeps the split as placed and has the
+# gated branches of each half balanced below their tap.
+set clk_period [get_property [get_clocks clk] period]
+foreach {name iterm} $tap_clocks {
+    create_clock -name $name -period $clk_period \
+        [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -max_slew $tree_max_slew \
     -max_skew $tree_max_skew
+
+foreach {name iterm} $tap_clocks { delete_clock [get_clocks $name] }
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins back on the tree

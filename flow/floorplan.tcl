@@ -44,8 +44,6 @@ set placed_area [expr {($cell_area + $scan_area) * $placement_growth * $tree_gro
 # Outline
 # ------------------------------------------------------------------------------
 
-# The die is exactly four times as wide as tall: with margin m on every side,
-# sites = (aspect * rows * row height + (2 * aspect - 2) * m) / site width.
 foreach lib [$db getLibs] {
     if {[set site [$lib findSite $site_name]] ne "NULL"} break
 }
@@ -53,27 +51,31 @@ set site_width [expr {[$site getWidth]  / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set tap_width  [expr {[[$db findMaster $tap_master] getWidth] / double($dbu)}]
 
-set rows 1
-while 1 {
-    set sites [expr {round(($outline_aspect * $rows * $row_height + (2 * $outline_aspect - 2) * $core_margin) / $site_width)}]
-    set core_width [expr {$sites * $site_width}]
-    set core_area  [expr {$core_width * $rows * $row_height}]
-    set tap_area   [expr {$rows * (ceil($core_width / $tap_distance) + 1) * $tap_width * $row_height}]
-    if {($placed_area + $macro_area + $tap_area) / $core_area <= $target_utilization} break
-    incr rows
+lassign $core_area core_left core_bottom core_right core_top
+set core_width  [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set rows  [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "floorplan: the core of $core_width x $core_height um is not a whole number of rows and sites"
 }
+
+set tap_area [expr {$rows * (ceil($core_width / $tap_distance) + 1) * $tap_width * $row_height}]
+set expected_utilization [expr {($placed_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, after repair and tree %.1f um2, macros %.1f um2" \
     $cell_area $scan_area $placed_area $macro_area]
 puts [format "floorplan: %d rows of %d sites, core %.3f x %.3f um, expected utilization %.1f%%" \
-    $rows $sites $core_width [expr {$rows * $row_height}] \
-    [expr {100.0 * ($placed_area + $macro_area + $tap_area) / $core_area}]]
+    $rows $sites $core_width $core_height [expr {100.0 * $expected_utilization}]]
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$rows * $row_height + 2 * $core_margin}]
-initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+if {abs($expected_utilization - $target_utilization) > $utilization_band} {
+    error [format "floorplan: expected utilization %.2f%% lies outside %.2f%% to %.2f%% of the fixed outline" \
+        [expr {100.0 * $expected_utilization}] \
+        [expr {100.0 * ($target_utilization - $utilization_band)}] \
+        [expr {100.0 * ($target_utilization + $utilization_band)}]]
+}
+
+initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 

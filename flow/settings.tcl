@@ -87,20 +87,39 @@ set pin_layer_vertical   M5
 set site_name          asap7sc7p5t
 set tap_master         TAPCELL_ASAP7_75t_L
 set tap_distance       25
+
+# Outline fixed at RTL freeze, in um: a 4:1 die of 264 rows of 5,400 sites
+# inside a 1.08 um margin
+set die_area           {0 0 293.76 73.44}
+set core_area          {1.08 1.08 292.68 72.36}
+
+# The stage estimates the routed utilization and stops when it leaves the
+# band that the floorplan check allows, rather than move the outline.
 set target_utilization 0.54
-set outline_aspect     4.0
-set core_margin        1.08
+set utilization_band   0.01
 
 # Growth of the standard cell area after scan, measured on the routed design
 # of run 009 (5,955 um2 after scan, 6,351 um2 placed, 6,912 um2 routed):
 # buffers and sizing of placement repair, then clock tree and hold buffers.
-# With these the first core that holds 54% has 264 rows.
 set placement_growth   1.066
 set tree_growth        1.088
 
 # Rows are kept this far from every macro, wide enough for the grid's macro
 # halo so that every row keeps its rails
 set macro_halo         2.16
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# 1 builds clk from a trunk of fixed buffers, from the west pin to the center
+# column and on to one tap in each half. The builder's own trunk gave 76 ps
+# less insertion delay and a quarter fewer hold cells (run 012), so it stays.
+set clock_trunk        0
+set trunk_buffer       BUFx16f_ASAP7_75t_L
+
+# Longest stretch of the trunk between two of its buffers, in um
+set trunk_spacing      170.0
 
 # ------------------------------------------------------------------------------
 # Repair
