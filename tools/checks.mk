@@ -16,6 +16,7 @@ SCAN_NETLIST   ?= $(LAYOUT_DIR)/3_place.v
 TIMING_DEF     ?= $(LAYOUT_DIR)/3_place.def
 TIMING_SPEF    ?=
 VT_DESIGN      ?= $(TIMING_DEF)
+FLOORPLAN_DEF  ?= $(FINAL).def
 
 # A run passes only if the tool ends cleanly and its log holds the pass line
 # (log, pass pattern, lines to show)
@@ -23,7 +24,7 @@ define checked
 status=$$?; grep -E "$(3)" $(1); grep -q "$(2)" $(1) && exit $$status; echo "no '$(2)' in $(1)"; exit 1
 endef
 
-.PHONY: project-checks xcheck xcheck-rtl xcheck-netlist scan-chains stall-broadcast vt-share
+.PHONY: project-checks xcheck xcheck-rtl xcheck-netlist scan-chains stall-broadcast vt-share check-floorplan-final
 
 project-checks: xcheck scan-chains stall-broadcast vt-share
 
@@ -89,3 +90,15 @@ stall-broadcast: $(TIMING_DEF)
 
 vt-share: $(VT_DESIGN)
 	$(PYTHON) scripts/vt_share.py $(VT_DESIGN)
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets on the routed layout
+# ------------------------------------------------------------------------------
+
+# The placed design is checked by check-floorplan. Here utilization is
+# measured without growth, and the layers of the routed nets are read too.
+check-floorplan-final: $(FLOORPLAN_DEF)
+	mkdir -p $(CHECKS_DIR)/floorplan
+	$(LAYOUT_ENV) CHECK_DEF=$(abspath $(FLOORPLAN_DEF)) CHECK_ROUTED=1 $(LAYPNR) -exit scripts/check_floorplan.tcl \
+	    > $(CHECKS_DIR)/floorplan/routed.log 2>&1; \
+	    $(call checked,$(CHECKS_DIR)/floorplan/routed.log,^FLOORPLAN PASS,^(pass|FAIL) |^[0-9]+ checks|^FLOORPLAN|ERROR)

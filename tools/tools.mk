@@ -17,7 +17,31 @@ ASAP7_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_DIR   := $(BUILD_DIR)/synth
 LAYOUT_DIR  := $(BUILD_DIR)/layout
 EQUIV_DIR   := $(BUILD_DIR)/equiv
+KEY_DIR     := $(BUILD_DIR)/keys
 NETLIST     := $(SYNTH_DIR)/$(TOP).v
+
+FUNC_CONSTRAINTS := constraints/prach_func.sdc constraints/clocks.tcl constraints/ports.tcl \
+                    constraints/derates.tcl constraints/crossings.tcl
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+
+# A stage is redone when its key file is newer than its result. The key is
+# taken at parse time from the content of the stage's inputs, its tool's
+# version and the key of the stage before it, and its file is rewritten only
+# when it changes, so the dates of sources never decide. Versions are asked
+# once and handed to sub-makes.
+ifndef GATESYN_VERSION
+GATESYN_VERSION := $(shell $(GATESYN) --version)
+endif
+ifndef LAYPNR_VERSION
+LAYPNR_VERSION := $(shell $(LAYPNR) --version)
+endif
+export GATESYN_VERSION LAYPNR_VERSION
+
+# $(call stage_key,stage,texts,input files)
+stage_key = $(or $(shell bash scripts/stage_key.sh $(KEY_DIR)/$(1).key '$(strip $(2))' $(3)),$(error no key for stage $(1)))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -27,7 +51,12 @@ NETLIST     := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(NETLIST)
 
-$(NETLIST): tools/synth.tcl $(RTL_FILES) constraints/prach_func.sdc constraints/clocks.tcl constraints/ports.tcl constraints/derates.tcl constraints/crossings.tcl
+# The tables package is keyed by its generator, because make rewrites the
+# package only after the keys have been taken.
+KEY_synth := $(call stage_key,synth,$(GATESYN_VERSION), \
+                 tools/synth.tcl $(filter-out $(TABLES_PACKAGE),$(RTL_FILES)) $(TABLES_GENERATOR) $(FUNC_CONSTRAINTS))
+
+$(NETLIST): $(KEY_DIR)/synth.key | $(TABLES_PACKAGE)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(TOP) $(SYNTH_DIR) constraints/prach_func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-046|PROOF-001" $(SYNTH_DIR)/synth.log
@@ -54,16 +83,22 @@ unit-synth:
 LAYOUT_ENV := RESULTS_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(NETLIST)) \
               PLACE_HOOK=$(abspath tools/hooks/place.tcl)
 
+# (stage, stage before, flow script, further inputs)
 define layout_stage
-$(LAYOUT_DIR)/$(1).odb: $(2) flow/$(3).tcl flow/settings.tcl $(4)
+KEY_$(1) := $$(call stage_key,$(1),$$(KEY_$(2)) $$(LAYPNR_VERSION),flow/$(3).tcl flow/settings.tcl $(4))
+RESULT_$(1) := $(LAYOUT_DIR)/$(1).odb
+
+$(LAYOUT_DIR)/$(1).odb: $(KEY_DIR)/$(1).key $$(RESULT_$(2))
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/$(3).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,$(NETLIST),floorplan,flow/macros.tcl flow/scan.tcl))
-$(eval $(call layout_stage,2_2_pdn,$(LAYOUT_DIR)/2_1_floorplan.odb,pdn,))
-$(eval $(call layout_stage,2_3_pins,$(LAYOUT_DIR)/2_2_pdn.odb,pins,))
-$(eval $(call layout_stage,3_place,$(LAYOUT_DIR)/2_3_pins.odb,place,flow/scan.tcl tools/hooks/place.tcl))
+RESULT_synth := $(NETLIST)
+
+$(eval $(call layout_stage,2_1_floorplan,synth,floorplan,flow/macros.tcl flow/scan.tcl $(FUNC_CONSTRAINTS)))
+$(eval $(call layout_stage,2_2_pdn,2_1_floorplan,pdn,))
+$(eval $(call layout_stage,2_3_pins,2_2_pdn,pins,$(FUNC_CONSTRAINTS)))
+$(eval $(call layout_stage,3_place,2_3_pins,place,flow/scan.tcl tools/hooks/place.tcl $(FUNC_CONSTRAINTS)))
 
 # Each stage writes its DEF beside its database
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
@@ -87,10 +122,12 @@ FINAL_DIR   := $(BUILD_DIR)/final
 VIEWS_DIR   := $(BUILD_DIR)/views
 FINAL       := $(FINAL_DIR)/$(TOP)
 
-$(eval $(call layout_stage,4_cts,$(LAYOUT_DIR)/3_place.odb,cts,))
-$(eval $(call layout_stage,5_route,$(LAYOUT_DIR)/4_cts.odb,route,))
+$(eval $(call layout_stage,4_cts,3_place,cts,flow/scan.tcl $(FUNC_CONSTRAINTS)))
+$(eval $(call layout_stage,5_route,4_cts,route,$(FUNC_CONSTRAINTS)))
 
-$(FINAL).odb: $(LAYOUT_DIR)/5_route.odb flow/eco.tcl flow/settings.tcl
+KEY_final := $(call stage_key,final,$(KEY_5_route) $(LAYPNR_VERSION),flow/eco.tcl flow/settings.tcl $(FUNC_CONSTRAINTS))
+
+$(FINAL).odb: $(KEY_DIR)/final.key $(LAYOUT_DIR)/5_route.odb
 	mkdir -p $(FINAL_DIR)
 	$(LAYOUT_ENV) FINAL_DIR=$(abspath $(FINAL_DIR)) $(LAYPNR) -exit flow/eco.tcl > $(LAYOUT_DIR)/6_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_eco.log; exit 1; }
 	grep "^eco:" $(LAYOUT_DIR)/6_eco.log
@@ -106,35 +143,10 @@ route: $(LAYOUT_DIR)/5_route.odb
 final: $(FINAL).odb
 
 # ------------------------------------------------------------------------------
-# Hand-off views
+# Equivalence of the placed and final netlists with the RTL
 # ------------------------------------------------------------------------------
 
-# Constraints of both modes, then each corner in a session of its own
-VIEW_ENV := $(LAYOUT_ENV) FINAL_DIR=$(abspath $(FINAL_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
-
-define view_session
-$(VIEWS_DIR)/$(1): $(FINAL).odb flow/views.tcl flow/settings.tcl
-	mkdir -p $(VIEWS_DIR)
-	VIEW=$(2) $(VIEW_ENV) $(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(2).log; exit 1; }
-endef
-
-$(eval $(call view_session,$(TOP)_ss.lib,slow))
-$(eval $(call view_session,$(TOP)_ff.lib,fast))
-$(eval $(call view_session,$(TOP)_func.sdc,func))
-$(eval $(call view_session,$(TOP)_shift.sdc,shift))
-
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-views: $(addprefix $(VIEWS_DIR)/$(TOP),_ss.lib _ff.lib _func.sdc _shift.sdc .gds)
-	ls -l $(VIEWS_DIR)
-
-# ------------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
-# ------------------------------------------------------------------------------
-
-.PHONY: equiv
+.PHONY: equiv equiv-final
 
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real equivalence folder with its inputs one folder below.
@@ -147,12 +159,20 @@ EQUIV_FILL := -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))
               -e 's|@REFERENCE@|inputs/reference.v|; s|@BOXES@|inputs/reference.v.boxes|; s|@HINTS@|inputs/hints|'
 NO_SCAN_OUT := -e 's/^\(\s*\)output \(\[15:0\] \)\?scan_out\b/\1wire \2scan_out/' -e 's/\bscan_out,\s*//; s/,\s*scan_out\s*)/)/'
 
-equiv: $(LAYOUT_DIR)/3_place.odb tools/eqcheck.yaml
-	rm -rf $(EQUIV_DIR)/inputs
-	mkdir -p $(EQUIV_DIR)/inputs
+equiv:       PROOF_NETLIST := $(LAYOUT_DIR)/3_place.v
+equiv:       PROOF_DIR     := $(EQUIV_DIR)
+equiv-final: PROOF_NETLIST := $(FINAL).v
+equiv-final: PROOF_DIR     := $(BUILD_DIR)/equiv_final
+
+equiv: $(LAYOUT_DIR)/3_place.v
+equiv-final: $(FINAL).v
+
+equiv equiv-final: tools/eqcheck.yaml
+	rm -rf $(PROOF_DIR)/inputs
+	mkdir -p $(PROOF_DIR)/inputs
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	    -o $(EQUIV_DIR)/inputs/reference.v --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
-	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
-	sed $(NO_SCAN_OUT) $(LAYOUT_DIR)/3_place.v > $(EQUIV_DIR)/inputs/placed.v
-	sed $(EQUIV_FILL) -e 's|@NETLIST@|inputs/placed.v|' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; grep "Verdict" equiv.log; exit $$status
+	    -o $(PROOF_DIR)/inputs/reference.v --findings $(PROOF_DIR)/findings.txt $(RTL_FILES) > $(PROOF_DIR)/reference.log 2>&1
+	cp -r $(SYNTH_DIR)/hints $(PROOF_DIR)/inputs/hints
+	sed $(NO_SCAN_OUT) $(PROOF_NETLIST) > $(PROOF_DIR)/inputs/netlist.v
+	sed $(EQUIV_FILL) -e 's|@NETLIST@|inputs/netlist.v|' tools/eqcheck.yaml > $(PROOF_DIR)/job.yaml
+	cd -P $(PROOF_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; grep "Verdict" equiv.log; exit $$status

@@ -1,0 +1,73 @@
+# ==============================================================================
+# views.mk : hand-off views of prach
+# ==============================================================================
+
+# Included by the Makefile after tools.mk, whose layout variables it uses.
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+.PHONY: views readback
+
+VIEW_ENV := $(LAYOUT_ENV) FINAL_DIR=$(abspath $(FINAL_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+            VIEWS_HOOK=$(abspath tools/hooks/views.tcl)
+
+# One session a view: the abstract with both netlists, each mode's
+# constraints, then each corner's parasitics and timing model
+define view_session
+KEY_views_$(2) := $$(call stage_key,views_$(2),$$(KEY_final) $$(LAYPNR_VERSION),flow/views.tcl flow/settings.tcl tools/hooks/views.tcl $(3))
+
+$(addprefix $(VIEWS_DIR)/$(TOP),$(1)) &: $(KEY_DIR)/views_$(2).key $(FINAL).odb
+	mkdir -p $(VIEWS_DIR)
+	VIEW=$(2) $(VIEW_ENV) $(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(2).log; exit 1; }
+	grep -E "^\[WARNING LPN" $(VIEWS_DIR)/$(2).log || true
+endef
+
+MODE_SDC_FILES := constraints/clocks.tcl constraints/ports.tcl constraints/derates.tcl constraints/crossings.tcl
+
+$(eval $(call view_session,.lef _physical.v _logic.v,abstract,))
+$(eval $(call view_session,_func.sdc,func,constraints/prach_func.sdc $(MODE_SDC_FILES)))
+$(eval $(call view_session,_shift.sdc,shift,constraints/prach_shift.sdc $(MODE_SDC_FILES)))
+$(eval $(call view_session,_ss.lib _ss.spef,slow,constraints/prach_func.sdc $(MODE_SDC_FILES)))
+$(eval $(call view_session,_ff.lib _ff.spef,fast,constraints/prach_func.sdc $(MODE_SDC_FILES)))
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _physical.v _logic.v _func.sdc _shift.sdc \
+                  _ss.lib _ff.lib _ss.spef _ff.spef)
+
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+# ------------------------------------------------------------------------------
+# Read-back of the views by a parent
+# ------------------------------------------------------------------------------
+
+# Each corner is timed in two sessions of their own, first the block from its
+# netlist, parasitics and constraints, then a parent that holds the block as
+# its abstract and timing model. The parent's session compares the two, and
+# fails on a missing or unreadable view, a pin off its edge, an open layer,
+# a port that the model does not time, a miss, or an optimistic model.
+READBACK_DIR := $(BUILD_DIR)/readback
+READBACK_ENV := RESULTS_DIR=$(abspath $(READBACK_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+                READBACK_DIR=$(abspath $(READBACK_DIR))
+
+define readback_session
+KEY_readback_$(1)_$(2) := $$(call stage_key,readback_$(1)_$(2),$$(KEY_final) $$(LAYPNR_VERSION),flow/readback.tcl flow/settings.tcl tests/cases/prach_parent.v)
+
+$(READBACK_DIR)/$(1)_$(2).txt: $(KEY_DIR)/readback_$(1)_$(2).key $(3)
+	mkdir -p $(READBACK_DIR)
+	rm -f $$@
+	READBACK_CORNER=$(1) READBACK_SIDE=$(2) $(READBACK_ENV) $(LAYPNR) -exit flow/readback.tcl \
+	    > $(READBACK_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(READBACK_DIR)/$(1)_$(2).log; exit 1; }
+	test -s $$@
+endef
+
+$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),block,$(addprefix $(VIEWS_DIR)/$(TOP),.gds _physical.v _logic.v _func.sdc _shift.sdc _$(corner).spef))))
+$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),parent,$(addprefix $(VIEWS_DIR)/$(TOP),.lef _$(corner).lib) $(READBACK_DIR)/$(corner)_block.txt)))
+
+readback: $(READBACK_DIR)/ss_parent.txt $(READBACK_DIR)/ff_parent.txt
+	cat $^
