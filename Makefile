@@ -8,11 +8,18 @@ BUILD_DIR  ?= build
 SIGNOFF    ?= signoff
 CONFIG     := signoff/prach.toml
 
+# Cores of each sign-off run, since the machine is shared
+SIGNOFF_CORES ?= 4
+
+TABLES_PACKAGE   := rtl/prach_tables_pkg.sv
+TABLES_GENERATOR := scripts/gen_tables.py
+
 include tools/tools.mk
+include tools/views.mk
 include tools/sim.mk
 include tools/checks.mk
 
-.PHONY: all test check-tables function early signoff signoff-timing clean
+.PHONY: all test check-tables function early signoff signoff-run release signoff-timing clean
 
 all: place
 
@@ -20,11 +27,13 @@ all: place
 # Generated tables
 # ------------------------------------------------------------------------------
 
-rtl/prach_tables_pkg.sv: scripts/gen_tables.py
-	$(PYTHON) scripts/gen_tables.py
+KEY_tables := $(call stage_key,tables,,$(TABLES_GENERATOR))
+
+$(TABLES_PACKAGE): $(KEY_DIR)/tables.key
+	$(PYTHON) $(TABLES_GENERATOR)
 
 check-tables:
-	$(PYTHON) scripts/gen_tables.py --check
+	$(PYTHON) $(TABLES_GENERATOR) --check
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -32,11 +41,11 @@ check-tables:
 
 # Lock, design rules, the bench, its coverage and its mutants on the RTL
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 # Constraints and taps on the placed design
 early: $(LAYOUT_DIR)/3_place.def
-	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early
 
 test: check-tables function place check-floorplan equiv early
 
@@ -53,12 +62,19 @@ GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CELL_GDS     := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
+ifndef KLAYOUT_VERSION
+KLAYOUT_VERSION := $(shell $(KLAYOUT) -v)
+endif
+export KLAYOUT_VERSION
+
+KEY_gds := $(call stage_key,gds,$(KEY_final) $(KLAYOUT_VERSION),)
+
 # The technology file names its LEFs relative to the DEF's folder, so it is
 # written there. The SRAMs have no layout and stay empty cells.
-$(FINAL).gds: $(FINAL).def
+$(FINAL).gds: $(KEY_DIR)/gds.key $(FINAL).def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(FINAL_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL_DIR)
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(abspath $<) \
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(abspath $(FINAL).def) \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
 	    -rd tech_file=$(abspath $(FINAL_DIR))/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
@@ -74,18 +90,32 @@ picture: $(FINAL).def
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole run, from synthesis to GDS, then the project's own checks on the
-# final layout. Both always run, and the target fails if either does.
+# The whole run, from synthesis to GDS, then the sign-off command and each
+# project check on the final layout. Every part runs even when another has
+# failed, and the target fails with the names of those that did.
+SIGNOFF_PARTS := signoff-run xcheck-rtl xcheck-netlist scan-chains stall-broadcast vt-share \
+                 check-floorplan-final equiv-final readback
+FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
+                 TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
+
 signoff: $(FINAL).gds views
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D layout=$(FINAL) || status=1; \
-	$(MAKE) project-checks XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
-	    TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def || status=1; \
-	exit $$status
+	failed=; \
+	for part in $(SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory $$part $(FINAL_INPUTS) || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
+
+signoff-run: $(FINAL).gds
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --out $(BUILD_DIR)/signoff/$(TOP)
+
+# The release bars on the same layout, after a whole sign-off run
+release: $(FINAL).gds
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release
 
 # Timing groups only, between layouts
 signoff-timing: $(FINAL).def
-	$(SIGNOFF) run $(CONFIG) -D layout=$(FINAL) --only slack,electrical,clocks --out $(BUILD_DIR)/signoff/timing
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --only slack,electrical,clocks --out $(BUILD_DIR)/signoff/timing
 
 clean:
 	rm -rf $(BUILD_DIR)/*

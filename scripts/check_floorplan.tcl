@@ -1,16 +1,18 @@
 # ==============================================================================
-# check_floorplan.tcl : placed prach against its floorplan and scan targets
+# check_floorplan.tcl : floorplan and scan targets of placed or routed prach
 # ==============================================================================
 
-# Reads the placed DEF named by CHECK_DEF with the flow's settings, prints one
-# line a check and exits 1 if any fails.
+# Reads the DEF named by CHECK_DEF with the flow's settings, prints one line a
+# check and exits 1 if any fails. The DEF is a placed one unless CHECK_ROUTED
+# is 1.
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 foreach file $lef_files { read_lef $file }
 read_def $::env(CHECK_DEF)
 
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
 set failed 0
 set checked 0
 
@@ -38,12 +40,21 @@ set die_height [um [$die dy]]
 expect [expr {abs($die_width / $die_height - 4.0) < 0.001}] \
     [format "outline %.3f x %.3f um is 4:1" $die_width $die_height]
 
+proc is_fill {master} {
+    foreach pattern $::fill_cells {
+        if {[string match $pattern [$master getName]]} { return 1 }
+    }
+    return 0
+}
+
+# Fillers and decaps of the routed design count as free core area
 set cell_area  0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[is_fill $master]} continue
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
@@ -56,9 +67,14 @@ set placed    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set projected [expr {100.0 * ($cell_area * $tree_growth + $macro_area) / $core_area}]
 expect [expr {abs(100.0 * $target_utilization - $specified_utilization) < 1e-6}] \
     "flow sizes the core for $specified_utilization% utilization"
-expect [expr {abs($projected - $specified_utilization) <= 1.0}] \
-    [format "utilization %.1f%% placed, %.1f%% with the tree and hold growth, within 1 of %.0f%%" \
-        $placed $projected $specified_utilization]
+if {$routed} {
+    expect [expr {abs($placed - $specified_utilization) <= 1.0}] \
+        [format "utilization %.1f%% routed, within 1 of %.0f%%" $placed $specified_utilization]
+} else {
+    expect [expr {abs($projected - $specified_utilization) <= 1.0}] \
+        [format "utilization %.1f%% placed, %.1f%% with the tree and hold growth, within 1 of %.0f%%" \
+            $placed $projected $specified_utilization]
+}
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -303,5 +319,40 @@ foreach bterm [$block getBTerms] {
 }
 expect [expr {[llength $high_pins] == 0}] "signal pins at most on $top_signal, supply pins on M9: [lrange $high_pins 0 5]"
 
+# Layers of the routed nets, from the NETS section of the DEF
+if {$routed} {
+    set wired_nets 0
+    set wire_seen 0
+    set layer_uses {}
+    set in_nets 0
+    set def [open $::env(CHECK_DEF)]
+    while {[gets $def line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS } $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        if {[regexp {^\s*- } $line]} { set wire_seen 0 }
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) +(\S+)} $line] {
+            dict incr layer_uses $layer
+            if {!$wire_seen} { incr wired_nets; set wire_seen 1 }
+        }
+    }
+    close $def
+    set top_allowed [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+    set above {}
+    foreach layer [lsort [dict keys $layer_uses]] {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {$tech_layer eq "NULL" || [$tech_layer getRoutingLevel] > $top_allowed} { lappend above $layer }
+    }
+    expect [expr {$wired_nets > 0}] "$wired_nets routed nets in the DEF"
+    expect [expr {$wired_nets > 0 && [llength $above] == 0}] \
+        "routed nets use [lsort [dict keys $layer_uses]], none above M7: $above"
+}
+
 puts "$checked checks, $failed failed"
-if {$failed} { exit 1 }
+if {$failed} {
+    puts "FLOORPLAN FAIL"
+    exit 1
+}
+puts "FLOORPLAN PASS"
