@@ -135,27 +135,209 @@ an inverted output, and a pattern is inverted at each flop along a chain. Chains
 14 hold 433 or 434 flops and chain 15 holds 213 (run 011). In functional use ``scan_en`` and
 ``scan_in`` are held at 0.
 
-7 Hand-off views
-================
+7 Hand-off
+==========
 
-The Makefile builds the views listed below from the signed-off database.
+7.1 Views
+---------
 
-==================  =========================================================
-View                Contents
-==================  =========================================================
-GDS                 Full layout, macros merged
-Abstract LEF        Outline, pins, obstructions and supply pins
-Liberty SS          Port timing at 0.63 V, 100 C
-Liberty FF          Port timing at 0.77 V, 0 C
-Netlist             Final Verilog netlist with scan chains
-SPEF                Parasitics of the routed design
-SDC                 Constraints of modes ``func`` and ``shift``
-==================  =========================================================
+``make views`` writes every view below into ``build/views`` from the final
+database, and ``make signoff`` builds them before the sign-off run. None of
+them is kept in the repository. The abstract with both netlists, each mode's
+constraints, and each corner's model and parasitics are written in tool
+sessions of their own. The views are listed in the following table.
 
-Each Liberty view is written with its corner alone loaded, and the fast view
-carries fast clock-to-output times for hold checks at the parent. The SRAM
-macros are the PDK's placeholder memories, with timing and power views at
-the typical corner only. Every figure that depends on them is therefore an
-estimate. This covers the timing arcs through SRAM paths, the power, the
-static drop and the macro area. The bit-exact reference model and the specifications are delivered with the
-views.
+.. list-table::
+   :header-rows: 1
+   :widths: 17 37 12 34
+
+   * - File
+     - Content and how it is built
+     - Corner or mode
+     - Left out
+   * - ``prach.gds``
+     - Full layout, streamed from the final DEF with the cells' GDS
+     - all
+     - The SRAMs are empty cells, because the PDK's placeholder memories
+       have no layout.
+   * - ``prach.lef``
+     - Abstract: the outline, 323 signal pins, ``VDD`` and ``VSS`` as 27 M9
+       straps each, and every layer from M1 to M9 blocked over the whole
+       outline
+     - all
+     - Inner shapes and antenna figures
+   * - ``prach_ss.lib``
+     - Timing model: setup and hold at each input, clock-to-output and
+       reset arcs, clock insertion, pin loads and limits, minimum period
+     - SS, ``func``
+     - Mode ``shift``, power, exceptions given with ``-to`` or
+       ``-through``, and the 5% derate on delay arcs (section 7.2)
+   * - ``prach_ff.lib``
+     - As ``prach_ss.lib``
+     - FF, ``func``
+     - As ``prach_ss.lib``
+   * - ``prach_logic.v``
+     - Netlist of the 46,156 logic cells and SRAMs, clock tree and scan
+       chains included, for simulation and timing
+     - all
+     - Fill, decap and tap cells (57,821), supply connections
+   * - ``prach_physical.v``
+     - Netlist of every placed cell with its ``VDD`` and ``VSS``
+       connections, for LVS and power analysis at the parent
+     - all
+     - Nothing
+   * - ``prach_ss.spef``
+     - Parasitics of every routed signal net, extracted with the platform's
+       rules
+     - SS
+     - Supply nets
+   * - ``prach_ff.spef``
+     - As ``prach_ss.spef``. The PDK has one set of extraction rules, so both
+       files hold the same resistance and capacitance.
+     - FF
+     - Supply nets
+   * - ``prach_func.sdc``
+     - Constraints as sign-off reads them, with every value resolved
+     - ``func``
+     - Nothing
+   * - ``prach_shift.sdc``
+     - As ``prach_func.sdc``
+     - ``shift``
+     - Nothing
+
+Each timing model is written with its corner alone loaded, because with both
+corners loaded the writer gives the fast model the slow clock-to-output
+times, which would hide hold misses at the parent. The models are written without the port
+drivers of the constraints, because the writer would add the clock port's
+driver to every arc. The SDC views name no library in ``set_driving_cell``,
+so that a timer takes the driver from the corner that it times. In them
+each port budget counts from a register clock pin (``-reference_pin``)
+chosen because its clock arrives nearest the mean at both corners.
+
+The SRAM macros are the PDK's placeholder memories, with timing and power
+views at the typical corner only. Every figure that depends on them is
+therefore an estimate: the SRAM paths inside the block, and with them the
+models' minimum period, as well as power, static drop and macro area. No
+port arc passes an SRAM, since every stream port has a register next to
+its pin. The bit-exact reference model and the specifications are
+delivered with the views.
+
+7.2 Timing at the parent
+------------------------
+
+The parent times an instance from its abstract and timing model, with its
+clocks propagated. The port budgets count from the mean clock arrival at the
+block's registers, so the neighbours that drive and receive the ports must
+be clocked that much after the block's clock pin. The arrival at the
+reference register of the SDC views is given below (run 013). A neighbour
+that launches into the block is timed with the late arrival for setup and
+the early one for hold, and a neighbour that captures from it the other way
+round.
+
+=========  ==========  =========================  =========================
+Clock      Corner      Early arrival (ps)         Late arrival (ps)
+=========  ==========  =========================  =========================
+``clk``    SS          256.9                      303.8
+``clk``    FF          156.5                      182.8
+``hclk``   SS          86.4                       102.6
+``hclk``   FF          51.8                       60.8
+=========  ==========  =========================  =========================
+
+The models carry the block's 5% derate in their setup and hold checks but not
+in their clock-to-output and reset arcs. The parent therefore applies the
+derates of the constraints (0.95 early and 1.05 late on cell delays) to the
+instance. The writer also leaves out every exception given with ``-to`` or
+``-through``, and warns of it. In this block those are the bounds between
+``clk`` and ``hclk``, which end inside the block and reach no port.
+
+Of the 323 signal pins, 24 have no arc. ``clk`` and ``hclk`` are the clock
+pins, ``test_mode`` and ``scan_en`` are constant in ``func``, and
+``ahb_hresp`` is tied low. ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
+``ahb_hwdata[31:16]`` reach no register, because transfers are word-wide, bit
+1 of ``ahb_htrans`` alone marks a transfer, and no writable field lies above
+bit 15.
+
+``make readback`` checks the views as a parent reads them, at SS and at FF,
+and ``make signoff`` runs it with the project's checks because it takes a few
+seconds. The block is first timed from ``prach_logic.v``, its SPEF and
+``prach_func.sdc``. A wrapper netlist (``tests/cases/prach_parent.v``) then
+holds one instance as its abstract and model, constrained by the same SDC
+view with the neighbours clocked as in the table above. The check fails on a
+missing or unreadable view, a pin off its edge, a layer not blocked, a port
+that is timed in the block but not through the model, a negative slack, or a
+model that gives more than 5 ps of slack beyond the block's own. The worst
+slack of each port group in run 013 is listed below.
+
+==========================  ========  ==============  ==============
+Ports                       Check     Block (ps)      Parent (ps)
+==========================  ========  ==============  ==============
+``spec_*`` inputs           SS setup  81.1            81.2
+                            FF hold   50.3            50.2
+``spec_tready``             SS setup  201.6           188.3
+                            FF hold   54.8            47.1
+``res_tdata``,              SS setup  244.0           230.7
+``res_tvalid``              FF hold   27.3            19.8
+``res_tready``              SS setup  53.1            53.2
+                            FF hold   52.3            52.2
+``ahb_*`` inputs            SS setup  1,729.3         1,730.0
+                            FF hold   39.1            38.4
+``ahb_*`` outputs           SS setup  1,502.6         1,494.6
+                            FF hold   67.7            64.7
+==========================  ========  ==============  ==============
+
+Inputs agree within 1 ps. Outputs read 3 to 13 ps worse through the model,
+because the parent cannot credit the clock path that the launching register
+shares with the reference register inside the block (12.8 ps on ``res_*`` at
+SS). Timed without that credit, the block gives the parent's figures within
+1.3 ps.
+
+7.3 What the parent provides
+----------------------------
+
+The parent keeps the conditions under which the block was signed off. They
+are listed below. The figures of each row are given in the section named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Condition
+   * - Clocks
+     - ``clk`` at 1105.92 MHz and ``hclk`` at 250 MHz, both 100 MHz in
+       shift (section 3). The block was closed with 27 ps of setup and 8 ps
+       of hold uncertainty on ``clk``, and 120 ps and 8 ps on ``hclk``.
+       Source jitter and the skew between the neighbours' registers and the
+       block's reference register must fit within them.
+   * - Port budgets
+     - The time that the parent may take outside each port, counted from
+       the mean clock arrival at the block's registers. North edge: 400 ps
+       ahead of the ``spec_*`` inputs and 450 ps behind ``spec_tready``.
+       South edge: 360 ps behind ``res_tdata`` and ``res_tvalid``, 500 ps
+       ahead of ``res_tready``, and 1.8 ns on ``hclk`` at every ``ahb_*``
+       port. West edge: 40% of their chain's period at the scan ports.
+       Drivers and loads are those of the Murchison-PRACH specification,
+       section 10.3.
+   * - Static drop
+     - The block's share is 2% of the supply on each rail, measured from
+       its bump sites, and run 011 used 1.46% on ``VDD`` and 1.05% on
+       ``VSS``. Those figures rest on the SRAMs' typical views, so the
+       margin is not lent to the parent, whose own drop to the sites must
+       fit within the chip's limit less 2%.
+   * - Bump sites
+     - The sites and pads of section 5, on the block's M9 straps. Each rail
+       has 27 straps, 1.6 um wide at a 10.8 um pitch, joined through M8 and
+       M7 to the grid below.
+   * - Routing layers
+     - The block routes signals on M1 to M7 and power on M8 and M9, and
+       leaves no layer free over its outline. The parent routes no wire
+       across it and reaches its pins only at the edges.
+   * - Four instances
+     - The four copies share one supply, each through its own bump sites,
+       and draw about 4 x 50.2 mW at the typical corner (run 011, an
+       estimate). Each copy gets its own branch of the ``clk`` tree,
+       balanced to its own neighbours as in section 7.2. No path runs
+       between copies. Placed side by side at a pitch of 302.4 um (seven
+       site pitches of 43.2 um), the copies keep every site on one grid and
+       leave 8.64 um at each west edge for the 38 west pins, which lie on M4
+       between 2.1 and 71.3 um from the bottom edge.

@@ -4,38 +4,76 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set_thread_count 8
+set_thread_count 4
 set view      $::env(VIEW)
 set final_dir $::env(FINAL_DIR)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
+# The final database, then the settings of the layout program for views
+proc read_final_database {} {
+    read_db $::final_dir/$::design_top.odb
+    if {[info exists ::env(VIEWS_HOOK)]} { source $::env(VIEWS_HOOK) }
+}
+
 # ------------------------------------------------------------------------------
-# Constraints of one mode (func, shift)
+# Abstract and netlists
 # ------------------------------------------------------------------------------
 
-# Written without the tree, so that port delays count from the clock ports
-# as the parent sees them
-if {$view in {func shift}} {
+# The parent routes nothing across the block, so every layer in use is
+# blocked over the whole outline and only the pins stay open.
+if {$view eq "abstract"} {
     load_libraries
-    read_db $final_dir/$design_top.odb
-    read_sdc $project_dir/constraints/prach_$view.sdc
-    write_sdc -no_timestamp $views_dir/${design_top}_$view.sdc
+    read_final_database
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
+    write_verilog -include_pwr_gnd $views_dir/${design_top}_physical.v
+    write_verilog -remove_cells [list $tap_master {*}$fill_cells] $views_dir/${design_top}_logic.v
     exit
 }
 
 # ------------------------------------------------------------------------------
-# Timing at one corner (slow, fast)
+# Constraints of one mode (func, shift)
 # ------------------------------------------------------------------------------
 
-# Each corner has a session of its own: with both loaded, the fast view took
-# the slow clock-to-output times, which hides hold misses at the parent.
+# Written behind the tree with both corners loaded, so that each port budget
+# counts from a register whose clock arrives near the mean at every corner,
+# exactly as sign-off reads the committed file.
+if {$view in {func shift}} {
+    load_corner_libraries
+    read_final_database
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    set ::clock_tree_built 1
+    read_sdc $project_dir/constraints/prach_$view.sdc
+    set_propagated_clock [all_clocks]
+    set sdc_file $views_dir/${design_top}_$view.sdc
+    write_sdc -no_timestamp $sdc_file
+
+    # The writer names the slow library in every set_driving_cell, which the
+    # fast corner lacks. The name is taken out, so that a timer takes the
+    # driver from the corner that it times.
+    set channel [open $sdc_file]
+    set text [read $channel]
+    close $channel
+    regsub -all {set_driving_cell -library \S+ } $text {set_driving_cell } text
+    set channel [open $sdc_file w]
+    puts -nonewline $channel $text
+    close $channel
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics and timing model of one corner (slow, fast)
+# ------------------------------------------------------------------------------
+
+# Each corner has a session of its own, because with both corners loaded the
+# model writer gives the fast model the slow clock-to-output times, which
+# would hide hold misses at the parent.
 set process [dict get $timing_corners $view]
 foreach file [corner_liberty_files $process] { read_liberty $file }
-read_db $final_dir/$design_top.odb
+read_final_database
 
-# The timing model would add the clock ports' driving cell to every arc, so
-# the drivers of the functional constraints are left out here.
+# The model writer adds the clock port's driving cell to every arc, so the
+# drivers of the functional constraints are dropped in this session only.
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 load_constraints
@@ -46,12 +84,3 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $views_dir/${design_top}_$suffix.spef
 read_spef $views_dir/${design_top}_$suffix.spef
 write_timing_model -library_name ${design_top}_$suffix $views_dir/${design_top}_$suffix.lib
-
-# ------------------------------------------------------------------------------
-# Abstract and netlist
-# ------------------------------------------------------------------------------
-
-if {$view eq "slow"} {
-    write_abstract_lef $views_dir/$design_top.lef
-    write_verilog -remove_cells [list $tap_master {*}$fill_cells] $views_dir/$design_top.v
-}

@@ -31,4 +31,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS  Hold W
 010  010_outline_sram_pins       routed, final       +5.8 flow       0    +4.7 flow      0         0    11,169 um2 (53.7%)
 011  011_full_signoff            whole sign-off run  +55.0           0    +10.7          0         0    11,169 um2 (53.7%)
 012  012_clock_trunk             sign-off timing     +66.7           0    +11.3          0         0    11,463 um2 (55.2%)
+013  013_views_readback          views read back     \-              \-   \-             \-        \-   \-
 ===  ==========================  ==================  ==============  ===  =============  ========  ===  ==================

@@ -1,0 +1,323 @@
+# ==============================================================================
+# readback.tcl : port timing of prach read back from its views
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count 4
+set corner       $::env(READBACK_CORNER)
+set side         $::env(READBACK_SIDE)
+set views_dir    $::env(VIEWS_DIR)
+set readback_dir $::env(READBACK_DIR)
+set process      [string toupper $corner]
+set table_file   $readback_dir/${corner}_$side.txt
+
+# A view that is missing or empty stops the session before anything is read
+proc view_file {suffix} {
+    set file $::views_dir/$::design_top$suffix
+    if {![file isfile $file] || [file size $file] == 0} {
+        error "readback: view $file is missing or empty"
+    }
+    return $file
+}
+
+# ------------------------------------------------------------------------------
+# Port groups
+# ------------------------------------------------------------------------------
+
+set port_groups {
+    spec_in     input  {spec_tdata[*] spec_tvalid spec_tlast spec_tuser}
+    spec_tready output {spec_tready}
+    res_out     output {res_tdata[*] res_tvalid}
+    res_tready  input  {res_tready}
+    ahb_in      input  {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}
+    ahb_out     output {ahb_hrdata[*] ahb_hreadyout ahb_hresp ahb_irq}
+    reset_in    input  {rst_n hresetn}
+    scan_in     input  {scan_in[*]}
+    scan_out    output {scan_out[*]}
+}
+
+# Worst slack in ps of the paths that start (inputs) or end (outputs) at the
+# ports, or "none" where no constrained path does
+proc worst_slack {direction ports delay} {
+    set end [expr {$direction eq "input" ? "-from" : "-to"}]
+    set worst none
+    foreach path [find_timing_paths $end $ports -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "none" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Ports through which at least one constrained path runs
+proc timed_ports {} {
+    set timed {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {VDD VSS}} continue
+        set end [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        if {[llength [find_timing_paths $end $port -path_delay max]]} { lappend timed $name }
+    }
+    lsort $timed
+}
+
+# Worst slack of each group and check, then the timed ports, one a line
+proc port_figures {} {
+    set lines {}
+    foreach {group direction patterns} $::port_groups {
+        set ports [get_ports $patterns]
+        foreach delay {max min} {
+            lappend lines [list slack $group $delay [worst_slack $direction $ports $delay]]
+        }
+    }
+    foreach name [timed_ports] { lappend lines [list timed $name] }
+    return $lines
+}
+
+# The constraints of the mode view, joined where the writer broke a line
+proc sdc_commands {file} {
+    set channel [open $file]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    lmap line [split $text \n] { if {[regexp {^\s*(#|$)} $line]} continue; set line }
+}
+
+# ==============================================================================
+# Block: the netlist, its parasitics and its mode constraints
+# ==============================================================================
+
+if {$side eq "block"} {
+    set netlist_file [view_file _logic.v]
+    set spef_file    [view_file _$corner.spef]
+    set sdc_file     [view_file _func.sdc]
+
+    # Views that no timer reads here must still be there
+    foreach suffix {.gds _physical.v _shift.sdc} { view_file $suffix }
+
+    foreach file $lef_files { read_lef $file }
+    foreach file [corner_liberty_files $process] { read_liberty $file }
+    read_verilog $netlist_file
+    link_design $design_top
+    read_spef $spef_file
+    read_sdc $sdc_file
+
+    set out [open $table_file.part w]
+
+    # Clock arrival, early and late, at the register that each budget counts
+    # from. The parent clocks its neighbours of the block this late.
+    foreach command [sdc_commands $sdc_file] {
+        if {![regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} \
+                $command -> clock pin]} continue
+        if {[info exists reference($clock)]} continue
+        set reference($clock) $pin
+        with_output_to_variable arrivals { report_arrival -digits 3 [get_pins $pin] }
+        if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrivals -> early late]} {
+            error "readback: no rising clock arrival at $pin"
+        }
+        puts $out [list reference $clock $early $late $pin]
+    }
+
+    puts $out [join [port_figures] \n]
+    close $out
+
+    # The shift constraints are read last, only to show that they load
+    read_sdc [view_file _shift.sdc]
+    file rename -force $table_file.part $table_file
+    exit
+}
+
+# ==============================================================================
+# Parent: the abstract and the timing model under a wrapper
+# ==============================================================================
+
+set lef_file    [view_file .lef]
+set lib_file    [view_file _$corner.lib]
+set sdc_file    [view_file _func.sdc]
+set block_file  $readback_dir/${corner}_block.txt
+set parent_file $project_dir/tests/cases/prach_parent.v
+
+# Technology, the abstract, the RVT buffers that model the port drivers, and
+# the timing model
+read_lef [lindex $lef_files 0]
+read_lef $lef_file
+read_liberty [lsearch -inline -glob [corner_liberty_files $process] *INVBUF_RVT*]
+read_liberty $lib_file
+read_verilog $parent_file
+link_design prach_parent
+
+set failures {}
+
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+
+# Every signal pin on the edge that the floorplan gives its interface
+set master [[ord::get_db] findMaster $design_top]
+if {$master eq "NULL"} { error "readback: $lef_file holds no $design_top" }
+set width  [$master getWidth]
+set height [$master getHeight]
+set pins 0
+foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    incr pins
+    set box [$mterm getBBox]
+    if {[$box yMax] == $height} {
+        set edge north
+    } elseif {[$box yMin] == 0} {
+        set edge south
+    } elseif {[$box xMin] == 0} {
+        set edge west
+    } elseif {[$box xMax] == $width} {
+        set edge east
+    } else {
+        set edge inside
+    }
+    switch -glob $name {
+        spec_*  { set wanted north }
+        res_*   { set wanted south }
+        ahb_*   { set wanted south }
+        default { set wanted west }
+    }
+    if {$edge ne $wanted} { lappend failures "pin $name on the $edge edge, not the $wanted" }
+    if {[llength [get_lib_pins -quiet */$design_top/$name]] == 0} {
+        lappend failures "pin $name has no port in $lib_file"
+    }
+}
+
+# Obstructions over the whole outline on every routing layer the block uses
+set blocked {}
+foreach obstruction [$master getObstructions] {
+    set layer [[$obstruction getTechLayer] getName]
+    if {[$obstruction xMin] == 0 && [$obstruction yMin] == 0 \
+            && [$obstruction xMax] == $width && [$obstruction yMax] == $height} {
+        lappend blocked $layer
+    }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    if {$layer ni $blocked} { lappend failures "layer $layer not blocked over the outline" }
+}
+puts [format "readback: abstract %.2f x %.2f um, %d signal pins, blocked %s" \
+    [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $pins [lsort -unique $blocked]]
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The block's figures, from a session of its own on the same corner
+if {![file isfile $block_file]} { error "readback: $block_file is missing" }
+set channel [open $block_file]
+set block_lines [split [string trim [read $channel]] \n]
+close $channel
+
+# The mode view's clocks, exceptions, drivers, loads and derates hold as
+# written. The derates matter because the model carries the block's own in
+# its setup and hold checks but not in its clock-to-output and combinational
+# arcs. Those on the SRAMs name cells that the parent does not have. The
+# budgets count from a register inside the block, which the parent cannot
+# see, so each clock gets a virtual twin for the neighbours of the block,
+# clocked as late as that register.
+set neighbours {}
+foreach line $block_lines {
+    if {[lindex $line 0] eq "reference"} {
+        lassign $line - clock early late
+        dict set neighbours $clock [list $early $late]
+    }
+}
+set dropped {}
+foreach command [sdc_commands $sdc_file] {
+    switch -glob -- $command {
+        "current_design *" -
+        "set_timing_derate * \\[get_lib_cells *" {
+            lappend dropped [lindex [split $command] 0]
+        }
+        "set_input_delay *" -
+        "set_output_delay *" {
+            if {![regexp {^(.*)-clock \[get_clocks \{(\S+)\}\](.*)-reference_pin \[get_pins \{\S+\}\](.*)$} \
+                    $command -> head clock middle tail]} {
+                error "readback: no reference pin in '$command'"
+            }
+            eval "$head-clock \[get_clocks ${clock}_neighbour\]$middle$tail"
+        }
+        "create_clock *" {
+            eval $command
+            regexp {\-name (\S+) \-period (\S+)} $command -> clock period
+            create_clock -name ${clock}_neighbour -period $period
+            lassign [dict get $neighbours $clock] early late
+            set_clock_latency -source -early $early [get_clocks ${clock}_neighbour]
+            set_clock_latency -source -late $late [get_clocks ${clock}_neighbour]
+        }
+        "set_clock_uncertainty *" {
+            eval $command
+            lset command end [lindex $command end]_neighbour
+            eval $command
+        }
+        default {
+            eval $command
+        }
+    }
+}
+puts "readback: constraints read, left out [lsort -unique $dropped]"
+
+# ------------------------------------------------------------------------------
+# Comparison with the block
+# ------------------------------------------------------------------------------
+
+set parent_lines [port_figures]
+set block_timed {}
+foreach line $block_lines {
+    switch [lindex $line 0] {
+        slack { dict set block_slack [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+        timed { lappend block_timed [lindex $line 1] }
+    }
+}
+set parent_timed {}
+foreach line $parent_lines {
+    switch [lindex $line 0] {
+        slack { dict set parent_slack [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+        timed { lappend parent_timed [lindex $line 1] }
+    }
+}
+
+# The parent must see no miss at the ports, and the model must not promise
+# more than the block keeps. The allowance covers the rounding of the model's
+# tables.
+set allowance 5.0
+set report [open $table_file.part w]
+puts $report [format "%-12s %-5s %10s %10s %10s" group check block parent difference]
+foreach {group direction patterns} $port_groups {
+    foreach delay {max min} {
+        set block  [dict get $block_slack $group $delay]
+        set parent [dict get $parent_slack $group $delay]
+        set check  [expr {$delay eq "max" ? "setup" : "hold"}]
+        if {"none" in [list $block $parent]} {
+            set difference -
+            if {$block ne $parent} { lappend failures "$group $check timed on one side only" }
+        } else {
+            if {$parent < 0} { lappend failures "$group $check misses by [format %.1f [expr {-$parent}]] ps" }
+            if {$parent > $block + $allowance} { lappend failures "$group $check through the model is optimistic" }
+            set difference [format %.1f [expr {$parent - $block}]]
+            set block      [format %.1f $block]
+            set parent     [format %.1f $parent]
+        }
+        puts $report [format "%-12s %-5s %10s %10s %10s" $group $check $block $parent $difference]
+    }
+}
+
+set lost [lmap name $block_timed { if {$name in $parent_timed} continue; set name }]
+set gained [lmap name $parent_timed { if {$name in $block_timed} continue; set name }]
+foreach name $lost { lappend failures "port $name timed in the block but not through the model" }
+puts $report "ports timed: [llength $block_timed] in the block, [llength $parent_timed] through the model"
+if {[llength $gained]} { puts $report "timed through the model only: $gained" }
+foreach failure $failures { puts $report "FAIL $failure" }
+close $report
+
+set channel [open $table_file.part]
+puts [read $channel]
+close $channel
+
+if {[llength $failures]} {
+    error "readback: [llength $failures] failures at $process"
+}
+file rename -force $table_file.part $table_file
+puts "readback: $process views read back"
