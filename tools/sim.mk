@@ -6,7 +6,7 @@ POPPY       ?= poppy
 SIM_DIR     := $(BUILD_DIR)/sim
 UNIT_BENCHES := $(patsubst tests/unit/%.f,%,$(wildcard tests/unit/*.f))
 BENCH_FILES := $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-BENCH_RUNS  := workload backpressure pause resets reset_cdc config saturation zones framing occasions random
+BENCH_RUNS  := workload backpressure pause resets reset_cdc config saturation zones framing occasions random ahb_reset
 SEED        ?= 1
 
 .PHONY: units bench $(addprefix unit-,$(UNIT_BENCHES)) $(addprefix bench-,$(BENCH_RUNS))
