@@ -76,7 +76,8 @@
       "+test=zones",
       "+test=framing",
       "+test=occasions",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=ahb_reset +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

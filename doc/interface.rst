@@ -188,12 +188,8 @@ beat. It is low in the following cases.
 - Before the first START after reset, and from the last beat of an occasion
   until the next START arms the ingest, because the buffer holds one
   occasion.
-- In every second running cycle while the block is armed. A phase register
-  toggles at every edge at which the ingest runs, counting from the end of
-  the core reset, and holds during a stall. ``spec_tready`` can be high only
-  while this register is 0. Because START does not restart the rhythm,
-  ``spec_tready`` first rises in the first or the second cycle after the
-  ingest is armed.
+- In every second running cycle while the block is armed, as set out below
+  the list.
 - During a stall. If ``res_tready`` is sampled low at edge ``n``, a beat can
   still be accepted at edge ``n + 1``, and ``spec_tready`` is low from edge
   ``n + 1`` until the stall ends (specification, section 5). PAUSE acts in
@@ -203,6 +199,36 @@ beat. It is low in the following cases.
 
 ``spec_tready`` can fall while ``spec_tvalid`` is low or high, and the source
 must hold its beat until it is accepted.
+
+The rhythm of acceptance is set by a phase register in the ingest. The
+register is held at 0 while the core is in reset, including the release edge,
+which is the second ``clk`` edge after ``rst_n`` rises. After that it toggles
+at every ``clk`` edge at which the ingest runs, and it holds at the edges that
+a stall holds. ``spec_tready`` can be 1 only in a cycle that follows an edge
+which left the register at 0. Counting the release edge as running edge 0,
+``spec_tready`` can therefore be 1 only after running edges 2, 4, 6 and so
+on, and a beat can be accepted only at running edges 3, 5, 7 and so on. Only
+a core reset restarts the count. START, the end of an occasion, a framing
+error and an AHB reset leave it running.
+
+The following table shows the first cycles after a core reset, with
+``res_tready`` held at 1, PAUSE clear, and a START that arms the ingest at
+running edge 40 or at running edge 41 (the arming edge ``a``).
+
+==================  ==============  ======================================
+Running edge        Phase after it  ``spec_tready`` after it
+==================  ==============  ======================================
+0 (release)         0               0, core in reset until this edge
+1 to ``a - 1``      1, 0, 1, ...    0, ingest not armed
+40 (``a`` even)     0               1, first beat accepted at edge 41
+41 (``a`` odd)      1               0, first beat accepted at edge 43
+then                alternates      1 after each even edge until the
+                                    occasion is complete
+==================  ==============  ======================================
+
+In general ``spec_tready`` rises in the cycle after the arming edge if that
+edge is an even running edge, and one cycle later if it is odd. Edges held by
+a stall are not counted, because the register holds at them.
 
 The sweep of an occasion holds the buffer until DONE, and the next occasion
 needs a START of its own after that. An occasion that begins before then waits
@@ -766,5 +792,11 @@ address or resource. Where the order is free, both outcomes are listed.
        its captured configuration. BUSY reads 1 after release until the sweep
        ends. If DONE comes during the reset it is lost, and BUSY then reads 0
        with DONE 0.
+   * - START written in a transfer that is in its data phase when
+       ``hresetn`` falls, or whose address phase ends during the AHB reset
+     - The write is made at the first edge after release, on the
+       configuration after reset, and the START is handled as in
+       section 6.2. If CORE_RESET still reads 1 at that edge, as it can when
+       both resets end together, START_ERR is set instead.
    * - Status event while the AHB domain is in reset
      - Lost.

@@ -83,8 +83,8 @@ module prach_tb;
   logic [63:0]  res_tdata;
   logic         res_tvalid;
   logic         res_tready = 1'b1;
-  logic         ahb_hsel = 1'b0;
-  logic [11:0]  ahb_haddr = '0;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
   logic [1:0]   ahb_htrans = 2'b00;
   logic         ahb_hwrite = 1'b0;
   logic [2:0]   ahb_hsize = HSIZE_WORD;
@@ -94,6 +94,12 @@ module prach_tb;
   logic         ahb_hresp;
   logic         ahb_irq;
   logic [15:0]  scan_out;
+
+  // The interconnect has its own reset, so that this block's AHB reset can
+  // be pulsed alone while the master and the other slave go on
+  logic         bus_resetn = 1'b0;
+  logic [15:0]  bus_haddr = '0;
+  logic         bus_hready;
 
   prach dut (
     .clk           (clk),
@@ -114,7 +120,7 @@ module prach_tb;
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (bus_hready),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
@@ -316,35 +322,174 @@ module prach_tb;
   end
 
   // ===========================================================================
+  // Acceptance phase of the spectrum stream
+  // ===========================================================================
+
+  // The phase is 0 after the release edge of the core reset and toggles at
+  // every edge at which the ingest runs. The held edges are rebuilt from
+  // res_tready through the stall port and region registers. A write that can
+  // set PAUSE ends the check until a core reset that begins with PAUSE clear,
+  // because the bench cannot time the PAUSE crossing.
+  bit            phase_known = 1'b0;
+  bit            phase_model = 1'b0;
+  bit            pause_possible = 1'b0;
+  int            pause_quiet = 1000;
+  bit            stall_port_model = 1'b0;
+  bit            stall_region_model = 1'b0;
+  int            release_edges = 0;
+  longint        phase_checked = 0;
+
+  always @(posedge clk) begin
+    if (phase_known && spec_tready === 1'b1) begin
+      phase_checked++;
+      if (checks_on && phase_model) fail("spec_tready is high in the odd cycle of the acceptance phase");
+    end
+
+    if (rst_n !== 1'b1 || release_edges < 2) begin
+      phase_model        = 1'b0;
+      stall_port_model   = 1'b0;
+      stall_region_model = 1'b0;
+      phase_known        = (rst_n === 1'b1) && pause_quiet >= 8;
+    end
+    else begin
+      if (!stall_region_model) phase_model = !phase_model;
+      stall_region_model = stall_port_model;
+      stall_port_model   = res_tready !== 1'b1;
+    end
+    release_edges = (rst_n !== 1'b1) ? 0 : (release_edges < 2) ? release_edges + 1 : 2;
+    if (pause_possible) begin
+      phase_known = 1'b0;
+      pause_quiet = 0;
+    end
+    else if (pause_quiet < 1000) begin
+      pause_quiet++;
+    end
+  end
+
+  // ===========================================================================
+  // AHB-Lite interconnect and memory slave
+  // ===========================================================================
+
+  localparam int OWNER_NONE   = 0;
+  localparam int OWNER_BLOCK  = 1;
+  localparam int OWNER_MEMORY = 2;
+
+  logic [31:0]   bus_hrdata;
+  logic          bus_hresp;
+  logic          memory_select;
+  logic          memory_hreadyout;
+  logic [31:0]   memory_hrdata;
+  int            data_owner = OWNER_NONE;
+  logic          block_data_phase = 1'b0;
+
+  assign ahb_hsel      = bus_haddr[15:12] == 4'h0;
+  assign ahb_haddr     = bus_haddr[11:0];
+  assign memory_select = bus_haddr[15:12] == MEMORY_BASE[15:12];
+
+  // HREADY comes from the slave that owns the data phase, and is 1 while the
+  // interconnect is in reset
+  assign bus_hready = (bus_resetn !== 1'b1)         ? 1'b1 :
+                      (data_owner == OWNER_BLOCK)  ? ahb_hreadyout :
+                      (data_owner == OWNER_MEMORY) ? memory_hreadyout : 1'b1;
+  assign bus_hrdata = (data_owner == OWNER_BLOCK)  ? ahb_hrdata :
+                      (data_owner == OWNER_MEMORY) ? memory_hrdata : 32'h0;
+  assign bus_hresp  = (data_owner == OWNER_BLOCK)  ? ahb_hresp : 1'b0;
+
+  always @(posedge hclk) begin
+    if (bus_resetn !== 1'b1) begin
+      data_owner       <= OWNER_NONE;
+      block_data_phase <= 1'b0;
+    end
+    else if (bus_hready === 1'b1) begin
+      data_owner       <= ahb_hsel ? OWNER_BLOCK : (memory_select ? OWNER_MEMORY : OWNER_NONE);
+      block_data_phase <= ahb_hsel & ahb_htrans[1];
+    end
+  end
+
+  // Memory slave of 1,024 words. Half of its transfers get one to three wait states.
+  logic [31:0]   memory_words[1024];
+  logic [31:0]   memory_shadow[1024];
+  logic          memory_phase = 1'b0;
+  logic          memory_write = 1'b0;
+  logic [9:0]    memory_address = '0;
+  int            memory_wait = 0;
+  int            memory_draw = 0;
+  int unsigned   memory_state = 1;
+
+  initial begin
+    for (int word = 0; word < 1024; word++) begin
+      memory_words[word]  = 32'h0;
+      memory_shadow[word] = 32'h0;
+    end
+  end
+
+  assign memory_hreadyout = !memory_phase || memory_wait == 0;
+  assign memory_hrdata    = (memory_phase && !memory_write) ? memory_words[memory_address] : 32'h0;
+
+  always @(posedge hclk) begin
+    if (bus_resetn !== 1'b1) begin
+      memory_phase <= 1'b0;
+      memory_wait  <= 0;
+    end
+    else if (bus_hready === 1'b1) begin
+      if (memory_phase && memory_write) memory_words[memory_address] = ahb_hwdata;
+      memory_draw     = random_range(memory_state, 0, 5);
+      memory_phase   <= memory_select & ahb_htrans[1];
+      memory_write   <= ahb_hwrite;
+      memory_address <= bus_haddr[11:2];
+      memory_wait    <= (memory_draw < 3) ? 0 : memory_draw - 2;
+    end
+    else if (memory_wait > 0) begin
+      memory_wait <= memory_wait - 1;
+    end
+  end
+
+  // ===========================================================================
   // AHB-Lite master
   // ===========================================================================
 
-  // Queue entry: write [47], size [46:44], address [43:32], write data
-  logic [47:0]   ahb_queue[$];
+  bus_item_t     ahb_queue[$];
   logic [31:0]   ahb_data[$];
-  logic [47:0]   ahb_address_item = '0;
-  logic [47:0]   ahb_data_item = '0;
+  bus_item_t     ahb_address_item = '0;
+  bus_item_t     ahb_data_item = '0;
   bit            ahb_address_busy = 1'b0;
   bit            ahb_data_busy = 1'b0;
   logic          ahb_ready_edge = 1'b0;
   logic [31:0]   ahb_rdata_edge = '0;
   longint        hclk_edge_cycle = 0;
+  longint        hclk_edges = 0;
   longint        ahb_done_cycle = 0;
+  longint        data_phase_from = 0;
   int            ahb_up_edges = 0;
   int            ahb_down_edges = 0;
+  bit            block_in_reset = 1'b0;
   logic          irq_last = 1'b0;
   longint        irq_rise_cycle = 0;
 
-  always @(posedge hclk) begin
-    ahb_ready_edge  = ahb_hreadyout;
-    ahb_rdata_edge  = ahb_hrdata;
-    hclk_edge_cycle = cycle;
+  // Edges that end the address and data phase of each transfer
+  bit            transfer_logging = 1'b0;
+  bus_item_t     logged_item[$];
+  longint        logged_address_end[$];
+  longint        logged_data_end[$];
+  logic [31:0]   logged_data[$];
 
+  always @(posedge hclk) begin
+    ahb_ready_edge  = bus_hready;
+    ahb_rdata_edge  = bus_hrdata;
+    hclk_edge_cycle = cycle;
+    hclk_edges++;
+
+    // The reset synchronizer holds the domain until the second edge after the rise
+    block_in_reset = hresetn !== 1'b1 || ahb_up_edges < 2;
     if (checks_on) begin
-      if (ahb_hresp !== 1'b0) fail($sformatf("ahb_hresp is %b, expected OKAY", ahb_hresp));
+      if (bus_hresp !== 1'b0) fail($sformatf("ahb_hresp is %b, expected OKAY", bus_hresp));
       if ($isunknown(ahb_irq)) fail("ahb_irq is unknown");
-      if (hresetn === 1'b0 && ahb_hreadyout !== 1'b0) fail("ahb_hreadyout is high during the AHB reset");
-      if (hresetn === 1'b1 && ahb_up_edges >= 2 && ahb_hreadyout !== 1'b1) fail("ahb_hreadyout is low outside the AHB reset");
+      if (block_data_phase && block_in_reset && ahb_hreadyout !== 1'b0) begin
+        fail("ahb_hreadyout is high in the data phase of a transfer to the block during the AHB reset");
+      end
+      if (!(block_data_phase && block_in_reset) && ahb_hreadyout !== 1'b1) begin
+        fail($sformatf("ahb_hreadyout is %b outside the data phase of a transfer to the block during the AHB reset", ahb_hreadyout));
+      end
       if (ahb_down_edges >= 1 && ahb_irq !== 1'b0) fail("ahb_irq is high during the AHB reset");
     end
     ahb_up_edges   = (hresetn === 1'b1) ? ahb_up_edges + 1 : 0;
@@ -357,35 +502,48 @@ module prach_tb;
   always @(negedge hclk) begin
     if (ahb_ready_edge === 1'b1) begin
       if (ahb_data_busy) begin
-        ahb_data_busy = 1'b0;
+        ahb_data_busy  = 1'b0;
         ahb_done_cycle = hclk_edge_cycle;
-        if (ahb_data_item[47]) begin
+        if (ahb_data_item.write) begin
           ahb_data.push_back(32'h0);
+          if (ahb_data_item.address == 16'(REG_CTRL) && !ahb_data_item.data[1] && hresetn === 1'b1) pause_possible = 1'b0;
+          if (ahb_data_item.address[15:12] == MEMORY_BASE[15:12]) memory_shadow[ahb_data_item.address[11:2]] = ahb_data_item.data;
         end
         else begin
-          if (checks_on && $isunknown(ahb_rdata_edge)) fail($sformatf("read of 0x%03h returned %h", ahb_data_item[43:32], ahb_rdata_edge));
+          if (checks_on && $isunknown(ahb_rdata_edge)) fail($sformatf("read of 0x%04h returned %h", ahb_data_item.address, ahb_rdata_edge));
+          if (ahb_data_item.address[15:12] == MEMORY_BASE[15:12] && ahb_rdata_edge !== memory_shadow[ahb_data_item.address[11:2]]) begin
+            fail($sformatf("memory read of 0x%04h returned 0x%08h, expected 0x%08h", ahb_data_item.address, ahb_rdata_edge,
+                           memory_shadow[ahb_data_item.address[11:2]]));
+          end
           ahb_data.push_back(ahb_rdata_edge);
+        end
+        if (transfer_logging) begin
+          logged_item.push_back(ahb_data_item);
+          logged_address_end.push_back(data_phase_from);
+          logged_data_end.push_back(hclk_edges);
+          logged_data.push_back(ahb_data_item.write ? ahb_data_item.data : ahb_rdata_edge);
         end
       end
       if (ahb_address_busy) begin
         ahb_address_busy = 1'b0;
         ahb_data_busy    = 1'b1;
         ahb_data_item    = ahb_address_item;
-        ahb_hwdata       = ahb_address_item[47] ? ahb_address_item[31:0] : 32'h0;
+        data_phase_from  = hclk_edges;
+        ahb_hwdata       = ahb_address_item.write ? ahb_address_item.data : 32'h0;
       end
     end
 
+    // The address stays on the bus after the last transfer
     if (!ahb_address_busy && ahb_queue.size() > 0) begin
       ahb_address_item = ahb_queue.pop_front();
       ahb_address_busy = 1'b1;
-      ahb_hsel         = 1'b1;
       ahb_htrans       = 2'b10;
-      ahb_hwrite       = ahb_address_item[47];
-      ahb_hsize        = ahb_address_item[46:44];
-      ahb_haddr        = ahb_address_item[43:32];
+      ahb_hwrite       = ahb_address_item.write;
+      ahb_hsize        = ahb_address_item.size;
+      bus_haddr        = ahb_address_item.address;
+      if (ahb_address_item.write && ahb_address_item.address == 16'(REG_CTRL) && ahb_address_item.data[1]) pause_possible = 1'b1;
     end
     else if (!ahb_address_busy) begin
-      ahb_hsel   = 1'b0;
       ahb_htrans = 2'b00;
       ahb_hwrite = 1'b0;
     end
@@ -401,12 +559,22 @@ module prach_tb;
     #(0.1 * clk_period);
   endtask
 
-  function automatic void ahb_write(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size = HSIZE_WORD);
-    ahb_queue.push_back({1'b1, size, address, data});
+  function automatic void ahb_write(input logic [15:0] address, input logic [31:0] data, input logic [2:0] size = HSIZE_WORD);
+    bus_item_t item;
+    item.write   = 1'b1;
+    item.size    = size;
+    item.address = address;
+    item.data    = data;
+    ahb_queue.push_back(item);
   endfunction
 
-  function automatic void ahb_read(input logic [11:0] address);
-    ahb_queue.push_back({1'b0, HSIZE_WORD, address, 32'h0});
+  function automatic void ahb_read(input logic [15:0] address);
+    bus_item_t item;
+    item.write   = 1'b0;
+    item.size    = HSIZE_WORD;
+    item.address = address;
+    item.data    = 32'h0;
+    ahb_queue.push_back(item);
   endfunction
 
   task automatic ahb_run();
@@ -501,8 +669,9 @@ module prach_tb;
   task automatic ahb_reset(input logic level);
     hresetn = level;
     if (!level) begin
-      irq_enable = 1'b0;
-      pause_set  = 1'b0;
+      irq_enable     = 1'b0;
+      pause_set      = 1'b0;
+      pause_possible = 1'b0;
     end
   endtask
 
@@ -1037,9 +1206,34 @@ module prach_tb;
     logic [31:0] perf_before[3];
     logic [31:0] status;
     longint      accepted_before;
+    longint      checked_before;
 
     watchdog = 60000;
     set_irq(1'b1);
+
+    // Core resets of 25 and 26 cycles, 120 cycles apart. The phase of the
+    // two-cycle acceptance starts again at each release, so spec_tready
+    // rises an even number of edges after each of them.
+    cfg = make_config(1, 20, 1, 13, default_shift(1), 32'h0A00, 1);
+    ahb_data.delete();
+    queue_config();
+    ahb_run();
+    for (int trial = 0; trial < 3; trial++) begin
+      core_reset(1'b0);
+      tick(25 + trial % 2);
+      core_reset(1'b1);
+      tick(30);
+      ahb_write(REG_CTRL, ctrl_value(1'b1));
+      checked_before = phase_checked;
+      tick(90);
+      if (!phase_known || phase_checked == checked_before) fail($sformatf("resets: spec_tready never rose after core reset %0d", trial));
+    end
+    core_reset(1'b0);
+    tick(25);
+    core_reset(1'b1);
+    tick(40);
+    check_status(ST_STICKY | ST_BUSY | ST_ARMED | ST_CORE_RESET, ST_ABORT, "resets: armed block reset three times");
+    write_reg(REG_STATUS, ST_ABORT);
 
     // Core reset during accumulation, with spec_tvalid high
     cfg = make_config(2, 20, 1, 13, default_shift(2), 32'h0A00, 1);
@@ -1215,10 +1409,19 @@ module prach_tb;
   localparam int RESET_BOTH = 2;
 
   bit            start_at_release = 1'b0;
+  bit            start_caught = 1'b0;
+
+  // A START not yet complete when hresetn falls
+  function automatic bit start_pending();
+    if (ahb_data_busy && ahb_data_item.write && ahb_data_item.address == 16'(REG_CTRL) && ahb_data_item.data[0] &&
+        !(ahb_ready_edge === 1'b1 && hclk_edges > data_phase_from)) return 1'b1;
+    return ahb_address_busy && ahb_address_item.write && ahb_address_item.address == 16'(REG_CTRL) && ahb_address_item.data[0];
+  endfunction
 
   // Asserted at a random point of the clk cycle, released after exactly the minimum
   task automatic minimum_reset(input int variant);
     #(random_real(test_state, 0.0, 0.85) * clk_period);
+    start_caught = (variant != RESET_CORE) && start_pending();
     if (variant != RESET_AHB) core_reset(1'b0);
     if (variant != RESET_CORE) ahb_reset(1'b0);
     #(RESET_MIN_NS);
@@ -1236,7 +1439,82 @@ module prach_tb;
     compute(PREDICT);
     sweep_predicted = predicted.size();
     ahb_write(REG_CTRL, ctrl_value(1'b1));
-    while (!ahb_data_busy || ahb_data_item[43:32] != REG_CTRL) tick(1);
+    while (!ahb_data_busy || ahb_data_item.address != 16'(REG_CTRL)) tick(1);
+  endtask
+
+  // Core reset 0 to 9 hclk cycles after the last result beat, so that the
+  // reset flag reaches the AHB side before, with and after the fall of BUSY.
+  // STATUS is read on every hclk cycle. BUSY first reads 0 at read b,
+  // CORE_RESET first reads 1 at read c, and ABORT must be set for c - b up to
+  // 1 and clear from 3 on.
+  task automatic abort_window();
+    logic [31:0] status;
+    longint      anchor_edge;
+    longint      done_edge;
+    longint      reset_edge;
+    longint      busy_edge;
+    longint      flag_edge;
+    longint      gap;
+    int          gap_one;
+    int          gap_late;
+    string       what;
+
+    gap_one  = 0;
+    gap_late = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      what    = $sformatf("reset_cdc: core reset %0d hclk cycles after the last result", offset);
+      cfg.tag = offset;
+      start_sweep(what);
+      send_occasion(0, 0);
+      while (stream_accepted < occasion_target || expected.size() > 0) begin
+        tick(1);
+        if (cycle - stream_last_cycle > timeout_of(cfg)) begin
+          fail($sformatf("%s: %0d result beats never came", what, expected.size()));
+          finish_bench();
+        end
+      end
+
+      logged_item.delete();
+      logged_address_end.delete();
+      logged_data_end.delete();
+      logged_data.delete();
+      transfer_logging = 1'b1;
+      anchor_edge = hclk_edges;
+      reset_edge  = -1;
+      while (reset_edge < 0 || hclk_edges < reset_edge + 14) begin
+        if (ahb_queue.size() == 0) ahb_read(REG_STATUS);
+        @(posedge hclk);
+        #0.5;
+        if (reset_edge < 0 && hclk_edges >= anchor_edge + offset) begin
+          core_reset(1'b0);
+          reset_edge = hclk_edges;
+        end
+        if (reset_edge >= 0 && hclk_edges == reset_edge + 5) core_reset(1'b1);
+      end
+      ahb_run();
+      transfer_logging = 1'b0;
+
+      busy_edge = -1;
+      flag_edge = -1;
+      done_edge = -1;
+      foreach (logged_data[index]) begin
+        if (done_edge < 0 && logged_data[index][1]) done_edge = logged_data_end[index];
+        if (busy_edge < 0 && !logged_data[index][0]) busy_edge = logged_data_end[index];
+        if (flag_edge < 0 && logged_data[index][7]) flag_edge = logged_data_end[index];
+      end
+      gap = flag_edge - busy_edge;
+      read_reg(REG_STATUS, status);
+      if (busy_edge < 0 || flag_edge < 0) fail($sformatf("%s: BUSY never read 0 or CORE_RESET never read 1", what));
+      else if (!status[1] && !status[6]) fail($sformatf("%s: neither DONE nor ABORT, STATUS 0x%03h", what, status));
+      else if (gap <= 1 && !status[6]) fail($sformatf("%s: CORE_RESET read 1 %0d reads after BUSY read 0, but no ABORT", what, gap));
+      else if (gap >= 3 && status[6]) fail($sformatf("%s: CORE_RESET read 1 %0d reads after BUSY read 0, but ABORT", what, gap));
+      if (gap == 1) gap_one++;
+      if (gap >= 3) gap_late++;
+      note($sformatf("%s: DONE read at %0d, BUSY 0 at %0d, CORE_RESET 1 at %0d, ABORT %b", what, done_edge - anchor_edge,
+                     busy_edge - anchor_edge, flag_edge - anchor_edge, status[6]));
+      write_reg(REG_STATUS, ST_STICKY);
+    end
+    if (gap_one == 0 || gap_late == 0) fail($sformatf("reset_cdc: core resets %0d at one read and %0d later than two reads after BUSY fell", gap_one, gap_late));
   endtask
 
   task automatic test_reset_cdc();
@@ -1255,7 +1533,7 @@ module prach_tb;
     variant_name[RESET_CORE] = "core reset";
     variant_name[RESET_AHB]  = "AHB reset";
     variant_name[RESET_BOTH] = "both resets";
-    watchdog = 400000;
+    watchdog = 500000;
     cfg = make_config(1, 33, 1, 0, default_shift(1), 32'h0A00, 0);
     add_preamble(33, 0, 4.0, 0.07);
     compute(BUILD);
@@ -1307,9 +1585,16 @@ module prach_tb;
           end
           RESET_AHB: begin
             if ((status & ST_STICKY & ~ST_START_ERR) != 0) fail($sformatf("%s: STATUS 0x%03h after an AHB reset", what, status));
-            if (!status[3]) begin
+            if (start_caught) begin
+              // Written after the release on the reset values, so the START at the release finds it in flight
+              note($sformatf("%s: START under way at the fall taken after the release", what));
+              if (!status[0] || !status[3]) fail($sformatf("%s: START under way at the fall, but STATUS 0x%03h", what, status));
+            end
+            else if (!status[3]) begin
               note($sformatf("%s: START at the release taken", what));
               if (!status[0]) fail($sformatf("%s: START at the release taken, but STATUS 0x%03h", what, status));
+            end
+            if (start_caught || !status[3]) begin
               saved = cfg;
               cfg = make_config(1, 1, 1, 0, 0, 32'h0A00, 0);
               expected.delete();
@@ -1328,7 +1613,21 @@ module prach_tb;
             end
           end
           default: begin
-            if ((status & (ST_STICKY | ST_BUSY | ST_ARMED | ST_CORE_RESET)) != 0) fail($sformatf("%s: STATUS 0x%03h, expected all clear", what, status));
+            // A START under way at the fall is written after the AHB release,
+            // and taken or refused as CORE_RESET still reads 1 or not
+            if (start_caught && status[0]) begin
+              note($sformatf("%s: START under way at the fall taken after the release", what));
+              if ((status & (ST_STICKY | ST_CORE_RESET)) != 0) fail($sformatf("%s: START taken, but STATUS 0x%03h", what, status));
+              saved = cfg;
+              cfg = make_config(1, 1, 1, 0, 0, 32'h0A00, 0);
+              expected.delete();
+              compute(PREDICT);
+              sweep_predicted = predicted.size();
+              cfg = saved;
+            end
+            else if ((status & (ST_STICKY | ST_BUSY | ST_ARMED | ST_CORE_RESET) & ~(start_caught ? ST_START_ERR : 32'h0)) != 0) begin
+              fail($sformatf("%s: STATUS 0x%03h, expected all clear", what, status));
+            end
           end
         endcase
         write_reg(REG_STATUS, ST_STICKY);
@@ -1377,6 +1676,8 @@ module prach_tb;
       check_status(ST_STICKY | ST_BUSY | ST_ARMED | ST_CORE_RESET, ST_ABORT, what);
       write_reg(REG_STATUS, ST_ABORT);
     end
+
+    abort_window();
 
     set_irq(1'b1);
     cfg.tag = 15;
@@ -1889,6 +2190,155 @@ module prach_tb;
   endtask
 
   // ===========================================================================
+  // ahb_reset: transfers addressed in each cycle of the AHB reset window
+  // ===========================================================================
+
+  // Offsets count hclk edges from the last edge before hresetn falls. A
+  // block transfer whose address phase ends at offset 0 has its data phase
+  // under way at the fall. hresetn is low for five edges (1 to 5), the
+  // synchronizer releases at offset 7 and offset 8 is the first cycle after
+  // the release.
+  localparam int WINDOW_FIRST = -1;
+  localparam int WINDOW_LAST  = 8;
+  localparam int RESET_EDGES  = 5;
+  localparam int RELEASE_END  = RESET_EDGES + 3;
+
+  // A memory write, two transfers to THRESH and three more memory transfers
+  task automatic ahb_reset_trial(input int target, input bit read_first, output int placed);
+    longint      fall_edge;
+    longint      issue_edge;
+    longint      offset;
+    longint      expected_end;
+    logic [31:0] before_value;
+    logic [31:0] write_value;
+    logic [31:0] register_value;
+    logic [15:0] memory_address;
+    bit          reset_seen;
+    string       what;
+
+    before_value   = 32'(random_range(test_state, 32'h0001, 32'h7FFF));
+    write_value    = 32'(random_range(test_state, 32'h8000, 32'hFFFF));
+    memory_address = MEMORY_BASE + 16'(random_range(test_state, 0, 1022) * 4);
+    what = $sformatf("ahb_reset: %s first, placed for offset %0d", read_first ? "read" : "write", target);
+    write_reg(REG_THRESH, before_value);
+
+    logged_item.delete();
+    logged_address_end.delete();
+    logged_data_end.delete();
+    logged_data.delete();
+    transfer_logging = 1'b1;
+
+    // Actions half a cycle after a falling hclk edge
+    @(negedge hclk);
+    #0.5;
+    fall_edge  = hclk_edges + 6;
+    issue_edge = fall_edge + target - 3;
+    while (hclk_edges <= fall_edge + RESET_EDGES) begin
+      if (hclk_edges == issue_edge) begin
+        ahb_write(memory_address, random_next(test_state));
+        if (read_first) begin
+          ahb_read(REG_THRESH);
+          ahb_write(REG_THRESH, write_value);
+        end
+        else begin
+          ahb_write(REG_THRESH, write_value);
+          ahb_read(REG_THRESH);
+        end
+        ahb_read(memory_address);
+        ahb_write(memory_address + 16'd4, random_next(test_state));
+        ahb_read(memory_address + 16'd4);
+      end
+      if (hclk_edges == fall_edge) ahb_reset(1'b0);
+      if (hclk_edges == fall_edge + RESET_EDGES) ahb_reset(1'b1);
+      @(negedge hclk);
+      #0.5;
+    end
+    ahb_run();
+    transfer_logging = 1'b0;
+    if (logged_item.size() != 6) begin
+      fail($sformatf("%s: %0d transfers completed, expected 6", what, logged_item.size()));
+      placed = WINDOW_FIRST - 1;
+      return;
+    end
+
+    // The memory is not held by this block, in reset or not
+    if (logged_address_end[0] != issue_edge + 2) begin
+      fail($sformatf("%s: memory address phase ended at offset %0d, expected %0d", what, logged_address_end[0] - fall_edge, issue_edge + 2 - fall_edge));
+    end
+
+    // Wait states up to the first edge after the release, and the register
+    // as it is after reset
+    placed         = int'(logged_address_end[1] - fall_edge);
+    register_value = before_value;
+    reset_seen     = 1'b0;
+    for (int index = 1; index <= 2; index++) begin
+      offset       = logged_address_end[index] - fall_edge;
+      expected_end = (offset >= 0 && offset < RELEASE_END) ? fall_edge + RELEASE_END : logged_address_end[index] + 1;
+      if (logged_data_end[index] != expected_end) begin
+        fail($sformatf("%s: %s addressed at offset %0d ended at offset %0d, expected %0d", what, logged_item[index].write ? "write" : "read",
+                       offset, logged_data_end[index] - fall_edge, expected_end - fall_edge));
+      end
+      if (logged_data_end[index] > fall_edge && !reset_seen) begin
+        register_value = 32'h0A00;
+        reset_seen     = 1'b1;
+      end
+      if (logged_item[index].write) register_value = write_value;
+      else if (logged_data[index] !== register_value) begin
+        fail($sformatf("%s: read addressed at offset %0d returned 0x%08h, expected 0x%08h", what, offset, logged_data[index], register_value));
+      end
+    end
+    if (!reset_seen) register_value = 32'h0A00;
+    check_reg(REG_THRESH, register_value, what);
+  endtask
+
+  task automatic test_ahb_reset();
+    bit covered[2][WINDOW_LAST - WINDOW_FIRST + 1];
+    int placed;
+    int attempts;
+    int trials;
+
+    watchdog = 60000;
+
+    // Writes to the memory at the offsets of this block's registers, ones in
+    // every bit, must leave the block at its reset values
+    ahb_data.delete();
+    for (int word = 0; word <= 12; word++) ahb_write(MEMORY_BASE + 16'(4 * word), 32'hFFFF_FFFF);
+    for (int word = 0; word <= 12; word++) ahb_read(MEMORY_BASE + 16'(4 * word));
+    ahb_run();
+    check_status(ST_STICKY | ST_BUSY | ST_ARMED | ST_CORE_RESET, 32'h0, "ahb_reset: memory writes at the register offsets");
+    check_reg(REG_CTRL,   32'h0,    "ahb_reset: memory write at the CTRL offset");
+    check_reg(REG_REPS,   32'h1,    "ahb_reset: memory write at the REPS offset");
+    check_reg(REG_ROOTS,  32'h0101, "ahb_reset: memory write at the ROOTS offset");
+    check_reg(REG_ZONE,   32'h0,    "ahb_reset: memory write at the ZONE offset");
+    check_reg(REG_SCALE,  32'h0,    "ahb_reset: memory write at the SCALE offset");
+    check_reg(REG_THRESH, 32'h0A00, "ahb_reset: memory write at the THRESH offset");
+    check_reg(REG_TAG,    32'h0,    "ahb_reset: memory write at the TAG offset");
+
+    trials = 0;
+    foreach (covered[order, index]) covered[order][index] = 1'b0;
+    for (int order = 0; order < 2; order++) begin
+      for (int target = WINDOW_FIRST; target <= WINDOW_LAST; target++) begin
+        attempts = 0;
+        while (!covered[order][target - WINDOW_FIRST] && attempts < 12) begin
+          ahb_reset_trial(target, order == 1, placed);
+          attempts++;
+          trials++;
+          if (placed >= WINDOW_FIRST && placed <= WINDOW_LAST) covered[order][placed - WINDOW_FIRST] = 1'b1;
+        end
+        if (!covered[order][target - WINDOW_FIRST]) fail($sformatf("ahb_reset: no %s addressed at offset %0d", (order == 1) ? "read" : "write", target));
+      end
+    end
+    note($sformatf("ahb_reset: %0d trials cover offsets %0d to %0d for a write and a read first", trials, WINDOW_FIRST, WINDOW_LAST));
+    check_status(ST_STICKY | ST_BUSY | ST_ARMED | ST_CORE_RESET, 32'h0, "ahb_reset: after the trials");
+
+    // The block still sweeps
+    set_irq(1'b1);
+    cfg = make_config(1, 9, 1, 13, default_shift(1), 32'h0A00, 6);
+    add_preamble(9, 3, 2.0, 0.06);
+    run_sweep("ahb_reset: sweep after the resets", 0);
+  endtask
+
+  // ===========================================================================
   // random: random legal configurations and preamble sets
   // ===========================================================================
 
@@ -1942,16 +2392,18 @@ module prach_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    test_state  = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
-    ready_state = test_state ^ 32'h5A5A_5A5A;
-    junk_state  = test_state ^ 32'h3C3C_C3C3;
-    noise_seed  = int'(seed) + 17;
+    test_state   = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    ready_state  = test_state ^ 32'h5A5A_5A5A;
+    junk_state   = test_state ^ 32'h3C3C_C3C3;
+    memory_state = test_state ^ 32'h0F0F_F0F0;
+    noise_seed   = int'(seed) + 17;
     note($sformatf("test %s, seed %0d", test_name, seed));
 
     // Both resets from the start; outputs are judged only once they have acted
     #40.0;
-    rst_n   = 1'b1;
-    hresetn = 1'b1;
+    rst_n      = 1'b1;
+    hresetn    = 1'b1;
+    bus_resetn = 1'b1;
     repeat (4) @(posedge hclk);
     tick(2);
     checks_on = 1'b1;
@@ -1968,12 +2420,14 @@ module prach_tb;
       "zones":        test_zones();
       "framing":      test_framing();
       "occasions":    test_occasions();
+      "ahb_reset":    test_ahb_reset();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     tick(20);
     if (expected.size() != 0) fail($sformatf("%0d expected result beats never came", expected.size()));
+    note($sformatf("acceptance phase checked in %0d cycles with spec_tready high", phase_checked));
     finish_bench();
   end
 

@@ -44,6 +44,20 @@ package prach_tb_pkg;
   localparam logic [31:0] ST_ARMED       = 32'h100;
   localparam logic [31:0] ST_STICKY      = 32'h07E;
 
+  // ===========================================================================
+  // Bus
+  // ===========================================================================
+
+  // This block decodes at 0x0000 and the memory slave at 0x1000
+  localparam logic [15:0] MEMORY_BASE    = 16'h1000;
+
+  typedef struct packed {
+    logic        write;
+    logic [2:0]  size;
+    logic [15:0] address;
+    logic [31:0] data;
+  } bus_item_t;
+
   localparam logic [2:0]  HSIZE_BYTE     = 3'b000;
   localparam logic [2:0]  HSIZE_HALF     = 3'b001;
   localparam logic [2:0]  HSIZE_WORD     = 3'b010;
