@@ -133,25 +133,19 @@ module prach_ahb_regs
   logic       access_word;
   logic [9:0] access_address;
 
-  always_ff @(posedge hclk) begin
-    if (hrst) begin
-      access_valid <= 1'b0;
-    end
-    else if (ahb_hready) begin
-      access_valid <= ahb_hsel & ahb_htrans[1];
-    end
-  end
-
+  // No reset here: another slave can complete the previous transfer while
+  // this domain is in reset, so an address phase to this block must still be
+  // taken and then held in its data phase until the release.
   always_ff @(posedge hclk) begin
     if (ahb_hready) begin
+      access_valid   <= ahb_hsel & ahb_htrans[1];
       access_write   <= ahb_hwrite;
       access_word    <= ahb_hsize == SIZE_WORD;
       access_address <= ahb_haddr[11:2];
     end
   end
 
-  // Transfers wait while the reset synchronizer holds the domain
-  assign ahb_hreadyout = ~hrst;
+  assign ahb_hreadyout = ~(access_valid & hrst);
   assign ahb_hresp     = 1'b0;
 
   // ===========================================================================
@@ -263,9 +257,11 @@ module prach_ahb_regs
     end
   end
 
-  // Held for the core from the request until the next START
+  // Held for the core from the request until the next START. A START held
+  // over the AHB reset meets every other register behind its reset, but this
+  // one has none, so its load waits for the release.
   always_ff @(posedge hclk) begin
-    if (write_start && config_valid && !start_refused) begin
+    if (write_start && config_valid && !start_refused && !hrst) begin
       held_config <= config_q;
     end
   end

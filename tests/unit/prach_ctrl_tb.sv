@@ -35,6 +35,9 @@ module prach_ctrl_tb;
   localparam logic [31:0] EVENTS   = 32'h7E;
   localparam logic [31:0] CTRL_RUN = 32'h5;
 
+  localparam config_t RESET_CFG = '{reps: 4'd1, root_first: 8'd1, root_count: 8'd1, ncs: 8'd0,
+                                    shift: 5'd0, factor: 16'h0A00, tag: 4'd0};
+
   int errors = 0;
 
   // ===========================================================================
@@ -72,7 +75,7 @@ module prach_ctrl_tb;
   // Device
   // ===========================================================================
 
-  logic        ahb_hsel = 1'b0;
+  logic        ahb_hsel;
   logic [11:0] ahb_haddr = '0;
   logic [1:0]  ahb_htrans = 2'b00;
   logic        ahb_hwrite = 1'b0;
@@ -105,8 +108,103 @@ module prach_ctrl_tb;
   logic [63:0] result_data;
   logic        peak_done;
 
-  // Single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // ===========================================================================
+  // Interconnect and second slave
+  // ===========================================================================
+
+  // The address decodes to this block or to a second slave, which inserts
+  // random wait states. The response comes from the slave of the data phase,
+  // as the AHB-Lite multiplexor does, so ahb_hready follows the second slave
+  // whenever a transfer to it is in its data phase. The second slave is not
+  // reset with hresetn.
+  localparam int OTHER_WAIT_MAX = 3;
+
+  logic bus_other = 1'b0;
+  logic data_phase_other = 1'b1;
+  logic block_data_phase = 1'b0;
+  logic other_hreadyout;
+  int   other_wait = 0;
+  int   other_wait_plan [$];
+
+  assign ahb_hsel        = ~bus_other;
+  assign other_hreadyout = other_wait == 0;
+  assign ahb_hready      = data_phase_other ? other_hreadyout : ahb_hreadyout;
+
+  always @(posedge hclk) begin
+    if (ahb_hready === 1'b1) begin
+      data_phase_other <= bus_other;
+      block_data_phase <= ~bus_other & ahb_htrans[1];
+      if (bus_other && ahb_htrans[1]) begin
+        other_wait <= (other_wait_plan.size() > 0) ? other_wait_plan.pop_front() : $urandom_range(0, OTHER_WAIT_MAX);
+      end
+      else begin
+        other_wait <= 0;
+      end
+    end
+    else if (other_wait > 0) begin
+      other_wait <= other_wait - 1;
+    end
+  end
+
+  // ===========================================================================
+  // Bus monitor
+  // ===========================================================================
+
+  // The AHB reset window runs from the fall of hresetn to the second hclk
+  // edge after its rise. In it ahb_hreadyout is low only in the data phase of
+  // a transfer to this block, and outside it never.
+  int          hclk_edge = 0;
+  int          release_edges = 0;
+  bit          reset_window;
+  bit          monitor_on = 0;
+  int          monitor_errors = 0;
+  int          block_address_edge;
+  int          block_done_edge;
+  logic [31:0] block_done_data;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      release_edges <= 0;
+    end
+    else if (release_edges < 2) begin
+      release_edges <= release_edges + 1;
+    end
+  end
+
+  // Values just before each edge, so that a reset that falls on the edge
+  // itself is seen consistently
+  clocking bus_edge @(posedge hclk);
+    default input #1step;
+    input hresetn, release_edges, block_data_phase, bus_other, ahb_htrans;
+    input ahb_hready, ahb_hreadyout, ahb_hresp, ahb_hrdata;
+  endclocking
+
+  always @(bus_edge) begin
+    hclk_edge++;
+    reset_window = !bus_edge.hresetn || bus_edge.release_edges < 2;
+    if (monitor_on && bus_edge.ahb_hreadyout !== !(bus_edge.block_data_phase && reset_window)) begin
+      monitor_errors++;
+      errors++;
+      if (monitor_errors <= 10) begin
+        $display("ERROR %t ahb_hreadyout %b with a block data phase %b in the reset window %b",
+                 $realtime, bus_edge.ahb_hreadyout, bus_edge.block_data_phase, reset_window);
+      end
+    end
+    if (bus_edge.ahb_hready === 1'b1) begin
+      if (bus_edge.block_data_phase) begin
+        block_done_edge = hclk_edge;
+        block_done_data = bus_edge.ahb_hrdata;
+        if (bus_edge.ahb_hresp !== 1'b0) begin
+          $display("ERROR %t hresp %b", $realtime, bus_edge.ahb_hresp);
+          errors++;
+        end
+      end
+      if (!bus_edge.bus_other && bus_edge.ahb_htrans[1]) begin
+        block_address_edge = hclk_edge;
+      end
+    end
+    monitor_on = 1;
+  end
 
   prach_ctrl u_ctrl (
     .clk           (clk),
@@ -410,7 +508,7 @@ module prach_ctrl_tb;
   realtime write_edge_time;
 
   task automatic address_phase(input logic write, input logic [11:0] address, input logic [2:0] size);
-    ahb_hsel   = 1'b1;
+    bus_other  = 1'b0;
     ahb_htrans = 2'b10;
     ahb_hwrite = write;
     ahb_haddr  = address;
@@ -418,28 +516,38 @@ module prach_ctrl_tb;
   endtask
 
   task automatic idle_phase();
-    ahb_hsel   = 1'b0;
     ahb_htrans = 2'b00;
   endtask
 
-  // Waits in the low half of hclk until the slave is ready for the next edge
-  task automatic wait_ready();
+  // A transfer to the second slave whose data phase holds the next address
+  // phase for its wait states
+  int other_percent = 25;
+
+  task automatic other_ahead();
     @(negedge hclk);
-    while (!ahb_hreadyout) begin
+    bus_other  = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'($urandom);
+    ahb_haddr  = 12'($urandom);
+    while (ahb_hready !== 1'b1) begin
       @(negedge hclk);
     end
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size = 3'b010);
+    if ($urandom_range(0, 99) < other_percent) begin
+      other_ahead();
+    end
     @(negedge hclk);
     address_phase(1'b1, address, size);
-    while (!ahb_hreadyout) begin
+    ahb_hwdata = 32'($urandom);
+    while (ahb_hready !== 1'b1) begin
       @(negedge hclk);
     end
     @(negedge hclk);
     idle_phase();
     ahb_hwdata = data;
-    while (!ahb_hreadyout) begin
+    while (ahb_hready !== 1'b1) begin
       @(negedge hclk);
     end
     write_edge_time = $realtime + hclk_half;
@@ -450,14 +558,17 @@ module prach_ctrl_tb;
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    if ($urandom_range(0, 99) < other_percent) begin
+      other_ahead();
+    end
     @(negedge hclk);
     address_phase(1'b0, address, 3'b010);
-    while (!ahb_hreadyout) begin
+    while (ahb_hready !== 1'b1) begin
       @(negedge hclk);
     end
     @(negedge hclk);
     idle_phase();
-    while (!ahb_hreadyout) begin
+    while (ahb_hready !== 1'b1) begin
       @(negedge hclk);
     end
     data = ahb_hrdata;
@@ -647,6 +758,122 @@ module prach_ctrl_tb;
     check_quiet(name);
   endtask
 
+  // One access to this block whose address phase ends at the given edge of an
+  // AHB reset. Edge 0 is the last before hresetn falls, hresetn is low at
+  // edges 1 to RESET_LOW_EDGES, and the synchronizer releases at the second
+  // edge after its rise. After the second slave, the address phase waits out
+  // the data phase of a transfer to that slave. Kind 0 writes THRESH, kind 1
+  // reads it and kind 2 writes START with IRQ_EN.
+  localparam int RESET_LOW_EDGES = 5;
+  localparam int RELEASE_EDGE    = RESET_LOW_EDGES + 3;
+
+  int window_trials = 0;
+
+  task automatic window_access(input int kind, input int offset, input bit after_other);
+    string       name;
+    int          base;
+    int          target;
+    int          other_waits;
+    int          arms_before;
+    int          done_expected;
+    logic [31:0] data;
+    logic [31:0] status;
+
+    name = $sformatf("reset window kind %0d edge %0d after %s", kind, offset, after_other ? "second slave" : "idle");
+    ahb_write(ADDR_THRESH, 32'h5A5A);
+    ahb_write(ADDR_CTRL, 32'h0);
+    expected_cfg = RESET_CFG;
+    arms_before  = arms_seen;
+    data         = (kind == 2) ? 32'h5 : 32'h1200 + 32'(offset);
+    @(negedge hclk);
+    base   = hclk_edge + OTHER_WAIT_MAX + 3;
+    target = base + offset;
+
+    fork
+      begin
+        wait (hclk_edge == base);
+        @(negedge hclk);
+        reset_time = $realtime;
+        hresetn = 1'b0;
+        wait (hclk_edge == base + RESET_LOW_EDGES);
+        @(negedge hclk);
+        hresetn = 1'b1;
+        ahb_release_time = $realtime;
+      end
+      begin
+        if (after_other) begin
+          other_waits = $urandom_range(0, OTHER_WAIT_MAX);
+          other_wait_plan.push_back(other_waits);
+          wait (hclk_edge == target - 2 - other_waits);
+          @(negedge hclk);
+          bus_other  = 1'b1;
+          ahb_htrans = 2'b10;
+          ahb_hwrite = 1'($urandom);
+          ahb_haddr  = 12'($urandom);
+          @(negedge hclk);
+        end
+        else begin
+          wait (hclk_edge == target - 1);
+          @(negedge hclk);
+        end
+        // hresetn falls in the low half of hclk here, so the master takes
+        // ahb_hready at the edge itself
+        address_phase(kind != 1, (kind == 2) ? ADDR_CTRL : ADDR_THRESH, 3'b010);
+        ahb_hwdata = 32'($urandom);
+        do begin
+          @(bus_edge);
+        end while (bus_edge.ahb_hready !== 1'b1);
+        @(negedge hclk);
+        idle_phase();
+        ahb_hwdata = data;
+        do begin
+          @(bus_edge);
+        end while (bus_edge.ahb_hready !== 1'b1);
+        @(negedge hclk);
+      end
+    join
+
+    // The data phase waits until the release and then ends with no further wait
+    done_expected = (offset + 1 > RELEASE_EDGE) ? target + 1 : base + RELEASE_EDGE;
+    if (block_address_edge != target || block_done_edge != done_expected) begin
+      $display("ERROR %t %s: address phase ended at edge %0d, data phase at %0d, expected %0d and %0d",
+               $realtime, name, block_address_edge - base, block_done_edge - base, offset, done_expected - base);
+      errors++;
+    end
+
+    // The access is made on the registers after reset, exactly once
+    case (kind)
+      0: begin
+        check_read(ADDR_THRESH, data);
+        check_read(ADDR_REPS, 32'd1);
+      end
+      1: begin
+        if (block_done_data != 32'h0A00) begin
+          $display("ERROR %t %s: read %h", $realtime, name, block_done_data);
+          errors++;
+        end
+        check_read(ADDR_THRESH, 32'h0A00);
+      end
+      default: begin
+        check_read(ADDR_CTRL, 32'h4);
+        check_read(ADDR_THRESH, 32'h0A00);
+        wait_status(DONE, 1'b1, 20000, name);
+        read_status(status);
+        if (status[START_ERR] || status[CFG_ERR] || arms_seen != arms_before + 1) begin
+          $display("ERROR %t %s: STATUS %h, %0d arms", $realtime, name, status, arms_seen - arms_before);
+          errors++;
+        end
+        wait_status(BUSY, 1'b0, 8, name);
+        clear_status();
+      end
+    endcase
+    if (kind != 2 && arms_seen != arms_before) begin
+      $display("ERROR %t %s: arm without START", $realtime, name);
+      errors++;
+    end
+    window_trials++;
+  endtask
+
   // ===========================================================================
   // Test body
   // ===========================================================================
@@ -658,6 +885,9 @@ module prach_ctrl_tb;
   int          arms_before;
   int          outcome_armed;
   int          outcome_discarded;
+  int          outcome_held;
+  realtime     reset_moment;
+  bit          held_start;
   int          abort_count;
   int          done_count;
   int          ended;
@@ -886,6 +1116,17 @@ module prach_ctrl_tb;
     check_read(ADDR_REPS, 32'd1);
     check_read(ADDR_CTRL, 32'd0);
 
+    // A read and a write addressed at every edge of the AHB reset window
+    occasion_delay = 10;
+    for (int after_other = 0; after_other < 2; after_other++) begin
+      for (int offset = 0; offset <= RELEASE_EDGE; offset++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          window_access(kind, offset, after_other[0]);
+        end
+      end
+    end
+    occasion_delay = 40;
+
     // Core reset alone in every half cycle of the START crossing
     abort_count = 0;
     for (int step = 0; step < 100; step++) begin
@@ -914,6 +1155,7 @@ module prach_ctrl_tb;
     // AHB reset alone in every half cycle of the START crossing
     outcome_armed     = 0;
     outcome_discarded = 0;
+    outcome_held      = 0;
     for (int step = 0; step < 100; step++) begin
       hclk_half      = 10.0 * real'($urandom_range(70, 500));
       occasion_delay = 60;
@@ -922,20 +1164,38 @@ module prach_ctrl_tb;
       clear_status();
       arms_before = arms_seen;
       ahb_write(ADDR_CTRL, CTRL_RUN);
-      wait_until(write_edge_time + real'(step - 6) * clk_half);
+
+      // A reset on the START edge itself would race the bench against the
+      // edge, so it comes 1 ps later. A START whose data phase is still under
+      // way when hresetn falls is made after the release, on the registers
+      // after reset.
+      reset_moment = write_edge_time + real'(step - 6) * clk_half;
+      if (reset_moment == write_edge_time) begin
+        reset_moment = reset_moment + 1.0;
+      end
+      wait_until(reset_moment);
+      held_start = $realtime < write_edge_time;
+      if (held_start) begin
+        expected_cfg = RESET_CFG;
+      end
       ahb_reset();
       check_read(ADDR_REPS, 32'd1);
       read_status(status);
       repeat (200) @(negedge clk);
       if (arms_seen == arms_before) begin
         outcome_discarded++;
-        if (status[BUSY] || reset_time - write_edge_time > 24.0 * clk_half) begin
+        if (held_start || status[BUSY] || reset_time - write_edge_time > 24.0 * clk_half) begin
           $display("ERROR AHB reset %0.0f ps after START: no arm, STATUS %h", reset_time - write_edge_time, status);
           errors++;
         end
       end
       else begin
-        outcome_armed++;
+        if (held_start) begin
+          outcome_held++;
+        end
+        else begin
+          outcome_armed++;
+        end
         // A reset within one clk cycle of the request must discard it
         if (arms_seen != arms_before + 1 ||
             (reset_time > write_edge_time && reset_time - write_edge_time <= 2.0 * clk_half)) begin
@@ -1017,9 +1277,10 @@ module prach_ctrl_tb;
       end
     end
 
-    $display("START crossing: core reset gave ABORT %0d of 100; AHB reset armed %0d, discarded %0d",
-             abort_count, outcome_armed, outcome_discarded);
+    $display("START crossing: core reset gave ABORT %0d of 100; AHB reset armed %0d, discarded %0d, held over it %0d",
+             abort_count, outcome_armed, outcome_discarded, outcome_held);
     $display("DONE crossing: DONE kept in %0d of 300 resets", done_count);
+    $display("AHB reset window: %0d accesses", window_trials);
     if (errors == 0) begin
       $display("PASS prach_ctrl_tb");
     end

@@ -48,6 +48,11 @@ module prach_xcheck_tb;
 
   prach dut (.*);
 
+  // This block alone on the bus, so ahb_hready is its own ahb_hreadyout,
+  // forced high while hresetn is low as the power-up rule requires. Nothing
+  // else gives the address-phase registers a value.
+  assign ahb_hready = ahb_hreadyout | ~hresetn;
+
   // ===========================================================================
   // Clocks
   // ===========================================================================
@@ -104,6 +109,20 @@ module prach_xcheck_tb;
       record(2, 32'(core_edge.ahb_hreadyout));
       record(3, 32'(core_edge.ahb_hresp));
       record(4, 32'(core_edge.ahb_irq));
+    end
+  end
+
+  // From the second hclk edge of the reset, with no transfer addressed, the
+  // slave must be ready
+  int reset_edges;
+  int reset_not_ready;
+
+  always @(ahb_edge) begin
+    if (!hresetn) begin
+      reset_edges++;
+      if (reset_edges >= 2 && ahb_edge.ahb_hreadyout !== 1'b1) begin
+        reset_not_ready++;
+      end
     end
   end
 
@@ -179,7 +198,6 @@ module prach_xcheck_tb;
     ahb_hwrite  = 1'b0;
     ahb_hsize   = 3'b010;
     ahb_hwdata  = '0;
-    ahb_hready  = 1'b1;
     test_mode   = 1'b0;
     scan_en     = 1'b0;
     scan_in     = '0;
@@ -187,11 +205,8 @@ module prach_xcheck_tb;
       res_tready = 1'b0;
     end
 
-    // Shortest reset allowed: 20 clk and 4 hclk periods
-    reset_length = 20 * CLK_PERIOD;
-    if (4 * HCLK_PERIOD > reset_length) begin
-      reset_length = 4 * HCLK_PERIOD;
-    end
+    // Shortest reset allowed: 5 hclk periods
+    reset_length = 5 * HCLK_PERIOD;
     #(reset_length);
     rst_n   = 1'b1;
     hresetn = 1'b1;
@@ -211,7 +226,10 @@ module prach_xcheck_tb;
     end
     $display("reset %0.3f ns, res_tready %0b, checked %0d clk and %0d hclk edges, STATUS %h",
              reset_length, res_tready, core_edges, ahb_edges, status);
-    if (!status_read) begin
+    if (reset_edges < 2 || reset_not_ready != 0) begin
+      $error("XCHECK FAIL: ahb_hreadyout not high at %0d of %0d hclk edges in reset", reset_not_ready, reset_edges - 1);
+    end
+    else if (!status_read) begin
       $error("XCHECK FAIL: the STATUS read did not complete within %0d hclk edges", READ_TIMEOUT);
     end
     else if (unknown_total != 0 || samples == 0) begin
