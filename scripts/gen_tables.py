@@ -13,6 +13,7 @@ POINTS = 256
 REF_SCALE = 2047
 TWIDDLE_SCALE = 8192
 TWIDDLE_MAX = 8191
+INDEX_ENTRIES = 256
 PER_LINE = 8
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
@@ -25,18 +26,25 @@ def round_half_up(value):
     return math.floor(value + 0.5)
 
 
+# The reference generator indexes its tables with 8 bits. Entries past 138
+# are never selected but are given as 0, so that every index reads a defined
+# value and the equivalence proof needs no don't-care.
+def padded(values):
+    return values + [0] * (INDEX_ENTRIES - len(values))
+
+
 def reference_tables():
     angles = [2.0 * math.pi * p / SUBCARRIERS for p in range(SUBCARRIERS)]
     cosine = [round_half_up(REF_SCALE * math.cos(a)) for a in angles]
     sine = [round_half_up(REF_SCALE * math.sin(a)) for a in angles]
-    return cosine, sine
+    return padded(cosine), padded(sine)
 
 
 def inverse_table():
     inverse = [0] * SUBCARRIERS
     for u in range(1, SUBCARRIERS):
         inverse[u] = pow(u, -1, SUBCARRIERS)
-    return inverse
+    return padded(inverse)
 
 
 def twiddle_tables():
@@ -73,11 +81,11 @@ def package_text():
     ref_cos, ref_sin = reference_tables()
     tw_cos, tw_sin = twiddle_tables()
     sections = [
-        ("Reference cosine, round_half_up(2047 cos(2 pi p / 139))",
+        ("Reference cosine, round_half_up(2047 cos(2 pi p / 139)), 0 past 138",
          table("COS_TABLE", ref_cos, 12, True)),
-        ("Reference sine, round_half_up(2047 sin(2 pi p / 139))",
+        ("Reference sine, round_half_up(2047 sin(2 pi p / 139)), 0 past 138",
          table("SIN_TABLE", ref_sin, 12, True)),
-        ("Inverse of u modulo 139, entry 0 unused",
+        ("Inverse of u modulo 139, 0 at entry 0 and past 138",
          table("U_INV_TABLE", inverse_table(), 8, False)),
         ("Twiddle cosine, round_half_up(8192 cos(2 pi n / 256)) clipped to 8191",
          table("TWIDDLE_COS", tw_cos, 14, True)),

@@ -5,6 +5,7 @@
 module prach_refgen_tb;
 
   import prach_pkg::*;
+  import prach_tables_pkg::*;
   import prach_model_pkg::*;
 
   localparam int ROOTS = 138;
@@ -124,16 +125,35 @@ module prach_refgen_tb;
   end
 
   // ===========================================================================
+  // Tables at every index value
+  // ===========================================================================
+
+  // The generator reads its tables with 8-bit indices. Values past 138 are
+  // never selected, but each must still read as a defined value.
+  int undefined_entries = 0;
+
+  initial begin
+    logic [7:0] index;
+    for (int value = 0; value < 256; value++) begin
+      index = 8'(value);
+      if ($isunknown({COS_TABLE[index], SIN_TABLE[index], U_INV_TABLE[index]})) begin
+        undefined_entries++;
+      end
+    end
+  end
+
+  // ===========================================================================
   // End of run
   // ===========================================================================
 
   always @(posedge clk) begin
     if (loads == ROOTS && unit_cycle > next_load + 10 || cycle == 100000) begin
-      if (errors == 0 && checked == ROOTS * SUBCARRIERS) begin
-        $display("PASS prach_refgen_tb: %0d roots, %0d samples checked", ROOTS, checked);
+      if (errors == 0 && checked == ROOTS * SUBCARRIERS && undefined_entries == 0) begin
+        $display("PASS prach_refgen_tb: %0d roots, %0d samples checked, every table index defined", ROOTS, checked);
       end
       else begin
-        $error("FAIL prach_refgen_tb: %0d errors, %0d samples checked", errors, checked);
+        $error("FAIL prach_refgen_tb: %0d errors, %0d samples checked, %0d table indices undefined",
+               errors, checked, undefined_entries);
       end
       $finish;
     end
