@@ -83,7 +83,7 @@ gds: $(FINAL).gds
 
 # Picture of the final layout for the README, about 1,000 pixels wide
 picture: $(FINAL).def
-	DEF_FILE=$(abspath $<) PNG_FILE=runs/layout.png MICRONS_PER_PIXEL=0.3 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(abspath $<) PNG_FILE=runs/layout.png ROUTED_PNG_FILE=runs/layout_routed.png MICRONS_PER_PIXEL=0.3 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -94,7 +94,7 @@ picture: $(FINAL).def
 # project check on the final layout. Every part runs even when another has
 # failed, and the target fails with the names of those that did.
 SIGNOFF_PARTS := signoff-run xcheck-rtl xcheck-netlist scan-chains stall-broadcast vt-share \
-                 check-floorplan-final equiv-final readback
+                 check-floorplan-final equiv-final readback worst-paths
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
@@ -112,6 +112,24 @@ signoff-run: $(FINAL).gds
 # The release bars on the same layout, after a whole sign-off run
 release: $(FINAL).gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release
+
+# Worst paths and port margins of mode func, setup at SS and hold at FF, on
+# the sign-off command's own parasitics. Mode shift is left out: with
+# scan_en held at 1 the timer passes no rising edge through a clock gate, so
+# it leaves the gated registers untimed there, while the sign-off command
+# times them.
+PATHS_DIR  := $(BUILD_DIR)/checks/paths
+PATHS_SPEF ?= $(BUILD_DIR)/signoff/$(TOP)/parasitics
+
+.PHONY: worst-paths
+worst-paths: $(FINAL).def
+	mkdir -p $(PATHS_DIR)
+	status=0; for corner in SS FF; do \
+	    RESULTS_DIR=$(abspath $(PATHS_DIR)) TIMING_DEF=$(abspath $<) TIMING_SPEF=$(abspath $(PATHS_SPEF))/$$corner.spef \
+	    TIMING_CORNER=$$corner TIMING_MODE=func REPORT_FILE=$(abspath $(PATHS_DIR))/$${corner}_func.txt \
+	    openroad -exit -no_init -threads 4 scripts/worst_paths.tcl > $(PATHS_DIR)/$${corner}_func.log 2>&1 || status=1; \
+	    grep -h "^WORST PATHS" $(PATHS_DIR)/$${corner}_func.log; \
+	done; exit $$status
 
 # Timing groups only, between layouts
 signoff-timing: $(FINAL).def
