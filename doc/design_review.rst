@@ -13,7 +13,8 @@ Before design work the architecture plan, whose settled form is the
 Murchison-PRACH specification, was reviewed against the Murchison-PRACH
 requirements in independent reviews. They worked concrete cases through it
 and recomputed its budgets, and findings R1 to R11 come from them. A second
-review of the settled control and interface rules gave cases S1 to S6. Each
+review of the settled control and interface rules gave cases S1 to S6, and a
+review of the first routed design and its flow gave C1 to C4. Each
 fault is listed below with its failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The status stays open
 until that test or run has passed. Bench runs were read from the sign-off
@@ -188,4 +189,47 @@ command's bench check on the RTL, and layout runs from the records in
      - DONE means that the search has finished and the last beat has been
        accepted.
      - bench run occasions
+     - met
+   * - C1
+     - A multi-slave AHB bus drives ``ahb_hready`` from the slave that owns
+       the current data phase. An address phase to this block while its AHB
+       reset synchronizer is asserted then completes on the bus, the block
+       clears it, and the data phase ends when ``ahb_hreadyout`` rises with
+       no access made. A write is lost and a read returns 0.
+     - serious
+     - The address-phase registers have no reset and load at every edge
+       with ``ahb_hready`` high, also in reset. ``ahb_hreadyout`` is low only
+       in the data phase of a transfer to the block while its AHB reset is
+       asserted, and the access is made at the first edge after release.
+     - bench run ahb_reset, control unit bench, reset X check
+     - met
+   * - C2
+     - The equivalence proof took every X of the RTL as any value, because
+       the reference generator reads its 139-entry tables with an 8-bit
+       index. The relaxation applies to the whole design and can hide a real
+       difference elsewhere.
+     - moderate
+     - The tables hold 256 entries, zero past index 138, and the proof
+       takes every X strictly.
+     - equivalence of the placed and the final netlist (run 014)
+     - met
+   * - C3
+     - The ``clk`` trunk was the tree builder's own, from the west pin
+       towards the sinks' centre, in a block whose halves mirror about a
+       centre column. No designed trunk had been tried.
+     - minor
+     - A trunk from the west pin to the center column and one tap in each
+       half was built and measured. It gained 12 ps of setup slack but added
+       76 ps of insertion delay and 1,393 hold cells, so the builder's trunk
+       is kept and the designed one stays behind a setting that is off.
+     - run 012
+     - kept, with figures
+   * - C4
+     - The build was keyed on file dates. A checkout laid anew rebuilt every
+       stage, and a restored build folder newer than a changed source could
+       go stale.
+     - moderate
+     - Each stage depends on a key file that holds a digest of its inputs'
+       content, its program's version and the key of the stage before it.
+     - rebuild cases of run 014
      - met

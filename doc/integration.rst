@@ -21,7 +21,7 @@ receives.
 ==================
 
 The outline and its figures are listed in the following table. The figures
-come from the routed design of run 011. The planning
+come from the routed design of run 014. The planning
 estimate is derived in the specification, section 8.1.
 
 ==========================  ==============================  ===============
@@ -29,7 +29,7 @@ Item                        Rule                            Figure
 ==========================  ==============================  ===============
 Core width x height         4:1                             291.60 x 71.28 um
 Die width x height          core plus margin                293.76 x 73.44 um
-Utilization                 54% of the core area            53.7%
+Utilization                 54% of the core area            54.0%
 Routing layers              M1 to M7 signals, M8 and M9     as specified
                             power only
 ==========================  ==============================  ===============
@@ -68,8 +68,11 @@ Clock        Frequency     Source
 In scan shift both clocks run at 100 MHz from the tester. The stream ports
 are synchronous to ``clk``, and their budgets (specification, section 10.3)
 count from the mean clock arrival at the block's port registers. The parent
-therefore balances the registers of the neighbours to the block's clock
-insertion delay, which the Liberty views give. The budgets assume a driver no
+therefore clocks the neighbours' registers with the early and late arrival
+at the block's reference register, given in section 7.2. The Liberty views
+give only a minimum and a maximum clock insertion (``min_clock_tree_path``
+and ``max_clock_tree_path``), not the mean, and must not be used for this
+balance. The budgets assume a driver no
 weaker than ``BUFx2_ASAP7_75t_R`` on the inputs (``BUFx4_ASAP7_75t_R`` on the
 clocks) and at most 4 fF on each output. A parent that differs must time
 the ports with the Liberty views.
@@ -79,9 +82,8 @@ the ports with the Liberty views.
 
 Each of ``rst_n`` and ``hresetn`` is asserted asynchronously and synchronized
 inside the block. The two resets are independent, and either may be released
-first. Each must be held low for at least 4 ``hclk`` periods and at least 20
-``clk`` periods. A reset controller that holds each pin low for 20 ns meets
-the rule. ``test_mode`` is held at 0 in functional use, since 1 bypasses
+first. Each must be held low for at least 5 ``hclk`` periods, which is
+20 ns (interface specification, section 9). ``test_mode`` is held at 0 in functional use, since 1 bypasses
 the reset synchronizers.
 
 The result receiver must assert ``res_tready`` without waiting for
@@ -120,9 +122,9 @@ Sites of one rail stand 42 to 43.2 um apart.
 
 The static drop limit is shared between the levels because their drops add.
 The block's share is 2% of the supply on each rail, measured from the M9
-bump sites. The parent's drop to those sites comes on top of it. In run 011
-the block drew 50.2 mW at the typical corner and dropped 1.46% on VDD and
-1.05% on VSS, both estimates because the SRAM views are typical only.
+bump sites. The parent's drop to those sites comes on top of it. In run 014
+the block drew 50.5 mW at the typical corner and dropped 1.26% on VDD and
+0.93% on VSS, both estimates because the SRAM views are typical only.
 
 6 Scan
 ======
@@ -131,9 +133,9 @@ The block has 16 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 ``hclk``. Shift uses ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks
 at 100 MHz and the scan ports timed at 40% of the period. The scan flops have
-an inverted output, and a pattern is inverted at each flop along a chain. Chains 0 to
-14 hold 433 or 434 flops and chain 15 holds 213 (run 011). In functional use ``scan_en`` and
-``scan_in`` are held at 0.
+an inverted output, and a pattern is inverted at each flop along a chain.
+Chains 0 to 14 hold 433 or 434 flops and chain 15 holds 213 (run 014). In
+functional use ``scan_en`` and ``scan_in`` are held at 0.
 
 7 Hand-off
 ==========
@@ -145,7 +147,8 @@ an inverted output, and a pattern is inverted at each flop along a chain. Chains
 database, and ``make signoff`` builds them before the sign-off run. None of
 them is kept in the repository. The abstract with both netlists, each mode's
 constraints, and each corner's model and parasitics are written in tool
-sessions of their own. The views are listed in the following table.
+sessions of their own. The views are listed in the following table, with
+the counts of run 014.
 
 .. list-table::
    :header-rows: 1
@@ -177,10 +180,10 @@ sessions of their own. The views are listed in the following table.
      - FF, ``func``
      - As ``prach_ss.lib``
    * - ``prach_logic.v``
-     - Netlist of the 46,156 logic cells and SRAMs, clock tree and scan
+     - Netlist of the 46,685 logic cells and SRAMs, clock tree and scan
        chains included, for simulation and timing
      - all
-     - Fill, decap and tap cells (57,821), supply connections
+     - Fill, decap and tap cells (58,643), supply connections
    * - ``prach_physical.v``
      - Netlist of every placed cell with its ``VDD`` and ``VSS``
        connections, for LVS and power analysis at the parent
@@ -229,7 +232,7 @@ The parent times an instance from its abstract and timing model, with its
 clocks propagated. The port budgets count from the mean clock arrival at the
 block's registers, so the neighbours that drive and receive the ports must
 be clocked that much after the block's clock pin. The arrival at the
-reference register of the SDC views is given below (run 013). A neighbour
+reference register of the SDC views is given below (run 014). A neighbour
 that launches into the block is timed with the late arrival for setup and
 the early one for hold, and a neighbour that captures from it the other way
 round.
@@ -237,10 +240,10 @@ round.
 =========  ==========  =========================  =========================
 Clock      Corner      Early arrival (ps)         Late arrival (ps)
 =========  ==========  =========================  =========================
-``clk``    SS          256.9                      303.8
-``clk``    FF          156.5                      182.8
-``hclk``   SS          86.4                       102.6
-``hclk``   FF          51.8                       60.8
+``clk``    SS          292.1                      341.3
+``clk``    FF          178.7                      207.3
+``hclk``   SS          136.0                      160.4
+``hclk``   FF          85.0                       99.1
 =========  ==========  =========================  =========================
 
 The models carry the block's 5% derate in their setup and hold checks but not
@@ -266,30 +269,30 @@ view with the neighbours clocked as in the table above. The check fails on a
 missing or unreadable view, a pin off its edge, a layer not blocked, a port
 that is timed in the block but not through the model, a negative slack, or a
 model that gives more than 5 ps of slack beyond the block's own. The worst
-slack of each port group in run 013 is listed below.
+slack of each port group in run 014 is listed below.
 
 ==========================  ========  ==============  ==============
 Ports                       Check     Block (ps)      Parent (ps)
 ==========================  ========  ==============  ==============
-``spec_*`` inputs           SS setup  81.1            81.2
-                            FF hold   50.3            50.2
-``spec_tready``             SS setup  201.6           188.3
-                            FF hold   54.8            47.1
-``res_tdata``,              SS setup  244.0           230.7
-``res_tvalid``              FF hold   27.3            19.8
-``res_tready``              SS setup  53.1            53.2
-                            FF hold   52.3            52.2
-``ahb_*`` inputs            SS setup  1,729.3         1,730.0
-                            FF hold   39.1            38.4
-``ahb_*`` outputs           SS setup  1,502.6         1,494.6
-                            FF hold   67.7            64.7
+``spec_*`` inputs           SS setup  90.2            92.0
+                            FF hold   31.7            29.3
+``spec_tready``             SS setup  162.3           136.3
+                            FF hold   76.5            64.2
+``res_tdata``,              SS setup  265.5           239.4
+``res_tvalid``              FF hold   46.1            39.7
+``res_tready``              SS setup  111.1           112.9
+                            FF hold   28.0            25.5
+``ahb_*`` inputs            SS setup  1,693.3         1,693.4
+                            FF hold   35.1            35.0
+``ahb_*`` outputs           SS setup  1,466.8         1,456.8
+                            FF hold   52.9            47.2
 ==========================  ========  ==============  ==============
 
-Inputs agree within 1 ps. Outputs read 3 to 13 ps worse through the model,
-because the parent cannot credit the clock path that the launching register
-shares with the reference register inside the block (12.8 ps on ``res_*`` at
-SS). Timed without that credit, the block gives the parent's figures within
-1.3 ps.
+Inputs agree within 2.4 ps. Outputs read 6 to 26 ps worse through the
+model, because the parent cannot credit the clock path that the launching
+register shares with the reference register inside the block. In the
+read-back of run 013, the block timed without that credit gave the parent's
+output figures within 1.3 ps at both corners.
 
 7.3 What the parent provides
 ----------------------------
@@ -320,7 +323,7 @@ are listed below. The figures of each row are given in the section named.
        section 10.3.
    * - Static drop
      - The block's share is 2% of the supply on each rail, measured from
-       its bump sites, and run 011 used 1.46% on ``VDD`` and 1.05% on
+       its bump sites, and run 014 used 1.26% on ``VDD`` and 0.93% on
        ``VSS``. Those figures rest on the SRAMs' typical views, so the
        margin is not lent to the parent, whose own drop to the sites must
        fit within the chip's limit less 2%.
@@ -334,10 +337,10 @@ are listed below. The figures of each row are given in the section named.
        across it and reaches its pins only at the edges.
    * - Four instances
      - The four copies share one supply, each through its own bump sites,
-       and draw about 4 x 50.2 mW at the typical corner (run 011, an
+       and draw about 4 x 50.5 mW at the typical corner (run 014, an
        estimate). Each copy gets its own branch of the ``clk`` tree,
        balanced to its own neighbours as in section 7.2. No path runs
        between copies. Placed side by side at a pitch of 302.4 um (seven
        site pitches of 43.2 um), the copies keep every site on one grid and
        leave 8.64 um at each west edge for the 38 west pins, which lie on M4
-       between 2.1 and 71.3 um from the bottom edge.
+       between 2.1 and 71.3 um from the bottom edge (run 014).

@@ -451,12 +451,12 @@ Total, without a detection in the last zone                1,816 + 5 ``D``
 =========================================================  ================
 
 A sweep takes one cycle more than the sum of its roots, with ``res_tready``
-high and PAUSE clear. Held cycles add to PERF_SWEEP as well. The workload
-run of the top-level testbench (16 roots, ``N_CS`` = 13, six detections,
-none of them in zone 1) measured 773 cycles in PERF_CORR and 29,087 cycles in
-PERF_SWEEP, which is 1 + 16 x 1,816 + 5 x 6. The peak-search times were
-observed in the workload, zones and random runs. The other cases in the
-following table are computed from these figures.
+high and PAUSE clear. Held cycles add to PERF_SWEEP as well. In run 014 the
+workload run of the top-level testbench (16 roots, ``N_CS`` = 13, six
+detections, none of them in zone 1) measured 773 cycles in PERF_CORR and
+29,087 cycles in PERF_SWEEP, which is 1 + 16 x 1,816 + 5 x 6. The
+peak-search times were observed in the workload, zones and random runs. The
+other cases in the following table are computed from these figures.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +468,8 @@ following table are computed from these figures.
    * - One root without a detection
      - 1,816
      - 1.64 us
-   * - 16 roots, ``N_CS`` = 13, six detections (workload run), limit 40,000
+   * - 16 roots, ``N_CS`` = 13, six detections (workload run of run 014),
+       limit 40,000
      - 29,087
      - 26.3 us
    * - 138 roots without a detection
@@ -560,13 +561,15 @@ Name         Kind                                         Value
 ===========  ===========================================  ====================
 
 The ``clk`` tree starts at the west pin. A trunk of two buffers takes it to
-the center of the registers next to the center column (x = 132 um in run
-011), where the clock gates of the seven units sit. The gated tree of each
-unit spreads from there over that unit's registers and is balanced against
-the others, so both halves are clocked from one point near the center. The
-SRAM clock pins join the register tree after it is built, to avoid clocking
-the macros early. Each clock gate is an ``ICGx1_ASAP7_75t_L`` behind
-``prach_clock_gate``, with ``scan_en`` on its test enable.
+the center column (x = 141 um in run 014), and from there the tree branches
+into both halves to the clock gates of the seven units, which stand between
+x = 75 and 225 um. The gated tree of each unit spreads over that unit's
+registers and is balanced against the others, so both halves are clocked
+from one point near the center. The SRAM clock pins join the register tree
+after it is built, to avoid clocking the macros early. Each clock gate is an
+``ICGx1_ASAP7_75t_L`` behind ``prach_clock_gate`` in the RTL, with
+``scan_en`` on its test enable, and the layout sizes it to its load (the
+unit gates are ``ICGx5`` to ``ICGx8DC`` cells in run 014).
 
 A designed trunk, from the pin to the center column and on to one tap in
 each half, is kept in the flow behind a setting that is off. The ingest and
@@ -701,7 +704,7 @@ Rows    Die (um)                Core (um)               Utilization, run 009
 265     294.84 x 73.71          292.68 x 71.55          53.7%
 ======  ======================  ======================  ======================
 
-Run 011 fills the same outline to 53.7%, with 6,838 um2 of cells, 118 um2 of
+Run 014 fills the same outline to 54.0%, with 6,885 um2 of cells, 118 um2 of
 taps and 4,213 um2 of macros.
 
 The floorplan stage never moves the outline. It estimates the routed
@@ -710,7 +713,7 @@ scan twin and the cell area grown by 1.066 for placement repair and by 1.088
 for the clock tree and hold repair, the growth measured from run 009 to
 routing. The stage stops with an error when the estimate lies more than one
 point from 54%, which is the band that the floorplan check accepts on the
-placed design. The netlist of run 011 gives 54.0%.
+placed design. The netlist of run 014 gives 54.0%.
 
 8.2 Macro placement
 -------------------
@@ -802,11 +805,11 @@ analysis counts 1.5 mW for each ``fakeram_256x64`` (half of the 3.0 mW of a
 added to what their Liberty views give.
 
 The planning estimate was 20 to 60 mW of logic at the typical corner, up to
-about 4 W/mm2 over the core. Run 011 measured 50.2 mW in all (30.9 mW in the
+about 4 W/mm2 over the core. Run 014 measured 50.5 mW in all (30.9 mW in the
 SRAMs). With the core's M5 straps alone feeding the SRAMs' M4 supply bars the
 drop was 2.98% on VDD (run 008), so each SRAM has its own M5 to M7 straps and
-the M8 and M9 mesh is at a 10.8 um pitch. The drop is then 1.46% on VDD and
-1.05% on VSS (run 011), estimates that rest on the SRAMs' typical views.
+the M8 and M9 mesh is at a 10.8 um pitch. The drop is then 1.26% on VDD and
+0.93% on VSS (run 014), estimates that rest on the SRAMs' typical views.
 
 10 Timing budgets
 =================
@@ -950,6 +953,9 @@ Run                Content
 ``occasions``      back-to-back occasions with different repetition counts,
                    DONE after the last beat
 ``random``         random legal configurations and preamble sets
+``ahb_reset``      transfers to the block in each ``hclk`` cycle of the AHB
+                   reset and in the first cycle after release, with a second
+                   slave on the bus
 =================  ===========================================================
 
 Every run compares each result beat with the model and checks at the ports

@@ -32,4 +32,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS  Hold W
 011  011_full_signoff            whole sign-off run  +55.0           0    +10.7          0         0    11,169 um2 (53.7%)
 012  012_clock_trunk             sign-off timing     +66.7           0    +11.3          0         0    11,463 um2 (55.2%)
 013  013_views_readback          views read back     \-              \-   \-             \-        \-   \-
+014  014_closure                 whole sign-off run  +98.5           0    +10.1          0         0    11,217 um2 (54.0%)
 ===  ==========================  ==================  ==============  ===  =============  ========  ===  ==================
