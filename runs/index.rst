@@ -33,4 +33,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS  Hold W
 012  012_clock_trunk             sign-off timing     +66.7           0    +11.3          0         0    11,463 um2 (55.2%)
 013  013_views_readback          views read back     \-              \-   \-             \-        \-   \-
 014  014_closure                 whole sign-off run  +98.5           0    +10.1          0         0    11,217 um2 (54.0%)
+015  015_release                 whole sign-off run  +98.5           0    +10.1          0         0    11,217 um2 (54.0%)
 ===  ==========================  ==================  ==============  ===  =============  ========  ===  ==================
