@@ -120,7 +120,7 @@ command's bench check on the RTL, and layout runs from the records in
        by analysis at placement, SRAM clocks gated when idle, and the logic
        power estimate revised to 20 to 60 mW.
      - placement trial, sign-off ir
-     - met, 1.46% on VDD and 1.05% on VSS in run 011
+     - met, 1.26% on VDD and 0.93% on VSS in run 015
    * - R10
      - A 12-repetition occasion in every 0.5 ms slot ends accumulation at
        415 us, and the 194 us sweep holds the buffer until 609 us, so the
