@@ -12,7 +12,8 @@ Murchison-PRACH release 1.0
 Release 1.0 is the ``prach`` hard macro on ASAP7: the PRACH preamble
 correlator and peak search of the conformance tester's analyzer, with two
 correlation lanes, seven SRAMs in nine macros and a 1105.92 MHz core clock,
-in a die of 293.76 x 73.44 um. The release commit is ``33124bc``. Run 015
+in a die of 293.76 x 73.44 um. The release commit is ``33124bc``, and the commits after it change only
+documents. Run 015
 rebuilt it from a clean checkout with an empty build folder (``make
 signoff``) and then applied the release bars (``make release``) to the same
 layout. Every figure below comes from run 015 unless another run is named.

@@ -22,7 +22,7 @@ SIGNOFF PASS (29 checks passed, 5 not applicable) with every project check
 passing, and `make release` applied the release bars to the same layout
 with SIGNOFF PASS. Every figure below comes from run 015, whose final layout
 equals that of the closure run 014 byte for byte. Release 1.0 is described
-in `doc/release.rst`.
+in `doc/release.rst`. The commits after `33124bc` change only documents.
 
 | Target | Specification | Measured (run 015) | State |
 |---|---|---|---|
