@@ -1,0 +1,111 @@
+# ==============================================================================
+# func.tcl : functional mode constraints of both speed grades
+# ==============================================================================
+
+# The grade's mode file sets clk_period and hclk_period (ps) first
+
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir clocks.tcl]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode holds test_mode low, so the reset synchronizers drive the
+# domain resets.
+set_case_analysis 0 [get_ports test_mode]
+
+# Functional mode holds scan_en low, so every scan flop loads its data input
+# and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Boundary and variation
+# ------------------------------------------------------------------------------
+
+source [file join $constraints_dir ports.tcl]
+source [file join $constraints_dir derates.tcl]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ahb_clock  [at_mean_arrival hclk]
+
+# ------------------------------------------------------------------------------
+# Spectrum stream (clk)
+# ------------------------------------------------------------------------------
+
+set spectrum_inputs [get_ports {spec_tdata[*] spec_tvalid spec_tlast spec_tuser}]
+set_input_delay  {*}$core_clock -max 400 $spectrum_inputs
+set_input_delay  {*}$core_clock -min   0 $spectrum_inputs
+set_output_delay {*}$core_clock -max 450 [get_ports spec_tready]
+set_output_delay {*}$core_clock -min   0 [get_ports spec_tready]
+
+# ------------------------------------------------------------------------------
+# Result stream (clk)
+# ------------------------------------------------------------------------------
+
+set result_outputs [get_ports {res_tdata[*] res_tvalid}]
+set_output_delay {*}$core_clock -max 360 $result_outputs
+set_output_delay {*}$core_clock -min   0 $result_outputs
+set_input_delay  {*}$core_clock -max 500 [get_ports res_tready]
+set_input_delay  {*}$core_clock -min   0 [get_ports res_tready]
+
+# ------------------------------------------------------------------------------
+# AHB-Lite slave (hclk)
+# ------------------------------------------------------------------------------
+
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp ahb_irq}]
+set_input_delay  {*}$ahb_clock -max 1800 $ahb_inputs
+set_input_delay  {*}$ahb_clock -min    0 $ahb_inputs
+set_output_delay {*}$ahb_clock -max 1800 $ahb_outputs
+set_output_delay {*}$ahb_clock -min    0 $ahb_outputs
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 14 hold clk registers and chain 15 holds hclk registers. The
+# ports carry no traffic here, but the last flop of each chain still drives
+# its scan_out, so both ends get 40% of their chain's period.
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set core_scan_delay [expr {0.4 * $clk_period}]
+set ahb_scan_delay  [expr {0.4 * $hclk_period}]
+set_input_delay  {*}$core_clock -max $core_scan_delay $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0                $core_scan_inputs
+set_output_delay {*}$core_clock -max $core_scan_delay $core_scan_outputs
+set_output_delay {*}$core_clock -min 0                $core_scan_outputs
+set_input_delay  {*}$ahb_clock  -max $ahb_scan_delay  [get_ports {scan_in[15]}]
+set_input_delay  {*}$ahb_clock  -min 0                [get_ports {scan_in[15]}]
+set_output_delay {*}$ahb_clock  -max $ahb_scan_delay  [get_ports {scan_out[15]}]
+set_output_delay {*}$ahb_clock  -min 0                [get_ports {scan_out[15]}]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# rst_n asserts without a clock and reaches only the clear pins of the core
+# reset synchronizer, whose second stage times the release. Bound the pin to
+# the synchronizer to one core period.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+
+# Same path: assertion is asynchronous, so no hold relation exists
+set_false_path -hold -from [get_ports rst_n]
+
+# hresetn does the same for the AHB reset synchronizer, within one hclk period
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
+
+# Same path: assertion is asynchronous, so no hold relation exists
+set_false_path -hold -from [get_ports hresetn]
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+source [file join $constraints_dir crossings.tcl]
