@@ -20,7 +20,7 @@ EQUIV_DIR   := $(BUILD_DIR)/equiv
 KEY_DIR     := $(BUILD_DIR)/keys
 NETLIST     := $(SYNTH_DIR)/$(TOP).v
 
-FUNC_CONSTRAINTS := constraints/prach_func.sdc constraints/clocks.tcl constraints/ports.tcl \
+FUNC_CONSTRAINTS := $(LAYOUT_SDC) constraints/func.tcl constraints/clocks.tcl constraints/ports.tcl \
                     constraints/derates.tcl constraints/crossings.tcl
 
 # ------------------------------------------------------------------------------
@@ -58,7 +58,7 @@ KEY_synth := $(call stage_key,synth,$(GATESYN_VERSION), \
 
 $(NETLIST): $(KEY_DIR)/synth.key | $(TABLES_PACKAGE)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(TOP) $(SYNTH_DIR) constraints/prach_func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(GATESYN) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(LAYOUT_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-046|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/units.txt
 
