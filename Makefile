@@ -8,6 +8,9 @@ BUILD_DIR  ?= build
 SIGNOFF    ?= signoff
 CONFIG     := signoff/prach.toml
 
+# The one layout is built for the 1351.68 MHz grade
+LAYOUT_SDC := constraints/prach_fast_func.sdc
+
 # Cores of each sign-off run, since the machine is shared
 SIGNOFF_CORES ?= 4
 

@@ -6,7 +6,7 @@
 # the clock that the unit has, clk before hclk.
 
 set unit_clocks {}
-foreach {port period uncertainty} {clk 904.2 27 hclk 4000.0 120} {
+foreach {port period uncertainty} {clk 739.8 27 hclk 4000.0 120} {
     if {[llength [get_ports -quiet $port]] == 0} continue
     create_clock -name $port -period $period [get_ports $port]
     set_clock_uncertainty -setup $uncertainty [get_clocks $port]
@@ -23,7 +23,7 @@ set_load 4.0 [all_outputs]
 # Crossings in a unit that holds both clocks are bounded as at the top
 if {[llength $unit_clocks] == 2} {
     # Core to AHB synchronizer inputs: one core period, without tree latency
-    set_max_delay 904.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+    set_max_delay 739.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
     # AHB to core held data and synchronizer inputs: the same bound
-    set_max_delay 904.2 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+    set_max_delay 739.8 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 }

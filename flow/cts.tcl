@@ -269,7 +269,18 @@ foreach port {rst_n hresetn} {
         }
     }
     if {![llength $clear_pins]} { error "cts: $port reaches no clear pin" }
-    if {[llength $clear_nets] > 1} { error "cts: the clear pins of $port lie on [llength $clear_nets] nets" }
+    # Setup repair may also have split them over buffers; they then all move
+    # to the net nearest the pin, ahead of the chain.
+    if {[llength $clear_nets] > 1} {
+        set first_net [lindex $clear_nets 0]
+        foreach pin $clear_pins {
+            set iterm [$block findITerm [get_full_name $pin]]
+            if {[$iterm getNet] eq $first_net} continue
+            $iterm disconnect
+            $iterm connect $first_net
+        }
+        puts "cts: the clear pins of $port came from [llength $clear_nets] nets and now hang on [$first_net getName]"
+    }
     for {set stage 0} {$stage < $reset_delay_cells} {incr stage} {
         set delay_cell [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $clear_pins \
             -buffer_name ${port}_delay -net_name ${port}_delayed]
@@ -298,6 +309,9 @@ foreach bterm [$block getBTerms] {
         -buffer_name input_buffer -net_name input_net]
 }
 set_dont_touch [concat $input_buffers $delay_chain]
+
+# The tree as built, before any repair, for the hold budget
+save_stage 4_1_tree
 
 # ------------------------------------------------------------------------------
 # Repair at both corners

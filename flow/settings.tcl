@@ -7,7 +7,8 @@ set project_dir     [file dirname $flow_dir]
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
 set results_dir     $::env(RESULTS_DIR)
 set design_top      prach
-set func_sdc        $project_dir/constraints/prach_func.sdc
+# The layout is built for the 1351.68 MHz grade and signed off at both
+set func_sdc        $project_dir/constraints/prach_fast_func.sdc
 
 # ------------------------------------------------------------------------------
 # Libraries (SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold)
