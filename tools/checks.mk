@@ -24,9 +24,10 @@ define checked
 status=$$?; grep -E "$(3)" $(1); grep -q "$(2)" $(1) && exit $$status; echo "no '$(2)' in $(1)"; exit 1
 endef
 
-.PHONY: project-checks xcheck xcheck-rtl xcheck-netlist scan-chains stall-broadcast vt-share check-floorplan-final
+.PHONY: project-checks xcheck xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast vt-share \
+        check-floorplan-final
 
-project-checks: xcheck scan-chains stall-broadcast vt-share
+project-checks: xcheck scan-chains stall-broadcast stall-broadcast-fast vt-share
 
 # ------------------------------------------------------------------------------
 # Four-state reset simulation
@@ -77,12 +78,16 @@ $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb ;
 # Stall and broadcast paths
 # ------------------------------------------------------------------------------
 
-stall-broadcast: $(TIMING_DEF)
+# Once at each speed grade, on the one layout
+stall-broadcast:      GRADE_SDC := constraints/prach_func.sdc
+stall-broadcast-fast: GRADE_SDC := constraints/prach_fast_func.sdc
+
+stall-broadcast stall-broadcast-fast: $(TIMING_DEF)
 	mkdir -p $(CHECKS_DIR)/timing
 	RESULTS_DIR=$(abspath $(CHECKS_DIR)/timing) TIMING_DEF=$(abspath $(TIMING_DEF)) \
-	    TIMING_SPEF=$(if $(TIMING_SPEF),$(abspath $(TIMING_SPEF))) \
-	    $(LAYPNR) -exit scripts/stall_broadcast.tcl > $(CHECKS_DIR)/timing/stall_broadcast.log 2>&1; \
-	    $(call checked,$(CHECKS_DIR)/timing/stall_broadcast.log,^STALL BROADCAST PASS,^(parasitics|FIGURE|FAIL|STALL)|paths)
+	    TIMING_SPEF=$(if $(TIMING_SPEF),$(abspath $(TIMING_SPEF))) TIMING_SDC=$(abspath $(GRADE_SDC)) \
+	    $(LAYPNR) -exit scripts/stall_broadcast.tcl > $(CHECKS_DIR)/timing/$@.log 2>&1; \
+	    $(call checked,$(CHECKS_DIR)/timing/$@.log,^STALL BROADCAST PASS,^(parasitics|FIGURE|FAIL|STALL)|paths)
 
 # ------------------------------------------------------------------------------
 # Threshold flavours

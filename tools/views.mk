@@ -24,19 +24,20 @@ $(addprefix $(VIEWS_DIR)/$(TOP),$(1)) &: $(KEY_DIR)/views_$(2).key $(FINAL).odb
 	grep -E "^\[WARNING LPN" $(VIEWS_DIR)/$(2).log || true
 endef
 
-MODE_SDC_FILES := constraints/clocks.tcl constraints/ports.tcl constraints/derates.tcl constraints/crossings.tcl
+MODE_SDC_FILES := constraints/func.tcl constraints/clocks.tcl constraints/ports.tcl constraints/derates.tcl constraints/crossings.tcl
 
 $(eval $(call view_session,.lef _physical.v _logic.v,abstract,))
 $(eval $(call view_session,_func.sdc,func,constraints/prach_func.sdc $(MODE_SDC_FILES)))
+$(eval $(call view_session,_fast_func.sdc,fast_func,constraints/prach_fast_func.sdc $(MODE_SDC_FILES)))
 $(eval $(call view_session,_shift.sdc,shift,constraints/prach_shift.sdc $(MODE_SDC_FILES)))
-$(eval $(call view_session,_ss.lib _ss.spef,slow,constraints/prach_func.sdc $(MODE_SDC_FILES)))
-$(eval $(call view_session,_ff.lib _ff.spef,fast,constraints/prach_func.sdc $(MODE_SDC_FILES)))
+$(eval $(call view_session,_ss.lib _ss.spef,slow,$(LAYOUT_SDC) $(MODE_SDC_FILES)))
+$(eval $(call view_session,_ff.lib _ff.spef,fast,$(LAYOUT_SDC) $(MODE_SDC_FILES)))
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _physical.v _logic.v _func.sdc _shift.sdc \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _physical.v _logic.v _func.sdc _fast_func.sdc _shift.sdc \
                   _ss.lib _ff.lib _ss.spef _ff.spef)
 
 views: $(VIEW_FILES)
@@ -46,7 +47,7 @@ views: $(VIEW_FILES)
 # Read-back of the views by a parent
 # ------------------------------------------------------------------------------
 
-# Each corner is timed in two sessions of their own, first the block from its
+# Each corner is timed at each grade in two sessions of their own, first the block from its
 # netlist, parasitics and constraints, then a parent that holds the block as
 # its abstract and timing model. The parent's session compares the two, and
 # fails on a missing or unreadable view, a pin off its edge, an open layer,
@@ -56,18 +57,25 @@ READBACK_ENV := RESULTS_DIR=$(abspath $(READBACK_DIR)) VIEWS_DIR=$(abspath $(VIE
                 READBACK_DIR=$(abspath $(READBACK_DIR))
 
 define readback_session
-KEY_readback_$(1)_$(2) := $$(call stage_key,readback_$(1)_$(2),$$(KEY_final) $$(LAYPNR_VERSION),flow/readback.tcl flow/settings.tcl tests/cases/prach_parent.v)
+KEY_readback_$(1)_$(2)$(4) := $$(call stage_key,readback_$(1)_$(2)$(4),$$(KEY_final) $$(LAYPNR_VERSION),flow/readback.tcl flow/settings.tcl tests/cases/prach_parent.v)
 
-$(READBACK_DIR)/$(1)_$(2).txt: $(KEY_DIR)/readback_$(1)_$(2).key $(3)
+$(READBACK_DIR)/$(1)_$(2)$(4).txt: $(KEY_DIR)/readback_$(1)_$(2)$(4).key $(3)
 	mkdir -p $(READBACK_DIR)
 	rm -f $$@
-	READBACK_CORNER=$(1) READBACK_SIDE=$(2) $(READBACK_ENV) $(LAYPNR) -exit flow/readback.tcl \
-	    > $(READBACK_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(READBACK_DIR)/$(1)_$(2).log; exit 1; }
+	READBACK_CORNER=$(1) READBACK_SIDE=$(2) READBACK_MODE=$(5) $(READBACK_ENV) $(LAYPNR) -exit flow/readback.tcl \
+	    > $(READBACK_DIR)/$(1)_$(2)$(4).log 2>&1 || { tail -20 $(READBACK_DIR)/$(1)_$(2)$(4).log; exit 1; }
 	test -s $$@
 endef
 
-$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),block,$(addprefix $(VIEWS_DIR)/$(TOP),.gds _physical.v _logic.v _func.sdc _shift.sdc _$(corner).spef))))
-$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),parent,$(addprefix $(VIEWS_DIR)/$(TOP),.lef _$(corner).lib) $(READBACK_DIR)/$(corner)_block.txt)))
+# The views that each side reads, by (corner, mode)
+block_views  = $(addprefix $(VIEWS_DIR)/$(TOP),.gds _physical.v _logic.v _$(2).sdc _shift.sdc _$(1).spef)
+parent_views = $(addprefix $(VIEWS_DIR)/$(TOP),.lef _$(1).lib _$(2).sdc)
 
-readback: $(READBACK_DIR)/ss_parent.txt $(READBACK_DIR)/ff_parent.txt
+# Each corner at each grade: (corner, side, inputs, suffix of the grade, mode)
+$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),block,$(call block_views,$(corner),func),,func)))
+$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),block,$(call block_views,$(corner),fast_func),_fast,fast_func)))
+$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),parent,$(call parent_views,$(corner),func) $(READBACK_DIR)/$(corner)_block.txt,,func)))
+$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),parent,$(call parent_views,$(corner),fast_func) $(READBACK_DIR)/$(corner)_block_fast.txt,_fast,fast_func)))
+
+readback: $(foreach corner,ss ff,$(READBACK_DIR)/$(corner)_parent.txt $(READBACK_DIR)/$(corner)_parent_fast.txt)
 	cat $^
