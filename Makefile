@@ -6,7 +6,8 @@ SHELL      := /bin/bash
 PYTHON     ?= python3
 BUILD_DIR  ?= build
 SIGNOFF    ?= signoff
-CONFIG     := signoff/prach.toml
+CONFIG      := signoff/prach.toml
+FAST_CONFIG := signoff/prach_fast.toml
 
 # The one layout is built for the 1351.68 MHz grade
 LAYOUT_SDC := constraints/prach_fast_func.sdc
@@ -42,13 +43,16 @@ check-tables:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Lock, design rules, the bench, its coverage and its mutants on the RTL
+# Lock, design rules, the bench, its coverage and its mutants on the RTL,
+# then lock, design rules and the bench under the fast grade's configuration
 function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_fast
 
-# Constraints and taps on the placed design
+# Constraints and taps on the placed design, at each grade
 early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early_fast
 
 test: check-tables function place check-floorplan equiv early
 
@@ -93,11 +97,13 @@ picture: $(FINAL).def
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole run, from synthesis to GDS, then the sign-off command and each
-# project check on the final layout. Every part runs even when another has
-# failed, and the target fails with the names of those that did.
-SIGNOFF_PARTS := signoff-run xcheck-rtl xcheck-netlist scan-chains stall-broadcast vt-share \
-                 check-floorplan-final equiv-final readback worst-paths
+# The whole run, from synthesis to GDS, then the sign-off command under both
+# configurations and each project check on the final layout. Checks that
+# time the layout run at each grade, the others once, since both grades
+# share the layout. Every part runs even when another has failed, and the
+# target fails with the names of those that did.
+SIGNOFF_PARTS := signoff-runs xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast \
+                 vt-share check-floorplan-final equiv-final readback worst-paths worst-paths-fast
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
@@ -109,34 +115,69 @@ signoff: $(FINAL).gds views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
+# Both configurations side by side, each with its own cores
+.PHONY: signoff-runs signoff-run-fast release-fast
+signoff-runs: $(FINAL).gds
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-run signoff-run-fast
+
 signoff-run: $(FINAL).gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --out $(BUILD_DIR)/signoff/$(TOP)
 
-# The release bars on the same layout, after a whole sign-off run
+signoff-run-fast: $(FINAL).gds
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --out $(BUILD_DIR)/signoff/$(TOP)_fast
+
+# The release bars of both configurations on the same layout, after a whole
+# sign-off run
 release: $(FINAL).gds
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target release-base release-fast
+
+.PHONY: release-base
+release-base: $(FINAL).gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release
 
-# Worst paths and port margins of mode func, setup at SS and hold at FF, on
-# the sign-off command's own parasitics. Mode shift is left out: with
-# scan_en held at 1 the timer passes no rising edge through a clock gate, so
-# it leaves the gated registers untimed there, while the sign-off command
-# times them.
+release-fast: $(FINAL).gds
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release_fast
+
+# Worst paths and port margins of mode func at each grade, setup at SS and
+# hold at FF, on the sign-off command's own parasitics. Mode shift is left
+# out: with scan_en held at 1 the timer passes no rising edge through a clock
+# gate, so it leaves the gated registers untimed there, while the sign-off
+# command times them.
 PATHS_DIR  := $(BUILD_DIR)/checks/paths
 PATHS_SPEF ?= $(BUILD_DIR)/signoff/$(TOP)/parasitics
 
-.PHONY: worst-paths
-worst-paths: $(FINAL).def
+.PHONY: worst-paths worst-paths-fast
+worst-paths:      GRADE_MODE := func
+worst-paths-fast: GRADE_MODE := fast_func
+
+worst-paths worst-paths-fast: $(FINAL).def
 	mkdir -p $(PATHS_DIR)
 	status=0; for corner in SS FF; do \
 	    RESULTS_DIR=$(abspath $(PATHS_DIR)) TIMING_DEF=$(abspath $<) TIMING_SPEF=$(abspath $(PATHS_SPEF))/$$corner.spef \
-	    TIMING_CORNER=$$corner TIMING_MODE=func REPORT_FILE=$(abspath $(PATHS_DIR))/$${corner}_func.txt \
-	    openroad -exit -no_init -threads 4 scripts/worst_paths.tcl > $(PATHS_DIR)/$${corner}_func.log 2>&1 || status=1; \
-	    grep -h "^WORST PATHS" $(PATHS_DIR)/$${corner}_func.log; \
+	    TIMING_CORNER=$$corner TIMING_MODE=func TIMING_SDC=$(abspath constraints/prach_$(GRADE_MODE).sdc) \
+	    REPORT_FILE=$(abspath $(PATHS_DIR))/$${corner}_$(GRADE_MODE).txt \
+	    openroad -exit -no_init -threads 4 scripts/worst_paths.tcl > $(PATHS_DIR)/$${corner}_$(GRADE_MODE).log 2>&1 || status=1; \
+	    grep -h "^WORST PATHS" $(PATHS_DIR)/$${corner}_$(GRADE_MODE).log; \
 	done; exit $$status
 
-# Timing groups only, between layouts
+# Hold slack of the tree before any repair, by endpoint class and by the
+# clock structure behind each difference, in both modes at FF
+HOLD_DIR := $(BUILD_DIR)/checks/hold
+
+.PHONY: hold-budget
+hold-budget: $(LAYOUT_DIR)/4_cts.odb
+	mkdir -p $(HOLD_DIR)
+	status=0; for mode in func shift; do \
+	    RESULTS_DIR=$(abspath $(HOLD_DIR)) HOLD_DEF=$(abspath $(LAYOUT_DIR))/4_1_tree.def HOLD_MODE=$$mode \
+	    REPORT_FILE=$(abspath $(HOLD_DIR))/tree_$$mode.txt \
+	    openroad -exit -no_init -threads 4 scripts/hold_budget.tcl > $(HOLD_DIR)/tree_$$mode.log 2>&1 || status=1; \
+	    grep -h "^HOLD BUDGET" $(HOLD_DIR)/tree_$$mode.log; \
+	done; exit $$status
+
+# Timing groups only, between layouts, at each grade
 signoff-timing: $(FINAL).def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --only slack,electrical,clocks --out $(BUILD_DIR)/signoff/timing
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --only slack,electrical,clocks --out $(BUILD_DIR)/signoff/timing_fast
 
 clean:
 	rm -rf $(BUILD_DIR)/*

@@ -10,7 +10,11 @@ set side         $::env(READBACK_SIDE)
 set views_dir    $::env(VIEWS_DIR)
 set readback_dir $::env(READBACK_DIR)
 set process      [string toupper $corner]
-set table_file   $readback_dir/${corner}_$side.txt
+
+# The grade's functional constraints, func (1105.92 MHz) or fast_func
+set mode         $::env(READBACK_MODE)
+set grade        [expr {$mode eq "func" ? "" : "_fast"}]
+set table_file   $readback_dir/${corner}_$side$grade.txt
 
 # A view that is missing or empty stops the session before anything is read
 proc view_file {suffix} {
@@ -89,7 +93,7 @@ proc sdc_commands {file} {
 if {$side eq "block"} {
     set netlist_file [view_file _logic.v]
     set spef_file    [view_file _$corner.spef]
-    set sdc_file     [view_file _func.sdc]
+    set sdc_file     [view_file _$mode.sdc]
 
     # Views that no timer reads here must still be there
     foreach suffix {.gds _physical.v _shift.sdc} { view_file $suffix }
@@ -132,8 +136,8 @@ if {$side eq "block"} {
 
 set lef_file    [view_file .lef]
 set lib_file    [view_file _$corner.lib]
-set sdc_file    [view_file _func.sdc]
-set block_file  $readback_dir/${corner}_block.txt
+set sdc_file    [view_file _$mode.sdc]
+set block_file  $readback_dir/${corner}_block$grade.txt
 set parent_file $project_dir/tests/cases/prach_parent.v
 
 # Technology, the abstract, the RVT buffers that model the port drivers, and

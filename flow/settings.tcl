@@ -7,8 +7,13 @@ set project_dir     [file dirname $flow_dir]
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
 set results_dir     $::env(RESULTS_DIR)
 set design_top      prach
-# The layout is built for the 1351.68 MHz grade and signed off at both
+# The layout is built for the 1351.68 MHz grade and signed off at both. A
+# check that times it at the other grade names that grade's mode file in
+# TIMING_SDC.
 set func_sdc        $project_dir/constraints/prach_fast_func.sdc
+if {[info exists ::env(TIMING_SDC)] && $::env(TIMING_SDC) ne ""} {
+    set func_sdc [file normalize $::env(TIMING_SDC)]
+}
 
 # ------------------------------------------------------------------------------
 # Libraries (SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold)

@@ -32,13 +32,13 @@ if {$view eq "abstract"} {
 }
 
 # ------------------------------------------------------------------------------
-# Constraints of one mode (func, shift)
+# Constraints of one mode (func and fast_func, the two grades of func; shift)
 # ------------------------------------------------------------------------------
 
 # Written behind the tree with both corners loaded, so that each port budget
 # counts from a register whose clock arrives near the mean at every corner,
 # exactly as sign-off reads the committed file.
-if {$view in {func shift}} {
+if {$view in {func fast_func shift}} {
     load_corner_libraries
     read_final_database
     extract_parasitics -for_timing -ext_model_file $extraction_rules

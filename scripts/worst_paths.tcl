@@ -36,9 +36,13 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} { stop "DEF $::env(TIM
 if {[catch {read_spef $::env(TIMING_SPEF)} message]} { stop "SPEF $::env(TIMING_SPEF): $message" }
 
 # Port budgets count from the mean clock arrival of the routed tree, so the
-# constraints are read with the tree marked as built
+# constraints are read with the tree marked as built. TIMING_SDC names the
+# mode file of another speed grade.
+set sdc_file [file join $project_dir constraints prach_$mode.sdc]
+if {[info exists ::env(TIMING_SDC)]} { set sdc_file [file normalize $::env(TIMING_SDC)] }
 set ::clock_tree_built 1
-read_sdc [file join $project_dir constraints prach_$mode.sdc]
+if {[catch {read_sdc $sdc_file} message]} { stop "constraints $sdc_file: $message" }
+if {[llength [all_clocks]] == 0} { stop "constraints $sdc_file define no clock" }
 set_propagated_clock [all_clocks]
 
 # Unused outputs (SRAM read bits, adder carries) carry no parasitics. Any
@@ -216,6 +220,7 @@ proc ps {seconds} {
 out "Worst paths of $design_top at $corner, mode $mode"
 out "layout      $::env(TIMING_DEF)"
 out "parasitics  $::env(TIMING_SPEF) ($unloaded unloaded drivers without parasitics)"
+out "constraints $sdc_file (clk period [format %.1f [get_property [get_clocks clk] period]] ps)"
 out ""
 
 set path_type [expr {$corner eq "SS" ? "max" : "min"}]
@@ -290,6 +295,77 @@ if {$corner eq "SS"} {
     set worst [worst_ends min 10]
     if {[llength $worst] == 0} { lappend failures "no hold path" }
     path_table "Ten worst hold paths, one per endpoint (ps)" $worst 0
+}
+
+# ------------------------------------------------------------------------------
+# Failing setup endpoints by unit and limit
+# ------------------------------------------------------------------------------
+
+set units  {u_ingest u_refgen gen_lane[0].u_lane gen_lane[1].u_lane u_combiner u_peak u_ctrl top}
+set limits {port "SRAM pin" "long wire" multiplier adder logic}
+
+# Port endpoints and the reset synchronizers belong to the top level
+proc unit_of_end {pin} {
+    set unit [unit_of_pin $pin]
+    return [expr {$unit in $::units ? $unit : "top"}]
+}
+
+# Count, worst slack and sum of slack under one key of a table
+proc tally {table_name key slack} {
+    upvar 1 $table_name table
+    if {![dict exists $table $key]} { dict set table $key [list 0 $slack 0.0] }
+    lassign [dict get $table $key] count worst sum
+    dict set table $key [list [incr count] [expr {min($worst, $slack)}] [expr {$sum + $slack}]]
+}
+
+proc tally_columns {table key} {
+    if {![dict exists $table $key]} { return [list 0 - -] }
+    lassign [dict get $table $key] count worst sum
+    return [list $count [fmt $worst] [format %.1f $sum]]
+}
+
+if {$corner eq "SS"} {
+    set by_unit  {}
+    set by_limit {}
+    set by_both  {}
+    set total    {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [ps [$path_end slack]]
+        if {$slack >= 0} continue
+        set start_pin [get_property $path_end startpoint]
+        set end_pin [get_property $path_end endpoint]
+        set unit [unit_of_end $end_pin]
+        set limit [limit_of $start_pin $end_pin [anatomy $path_end]]
+        tally by_unit $unit $slack
+        tally by_limit $limit $slack
+        tally by_both [list $unit $limit] $slack
+        tally total all $slack
+    }
+    lassign [tally_columns $total all] failing_count failing_worst failing_tns
+    set timer_count [sta::endpoint_violation_count max]
+    out "Failing setup endpoints: $failing_count, worst $failing_worst ps, TNS $failing_tns ps"
+    out "(timer: $timer_count endpoints, TNS [format %.1f [ps [sta::total_negative_slack_cmd max]]] ps)"
+    out ""
+    if {$failing_count != $timer_count} { lappend failures "failing endpoint table holds $failing_count of $timer_count" }
+
+    out "Failing setup endpoints by unit (ps; counts by limit on the right)"
+    set heading [format "%-20s %6s %8s %9s " unit count worst TNS]
+    foreach limit $limits { append heading [format " %9s" $limit] }
+    out $heading
+    foreach unit $units {
+        set row [format "%-20s %6s %8s %9s " $unit {*}[tally_columns $by_unit $unit]]
+        foreach limit $limits { append row [format " %9s" [lindex [tally_columns $by_both [list $unit $limit]] 0]] }
+        out $row
+    }
+    out [format "%-20s %6s %8s %9s " total $failing_count $failing_worst $failing_tns]
+    out ""
+
+    out "Failing setup endpoints by limit (ps)"
+    out [format "%-12s %6s %8s %9s" limit count worst TNS]
+    foreach limit $limits {
+        out [format "%-12s %6s %8s %9s" $limit {*}[tally_columns $by_limit $limit]]
+    }
+    out ""
 }
 
 # ------------------------------------------------------------------------------
