@@ -322,7 +322,16 @@ unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
 
+# Hold from the data ports counts from the mean clock arrival, which moves
+# once the tree is routed. With the clock wires estimated here the ingest
+# registers came 65 ps after the reference at FF, and 30 ps after it when
+# routed (run 018), so repair here padded the spectrum inputs with hold
+# cells that setup at SS could not spare. Those paths are repaired from
+# global routing on, where the clock wires are nearer their final form.
+set data_ports [get_ports {spec_* res_tready ahb_* scan_in*}]
+set_false_path -hold -from $data_ports
 repair_timing -setup -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -from $data_ports
 detailed_placement
 check_placement
 
