@@ -105,10 +105,10 @@ set target_utilization 0.54
 set utilization_band   0.01
 
 # Growth of the standard cell area after scan, measured on the routed design
-# of run 009 (5,955 um2 after scan, 6,351 um2 placed, 6,912 um2 routed):
+# of run 019 (6,237 um2 after scan, 6,448 um2 placed, 6,781 um2 routed):
 # buffers and sizing of placement repair, then clock tree and hold buffers.
-set placement_growth   1.066
-set tree_growth        1.088
+set placement_growth   1.034
+set tree_growth        1.052
 
 # Rows are kept this far from every macro, wide enough for the grid's macro
 # halo so that every row keeps its rails
