@@ -69,26 +69,28 @@ module prach_ingest
   // ===========================================================================
 
   logic         tready_q;
-  logic         accept;
   logic         beat_valid;
   logic [127:0] beat_data;
   logic         beat_last;
   logic         beat_user;
 
   assign spec_tready = tready_q & ~rst;
-  assign accept      = spec_tvalid & spec_tready;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
     end
     else begin
-      beat_valid <= accept;
+      beat_valid <= spec_tvalid & tready_q;
     end
   end
 
+  // The load follows the ready register, not spec_tvalid, so every input pin
+  // meets a single flop through at most one gate. A cycle with ready high is
+  // always followed by one with ready low, which holds the beat for the two
+  // cycles until stage b copies it.
   always_ff @(posedge gated_clk) begin
-    if (accept) begin
+    if (tready_q) begin
       beat_data <= spec_tdata;
       beat_last <= spec_tlast;
       beat_user <= spec_tuser;
@@ -417,7 +419,8 @@ module prach_ingest
   // Checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (rst) spec_tvalid && spec_tready |-> run);
+  assert property (@(posedge clk) disable iff (rst) tready_q |-> run);
+  assert property (@(posedge clk) disable iff (rst) tready_q |=> !tready_q);
   assert property (@(posedge clk) disable iff (rst) stall |=> !spec_tready);
   assert property (@(posedge gated_clk) disable iff (rst) d_valid |-> !accumulate_read && !loading && !load_start);
   assert property (@(posedge gated_clk) disable iff (rst) load_start |-> state == INGEST_FULL && !loading);

@@ -1,5 +1,5 @@
 // =============================================================================
-// prach_result_fifo.sv : result skid buffer and stream output register
+// prach_result_fifo.sv : result queue and stream output
 // =============================================================================
 
 module prach_result_fifo (
@@ -16,78 +16,90 @@ module prach_result_fifo (
   output logic        empty
 );
 
+  // The offered beat and the four queued results sit in a shift register of
+  // five slots, oldest in slot 0. A taken beat leaves slot 0 one edge late,
+  // and until then the beat on offer is the one in slot 1. res_tready thus
+  // reaches only taken_q and out_valid_q, and never a data register.
   localparam int DEPTH = 4;
+  localparam int SLOTS = DEPTH + 1;
 
-  logic [63:0] entries [DEPTH];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  count;
+  logic [63:0] slots [SLOTS];
+  logic [2:0]  occupancy;
+  logic        taken_q;
   logic        out_valid_q;
-  logic        out_load;
-  logic        pop;
 
   // ===========================================================================
-  // Entries
+  // Occupancy
   // ===========================================================================
 
-  assign out_load = ~out_valid_q | res_tready;
-  assign pop      = out_load & (count != 3'd0);
+  // Results not yet taken, which is also the slot of the next push once the
+  // shift of this edge is done
+  logic [2:0] remaining;
+  logic       queued;
+  logic       full;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
-    end
-  end
+  assign remaining = occupancy - 3'(taken_q);
+  assign queued    = remaining > 3'(out_valid_q);
+  assign full      = remaining - 3'(out_valid_q) == 3'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      count         <= 3'd0;
+      occupancy <= 3'd0;
     end
     else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      if (push && !pop) begin
-        count <= count + 3'd1;
-      end
-      else if (pop && !push) begin
-        count <= count - 3'd1;
-      end
+      occupancy <= remaining + 3'(push);
     end
   end
 
   // ===========================================================================
-  // Output register
+  // Slots
   // ===========================================================================
 
+  for (genvar i = 0; i < SLOTS - 1; i++) begin : gen_slot
+    always_ff @(posedge clk) begin
+      if (push && remaining == 3'(i)) begin
+        slots[i] <= push_data;
+      end
+      else if (taken_q) begin
+        slots[i] <= slots[i+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && remaining == 3'(SLOTS - 1)) begin
+      slots[SLOTS-1] <= push_data;
+    end
+  end
+
+  // ===========================================================================
+  // Output
+  // ===========================================================================
+
+  // A queued result is offered at the edge after its push at the earliest,
+  // and an offered one stays until it is taken.
   always_ff @(posedge clk) begin
     if (rst) begin
+      taken_q     <= 1'b0;
       out_valid_q <= 1'b0;
     end
-    else if (out_load) begin
-      out_valid_q <= count != 3'd0;
+    else begin
+      taken_q     <= out_valid_q & res_tready;
+      out_valid_q <= res_tready ? queued : (out_valid_q | queued);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      res_tdata <= entries[read_pointer];
-    end
-  end
+  assign res_tdata = taken_q ? slots[1] : slots[0];
 
   // The core reset asserts asynchronously, so the beat is withdrawn at once
   assign res_tvalid = out_valid_q & ~rst;
-  assign empty      = (count == 3'd0) & ~out_valid_q;
+  assign empty      = remaining == 3'd0;
 
   // ===========================================================================
   // Checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (rst) push |-> count != 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst) push |-> !full);
+  assert property (@(posedge clk) disable iff (rst) res_tvalid && !res_tready |=> res_tvalid && $stable(res_tdata));
 
 endmodule

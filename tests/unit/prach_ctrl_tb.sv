@@ -491,6 +491,50 @@ module prach_ctrl_tb;
     end
   end
 
+  // Result output as the interface specification (section 4.2) states it. A
+  // result enters the 4-entry FIFO at the edge that pushes it and moves to
+  // the output register at the next edge at which that register is empty or
+  // its beat is taken. The model is compared with the ports before every edge.
+  logic [63:0] model_queue [$];
+  logic        model_valid = 1'b0;
+  logic [63:0] model_data = '0;
+  int          offer_errors = 0;
+  int          offers_checked = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (res_tvalid !== model_valid || (model_valid && res_tdata !== model_data)) begin
+        offer_errors++;
+        errors++;
+        if (offer_errors <= 10) begin
+          $display("ERROR %t result port valid %b data %h, expected valid %b data %h", $realtime,
+                   res_tvalid, res_tdata, model_valid, model_data);
+        end
+      end
+      offers_checked += int'(model_valid);
+    end
+
+    if (rst) begin
+      model_queue.delete();
+      model_valid = 1'b0;
+    end
+    else begin
+      if (!model_valid || res_tready) begin
+        model_valid = model_queue.size() > 0;
+        if (model_valid) begin
+          model_data = model_queue.pop_front();
+        end
+      end
+      if (result_valid && run) begin
+        model_queue.push_back(result_data);
+      end
+      if (model_queue.size() > 4) begin
+        $display("ERROR %t result FIFO model over 4 entries", $realtime);
+        errors++;
+      end
+    end
+  end
+
   // No beat of the stalled region may enter at a held edge
   always @(posedge clk) begin
     if (!rst && !stub_run && (arm || load_start)) begin
@@ -1281,6 +1325,7 @@ module prach_ctrl_tb;
              abort_count, outcome_armed, outcome_discarded, outcome_held);
     $display("DONE crossing: DONE kept in %0d of 300 resets", done_count);
     $display("AHB reset window: %0d accesses", window_trials);
+    $display("Result port: %0d valid cycles checked against the output model", offers_checked);
     if (errors == 0) begin
       $display("PASS prach_ctrl_tb");
     end

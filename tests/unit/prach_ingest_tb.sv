@@ -245,10 +245,20 @@ module prach_ingest_tb;
     return beat;
   endfunction
 
+  // Junk on the bus outside a beat, which the unit must ignore
+  task automatic drive_junk();
+    spec_tdata = random_beat(0);
+    spec_tlast = 1'($urandom);
+    spec_tuser = 1'($urandom);
+  endtask
+
   // One beat with a random gap ahead; returns after the accepting edge
   task automatic send(input logic [127:0] data, input logic last, input logic user);
     spec_tvalid = 1'b0;
-    repeat ($urandom_range(0, max_gap)) @(negedge clk);
+    repeat ($urandom_range(0, max_gap)) begin
+      drive_junk();
+      @(negedge clk);
+    end
     spec_tvalid = 1'b1;
     spec_tdata  = data;
     spec_tlast  = last;
@@ -258,6 +268,7 @@ module prach_ingest_tb;
     end
     @(negedge clk);
     spec_tvalid = 1'b0;
+    drive_junk();
   endtask
 
   // A symbol of the given length, first beat marked or not
