@@ -14,7 +14,10 @@ Murchison-PRACH specification, was reviewed against the Murchison-PRACH
 requirements in independent reviews. They worked concrete cases through it
 and recomputed its budgets, and findings R1 to R11 come from them. A second
 review of the settled control and interface rules gave cases S1 to S6, and a
-review of the first routed design and its flow gave C1 to C4. Each
+review of the first routed design and its flow gave C1 to C4. The ingest and
+the result FIFO, changed for the 1351.68 MHz grade, were reviewed again
+against the specifications by a reviewer who had no part in the change, and
+F1 to F4 come from that review. It found no fault at the ports. Each
 fault is listed below with its failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The status stays open
 until that test or run has passed. Bench runs were read from the sign-off
@@ -233,3 +236,47 @@ command's bench check on the RTL, and layout runs from the records in
        content, its program's version and the key of the stage before it.
      - rebuild cases of run 014
      - met
+   * - F1
+     - After a beat is taken, ``res_tdata`` shows slot 1 while ``res_tvalid``
+       is low, which can be an old result or unknown after power-up (8
+       cycles in the reviewer's run, against none before the change).
+     - minor
+     - None needed. AXI4-Stream leaves data free while valid is low, and
+       data is never unknown while valid is high.
+     - formal comparison with the previous FIFO (abc pdr, unbounded), the
+       testbench's unknown-while-valid check
+     - met
+   * - F2
+     - The ingest's input register loads in every cycle with ready high,
+       also when ``spec_tvalid`` is low, so it takes whatever the bus holds,
+       X included. At the ports nothing changes (946 armed cycles with an
+       unknown ``beat_user``, no difference in outputs), but the netlist
+       four-state check never arms the ingest, so the pessimism of X through
+       gates is not exercised. The 130 registers also toggle every second
+       cycle while an occasion is armed and the bus is idle.
+     - minor
+     - Kept, because the load enable must not come from ``spec_tvalid``
+       (run 019). The power of an idle armed ingest is not in the workload
+       figure.
+     - ingest side-by-side comparison with X on the bus (review); no netlist
+       run arms the ingest
+     - open
+   * - F3
+     - The interface specification spoke of an output register that drives
+       ``res_tdata``, which now comes from a slot through a multiplexer.
+     - minor
+     - Worded as behaviour at the ports (interface specification,
+       section 4.2).
+     - formal comparison with the previous FIFO
+     - met
+   * - F4
+     - The locked top-level testbench run with ``+period_ns=0.7398`` fails
+       the coverage check of its ``pause`` run ("0 holds began on the edge
+       that issues DONE"), on the previous RTL as well. The bench's stimulus
+       is timed for the 904.2 ps period.
+     - minor
+     - None in the design. The sign-off command runs the bench with the
+       design description's clock of 0.9042 ns under both configurations,
+       and cycle behaviour does not depend on the period.
+     - bench under both configurations (``make function``)
+     - open

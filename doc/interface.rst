@@ -41,7 +41,7 @@ are timed on ``clk`` and the AHB ports on ``hclk``.
    * - ``clk``
      - in
      - 1
-     - Core clock, 1105.92 MHz.
+     - Core clock, 1105.92 MHz, or 1351.68 MHz in the faster grade.
    * - ``hclk``
      - in
      - 1
@@ -297,10 +297,11 @@ bin, which is zone 0 followed by zones ``Z - 1`` down to 1. A zone without a
 detection produces no beat, and a root may produce none. The stream has no
 ``tlast``. The end of a sweep is reported by DONE and ``ahb_irq``.
 
-Results pass through a 4-entry FIFO into the output register that drives
-``res_tdata`` and ``res_tvalid``. A result enters the FIFO at the edge at
-which the peak search produces it, and it moves to the output register at the
-next edge at which that register is empty or its beat is accepted. Neither
+Results pass through a queue that behaves at the ports as a 4-entry FIFO
+ahead of an output register, which drives ``res_tdata`` and ``res_tvalid``.
+A result enters the FIFO at the edge at which the peak search produces it,
+and it moves to the output register at the next edge at which that register
+is empty or its beat is accepted. Neither
 the FIFO nor the output register is stalled. ``res_tvalid`` can therefore
 rise while ``res_tready`` is low, and queued results drain whenever
 ``res_tready`` is high.

@@ -25,7 +25,10 @@ a programmable threshold, with its timing advance in 1/16 sample. Each
 detection leaves the block as one 64-bit result beat.
 
 The block is one flat ASAP7 macro with top module ``prach``. The core clock
-``clk`` runs at 1105.92 MHz, nine times the 122.88 MHz capture rate. The
+``clk`` runs at 1105.92 MHz, nine times the 122.88 MHz capture rate. A faster
+grade of the same layout runs ``clk`` at 1351.68 MHz, eleven times the
+capture rate, so that a sweep of the same cycle count takes 18% less time.
+The layout is built for the faster grade and signed off at both. The
 AHB-Lite configuration port runs on a separate clock ``hclk`` at 250 MHz,
 asynchronous to ``clk``. Ports, registers and their behaviour are given in the
 Murchison-PRACH interface specification.
@@ -288,8 +291,8 @@ zone 0 followed by zones ``Z - 1`` down to 1.
 -----------
 
 The control unit holds the AHB-Lite registers on ``hclk``, the crossings
-between the two clocks, the sweep sequencer, the stall port register, the
-result FIFO and the result output register. Configuration crosses to the core
+between the two clocks, the sweep sequencer, the stall port register and the
+result FIFO. Configuration crosses to the core
 as held data, captured at a synchronized start request and acknowledged back.
 Pause, status levels and the in-reset flags cross through two-flop
 synchronizers, and events cross through handshakes that survive a reset of
@@ -297,9 +300,14 @@ either side. Each crossing is either a two-flop synchronizer whose first
 flop takes a single signal from the other domain, or held data whose capture
 enable comes from such a synchronizer.
 
-The result FIFO holds 4 entries ahead of the output register. Both run on the
-free-running clock outside the stall (section 5), and the FIFO never receives
-a push while full.
+The result FIFO is a shift register of five 64-bit slots on the free-running
+clock, outside the stall (section 5), with the oldest result in slot 0. A
+beat taken at an edge leaves slot 0 at the next edge, and until then the beat
+on offer is read from slot 1. ``res_tdata`` therefore comes from a slot
+through one multiplexer and ``res_tvalid`` from a register, and
+``res_tready`` reaches only the stall port register and two flags of the
+FIFO. At the ports the FIFO behaves as 4 entries ahead of an output
+register, and it never receives a push while those entries are full.
 
 The control unit also counts the figures of the performance registers
 PERF_CORR, PERF_SWEEP and DETECTIONS, which the interface specification
@@ -458,33 +466,41 @@ detections, none of them in zone 1) measured 773 cycles in PERF_CORR and
 peak-search times were observed in the workload, zones and random runs. The
 other cases in the following table are computed from these figures.
 
+The cycle counts hold at both grades, and the times are given for each.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 46 18 18 18
 
    * - Case
      - Cycles
-     - Time
+     - 1105.92 MHz
+     - 1351.68 MHz
    * - One root without a detection
      - 1,816
      - 1.64 us
+     - 1.34 us
    * - 16 roots, ``N_CS`` = 13, six detections (workload run of run 014),
        limit 40,000
      - 29,087
      - 26.3 us
+     - 21.5 us
    * - 138 roots without a detection
      - 250,609
      - 226.6 us
+     - 185.4 us
    * - 138 roots, ``N_CS`` = 2, a detection in every zone (9,522 in all)
      - 298,633
      - 270.0 us
+     - 220.9 us
    * - One 0.5 ms slot
-     - 552,960
+     - 552,960 or 675,840
+     - 500 us
      - 500 us
 
 A blind 138-root sweep therefore fits in one slot at any zone count. Even with
 each pass at the limit of 1,152 cycles, a detection in every zone of every
-root takes 403,237 cycles (365 us).
+root takes 403,237 cycles (365 us, or 298 us at 1351.68 MHz).
 
 5 Stall and broadcast
 =====================
@@ -649,7 +665,8 @@ must drop its request before the core leaves reset. An AHB reset needs 4
 One rule therefore serves both pins, and the interface specification
 (section 9) states it as 5 ``hclk`` periods, which is 20 ns in ``func`` mode.
 The fifth period is a margin over the 4 edges of the core reset, and 20 ns
-spans 22 ``clk`` periods, well beyond the 4 edges of the AHB reset. The
+spans 22 ``clk`` periods (27 at the 1351.68 MHz grade), well beyond the 4
+edges of the AHB reset. The
 top-level testbench holds the resets for exactly this minimum.
 
 7 Scan
@@ -830,9 +847,13 @@ TT        0.70 V, 25 C            clock slew at register clock pins, at most
 FF        0.77 V, 0 C             hold
 ========  ======================  ============================================
 
-The constraints use a ``clk`` period of 904.2 ps with an uncertainty of 27 ps
-for setup and 8 ps for hold, and an ``hclk`` period of 4.0 ns with 120 ps for
-setup and 8 ps for hold. On-chip variation is a 5% derate, early and late, on
+The constraints use a ``clk`` period of 904.2 ps at the 1105.92 MHz grade
+(``constraints/prach_func.sdc``) and 739.8 ps at the 1351.68 MHz grade
+(``constraints/prach_fast_func.sdc``), both with an uncertainty of 27 ps for
+setup and 8 ps for hold, and an ``hclk`` period of 4.0 ns with 120 ps for
+setup and 8 ps for hold. Synthesis and every layout stage use the faster
+grade's file, and both grades are signed off on the one layout. Everything
+else in the two files is the same (``constraints/func.tcl``). On-chip variation is a 5% derate, early and late, on
 cells and nets, and 10% on the SRAM macros. Each path between the clocks is
 bounded to the shorter period of the mode with clock latency ignored, and has
 no hold check, because each is a synchronizer input or held data. Each reset
@@ -893,26 +914,45 @@ placement. At the SRAM inputs the difference is kept for the hold buffers
 that the 50 ps macro hold time needs. The SRAM read data is registered
 before any logic, and the ingest's read-add-write spans two cycles.
 
+The stages were set for the 904.2 ps grade and are kept at the faster grade,
+where less is left, as the same derivation shows below.
+
+=============================================  ============  ============  ============
+Item at 739.8 ps (ps)                          Flop to flop  SRAM to flop  Flop to SRAM
+=============================================  ============  ============  ============
+Period less uncertainty, launch, capture and   598           428           568
+clock allowance
+5% late derate on the logic                    -29           -21           -27
+Left for logic and wires                       569           407           541
+=============================================  ============  ============  ============
+
+Stages built to the 650 ps budget therefore need faster cells than the
+budget assumed. Synthesis and repair for the 739.8 ps period choose them,
+within the SLVT cap, and in run 019 the worst path between registers kept
+30 ps at 739.8 ps. The SRAM read stages carry no logic and fit the 407 ps.
+
 10.3 Port budgets
 -----------------
 
 Port delays count from the mean clock arrival at the registers. The inputs are
 driven by ``BUFx2_ASAP7_75t_R`` (the clocks by ``BUFx4_ASAP7_75t_R``), and
 each output drives 4 fF. The following table gives the outside delays of
-``func`` mode and the time left inside after the setup uncertainty. Each
-stream port has a register next to its pin.
+``func`` mode and the time left inside after the setup uncertainty at each
+grade. The outside delays are the same at both. Each stream input reaches a
+register next to its pin through at most one gate, and each stream output
+leaves a register through at most one multiplexer.
 
-=================================  ========  =====================
-Ports                              Outside   Inside
-=================================  ========  =====================
-``spec_tdata``, ``spec_tvalid``,   400 ps    477 ps
+=================================  ========  ===============  ===============
+Ports                              Outside   Inside, 904.2    Inside, 739.8
+=================================  ========  ===============  ===============
+``spec_tdata``, ``spec_tvalid``,   400 ps    477 ps           313 ps
 ``spec_tlast``, ``spec_tuser``
-``spec_tready``                    450 ps    427 ps
-``res_tdata``, ``res_tvalid``      360 ps    517 ps
-``res_tready``                     500 ps    377 ps
-``ahb_*``, on ``hclk``             1.8 ns    2.08 ns
-``scan_in``, ``scan_out``          40%       of the chain's clock
-=================================  ========  =====================
+``spec_tready``                    450 ps    427 ps           263 ps
+``res_tdata``, ``res_tvalid``      360 ps    517 ps           353 ps
+``res_tready``                     500 ps    377 ps           213 ps
+``ahb_*``, on ``hclk``             1.8 ns    2.08 ns          2.08 ns
+``scan_in``, ``scan_out``          40%       rest of period   rest of period
+=================================  ========  ===============  ===============
 
 In ``shift`` mode the ports are timed at 40% of the 10 ns period of the
 clock that serves them. Minimum delays are 0, and each port keeps its hold
