@@ -11,27 +11,33 @@ mode func. Figures marked *flow* come from the flow's own timing on the stage
 named (estimated wires before routing, its own extraction after it), the
 others from the sign-off command. Overflow counts gcell edges over their full
 capacity, and DRC the router's violations at the end of detailed routing.
-Area is the standard-cell area with taps and buffers, SRAMs included.
+Area is the standard-cell area with taps and buffers, SRAMs included. From
+run 016 on, setup is read at the 1351.68 MHz grade (739.8 ps), and TNS is
+the total of the negative slacks in ns.
 
-===  ==========================  ==================  ==============  ===  =============  ========  ===  ==================
-Run  Record                      Stage reached       Setup WNS (ps)  TNS  Hold WNS (ps)  Overflow  DRC  Area (utilization)
-===  ==========================  ==================  ==============  ===  =============  ========  ===  ==================
-001  001_first_synthesis         synthesis           0, estimate     0    not run        \-        \-   9,603 um2 of cells
-002  002_placement_trial         placement           +29.4 flow      0    not run        \-        \-   52.4% placed
-003  003_clock_tree_sram_clocks  clock tree          +2.7 flow       0    -164.4 flow    \-        \-   11,642 um2 (58%)
-003  003_clock_tree_sram_clocks  clock tree, fixed   +4.0 flow       0    met, flow      \-        \-   11,210 um2 (56%)
-004  004_route_sram_pins         detailed route      \-              \-   \-             0         382  \-
-005  005_signoff_timing_ports    sign-off timing     +98.7           0    +10.6          0         0    11,172 um2 (55.4%)
-006  006_full_signoff            whole sign-off run  +102.7          0    +10.6          0         0    11,218 um2 (55.6%)
-007  007_reset_chains            sign-off timing     +122.1          0    +10.7          0         0    11,179 um2 (55.4%)
-008  008_rebuild_scan_order      sign-off timing     +108.4          0    +11.6          0         0    11,335 um2 (56.2%)
-008  008_rebuild_scan_order      routed, leaf order  +26.0 flow      0    +4.4 flow      0         0    11,222 um2 (55.7%)
-009  009_sram_grids              power and drop      +32.9 flow      0    +4.3 flow      0         0    11,236 um2 (55.7%)
-010  010_outline_sram_pins       detailed route      \-              \-   \-             0         749  \-
-010  010_outline_sram_pins       routed, final       +5.8 flow       0    +4.7 flow      0         0    11,169 um2 (53.7%)
-011  011_full_signoff            whole sign-off run  +55.0           0    +10.7          0         0    11,169 um2 (53.7%)
-012  012_clock_trunk             sign-off timing     +66.7           0    +11.3          0         0    11,463 um2 (55.2%)
-013  013_views_readback          views read back     \-              \-   \-             \-        \-   \-
-014  014_closure                 whole sign-off run  +98.5           0    +10.1          0         0    11,217 um2 (54.0%)
-015  015_release                 whole sign-off run  +98.5           0    +10.1          0         0    11,217 um2 (54.0%)
-===  ==========================  ==================  ==============  ===  =============  ========  ===  ==================
+===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
+Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold WNS (ps)  Overflow  DRC  Area (utilization)
+===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
+001  001_first_synthesis         synthesis           0, estimate     0      not run        \-        \-   9,603 um2 of cells
+002  002_placement_trial         placement           +29.4 flow      0      not run        \-        \-   52.4% placed
+003  003_clock_tree_sram_clocks  clock tree          +2.7 flow       0      -164.4 flow    \-        \-   11,642 um2 (58%)
+003  003_clock_tree_sram_clocks  clock tree, fixed   +4.0 flow       0      met, flow      \-        \-   11,210 um2 (56%)
+004  004_route_sram_pins         detailed route      \-              \-     \-             0         382  \-
+005  005_signoff_timing_ports    sign-off timing     +98.7           0      +10.6          0         0    11,172 um2 (55.4%)
+006  006_full_signoff            whole sign-off run  +102.7          0      +10.6          0         0    11,218 um2 (55.6%)
+007  007_reset_chains            sign-off timing     +122.1          0      +10.7          0         0    11,179 um2 (55.4%)
+008  008_rebuild_scan_order      sign-off timing     +108.4          0      +11.6          0         0    11,335 um2 (56.2%)
+008  008_rebuild_scan_order      routed, leaf order  +26.0 flow      0      +4.4 flow      0         0    11,222 um2 (55.7%)
+009  009_sram_grids              power and drop      +32.9 flow      0      +4.3 flow      0         0    11,236 um2 (55.7%)
+010  010_outline_sram_pins       detailed route      \-              \-     \-             0         749  \-
+010  010_outline_sram_pins       routed, final       +5.8 flow       0      +4.7 flow      0         0    11,169 um2 (53.7%)
+011  011_full_signoff            whole sign-off run  +55.0           0      +10.7          0         0    11,169 um2 (53.7%)
+012  012_clock_trunk             sign-off timing     +66.7           0      +11.3          0         0    11,463 um2 (55.2%)
+013  013_views_readback          views read back     \-              \-     \-             \-        \-   \-
+014  014_closure                 whole sign-off run  +98.5           0      +10.1          0         0    11,217 um2 (54.0%)
+015  015_release                 whole sign-off run  +98.5           0      +10.1          0         0    11,217 um2 (54.0%)
+016  016_fast_diagnosis          run 015 at 739.8    -65.9           -3.39  +10.1          0         0    11,217 um2 (54.0%)
+017  017_fast_build              sign-off timing     -10.9           -0.02  +9.5           0         0    11,590 um2 (55.8%)
+018  018_signoff_aim             sign-off timing     -9.9            -0.13  +7.6           0         0    11,045 um2 (53.1%)
+019  019_port_paths              sign-off timing     +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
+===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
