@@ -59,7 +59,8 @@ The two clocks are listed below with their sources.
 Clock        Frequency     Source
 ===========  ============  =================================================
 ``clk``      1105.92 MHz   The parent's core clock, nine times the 122.88
-                           MHz capture rate. The spectrum source and the
+             or 1351.68    MHz capture rate, or eleven times it in the
+             MHz           faster grade. The spectrum source and the
                            result receiver run on the same clock.
 ``hclk``     250 MHz       The parent's AHB clock. No phase or frequency
                            relation to ``clk`` is needed.
@@ -200,7 +201,12 @@ the counts of run 014.
      - FF
      - Supply nets
    * - ``prach_func.sdc``
-     - Constraints as sign-off reads them, with every value resolved
+     - Constraints as sign-off reads them, with every value resolved,
+       ``clk`` at 904.2 ps (1105.92 MHz grade)
+     - ``func``
+     - Nothing
+   * - ``prach_fast_func.sdc``
+     - As ``prach_func.sdc``, ``clk`` at 739.8 ps (1351.68 MHz grade)
      - ``func``
      - Nothing
    * - ``prach_shift.sdc``

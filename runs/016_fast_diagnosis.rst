@@ -164,7 +164,9 @@ endpoints. On the register paths the capture clock arrives 43 to 45 ps after
 the launch clock on average, of which the reconvergence credit gives back 13
 to 14 ps. The worst of them end in u_ingest, whose gate sits two buffer
 levels below the clock pin with five to seven levels of its own below it.
-Only two SRAM inputs are under target, both write data pins of
+The per-half tap clocks exist only with the designed trunk of run 012,
+which is off, so none of the differences comes from them. Only two SRAM
+inputs are under target, both write data pins of
 u_ingest.u_ram_0.u_macro_1, where the macro's 50 ps hold time meets a capture
 30 ps after launch. No endpoint under target is launched from an SRAM.
 
