@@ -115,16 +115,21 @@ signoff: $(FINAL).gds views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# Both configurations side by side, each with its own cores
+# Both configurations side by side, each with its own cores, or one after
+# the other when both write the record file
 .PHONY: signoff-runs signoff-run-fast release-fast
 signoff-runs: $(FINAL).gds
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-run signoff-run-fast
+	$(MAKE) --no-print-directory -k -j $(if $(SIGNOFF_RECORD),1,2) --output-sync=target signoff-run signoff-run-fast
+
+# SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv,
+# after a change that moves them
+SIGNOFF_RECORD ?=
 
 signoff-run: $(FINAL).gds
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --out $(BUILD_DIR)/signoff/$(TOP)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)
 
 signoff-run-fast: $(FINAL).gds
-	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --out $(BUILD_DIR)/signoff/$(TOP)_fast
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_fast
 
 # The release bars of both configurations on the same layout, after a whole
 # sign-off run
