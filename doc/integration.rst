@@ -21,7 +21,7 @@ receives.
 ==================
 
 The outline and its figures are listed in the following table. The figures
-come from the routed design of run 014. The planning
+come from the routed design of run 021. The planning
 estimate is derived in the specification, section 8.1.
 
 ==========================  ==============================  ===============
@@ -29,7 +29,7 @@ Item                        Rule                            Figure
 ==========================  ==============================  ===============
 Core width x height         4:1                             291.60 x 71.28 um
 Die width x height          core plus margin                293.76 x 73.44 um
-Utilization                 54% of the core area            54.0%
+Utilization                 54% of the core area            53.5%
 Routing layers              M1 to M7 signals, M8 and M9     as specified
                             power only
 ==========================  ==============================  ===============
@@ -123,9 +123,10 @@ Sites of one rail stand 42 to 43.2 um apart.
 
 The static drop limit is shared between the levels because their drops add.
 The block's share is 2% of the supply on each rail, measured from the M9
-bump sites. The parent's drop to those sites comes on top of it. In run 014
-the block drew 50.5 mW at the typical corner and dropped 1.26% on VDD and
-0.93% on VSS, both estimates because the SRAM views are typical only.
+bump sites. The parent's drop to those sites comes on top of it. In run 021
+the block drew 50.9 mW at the typical corner at 1105.92 MHz and dropped
+1.35% on VDD and 0.91% on VSS, and 58.8 mW, 1.61% and 1.07% at 1351.68 MHz,
+all estimates because the SRAM views are typical only.
 
 6 Scan
 ======
@@ -135,7 +136,7 @@ The block has 16 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``hclk``. Shift uses ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks
 at 100 MHz and the scan ports timed at 40% of the period. The scan flops have
 an inverted output, and a pattern is inverted at each flop along a chain.
-Chains 0 to 14 hold 433 or 434 flops and chain 15 holds 213 (run 014). In
+Chains 0 to 14 hold 433 or 434 flops and chain 15 holds 213 (run 021). In
 functional use ``scan_en`` and ``scan_in`` are held at 0.
 
 7 Hand-off
@@ -149,7 +150,8 @@ database, and ``make signoff`` builds them before the sign-off run. None of
 them is kept in the repository. The abstract with both netlists, each mode's
 constraints, and each corner's model and parasitics are written in tool
 sessions of their own. The views are listed in the following table, with
-the counts of run 014.
+the counts of run 021. One layout serves both grades, so the two grades
+share every view but the functional constraints.
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +183,10 @@ the counts of run 014.
      - FF, ``func``
      - As ``prach_ss.lib``
    * - ``prach_logic.v``
-     - Netlist of the 46,685 logic cells and SRAMs, clock tree and scan
+     - Netlist of the 45,274 logic cells and SRAMs, clock tree and scan
        chains included, for simulation and timing
      - all
-     - Fill, decap and tap cells (58,643), supply connections
+     - Fill, decap and tap cells (63,800), supply connections
    * - ``prach_physical.v``
      - Netlist of every placed cell with its ``VDD`` and ``VSS``
        connections, for LVS and power analysis at the parent
@@ -238,7 +240,8 @@ The parent times an instance from its abstract and timing model, with its
 clocks propagated. The port budgets count from the mean clock arrival at the
 block's registers, so the neighbours that drive and receive the ports must
 be clocked that much after the block's clock pin. The arrival at the
-reference register of the SDC views is given below (run 014). A neighbour
+reference register of the SDC views is given below (run 021). It is the
+same register at both grades. A neighbour
 that launches into the block is timed with the late arrival for setup and
 the early one for hold, and a neighbour that captures from it the other way
 round.
@@ -246,10 +249,10 @@ round.
 =========  ==========  =========================  =========================
 Clock      Corner      Early arrival (ps)         Late arrival (ps)
 =========  ==========  =========================  =========================
-``clk``    SS          292.1                      341.3
-``clk``    FF          178.7                      207.3
-``hclk``   SS          136.0                      160.4
-``hclk``   FF          85.0                       99.1
+``clk``    SS          276.3                      325.1
+``clk``    FF          164.3                      191.6
+``hclk``   SS          132.6                      156.1
+``hclk``   FF          81.5                       95.6
 =========  ==========  =========================  =========================
 
 The models carry the block's 5% derate in their setup and hold checks but not
@@ -266,39 +269,35 @@ pins, ``test_mode`` and ``scan_en`` are constant in ``func``, and
 1 of ``ahb_htrans`` alone marks a transfer, and no writable field lies above
 bit 15.
 
-``make readback`` checks the views as a parent reads them, at SS and at FF,
-and ``make signoff`` runs it with the project's checks because it takes a few
-seconds. The block is first timed from ``prach_logic.v``, its SPEF and
-``prach_func.sdc``. A wrapper netlist (``tests/cases/prach_parent.v``) then
+``make readback`` checks the views as a parent reads them, at SS and at FF
+and at each grade, and ``make signoff`` runs it with the project's checks
+because it takes a few seconds. The block is first timed from
+``prach_logic.v``, its SPEF and the grade's SDC view (``prach_func.sdc`` or
+``prach_fast_func.sdc``). A wrapper netlist (``tests/cases/prach_parent.v``) then
 holds one instance as its abstract and model, constrained by the same SDC
 view with the neighbours clocked as in the table above. The check fails on a
 missing or unreadable view, a pin off its edge, a layer not blocked, a port
 that is timed in the block but not through the model, a negative slack, or a
 model that gives more than 5 ps of slack beyond the block's own. The worst
-slack of each port group in run 014 is listed below.
+slack of each port group in run 021 is listed below. Hold does not depend on
+the grade.
 
-==========================  ========  ==============  ==============
-Ports                       Check     Block (ps)      Parent (ps)
-==========================  ========  ==============  ==============
-``spec_*`` inputs           SS setup  90.2            92.0
-                            FF hold   31.7            29.3
-``spec_tready``             SS setup  162.3           136.3
-                            FF hold   76.5            64.2
-``res_tdata``,              SS setup  265.5           239.4
-``res_tvalid``              FF hold   46.1            39.7
-``res_tready``              SS setup  111.1           112.9
-                            FF hold   28.0            25.5
-``ahb_*`` inputs            SS setup  1,693.3         1,693.4
-                            FF hold   35.1            35.0
-``ahb_*`` outputs           SS setup  1,466.8         1,456.8
-                            FF hold   52.9            47.2
-==========================  ========  ==============  ==============
-
-Inputs agree within 2.4 ps. Outputs read 6 to 26 ps worse through the
-model, because the parent cannot credit the clock path that the launching
-register shares with the reference register inside the block. In the
-read-back of run 013, the block timed without that credit gave the parent's
-output figures within 1.3 ps at both corners.
+==========================  ========  ===============  ===============  ===============  ===============
+Ports                       Check     1105.92 block    1105.92 parent   1351.68 block    1351.68 parent
+==========================  ========  ===============  ===============  ===============  ===============
+``spec_*`` inputs           SS setup  183.2            184.5            18.8             20.1
+                            FF hold   33.1             32.2             33.1             32.2
+``spec_tready``             SS setup  225.7            211.3            61.3             46.9
+                            FF hold   10.8             5.2              10.8             5.2
+``res_tdata``,              SS setup  272.9            258.3            108.5            93.9
+``res_tvalid``              FF hold   30.5             19.6             30.5             19.6
+``res_tready``              SS setup  177.7            179.1            13.3             14.7
+                            FF hold   24.4             22.4             24.4             22.4
+``ahb_*`` inputs            SS setup  1,800.2          1,799.5          1,800.2          1,799.5
+                            FF hold   15.2             14.3             15.2             14.3
+``ahb_*`` outputs           SS setup  1,407.4          1,393.7          1,407.4          1,393.7
+                            FF hold   46.2             40.3             46.2             40.3
+==========================  ========  ===============  ===============  ===============  ===============
 
 7.3 What the parent provides
 ----------------------------
@@ -313,8 +312,9 @@ are listed below. The figures of each row are given in the section named.
    * - Item
      - Condition
    * - Clocks
-     - ``clk`` at 1105.92 MHz and ``hclk`` at 250 MHz, both 100 MHz in
-       shift (section 3). The block was closed with 27 ps of setup and 8 ps
+     - ``clk`` at 1105.92 MHz, or at 1351.68 MHz for the faster grade, and
+       ``hclk`` at 250 MHz, all 100 MHz in shift (section 3). Each grade is
+       signed off with its own functional constraints view. The block was closed with 27 ps of setup and 8 ps
        of hold uncertainty on ``clk``, and 120 ps and 8 ps on ``hclk``.
        Source jitter and the skew between the neighbours' registers and the
        block's reference register must fit within them.
@@ -329,8 +329,8 @@ are listed below. The figures of each row are given in the section named.
        section 10.3.
    * - Static drop
      - The block's share is 2% of the supply on each rail, measured from
-       its bump sites, and run 014 used 1.26% on ``VDD`` and 0.93% on
-       ``VSS``. Those figures rest on the SRAMs' typical views, so the
+       its bump sites, and run 021 used 1.35% on ``VDD`` and 0.91% on
+       ``VSS`` at 1105.92 MHz, and 1.61% and 1.07% at 1351.68 MHz. Those figures rest on the SRAMs' typical views, so the
        margin is not lent to the parent, whose own drop to the sites must
        fit within the chip's limit less 2%.
    * - Bump sites
@@ -343,10 +343,11 @@ are listed below. The figures of each row are given in the section named.
        across it and reaches its pins only at the edges.
    * - Four instances
      - The four copies share one supply, each through its own bump sites,
-       and draw about 4 x 50.5 mW at the typical corner (run 014, an
-       estimate). Each copy gets its own branch of the ``clk`` tree,
-       balanced to its own neighbours as in section 7.2. No path runs
-       between copies. Placed side by side at a pitch of 302.4 um (seven
-       site pitches of 43.2 um), the copies keep every site on one grid and
-       leave 8.64 um at each west edge for the 38 west pins, which lie on M4
-       between 2.1 and 71.3 um from the bottom edge (run 014).
+       and draw about 4 x 50.9 mW at the typical corner at 1105.92 MHz, or
+       4 x 58.8 mW at 1351.68 MHz (run 021, estimates). Each copy gets its
+       own branch of the ``clk`` tree, balanced to its own neighbours as in
+       section 7.2. No path runs between copies. Placed side by side at a
+       pitch of 302.4 um (seven site pitches of 43.2 um), the copies keep
+       every site on one grid and leave 8.64 um at each west edge for the 38
+       west pins, which lie on M4 between 2.1 and 71.3 um from the bottom
+       edge (run 021, the pins of run 014 unchanged).

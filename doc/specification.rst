@@ -722,15 +722,19 @@ Rows    Die (um)                Core (um)               Utilization, run 009
 ======  ======================  ======================  ======================
 
 Run 014 fills the same outline to 54.0%, with 6,885 um2 of cells, 118 um2 of
-taps and 4,213 um2 of macros.
+taps and 4,213 um2 of macros. The layout of release 1.1, built for the
+1351.68 MHz grade, fills it to 53.5% (run 021), with 6,781 um2 of cells. It
+needs less area than release 1.0 because hold repair adds 2,510 delay cells
+where release 1.0 had 5,988 (run 018).
 
 The floorplan stage never moves the outline. It estimates the routed
 utilization from the synthesized netlist, with every flop counted as its
-scan twin and the cell area grown by 1.066 for placement repair and by 1.088
-for the clock tree and hold repair, the growth measured from run 009 to
-routing. The stage stops with an error when the estimate lies more than one
-point from 54%, which is the band that the floorplan check accepts on the
-placed design. The netlist of run 014 gives 54.0%.
+scan twin and the cell area grown by 1.034 for placement repair and by 1.052
+for the clock tree and hold repair, the growth measured from run 019 to
+routing (run 009 gave 1.066 and 1.088 under the flow of release 1.0). The
+stage stops with an error when the estimate lies more than one point from
+54%, which is the band that the floorplan check accepts on the placed
+design. The netlist of run 021 gives 53.4%.
 
 8.2 Macro placement
 -------------------

@@ -40,4 +40,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 017  017_fast_build              sign-off timing     -10.9           -0.02  +9.5           0         0    11,590 um2 (55.8%)
 018  018_signoff_aim             sign-off timing     -9.9            -0.13  +7.6           0         0    11,045 um2 (53.1%)
 019  019_port_paths              sign-off timing     +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
+020  020_closure_fast            whole sign-off run  +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================

@@ -1,16 +1,31 @@
 name,figure,value
 prach,bench_correlation_cycles,773
 prach,bench_sweep_cycles,29087
-prach,cell_area_um2,6885.49
+prach,cell_area_um2,6780.81
 prach,core_area_um2,20785.2
 prach,die_area_um2,21573.7
-prach,excepted_endpoints,2264
+prach,excepted_endpoints,2126
 prach,exceptions,12
-prach,hold_slack_ns,0.010098
+prach,hold_slack_ns,0.007116
 prach,max_delays_ns,14.9042
 prach,period_ns,0.9042
-prach,power_mw,50.5329
-prach,setup_slack_ns,0.098492
-prach,synth_cells,36819
-prach,timed_endpoints,29452
-prach,wire_length_um,293085
+prach,power_mw,50.8991
+prach,setup_slack_ns,0.177712
+prach,synth_cells,40030
+prach,timed_endpoints,29458
+prach,wire_length_um,299600
+prach_fast,bench_correlation_cycles,773
+prach_fast,bench_sweep_cycles,29087
+prach_fast,cell_area_um2,6780.81
+prach_fast,core_area_um2,20785.2
+prach_fast,die_area_um2,21573.7
+prach_fast,excepted_endpoints,2126
+prach_fast,exceptions,12
+prach_fast,hold_slack_ns,0.007116
+prach_fast,max_delays_ns,14.7398
+prach_fast,period_ns,0.7398
+prach_fast,power_mw,58.805
+prach_fast,setup_slack_ns,0.013312
+prach_fast,synth_cells,40030
+prach_fast,timed_endpoints,29458
+prach_fast,wire_length_um,299600
