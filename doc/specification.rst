@@ -1006,8 +1006,9 @@ Every run compares each result beat with the model and checks at the ports
 that no spectrum beat is accepted two edges after ``res_tready`` was sampled
 low. The runs stay under 40 s together.
 
-Sign-off uses the sign-off command with the project's configuration, in
-modes ``func`` and ``shift`` at SS, TT and FF. It covers the testbench on the
+Sign-off uses the sign-off command with one configuration for each grade
+(``signoff/prach.toml`` and ``signoff/prach_fast.toml``), on the one layout,
+in modes ``func`` and ``shift`` at SS, TT and FF. It covers the testbench on the
 RTL and the netlists, coverage, mutants,
 equivalence, clock-domain crossings, timing with extracted parasitics,
 electrical limits, placement, routing, the power grid, static drop, DRC and
@@ -1016,13 +1017,15 @@ LVS. Scripts of the project cover the rest, as listed below.
 - A scan shift simulation through all 16 chains.
 - A short four-state simulation in which no control output is unknown after
   reset.
-- Worst slack and slew of the stall and broadcast paths (section 5).
+- Worst slack and slew of the stall and broadcast paths (section 5), at
+  each grade.
 - Outline, utilization, pin sides, macro orientation, keep-outs, routing
   layers and scan chains against this specification.
 - The SLVT share, at most 32% of cells.
 
-Continuous integration runs the testbench, the flow through global
-placement with the floorplan and scan check, and an equivalence proof of that
-netlist against the RTL. The full sign-off run rebuilds the design from a
+Continuous integration runs the testbench under both configurations, the
+flow through global placement with the floorplan and scan check, an
+equivalence proof of that netlist against the RTL, and the early check of
+both configurations on the placed design. The full sign-off run rebuilds the design from a
 clean checkout to GDS outside continuous integration. A check that cannot run
 counts as failed.

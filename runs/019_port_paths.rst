@@ -90,6 +90,11 @@ tree stage. With the new ingest the port registers already sit behind small
 gates of their own at about the mean arrival (200 ps at FF against
 205 ps), and the extra tree made them later (219 ps).
 
+No useful skew was added. The tree builder takes no latency target for a
+pin, so skew would have to come from buffers inserted after the tree, leaf
+net by leaf net, and every path passed without it once the port paths were
+changed.
+
 Restructured multipliers, sums and dividers in the lanes, the combiner, the
 peak search and the reference generator were written and passed their unit
 benches and the locked testbench. They were not taken, because in the
