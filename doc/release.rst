@@ -1,13 +1,170 @@
 .. =============================================================================
-.. release.rst : release 1.0 of the prach hard macro
+.. release.rst : releases of the prach hard macro
 .. =============================================================================
 
 ==============================
-Murchison-PRACH release 1.0
+Murchison-PRACH releases
 ==============================
 
-1 Release
-=========
+The ``prach`` hard macro on ASAP7 is the PRACH preamble correlator and peak
+search of the conformance tester's analyzer, with two correlation lanes,
+seven SRAMs in nine macros, in a die of 293.76 x 73.44 um. Release 1.0 runs
+its core clock at 1105.92 MHz. Release 1.1 is a new layout of the same block,
+built for 1351.68 MHz and signed off at both clocks, so that a sweep of the
+same cycle count takes 18% less time at the faster grade.
+
+1 Release 1.1
+=============
+
+1.1 Content
+-----------
+
+The release commit is ``3f1a1a0``, and the commits after it change only
+documents. Run 021 rebuilt it from a clean checkout with an empty build
+folder (``make signoff``), which runs the sign-off command under both
+configurations, ``signoff/prach.toml`` (1105.92 MHz) and
+``signoff/prach_fast.toml`` (1351.68 MHz), and every project check, and then
+applied the release bars of both (``make release``) to the same layout.
+Every figure below comes from run 021 unless another run is named. The
+items of release 1.0 are delivered again, with the changes listed below.
+
+=====================  ===========================================================
+Item                   Change from release 1.0
+=====================  ===========================================================
+RTL                    The ingest's input register and the result FIFO, so that
+                       ``spec_tvalid`` and ``res_tready`` reach a few registers
+                       through one gate (run 019). Cycle counts are unchanged.
+Constraints            ``prach_fast_func.sdc`` (``clk`` at 739.8 ps) beside
+                       ``prach_func.sdc``, both from ``func.tcl``
+Flow                   Built for 739.8 ps, timed and repaired as the sign-off
+                       command reads the layout (run 018), hold from the data
+                       ports repaired on global routes (run 019)
+Sign-off               ``prach_fast.toml`` with the locked limits of the faster
+                       grade, ``prach_layout.toml`` shared by both
+Views                  ``prach_fast_func.sdc``, read back at both grades
+Review                 Findings F1 to F4 of the changed units
+Runs                   Records 016 to 021
+=====================  ===========================================================
+
+Release 1.0's RTL and flow are rebuilt from commit ``33124bc`` (``git
+checkout 33124bc``, then ``make signoff``).
+
+1.2 Verdict
+-----------
+
+The verdicts of run 021 are listed below. ``make signoff`` ran every part.
+
+=================================  ================================================
+Part                               Verdict
+=================================  ================================================
+Sign-off command, ``prach``        SIGNOFF PASS, 29 checks passed, 5 not applicable
+                                   (frozen, antenna, rebuilt, levels, faults)
+Sign-off command, ``prach_fast``   SIGNOFF PASS, 29 checks passed, 5 not applicable
+Release bars of both               SIGNOFF PASS under each, 29 passed, 5 not
+                                   applicable
+Reset X check, RTL and netlist     pass, no unknown control output, with
+                                   ``res_tready`` high and low
+Scan shift simulation              pass, 16 chains
+Stall and broadcast paths          pass at each grade
+SLVT share                         pass, 29.9%
+Floorplan and scan targets         pass on the routed layout
+Equivalence, final netlist to RTL  EQUIVALENT, every X taken strictly
+View read-back at SS and FF        pass at each grade, 299 ports timed through
+                                   the models
+Worst paths, mode ``func``         pass at each grade
+=================================  ================================================
+
+1.3 Figures
+-----------
+
+The targets of the specification are compared with run 021 below, at each
+grade. Setup is timed with 27 ps of uncertainty. Figures that rest on the
+SRAMs' typical-only views are marked as estimates (est.).
+
+===========================  ====================  =====================  ====================
+Target                       Specification         1105.92 MHz            1351.68 MHz
+===========================  ====================  =====================  ====================
+Core clock, setup at SS      904.2 or 739.8 ps     +177.7 ps, TNS 0       +13.3 ps, TNS 0
+Hold at FF                   8 ps uncertainty      +7.1 ps, TNS 0         +7.1 ps, TNS 0
+``hclk``                     4.0 ns, asynchronous  met                    met
+Modes                        ``func``, ``shift``   both at SS, TT, FF     both at SS, TT, FF
+Port budgets, worst margin   by interface          +177.7 ps, res_tready  +13.3 ps, res_tready
+Utilization                  54%                   53.5%                  53.5%
+Die                          21,573.7 um2          293.76 x 73.44 um      293.76 x 73.44 um
+Layers                       M1 to M7 signals      M1 to M7               M1 to M7
+SLVT share                   at most 32%           29.9%                  29.9%
+Static drop VDD, VSS         2% per rail           1.35%, 0.91% (est.)    1.61%, 1.07% (est.)
+Power at TT                  none                  50.9 mW (est.)         58.8 mW (est.)
+Stall path, slack and slew   reported              +499 ps, 106 ps        +335 ps, 106 ps
+Broadcast path, slack, slew  reported              +557 ps, 119 ps        +392 ps, 119 ps
+Correlation time per lane    at most 1,152 cycles  773 cycles, 0.70 us    773 cycles, 0.57 us
+16-root sweep                under 40,000 cycles   29,087, 26.3 us        29,087, 21.5 us
+Mutants, all and control     85% and 70%           27 of 30, 18 of 20     27 of 30, 18 of 20
+Cells                        about 50,000          40,030 synthesized,    the same
+                                                   45,265 placed
+===========================  ====================  =====================  ====================
+
+The layout carries 2,012 hold cells and 498 other delay cells (5.5% of all
+cells), against 4,971 and 1,017 (12.8%) in release 1.0.
+
+1.4 Attempts at the faster grade
+--------------------------------
+
+The faster grade was closed in three steps, each recorded in ``runs/``. The
+release 1.0 layout missed 739.8 ps by 65.9 ps on 267 endpoints (run 016).
+Built for 739.8 ps with the stock flow, it missed by 10.9 ps and left the
+outline's band at 55.8% (run 017). Timed and repaired as sign-off reads it,
+every path between registers kept 30 ps and only port paths missed, by
+9.9 ps, at 53.1% (run 018). The port RTL and hold repair on global routes
+closed those with 13.3 ps in hand at 53.5% (run 019). Restructured
+multipliers, sums and dividers were written and left out, because no
+failing path asked for them (run 019, section 3).
+
+1.5 Open items and weaknesses
+-----------------------------
+
+No item of the specification is open at either grade. The weaknesses of
+release 1.0 (section 2.5) still hold, except where they are restated below,
+and release 1.1 adds the following.
+
+- The whole draw of mutants keeps the three survivors of release 1.0 (27 of
+  30 caught, one more proved equivalent). The control draw catches 18 of 20:
+  the survivor of release 1.0 and a new one in the result FIFO, whose push
+  ignores a take at the edge before (``taken_q`` held at 0 in the push
+  index). The control unit bench catches the new one with 1,070 errors, and
+  the locked top-level testbench, which this release leaves as it is, does
+  not.
+- The faster grade holds with 13.3 ps of setup slack at SS, on
+  ``res_tready``, and hold with 7.1 ps at FF on a scan link. Both are
+  smaller margins than release 1.0 had at 904.2 ps (98.5 ps and 10.1 ps).
+- The SLVT share is 29.9% against the cap of 32%, so little of any further
+  speed can come from the threshold voltage.
+- The spectrum inputs still carry hold buffers that the routed tree does not
+  need (seven on ``spec_tdata[69]``, 56 ps of hold slack at FF), because the
+  global-route estimate of the ingest's clock lies some 50 ps from the
+  routed one (run 019).
+- The locked top-level testbench fails its ``pause`` run's coverage check
+  when run at 739.8 ps. The sign-off command runs it at the design
+  description's 904.2 ps under both configurations, and only the power
+  workload at 739.8 ps (review table, F4).
+- The ingest's input register loads the bus whenever ready is high, X
+  included, and no netlist four-state run arms the ingest (review table,
+  F2).
+- The specification's 138-root figure for ``N_CS`` = 2 (298,633 cycles,
+  section 4) assumes 5 cycles a detection. With zones of two bins a
+  detection can also wait for the divide before it, which a trial of the
+  peak search's unit bench put at 21 cycles more a root (about 301,500
+  cycles, still within one slot). The rule has not been corrected.
+- The worst-path script, the stall and broadcast check and the read-back
+  run at each grade. The scan shift simulation, the reset X check, the SLVT
+  count, the floorplan check and the equivalence proof run once, because
+  both grades share the layout and the netlist.
+
+2 Release 1.0
+=============
+
+2.1 Content
+-----------
 
 Release 1.0 is the ``prach`` hard macro on ASAP7: the PRACH preamble
 correlator and peak search of the conformance tester's analyzer, with two
@@ -43,8 +200,8 @@ Sign-off               ``signoff/``, the sign-off command's configuration and th
 Runs                   ``runs/``, run table and records 001 to 015
 =====================  ===========================================================
 
-2 Verdict
-=========
+2.2 Verdict
+-----------
 
 The verdicts of run 015 are listed below. ``make signoff`` ran every part,
 and each passed.
@@ -70,8 +227,8 @@ Worst paths, mode ``func``         pass
 Run 015 gave the same final DEF, byte for byte, as the closure run 014, and
 the same figures.
 
-3 Figures
-=========
+2.3 Figures
+-----------
 
 The targets of the specification are compared with run 015 below. Figures
 that rest on the SRAMs' typical-only views are marked as estimates.
@@ -104,8 +261,8 @@ Cells                                  about 50,000 (estimate)     36,819 synthe
                                                                    46,676 placed
 =====================================  ==========================  ============================
 
-4 Views
-=======
+2.4 Views
+---------
 
 The hand-off views are built by ``make views`` into ``build/views``. Their
 content, their corners and what each leaves out are given in the
@@ -132,8 +289,8 @@ The models were read back under a small parent at SS and at FF in run
 6 to 26 ps worse through the models, which cannot credit the clock path
 shared inside the block (integration notes, section 7.2).
 
-5 Open items and weaknesses
-===========================
+2.5 Open items and weaknesses
+-----------------------------
 
 No item of the specification is open. The weaknesses below are known and
 stay as they are in this release.
@@ -174,7 +331,7 @@ stay as they are in this release.
 - The design holds about 20% fewer cells than the plan's estimate, and was
   neither padded nor cut.
 
-6 Next steps
+3 Next steps
 ============
 
 The next work would rerun the sign-off with the production SRAMs' views at

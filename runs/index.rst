@@ -41,4 +41,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 018  018_signoff_aim             sign-off timing     -9.9            -0.13  +7.6           0         0    11,045 um2 (53.1%)
 019  019_port_paths              sign-off timing     +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
 020  020_closure_fast            whole sign-off run  +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
+021  021_release_1_1             whole sign-off run  +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
