@@ -38,7 +38,7 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 015  015_release                 whole sign-off run  +98.5           0      +10.1          0         0    11,217 um2 (54.0%)
 016  016_fast_diagnosis          run 015 at 739.8    -65.9           -3.39  +10.1          0         0    11,217 um2 (54.0%)
 017  017_fast_build              sign-off timing     -10.9           -0.02  +9.5           0         0    11,590 um2 (55.8%)
-018  018_signoff_aim             sign-off timing     -9.9            -0.13  +7.6           0         0    11,045 um2 (53.1%)
+018  018_signoff_reading         sign-off timing     -9.9            -0.13  +7.6           0         0    11,045 um2 (53.1%)
 019  019_port_paths              sign-off timing     +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
 020  020_closure_fast            whole sign-off run  +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
 021  021_release_1_1             whole sign-off run  +13.3           0      +7.1           0         0    11,112 um2 (53.5%)

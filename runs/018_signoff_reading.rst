@@ -1,5 +1,5 @@
 .. =============================================================================
-.. 018_signoff_aim.rst : timing and repair as the sign-off command reads it
+.. 018_signoff_reading.rst : timing and repair as the sign-off command reads it
 .. =============================================================================
 
 Run 018: repair aimed at the sign-off reading
@@ -16,8 +16,8 @@ flow therefore read the fast grade's layout 60 ps worse than sign-off, and
 its hold repair padded some 2,500 endpoints where the tables find 443.
 
 Four runs from the same netlist as run 017 set the aim to the sign-off
-reading (``-plain``: no coupling, port delays that do not grow) with
-different shares of late data kept in hand. Everything else was as in
+reading (no coupling, port delays that do not grow) with different shares of
+late data kept in hand. Everything else was as in
 run 017.
 
 1 Results
