@@ -1,0 +1,28 @@
+# ==============================================================================
+# prach_fast_eco.toml : sign-off of release 1.2's change at 1351.68 MHz
+# ==============================================================================
+
+include  = ["signoff/prach_fast_eco.limits.toml", "signoff/prach_layout.toml"]
+design   = "design.json"
+patience = 3
+
+# The layout under judgement
+[vars]
+layout = "build/final/prach"
+
+[files]
+synth = "build/synth/prach.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/prach_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/prach_shift.sdc"]
