@@ -20,7 +20,8 @@ Software writes the configuration and then START, which arms the block for
 one occasion. The block accumulates that occasion, sweeps the configured
 roots, streams the detections and sets DONE once the last beat has been
 accepted. The algorithm and its arithmetic are given in the Murchison-PRACH
-specification. The rules of the AMBA 4
+specification. This document describes release 1.2, and section 11 lists how
+release 1.1 differs. The rules of the AMBA 4
 AXI4-Stream Protocol Specification and of the AMBA 3 AHB-Lite Protocol
 Specification apply wherever this document does not depart from them.
 
@@ -397,6 +398,13 @@ cleared by writing 1, and writing 0 leaves them unchanged.
      - Interface version.
    * -
      -
+     - 15:8
+     - REVISION
+     - RO
+     - 1
+     - Revision of the interface, 1 from release 1.2.
+   * -
+     -
      - 7:0
      - LANES
      - RO
@@ -437,7 +445,8 @@ cleared by writing 1, and writing 0 leaves them unchanged.
      - DONE
      - W1C
      - 0
-     - The sweep has finished and its last beat was accepted.
+     - The sweep of the latest accepted START has finished and its last
+       beat was accepted (section 6.3).
    * -
      -
      - 2
@@ -451,7 +460,8 @@ cleared by writing 1, and writing 0 leaves them unchanged.
      - START_ERR
      - W1C
      - 0
-     - START refused while busy, in flight or in core reset.
+     - START refused while busy, in the cycle after BUSY falls, in flight or
+       in core reset.
    * -
      -
      - 4
@@ -472,7 +482,8 @@ cleared by writing 1, and writing 0 leaves them unchanged.
      - ABORT
      - W1C
      - 0
-     - The core entered reset while busy or with a start in flight.
+     - The occasion or sweep of the latest accepted START was lost to a
+       core reset (section 6.3).
    * -
      -
      - 7
@@ -560,7 +571,7 @@ cleared by writing 1, and writing 0 leaves them unchanged.
      - 0
      - Result beats of the last sweep.
 
-ID reads as the ASCII characters "PRAC", and VERSION reads 0x0001_0002. The
+ID reads as the ASCII characters "PRAC", and VERSION reads 0x0001_0102. The
 fields marked "core" follow the core domain through a synchronizer. During a
 core reset BUSY and ARMED read 0, and CORE_RESET reads 1 until the release
 has crossed to ``hclk``. Configuration fields store any value written, and
@@ -589,13 +600,22 @@ accepted or refused. A START written with PAUSE clear therefore ends a pause.
 
 1. If REPS is not 1 to 12, FIRST or COUNT is not 1 to 138, or NCS is 1 or
    above 69, CFG_ERR is set and nothing else happens.
-2. Otherwise, if BUSY or CORE_RESET would read 1 in the same cycle, or an
-   earlier start is still in flight, START_ERR is set and nothing else
-   happens. A start is in flight from its acceptance until the fall of the
-   core's acknowledge has crossed back to ``hclk``.
-3. Otherwise the configuration registers are copied into a held register, and
-   the request crosses to the core. The copy contains all writes that
-   completed before the START write, and no later one.
+2. Otherwise, if BUSY or CORE_RESET would read 1 in the same cycle, BUSY
+   would have read 1 in the cycle before, or an earlier start is still in
+   flight, START_ERR is set and nothing else happens. A start is in flight
+   from its acceptance until the fall of the core's acknowledge has crossed
+   back to ``hclk``.
+3. Otherwise DONE and ABORT are cleared, the configuration registers are
+   copied into a held register, and the request crosses to the core. The copy
+   contains all writes that completed before the START write, and no later
+   one.
+
+The cycle after the fall of BUSY is refused because BUSY and CORE_RESET
+cross to ``hclk`` in separate synchronizer flops. When a core reset ends a
+sweep, BUSY can fall one ``hclk`` cycle before CORE_RESET rises, and a START
+accepted in that cycle would share one ABORT with the lost sweep. A START
+written after a read that returned BUSY 0 always lies beyond that cycle, and
+is accepted.
 
 The core captures the held configuration at the synchronized request, but
 only while its sequencer is idle, and then waits 4 ``clk`` cycles. A request
@@ -614,18 +634,55 @@ DONE is set when the search of the last root has finished and the last result
 beat has been accepted on the result stream. DONE is set first, and BUSY
 falls once the DONE handshake has completed, within four ``hclk`` cycles after
 DONE in ``func`` mode. A read at the end of a sweep thus always shows BUSY,
-DONE or both. A START written after BUSY has been read as 0 is accepted.
-PERF_CORR, PERF_SWEEP and DETECTIONS then hold the figures of the finished
-sweep.
+DONE or both. PERF_CORR, PERF_SWEEP and DETECTIONS then hold the figures of
+the finished sweep.
 
-LEN_ERR and MARK_ERR are set by the framing rules of section 3.3. ABORT is
-set when the core domain enters reset while BUSY is 1, or within two
-``hclk`` cycles after BUSY has fallen, or while a start is in flight. The two
-cycles cover a BUSY that crosses ahead of the core's in-reset flag, because
-the two pass through separate synchronizer flops. A core reset in the few
-cycles between DONE and the fall of BUSY therefore sets ABORT as well as
-DONE. The results of that sweep were all delivered, and DONE is the bit that
-says so. An event that occurs while the other domain is in reset is lost.
+An accepted START clears DONE and ABORT, so that both bits describe the
+latest accepted START. In ``func`` mode, outside an AHB reset, exactly one of
+the two is set before the next START is accepted: DONE when the sweep
+completes, or ABORT when its occasion is lost to a core reset. The bit then
+stays set until software clears it or the next START is accepted.
+
+ABORT is set when the core domain enters reset while a start is in flight,
+or while a sweep runs whose own DONE has not been set. A sweep counts as
+running while BUSY reads 1 and for two ``hclk`` cycles after BUSY has
+fallen, because BUSY can cross ahead of the core's in-reset flag. A START
+accepted after ``rst_n`` has fallen but before CORE_RESET reads 1 is in
+flight, and its ABORT is set when CORE_RESET rises. Once the sweep's own
+DONE has been set, a core reset sets no ABORT, in every cycle from that DONE
+through the fall of BUSY and after it, also when software has cleared DONE
+since. The performance registers then keep that sweep's figures.
+
+DONE is set in ``hclk`` only after the core's DONE request has crossed. A
+core reset after the core has issued its DONE, but before the request has
+been sampled in ``hclk``, loses that DONE. ABORT is then set alone, the
+performance registers keep the figures of the sweep before, and the results
+of that sweep's TAG must be treated as incomplete, although every beat may
+have been accepted. The window is given in the following table, in which
+``A`` is the ``clk`` edge at which the last result beat is accepted and
+edges are counted while the block runs (a stall delays them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ``rst_n`` falls
+     - Outcome
+   * - Before ``clk`` edge ``A + 2``, at which the core's DONE request rises
+     - ABORT alone
+   * - After edge ``A + 2`` and before the first ``hclk`` edge after it
+     - ABORT alone
+   * - At that ``hclk`` edge, within its setup and hold window
+     - Order free: ABORT alone, or DONE alone
+   * - After that ``hclk`` edge
+     - DONE alone
+
+The window thus ends at most 2 ``clk`` cycles and 1 ``hclk`` cycle after
+edge ``A``: 5.81 ns, or 6.4 ``clk`` cycles, at 1105.92 MHz, and 5.48 ns, or
+7.4 ``clk`` cycles, at 1351.68 MHz.
+
+LEN_ERR and MARK_ERR are set by the framing rules of section 3.3. An event
+that occurs while the other domain is in reset is lost.
 
 7 Interrupt
 ===========
@@ -647,19 +704,24 @@ A sweep is run as follows.
    read to identify the block.
 2. Write REPS, ROOTS, ZONE, SCALE, THRESH and TAG, in any order.
 3. Write CTRL with START set, and with PAUSE and IRQ_EN as required.
-4. Read STATUS. CFG_ERR or START_ERR means that the start was refused. BUSY
-   and ARMED rise a few cycles after an accepted START.
+4. Read STATUS. CFG_ERR or START_ERR means that the start was refused.
+   After an accepted START, DONE and ABORT read 0, and BUSY and ARMED rise a
+   few cycles later.
 5. Send the occasion on the spectrum stream, beginning with its marked beat.
    LEN_ERR or MARK_ERR reports a framing error, after which the block waits
    for the next marked beat.
 6. Take the result beats, with ``res_tready`` driven as section 4.3 requires.
-7. Wait for DONE by polling or by ``ahb_irq``. Read PERF_CORR, PERF_SWEEP and
-   DETECTIONS if required, and write 1 to DONE to clear it.
+7. Wait for DONE or ABORT by polling or by ``ahb_irq``. After DONE, read
+   PERF_CORR, PERF_SWEEP and DETECTIONS if required, and write 1 to DONE to
+   clear it.
 8. For the next occasion, change the configuration as required and write
-   START again once BUSY reads 0. DONE need not be cleared first.
+   START again once BUSY has been read as 0. DONE and ABORT need not be
+   cleared first, because an accepted START clears both.
 
-If ABORT is set, the core was reset and the occasion is lost. The sequence
-then restarts at step 1.
+If ABORT is set, the core was reset and the occasion of the latest START is
+lost. The results of its TAG that were taken are incomplete. The sequence
+then restarts at step 1. A core reset after DONE has been set leaves ABORT
+at 0, and the sweep's results and figures are complete.
 
 9 Resets
 ========
@@ -698,8 +760,9 @@ of each reset is listed in the following table.
      - A transfer to the block waits with ``ahb_hreadyout`` low and
        completes after release.
    * - Registers
-     - Unchanged. ABORT is set if BUSY was 1 or a start was in flight. BUSY
-       and ARMED read 0 and CORE_RESET reads 1.
+     - Unchanged. ABORT is set if a start was in flight, or if a sweep ran
+       whose own DONE had not been set (section 6.3). BUSY and ARMED read 0
+       and CORE_RESET reads 1.
      - Return to their reset values. PAUSE returns to 0, and a paused sweep
        resumes. A start in flight is either abandoned or completed
        (section 10).
@@ -710,6 +773,11 @@ of each reset is listed in the following table.
 While one domain is in reset, the other holds its side of each handshake at
 the idle value, and no event appears at release. When both domains are reset
 together, the block returns to its reset state.
+
+The rule of section 6.3 that exactly one of DONE and ABORT follows each
+accepted START holds in ``func`` mode. In ``test_mode`` a reset may span only
+two edges of its domain's clock, which is shorter than the handshakes need
+to clear, and the rule is not claimed there.
 
 10 Concurrent requests
 ======================
@@ -738,12 +806,33 @@ address or resource. Where the order is free, both outcomes are listed.
    * - START while CORE_RESET reads 1, during the core reset or before the
        release has crossed to ``hclk``
      - START_ERR.
+   * - START in the first cycle in which BUSY reads 0
+     - START_ERR, because the CORE_RESET of the same reset may still follow
+       (section 6.2). A START in any later cycle with BUSY 0 is accepted.
    * - START after ``rst_n`` has fallen but before CORE_RESET reads 1
-     - Refused with START_ERR if BUSY reads 1 or a start is in flight.
-       Otherwise it is accepted, then abandoned when CORE_RESET rises, and
-       ABORT is set.
+     - Refused with START_ERR if BUSY reads 1, read 1 in the cycle before, or
+       a start is in flight. Otherwise it is accepted, then abandoned when
+       CORE_RESET rises, and ABORT is set alone.
    * - Core reset while a start is in flight
-     - The start is abandoned and ABORT is set.
+     - The start is abandoned and ABORT is set alone.
+   * - Core reset that BUSY crosses one ``hclk`` cycle ahead of CORE_RESET,
+       or behind it
+     - ABORT alone if the sweep's DONE had not been set. A START written in
+       the cycle between is refused with START_ERR.
+   * - START accepted while DONE or ABORT is set
+     - Both are cleared at the edge that accepts the START.
+   * - Core reset after the core has issued DONE and before ``hclk`` has
+       sampled its request
+     - ABORT alone. The performance registers keep the figures of the sweep
+       before (section 6.3).
+   * - Core reset at the ``hclk`` edge that first samples the core's DONE
+       request
+     - Order free. Either DONE alone with the sweep's figures, or ABORT alone
+       with the figures of the sweep before.
+   * - Core reset from the setting of DONE through the fall of BUSY, or at any
+       time after it until the next accepted START
+     - No ABORT, also when software has cleared DONE. The performance
+       registers keep the sweep's figures.
    * - AHB reset while a start is in flight
      - Order free. Either the core discards the capture and no occasion is
        armed, or the AHB reset came after the core's 4-cycle window and the
@@ -786,8 +875,10 @@ address or resource. Where the order is free, both outcomes are listed.
        DONE reads 1 returns the new figure.
    * - Core reset during a sweep
      - The sweep, the FIFO and the output register are cleared, and
-       ``res_tvalid`` falls at once. ABORT is set, BUSY falls and DONE is
-       not set. The performance registers keep the previous sweep's figures.
+       ``res_tvalid`` falls at once. ABORT is set alone, BUSY falls and DONE
+       is not set. The performance registers keep the previous sweep's
+       figures. A DONE or ABORT left set from the sweep before was cleared
+       when this sweep's START was accepted.
    * - AHB reset during a sweep
      - The registers return to their reset values, and the sweep goes on with
        its captured configuration. BUSY reads 1 after release until the sweep
@@ -801,3 +892,36 @@ address or resource. Where the order is free, both outcomes are listed.
        both resets end together, START_ERR is set instead.
    * - Status event while the AHB domain is in reset
      - Lost.
+
+11 Differences from release 1.1
+===============================
+
+Release 1.2 changes only the status rules of the AHB register block. Its
+differences from release 1.1 are listed in the following table. The ports,
+the datapath, the core domain and every cycle figure are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Release 1.1
+     - Release 1.2
+   * - VERSION
+     - 0x0001_0002, bits 15:8 read 0
+     - 0x0001_0102, REVISION reads 1
+   * - Accepted START
+     - DONE and ABORT unchanged
+     - DONE and ABORT cleared
+   * - Core reset from DONE until two ``hclk`` cycles after BUSY falls
+     - ABORT set beside DONE
+     - No ABORT
+   * - The same, after software has cleared DONE
+     - ABORT alone
+     - No ABORT
+   * - START in the first cycle in which BUSY reads 0
+     - Accepted
+     - START_ERR
+   * - Core reset between the core's DONE and its crossing
+     - ABORT alone, window not specified
+     - ABORT alone, window in section 6.3

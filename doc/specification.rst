@@ -610,7 +610,8 @@ The core reset (``rst_n``) alone clears the ingest, the sequencer, the
 pipelines, the result FIFO and the output register, and it drops
 ``spec_tready`` and ``res_tvalid`` at once. The AHB domain sees the core
 reset through a synchronized in-reset flag, abandons a start in flight and
-sets ABORT if the core was busy.
+sets ABORT if the occasion of the latest START was lost (interface
+specification, section 6.3).
 
 The AHB reset (``hresetn``) alone returns the registers to their reset values.
 The address-phase registers have no reset, so a transfer addressed to the
