@@ -57,6 +57,27 @@ early: $(LAYOUT_DIR)/3_place.def
 test: check-tables function place check-floorplan equiv early
 
 # ------------------------------------------------------------------------------
+# Release 1.2 sources
+# ------------------------------------------------------------------------------
+
+# The released RTL, bench and unit benches stay as they are. The change is a
+# set of patches applied to copies, which the configurations of release 1.2
+# and its layout stage read.
+ECO_SRC     := $(BUILD_DIR)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+KEY_eco_src := $(call stage_key,eco_src,,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tests/unit/*)))
+
+.PHONY: eco-sources
+$(ECO_SRC)/applied: $(KEY_DIR)/eco_src.key | $(TABLES_PACKAGE)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_SRC)/applied
+
+# ------------------------------------------------------------------------------
 # GDS and picture
 # ------------------------------------------------------------------------------
 
