@@ -138,11 +138,12 @@ module prach_xcheck_tb;
   end
 
   // ===========================================================================
-  // STATUS read
+  // STATUS read and CTRL write
   // ===========================================================================
 
   logic [31:0] status;
   bit          status_read;
+  bit          start_written;
 
   task automatic read_status();
     int waited;
@@ -174,6 +175,36 @@ module prach_xcheck_tb;
       status_read = 1'b1;
       record(5, status);
     end
+  endtask
+
+  // START with the configuration after reset, which is valid
+  task automatic write_start();
+    int waited;
+
+    @(negedge hclk);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = 12'h008;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'b010;
+    waited = 0;
+    do begin
+      @(ahb_edge);
+      waited++;
+    end while (ahb_edge.ahb_hreadyout !== 1'b1 && waited < READ_TIMEOUT);
+
+    @(negedge hclk);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h0000_0001;
+    do begin
+      @(ahb_edge);
+      waited++;
+    end while (ahb_edge.ahb_hreadyout !== 1'b1 && waited < READ_TIMEOUT);
+    start_written = ahb_edge.ahb_hreadyout === 1'b1;
+    @(negedge hclk);
+    ahb_hwdata = '0;
   endtask
 
   // ===========================================================================
@@ -215,6 +246,17 @@ module prach_xcheck_tb;
     checking = 1'b1;
     read_status();
     wait (core_edges >= WINDOW_CLK);
+
+    // The ingest's input register loads whatever an idle bus holds, so the
+    // block is armed with unknown data and no valid beat. An arm waits out a
+    // stall, which ends here.
+    res_tready = 1'b1;
+    spec_tdata = 'x;
+    spec_tlast = 1'bx;
+    spec_tuser = 1'bx;
+    write_start();
+    wait (core_edges >= 2 * WINDOW_CLK);
+    read_status();
     checking = 1'b0;
 
     // Result
@@ -224,13 +266,16 @@ module prach_xcheck_tb;
         $display("unknown %s in %0d samples, first at %0.3f ns", output_names[index], unknown_count[index], first_unknown[index]);
       end
     end
-    $display("reset %0.3f ns, res_tready %0b, checked %0d clk and %0d hclk edges, STATUS %h",
-             reset_length, res_tready, core_edges, ahb_edges, status);
+    $display("reset %0.3f ns, stalled through reset %0b, checked %0d clk and %0d hclk edges, STATUS %h",
+             reset_length, $test$plusargs("stall"), core_edges, ahb_edges, status);
     if (reset_edges < 2 || reset_not_ready != 0) begin
       $error("XCHECK FAIL: ahb_hreadyout not high at %0d of %0d hclk edges in reset", reset_not_ready, reset_edges - 1);
     end
-    else if (!status_read) begin
-      $error("XCHECK FAIL: the STATUS read did not complete within %0d hclk edges", READ_TIMEOUT);
+    else if (!status_read || !start_written) begin
+      $error("XCHECK FAIL: an AHB transfer did not complete within %0d hclk edges", READ_TIMEOUT);
+    end
+    else if (status[8] !== 1'b1) begin
+      $error("XCHECK FAIL: the ingest was not armed, STATUS %h", status);
     end
     else if (unknown_total != 0 || samples == 0) begin
       $error("XCHECK FAIL: %0d unknown of %0d output samples", unknown_total, samples);
