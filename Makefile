@@ -6,8 +6,10 @@ SHELL      := /bin/bash
 PYTHON     ?= python3
 BUILD_DIR  ?= build
 SIGNOFF    ?= signoff
-CONFIG      := signoff/prach.toml
-FAST_CONFIG := signoff/prach_fast.toml
+CONFIG          := signoff/prach.toml
+FAST_CONFIG     := signoff/prach_fast.toml
+ECO_CONFIG      := signoff/prach_eco.toml
+ECO_FAST_CONFIG := signoff/prach_fast_eco.toml
 
 # The one layout is built for the 1351.68 MHz grade
 LAYOUT_SDC := constraints/prach_fast_func.sdc
@@ -44,10 +46,13 @@ check-tables:
 # ------------------------------------------------------------------------------
 
 # Lock, design rules, the bench, its coverage and its mutants on the RTL,
-# then lock, design rules and the bench under the fast grade's configuration
-function:
+# then lock, design rules and the bench under the fast grade's configuration,
+# and the same three under both configurations of release 1.2
+function: eco-sources
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_fast
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_eco
+	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_fast_eco
 
 # Constraints and taps on the placed design, at each grade
 early: $(LAYOUT_DIR)/3_place.def

@@ -3,15 +3,15 @@
 # ==============================================================================
 
 include  = ["signoff/prach_fast_eco.limits.toml", "signoff/prach_layout.toml"]
-design   = "design.json"
+design   = "eco/design_fast.json"
 patience = 3
 
 # The layout under judgement
 [vars]
-layout = "build/final/prach"
+layout = "build/eco/final/prach"
 
 [files]
-synth = "build/synth/prach.v"
+synth = "build/eco/synth/prach.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
