@@ -17,6 +17,9 @@ LAYOUT_SDC := constraints/prach_fast_func.sdc
 # Cores of each sign-off run, since the machine is shared
 SIGNOFF_CORES ?= 4
 
+# Patched copies of the sources for release 1.2
+ECO_SRC := $(BUILD_DIR)/eco/src
+
 TABLES_PACKAGE   := rtl/prach_tables_pkg.sv
 TABLES_GENERATOR := scripts/gen_tables.py
 
@@ -68,7 +71,6 @@ test: check-tables function place check-floorplan equiv early
 # The released RTL, bench and unit benches stay as they are. The change is a
 # set of patches applied to copies, which the configurations of release 1.2
 # and its layout stage read.
-ECO_SRC     := $(BUILD_DIR)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 KEY_eco_src := $(call stage_key,eco_src,,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tests/unit/*)))
 
