@@ -11,6 +11,7 @@ CHECKS_DIR     := $(BUILD_DIR)/checks
 KIT_CELLS      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_OPTIONS    := --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
 
+XCHECK_RTL     ?= $(RTL_FILES)
 XCHECK_NETLIST ?= $(NETLIST)
 SCAN_NETLIST   ?= $(LAYOUT_DIR)/3_place.v
 TIMING_DEF     ?= $(LAYOUT_DIR)/3_place.def
@@ -37,12 +38,12 @@ xcheck: xcheck-rtl xcheck-netlist
 
 # Each design runs once with res_tready high and once low, since a stall held
 # through reset must not leave a control output unknown either
-xcheck-rtl: $(RTL_FILES)
+xcheck-rtl: $(XCHECK_RTL)
 	mkdir -p $(CHECKS_DIR)/xcheck
-	$(POPPY) sim $(SIM_OPTIONS) -f tests/xcheck/prach_xcheck_rtl.f $(RTL_FILES) --top prach_xcheck_tb \
+	$(POPPY) sim $(SIM_OPTIONS) -f tests/xcheck/prach_xcheck_rtl.f $(XCHECK_RTL) --top prach_xcheck_tb \
 	    > $(CHECKS_DIR)/xcheck/rtl.log 2>&1; \
 	    $(call checked,$(CHECKS_DIR)/xcheck/rtl.log,^XCHECK PASS,XCHECK|unknown|ERROR)
-	$(POPPY) sim $(SIM_OPTIONS) -f tests/xcheck/prach_xcheck_rtl.f $(RTL_FILES) --top prach_xcheck_tb +stall \
+	$(POPPY) sim $(SIM_OPTIONS) -f tests/xcheck/prach_xcheck_rtl.f $(XCHECK_RTL) --top prach_xcheck_tb +stall \
 	    > $(CHECKS_DIR)/xcheck/rtl_stall.log 2>&1; \
 	    $(call checked,$(CHECKS_DIR)/xcheck/rtl_stall.log,^XCHECK PASS,XCHECK|unknown|ERROR)
 

@@ -10,15 +10,23 @@
 
 .PHONY: views readback
 
-VIEW_ENV := $(LAYOUT_ENV) FINAL_DIR=$(abspath $(FINAL_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+# The views of release 1.1's final layout by default. Release 1.2 gives its
+# own final folder, key and prefix for the stage keys, with its own VIEWS_DIR
+# and READBACK_DIR.
+VIEW_FINAL_DIR ?= $(FINAL_DIR)
+VIEW_FINAL_KEY ?= $(KEY_final)
+VIEW_KEY_TAG   ?=
+VIEW_FINAL     := $(VIEW_FINAL_DIR)/$(TOP)
+
+VIEW_ENV := $(LAYOUT_ENV) FINAL_DIR=$(abspath $(VIEW_FINAL_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
             VIEWS_HOOK=$(abspath tools/hooks/views.tcl)
 
 # One session a view: the abstract with both netlists, each mode's
 # constraints, then each corner's parasitics and timing model
 define view_session
-KEY_views_$(2) := $$(call stage_key,views_$(2),$$(KEY_final) $$(LAYPNR_VERSION),flow/views.tcl flow/settings.tcl tools/hooks/views.tcl $(3))
+KEY_views_$(2) := $$(call stage_key,$(VIEW_KEY_TAG)views_$(2),$$(VIEW_FINAL_KEY) $$(LAYPNR_VERSION),flow/views.tcl flow/settings.tcl tools/hooks/views.tcl $(3))
 
-$(addprefix $(VIEWS_DIR)/$(TOP),$(1)) &: $(KEY_DIR)/views_$(2).key $(FINAL).odb
+$(addprefix $(VIEWS_DIR)/$(TOP),$(1)) &: $(KEY_DIR)/$(VIEW_KEY_TAG)views_$(2).key $(VIEW_FINAL).odb
 	mkdir -p $(VIEWS_DIR)
 	VIEW=$(2) $(VIEW_ENV) $(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(2).log; exit 1; }
 	grep -E "^\[WARNING LPN" $(VIEWS_DIR)/$(2).log || true
@@ -33,7 +41,7 @@ $(eval $(call view_session,_shift.sdc,shift,constraints/prach_shift.sdc $(MODE_S
 $(eval $(call view_session,_ss.lib _ss.spef,slow,$(LAYOUT_SDC) $(MODE_SDC_FILES)))
 $(eval $(call view_session,_ff.lib _ff.spef,fast,$(LAYOUT_SDC) $(MODE_SDC_FILES)))
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_FINAL).gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -57,9 +65,9 @@ READBACK_ENV := RESULTS_DIR=$(abspath $(READBACK_DIR)) VIEWS_DIR=$(abspath $(VIE
                 READBACK_DIR=$(abspath $(READBACK_DIR))
 
 define readback_session
-KEY_readback_$(1)_$(2)$(4) := $$(call stage_key,readback_$(1)_$(2)$(4),$$(KEY_final) $$(LAYPNR_VERSION),flow/readback.tcl flow/settings.tcl tests/cases/prach_parent.v)
+KEY_readback_$(1)_$(2)$(4) := $$(call stage_key,$(VIEW_KEY_TAG)readback_$(1)_$(2)$(4),$$(VIEW_FINAL_KEY) $$(LAYPNR_VERSION),flow/readback.tcl flow/settings.tcl tests/cases/prach_parent.v)
 
-$(READBACK_DIR)/$(1)_$(2)$(4).txt: $(KEY_DIR)/readback_$(1)_$(2)$(4).key $(3)
+$(READBACK_DIR)/$(1)_$(2)$(4).txt: $(KEY_DIR)/$(VIEW_KEY_TAG)readback_$(1)_$(2)$(4).key $(3)
 	mkdir -p $(READBACK_DIR)
 	rm -f $$@
 	READBACK_CORNER=$(1) READBACK_SIDE=$(2) READBACK_MODE=$(5) $(READBACK_ENV) $(LAYPNR) -exit flow/readback.tcl \
