@@ -463,8 +463,15 @@ high and PAUSE clear. Held cycles add to PERF_SWEEP as well. In run 014 the
 workload run of the top-level testbench (16 roots, ``N_CS`` = 13, six
 detections, none of them in zone 1) measured 773 cycles in PERF_CORR and
 29,087 cycles in PERF_SWEEP, which is 1 + 16 x 1,816 + 5 x 6. The
-peak-search times were observed in the workload, zones and random runs. The
-other cases in the following table are computed from these figures.
+peak-search times were observed in the workload, zones and random runs.
+
+The rule of 5 cycles a detection does not hold where every zone has a
+detection and the zones are only 3 or 4 bins long. The full-sweep run of the
+release 1.2 testbench (``make full-sweep``, 138 roots, ``N_CS`` = 2, a flat
+profile that puts a detection in every zone) measured 301,531 cycles in
+PERF_SWEEP and 9,522 detections, which is 2,185 cycles a root, 21 more than
+1,816 + 5 x 69 + 3. The row of that case in the following table is this
+measurement, and the other cases are computed from the figures above.
 
 The cycle counts hold at both grades, and the times are given for each.
 
@@ -489,10 +496,11 @@ The cycle counts hold at both grades, and the times are given for each.
      - 250,609
      - 226.6 us
      - 185.4 us
-   * - 138 roots, ``N_CS`` = 2, a detection in every zone (9,522 in all)
-     - 298,633
-     - 270.0 us
-     - 220.9 us
+   * - 138 roots, ``N_CS`` = 2, a detection in every zone (9,522 in all),
+       measured
+     - 301,531
+     - 272.6 us
+     - 223.1 us
    * - One 0.5 ms slot
      - 552,960 or 675,840
      - 500 us
@@ -500,7 +508,9 @@ The cycle counts hold at both grades, and the times are given for each.
 
 A blind 138-root sweep therefore fits in one slot at any zone count. Even with
 each pass at the limit of 1,152 cycles, a detection in every zone of every
-root takes 403,237 cycles (365 us, or 298 us at 1351.68 MHz).
+root takes 406,135 cycles (367 us, or 300 us at 1351.68 MHz), which is the
+measured 2,185 cycles a root with 2 x 379 cycles added to each root's two
+passes.
 
 5 Stall and broadcast
 =====================
