@@ -257,10 +257,11 @@ command's bench check on the RTL, and layout runs from the records in
      - minor
      - Kept, because the load enable must not come from ``spec_tvalid``
        (run 019). The power of an idle armed ingest is not in the workload
-       figure.
-     - ingest side-by-side comparison with X on the bus (review); no netlist
-       run arms the ingest
-     - open
+       figure. The reset X check now arms the block with unknown data on an
+       idle bus and fails unless STATUS shows the ingest armed.
+     - ingest side-by-side comparison with X on the bus (review); reset X
+       check on the RTL and final netlists of both layouts
+     - met
    * - F3
      - The interface specification spoke of an output register that drives
        ``res_tdata``, which now comes from a slot through a multiplexer.
@@ -275,8 +276,91 @@ command's bench check on the RTL, and layout runs from the records in
        that issues DONE"), on the previous RTL as well. The bench's stimulus
        is timed for the 904.2 ps period.
      - minor
-     - None in the design. The sign-off command runs the bench with the
-       design description's clock of 0.9042 ns under both configurations,
-       and cycle behaviour does not depend on the period.
-     - bench under both configurations (``make function``)
-     - open
+     - None in the design. Release 1.1 keeps its locked bench at 0.9042 ns
+       under both configurations. The release 1.2 bench times the ``pause``
+       run's stimulus from the period, and ``prach_fast_eco`` runs the whole
+       bench at 0.7398 ns (E4).
+     - bench under both configurations of release 1.2 (``make function``)
+     - open for release 1.1, met for release 1.2
+
+2 Release 1.2 change
+====================
+
+Release 1.2 changes the status rules of the AHB register block as an
+engineering change on release 1.1's routed layout (interface specification,
+section 11). Before the change, its plan was reviewed by a reviewer who was
+given the requirements, the plan, the released interface specification and
+the register RTL, and who worked the change through by hand. E1 to E5 come
+from that review. After the RTL and test patches were written, a second
+reviewer who had no part in them reviewed both against the specification,
+and G1 onwards come from that review. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - Sweep 1 ends in ABORT and software starts again without clearing it.
+       Sweep 2 completes, and STATUS reads DONE and ABORT together, which
+       the programming sequence takes as a lost occasion. A stale DONE
+       beside a later ABORT is read the same way.
+     - serious
+     - An accepted START clears DONE and ABORT, so both describe the latest
+       accepted START. The rule is stated on the bits: after an accepted
+       START exactly one of them is set before the next START is accepted.
+     - bench run ``resets`` (sweeps started with DONE or ABORT left set),
+       the status rule followed in every bench run
+     - met
+   * - E2
+     - BUSY and CORE_RESET cross in separate synchronizer flops and resolve
+       one ``hclk`` cycle apart. In the cycle in which BUSY reads 0 and
+       CORE_RESET still 0, a START is accepted. The reset then sets one
+       ABORT, and the lost sweep has no event of its own. The top-level
+       bench cannot produce this, because both resolve together in a
+       zero-delay simulation.
+     - serious
+     - A START is refused in the first cycle in which BUSY reads 0. A START
+       written after a read of BUSY 0 lies beyond that cycle and is
+       accepted.
+     - unit bench of the register block (BUSY and CORE_RESET one cycle
+       apart in either order, START in each cycle around them)
+     - met
+   * - E3
+     - A core reset after the core has issued DONE but before the request is
+       sampled in ``hclk`` loses the DONE, so ABORT is set alone for a sweep
+       whose beats were all accepted.
+     - minor
+     - The interface specification (section 6.3) gives the window in
+       ``clk`` and ``hclk`` edges and its outcome: ABORT alone, the figures
+       of the sweep before, the results of that TAG incomplete.
+     - bench run ``reset_cdc`` (a core reset after each ``clk`` edge from
+       three before the last beat to eleven after it, at both periods)
+     - met
+   * - E4
+     - The bench runs at 904.2 ps under both grades, so the crossings are
+       never simulated at the fast grade's ratio of 5.4 ``clk`` cycles an
+       ``hclk`` cycle.
+     - serious
+     - The release 1.2 bench times the ``pause`` run from the period, and
+       ``prach_fast_eco`` runs the whole bench at 739.8 ps. The sign-off
+       must end PASS, so no test of the rule stands as pending.
+     - bench under ``prach_fast_eco``
+     - met
+   * - E5
+     - A ``test_mode`` reset may span two edges of its clock, shorter than
+       the 4 ``hclk`` edges that the handshake needs, so a start can be both
+       aborted and armed.
+     - minor
+     - The rule is stated for ``func`` mode, and ``test_mode`` resets stay
+       as specified (interface specification, section 9).
+     - the specification's statement; no test, since sweeps are not run in
+       ``test_mode``
+     - not claimed
+
