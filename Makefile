@@ -84,6 +84,9 @@ $(ECO_SRC)/applied: $(KEY_DIR)/eco_src.key | $(TABLES_PACKAGE)
 
 eco-sources: $(ECO_SRC)/applied
 
+# Synthesis of the patched copy, its cone and the change on the routed layout
+include tools/eco.mk
+
 # ------------------------------------------------------------------------------
 # GDS and picture
 # ------------------------------------------------------------------------------
@@ -135,13 +138,34 @@ SIGNOFF_PARTS := signoff-runs xcheck-rtl xcheck-netlist scan-chains stall-broadc
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
-signoff: $(FINAL).gds views
+# Release 1.2: the changed layout under its two configurations, and the same
+# project checks on it with folders of its own. Its views are the hand-off
+# views of release 1.2.
+ECO_VIEWS_DIR     := $(ECO_DIR)/views
+ECO_VIEW_VARS     := VIEW_FINAL_DIR=$(ECO_FINAL_DIR) VIEW_FINAL_KEY=$(KEY_eco_layout) VIEW_KEY_TAG=eco_ \
+                     VIEWS_DIR=$(ECO_VIEWS_DIR) READBACK_DIR=$(ECO_DIR)/readback
+ECO_SIGNOFF_PARTS := signoff-runs-eco xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast \
+                     vt-share check-floorplan-final equiv-eco readback worst-paths worst-paths-fast
+ECO_INPUTS        := XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_FINAL).v SCAN_NETLIST=$(ECO_FINAL).v \
+                     TIMING_DEF=$(ECO_FINAL).def TIMING_SPEF=$(ECO_VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(ECO_FINAL).def \
+                     FLOORPLAN_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks PATHS_DEF=$(ECO_FINAL).def \
+                     PATHS_DIR=$(ECO_DIR)/checks/paths PATHS_SPEF=$(BUILD_DIR)/signoff/$(TOP)_eco/parasitics \
+                     $(ECO_VIEW_VARS)
+
+signoff: $(FINAL).gds views $(ECO_FINAL).gds views-eco
 	failed=; \
 	for part in $(SIGNOFF_PARTS); do \
 	    $(MAKE) --no-print-directory $$part $(FINAL_INPUTS) || failed="$$failed $$part"; \
 	done; \
+	for part in $(ECO_SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory $$part $(ECO_INPUTS) || failed="$$failed eco:$$part"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
+
+.PHONY: views-eco
+views-eco: $(ECO_FINAL).gds
+	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
 
 # Both configurations side by side, each with its own cores, or one after
 # the other when both write the record file
@@ -159,10 +183,30 @@ signoff-run: $(FINAL).gds
 signoff-run-fast: $(FINAL).gds
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_fast
 
-# The release bars of both configurations on the same layout, after a whole
-# sign-off run
-release: $(FINAL).gds
+.PHONY: signoff-runs-eco signoff-run-eco signoff-run-fast-eco
+signoff-runs-eco: $(ECO_FINAL).gds
+	$(MAKE) --no-print-directory -k -j $(if $(SIGNOFF_RECORD),1,2) --output-sync=target signoff-run-eco signoff-run-fast-eco
+
+signoff-run-eco: $(ECO_FINAL).gds
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_eco
+
+signoff-run-fast-eco: $(ECO_FINAL).gds
+	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_fast_eco
+
+# The release bars of both configurations of release 1.2 on the changed
+# layout, after a whole sign-off run, and those of release 1.1 on its own
+.PHONY: release-1.1 release-eco release-fast-eco
+release: $(ECO_FINAL).gds
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target release-eco release-fast-eco
+
+release-1.1: $(FINAL).gds
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target release-base release-fast
+
+release-eco: $(ECO_FINAL).gds
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) --release --out $(BUILD_DIR)/signoff/release_eco
+
+release-fast-eco: $(ECO_FINAL).gds
+	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) --release --out $(BUILD_DIR)/signoff/release_fast_eco
 
 .PHONY: release-base
 release-base: $(FINAL).gds
@@ -177,13 +221,14 @@ release-fast: $(FINAL).gds
 # gate, so it leaves the gated registers untimed there, while the sign-off
 # command times them.
 PATHS_DIR  := $(BUILD_DIR)/checks/paths
+PATHS_DEF  ?= $(FINAL).def
 PATHS_SPEF ?= $(BUILD_DIR)/signoff/$(TOP)/parasitics
 
 .PHONY: worst-paths worst-paths-fast
 worst-paths:      GRADE_MODE := func
 worst-paths-fast: GRADE_MODE := fast_func
 
-worst-paths worst-paths-fast: $(FINAL).def
+worst-paths worst-paths-fast: $(PATHS_DEF)
 	mkdir -p $(PATHS_DIR)
 	status=0; for corner in SS FF; do \
 	    RESULTS_DIR=$(abspath $(PATHS_DIR)) TIMING_DEF=$(abspath $<) TIMING_SPEF=$(abspath $(PATHS_SPEF))/$$corner.spef \
