@@ -62,7 +62,7 @@ early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early_fast
 
-test: check-tables function place check-floorplan equiv early
+test: check-tables function eco-units place check-floorplan equiv early
 
 # ------------------------------------------------------------------------------
 # Release 1.2 sources
