@@ -614,8 +614,9 @@ The cycle after the fall of BUSY is refused because BUSY and CORE_RESET
 cross to ``hclk`` in separate synchronizer flops. When a core reset ends a
 sweep, BUSY can fall one ``hclk`` cycle before CORE_RESET rises, and a START
 accepted in that cycle would share one ABORT with the lost sweep. A START
-written after a read that returned BUSY 0 always lies beyond that cycle, and
-is accepted.
+written after a read that returned BUSY 0 always lies beyond that cycle, so
+the fall of BUSY alone does not refuse it. It is still refused if CORE_RESET
+reads 1 or a start is in flight.
 
 The core captures the held configuration at the synchronized request, but
 only while its sequencer is idle, and then waits 4 ``clk`` cycles. A request
@@ -646,9 +647,12 @@ stays set until software clears it or the next START is accepted.
 ABORT is set when the core domain enters reset while a start is in flight,
 or while a sweep runs whose own DONE has not been set. A sweep counts as
 running while BUSY reads 1 and for two ``hclk`` cycles after BUSY has
-fallen, because BUSY can cross ahead of the core's in-reset flag. A START
-accepted after ``rst_n`` has fallen but before CORE_RESET reads 1 is in
-flight, and its ABORT is set when CORE_RESET rises. Once the sweep's own
+fallen, because BUSY can cross ahead of the core's in-reset flag. For the
+same reason an accepted START counts until BUSY has read 1 for it, since the
+core's acknowledge and BUSY rise on one ``clk`` edge but cross in separate
+synchronizer flops, and a core reset can end the flight before BUSY is seen.
+A START accepted after ``rst_n`` has fallen but before CORE_RESET reads 1 is
+in flight, and its ABORT is set when CORE_RESET rises. Once the sweep's own
 DONE has been set, a core reset sets no ABORT, in every cycle from that DONE
 through the fall of BUSY and after it, also when software has cleared DONE
 since. The performance registers then keep that sweep's figures.
@@ -660,7 +664,11 @@ performance registers keep the figures of the sweep before, and the results
 of that sweep's TAG must be treated as incomplete, although every beat may
 have been accepted. The window is given in the following table, in which
 ``A`` is the ``clk`` edge at which the last result beat is accepted and
-edges are counted while the block runs (a stall delays them).
+edges are counted while the block runs (a stall delays them). The request
+rises at ``clk`` edge ``A + 2`` and is first captured by the next ``hclk``
+edge. Where edge ``A + 2`` falls within the setup and hold window of an
+``hclk`` edge, that edge may capture the request or not, and the first
+capture may be the edge after it.
 
 .. list-table::
    :header-rows: 1
@@ -670,16 +678,20 @@ edges are counted while the block runs (a stall delays them).
      - Outcome
    * - Before ``clk`` edge ``A + 2``, at which the core's DONE request rises
      - ABORT alone
-   * - After edge ``A + 2`` and before the first ``hclk`` edge after it
+   * - After edge ``A + 2`` and before the ``hclk`` edge that first captures
+       the request
      - ABORT alone
-   * - At that ``hclk`` edge, within its setup and hold window
+   * - At that ``hclk`` edge, within its setup and hold window, or between
+       the two edges that may first capture a request that met an ``hclk``
+       edge
      - Order free: ABORT alone, or DONE alone
-   * - After that ``hclk`` edge
+   * - After the ``hclk`` edge that first captures the request
      - DONE alone
 
 The window thus ends at most 2 ``clk`` cycles and 1 ``hclk`` cycle after
-edge ``A``: 5.81 ns, or 6.4 ``clk`` cycles, at 1105.92 MHz, and 5.48 ns, or
-7.4 ``clk`` cycles, at 1351.68 MHz.
+edge ``A``, plus the setup window of a flop: 5.81 ns, or 6.4 ``clk``
+cycles, at 1105.92 MHz, and 5.48 ns, or 7.4 ``clk`` cycles, at
+1351.68 MHz.
 
 LEN_ERR and MARK_ERR are set by the framing rules of section 3.3. An event
 that occurs while the other domain is in reset is lost.
@@ -838,7 +850,17 @@ address or resource. Where the order is free, both outcomes are listed.
        armed, or the AHB reset came after the core's 4-cycle window and the
        occasion is armed with the complete configuration. A torn
        configuration is never used. BUSY and ARMED show the outcome after
-       release.
+       release, unless the arm waits for a stall (next row).
+   * - AHB reset while a captured start waits for a stall to end before its
+       arm (``res_tready`` low, since the AHB reset clears PAUSE)
+     - The core keeps the capture and arms the occasion with that START's
+       configuration when the stall ends. BUSY and ARMED read 0 until then,
+       so a START accepted after the release is taken up by that arm: its
+       flight ends with the earlier capture's acknowledge, and its own
+       configuration is not used. DONE or ABORT then follows it as for any
+       START, and the result beats carry the earlier START's TAG. Software
+       that resets the AHB domain alone lets the stall end, or resets the
+       core as well, before it writes the next START.
    * - PAUSE set and ``res_tready`` low together
      - The block stalls while either holds. The units advance again two
        edges after the stall port register loads 0, which needs both
