@@ -48,17 +48,22 @@
        held_config <= config_q;
      end
    end
-@@ -277,11 +282,15 @@
+@@ -277,11 +282,19 @@
    logic mark_error;
    logic abort_flag;
    logic abort_event;
 +  logic done_seen;
++  logic busy_awaited;
  
 -  assign abort_event = core_reset_sync & ~core_reset_last &
+-                       (start_in_flight | core_busy_sync | core_busy_last | core_busy_before);
 +  // A core reset after the sweep's own DONE loses nothing, even when
-+  // software has cleared DONE since
++  // software has cleared DONE since. The acknowledge and BUSY rise on one
++  // clk edge but cross in separate flops, so a reset can end the flight
++  // before BUSY is seen. An accepted START therefore counts until BUSY
++  // reads 1.
 +  assign abort_event = core_reset_sync & ~core_reset_last & ~done_seen &
-                        (start_in_flight | core_busy_sync | core_busy_last | core_busy_before);
++                       (start_in_flight | busy_awaited | core_busy_sync | core_busy_last | core_busy_before);
  
 -  // Sticky bits, write one to clear; a new event wins over the clear
 +  // Sticky bits, write one to clear; a new event wins over the clear. An
@@ -66,11 +71,12 @@
    always_ff @(posedge hclk) begin
      if (hrst) begin
        done_flag    <= 1'b0;
-@@ -290,14 +299,16 @@
+@@ -290,14 +303,18 @@
        length_error <= 1'b0;
        mark_error   <= 1'b0;
        abort_flag   <= 1'b0;
 +      done_seen    <= 1'b0;
++      busy_awaited <= 1'b0;
      end
      else begin
 -      done_flag    <= done_event | (done_flag & ~(write_status & ahb_hwdata[1]));
@@ -82,6 +88,7 @@
 -      abort_flag   <= abort_event | (abort_flag & ~(write_status & ahb_hwdata[6]));
 +      abort_flag   <= abort_event | (abort_flag & ~(write_status & ahb_hwdata[6]) & ~start_accepted);
 +      done_seen    <= done_event | (done_seen & ~start_accepted);
++      busy_awaited <= start_accepted | (busy_awaited & ~core_busy_sync & ~core_reset_sync);
      end
    end
  
