@@ -32,9 +32,9 @@ sdc  = ["constraints/prach_shift.sdc"]
 # ------------------------------------------------------------------------------
 
 # Release 1.1's routed layout, which make rebuilds unchanged, is the start.
-# The 24 gates left without loads by the change are removed, and the added
-# flop is a new sink of the hclk tree. Every other cell keeps its place, and
-# the grid above M7 keeps its wires.
+# The 22 gates left without loads by the change are removed, and the two
+# added flops are new sinks of the hclk tree. Every other cell keeps its
+# place, and the grid above M7 keeps its wires.
 [frozen]
 start  = "build/final/prach.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -49,37 +49,36 @@ except = [
     "u_ctrl.u_ahb_regs._0671_",
     "u_ctrl.u_ahb_regs._0676_",
     "u_ctrl.u_ahb_regs._0683_",
+    "u_ctrl.u_ahb_regs._0684_",
     "u_ctrl.u_ahb_regs._0685_",
     "u_ctrl.u_ahb_regs._0686_",
     "u_ctrl.u_ahb_regs._0692_",
     "u_ctrl.u_ahb_regs._0693_",
     "u_ctrl.u_ahb_regs._0697_",
     "u_ctrl.u_ahb_regs._0698_",
-    "u_ctrl.u_ahb_regs._0701_",
     "u_ctrl.u_ahb_regs._0702_",
-    "u_ctrl.u_ahb_regs._0703_",
-    "u_ctrl.u_ahb_regs._0707_",
-    "u_ctrl.u_ahb_regs._0708_",
+    "u_ctrl.u_ahb_regs._0730_",
     "u_ctrl.u_ahb_regs._0732_",
-    "u_ctrl.u_ahb_regs._0733_",
-    "u_ctrl.u_ahb_regs._0738_",
-    "u_ctrl.u_ahb_regs._0747_",
+    "u_ctrl.u_ahb_regs._0736_",
+    "u_ctrl.u_ahb_regs._0737_",
+    "u_ctrl.u_ahb_regs._0752_",
     "u_ctrl.u_ahb_regs.done_seen$_DFF_P_",
+    "u_ctrl.u_ahb_regs.busy_awaited$_DFF_P_",
 ]
-reason = "the gates lose every load to the change and are removed, and done_seen is the one register that the change adds, clocked from the hclk leaf of its neighbour done_flag"
+reason = "the gates lose every load to the change and are removed, and done_seen and busy_awaited are the registers that the change adds, clocked from the hclk leaves of their neighbours"
 
 # Bounds from the plan of the change, written before the layout run from the
-# fan-in cones: 42 cells added, 24 removed, none moved, and 122 nets
-# rerouted as the sign-off counts them (42 new, 53 changed, 3 of scan and
-# clock, 24 removed). The router may also shift untouched neighbours of the
+# fan-in cones: 35 cells added, 22 removed, none moved, and 110 nets
+# rerouted as the sign-off counts them (35 new, 47 changed, 6 of scan and
+# clock, 22 removed). The router may also shift untouched neighbours of the
 # new cells, for which 12 nets are allowed.
 [[goal]]
 figure = "cells_added"
-max    = 42
+max    = 35
 
 [[goal]]
 figure = "cells_removed"
-max    = 24
+max    = 22
 
 [[goal]]
 figure = "cells_moved"
@@ -87,4 +86,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 134
+max    = 122
