@@ -894,7 +894,73 @@
      core_reset(1'b1);
      tick(40);
      check_status(ST_ABORT | ST_BUSY | ST_ARMED | ST_CORE_RESET, ST_ABORT, "138 roots aborted");
-@@ -2386,6 +2843,27 @@
+@@ -2292,10 +2749,12 @@
+   endtask
+ 
+   task automatic test_ahb_reset();
+-    bit covered[2][WINDOW_LAST - WINDOW_FIRST + 1];
+-    int placed;
+-    int attempts;
+-    int trials;
++    bit            covered[2][WINDOW_LAST - WINDOW_FIRST + 1];
++    int            placed;
++    int            attempts;
++    int            trials;
++    model_config_t first;
++    model_config_t second;
+ 
+     watchdog = 60000;
+ 
+@@ -2336,6 +2795,48 @@
+     cfg = make_config(1, 9, 1, 13, default_shift(1), 32'h0A00, 6);
+     add_preamble(9, 3, 2.0, 0.06);
+     run_sweep("ahb_reset: sweep after the resets", 0);
++
++    // START A captured while res_tready holds the arm
++    first  = make_config(2, 40, 1, 13, default_shift(2), 32'h0A00, 1);
++    second = make_config(1, 90, 2, 23, default_shift(1), 32'h0800, 2);
++    clear_preambles();
++    add_preamble(40, 2, 3.0, 0.06);
++    ready_mode = READY_LOW;
++    tick(8);
++    cfg = first;
++    compute(BUILD);
++    start_sweep("ahb_reset: START A held by the stall");
++    if (sweep_predicted == 0) fail("ahb_reset: the occasion of START A holds no detection");
++
++    // AHB reset well after the core's capture window
++    repeat (10) @(posedge hclk);
++    tick(1);
++    check_status(ST_STICKY | ST_BUSY | ST_ARMED, 32'h0, "ahb_reset: START A waiting for the stall");
++    ahb_reset(1'b0);
++    repeat (RESET_EDGES + 1) @(posedge hclk);
++    tick(1);
++    ahb_reset(1'b1);
++    repeat (6) @(posedge hclk);
++    tick(1);
++    check_status(ST_STICKY | ST_BUSY | ST_ARMED | ST_CORE_RESET, 32'h0, "ahb_reset: after the release, START A still held");
++
++    // START B is taken up by the arm of START A
++    cfg = second;
++    ahb_data.delete();
++    queue_config();
++    ahb_write(REG_CTRL, ctrl_value(1'b1));
++    ahb_read(REG_STATUS);
++    ahb_run();
++    if ((ahb_data[7] & (ST_CFG_ERR | ST_START_ERR)) != 0) fail($sformatf("ahb_reset: START B refused, STATUS 0x%03h", ahb_data[7]));
++    tick(40);
++    check_status(ST_STICKY | ST_BUSY | ST_ARMED, 32'h0, "ahb_reset: START B while the stall holds");
++
++    // A's repetitions, roots and TAG when the stall ends
++    cfg = first;
++    send_occasion(0, 0);
++    ready_mode = READY_HIGH;
++    finish_sweep("ahb_reset: START B taken up by the arm of START A");
++    check_status(ST_STICKY | ST_BUSY | ST_ARMED, 32'h0, "ahb_reset: after START B");
+   endtask
+ 
+   // ===========================================================================
+@@ -2386,6 +2887,27 @@
    endtask
  
    // ===========================================================================
@@ -922,7 +988,7 @@
    // Main sequence
    // ===========================================================================
  
-@@ -2422,12 +2900,15 @@
+@@ -2422,12 +2944,15 @@
        "occasions":    test_occasions();
        "ahb_reset":    test_ahb_reset();
        "random":       test_random();

@@ -214,16 +214,21 @@ module prach_ahb_regs_tb;
   // The core takes a start request three cycles after it rises, arms and
   // acknowledges until the request falls. A core reset drops its side of
   // every handshake. BUSY and CORE_RESET themselves are driven by the cases,
-  // which set the order in which they change.
+  // which set the order in which they change. With manual_core set, a case
+  // drives the acknowledge as well and this model stands aside.
   int          arms = 0;
   int          request_rises = 0;
   int          capture_wait = 0;
   logic        request_last = 1'b0;
+  bit          manual_core = 1'b0;
 
   always @(negedge hclk) begin
     if (start_request === 1'b1 && !request_last) request_rises++;
     request_last = start_request;
-    if (core_reset) begin
+    if (manual_core) begin
+      capture_wait = 0;
+    end
+    else if (core_reset) begin
       start_acknowledge = 1'b0;
       done_request      = 1'b0;
       capture_wait      = 0;
@@ -605,6 +610,156 @@ module prach_ahb_regs_tb;
     end
   endtask
 
+  // The acknowledge of an accepted START crosses, but BUSY is never seen
+  // before a core reset, because the two resolve in separate synchronizer
+  // flops. The START counts until BUSY reads 1, so ABORT is set alone. The
+  // reset lags the fall of the acknowledge by -1 to 1 cycles.
+  task automatic test_flight_without_busy();
+    int    rises_before;
+    string what;
+
+    for (int width = 1; width <= 2; width++) begin
+      for (int lag = 1 - width; lag <= 1; lag++) begin
+        what = $sformatf("acknowledge held %0d cycles without BUSY, core reset %0d cycles after its fall", width, lag);
+        manual_core  = 1'b1;
+        rises_before = request_rises;
+        write_reg(ADDR_CTRL, CTRL_START);
+        check_status(ST_STICKY | ST_BUSY, 32'h0, {what, ", after START"});
+        if (request_rises != rises_before + 1) fail($sformatf("%s: %0d start requests, expected 1", what, request_rises - rises_before));
+
+        forget();
+        repeat (12) queue_read(ADDR_STATUS);
+        fork
+          begin
+            start_acknowledge = 1'b1;
+            repeat (width) @(negedge hclk);
+            start_acknowledge = 1'b0;
+          end
+          begin
+            repeat (width + lag) @(negedge hclk);
+            core_reset = 1'b1;
+          end
+        join
+        bus_idle();
+        foreach (done_data[index]) begin
+          if (done_data[index][0]) begin
+            fail($sformatf("%s: BUSY read 1, STATUS 0x%03h", what, done_data[index]));
+            break;
+          end
+        end
+
+        repeat (4) @(negedge hclk);
+        read_reg(ADDR_STATUS, status_after);
+        if ((status_after & (ST_STICKY | ST_BUSY)) != ST_ABORT) fail($sformatf("%s: STATUS 0x%03h, expected ABORT alone", what, status_after));
+        if (start_request !== 1'b0) fail($sformatf("%s: the start request is still raised", what));
+        manual_core = 1'b0;
+        release_core();
+        write_reg(ADDR_STATUS, ST_STICKY);
+        check_no_abort(what);
+      end
+    end
+  endtask
+
+  // A START refused with CFG_ERR leaves DONE, and ABORT, as they were
+  task automatic test_config_refused();
+    logic [11:0] address[8];
+    logic [31:0] value[8];
+    logic [31:0] restore[8];
+    logic [31:0] flag;
+    int          rises_before;
+    string       flag_name;
+    string       what;
+
+    address[0] = ADDR_REPS;  value[0] = 32'd0;     restore[0] = 32'd1;
+    address[1] = ADDR_REPS;  value[1] = 32'd13;    restore[1] = 32'd1;
+    address[2] = ADDR_ROOTS; value[2] = 32'h0100;  restore[2] = 32'h0101;
+    address[3] = ADDR_ROOTS; value[3] = 32'h018B;  restore[3] = 32'h0101;
+    address[4] = ADDR_ROOTS; value[4] = 32'h0001;  restore[4] = 32'h0101;
+    address[5] = ADDR_ROOTS; value[5] = 32'h8B01;  restore[5] = 32'h0101;
+    address[6] = ADDR_ZONE;  value[6] = 32'd1;     restore[6] = 32'd0;
+    address[7] = ADDR_ZONE;  value[7] = 32'd70;    restore[7] = 32'd0;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0) begin
+        flag      = ST_DONE;
+        flag_name = "DONE";
+        start_sweep("DONE before refused STARTs");
+        script(NEVER, 2, 8, NEVER);
+      end
+      else begin
+        flag      = ST_ABORT;
+        flag_name = "ABORT";
+        start_sweep("ABORT before refused STARTs");
+        script(NEVER, NEVER, NEVER, 2);
+        release_core();
+      end
+      if ((status_after & ST_STICKY) != flag) fail($sformatf("%s before refused STARTs: STATUS 0x%03h", flag_name, status_after));
+      repeat (4) @(negedge hclk);
+
+      for (int item = 0; item < 8; item++) begin
+        what = $sformatf("START refused for 0x%0h at 0x%03h with %s set", value[item], address[item], flag_name);
+        write_reg(address[item], value[item]);
+        rises_before = request_rises;
+        write_reg(ADDR_CTRL, CTRL_START);
+        check_status(ST_STICKY | ST_BUSY, flag | ST_CFG_ERR, what);
+        if (request_rises != rises_before) fail($sformatf("%s: the refused START raised a start request", what));
+        write_reg(address[item], restore[item]);
+        write_reg(ADDR_STATUS, ST_CFG_ERR);
+      end
+      write_reg(ADDR_STATUS, ST_STICKY);
+    end
+  endtask
+
+  // DONE, then a START refused with START_ERR while BUSY reads 1 or in the
+  // first cycle in which it reads 0, then a core reset. The refused START
+  // does not replace the finished one, so DONE stays alone without ABORT.
+  task automatic test_refused_then_reset();
+    longint done_read;
+    longint busy_read;
+    int     rises_before;
+    string  what;
+
+    start_sweep("refused START calibration");
+    script(NEVER, 2, 8, 9);
+    done_read = first_done_high;
+    busy_read = first_busy_low;
+    $display("refused START: DONE first read at %0d, BUSY 0 at %0d, CORE_RESET 1 at %0d", done_read, busy_read, first_reset_high);
+    if (first_reset_high != busy_read + 1) fail($sformatf("refused START calibration: CORE_RESET first read 1 at %0d, expected %0d", first_reset_high, busy_read + 1));
+    if ((status_after & (ST_STICKY | ST_BUSY)) != ST_DONE) fail($sformatf("refused START calibration: STATUS 0x%03h, expected DONE alone", status_after));
+    release_core();
+    write_reg(ADDR_STATUS, ST_STICKY);
+
+    // BUSY held until the reset
+    for (longint offset = done_read; offset <= done_read + 2; offset++) begin
+      what = $sformatf("START refused %0d cycles after DONE is first read, then a core reset", offset - done_read);
+      start_sweep(what);
+      rises_before = request_rises;
+      script(int'(offset), 2, NEVER, int'(offset) + 2);
+      repeat (4) @(negedge hclk);
+      if ((status_after & (ST_STICKY | ST_BUSY)) != (ST_DONE | ST_START_ERR) || request_rises != rises_before) begin
+        fail($sformatf("%s: STATUS 0x%03h, %0d start requests, expected START_ERR beside DONE", what, status_after, request_rises - rises_before));
+      end
+      release_core();
+      write_reg(ADDR_STATUS, ST_STICKY);
+      check_no_abort(what);
+    end
+
+    // BUSY falls, and CORE_RESET follows a cycle later
+    for (longint offset = busy_read - 1; offset <= busy_read; offset++) begin
+      what = $sformatf("START refused %0d cycles after BUSY first reads 0, then CORE_RESET", offset - busy_read);
+      start_sweep(what);
+      rises_before = request_rises;
+      script(int'(offset), 2, 8, 9);
+      repeat (4) @(negedge hclk);
+      if ((status_after & (ST_STICKY | ST_BUSY)) != (ST_DONE | ST_START_ERR) || request_rises != rises_before) begin
+        fail($sformatf("%s: STATUS 0x%03h, %0d start requests, expected START_ERR beside DONE", what, status_after, request_rises - rises_before));
+      end
+      release_core();
+      write_reg(ADDR_STATUS, ST_STICKY);
+      check_no_abort(what);
+    end
+  endtask
+
   // ===========================================================================
   // Main sequence
   // ===========================================================================
@@ -620,6 +775,9 @@ module prach_ahb_regs_tb;
     test_reset_after_done();
     test_done_lost();
     test_start_lost();
+    test_flight_without_busy();
+    test_config_refused();
+    test_refused_then_reset();
 
     if (errors == 0) begin
       $display("PASS prach_ahb_regs_tb");
