@@ -31,10 +31,13 @@ ECO_EQUIV_DIR  := $(BUILD_DIR)/equiv_eco
 # The patched copy goes through release 1.1's script and mode file. Note that
 # gatesyn then restructures every unit a little, so the cone is found by proof
 # rather than by comparing structure alone.
-KEY_eco_synth := $(call stage_key,eco_synth,$(KEY_eco_src) $(GATESYN_VERSION), \
-                     tools/synth.tcl $(TABLES_GENERATOR) $(FUNC_CONSTRAINTS))
+# The key takes the RTL patch and the released RTL alone, so that a change of
+# the test patches leaves the layout change as it is.
+KEY_eco_synth := $(call stage_key,eco_synth,$(GATESYN_VERSION), \
+                     eco/rtl.patch $(filter-out $(TABLES_PACKAGE),$(RTL_FILES)) tools/synth.tcl $(TABLES_GENERATOR) \
+                     $(FUNC_CONSTRAINTS))
 
-$(ECO_NETLIST): $(KEY_DIR)/eco_synth.key $(ECO_SRC)/applied
+$(ECO_NETLIST): $(KEY_DIR)/eco_synth.key | $(ECO_SRC)/applied
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(TOP) $(ECO_SYNTH_DIR) $(LAYOUT_SDC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
