@@ -363,4 +363,64 @@ following table.
      - the specification's statement; no test, since sweeps are not run in
        ``test_mode``
      - not claimed
+   * - G1
+     - A START is accepted, and the core's acknowledge and BUSY rise on one
+       ``clk`` edge. The acknowledge's flop resolves 1 at an ``hclk`` edge
+       and BUSY's resolves 0. A core reset then clears both before the next
+       edge. The acknowledge ends the flight, BUSY is never seen, and
+       CORE_RESET rises with no start in flight and no sweep running, so
+       neither DONE nor ABORT follows the START.
+     - moderate
+     - An accepted START counts for ABORT until BUSY has read 1 for it
+       (flop ``busy_awaited`` in the patch, interface specification,
+       section 6.3).
+     - unit bench of the register block, case of an acknowledge without
+       BUSY (4 errors on the patch before the fix)
+     - met
+   * - G2
+     - ``res_tready`` is low while idle. START A is captured by the core,
+       passes its 4-cycle window and waits for the stall to end before its
+       arm. An AHB reset follows, BUSY reads 0 after release, and START B
+       is accepted. When the stall ends the core arms A's configuration,
+       and its acknowledge ends B's flight, so B's configuration is never
+       used. Release 1.1 behaves the same.
+     - moderate
+     - None in this change, because the core domain stays as released. The
+       interface specification (section 10) gives the outcome and tells
+       software to let the stall end, or to reset the core as well, before
+       the next START.
+     - bench run ``ahb_reset`` (the arm with A's configuration and TAG, and
+       DONE after B's START)
+     - open, specified
+   * - G3
+     - The tests passed two wrong register blocks: one in which a START
+       refused with CFG_ERR clears DONE and ABORT, and one in which a START
+       refused with START_ERR clears the sweep's own DONE, so that a later
+       core reset sets ABORT beside DONE.
+     - moderate
+     - Cases added to the unit bench of the register block.
+     - unit bench, cases of a START refused with CFG_ERR while DONE or
+       ABORT is set (16 errors on the first wrong block) and of a refused
+       START followed by a core reset (5 errors on the second)
+     - met
+   * - G4
+     - Section 6.2 said that a START written after a read of BUSY 0 is
+       accepted, while section 10 refuses it when CORE_RESET has risen in
+       the meantime or a start is in flight.
+     - minor
+     - Reworded: the fall of BUSY alone does not refuse it.
+     - unit bench, START in each cycle around BUSY and CORE_RESET
+     - met
+   * - G5
+     - The table of the window in which a core reset loses DONE counted
+       from the first ``hclk`` edge after ``clk`` edge ``A + 2``. Where that
+       edge meets the request in its setup window, the request may be
+       captured one edge later, and a reset between the two loses it.
+     - minor
+     - The table counts from the ``hclk`` edge that first captures the
+       request, and the case between two such edges is order free.
+     - bench run ``reset_cdc`` (a reset after each ``clk`` edge across the
+       window, outcomes as the table gives); the order-free edge itself is
+       not reached in simulation
+     - met
 
