@@ -119,10 +119,14 @@ $(FINAL).gds: $(KEY_DIR)/gds.key $(FINAL).def
 
 gds: $(FINAL).gds
 
-# Picture of the final layout for the README, about 1,000 pixels wide
-picture: $(FINAL).def
-	DEF_FILE=$(abspath $<) PNG_FILE=runs/layout.png ROUTED_PNG_FILE=runs/layout_routed.png MICRONS_PER_PIXEL=0.3 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+# Pictures of release 1.2's layout for the README, about 1,000 pixels wide,
+# and of the cells that its change added
+CHANGE_CELLS := eco_* u_ctrl.u_ahb_regs.done_seen* u_ctrl.u_ahb_regs.busy_awaited*
+
+picture: $(ECO_FINAL).def
+	DEF_FILE=$(abspath $<) PNG_FILE=runs/layout.png ROUTED_PNG_FILE=runs/layout_routed.png MICRONS_PER_PIXEL=0.3 \
+	    CHANGE_PNG_FILE=runs/layout_change.png CHANGE_CELLS="$(CHANGE_CELLS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/layout_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Sign-off

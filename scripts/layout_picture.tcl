@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Inputs from the environment: DEF_FILE, PNG_FILE (units), ROUTED_PNG_FILE,
-# MICRONS_PER_PIXEL
+# MICRONS_PER_PIXEL, and optionally CHANGE_PNG_FILE with CHANGE_CELLS, the
+# name patterns of the cells that a change added
 
 proc draw {} {
     set resolution $::env(MICRONS_PER_PIXEL)
@@ -110,6 +111,44 @@ proc draw {} {
     }
 
     save_image -resolution $resolution -area $frame [file normalize $::env(PNG_FILE)]
+
+    # --------------------------------------------------------------------------
+    # Change picture
+    # --------------------------------------------------------------------------
+
+    # The added cells in yellow among the control unit's in purple, framed
+    # with 10 um around
+    if {![info exists ::env(CHANGE_PNG_FILE)]} return
+    gui::clear_highlights -1
+    gui::clear_selections
+    select -type Inst -name u_ctrl.* -highlight 6
+    set box {}
+    set added_count 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set added 0
+        foreach pattern $::env(CHANGE_CELLS) {
+            if {[string match $pattern $name]} { set added 1 }
+        }
+        if {!$added} continue
+        incr added_count
+        gui::highlight_inst [$inst getName] 1
+        set cell [$inst getBBox]
+        set corners [list [expr {[$cell xMin] / double($units_per_micron)}] [expr {[$cell yMin] / double($units_per_micron)}] \
+                         [expr {[$cell xMax] / double($units_per_micron)}] [expr {[$cell yMax] / double($units_per_micron)}]]
+        if {$box eq {}} {
+            set box $corners
+        } else {
+            lassign $box x0 y0 x1 y1
+            lassign $corners a0 b0 a1 b1
+            set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+        }
+    }
+    if {$box eq {}} { error "no cell matches $::env(CHANGE_CELLS)" }
+    puts "change: $added_count cells drawn, box $box"
+    lassign $box x0 y0 x1 y1
+    set area [list [expr {$x0 - 10.0}] [expr {$y0 - 10.0}] [expr {$x1 + 10.0}] [expr {$y1 + 10.0}]]
+    save_image -resolution [expr {$resolution / 4.0}] -area $area [file normalize $::env(CHANGE_PNG_FILE)]
 }
 
 # Display controls, selections and labels work only inside the GUI. It is
