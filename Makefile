@@ -20,6 +20,14 @@ SIGNOFF_CORES ?= 4
 # Patched copies of the sources for release 1.2
 ECO_SRC := $(BUILD_DIR)/eco/src
 
+# The GDS stages of both releases take the stream writer's version into
+# their keys, so it is asked before the includes and handed to sub-makes
+KLAYOUT ?= klayout
+ifndef KLAYOUT_VERSION
+KLAYOUT_VERSION := $(shell $(KLAYOUT) -v)
+endif
+export KLAYOUT_VERSION
+
 TABLES_PACKAGE   := rtl/prach_tables_pkg.sv
 TABLES_GENERATOR := scripts/gen_tables.py
 
@@ -94,16 +102,11 @@ include tools/eco.mk
 .PHONY: gds picture
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-KLAYOUT      ?= klayout
 GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CELL_GDS     := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-ifndef KLAYOUT_VERSION
-KLAYOUT_VERSION := $(shell $(KLAYOUT) -v)
-endif
-export KLAYOUT_VERSION
 
 KEY_gds := $(call stage_key,gds,$(KEY_final) $(KLAYOUT_VERSION),)
 
