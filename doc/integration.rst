@@ -351,3 +351,45 @@ are listed below. The figures of each row are given in the section named.
        every site on one grid and leave 8.64 um at each west edge for the 38
        west pins, which lie on M4 between 2.1 and 71.3 um from the bottom
        edge (run 021, the pins of run 014 unchanged).
+
+7.4 Release 1.2
+---------------
+
+Release 1.2 changes the status rules of the AHB register block (interface
+specification, section 11) by an engineering change on release 1.1's routed
+layout, and nothing changes for the parent at the pins. The outline, the
+ports, the pin shapes and their order, the clock tree and the grid above M7
+are those of release 1.1, which the sign-off command's frozen check compared
+with release 1.1's final DEF (run 022). ``make views-eco`` writes the views
+of the changed layout into ``build/eco/views``, with the same files and
+rules as section 7.1, and ``make signoff`` builds them. Their logic
+netlist holds 45,287 cells and SRAMs, 13 more than release 1.1's. The clock
+arrivals of section 7.2 and the conditions of section 7.3 hold unchanged.
+
+Software reads VERSION as 0x0001_0102 and follows the status rules of the
+interface specification, section 6.3. A driver written for release 1.1
+works unchanged, except that a START written in the first ``hclk`` cycle
+in which BUSY reads 0 is now refused with START_ERR, and DONE and ABORT are
+cleared by the next accepted START.
+
+The read-back of release 1.2's views gave the worst slacks below, in ps,
+as seen through the models by the parent (run 023). Only the AHB inputs
+moved by more than a picosecond: their worst path now ends at a flop that
+the change added, four gates from ``ahb_hwdata[0]``.
+
+==========================  ========  ===============  ===============
+Ports                       Check     1105.92 parent   1351.68 parent
+==========================  ========  ===============  ===============
+``spec_*`` inputs           SS setup  184.5            20.1
+                            FF hold   32.2             32.2
+``spec_tready``             SS setup  211.0            46.6
+                            FF hold   5.2              5.2
+``res_tdata``,              SS setup  258.1            93.7
+``res_tvalid``              FF hold   19.6             19.6
+``res_tready``              SS setup  179.1            14.7
+                            FF hold   22.4             22.4
+``ahb_*`` inputs            SS setup  1,683.4          1,683.4
+                            FF hold   14.2             14.2
+``ahb_*`` outputs           SS setup  1,389.9          1,389.9
+                            FF hold   40.4             40.4
+==========================  ========  ===============  ===============

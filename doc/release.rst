@@ -11,12 +11,155 @@ search of the conformance tester's analyzer, with two correlation lanes,
 seven SRAMs in nine macros, in a die of 293.76 x 73.44 um. Release 1.0 runs
 its core clock at 1105.92 MHz. Release 1.1 is a new layout of the same block,
 built for 1351.68 MHz and signed off at both clocks, so that a sweep of the
-same cycle count takes 18% less time at the faster grade.
+same cycle count takes 18% less time at the faster grade. Release 1.2 changes
+the status rules of the AHB register block as an engineering change on
+release 1.1's routed layout, at both grades.
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Content
+-----------
+
+The release commit is ``5b1cbdc``. Run 023 rebuilt it from a clean checkout
+with an empty build folder: ``make signoff`` rebuilt release 1.1's layout
+and signed it off under ``prach`` and ``prach_fast``, applied the change and
+signed the changed layout off under ``prach_eco`` and ``prach_fast_eco``,
+and ran every project check on both layouts. ``make release`` then applied
+the release bars of both release 1.2 configurations to the changed layout.
+Every figure below comes from run 023 unless another run is named. The
+changes from release 1.1 are listed below.
+
+=====================  ===========================================================
+Item                   Change from release 1.1
+=====================  ===========================================================
+Function               DONE and ABORT exclusive after each accepted START, a
+                       START refused in the first cycle in which BUSY reads 0,
+                       REVISION 1 in VERSION (interface specification,
+                       section 11). Ports, datapath, core domain and cycle
+                       counts are unchanged.
+RTL and tests          ``eco/rtl.patch``, ``eco/tb.patch`` and
+                       ``eco/tests.patch`` on copies of the released files,
+                       and a unit bench of the register block in
+                       ``eco/tests/``. ``rtl/`` and ``tb/`` stay as released.
+Layout                 35 cells added, 22 removed, none moved, 119 nets
+                       rerouted on release 1.1's routed database (run 022)
+Sign-off               ``prach_eco.toml`` and ``prach_fast_eco.toml`` with the
+                       locked limits of each grade, a frozen table against
+                       release 1.1's final DEF and goals on the change
+Views                  Built from the changed layout (``make views-eco``)
+Specification          The 138-root sweep with a detection in every zone at
+                       ``N_CS`` = 2 measured at 301,531 cycles (``make
+                       full-sweep``), replacing the computed 298,633
+Review                 Findings E1 to E5 of the plan, G1 to G5 of the patch
+                       and its tests
+Runs                   Records 022 and 023
+=====================  ===========================================================
+
+Release 1.1 is rebuilt and signed off by the same ``make signoff``, and
+``make release-1.1`` applies its release bars.
+
+1.2 Verdict
+-----------
+
+The verdicts of run 023 are listed below. ``make signoff`` ran every part on
+both layouts.
+
+=====================================  ================================================
+Part                                   Verdict
+=====================================  ================================================
+Sign-off command, ``prach_eco``        SIGNOFF PASS, 30 checks passed, 4 not applicable
+                                       (antenna, rebuilt, levels, faults)
+Sign-off command, ``prach_fast_eco``   SIGNOFF PASS, 30 checks passed, 4 not applicable
+Sign-off of release 1.1                SIGNOFF PASS under ``prach`` and ``prach_fast``
+Release bars of release 1.2            SIGNOFF PASS under each configuration
+Reset X check, RTL and netlist         pass on both layouts, with the ingest armed on
+                                       an idle bus of unknown data
+Scan shift simulation                  pass on both layouts, 16 chains
+Stall and broadcast paths              pass at each grade on both layouts
+SLVT share                             pass, 29.9% of 45,278 cells
+Floorplan and scan targets             pass on both layouts
+Equivalence, final netlist to RTL      EQUIVALENT on both layouts, the changed one
+                                       against the patched RTL
+View read-back at SS and FF            pass at each grade on both layouts
+Worst paths, mode ``func``             pass at each grade on both layouts
+=====================================  ================================================
+
+1.3 Figures
+-----------
+
+The figures of release 1.2 are compared with release 1.1's below. Only the
+slack and the cells of the change differ, and every other figure of
+section 2.3 holds for both.
+
+===========================  =====================  =====================  ====================
+Figure                       Release 1.1            Release 1.2,           Release 1.2,
+                                                    1105.92 MHz            1351.68 MHz
+===========================  =====================  =====================  ====================
+Setup at SS                  +177.7 ps, +13.3 ps    +177.6 ps, TNS 0       +13.2 ps, TNS 0
+Hold at FF                   +7.1 ps                +7.1 ps, TNS 0         +7.1 ps, TNS 0
+Placed cells                 45,265                 45,278                 the same
+Utilization                  53.5%                  53.5%                  53.5%
+SLVT share                   29.9%                  29.9%                  29.9%
+Static drop VDD              1.35%, 1.61% (est.)    1.35% (est.)           1.61% (est.)
+Power at TT                  50.9, 58.8 mW (est.)   50.9 mW (est.)         58.8 mW (est.)
+Stall path, slack and slew   +499, +335 ps; 106 ps  +500 ps, 106 ps        +336 ps, 106 ps
+Broadcast path, slack, slew  +557, +392 ps; 119 ps  +556 ps, 119 ps        +392 ps, 119 ps
+16-root sweep                29,087 cycles          29,087 cycles          29,087 cycles
+Coverage, lines, branches    98.5%, 97.0%           99.4%, 98.8%           the same RTL
+Mutants, all and control     27 of 30, 18 of 20     26 of 30, 18 of 20     the same RTL
+Testbench period             904.2 ps at both       904.2 ps               739.8 ps
+===========================  =====================  =====================  ====================
+
+The setup figures lose 0.16 ps at each grade, on ``res_tready``, a port path
+that the change does not touch. The new wires run under the ``clk`` trunk on
+M6 and move its load by a few tenths of a femtofarad (run 022, section 2).
+The AHB input ports lose 116 ps of slack at SS (1,800.2 to 1,684.6 ps in
+the read-back), because the worst of them, ``ahb_hwdata[0]``, now reaches
+the new flop ``done_seen`` through the START acceptance, four gates deep,
+where in release 1.1 it ended at a clock gate's enable. Their budget is
+1.8 ns of the 4 ns ``hclk`` period.
+
+1.4 Open items and weaknesses
+-----------------------------
+
+No item of the specification is open at either grade. The weaknesses of
+release 1.1 (section 2.5) still hold, except where they are restated below,
+and release 1.2 adds the following.
+
+- An AHB reset alone while a captured start waits for a stall lets a later
+  START run with the earlier START's configuration (review finding G2,
+  interface specification, section 10). The core domain stays as released,
+  so the outcome is specified and tested but not changed.
+- The whole draw of mutants under ``prach_eco`` catches 26 of 30, the bar.
+  The survivors are the three of release 1.0 and ``core_busy_before`` stuck
+  at 0, which shows only when BUSY crosses a cycle ahead of CORE_RESET. The
+  top-level bench cannot resolve the two apart, and the register block's
+  unit bench, which the sign-off command does not count, catches it.
+- The control draw keeps the result FIFO's survivor of release 1.1
+  (``taken_q`` stuck at 0 in the push). The release 1.2 bench adds a sweep
+  with a detection in every zone under random ``res_tready``, and still
+  does not catch it: the FIFO held at most one result in every run at both
+  periods, because results come at least 5 running cycles apart and the
+  stall follows ``res_tready`` within two edges. The control unit bench
+  catches it.
+- The order-free case of the window in which a core reset loses DONE, a
+  request that meets an ``hclk`` edge, is specified but not reached in
+  simulation.
+- The status rule of every bench run follows a START only through STATUS
+  reads, so it cannot judge STARTs written back to back without a read
+  between them.
+- The frozen table lists the removed gates and added flops by name. A
+  change of the patch that moves the plan needs the table and the goals
+  written again from the new plan.
+- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 3.5), is
+  removed by this release.
+
+
+2 Release 1.1
+=============
+
+2.1 Content
 -----------
 
 The release commit is ``3f1a1a0``, and the commits after it change only
@@ -49,7 +192,7 @@ Runs                   Records 016 to 021
 Release 1.0's RTL and flow are rebuilt from commit ``33124bc`` (``git
 checkout 33124bc``, then ``make signoff``).
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 The verdicts of run 021 are listed below. ``make signoff`` ran every part.
@@ -74,7 +217,7 @@ View read-back at SS and FF        pass at each grade, 299 ports timed through
 Worst paths, mode ``func``         pass at each grade
 =================================  ================================================
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The targets of the specification are compared with run 021 below, at each
@@ -107,7 +250,7 @@ Cells                        about 50,000          40,030 synthesized,    the sa
 The layout carries 2,012 hold cells and 498 other delay cells (5.5% of all
 cells), against 4,971 and 1,017 (12.8%) in release 1.0.
 
-1.4 Attempts at the faster grade
+2.4 Attempts at the faster grade
 --------------------------------
 
 The faster grade was closed in three steps, each recorded in ``runs/``. The
@@ -120,11 +263,11 @@ closed those with 13.3 ps in hand at 53.5% (run 019). Restructured
 multipliers, sums and dividers were written and left out, because no
 failing path asked for them (run 019, section 3).
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.0 (section 2.5) still hold, except where they are restated below,
+release 1.0 (section 3.5) still hold, except where they are restated below,
 and release 1.1 adds the following.
 
 - The whole draw of mutants keeps the three survivors of release 1.0 (27 of
@@ -160,10 +303,10 @@ and release 1.1 adds the following.
   count, the floorplan check and the equivalence proof run once, because
   both grades share the layout and the netlist.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Content
+3.1 Content
 -----------
 
 Release 1.0 is the ``prach`` hard macro on ASAP7: the PRACH preamble
@@ -200,7 +343,7 @@ Sign-off               ``signoff/``, the sign-off command's configuration and th
 Runs                   ``runs/``, run table and records 001 to 015
 =====================  ===========================================================
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 The verdicts of run 015 are listed below. ``make signoff`` ran every part,
@@ -227,7 +370,7 @@ Worst paths, mode ``func``         pass
 Run 015 gave the same final DEF, byte for byte, as the closure run 014, and
 the same figures.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The targets of the specification are compared with run 015 below. Figures
@@ -261,7 +404,7 @@ Cells                                  about 50,000 (estimate)     36,819 synthe
                                                                    46,676 placed
 =====================================  ==========================  ============================
 
-2.4 Views
+3.4 Views
 ---------
 
 The hand-off views are built by ``make views`` into ``build/views``. Their
@@ -289,7 +432,7 @@ The models were read back under a small parent at SS and at FF in run
 6 to 26 ps worse through the models, which cannot credit the clock path
 shared inside the block (integration notes, section 7.2).
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open. The weaknesses below are known and
@@ -331,7 +474,7 @@ stay as they are in this release.
 - The design holds about 20% fewer cells than the plan's estimate, and was
   neither padded nor cut.
 
-3 Next steps
+4 Next steps
 ============
 
 The next work would rerun the sign-off with the production SRAMs' views at

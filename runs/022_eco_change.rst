@@ -133,7 +133,35 @@ multiplexers had 53 loads on one new gate and gave 53 slew violations,
 which the stage's repair mended by resizing that gate. Run 022b's synthesis
 split the same enable differently and needed no repair.
 
-4 Not run
+4 Tests against the released RTL
+--------------------------------
+
+The release 1.2 bench and the register block's unit bench were run on
+release 1.1's RTL to see that they fail there. Three of the twelve bench
+runs failed at each period, and the nine others passed:
+
+::
+
+    config:     VERSION reads 0x00010002
+    resets:     16 checks, among them
+                status rule: DONE reads 1 1 hclk cycles after an accepted START
+                core reset with a START in flight after DONE: STATUS reads 0x04a, expected 0x040 under 0x1ff
+    reset_cdc:  20 errors, the bench's cap (67 with the cap lifted), among them
+                core reset 6 clk edges after the last result beat: STATUS 0x042, expected DONE alone
+                status rule: DONE and ABORT both read 1 after the START at hclk edge 2186
+
+The unit bench gave 25 errors in each simulator, for example ``end of
+sweep, START 0 cycles after BUSY first reads 0: STATUS 0x103, expected
+START_ERR beside DONE``. Its cases from review findings G1 and G3 failed on
+the patch before ``busy_awaited`` (4 errors, ``acknowledge held 1 cycles
+without BUSY, core reset 0 cycles after its fall: STATUS 0x080, expected
+ABORT alone``) and on the two wrong register blocks of finding G3 (16 and 5
+errors). The reset X check failed as it should when the arm could not
+happen (``the ingest was not armed``, with ``res_tready`` held low), and the
+cone script stopped with an error when a register of the old netlist was
+renamed or removed.
+
+5 Not run
 ---------
 
 The order-free case of the window in which a core reset loses DONE (the

@@ -13,7 +13,8 @@ others from the sign-off command. Overflow counts gcell edges over their full
 capacity, and DRC the router's violations at the end of detailed routing.
 Area is the standard-cell area with taps and buffers, SRAMs included. From
 run 016 on, setup is read at the 1351.68 MHz grade (739.8 ps), and TNS is
-the total of the negative slacks in ns.
+the total of the negative slacks in ns. Runs 022 and 023 are release 1.2's
+change on release 1.1's routed layout.
 
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
 Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold WNS (ps)  Overflow  DRC  Area (utilization)
@@ -42,4 +43,7 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 019  019_port_paths              sign-off timing     +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
 020  020_closure_fast            whole sign-off run  +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
 021  021_release_1_1             whole sign-off run  +13.3           0      +7.1           0         0    11,112 um2 (53.5%)
+022  022_eco_change              change, patch 1     +13.2           0      +7.1           0         0    \-
+022  022_eco_change              change, patch 2     +13.2           0      +7.1           0         0    11,114 um2 (53.5%)
+023  023_release_1_2             whole sign-off run  +13.2           0      +7.1           0         0    11,114 um2 (53.5%)
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
