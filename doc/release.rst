@@ -107,7 +107,7 @@ Stall path, slack and slew   +499, +335 ps; 106 ps  +500 ps, 106 ps        +336 
 Broadcast path, slack, slew  +557, +392 ps; 119 ps  +556 ps, 119 ps        +392 ps, 119 ps
 16-root sweep                29,087 cycles          29,087 cycles          29,087 cycles
 Coverage, lines, branches    98.5%, 97.0%           99.4%, 98.8%           the same RTL
-Mutants, all and control     27 of 30, 18 of 20     26 of 30, 18 of 20     the same RTL
+Mutants, all and control     27 of 30, 18 of 20     27 of 30, 18 of 20     27 of 30, 18 of 20
 Testbench period             904.2 ps at both       904.2 ps               739.8 ps
 ===========================  =====================  =====================  ====================
 
@@ -131,11 +131,15 @@ and release 1.2 adds the following.
   START run with the earlier START's configuration (review finding G2,
   interface specification, section 10). The core domain stays as released,
   so the outcome is specified and tested but not changed.
-- The whole draw of mutants under ``prach_eco`` catches 26 of 30, the bar.
-  The survivors are the three of release 1.0 and ``core_busy_before`` stuck
-  at 0, which shows only when BUSY crosses a cycle ahead of CORE_RESET. The
-  top-level bench cannot resolve the two apart, and the register block's
-  unit bench, which the sign-off command does not count, catches it.
+- The whole draw of mutants catches 27 of 30. Two survivors are release
+  1.0's (a second DONE inside one handshake, a memory read gate's test pin
+  held high), and the third is ``core_busy_before`` stuck at 0, which shows
+  only when BUSY crosses a cycle ahead of CORE_RESET. The top-level bench
+  cannot resolve the two apart, and the register block's unit bench, which
+  the sign-off command does not count, catches it. The inverted capture of
+  the lanes' configuration, a survivor of release 1.0, is caught. It still
+  survived run 022b's draw, whose bench lacked only the case of an AHB
+  reset during a stalled arm.
 - The control draw keeps the result FIFO's survivor of release 1.1
   (``taken_q`` stuck at 0 in the push). The release 1.2 bench adds a sweep
   with a detection in every zone under random ``res_tready``, and still

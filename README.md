@@ -50,7 +50,7 @@ documents. Release 1.2 is described in `doc/release.rst`, section 1.
 | Broadcast path, worst slack and slew | reported from the routed design | +556 ps, 119 ps | +392 ps, 119 ps | +557 and +392 ps, 119 ps | reported |
 | Correlation time per lane | at most 1,152 cycles | 773 cycles (bench run workload) | 773 cycles | 773 cycles | met |
 | 16-root sweep | under 40,000 cycles | 29,087 cycles (26.3 us) | 29,087 cycles (21.5 us) | the same | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | the same RTL | 27 of 30, 18 of 20 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | met |
 | Cell count | about 50,000 | 39,165 synthesized (patched copy), 45,278 placed | the same layout | 40,030 and 45,265 | 20% below the plan, not padded |
 
 Power at TT on the workload is 50.9 mW at 1105.92 MHz and 58.8 mW at
@@ -64,9 +64,11 @@ Nothing is open against the specification at either grade. Known weaknesses,
 listed with their reasons in `doc/release.rst`, sections 1.4, 2.5 and 3.5:
 an AHB reset alone while a captured start waits for a stall lets the next
 START run with the earlier configuration (specified, not changed, because
-the core domain stays as released); the mutant draws catch 26 of 30 and 18
-of 20, and the result FIFO's control survivor cannot be shown at the ports
-(the control unit bench catches it); the faster grade holds with 13.2 ps of
+the core domain stays as released); three mutants of the whole draw
+survive, one of which shows only when BUSY and CORE_RESET cross a cycle
+apart (the register block's unit bench catches it), and the result FIFO's
+control survivor cannot be shown at the ports (the control unit bench
+catches it); the faster grade holds with 13.2 ps of
 setup slack and 7.1 ps of hold slack; the SLVT share is 29.9% against a cap
 of 32%; the SRAMs are placeholder memories with typical-only views, so
 power, drop and SRAM timing are estimates; the kit has no LVS deck; the
