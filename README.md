@@ -56,8 +56,8 @@ documents. Release 1.2 is described in `doc/release.rst`, section 1.
 Power at TT on the workload is 50.9 mW at 1105.92 MHz and 58.8 mW at
 1351.68 MHz, of which the SRAMs take about 31 and 35 mW (estimates). The
 release 1.2 bench runs at 904.2 ps under `prach_eco` and at 739.8 ps under
-`prach_fast_eco`. A clean `make signoff` of both releases takes about
-@TIME@ minutes on this machine (run 023). The run table and records are in
+`prach_fast_eco`. A clean `make signoff` of both releases took 65 minutes
+on 15 cores, with `make release` beside it (run 023). The run table and records are in
 `runs/`.
 
 Nothing is open against the specification at either grade. Known weaknesses,
