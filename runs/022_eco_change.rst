@@ -52,7 +52,9 @@ layout run, is quoted below.
 The sign-off command counts removed nets as rerouted too, so the plan gives
 110 in its terms. The goals of ``prach_eco.toml`` and
 ``prach_fast_eco.toml`` were set from these figures, with 12 nets more for
-untouched neighbours that the router may shift.
+untouched neighbours that the router may shift. The plan cannot foresee
+those, and the allowance was taken from run 022a, in which the router
+shifted 8.
 
 2 Layout
 --------
