@@ -13,8 +13,11 @@ ir_drop_pct = 2.0
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-# Macro power for the static drop, added to what the Liberty views give
+# Macro power for the static drop, added to what the Liberty views give.
+# Power is taken from the whole sustained run at this grade's period.
 [power]
+mode                         = "func"
+workload                     = "test=workload +period_ns=0.9042"
 macro_mw.fakeram_256x64      = 1.5
 macro_mw.fakeregfile_128x64  = 1.5
 
@@ -92,16 +95,29 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # ------------------------------------------------------------------------------
-# Throughput of the sustained 16-root sweep
+# Throughput of the sustained 16-root sweep, no slower than release 1.2
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "bench_sweep_cycles"
-max    = 39999
+max    = 29087
 
 [[goal]]
 figure = "bench_correlation_cycles"
-max    = 1152
+max    = 773
+
+# ------------------------------------------------------------------------------
+# Power at TT on the sustained run, 6% below release 1.2's 50.90 mW
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 47.8
+
+# The run ends at 26,762 ns in release 1.2, so a longer run can't dilute the power
+[[goal]]
+figure = "workload_ns"
+max    = 26770
 
 # ------------------------------------------------------------------------------
 # Outline fixed at RTL freeze: 293.76 x 73.44 um, 4:1, for 54% utilization

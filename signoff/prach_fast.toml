@@ -27,11 +27,3 @@ sdc  = ["constraints/prach_fast_func.sdc"]
 name = "shift"
 sdc  = ["constraints/prach_shift.sdc"]
 
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# The workload runs at this grade's period, so that power and the static
-# drop are those of 1351.68 MHz
-[power]
-workload = "test=workload +period_ns=0.7398"
