@@ -30,35 +30,17 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 	status=$$?; tail -3 $(SIM_DIR)/bench/$*.log; grep -q "^BENCH PASS" $(SIM_DIR)/bench/$*.log && exit $$status || exit 1
 
 # ------------------------------------------------------------------------------
-# Release 1.2
+# Full sweep
 # ------------------------------------------------------------------------------
 
-# Every unit bench on the patched copy, with its file list pointed there, and
-# the unit bench of the AHB register block that release 1.2 adds
-ECO_UNIT_DIR     := $(SIM_DIR)/eco_units
-ECO_UNIT_BENCHES := $(UNIT_BENCHES) $(patsubst eco/tests/%.f,%,$(wildcard eco/tests/*.f))
-
-.PHONY: eco-units $(addprefix eco-unit-,$(ECO_UNIT_BENCHES))
-
-eco-units: $(addprefix eco-unit-,$(ECO_UNIT_BENCHES))
-
-$(addprefix eco-unit-,$(ECO_UNIT_BENCHES)): eco-unit-%: $(ECO_SRC)/applied
-	mkdir -p $(ECO_UNIT_DIR)
-	list=$$(ls tests/unit/$*.f eco/tests/$*.f 2> /dev/null | head -1); \
-	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' -e 's#^tests/#$(ECO_SRC)/tests/#' $$list > $(ECO_UNIT_DIR)/$*.f; \
-	top=$$(basename $$(tail -1 $$list) .sv); \
-	$(POPPY) sim -f $(ECO_UNIT_DIR)/$*.f --top $$top --seed $(SEED) > $(ECO_UNIT_DIR)/$*.log 2>&1; \
-	status=$$?; tail -3 $(ECO_UNIT_DIR)/$*.log; exit $$status
-
 # The 138-root sweep with a detection in every zone, which the specification
-# quotes, in the patched bench outside its twelve runs
+# quotes, outside the bench's twelve runs
 FULL_SWEEP_DIR := $(SIM_DIR)/full_sweep
 
 .PHONY: full-sweep
-full-sweep: $(ECO_SRC)/applied
+full-sweep:
 	mkdir -p $(FULL_SWEEP_DIR)
-	files=$$($(PYTHON) -c "import json; d = json.load(open('eco/design.json')); print(' '.join(d['files'] + d['bench']['files']))"); \
 	$(POPPY) sim model/macros/fakeram_256x64.sv model/macros/fakeregfile_128x64.sv model/cells/ICGx1_ASAP7_75t_L.sv \
-	  $$files -I $(ECO_SRC)/tb --top prach_tb --seed $(SEED) +test=full_sweep +period_ns=0.9042 > $(FULL_SWEEP_DIR)/full_sweep.log 2>&1; \
+	  $(BENCH_FILES) -I tb --top prach_tb --seed $(SEED) +test=full_sweep +period_ns=0.9042 > $(FULL_SWEEP_DIR)/full_sweep.log 2>&1; \
 	status=$$?; grep -E "FIGURE|full_sweep|BENCH" $(FULL_SWEEP_DIR)/full_sweep.log | tail -8; \
 	grep -q "^BENCH PASS" $(FULL_SWEEP_DIR)/full_sweep.log && exit $$status || exit 1
