@@ -6,10 +6,8 @@ SHELL      := /bin/bash
 PYTHON     ?= python3
 BUILD_DIR  ?= build
 SIGNOFF    ?= signoff
-CONFIG          := signoff/prach.toml
-FAST_CONFIG     := signoff/prach_fast.toml
-ECO_CONFIG      := signoff/prach_eco.toml
-ECO_FAST_CONFIG := signoff/prach_fast_eco.toml
+CONFIG      := signoff/prach.toml
+FAST_CONFIG := signoff/prach_fast.toml
 
 # The one layout is built for the 1351.68 MHz grade
 LAYOUT_SDC := constraints/prach_fast_func.sdc
@@ -17,11 +15,8 @@ LAYOUT_SDC := constraints/prach_fast_func.sdc
 # Cores of each sign-off run, since the machine is shared
 SIGNOFF_CORES ?= 4
 
-# Patched copies of the sources for release 1.2
-ECO_SRC := $(BUILD_DIR)/eco/src
-
-# The GDS stages of both releases take the stream writer's version into
-# their keys, so it is asked before the includes and handed to sub-makes
+# The GDS stage takes the stream writer's version into its key, so it is
+# asked before the includes and handed to sub-makes
 KLAYOUT ?= klayout
 ifndef KLAYOUT_VERSION
 KLAYOUT_VERSION := $(shell $(KLAYOUT) -v)
@@ -57,43 +52,17 @@ check-tables:
 # ------------------------------------------------------------------------------
 
 # Lock, design rules, the bench, its coverage and its mutants on the RTL,
-# then lock, design rules and the bench under the fast grade's configuration,
-# and the same three under both configurations of release 1.2
-function: eco-sources
+# then lock, design rules and the bench at the fast grade's period
+function: | $(TABLES_PACKAGE)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_fast
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_eco
-	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_fast_eco
 
 # Constraints and taps on the placed design, at each grade
 early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early_fast
 
-test: check-tables function eco-units place check-floorplan equiv early
-
-# ------------------------------------------------------------------------------
-# Release 1.2 sources
-# ------------------------------------------------------------------------------
-
-# The released RTL, bench and unit benches stay as they are. The change is a
-# set of patches applied to copies, which the configurations of release 1.2
-# and its layout stage read.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-KEY_eco_src := $(call stage_key,eco_src,,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tests/unit/*)))
-
-.PHONY: eco-sources
-$(ECO_SRC)/applied: $(KEY_DIR)/eco_src.key | $(TABLES_PACKAGE)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-eco-sources: $(ECO_SRC)/applied
-
-# Synthesis of the patched copy, its cone and the change on the routed layout
-include tools/eco.mk
+test: check-tables function units place check-floorplan equiv early
 
 # ------------------------------------------------------------------------------
 # GDS and picture
@@ -106,7 +75,6 @@ GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CELL_GDS     := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-
 
 KEY_gds := $(call stage_key,gds,$(KEY_final) $(KLAYOUT_VERSION),)
 
@@ -122,14 +90,11 @@ $(FINAL).gds: $(KEY_DIR)/gds.key $(FINAL).def
 
 gds: $(FINAL).gds
 
-# Pictures of release 1.2's layout for the README, about 1,000 pixels wide,
-# and of the cells that its change added
-CHANGE_CELLS := eco_* u_ctrl.u_ahb_regs.done_seen* u_ctrl.u_ahb_regs.busy_awaited*
-
-picture: $(ECO_FINAL).def
+# Pictures of the layout for the README, about 1,000 pixels wide
+picture: $(FINAL).def
 	DEF_FILE=$(abspath $<) PNG_FILE=runs/layout.png ROUTED_PNG_FILE=runs/layout_routed.png MICRONS_PER_PIXEL=0.3 \
-	    CHANGE_PNG_FILE=runs/layout_change.png CHANGE_CELLS="$(CHANGE_CELLS)" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init scripts/layout_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
+	    QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -145,34 +110,13 @@ SIGNOFF_PARTS := signoff-runs xcheck-rtl xcheck-netlist scan-chains stall-broadc
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
-# Release 1.2: the changed layout under its two configurations, and the same
-# project checks on it with folders of its own. Its views are the hand-off
-# views of release 1.2.
-ECO_VIEWS_DIR     := $(ECO_DIR)/views
-ECO_VIEW_VARS     := VIEW_FINAL_DIR=$(ECO_FINAL_DIR) VIEW_FINAL_KEY=$(KEY_eco_layout) VIEW_KEY_TAG=eco_ \
-                     VIEWS_DIR=$(ECO_VIEWS_DIR) READBACK_DIR=$(ECO_DIR)/readback
-ECO_SIGNOFF_PARTS := signoff-runs-eco xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast \
-                     vt-share check-floorplan-final equiv-eco readback worst-paths worst-paths-fast
-ECO_INPUTS        := XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_FINAL).v SCAN_NETLIST=$(ECO_FINAL).v \
-                     TIMING_DEF=$(ECO_FINAL).def TIMING_SPEF=$(ECO_VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(ECO_FINAL).def \
-                     FLOORPLAN_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks PATHS_DEF=$(ECO_FINAL).def \
-                     PATHS_DIR=$(ECO_DIR)/checks/paths PATHS_SPEF=$(BUILD_DIR)/signoff/$(TOP)_eco/parasitics \
-                     $(ECO_VIEW_VARS)
-
-signoff: $(FINAL).gds views $(ECO_FINAL).gds views-eco
+signoff: $(FINAL).gds views
 	failed=; \
 	for part in $(SIGNOFF_PARTS); do \
 	    $(MAKE) --no-print-directory $$part $(FINAL_INPUTS) || failed="$$failed $$part"; \
 	done; \
-	for part in $(ECO_SIGNOFF_PARTS); do \
-	    $(MAKE) --no-print-directory $$part $(ECO_INPUTS) || failed="$$failed eco:$$part"; \
-	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
-
-.PHONY: views-eco
-views-eco: $(ECO_FINAL).gds
-	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
 
 # Both configurations side by side, each with its own cores, or one after
 # the other when both write the record file
@@ -190,32 +134,12 @@ signoff-run: $(FINAL).gds
 signoff-run-fast: $(FINAL).gds
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_fast
 
-.PHONY: signoff-runs-eco signoff-run-eco signoff-run-fast-eco
-signoff-runs-eco: $(ECO_FINAL).gds
-	$(MAKE) --no-print-directory -k -j $(if $(SIGNOFF_RECORD),1,2) --output-sync=target signoff-run-eco signoff-run-fast-eco
-
-signoff-run-eco: $(ECO_FINAL).gds
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_eco
-
-signoff-run-fast-eco: $(ECO_FINAL).gds
-	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_fast_eco
-
-# The release bars of both configurations of release 1.2 on the changed
-# layout, after a whole sign-off run, and those of release 1.1 on its own
-.PHONY: release-1.1 release-eco release-fast-eco
-release: $(ECO_FINAL).gds
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target release-eco release-fast-eco
-
-release-1.1: $(FINAL).gds
+# The release bars of both configurations on the layout, after a whole
+# sign-off run
+.PHONY: release-base release-fast
+release: $(FINAL).gds
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target release-base release-fast
 
-release-eco: $(ECO_FINAL).gds
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) --release --out $(BUILD_DIR)/signoff/release_eco
-
-release-fast-eco: $(ECO_FINAL).gds
-	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) --release --out $(BUILD_DIR)/signoff/release_fast_eco
-
-.PHONY: release-base
 release-base: $(FINAL).gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release
 

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include  = ["signoff/prach_fast.limits.toml", "signoff/prach_layout.toml"]
-design   = "design.json"
+design   = "design_fast.json"
 patience = 3
 
 # The layout under judgement; a trial run may point at a placed design
