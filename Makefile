@@ -105,7 +105,7 @@ picture: $(FINAL).def
 # time the layout run at each grade, the others once, since both grades
 # share the layout. Every part runs even when another has failed, and the
 # target fails with the names of those that did.
-SIGNOFF_PARTS := signoff-runs xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast \
+SIGNOFF_PARTS := signoff-runs power-breakdown xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast \
                  vt-share check-floorplan-final equiv-final readback worst-paths worst-paths-fast
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
@@ -145,6 +145,19 @@ release-base: $(FINAL).gds
 
 release-fast: $(FINAL).gds
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release_fast
+
+# Power of each grade's sign-off run by class and unit, from its instance
+# table, activity and the final netlist
+POWER_DIR := $(BUILD_DIR)/checks/power
+
+.PHONY: power-breakdown
+power-breakdown: $(FINAL).v
+	mkdir -p $(POWER_DIR)
+	status=0; for run in $(TOP) $(TOP)_fast; do \
+	    $(PYTHON) scripts/power_breakdown.py --run $(BUILD_DIR)/signoff/$$run --netlist $(FINAL).v --label $$run \
+	        --json $(POWER_DIR)/$$run.json > $(POWER_DIR)/$$run.txt || status=1; \
+	    cat $(POWER_DIR)/$$run.txt; \
+	done; exit $$status
 
 # Worst paths and port margins of mode func at each grade, setup at SS and
 # hold at FF, on the sign-off command's own parasitics. Mode shift is left
