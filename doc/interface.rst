@@ -20,7 +20,8 @@ Software writes the configuration and then START, which arms the block for
 one occasion. The block accumulates that occasion, sweeps the configured
 roots, streams the detections and sets DONE once the last beat has been
 accepted. The algorithm and its arithmetic are given in the Murchison-PRACH
-specification. This document describes release 1.2, and section 11 lists how
+specification. This document describes releases 1.2 and 1.3, whose ports
+and registers behave the same in every cycle, and section 11 lists how
 release 1.1 differs. The rules of the AMBA 4
 AXI4-Stream Protocol Specification and of the AMBA 3 AHB-Lite Protocol
 Specification apply wherever this document does not depart from them.
@@ -920,7 +921,9 @@ address or resource. Where the order is free, both outcomes are listed.
 
 Release 1.2 changes only the status rules of the AHB register block. Its
 differences from release 1.1 are listed in the following table. The ports,
-the datapath, the core domain and every cycle figure are unchanged.
+the datapath, the core domain and every cycle figure are unchanged. Release
+1.3 is a new layout with less power and behaves as release 1.2 at every port
+in every cycle, so VERSION reads 0x0001_0102 in both.
 
 .. list-table::
    :header-rows: 1
