@@ -29,6 +29,7 @@ TABLES_GENERATOR := scripts/gen_tables.py
 include tools/tools.mk
 include tools/views.mk
 include tools/sim.mk
+include tools/trace.mk
 include tools/checks.mk
 
 .PHONY: all test check-tables function early signoff signoff-run release signoff-timing clean
@@ -62,7 +63,7 @@ early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early_fast
 
-test: check-tables function units place check-floorplan equiv early
+test: check-tables function units trace-compare place check-floorplan equiv early
 
 # ------------------------------------------------------------------------------
 # GDS and picture
@@ -105,7 +106,7 @@ picture: $(FINAL).def
 # time the layout run at each grade, the others once, since both grades
 # share the layout. Every part runs even when another has failed, and the
 # target fails with the names of those that did.
-SIGNOFF_PARTS := signoff-runs power-breakdown xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast \
+SIGNOFF_PARTS := signoff-runs power-breakdown trace-compare trace-compare-selftest xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast \
                  vt-share check-floorplan-final equiv-final readback worst-paths worst-paths-fast
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
