@@ -98,7 +98,7 @@ RESULT_synth := $(NETLIST)
 $(eval $(call layout_stage,2_1_floorplan,synth,floorplan,flow/macros.tcl flow/scan.tcl $(FUNC_CONSTRAINTS)))
 $(eval $(call layout_stage,2_2_pdn,2_1_floorplan,pdn,))
 $(eval $(call layout_stage,2_3_pins,2_2_pdn,pins,$(FUNC_CONSTRAINTS)))
-$(eval $(call layout_stage,3_place,2_3_pins,place,flow/scan.tcl tools/hooks/place.tcl $(FUNC_CONSTRAINTS)))
+$(eval $(call layout_stage,3_place,2_3_pins,place,flow/scan.tcl flow/spares.tcl tools/hooks/place.tcl $(FUNC_CONSTRAINTS)))
 
 # Each stage writes its DEF beside its database
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
@@ -122,10 +122,10 @@ FINAL_DIR   := $(BUILD_DIR)/final
 VIEWS_DIR   := $(BUILD_DIR)/views
 FINAL       := $(FINAL_DIR)/$(TOP)
 
-$(eval $(call layout_stage,4_cts,3_place,cts,flow/scan.tcl $(FUNC_CONSTRAINTS)))
-$(eval $(call layout_stage,5_route,4_cts,route,$(FUNC_CONSTRAINTS)))
+$(eval $(call layout_stage,4_cts,3_place,cts,flow/scan.tcl flow/spares.tcl $(FUNC_CONSTRAINTS)))
+$(eval $(call layout_stage,5_route,4_cts,route,flow/spares.tcl $(FUNC_CONSTRAINTS)))
 
-KEY_final := $(call stage_key,final,$(KEY_5_route) $(LAYPNR_VERSION),flow/eco.tcl flow/settings.tcl $(FUNC_CONSTRAINTS))
+KEY_final := $(call stage_key,final,$(KEY_5_route) $(LAYPNR_VERSION),flow/eco.tcl flow/settings.tcl flow/spares.tcl $(FUNC_CONSTRAINTS))
 
 $(FINAL).odb: $(KEY_DIR)/final.key $(LAYOUT_DIR)/5_route.odb
 	mkdir -p $(FINAL_DIR)
