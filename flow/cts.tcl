@@ -8,6 +8,8 @@ set_thread_count 8
 load_corner_libraries
 read_db $results_dir/3_place.odb
 load_constraints
+source $flow_dir/spares.tcl
+keep_spare_cells 0
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -175,6 +177,7 @@ clock_tree_synthesis \
     -max_skew $tree_max_skew
 
 foreach {name iterm} $tap_clocks { delete_clock [get_clocks $name] }
+keep_spare_cells
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins back on the tree

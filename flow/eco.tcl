@@ -10,6 +10,8 @@ read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
+source $flow_dir/spares.tcl
+keep_spare_cells
 
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
@@ -81,6 +83,7 @@ report_checks -path_delay max -fields {slew cap fanout} >> $report_file
 report_checks -path_delay min -fields {slew cap fanout} >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_design_area >> $report_file
+write_spare_table $results_dir/6_eco_spares.txt
 
 # ------------------------------------------------------------------------------
 # Final database

@@ -27,6 +27,14 @@ stitch_scan_chains
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source $flow_dir/spares.tcl
+add_spare_cells
+keep_spare_cells 0
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -79,6 +87,7 @@ foreach {class options} [list \
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_design_area >> $report_file
+write_spare_table $results_dir/3_place_spares.txt
 
 save_stage 3_place
 write_verilog -remove_cells $tap_master $results_dir/3_place.v

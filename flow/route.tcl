@@ -10,6 +10,8 @@ read_db $results_dir/4_cts.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
+source $flow_dir/spares.tcl
+keep_spare_cells
 
 # ------------------------------------------------------------------------------
 # Layers

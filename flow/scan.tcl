@@ -78,17 +78,18 @@ proc data_source {iterm} {
 }
 
 # Chains 0 to 14 hold clk registers in strips of equal count from west to
-# east, chain 15 the hclk registers. Inside a strip the chain snakes through
-# bands of rows. The first stage of a synchronizer (a register whose data come
-# from the other clock) never ends a chain, because the scan output would then
-# load it beside the second stage.
+# east, chain 15 the hclk registers, and no chain takes a spare flop. Inside
+# a strip the chain snakes through bands of rows. The first stage of a
+# synchronizer (a register whose data come from the other clock) never ends
+# a chain, because the scan output would then load it beside the second
+# stage.
 proc stitch_scan_chains {} {
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
     set band  [expr {round(5.4 * $dbu)}]
     set domains {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set root [clock_root [$inst findITerm CLK]]
         if {$root ni {clk hclk}} { error "scan: [$inst getName] is clocked from '$root'" }
         dict lappend domains $root $inst
@@ -246,12 +247,13 @@ proc order_scan_chains_by_leaf {} {
         if {[llength $order] != [llength $flops]} { error "scan: chain $chain lost flops" }
     }
 
+    # Spare buffers and inverters have no load either, and stay
     set removed 1
     set buffers_removed 0
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV|CKINVDC)x} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|INV|CKINVDC)x} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
             set output [$inst getFirstOutput]
             if {$output eq "NULL"} continue
             set net [$output getNet]

@@ -243,19 +243,23 @@ proc reaches_port {net port} {
     return 0
 }
 
-# Clock port behind a clock pin, through gates and buffers
+# Clock port behind a clock pin, through gates and buffers, or none for a
+# tied pin
 proc clock_port {iterm} {
     set net [$iterm getNet]
     while {[llength [$net getBTerms]] == 0} {
         set inst [[$net getFirstOutput] getInst]
         set input [expr {[string match ICGx* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst getFirstInput]}]
+        if {$input eq "NULL"} { return none }
         set net [$input getNet]
     }
     [lindex [$net getBTerms] 0] getName
 }
 
+# Spare flops have their inputs tied and belong to no chain
 set scan_flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
 }
 set wrong_enable 0
@@ -289,12 +293,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set loose 0
 set repeated 0
+set spares 0
 dict for {name count} $scan_flops {
     if {$count == 0} { incr loose }
     if {$count > 1} { incr repeated }
+    if {[string match spare_* $name]} { incr spares }
 }
-expect [expr {$chains == 16 && $loose == 0 && $repeated == 0}] \
-    "16 chains hold every scan flop once ($loose left out, $repeated repeated)"
+expect [expr {$chains == 16 && $loose == 0 && $repeated == 0 && $spares == 0}] \
+    "16 chains hold every scan flop once ($loose left out, $repeated repeated, $spares spare flops taken)"
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -125,7 +125,12 @@ def trace(netlist):
             net = netlist.pins[instance]["QN"]
         chains.append((flops, inverted))
 
-    loose = sorted(instance for instance, cell in netlist.cells.items() if cell.startswith("SDFH") and instance not in placed)
+    # Spare flops stay out of the chains, with their inputs tied
+    spares = sorted(instance for instance in placed if instance.startswith("spare_"))
+    if spares:
+        errors.append(f"{len(spares)} spare flops are in a chain, first {spares[0]}")
+    loose = sorted(instance for instance, cell in netlist.cells.items()
+                   if cell.startswith("SDFH") and instance not in placed and not instance.startswith("spare_"))
     if loose:
         errors.append(f"{len(loose)} scan flops are in no chain, first {loose[0]}")
     return chains, errors

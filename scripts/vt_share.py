@@ -15,61 +15,87 @@ FLAVOUR_PATTERN = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 # Taps, fillers and decaps hold no logic, so they count in no share
 PHYSICAL_PATTERN = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_PATTERN = re.compile(r"^spare_")
+TIE_PATTERN = re.compile(r"^TIE(HI|LO)")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
-def def_masters(text):
+def def_cells(text):
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
     if not section:
         sys.exit("vt_share: no COMPONENTS section")
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), re.MULTILINE)
-    if len(masters) != int(section.group(1)):
-        sys.exit(f"vt_share: COMPONENTS gives {section.group(1)} cells, {len(masters)} read")
-    return masters
+    cells = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.MULTILINE)
+    if len(cells) != int(section.group(1)):
+        sys.exit(f"vt_share: COMPONENTS gives {section.group(1)} cells, {len(cells)} read")
+    return [(name.removeprefix("\\"), master) for name, master in cells]
 
 
-def netlist_masters(text):
+def netlist_cells(text):
     body = re.sub(r"/\*.*?\*/|//[^\n]*", "", text, flags=re.DOTALL)
-    masters = []
+    cells = []
     for statement in body.split(";"):
         words = statement.split()
         if words and words[0] not in KEYWORDS:
-            if not re.match(r"^[A-Za-z_]\w*$", words[0]):
+            if not re.match(r"^[A-Za-z_]\w*$", words[0]) or len(words) < 2:
                 sys.exit(f"vt_share: statement not understood: {statement.strip()[:120]}")
-            masters.append(words[0])
-    return masters
+            cells.append((words[1].removeprefix("\\"), words[0]))
+    return cells
+
+
+def share(counts, label):
+    cells = sum(counts[name] for name in FLAVOURS.values())
+    if cells == 0:
+        sys.exit(f"vt_share: no {label} of any threshold flavour")
+    return 100.0 * counts["SLVT"] / cells, cells
 
 
 def main():
     parser = argparse.ArgumentParser(description="Count cells by threshold flavour and check the SLVT share.")
     parser.add_argument("design", type=pathlib.Path, help="Verilog netlist or DEF")
+    parser.add_argument("--no-spares", action="store_true",
+                        help="the design comes before the spare cells are placed, such as a synthesized netlist")
     options = parser.parse_args()
 
     text = options.design.read_text()
-    masters = def_masters(text) if re.search(r"^DESIGN\s", text, re.MULTILINE) else netlist_masters(text)
+    cells = def_cells(text) if re.search(r"^DESIGN\s", text, re.MULTILINE) else netlist_cells(text)
 
+    # Spare cells and tie cells carry no function, so the functional share
+    # leaves them out
     counts = collections.Counter()
-    for master in masters:
+    functional = collections.Counter()
+    for name, master in cells:
         match = FLAVOUR_PATTERN.search(master)
         if PHYSICAL_PATTERN.match(master):
-            counts["physical"] += 1
+            kind = "physical"
         elif match:
-            counts[FLAVOURS[match.group(1)]] += 1
+            kind = FLAVOURS[match.group(1)]
         else:
-            counts["other"] += 1
+            kind = "other"
+        counts[kind] += 1
+        if SPARE_PATTERN.match(name):
+            counts["spare"] += 1
+        elif TIE_PATTERN.match(master):
+            counts["tie"] += 1
+        else:
+            functional[kind] += 1
 
-    logic_cells = sum(counts[name] for name in FLAVOURS.values())
-    for name in list(FLAVOURS.values()) + ["physical", "other"]:
+    for name in list(FLAVOURS.values()) + ["physical", "other", "spare", "tie"]:
         print(f"{name:<9} {counts[name]:>7}")
-    if logic_cells == 0:
-        sys.exit("vt_share: no cell of any threshold flavour")
 
-    share = 100.0 * counts["SLVT"] / logic_cells
-    print(f"FIGURE slvt_pct {share:.1f}")
-    if share > LIMIT_PCT:
-        print(f"VT SHARE FAIL: {share:.1f}% SLVT of {logic_cells} cells, limit {LIMIT_PCT:.0f}%")
+    shares = {"cells": share(counts, "cells"), "functional cells": share(functional, "functional cells")}
+    print(f"FIGURE slvt_pct {shares['cells'][0]:.1f}")
+    print(f"FIGURE functional_slvt_pct {shares['functional cells'][0]:.1f}")
+
+    failed = False
+    for label, (pct, count) in shares.items():
+        verdict = "FAIL" if pct > LIMIT_PCT else "PASS"
+        failed |= verdict == "FAIL"
+        print(f"VT SHARE {verdict}: {pct:.1f}% SLVT of {count} {label}, limit {LIMIT_PCT:.0f}%")
+    if counts["spare"] == 0 and not options.no_spares:
+        print("VT SHARE FAIL: no spare cell in a placed design")
+        failed = True
+    if failed:
         sys.exit(1)
-    print(f"VT SHARE PASS: {share:.1f}% SLVT of {logic_cells} cells, limit {LIMIT_PCT:.0f}%")
 
 
 if __name__ == "__main__":
