@@ -149,6 +149,7 @@ module prach
     .len_error     (len_error),
     .mark_error    (mark_error),
     .load_start    (load_start),
+    .load_pass     (seq_pass),
     .acc_valid     (acc_valid),
     .acc_data      (acc_data)
   );

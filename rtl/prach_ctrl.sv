@@ -210,6 +210,7 @@ module prach_ctrl
   prach_result_fifo u_result_fifo (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (result_push),
     .push_data  (result_data),
     .res_tdata  (res_tdata),

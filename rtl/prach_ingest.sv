@@ -25,6 +25,7 @@ module prach_ingest
   output logic                            mark_error,
 
   input  logic                            load_start,
+  input  logic [1:0]                      load_pass,
   output logic                            acc_valid,
   output logic [ANTENNAS*ACC_FIELD-1:0]   acc_data
 );
@@ -38,6 +39,15 @@ module prach_ingest
 
   localparam logic [7:0] SUBCARRIER_LAST = 8'(SUBCARRIERS - 1);
   localparam int         WORD_WIDTH      = 64;
+
+  // Antennas read in a pass, as lane l takes antenna l * PASSES + p in pass p
+  function automatic logic [ANTENNAS-1:0] pass_antennas(input logic [1:0] pass);
+    logic [ANTENNAS-1:0] antennas;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      antennas[a] = 2'(a % PASSES) == pass;
+    end
+    return antennas;
+  endfunction
 
   // ===========================================================================
   // Stall region and gated clock
@@ -236,12 +246,18 @@ module prach_ingest
   end
 
   always_ff @(posedge gated_clk) begin
-    b_first   <= position_repetition == 4'd1;
-    c_first   <= b_first;
-    d_first   <= c_first;
-    b_address <= position;
-    c_address <= b_address;
-    d_address <= c_address;
+    if (beat_good) begin
+      b_first   <= position_repetition == 4'd1;
+      b_address <= position;
+    end
+    if (b_valid) begin
+      c_first   <= b_first;
+      c_address <= b_address;
+    end
+    if (c_valid) begin
+      d_first   <= c_first;
+      d_address <= c_address;
+    end
   end
 
   // The input register is reloaded at the end of stage b at the earliest
@@ -278,6 +294,7 @@ module prach_ingest
 
   logic       loading;
   logic [7:0] load_address;
+  logic [1:0] pass_q;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -294,6 +311,7 @@ module prach_ingest
   always_ff @(posedge gated_clk) begin
     if (load_start) begin
       load_address <= 8'd1;
+      pass_q       <= load_pass;
     end
     else if (loading) begin
       load_address <= load_address + 8'd1;
@@ -305,6 +323,7 @@ module prach_ingest
   // ===========================================================================
 
   logic                    ram_enable;
+  logic [ANTENNAS-1:0]     ram_antennas;
   logic                    ram_write;
   logic                    ram_load;
   logic                    ram_final;
@@ -329,6 +348,22 @@ module prach_ingest
     end
   end
 
+  // A pass reads only the macros of its own antennas
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      ram_antennas <= '0;
+    end
+    else if (d_valid || accumulate_read) begin
+      ram_antennas <= '1;
+    end
+    else if (load_start) begin
+      ram_antennas <= pass_antennas(load_pass);
+    end
+    else begin
+      ram_antennas <= pass_antennas(pass_q);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (d_valid) begin
       ram_address <= d_address;
@@ -339,7 +374,7 @@ module prach_ingest
     else if (load_start) begin
       ram_address <= 8'd0;
     end
-    else begin
+    else if (loading) begin
       ram_address <= load_address;
     end
   end
@@ -351,14 +386,14 @@ module prach_ingest
   end
 
   // SRAM enables are off while the domain is in reset
-  logic ram_access;
+  logic [ANTENNAS-1:0] ram_access;
 
-  assign ram_access = ram_enable & ~rst;
+  assign ram_access = {ANTENNAS{ram_enable & ~rst}} & ram_antennas;
 
   prach_ram_256x128 u_ram_0 (
     .clk        (gated_clk),
     .scan_en    (scan_en),
-    .enable     (ram_access),
+    .enable     (ram_access[1:0]),
     .write      (ram_write),
     .address    (ram_address),
     .write_data (ram_write_data[2*WORD_WIDTH-1:0]),
@@ -368,7 +403,7 @@ module prach_ingest
   prach_ram_256x128 u_ram_1 (
     .clk        (gated_clk),
     .scan_en    (scan_en),
-    .enable     (ram_access),
+    .enable     (ram_access[3:2]),
     .write      (ram_write),
     .address    (ram_address),
     .write_data (ram_write_data[4*WORD_WIDTH-1:2*WORD_WIDTH]),
@@ -388,28 +423,37 @@ module prach_ingest
   // Accumulator output
   // ===========================================================================
 
-  logic load_read;
-  logic load_data;
+  // Antennas that the pass does not read are output as zero. The output
+  // register loads only while it takes a sample or clears the last one, and
+  // acc_loaded is set in reset because its contents are then unknown.
+  logic                load_read;
+  logic                load_data;
+  logic                acc_loaded;
+  logic [ANTENNAS-1:0] load_antennas;
+
+  assign load_antennas = pass_antennas(pass_q);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      load_read <= 1'b0;
-      load_data <= 1'b0;
-      acc_valid <= 1'b0;
+      load_read  <= 1'b0;
+      load_data  <= 1'b0;
+      acc_valid  <= 1'b0;
+      acc_loaded <= 1'b1;
     end
     else begin
-      load_read <= ram_load;
-      load_data <= load_read;
-      acc_valid <= load_data;
+      load_read  <= ram_load;
+      load_data  <= load_read;
+      acc_valid  <= load_data;
+      acc_loaded <= load_data;
     end
   end
 
   for (genvar a = 0; a < ANTENNAS; a++) begin : gen_output
     always_ff @(posedge gated_clk) begin
-      if (load_data) begin
+      if (load_data && load_antennas[a]) begin
         acc_data[ACC_FIELD*a +: ACC_FIELD] <= read_words[WORD_WIDTH*a +: ACC_FIELD];
       end
-      else begin
+      else if (load_data || acc_loaded) begin
         acc_data[ACC_FIELD*a +: ACC_FIELD] <= '0;
       end
     end

@@ -100,31 +100,37 @@ module prach_lane
   logic [6:0] read_address;
   logic       word_select;
   logic [6:0] twiddle_index;
+  logic [2:0] butterfly_valid;
+  logic [2:0] butterfly_last_stage;
+  logic [1:0] power_valid;
   logic       write_valid;
   logic       write_buffer;
   logic [5:0] write_word;
   logic       load_done;
 
   prach_lane_sequencer u_sequencer (
-    .clk           (gated_clk),
-    .rst           (rst),
-    .input_valid   (input_valid),
-    .input_first   (input_first),
-    .input_root    (input_root),
-    .input_pass    (input_pass),
-    .load_done     (load_done),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .word_select   (word_select),
-    .twiddle_index (twiddle_index),
-    .write_valid   (write_valid),
-    .write_buffer  (write_buffer),
-    .write_word    (write_word),
-    .out_valid     (out_valid),
-    .out_index     (out_index),
-    .out_desc      (out_desc),
-    .done          (done),
-    .busy          (busy)
+    .clk                  (gated_clk),
+    .rst                  (rst),
+    .input_valid          (input_valid),
+    .input_first          (input_first),
+    .input_root           (input_root),
+    .input_pass           (input_pass),
+    .load_done            (load_done),
+    .read_enable          (read_enable),
+    .read_address         (read_address),
+    .word_select          (word_select),
+    .twiddle_index        (twiddle_index),
+    .butterfly_valid      (butterfly_valid),
+    .butterfly_last_stage (butterfly_last_stage),
+    .power_valid          (power_valid),
+    .write_valid          (write_valid),
+    .write_buffer         (write_buffer),
+    .write_word           (write_word),
+    .out_valid            (out_valid),
+    .out_index            (out_index),
+    .out_desc             (out_desc),
+    .done                 (done),
+    .busy                 (busy)
   );
 
   // ===========================================================================
@@ -186,8 +192,14 @@ module prach_lane
   assign word_low  = word_select ? read_data[1] : read_data[0];
   assign word_high = word_select ? read_data[0] : read_data[1];
 
+  // The upper butterfly carries data in stages 0 to 6 only
+  logic [2:0] upper_valid;
+
+  assign upper_valid = butterfly_valid & ~butterfly_last_stage;
+
   prach_lane_twiddle u_twiddle_low (
     .clk         (gated_clk),
+    .enable      (butterfly_valid[0]),
     .index       (twiddle_index),
     .twiddle_cos (cos_low),
     .twiddle_sin (sin_low)
@@ -196,6 +208,7 @@ module prach_lane
   // Stages 0 to 6 use n < 64 for word j, and n + 64 for word j + 64
   prach_lane_twiddle u_twiddle_high (
     .clk         (gated_clk),
+    .enable      (upper_valid[0]),
     .index       ({1'b1, twiddle_index[5:0]}),
     .twiddle_cos (cos_high),
     .twiddle_sin (sin_high)
@@ -203,6 +216,7 @@ module prach_lane
 
   prach_lane_butterfly u_butterfly_low (
     .clk         (gated_clk),
+    .stage_valid (butterfly_valid),
     .word        (word_low),
     .twiddle_cos (cos_low),
     .twiddle_sin (sin_low),
@@ -212,6 +226,7 @@ module prach_lane
 
   prach_lane_butterfly u_butterfly_high (
     .clk         (gated_clk),
+    .stage_valid (upper_valid),
     .word        (word_high),
     .twiddle_cos (cos_high),
     .twiddle_sin (sin_high),
@@ -251,15 +266,17 @@ module prach_lane
   // In the last stage butterfly 0 alone carries data: its sum is bin
   // bitrev7(j) and its difference is that bin + 128.
   prach_lane_power u_power_low (
-    .clk    (gated_clk),
-    .sample (sum_low),
-    .power  (out_power_low)
+    .clk         (gated_clk),
+    .stage_valid (power_valid),
+    .sample      (sum_low),
+    .power       (out_power_low)
   );
 
   prach_lane_power u_power_high (
-    .clk    (gated_clk),
-    .sample (difference_low),
-    .power  (out_power_high)
+    .clk         (gated_clk),
+    .stage_valid (power_valid),
+    .sample      (difference_low),
+    .power       (out_power_high)
   );
 
   // ===========================================================================

@@ -5,9 +5,10 @@
 module prach_lane_power
   import prach_pkg::*;
 (
-  input  logic                     clk,
+  input  logic                      clk,
+  input  logic [1:0]                stage_valid,
   input  logic [2*SAMPLE_WIDTH-1:0] sample,
-  output logic [POWER_WIDTH-1:0]   power
+  output logic [POWER_WIDTH-1:0]    power
 );
 
   logic signed [SAMPLE_WIDTH-1:0]   sample_i;
@@ -26,12 +27,16 @@ module prach_lane_power
   logic [2*SAMPLE_WIDTH-4:0] square_q_q;
 
   always_ff @(posedge clk) begin
-    square_i_q <= square_i[2*SAMPLE_WIDTH-2:2];
-    square_q_q <= square_q[2*SAMPLE_WIDTH-2:2];
+    if (stage_valid[0]) begin
+      square_i_q <= square_i[2*SAMPLE_WIDTH-2:2];
+      square_q_q <= square_q[2*SAMPLE_WIDTH-2:2];
+    end
   end
 
   always_ff @(posedge clk) begin
-    power <= {1'b0, square_i_q} + {1'b0, square_q_q};
+    if (stage_valid[1]) begin
+      power <= {1'b0, square_i_q} + {1'b0, square_q_q};
+    end
   end
 
 endmodule

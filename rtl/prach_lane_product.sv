@@ -74,9 +74,9 @@ module prach_lane_product
   // Input register
   // ===========================================================================
 
-  // These registers take no reset and no enable. The broadcast path from the
-  // generator must reach them through wire alone, and the generator's own reset
-  // clears ref_valid here one cycle later.
+  // These registers take no reset. The broadcast path from the generator must
+  // reach them through wire alone, and the generator's own reset clears
+  // ref_valid here one cycle later.
   logic                               ref_valid_q;
   logic                               acc_valid_q;
   logic signed [REF_WIDTH-1:0]        ref_i_q;
@@ -87,10 +87,17 @@ module prach_lane_product
   always_ff @(posedge clk) begin
     ref_valid_q <= ref_valid;
     acc_valid_q <= acc_valid;
-    ref_i_q     <= ref_i;
-    ref_q_q     <= ref_q;
-    desc_q      <= ref_desc;
-    acc_q       <= lane_fields(acc_data);
+  end
+
+  // Loaded only with new data. The enable is acc_valid, which always equals
+  // ref_valid, so that the broadcast net drives no clock gate.
+  always_ff @(posedge clk) begin
+    if (acc_valid) begin
+      ref_i_q <= ref_i;
+      ref_q_q <= ref_q;
+      desc_q  <= ref_desc;
+      acc_q   <= lane_fields(acc_data);
+    end
   end
 
   assign input_valid = ref_valid_q & acc_valid_q;
@@ -107,7 +114,13 @@ module prach_lane_product
 
   always_ff @(posedge clk) begin
     shift_q <= cfg_shift;
-    round_q <= (shift_q == 5'd0) ? '0 : (31'(1) << (shift_q - 5'd1));
+  end
+
+  // Read only by the sum stage
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      round_q <= (shift_q == 5'd0) ? '0 : (31'(1) << (shift_q - 5'd1));
+    end
   end
 
   // ===========================================================================
@@ -169,16 +182,18 @@ module prach_lane_product
   end
 
   always_ff @(posedge clk) begin
-    partial_first_q <= desc_q.first;
-    partial_last_q  <= desc_q.last;
-    i_low_by_i_q    <= i_low_by_i;
-    q_low_by_q_q    <= q_low_by_q;
-    i_low_by_q_q    <= i_low_by_q;
-    q_low_by_i_q    <= q_low_by_i;
-    i_high_by_i_q   <= i_high_by_i;
-    q_high_by_q_q   <= q_high_by_q;
-    i_high_by_q_q   <= i_high_by_q;
-    q_high_by_i_q   <= q_high_by_i;
+    if (input_valid) begin
+      partial_first_q <= desc_q.first;
+      partial_last_q  <= desc_q.last;
+      i_low_by_i_q    <= i_low_by_i;
+      q_low_by_q_q    <= q_low_by_q;
+      i_low_by_q_q    <= i_low_by_q;
+      q_low_by_i_q    <= q_low_by_i;
+      i_high_by_i_q   <= i_high_by_i;
+      q_high_by_q_q   <= q_high_by_q;
+      i_high_by_q_q   <= i_high_by_q;
+      q_high_by_i_q   <= q_high_by_i;
+    end
   end
 
   // ===========================================================================
@@ -207,10 +222,12 @@ module prach_lane_product
   end
 
   always_ff @(posedge clk) begin
-    sum_first_q <= partial_first_q;
-    sum_last_q  <= partial_last_q;
-    real_sum_q  <= real_high + WIDE'(i_low_by_i_q) - WIDE'(q_low_by_q_q) + WIDE'(round_q);
-    imag_sum_q  <= imag_high + WIDE'(i_low_by_q_q) + WIDE'(q_low_by_i_q) + WIDE'(round_q);
+    if (partial_valid_q) begin
+      sum_first_q <= partial_first_q;
+      sum_last_q  <= partial_last_q;
+      real_sum_q  <= real_high + WIDE'(i_low_by_i_q) - WIDE'(q_low_by_q_q) + WIDE'(round_q);
+      imag_sum_q  <= imag_high + WIDE'(i_low_by_q_q) + WIDE'(q_low_by_i_q) + WIDE'(round_q);
+    end
   end
 
   // ===========================================================================
@@ -233,10 +250,12 @@ module prach_lane_product
   end
 
   always_ff @(posedge clk) begin
-    result_first_q <= sum_first_q;
-    result_last_q  <= sum_last_q;
-    result_i_q     <= saturate(real_sum_q >>> shift_q);
-    result_q_q     <= saturate(imag_sum_q >>> shift_q);
+    if (sum_valid_q) begin
+      result_first_q <= sum_first_q;
+      result_last_q  <= sum_last_q;
+      result_i_q     <= saturate(real_sum_q >>> shift_q);
+      result_q_q     <= saturate(imag_sum_q >>> shift_q);
+    end
   end
 
   assign product_valid = result_valid_q;

@@ -18,6 +18,9 @@ module prach_lane_sequencer
   output logic [6:0]       read_address,
   output logic             word_select,
   output logic [6:0]       twiddle_index,
+  output logic [2:0]       butterfly_valid,
+  output logic [2:0]       butterfly_last_stage,
+  output logic [1:0]       power_valid,
 
   output logic             write_valid,
   output logic             write_buffer,
@@ -128,17 +131,27 @@ module prach_lane_sequencer
     end
   end
 
+  // Each tag loads only with the read it follows
   always_ff @(posedge clk) begin
-    tag_last_stage_q <= {tag_last_stage_q[TAGS-1:1], stage_q == LAST_STAGE};
-    tag_index_q[1]   <= count_q;
+    if (reading_q) begin
+      tag_last_stage_q[1] <= stage_q == LAST_STAGE;
+      tag_index_q[1]      <= count_q;
+    end
     for (int t = 2; t <= TAGS; t++) begin
-      tag_index_q[t] <= tag_index_q[t-1];
+      if (tag_valid_q[t-1]) begin
+        tag_last_stage_q[t] <= tag_last_stage_q[t-1];
+        tag_index_q[t]      <= tag_index_q[t-1];
+      end
     end
   end
 
   // Read data arrives with tag 2
   assign word_select   = tag_index_q[READ_LATENCY][6] ^ tag_index_q[READ_LATENCY][0];
   assign twiddle_index = (tag_index_q[READ_LATENCY] >> stage_q) << stage_q;
+
+  // Butterfly register stages hold tags 2 to 4
+  assign butterfly_valid      = tag_valid_q[READ_LATENCY +: BUTTERFLY_LATENCY];
+  assign butterfly_last_stage = tag_last_stage_q[READ_LATENCY +: BUTTERFLY_LATENCY];
 
   // Butterfly results arrive with tag 5
   assign write_valid  = tag_valid_q[TAGS-1] & ~tag_last_stage_q[TAGS-1];
@@ -187,6 +200,7 @@ module prach_lane_sequencer
 
   assign final_valid = tag_valid_q[TAGS] & tag_last_stage_q[TAGS];
   assign final_index = tag_index_q[TAGS];
+  assign power_valid = {final_valid, tag_valid_q[TAGS-1] & tag_last_stage_q[TAGS-1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -204,7 +218,9 @@ module prach_lane_sequencer
   end
 
   always_ff @(posedge clk) begin
-    out_index_q <= reverse(final_index);
+    if (final_valid) begin
+      out_index_q <= reverse(final_index);
+    end
   end
 
   assign out_valid      = out_valid_q;

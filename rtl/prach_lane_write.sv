@@ -102,7 +102,7 @@ module prach_lane_write
       data_q[1]     <= load_upper ? {product_data, HALF'(0)} : {HALF'(0), product_data};
       mask_lower_q  <= ~load_upper;
     end
-    else begin
+    else if (write_valid) begin
       address_q     <= {write_buffer, write_word[4:0]};
       address_bit_q <= {~swap, swap};
       data_q[0]     <= swap ? odd_word : even_word;

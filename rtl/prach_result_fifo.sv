@@ -5,6 +5,7 @@
 module prach_result_fifo (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [63:0] push_data,
@@ -23,10 +24,10 @@ module prach_result_fifo (
   localparam int DEPTH = 4;
   localparam int SLOTS = DEPTH + 1;
 
-  logic [63:0] slots [SLOTS];
-  logic [2:0]  occupancy;
-  logic        taken_q;
-  logic        out_valid_q;
+  logic [SLOTS-1:0][63:0] slots;
+  logic [2:0]             occupancy;
+  logic                   taken_q;
+  logic                   out_valid_q;
 
   // ===========================================================================
   // Occupancy
@@ -55,20 +56,33 @@ module prach_result_fifo (
   // Slots
   // ===========================================================================
 
-  for (genvar i = 0; i < SLOTS - 1; i++) begin : gen_slot
-    always_ff @(posedge clk) begin
-      if (push && remaining == 3'(i)) begin
-        slots[i] <= push_data;
-      end
-      else if (taken_q) begin
-        slots[i] <= slots[i+1];
+  // A slot is clocked only when a beat is written into it or the queue moves.
+  // The gates are placed by hand, since synthesis keeps a multiplexer on every
+  // bit of these enables.
+  logic [SLOTS-1:0] slot_write;
+  logic [SLOTS-1:0] slot_load;
+  logic [SLOTS-1:0] slot_clk;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
+    assign slot_write[i] = push && remaining == 3'(i);
+    assign slot_load[i]  = slot_write[i] || (taken_q && i < SLOTS - 1);
+
+    prach_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
+
+    if (i < SLOTS - 1) begin : gen_shift
+      always_ff @(posedge slot_clk[i]) begin
+        slots[i] <= slot_write[i] ? push_data : slots[i+1];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push && remaining == 3'(SLOTS - 1)) begin
-      slots[SLOTS-1] <= push_data;
+    else begin : gen_last
+      always_ff @(posedge slot_clk[i]) begin
+        slots[i] <= push_data;
+      end
     end
   end
 

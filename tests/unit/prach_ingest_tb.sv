@@ -48,6 +48,7 @@ module prach_ingest_tb;
   logic                          len_error;
   logic                          mark_error;
   logic                          load_start = 1'b0;
+  logic [1:0]                    load_pass = 2'd0;
   logic                          acc_valid;
   logic [ANTENNAS*ACC_FIELD-1:0] acc_data;
 
@@ -69,6 +70,7 @@ module prach_ingest_tb;
     .len_error     (len_error),
     .mark_error    (mark_error),
     .load_start    (load_start),
+    .load_pass     (load_pass),
     .acc_valid     (acc_valid),
     .acc_data      (acc_data)
   );
@@ -187,6 +189,9 @@ module prach_ingest_tb;
   int mark_errors = 0;
   int done_count = 0;
   int words_checked = 0;
+  int check_pass = 0;
+  int expected_i;
+  int expected_q;
 
   always @(posedge unit_clk) begin
     gated_cycle++;
@@ -203,18 +208,24 @@ module prach_ingest_tb;
       if (load_start) begin
         load_cycle      = gated_cycle;
         next_subcarrier = 0;
+        check_pass      = int'(load_pass);
       end
       if (acc_valid) begin
         if (gated_cycle - load_cycle != LOAD_LATENCY + next_subcarrier) begin
           $display("ERROR subcarrier %0d at cycle %0d after load_start", next_subcarrier, gated_cycle - load_cycle);
           errors++;
         end
+        // A pass reads antennas a with a mod PASSES equal to the pass, and
+        // the others read as zero
         for (int a = 0; a < ANTENNAS; a++) begin
-          if ($signed(acc_data[ACC_FIELD*a +: ACC_WIDTH]) != ref_i[a][next_subcarrier] ||
-              $signed(acc_data[ACC_FIELD*a + ACC_WIDTH +: ACC_WIDTH]) != ref_q[a][next_subcarrier]) begin
-            $display("ERROR antenna %0d subcarrier %0d: %0d %0d, expected %0d %0d", a, next_subcarrier,
+          expected_i = (a % PASSES == check_pass) ? ref_i[a][next_subcarrier] : 0;
+          expected_q = (a % PASSES == check_pass) ? ref_q[a][next_subcarrier] : 0;
+          if ($signed(acc_data[ACC_FIELD*a +: ACC_WIDTH]) != expected_i ||
+              $signed(acc_data[ACC_FIELD*a + ACC_WIDTH +: ACC_WIDTH]) != expected_q ||
+              $isunknown(acc_data[ACC_FIELD*a +: ACC_FIELD])) begin
+            $display("ERROR pass %0d antenna %0d subcarrier %0d: %0d %0d, expected %0d %0d", check_pass, a, next_subcarrier,
                      $signed(acc_data[ACC_FIELD*a +: ACC_WIDTH]), $signed(acc_data[ACC_FIELD*a + ACC_WIDTH +: ACC_WIDTH]),
-                     ref_i[a][next_subcarrier], ref_q[a][next_subcarrier]);
+                     expected_i, expected_q);
             errors++;
           end
         end
@@ -334,9 +345,12 @@ module prach_ingest_tb;
       $display("ERROR %s: armed with the buffer full", name);
       errors++;
     end
-    pulse_load();
-    repeat (400) @(negedge clk);
-    if (words_checked - words_before != SUBCARRIERS) begin
+    for (int pass = 0; pass < PASSES; pass++) begin
+      load_pass = 2'(pass);
+      pulse_load();
+      repeat (400) @(negedge clk);
+    end
+    if (words_checked - words_before != PASSES * SUBCARRIERS) begin
       $display("ERROR %s: %0d subcarriers read", name, words_checked - words_before);
       errors++;
     end

@@ -40,7 +40,7 @@ module prach_sram_tb;
   // 256x128 single-port RAM
   // ===========================================================================
 
-  logic         ram_enable;
+  logic [1:0]   ram_enable;
   logic         ram_write;
   logic [7:0]   ram_address;
   logic [127:0] ram_write_data;
@@ -56,48 +56,53 @@ module prach_sram_tb;
     .read_data  (ram_read_data)
   );
 
+  // Each half is checked on its own, as each macro has its own enable
   logic [127:0] ram_reference [256];
-  logic [255:0] ram_written = '0;
+  logic [255:0] ram_written [2] = '{default: '0};
   logic [127:0] ram_stage;
-  logic         ram_stage_valid = 1'b0;
-  logic         ram_stage_known = 1'b0;
+  logic [1:0]   ram_stage_valid = 2'b00;
+  logic [1:0]   ram_stage_known = 2'b00;
   logic [127:0] ram_expected;
-  logic         ram_expected_known = 1'b0;
+  logic [1:0]   ram_expected_known = 2'b00;
 
-  // Random accesses, mostly to a few addresses
+  // Random accesses to one or both macros, mostly to a few addresses
   always @(posedge unit_clk) begin
     if (rst) begin
-      ram_enable <= 1'b0;
+      ram_enable <= 2'b00;
     end
     else begin
-      ram_enable <= ($urandom_range(0, 2) != 0);
+      for (int h = 0; h < 2; h++) begin
+        ram_enable[h] <= ($urandom_range(0, 2) != 0);
+      end
     end
     ram_write <= 1'($urandom_range(0, 1));
     ram_address <= ($urandom_range(0, 1) == 0) ? 8'($urandom_range(0, 7)) : 8'($urandom);
     ram_write_data <= {$urandom, $urandom, $urandom, $urandom};
   end
 
-  // Reference: data two edges after the read, held otherwise
+  // Reference: data two edges after the read of its macro, held otherwise
   always @(posedge unit_clk) begin
     if (!rst) begin
-      if (ram_expected_known && ram_read_data !== ram_expected) begin
-        errors <= errors + 1;
-        $error("ram: read data %h, expected %h", ram_read_data, ram_expected);
+      for (int h = 0; h < 2; h++) begin
+        if (ram_expected_known[h] && ram_read_data[64*h +: 64] !== ram_expected[64*h +: 64]) begin
+          errors <= errors + 1;
+          $error("ram: read data %h of macro %0d, expected %h", ram_read_data[64*h +: 64], h, ram_expected[64*h +: 64]);
+        end
+        if (ram_enable[h] && ram_write) begin
+          ram_reference[ram_address][64*h +: 64] <= ram_write_data[64*h +: 64];
+          ram_written[h][ram_address] <= 1'b1;
+        end
+        ram_stage_valid[h] <= ram_enable[h] && !ram_write;
+        if (ram_enable[h] && !ram_write) begin
+          ram_stage[64*h +: 64] <= ram_reference[ram_address][64*h +: 64];
+          ram_stage_known[h] <= ram_written[h][ram_address];
+        end
+        if (ram_stage_valid[h]) begin
+          ram_expected[64*h +: 64] <= ram_stage[64*h +: 64];
+          ram_expected_known[h] <= ram_stage_known[h];
+        end
       end
-      if (ram_enable && ram_write) begin
-        ram_reference[ram_address] <= ram_write_data;
-        ram_written[ram_address] <= 1'b1;
-      end
-      ram_stage_valid <= ram_enable && !ram_write;
-      if (ram_enable && !ram_write) begin
-        ram_stage <= ram_reference[ram_address];
-        ram_stage_known <= ram_written[ram_address];
-      end
-      if (ram_stage_valid) begin
-        ram_expected <= ram_stage;
-        ram_expected_known <= ram_stage_known;
-        ram_reads <= ram_reads + int'(ram_stage_known);
-      end
+      ram_reads <= ram_reads + int'(ram_stage_valid[0] & ram_stage_known[0]) + int'(ram_stage_valid[1] & ram_stage_known[1]);
     end
   end
 
