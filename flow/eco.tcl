@@ -71,6 +71,71 @@ if {$setup_wns < 0 || $hold_wns < 0 || $violations > 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+
+# An SLVT cell whose outputs keep this much setup slack becomes its LVT twin,
+# which has the same footprint and pins, so no wire changes. Clock cells
+# and cells without a timed output stay. A swap on a path that then ends
+# below the floor is undone, so the swaps cannot cost the layout its WNS.
+set vt_swap_slack 60.0
+set vt_floor      [expr {min(10.0, $setup_wns)}]
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc output_slack {inst} {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || [string is alpha $slack]} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set swapped [dict create]
+foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![string match *_SL $master] || [string match ICG* $master]} continue
+    set name [get_full_name $inst]
+    if {[string match clkbuf_* $name] || [string match spare_* $name]} continue
+    set slack [output_slack $inst]
+    if {$slack eq "" || $slack < $vt_swap_slack} continue
+    set twin [$db findMaster [regsub {_SL$} $master _L]]
+    if {$twin eq "NULL"} continue
+    set odb_inst [$block findInst $name]
+    if {[$odb_inst isDoNotTouch]} continue
+    $odb_inst swapMaster $twin
+    dict set swapped $name $master
+}
+set first_count [dict size $swapped]
+
+# Paths under the floor give back their swaps, until none is left
+for {set round 0} {$round < 6} {incr round} {
+    set undone 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                          -slack_max $vt_floor] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {![dict exists $swapped $name]} continue
+            [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
+            dict unset swapped $name
+            incr undone
+        }
+    }
+    if {$undone == 0} break
+}
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: %d SLVT cells to LVT, %d of them undone, setup WNS %.1f ps, hold WNS %.1f ps" \
+    [dict size $swapped] [expr {$first_count - [dict size $swapped]}] $setup_after $hold_after]
+if {$setup_after < $vt_floor - 0.05} {
+    error "eco: threshold recovery left setup WNS at $setup_after ps, below $vt_floor ps"
+}
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
