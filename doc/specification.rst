@@ -145,8 +145,8 @@ gates and synchronizers.
 The PDK's single 256x128 macro is 84 um tall, taller than the core
 (section 8). Each 256x128 memory is therefore two 256x64 macros side by side,
 one for each antenna, with the same bits and area. A 256x128 wrapper is single
-port. A 128x64 wrapper has one read port and one write port with a bit mask
-(1 writes the bit).
+port, with one enable for each of its two macros. A 128x64 wrapper has one
+read port and one write port with a bit mask (1 writes the bit).
 
 The wrappers register their read data. A read issued in cycle ``c`` is
 returned in cycle ``c + 2`` and held until the next read's data arrives. Each
@@ -187,9 +187,12 @@ write has completed.
 A pass starts with ``load_start``, which the sequencer issues only while the
 ingest is in FULL.
 Counting the cycle of ``load_start`` as cycle 0, the accumulators of
-subcarrier ``k`` of all four antennas appear at the ingest output register in
-cycle ``LOAD_LATENCY + k``, with I in bits 23:0 and Q in bits 47:24 of each
-antenna's 48-bit field.
+subcarrier ``k`` of the pass's antennas appear at the ingest output register
+in cycle ``LOAD_LATENCY + k``, with I in bits 23:0 and Q in bits 47:24 of each
+antenna's 48-bit field. Pass ``p`` reads only the macros of the antennas that
+the lanes take in that pass (section 2.3), one macro of each antenna pair,
+and the fields of the other antennas read as zero. The accumulation reads and
+writes both macros of a pair.
 
 2.2 Reference generator
 -----------------------
@@ -307,7 +310,9 @@ on offer is read from slot 1. ``res_tdata`` therefore comes from a slot
 through one multiplexer and ``res_tvalid`` from a register, and
 ``res_tready`` reaches only the stall port register and two flags of the
 FIFO. At the ports the FIFO behaves as 4 entries ahead of an output
-register, and it never receives a push while those entries are full.
+register, and it never receives a push while those entries are full. Each
+slot has its own clock gate, open only in a cycle in which a beat is written
+into the slot or the queue moves.
 
 The control unit also counts the figures of the performance registers
 PERF_CORR, PERF_SWEEP and DETECTIONS, which the interface specification
@@ -553,6 +558,19 @@ receives a push while full, which an assertion checks.
 While ``rst`` is asserted the clock gates are forced on, the SRAM enables are
 forced off and the stall registers reset to run. The synchronous resets
 therefore act even when ``res_tready`` is low.
+
+Below a unit's gate, the data registers of each pipeline stage load only
+when that stage holds valid data, and synthesis gives each such enable a
+clock gate of its own. In a lane these are the product stages during the
+load, the butterflies and twiddles while a stage issues reads, and the
+squaring stage in stage 7. Valid flags, counters and registers with a reset
+load in every running cycle as before. The lane's input registers take the
+reference sample and the accumulators with the accumulator's valid, which
+the ingest raises in the same cycles as the generator's valid, so the
+broadcast path still ends at a data pin and not at a clock gate. A held
+register keeps a value that no later stage reads, so the results and the
+cycle of every port event are those of release 1.2, which a project check
+compares over every bench run.
 
 The reference sample and the root descriptor reach each lane's multiplier
 input register one cycle after the generator's output register, with no logic
@@ -1032,7 +1050,11 @@ LVS. Scripts of the project cover the rest, as listed below.
   each grade.
 - Outline, utilization, pin sides, macro orientation, keep-outs, routing
   layers and scan chains against this specification.
-- The SLVT share, at most 32% of cells.
+- The SLVT share, at most 32% of all cells and of the functional cells
+  (without spare and tie cells).
+- The port traces of every bench run at both periods, equal in every cycle
+  to those of release 1.2's RTL.
+- The power of each grade's sign-off run by cell class and unit.
 
 Continuous integration runs the testbench under both configurations, the
 flow through global placement with the floorplan and scan check, an
