@@ -77,11 +77,23 @@ if {$setup_wns < 0 || $hold_wns < 0 || $violations > 0} {
 # An SLVT cell whose outputs keep this much setup slack becomes its LVT twin,
 # which has the same footprint and pins, so no wire changes. Clock cells
 # and cells without a timed output stay. A swap on a path that then ends
-# below the floor is undone, so the swaps cannot cost the layout its WNS.
+# below the setup floor (10 ps, or the WNS before the swaps where that is
+# lower) or below the hold floor is undone, and a rise in electrical
+# violations undoes every swap.
 set vt_swap_slack 60.0
 set vt_floor      [expr {min(10.0, $setup_wns)}]
+set vt_hold_floor [expr {min($hold_margin, $hold_wns)}]
 set db    [ord::get_db]
 set block [ord::get_db_block]
+
+proc electrical_violations {} {
+    unset_case_analysis $::test_ports
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    set_case_analysis 0 $::test_ports
+    return $count
+}
+set violations_before [electrical_violations]
 
 proc output_slack {inst} {
     set worst ""
@@ -110,11 +122,13 @@ foreach inst [get_cells *] {
 }
 set first_count [dict size $swapped]
 
-# Paths under the floor give back their swaps, until none is left
+# Paths under a floor give back their swaps, until none is left
 for {set round 0} {$round < 6} {incr round} {
     set undone 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                          -slack_max $vt_floor] {
+    set path_ends [concat \
+        [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $vt_floor] \
+        [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $vt_hold_floor]]
+    foreach path_end $path_ends {
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
             if {[get_property $pin is_port]} continue
@@ -127,12 +141,17 @@ for {set round 0} {$round < 6} {incr round} {
     }
     if {$undone == 0} break
 }
+if {[electrical_violations] > $violations_before} {
+    dict for {name master} $swapped { [$block findInst $name] swapMaster [$db findMaster $master] }
+    puts "eco: the swaps added electrical violations and are all undone"
+    set swapped [dict create]
+}
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: %d SLVT cells to LVT, %d of them undone, setup WNS %.1f ps, hold WNS %.1f ps" \
-    [dict size $swapped] [expr {$first_count - [dict size $swapped]}] $setup_after $hold_after]
-if {$setup_after < $vt_floor - 0.05} {
-    error "eco: threshold recovery left setup WNS at $setup_after ps, below $vt_floor ps"
+puts [format "eco: %d SLVT cells to LVT, %d of them undone, setup WNS %.1f ps, hold WNS %.1f ps, %d electrical violations" \
+    [dict size $swapped] [expr {$first_count - [dict size $swapped]}] $setup_after $hold_after [electrical_violations]]
+if {$setup_after < $vt_floor - 0.05 || $hold_after < $vt_hold_floor - 0.05} {
+    error "eco: threshold recovery left setup WNS $setup_after ps and hold WNS $hold_after ps"
 }
 
 # ------------------------------------------------------------------------------

@@ -188,7 +188,6 @@ def main():
     follow = buffer_units(cells, loads)
 
     # Energy of one clock edge at a register's clock pin, from registers of
-    # the same cell whose data and outputs never toggle in the run
     # the same cell whose data and outputs never toggle in the run. A cell
     # without such registers gets a least-squares fit of its internal power
     # to the clock and output rates of all its registers, or the energy of
