@@ -832,6 +832,95 @@ West              ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``,
                   ``scan_en``, ``scan_in``, ``scan_out``
 ================  ============================================================
 
+8.4 Spare cells
+---------------
+
+The layout carries spare cells, so that a later change can be made in the
+metal layers alone. They stand in 44 clusters on a grid of 16 columns by 4
+rows over the core, one cluster at the middle of each grid cell. A grid point
+inside a macro, its halo or a placement blockage is moved along its row by
+at most 4.5 um, or dropped, which leaves 44 of the 64 points. Each cluster
+holds the cells listed below, all LVT, and their mix follows the cells that
+release 1.2's engineering change added.
+
+==================  =====  ================================================
+Cell                Count  Use
+==================  =====  ================================================
+``NAND2x1``         2      gates
+``NOR2x1``          2      gates
+``AOI21x1``         1      gates
+``OAI21x1``         1      gates
+``INVx1``           2      inversion
+``BUFx2``           1      buffering
+``SDFHx1``          1      register, joined to a chain of its own clock when
+                           used
+``TIELOx1``         1      holds every input of the cluster low
+==================  =====  ================================================
+
+The 484 cells take 50.7 um2, 0.73% of the routed standard-cell area. Their
+outputs are open, and their names are ``spare_cNN_KIND_I`` (for example
+``spare_c03_nand2_0``). They are created after global placement, legalized
+with the rest, kept out of the scan chains and the clock tree, and every
+repair leaves them alone: the gates and tie cells are set ``dont_touch`` at
+once, and the flops once the clock tree is built, because the tree builder
+stops on a ``dont_touch`` register. The SLVT share is reported over the
+functional cells, without spare and tie cells, beside the share over all
+cells, and both must meet the limit.
+
+The clusters stood as listed below in run 025, with the distance from each
+to the nearest ``clk`` and ``hclk`` register. The ``hclk`` registers lie
+between x = 75 and 127 um beside the south macros, so clusters c04, c16, c26
+and c27 serve both clocks.
+
+=======  ======  ======  ===========  ============
+Cluster  x (um)  y (um)  To clk (um)  To hclk (um)
+=======  ======  ======  ===========  ============
+c00        10.2    10.1          1.3          70.5
+c01        28.3    10.1          1.8          52.4
+c02        46.8    10.1          0.9          33.9
+c03        64.8    10.3          0.6          16.1
+c04        81.2    10.3          0.7           1.2
+c05       133.5    10.1          0.8          31.4
+c06       155.7    10.1          0.8          53.6
+c07       212.6    10.3          1.4         110.4
+c08       228.8    10.1          0.6         126.8
+c09       247.0    10.3          0.7         144.8
+c10       265.3    10.0          1.0         163.3
+c11       283.6    10.4          4.7         181.2
+c12        10.2    28.2          1.8          69.9
+c13        28.4    27.7          0.8          51.1
+c14        45.3    26.3          0.6          35.4
+c15        65.3    27.7          0.4          14.3
+c16        81.2    27.7          0.6           0.5
+c17       133.5    27.9          0.2          13.6
+c18       155.9    27.9          0.5          36.0
+c19       212.7    27.8          0.4          92.9
+c20       228.4    27.7          0.6         108.7
+c21       248.0    26.6          0.2         129.4
+c22       265.5    27.8          1.6         145.7
+c23       283.6    27.9          4.4         163.7
+c24        10.0    45.8          1.6          87.6
+c25        84.8    45.6          0.5          21.8
+c26       101.3    45.8          1.2           6.2
+c27       119.5    45.8          1.5           1.0
+c28       137.8    45.6          0.1          13.5
+c29       155.9    45.6          1.0          31.6
+c30       174.2    45.8          0.7          50.1
+c31       192.4    45.6          0.6          68.1
+c32       208.9    45.8          1.3          84.8
+c33       283.6    45.8          2.3         159.5
+c34        10.2    63.6          0.6         105.2
+c35        84.8    63.7          0.1          39.9
+c36       101.3    63.7          1.4          24.1
+c37       119.4    63.7          0.3          12.5
+c38       137.7    63.7          0.6          26.9
+c39       155.9    63.6          0.7          44.9
+c40       174.2    63.6          0.4          63.2
+c41       192.3    63.5          7.2          81.2
+c42       209.2    63.6          0.5          98.2
+c43       283.6    63.6          0.6         172.6
+=======  ======  ======  ===========  ============
+
 9 Power grid
 ============
 
@@ -860,6 +949,28 @@ SRAMs). With the core's M5 straps alone feeding the SRAMs' M4 supply bars the
 drop was 2.98% on VDD (run 008), so each SRAM has its own M5 to M7 straps and
 the M8 and M9 mesh is at a 10.8 um pitch. The drop is then 1.26% on VDD and
 0.93% on VSS (run 014), estimates that rest on the SRAMs' typical views.
+
+Power is measured at TT over the whole ``workload`` run of the testbench at
+each grade's period, in mode ``func``. The limits allow at most 47.8 mW at
+1105.92 MHz and 55.2 mW at 1351.68 MHz, 6% below release 1.2, over a run
+no longer than release 1.2's (26,770 and 21,950 ns), so that the bound holds
+the energy of the workload. The following table gives the largest lines of
+release 1.3 by cell class (run 025).
+
+============================  ============  ============
+Class (mW)                    1105.92 MHz   1351.68 MHz
+============================  ============  ============
+SRAMs, fixed in the limits    13.50         13.50
+SRAMs, from their views       16.60         19.99
+Datapath                      4.17          5.07
+Clock tree buffers            3.09          3.76
+Register clock pins           2.68          3.26
+Registers, data               1.85          2.25
+Clock gates                   1.56          1.90
+Repair buffers                0.79          0.96
+Hold and delay cells          0.57          0.70
+Total                         44.81         51.38
+============================  ============  ============
 
 10 Timing budgets
 =================

@@ -55,19 +55,19 @@ outputs never toggle in the run (0.627 fJ an edge for ``SDFHx1`` in LVT,
 buffers are the placement and timing repair's buffers and inverters, and
 hold and delay cells are the hold repair's buffers and every ``HB`` cell.
 
-=========================  ======  ============  ============
-Class                      Cells   1105.92 MHz   1351.68 MHz
-=========================  ======  ============  ============
-SRAMs, fixed in the limits  9      13.50         13.50
-SRAMs, from their views    9       17.47         21.05
-Register clock pins        6,724   6.32          7.71
-Clock tree buffers         409     4.82          5.88
-Datapath                   32,562  4.69          5.68
-Registers, data            6,724   2.11          2.56
-Repair buffers             2,399   1.03          1.25
-Clock gates                412     0.50          0.61
-Hold and delay cells       2,510   0.47          0.57
-=========================  ======  ============  ============
+============================  ======  ============  ============
+Class                         Cells   1105.92 MHz   1351.68 MHz
+============================  ======  ============  ============
+SRAMs, fixed in the limits    9       13.50         13.50
+SRAMs, from their views       9       17.47         21.05
+Register clock pins           6,724   6.32          7.71
+Clock tree buffers            409     4.82          5.88
+Datapath                      32,562  4.69          5.68
+Registers, data               6,724   2.11          2.56
+Repair buffers                2,399   1.03          1.25
+Clock gates                   412     0.50          0.61
+Hold and delay cells          2,510   0.47          0.57
+============================  ======  ============  ============
 
 3 By unit
 ---------
@@ -124,21 +124,21 @@ The changes below answer the lines above, with their expected savings at
 the ratio of the run lengths, 26,762 to 21,943 ns, as energy over a shorter
 run). They were written before any of them was run.
 
-==  ==================================================  ==========================  =========  =========
-#   Change                                              Line answered               1105.92    1351.68
-==  ==================================================  ==========================  =========  =========
-1   Enables at the grain of each lane pipeline stage's   lane clock pins, lane tree  2.5        3.0
+==  ====================================================  ==========================  =========  =========
+#   Change                                                Line answered               1105.92    1351.68
+==  ====================================================  ==========================  =========  =========
+1   Enables at the grain of each lane pipeline stage's    lane clock pins, lane tree  2.5        3.0
     valid (product, butterflies, twiddles, squaring,
     write register), so that synthesis gives each
     stage a clock gate and the tree a gated branch
-2   Result FIFO slots load only when written             control clock pins, clk     0.45       0.55
-                                                         tree
-3   Each ingest macro clocked only when its antenna is   ingest SRAMs                0.9        1.1
+2   Result FIFO slots load only when written              control clock pins, clk     0.45       0.55
+                                                          tree
+3   Each ingest macro clocked only when its antenna is    ingest SRAMs                0.9        1.1
     read: both for the accumulation, one for a pass
-4   SLVT cells that the fast grade's slack allows        leakage, clock pins         0.15       0.2
+4   SLVT cells that the fast grade's slack allows         leakage, clock pins         0.15       0.2
     swapped to LVT on the routed layout
-\-  Total                                                                            4.0        4.85
-==  ==================================================  ==========================  =========  =========
+\-  Total                                                                             4.0        4.85
+==  ====================================================  ==========================  =========  =========
 
 With these savings release 1.3 would take about 46.9 and 54.0 mW, against
 goals of 47.8 and 55.2 mW. The hold cells of the ingest (0.38 mW) sit on
