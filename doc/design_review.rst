@@ -350,8 +350,11 @@ following table.
      - serious
      - The release 1.2 bench times the ``pause`` run from the period, and
        ``prach_fast_eco`` runs the whole bench at 739.8 ps. The sign-off
-       must end PASS, so no test of the rule stands as pending.
-     - bench under ``prach_fast_eco``
+       must end PASS, so no test of the rule stands as pending. From
+       release 1.3, whose bench is release 1.2's, ``prach_fast`` runs it at
+       739.8 ps (P2).
+     - bench under ``prach_fast_eco`` (release 1.2) and under
+       ``prach_fast`` (release 1.3, runs 025 and 026)
      - met
    * - E5
      - A ``test_mode`` reset may span two edges of its clock, shorter than
@@ -424,3 +427,137 @@ following table.
        not reached in simulation
      - met
 
+3 Release 1.3 power recovery
+============================
+
+Release 1.3 is a new build whose job is power, with release 1.2's behaviour
+at the ports. Before the work its plan was reviewed by a reviewer who was
+given the requirements, the plan and release 1.2's measured figures, and
+who worked it through by hand. P1 to P7 come from that review, and P3 was
+checked and found not to be a fault. After the RTL, the constraints and the
+flow were changed, a second reviewer who had no part in them reviewed the
+changes against the specification, and R13-1 onwards come from that
+review. It found no fault in the RTL: the port traces of release 1.2 and
+release 1.3 were equal in 120 random runs at both periods, in runs with
+other seeds, in builds with one and three lanes, with a core reset at each
+of 3,800 cycle offsets and with ``res_tready`` low at each of 1,900. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The power figure is the energy of the whole workload over its
+       length, so changes that save 3% of the energy and lengthen the run
+       by 3.5% read 47.7 and 55.1 mW and meet a 6% goal with half the
+       saving.
+     - serious
+     - Goals on ``workload_ns`` at release 1.2's run length (26,770 and
+       21,950 ns), so that the power goal is an energy goal.
+     - sign-off under ``prach`` and ``prach_fast``: 26,761.7 and
+       21,942.9 ns (runs 025 and 026)
+     - met
+   * - P2
+     - The status rule of release 1.2 is simulated at 739.8 ps only under
+       ``prach_fast_eco``, which leaves main, so release 1.3 could pass
+       with the rule never simulated at the fast grade's clock ratio on a
+       build whose enables have changed.
+     - serious
+     - ``prach_fast`` runs the whole bench at 739.8 ps (``design_fast.json``),
+       and the line of E4 names it.
+     - bench under ``prach_fast`` (``make test``, runs 025 and 026)
+     - met
+   * - P3
+     - The sweep window would end on ``hclk``, so the fast grade would count
+       about three cycles more against one goal.
+     - not a fault
+     - None. PERF_SWEEP counts ``clk`` cycles and reads 29,087 at both
+       periods.
+     - ``bench_sweep_cycles`` under both configurations
+     - checked
+   * - P4
+     - The kept engineering-change stage places new cells, removes
+       unloaded gates and joins added flops to an ``hclk`` chain, each of
+       which breaks a frozen check of the base layers, so it cannot make a
+       change in the metal layers alone.
+     - moderate
+     - The kept stage is for changes that may add cells. A metal-only
+       change gets a stage of its own, which maps its cone onto the spare
+       cells, leaves unloaded gates in place and joins each flop to a chain
+       of its own clock.
+     - the release that makes the first metal-only change
+     - open
+   * - P5
+     - Spare cells placed and fixed before the clock tree, flops included,
+       stop the tree builder, which refuses a ``dont_touch`` register.
+     - moderate
+     - Spares are created after global placement. Gates and tie cells are
+       set ``dont_touch`` then, and the flops after the tree is built.
+     - run 025 (the tree built with 484 spare cells, none of them a sink)
+     - met
+   * - P6
+     - 58.81 x 0.94 = 55.28 mW, so a bound of 55.3 mW accepted a saving of
+       5.95%.
+     - minor
+     - 55.2 mW in the limits.
+     - the locked limits
+     - met
+   * - P7
+     - About 1,000 LVT spare cells dilute the SLVT share from 29.9% to
+       29.3% of all cells, which admits some 320 more functional SLVT
+       cells under the cap.
+     - minor
+     - The share is reported over the functional cells beside all cells,
+       and both must meet 32%.
+     - ``vt-share`` on the final layout: 20.7% of all cells, 21.1% of
+       functional cells (run 025); seen to fail on a layout at 31.5% and
+       32.1%
+     - met
+   * - R13-1
+     - The threshold recovery guarded setup alone. It did not compare hold
+       or count electrical violations after the swaps, and 541 of its
+       4,479 swaps are registers, chosen by the slack at their outputs
+       although the swap also moves their hold requirement. With the swaps
+       undone, 774 endpoints within 40 ps of hold gain up to 2.6 ps at FF.
+       Nothing failed, and the comment that the swaps could not cost WNS
+       was wrong where the WNS is above 10 ps.
+     - minor
+     - Swaps on paths below the hold floor (the hold margin, or the WNS
+       before the swaps where that is lower) are undone as well, a rise in
+       electrical violations undoes every swap, and the comment names both
+       floors.
+     - the final stage's log of run 026 (hold WNS and violations after the
+       swaps); the same swaps as run 025, whose guards were not reached
+     - met
+   * - R13-2
+     - The scan, floorplan and share checks know a spare cell by its name
+       ``spare_*``. The metal-only stage of P4 joins a used spare flop to a
+       chain, and both scan checks would then fail, while the share would
+       leave used spare gates out of the functional cells.
+     - minor
+     - None in this release, which uses no spare. The metal-only stage
+       must rename the spares that it uses, or the checks must count a
+       spare as unused only while its inputs sit on its tie net.
+     - the release that makes the first metal-only change
+     - open
+   * - R13-3
+     - The integration notes gave release 1.1's chain lengths (433 or 434
+       flops, 213 on ``hclk``), while release 1.3's chains hold 434 or 435
+       and 215.
+     - minor
+     - Figures taken from run 025.
+     - ``scan-chains`` on the final netlist (run 025)
+     - met
+   * - R13-4
+     - A comment line of the power breakdown script was repeated.
+     - minor
+     - Removed.
+     - none needed
+     - met

@@ -21,7 +21,7 @@ receives.
 ==================
 
 The outline and its figures are listed in the following table. The figures
-come from the routed design of run 021. The planning
+come from the routed design of run 025 (release 1.3). The planning
 estimate is derived in the specification, section 8.1.
 
 ==========================  ==============================  ===============
@@ -29,7 +29,7 @@ Item                        Rule                            Figure
 ==========================  ==============================  ===============
 Core width x height         4:1                             291.60 x 71.28 um
 Die width x height          core plus margin                293.76 x 73.44 um
-Utilization                 54% of the core area            53.5%
+Utilization                 54% of the core area            54.3%
 Routing layers              M1 to M7 signals, M8 and M9     as specified
                             power only
 ==========================  ==============================  ===============
@@ -123,10 +123,31 @@ Sites of one rail stand 42 to 43.2 um apart.
 
 The static drop limit is shared between the levels because their drops add.
 The block's share is 2% of the supply on each rail, measured from the M9
-bump sites. The parent's drop to those sites comes on top of it. In run 021
-the block drew 50.9 mW at the typical corner at 1105.92 MHz and dropped
-1.35% on VDD and 0.91% on VSS, and 58.8 mW, 1.61% and 1.07% at 1351.68 MHz,
-all estimates because the SRAM views are typical only.
+bump sites. The parent's drop to those sites comes on top of it. In run 025
+the block drew 44.8 mW at the typical corner at 1105.92 MHz and dropped
+1.24% on VDD and 0.98% on VSS, and 51.4 mW, 1.50% and 1.19% at 1351.68 MHz,
+all estimates because the SRAM views are typical only. The power is taken
+over the whole sustained workload of the testbench at each grade's period.
+Its breakdown by class is listed below, in mW (runs 024 and 025).
+
+============================  ======================  ======================
+Class                         1105.92 MHz, 1.2 / 1.3  1351.68 MHz, 1.2 / 1.3
+============================  ======================  ======================
+SRAMs, fixed in the limits    13.50 / 13.50           13.50 / 13.50
+SRAMs, from their views       17.47 / 16.60           21.05 / 19.99
+Register clock pins           6.32 / 2.68             7.71 / 3.26
+Clock tree buffers            4.82 / 3.09             5.88 / 3.76
+Datapath                      4.69 / 4.17             5.68 / 5.07
+Registers, data               2.11 / 1.85             2.56 / 2.25
+Clock gates                   0.50 / 1.56             0.61 / 1.90
+Repair buffers                1.03 / 0.79             1.25 / 0.96
+Hold and delay cells          0.47 / 0.57             0.57 / 0.70
+Total                         50.90 / 44.81           58.81 / 51.38
+============================  ======================  ======================
+
+The lanes take 24.8 mW at 1105.92 MHz, 14.0 of it in their SRAMs, the
+ingest 3.0 mW, the combiner 1.7 mW, and the peak search, the reference
+generator, the control unit and the clock roots 1.7 mW together.
 
 6 Scan
 ======
@@ -136,8 +157,9 @@ The block has 16 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``hclk``. Shift uses ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks
 at 100 MHz and the scan ports timed at 40% of the period. The scan flops have
 an inverted output, and a pattern is inverted at each flop along a chain.
-Chains 0 to 14 hold 433 or 434 flops and chain 15 holds 213 (run 021). In
-functional use ``scan_en`` and ``scan_in`` are held at 0.
+Chains 0 to 14 hold 434 or 435 flops and chain 15 holds 215 (run 025). The
+44 spare flops are in no chain. In functional use ``scan_en`` and
+``scan_in`` are held at 0.
 
 7 Hand-off
 ==========
@@ -150,7 +172,7 @@ database, and ``make signoff`` builds them before the sign-off run. None of
 them is kept in the repository. The abstract with both netlists, each mode's
 constraints, and each corner's model and parasitics are written in tool
 sessions of their own. The views are listed in the following table, with
-the counts of run 021. One layout serves both grades, so the two grades
+the counts of run 025. One layout serves both grades, so the two grades
 share every view but the functional constraints.
 
 .. list-table::
@@ -183,10 +205,10 @@ share every view but the functional constraints.
      - FF, ``func``
      - As ``prach_ss.lib``
    * - ``prach_logic.v``
-     - Netlist of the 45,274 logic cells and SRAMs, clock tree and scan
-       chains included, for simulation and timing
+     - Netlist of the 46,048 logic cells, spare cells and SRAMs, clock
+       tree and scan chains included, for simulation and timing
      - all
-     - Fill, decap and tap cells (63,800), supply connections
+     - Fill, decap and tap cells (63,665), supply connections
    * - ``prach_physical.v``
      - Netlist of every placed cell with its ``VDD`` and ``VSS``
        connections, for LVS and power analysis at the parent
@@ -240,7 +262,7 @@ The parent times an instance from its abstract and timing model, with its
 clocks propagated. The port budgets count from the mean clock arrival at the
 block's registers, so the neighbours that drive and receive the ports must
 be clocked that much after the block's clock pin. The arrival at the
-reference register of the SDC views is given below (run 021). It is the
+reference register of the SDC views is given below (run 025). It is the
 same register at both grades. A neighbour
 that launches into the block is timed with the late arrival for setup and
 the early one for hold, and a neighbour that captures from it the other way
@@ -249,10 +271,10 @@ round.
 =========  ==========  =========================  =========================
 Clock      Corner      Early arrival (ps)         Late arrival (ps)
 =========  ==========  =========================  =========================
-``clk``    SS          276.3                      325.1
-``clk``    FF          164.3                      191.6
-``hclk``   SS          132.6                      156.1
-``hclk``   FF          81.5                       95.6
+``clk``    SS          280.2                      334.2
+``clk``    FF          170.6                      200.9
+``hclk``   SS          125.8                      149.1
+``hclk``   FF          80.2                       93.7
 =========  ==========  =========================  =========================
 
 The models carry the block's 5% derate in their setup and hold checks but not
@@ -279,24 +301,24 @@ view with the neighbours clocked as in the table above. The check fails on a
 missing or unreadable view, a pin off its edge, a layer not blocked, a port
 that is timed in the block but not through the model, a negative slack, or a
 model that gives more than 5 ps of slack beyond the block's own. The worst
-slack of each port group in run 021 is listed below. Hold does not depend on
+slack of each port group in run 025 is listed below. Hold does not depend on
 the grade.
 
 ==========================  ========  ===============  ===============  ===============  ===============
 Ports                       Check     1105.92 block    1105.92 parent   1351.68 block    1351.68 parent
 ==========================  ========  ===============  ===============  ===============  ===============
-``spec_*`` inputs           SS setup  183.2            184.5            18.8             20.1
-                            FF hold   33.1             32.2             33.1             32.2
-``spec_tready``             SS setup  225.7            211.3            61.3             46.9
-                            FF hold   10.8             5.2              10.8             5.2
-``res_tdata``,              SS setup  272.9            258.3            108.5            93.9
-``res_tvalid``              FF hold   30.5             19.6             30.5             19.6
-``res_tready``              SS setup  177.7            179.1            13.3             14.7
-                            FF hold   24.4             22.4             24.4             22.4
-``ahb_*`` inputs            SS setup  1,800.2          1,799.5          1,800.2          1,799.5
-                            FF hold   15.2             14.3             15.2             14.3
-``ahb_*`` outputs           SS setup  1,407.4          1,393.7          1,407.4          1,393.7
-                            FF hold   46.2             40.3             46.2             40.3
+``spec_*`` inputs           SS setup  177.4            177.6            13.0             13.2
+                            FF hold   45.4             45.3             45.4             45.3
+``spec_tready``             SS setup  205.9            190.5            41.5             26.1
+                            FF hold   43.9             34.4             43.9             34.4
+``res_tdata``,              SS setup  225.4            209.8            61.0             45.4
+``res_tvalid``              FF hold   37.3             27.8             37.3             27.8
+``res_tready``              SS setup  195.8            195.9            31.4             31.5
+                            FF hold   10.4             10.3             10.4             10.3
+``ahb_*`` inputs            SS setup  1,825.9          1,825.6          1,825.9          1,825.6
+                            FF hold   11.5             11.4             11.5             11.4
+``ahb_*`` outputs           SS setup  1,447.0          1,436.6          1,447.0          1,436.6
+                            FF hold   46.4             40.7             46.4             40.7
 ==========================  ========  ===============  ===============  ===============  ===============
 
 7.3 What the parent provides
@@ -329,8 +351,8 @@ are listed below. The figures of each row are given in the section named.
        section 10.3.
    * - Static drop
      - The block's share is 2% of the supply on each rail, measured from
-       its bump sites, and run 021 used 1.35% on ``VDD`` and 0.91% on
-       ``VSS`` at 1105.92 MHz, and 1.61% and 1.07% at 1351.68 MHz. Those figures rest on the SRAMs' typical views, so the
+       its bump sites, and run 025 used 1.24% on ``VDD`` and 0.98% on
+       ``VSS`` at 1105.92 MHz, and 1.50% and 1.19% at 1351.68 MHz. Those figures rest on the SRAMs' typical views, so the
        margin is not lent to the parent, whose own drop to the sites must
        fit within the chip's limit less 2%.
    * - Bump sites
@@ -343,14 +365,14 @@ are listed below. The figures of each row are given in the section named.
        across it and reaches its pins only at the edges.
    * - Four instances
      - The four copies share one supply, each through its own bump sites,
-       and draw about 4 x 50.9 mW at the typical corner at 1105.92 MHz, or
-       4 x 58.8 mW at 1351.68 MHz (run 021, estimates). Each copy gets its
+       and draw about 4 x 44.8 mW at the typical corner at 1105.92 MHz, or
+       4 x 51.4 mW at 1351.68 MHz (run 025, estimates). Each copy gets its
        own branch of the ``clk`` tree, balanced to its own neighbours as in
        section 7.2. No path runs between copies. Placed side by side at a
        pitch of 302.4 um (seven site pitches of 43.2 um), the copies keep
        every site on one grid and leave 8.64 um at each west edge for the 38
        west pins, which lie on M4 between 2.1 and 71.3 um from the bottom
-       edge (run 021, the pins of run 014 unchanged).
+       edge (run 025, the pins of run 014 unchanged).
 
 7.4 Release 1.2
 ---------------
@@ -393,3 +415,32 @@ Ports                       Check     1105.92 parent   1351.68 parent
 ``ahb_*`` outputs           SS setup  1,389.9          1,389.9
                             FF hold   40.4             40.4
 ==========================  ========  ===============  ===============
+
+7.5 Release 1.3
+---------------
+
+Release 1.3 is a new build of the layout with less power, and nothing
+changes for the parent at the pins. The outline, the ports, the pin shapes
+and their order, the grid and the bump sites are those of release 1.2, and
+the ports behave as in release 1.2 in every cycle, which a project check
+shows over every bench run at both periods. VERSION still reads
+0x0001_0102, so software cannot tell the two releases apart and needs no
+change. The views of section 7.1 come from the new layout (``make views``),
+and the tables of sections 5, 6 and 7.2 give its figures. The clock
+arrivals at the reference register moved by up to 9 ps, and the parent
+balances its neighbours to the new figures.
+
+The power falls from 50.9 to 44.8 mW at 1105.92 MHz and from 58.8 to 51.4 mW
+at 1351.68 MHz (section 5). Below each unit's clock gate, the registers of
+each pipeline stage are now clocked only while that stage holds data, each
+result FIFO slot only when it is written or the queue moves, and each ingest
+macro only for the antenna that a pass reads. SLVT cells with setup slack
+to spare were swapped to LVT, and the SLVT share fell from 29.9% to 20.7%.
+
+The layout carries 44 clusters of spare cells for later changes in the
+metal layers alone, at the places that the specification lists (section
+8.4). Each holds two NAND2, two NOR2, an AOI21, an OAI21, two inverters, a
+buffer and a scan flop, with every input tied low through a tie cell and
+every output open. They appear in ``prach_logic.v`` and
+``prach_physical.v`` as cells named ``spare_*``, have no timing arc, and
+need nothing from the parent.

@@ -14,7 +14,7 @@ capacity, and DRC the router's violations at the end of detailed routing.
 Area is the standard-cell area with taps and buffers, SRAMs included. From
 run 016 on, setup is read at the 1351.68 MHz grade (739.8 ps), and TNS is
 the total of the negative slacks in ns. Runs 022 and 023 are release 1.2's
-change on release 1.1's routed layout.
+change on release 1.1's routed layout, and runs 024 on are release 1.3.
 
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
 Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold WNS (ps)  Overflow  DRC  Area (utilization)
@@ -46,4 +46,6 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 022  022_eco_change              change, patch 1     +13.2           0      +7.1           0         0    \-
 022  022_eco_change              change, patch 2     +13.2           0      +7.1           0         0    11,114 um2 (53.5%)
 023  023_release_1_2             whole sign-off run  +13.2           0      +7.1           0         0    11,114 um2 (53.5%)
+024  024_power_breakdown         power of run 023    +13.2           0      +7.1           0         0    11,114 um2 (53.5%)
+025  025_power_build             whole sign-off run  +14.2           0      +7.8           0         0    11,277 um2 (54.3%)
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
