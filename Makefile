@@ -91,10 +91,11 @@ $(FINAL).gds: $(KEY_DIR)/gds.key $(FINAL).def
 
 gds: $(FINAL).gds
 
-# Pictures of the layout for the README, about 1,000 pixels wide
+# Pictures of the layout for the README, about 1,000 pixels wide, and of
+# its spare cells
 picture: $(FINAL).def
 	DEF_FILE=$(abspath $<) PNG_FILE=runs/layout.png ROUTED_PNG_FILE=runs/layout_routed.png MICRONS_PER_PIXEL=0.3 \
-	    QT_QPA_PLATFORM=offscreen \
+	    CHANGE_PNG_FILE=runs/layout_spares.png CHANGE_CELLS="spare_*" QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------

@@ -116,7 +116,7 @@ proc draw {} {
     # Change picture
     # --------------------------------------------------------------------------
 
-    # The added cells in yellow among the control unit's in purple, framed
+    # The named cells in yellow among the control unit's in purple, framed
     # with 10 um around
     if {![info exists ::env(CHANGE_PNG_FILE)]} return
     gui::clear_highlights -1
