@@ -444,3 +444,57 @@ buffer and a scan flop, with every input tied low through a tie cell and
 every output open. They appear in ``prach_logic.v`` and
 ``prach_physical.v`` as cells named ``spare_*``, have no timing arc, and
 need nothing from the parent.
+
+The clusters stand at the places below in the final layout (run 025), with
+the distance from each to the nearest ``clk`` and ``hclk`` register. Each
+place is the centre of the box around the cluster's cells.
+
+=======  ======  ======  ===========  ============
+Cluster  x (um)  y (um)  To clk (um)  To hclk (um)
+=======  ======  ======  ===========  ============
+c00        10.2    10.1          1.3          70.5
+c01        28.3    10.1          1.8          52.4
+c02        46.8    10.1          0.9          33.9
+c03        64.8    10.3          0.6          16.1
+c04        81.2    10.3          0.7           1.2
+c05       133.5    10.1          0.8          31.4
+c06       155.7    10.1          0.8          53.6
+c07       212.6    10.3          1.4         110.4
+c08       228.8    10.1          0.6         126.8
+c09       247.0    10.3          0.7         144.8
+c10       265.3    10.0          1.0         163.3
+c11       283.6    10.4          4.7         181.2
+c12        10.2    28.2          1.8          69.9
+c13        28.4    27.7          0.8          51.1
+c14        45.3    26.3          0.6          35.4
+c15        65.3    27.7          0.4          14.3
+c16        81.2    27.7          0.6           0.5
+c17       133.5    27.9          0.2          13.6
+c18       155.9    27.9          0.5          36.0
+c19       212.7    27.8          0.4          92.9
+c20       228.4    27.7          0.6         108.7
+c21       248.0    26.6          0.2         129.4
+c22       265.5    27.8          1.6         145.7
+c23       283.6    27.9          4.4         163.7
+c24        10.0    45.8          1.6          87.6
+c25        84.8    45.6          0.5          21.8
+c26       101.3    45.8          1.2           6.2
+c27       119.5    45.8          1.5           1.0
+c28       137.8    45.6          0.1          13.5
+c29       155.9    45.6          1.0          31.6
+c30       174.2    45.8          0.7          50.1
+c31       192.4    45.6          0.6          68.1
+c32       208.9    45.8          1.3          84.8
+c33       283.6    45.8          2.3         159.5
+c34        10.2    63.6          0.6         105.2
+c35        84.8    63.7          0.1          39.9
+c36       101.3    63.7          1.4          24.1
+c37       119.4    63.7          0.3          12.5
+c38       137.7    63.7          0.6          26.9
+c39       155.9    63.6          0.7          44.9
+c40       174.2    63.6          0.4          63.2
+c41       192.3    63.5          7.2          81.2
+c42       209.2    63.6          0.5          98.2
+c43       283.6    63.6          0.6         172.6
+=======  ======  ======  ===========  ============
+

@@ -867,8 +867,9 @@ stops on a ``dont_touch`` register. The SLVT share is reported over the
 functional cells, without spare and tie cells, beside the share over all
 cells, and both must meet the limit.
 
-The clusters stood as listed below in run 025, with the distance from each
-to the nearest ``clk`` and ``hclk`` register. The ``hclk`` registers lie
+The clusters stood as listed below in run 025, each place the centre of the
+box around its cells, with the distance from each to the nearest ``clk``
+and ``hclk`` register. The ``hclk`` registers lie
 between x = 75 and 127 um beside the south macros, so clusters c04, c16, c26
 and c27 serve both clocks.
 
