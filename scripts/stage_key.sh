@@ -18,10 +18,11 @@ key=${key%% *}
 
 # The file is rewritten only on a change, because make compares its date
 # with the stage's result. It is renamed into place so that an interrupted
-# make leaves either the old key or the new one.
+# make leaves either the old key or the new one, from a file of this process
+# alone, because two makes started together both take every key.
 if [ "$(cat "$key_file" 2> /dev/null)" != "$key" ]; then
     mkdir -p "$(dirname "$key_file")"
-    echo "$key" > "$key_file.partial"
-    mv "$key_file.partial" "$key_file"
+    echo "$key" > "$key_file.partial.$$"
+    mv -f "$key_file.partial.$$" "$key_file"
 fi
 echo "$key"
