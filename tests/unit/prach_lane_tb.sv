@@ -345,8 +345,16 @@ module prach_lane_tb;
     make_data(ACC_WIDTH, 1'b1, 70);
     run_pass(70, 1, 19, -1);
 
+    // A reset inside the load leaves the input registers holding a sample
+    // that is not the last, and the pass after it must still end
+    make_data(ACC_WIDTH, 1'b0, 5);
+    run_pass(5, 0, 18, LOAD_LATENCY + 60);
+    repeat (4) @(posedge unit_clk);
+    make_data(ACC_WIDTH, 1'b1, 71);
+    run_pass(71, 1, 19, -1);
+
     repeat (10) @(posedge clk);
-    if (errors == 0 && passes_checked == RANDOM_PASSES + 2 && longest <= CYCLE_LIMIT) begin
+    if (errors == 0 && passes_checked == RANDOM_PASSES + 3 && longest <= CYCLE_LIMIT) begin
       $display("PASS prach_lane_tb: %0d passes, %0d outputs checked, longest pass %0d cycles",
                passes_checked, outputs_checked, longest);
     end
