@@ -13,12 +13,160 @@ its core clock at 1105.92 MHz. Release 1.1 is a new layout of the same block,
 built for 1351.68 MHz and signed off at both clocks, so that a sweep of the
 same cycle count takes 18% less time at the faster grade. Release 1.2 changes
 the status rules of the AHB register block as an engineering change on
-release 1.1's routed layout, at both grades.
+release 1.1's routed layout, at both grades. Release 1.3 is a new build with
+release 1.2's behaviour at every port, 12% less power and spare cells for
+later changes in the metal layers.
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Content
+-----------
+
+The release commit is ``554ca93``. Run 026 rebuilt it from a clean
+checkout with an empty build folder: ``make signoff`` built the layout,
+signed it off under ``prach`` and ``prach_fast``, and ran every project
+check at both grades, and ``make release`` applied the release bars of both
+configurations. The final DEF of run 026 equals run 025's byte for byte,
+and every figure below comes from run 025 unless another run is named. The
+changes from release 1.2 are listed below.
+
+=====================  ===========================================================
+Item                   Change from release 1.2
+=====================  ===========================================================
+Function               None at the ports: the port traces of all twelve bench
+                       runs at both periods equal release 1.2's in every
+                       cycle, and VERSION reads 0x0001_0102
+RTL and tests          Release 1.2's patches applied to ``rtl/``, ``tb/`` and
+                       the unit benches, with the register block's unit bench
+                       in ``tests/unit/``. Stage-grain enables in the lanes, a
+                       clock gate for each result FIFO slot, per-antenna
+                       ingest reads, and ingest registers that load only with
+                       new data (runs 024 and 025)
+Layout                 A new build in the fixed outline, with 44 clusters of
+                       spare cells (specification, section 8.4) and SLVT cells
+                       swapped to LVT where the 1351.68 MHz grade's slack
+                       allows
+Sign-off               ``prach.toml`` and ``prach_fast.toml`` with the locked
+                       limits of release 1.3, which fix the power workload
+                       and bound power, run length and cycle counts.
+                       ``prach_fast`` runs the whole bench at 739.8 ps.
+                       ``prach_eco`` and ``prach_fast_eco`` leave
+Checks                 The port-trace comparison with release 1.2 and its test
+                       on a deliberate bug, the power breakdown, and the SLVT
+                       share over functional cells beside all cells
+Views                  Built from the new layout (``make views``)
+Review                 Findings P1 to P7 of the plan and R13-1 to R13-4 of the
+                       changes
+Runs                   Records 024 to 026
+=====================  ===========================================================
+
+Release 1.2 is rebuilt from its release commit ``5b1cbdc``, which builds
+release 1.1's layout and the change on it.
+
+1.2 Verdict
+-----------
+
+The verdicts of run 026 are listed below. The clean checkout stood in a
+folder without the locked limits beside it, so the sign-off command found
+no lock to compare and marked the lock check not applicable. The lock check
+was then run on the same checkout with the locked limits beside it, and
+passed under both configurations.
+
+=====================================  ================================================
+Part                                   Verdict
+=====================================  ================================================
+Sign-off command, ``prach``            SIGNOFF PASS, 28 checks passed, lock read apart
+                                       (see below), 5 not applicable (frozen, antenna,
+                                       rebuilt, levels, faults)
+Sign-off command, ``prach_fast``       SIGNOFF PASS, the same
+Release bars                           SIGNOFF PASS under each configuration
+Port traces against release 1.2        pass, 24 runs, 4,104,858 edges; the deliberate
+                                       bug fails as it should
+Power breakdown                        both runs read, classes add to the totals
+Reset X check, RTL and netlist         pass, with ``res_tready`` high and low
+Scan shift simulation                  pass, 16 chains, no spare flop in a chain
+Stall and broadcast paths              pass at each grade
+SLVT share                             pass, 20.7% of all cells, 21.1% of functional
+                                       cells
+Floorplan and scan targets             pass, 54.3% routed
+Equivalence, final netlist to RTL      EQUIVALENT
+View read-back at SS and FF            pass at each grade
+Worst paths, mode ``func``             pass at each grade
+=====================================  ================================================
+
+1.3 Figures
+-----------
+
+The figures of release 1.3 are compared with release 1.2's below.
+
+===========================  ======================  =====================  ====================
+Figure                       Release 1.2             Release 1.3,           Release 1.3,
+                                                     1105.92 MHz            1351.68 MHz
+===========================  ======================  =====================  ====================
+Setup at SS                  +177.6 ps, +13.2 ps     +178.6 ps, TNS 0       +14.2 ps, TNS 0
+Hold at FF                   +7.1 ps                 +7.8 ps, TNS 0         +7.8 ps, TNS 0
+Power at TT on the workload  50.90, 58.81 mW (est.)  44.81 mW (est.)        51.38 mW (est.)
+Workload run length          26,762, 21,943 ns       26,762 ns              21,943 ns
+Placed cells                 45,278                  46,048                 the same
+Utilization                  53.5%                   54.3%                  54.3%
+SLVT share                   29.9%                   20.7%                  20.7%
+Static drop VDD              1.35%, 1.61% (est.)     1.24% (est.)           1.50% (est.)
+Stall path, slack and slew   +500, +336 ps; 106 ps   +358 ps, 122 ps        +194 ps, 122 ps
+Broadcast path, slack, slew  +556, +392 ps; 119 ps   +587 ps, 176 ps        +422 ps, 176 ps
+16-root sweep                29,087 cycles           29,087 cycles          29,087 cycles
+Coverage, lines, branches    99.4%, 98.8%            99.4%, 99.2%           the same RTL
+Mutants, all and control     27 of 30, 18 of 20      27 of 30, 18 of 20     27 of 30, 18 of 20
+Testbench period             904.2, 739.8 ps         904.2 ps               739.8 ps
+===========================  ======================  =====================  ====================
+
+No timing figure lost more than 5 ps. The stall path lost 142 ps of slack,
+because the result FIFO's new slot gates take the push, which the peak
+search qualifies with its ``run``, so the peak search's ``stall_q`` reaches
+five more gate enables at the south edge. The power by class and each
+change's expected and measured saving are given in run 025, section 3.
+
+1.4 Open items and weaknesses
+-----------------------------
+
+No item of the specification is open at either grade. The weaknesses of
+release 1.2 (section 2.4) still hold, except where they are restated below,
+and release 1.3 adds the following.
+
+- Review finding G2 stays open: an AHB reset alone while a captured start
+  waits for a stall lets a later START run with the earlier START's
+  configuration. The outcome is specified and tested.
+- The whole draw of mutants keeps its three survivors of earlier releases
+  (a second DONE inside one handshake, a memory read gate's test pin held
+  high, and ``core_busy_before`` stuck at 0). The control draw of the new
+  RTL has two survivors, both in the lanes. Mutant 106 gives the lane
+  sequencer's ``count_q`` another reset value, which the load's end
+  overwrites before anything reads it, so it cannot change an output.
+  Mutant 107 inverts the enable of ``partial_last_q``. A pass then ends
+  only if the held ``last`` flag was 1, which it is after any complete
+  pass. It fails the first pass after power-up or after a reset inside a
+  load, which the sign-off's two-state draw with random start values did
+  not meet. The lane unit bench catches it, since release 1.3 with a reset
+  inside the load and a pass after it, but the sign-off counts only the
+  top-level bench, which is locked.
+- The clock gates tripled (412 to 929), because synthesis gives each
+  enable of each module a gate of its own, about 6.6 registers a gate. A
+  gate shared by a whole stage would save more of their 1.56 mW.
+- The spare cells are known to the scan and share checks by their names
+  ``spare_*``. A metal-only change that uses one must rename it, or the
+  checks must learn to read its inputs (review finding R13-2). No stage for
+  a metal-only change exists yet (review finding P4).
+- The ingest's hold cells, 0.52 mW at 1105.92 MHz, sit on its SRAM input
+  pins, where the macros ask for hold time, and were left.
+- The power and the drop rest on the SRAMs' typical views and the limits'
+  fixed macro power, so they are estimates. Activity comes from a zero-delay
+  simulation, so glitch power is left out.
+
+
+2 Release 1.2
+=============
+
+2.1 Content
 -----------
 
 The release commit is ``5b1cbdc``. Run 023 rebuilt it from a clean checkout
@@ -56,10 +204,12 @@ Review                 Findings E1 to E5 of the plan, G1 to G5 of the patch
 Runs                   Records 022 and 023
 =====================  ===========================================================
 
-Release 1.1 is rebuilt and signed off by the same ``make signoff``, and
-``make release-1.1`` applies its release bars.
+At commit ``5b1cbdc``, release 1.1 is rebuilt and signed off by the same
+``make signoff``, and ``make release-1.1`` applies its release bars. The
+patches, configurations and targets that this section names are those of
+that commit, and release 1.3 folded them into ``rtl/`` and ``tb/``.
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 The verdicts of run 023 are listed below. ``make signoff`` ran every part on
@@ -85,12 +235,12 @@ View read-back at SS and FF            pass at each grade on both layouts
 Worst paths, mode ``func``             pass at each grade on both layouts
 =====================================  ================================================
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of release 1.2 are compared with release 1.1's below. Only the
 slack and the cells of the change differ, and every other figure of
-section 2.3 holds for both.
+section 3.3 holds for both.
 
 ===========================  =====================  =====================  ====================
 Figure                       Release 1.1            Release 1.2,           Release 1.2,
@@ -120,11 +270,11 @@ the new flop ``done_seen`` through the START acceptance, four gates deep,
 where in release 1.1 it ended at a clock gate's enable. Their budget is
 1.8 ns of the 4 ns ``hclk`` period.
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.1 (section 2.5) still hold, except where they are restated below,
+release 1.1 (section 3.5) still hold, except where they are restated below,
 and release 1.2 adds the following.
 
 - An AHB reset alone while a captured start waits for a stall lets a later
@@ -156,14 +306,14 @@ and release 1.2 adds the following.
 - The frozen table lists the removed gates and added flops by name. A
   change of the patch that moves the plan needs the table and the goals
   written again from the new plan.
-- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 3.5), is
+- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 4.5), is
   removed by this release.
 
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Content
+3.1 Content
 -----------
 
 The release commit is ``3f1a1a0``, and the commits after it change only
@@ -196,7 +346,7 @@ Runs                   Records 016 to 021
 Release 1.0's RTL and flow are rebuilt from commit ``33124bc`` (``git
 checkout 33124bc``, then ``make signoff``).
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 The verdicts of run 021 are listed below. ``make signoff`` ran every part.
@@ -221,7 +371,7 @@ View read-back at SS and FF        pass at each grade, 299 ports timed through
 Worst paths, mode ``func``         pass at each grade
 =================================  ================================================
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The targets of the specification are compared with run 021 below, at each
@@ -254,7 +404,7 @@ Cells                        about 50,000          40,030 synthesized,    the sa
 The layout carries 2,012 hold cells and 498 other delay cells (5.5% of all
 cells), against 4,971 and 1,017 (12.8%) in release 1.0.
 
-2.4 Attempts at the faster grade
+3.4 Attempts at the faster grade
 --------------------------------
 
 The faster grade was closed in three steps, each recorded in ``runs/``. The
@@ -267,11 +417,11 @@ closed those with 13.3 ps in hand at 53.5% (run 019). Restructured
 multipliers, sums and dividers were written and left out, because no
 failing path asked for them (run 019, section 3).
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.0 (section 3.5) still hold, except where they are restated below,
+release 1.0 (section 4.5) still hold, except where they are restated below,
 and release 1.1 adds the following.
 
 - The whole draw of mutants keeps the three survivors of release 1.0 (27 of
@@ -307,10 +457,10 @@ and release 1.1 adds the following.
   count, the floorplan check and the equivalence proof run once, because
   both grades share the layout and the netlist.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.0 is the ``prach`` hard macro on ASAP7: the PRACH preamble
@@ -347,7 +497,7 @@ Sign-off               ``signoff/``, the sign-off command's configuration and th
 Runs                   ``runs/``, run table and records 001 to 015
 =====================  ===========================================================
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 The verdicts of run 015 are listed below. ``make signoff`` ran every part,
@@ -374,7 +524,7 @@ Worst paths, mode ``func``         pass
 Run 015 gave the same final DEF, byte for byte, as the closure run 014, and
 the same figures.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The targets of the specification are compared with run 015 below. Figures
@@ -408,7 +558,7 @@ Cells                                  about 50,000 (estimate)     36,819 synthe
                                                                    46,676 placed
 =====================================  ==========================  ============================
 
-3.4 Views
+4.4 Views
 ---------
 
 The hand-off views are built by ``make views`` into ``build/views``. Their
@@ -436,7 +586,7 @@ The models were read back under a small parent at SS and at FF in run
 6 to 26 ps worse through the models, which cannot credit the clock path
 shared inside the block (integration notes, section 7.2).
 
-3.5 Open items and weaknesses
+4.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open. The weaknesses below are known and
@@ -478,7 +628,7 @@ stay as they are in this release.
 - The design holds about 20% fewer cells than the plan's estimate, and was
   neither padded nor cut.
 
-4 Next steps
+5 Next steps
 ============
 
 The next work would rerun the sign-off with the production SRAMs' views at

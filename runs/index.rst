@@ -48,4 +48,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 023  023_release_1_2             whole sign-off run  +13.2           0      +7.1           0         0    11,114 um2 (53.5%)
 024  024_power_breakdown         power of run 023    +13.2           0      +7.1           0         0    11,114 um2 (53.5%)
 025  025_power_build             whole sign-off run  +14.2           0      +7.8           0         0    11,277 um2 (54.3%)
+026  026_release_1_3             whole sign-off run  +14.2           0      +7.8           0         0    11,277 um2 (54.3%)
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
