@@ -78,12 +78,15 @@ compares the port traces of release 1.2's RTL and the current RTL over every
 bench run at both periods.
 
 Nothing is open against the specification at either grade. Known weaknesses,
-listed with their reasons in `doc/release.rst`, sections 1.4, 2.5, 3.5 and
+listed with their reasons in `doc/release.rst`, sections 1.4, 2.4, 3.5 and
 4.5: an AHB reset alone while a captured start waits for a stall lets the
 next START run with the earlier configuration (review finding G2, open and
 specified); three mutants of the whole draw survive, one of which shows only
-when BUSY and CORE_RESET cross a cycle apart, and the result FIFO's control
-survivor cannot be shown at the ports (unit benches catch both); the faster
+when BUSY and CORE_RESET cross a cycle apart (the register block's unit
+bench catches it), and of the two survivors of the control draw, both in
+the lanes, one cannot change an output and the other fails only a first
+pass after power-up or after a reset inside a load (the lane's unit bench
+catches it); the faster
 grade holds with 14.2 ps of setup slack and 7.8 ps of hold slack; the spare
 cells are known to the scan and share checks by their names; the SRAMs are
 placeholder memories with typical-only views, so power, drop and SRAM
