@@ -754,7 +754,9 @@ Run 014 fills the same outline to 54.0%, with 6,885 um2 of cells, 118 um2 of
 taps and 4,213 um2 of macros. The layout of release 1.1, built for the
 1351.68 MHz grade, fills it to 53.5% (run 021), with 6,781 um2 of cells. It
 needs less area than release 1.0 because hold repair adds 2,510 delay cells
-where release 1.0 had 5,988 (run 018).
+where release 1.0 had 5,988 (run 018). Release 1.3 fills the outline to 54.3% (run 025),
+with 6,946 um2 of cells, the spare cells and the added clock gates
+included.
 
 The floorplan stage never moves the outline. It estimates the routed
 utilization from the synthesized netlist, with every flop counted as its
