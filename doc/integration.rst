@@ -382,8 +382,8 @@ specification, section 11) by an engineering change on release 1.1's routed
 layout, and nothing changes for the parent at the pins. The outline, the
 ports, the pin shapes and their order, the clock tree and the grid above M7
 are those of release 1.1, which the sign-off command's frozen check compared
-with release 1.1's final DEF (run 022). ``make views-eco`` writes the views
-of the changed layout into ``build/eco/views``, with the same files and
+with release 1.1's final DEF (run 022). At commit ``5b1cbdc``, ``make
+views-eco`` writes the views of the changed layout into ``build/eco/views``, with the same files and
 rules as section 7.1, and ``make signoff`` builds them. Their logic
 netlist holds 45,287 cells and SRAMs, 13 more than release 1.1's. The clock
 arrivals of section 7.2 and the conditions of section 7.3 hold unchanged.
