@@ -20,9 +20,8 @@ Software writes the configuration and then START, which arms the block for
 one occasion. The block accumulates that occasion, sweeps the configured
 roots, streams the detections and sets DONE once the last beat has been
 accepted. The algorithm and its arithmetic are given in the Murchison-PRACH
-specification. This document describes releases 1.2 and 1.3, whose ports
-and registers behave the same in every cycle, and section 11 lists how
-release 1.1 differs. The rules of the AMBA 4
+specification. This document describes release 1.4, and section 11 lists
+how releases 1.1 to 1.3 differ. The rules of the AMBA 4
 AXI4-Stream Protocol Specification and of the AMBA 3 AHB-Lite Protocol
 Specification apply wherever this document does not depart from them.
 
@@ -402,8 +401,9 @@ cleared by writing 1, and writing 0 leaves them unchanged.
      - 15:8
      - REVISION
      - RO
-     - 1
-     - Revision of the interface, 1 from release 1.2.
+     - 2
+     - Revision of the interface, 1 in releases 1.2 and 1.3 and 2 from
+       release 1.4.
    * -
      -
      - 7:0
@@ -572,7 +572,7 @@ cleared by writing 1, and writing 0 leaves them unchanged.
      - 0
      - Result beats of the last sweep.
 
-ID reads as the ASCII characters "PRAC", and VERSION reads 0x0001_0102. The
+ID reads as the ASCII characters "PRAC", and VERSION reads 0x0001_0202. The
 fields marked "core" follow the core domain through a synchronizer. During a
 core reset BUSY and ARMED read 0, and CORE_RESET reads 1 until the release
 has crossed to ``hclk``. Configuration fields store any value written, and
@@ -620,14 +620,27 @@ the fall of BUSY alone does not refuse it. It is still refused if CORE_RESET
 reads 1 or a start is in flight.
 
 The core captures the held configuration at the synchronized request, but
-only while its sequencer is idle, and then waits 4 ``clk`` cycles. A request
-that reaches the core while the sequencer is busy waits in the crossing until
-the sweep has ended. The checks of step 2 keep this from occurring. If the
-synchronized AHB in-reset flag appears in the 4-cycle window, the capture is
-discarded. Otherwise the core arms the ingest, BUSY and ARMED rise, and the
-acknowledge ends the flight. The arm waits while the block is stalled. One
-START arms one occasion only, and the repetition count and the sweep both use
-that START's configuration.
+only while its sequencer is idle and the synchronized AHB in-reset flag is 0,
+and then waits 4 ``clk`` cycles. A request that reaches the core while the
+sequencer is busy waits in the crossing until the sweep has ended. The checks
+of step 2 keep this from occurring. After the 4-cycle window the capture waits
+for its arm, which the sequencer takes at the first ``clk`` edge that a stall
+does not hold (edge ``E`` below). The arm request is withheld in every
+``clk`` cycle in which the synchronized AHB in-reset flag is 1. If the flag is
+1 at any edge from the capture up to and including edge ``E``, the capture is
+discarded and no occasion is armed. Otherwise the core arms the ingest, BUSY
+and ARMED rise, and the acknowledge ends the flight. One START arms one
+occasion only, and the repetition count and the sweep both use that START's
+configuration.
+
+The flag follows ``hresetn`` through the AHB reset synchronizer, which asserts
+at once, and a two-flop synchronizer on ``clk``. A capture that waits for edge
+``E`` is therefore discarded if ``hresetn`` falls before ``clk`` edge
+``E - 2``, and armed if it falls after that edge. Where the fall meets the
+setup and hold window of edge ``E - 2``, the order is free. A stall from PAUSE
+alone always ends after the flag is seen, because the AHB reset clears PAUSE
+and the cleared bit still has to pass its synchronizer and the stall
+registers, so such a capture is always discarded.
 
 6.3 Status events
 -----------------
@@ -766,8 +779,9 @@ of each reset is listed in the following table.
      - Unaffected. The sweep goes on.
    * - Sweep
      - Abandoned. DONE is not set.
-     - Goes on with its captured configuration. Its DONE is seen if it comes
-       after release.
+     - Goes on with its captured configuration once the sequencer has taken
+       its arm. A capture that still waits for its arm is discarded
+       (section 6.2). DONE is seen if it comes after release.
    * - AHB port
      - Unaffected. A START is refused with START_ERR while CORE_RESET is 1.
      - A transfer to the block waits with ``ahb_hreadyout`` low and
@@ -848,20 +862,29 @@ address or resource. Where the order is free, both outcomes are listed.
        registers keep the sweep's figures.
    * - AHB reset while a start is in flight
      - Order free. Either the core discards the capture and no occasion is
-       armed, or the AHB reset came after the core's 4-cycle window and the
-       occasion is armed with the complete configuration. A torn
+       armed, or the sequencer took the arm before the core saw the AHB reset
+       and the occasion is armed with the complete configuration. A torn
        configuration is never used. BUSY and ARMED show the outcome after
-       release, unless the arm waits for a stall (next row).
+       release.
    * - AHB reset while a captured start waits for a stall to end before its
-       arm (``res_tready`` low, since the AHB reset clears PAUSE)
-     - The core keeps the capture and arms the occasion with that START's
-       configuration when the stall ends. BUSY and ARMED read 0 until then,
-       so a START accepted after the release is taken up by that arm: its
-       flight ends with the earlier capture's acknowledge, and its own
-       configuration is not used. DONE or ABORT then follows it as for any
-       START, and the result beats carry the earlier START's TAG. Software
-       that resets the AHB domain alone lets the stall end, or resets the
-       core as well, before it writes the next START.
+       arm (``res_tready`` low or PAUSE set)
+     - The capture is discarded, and no occasion is armed when the stall
+       ends. BUSY and ARMED read 0 after release. The first START accepted
+       after the release is captured with its own configuration and TAG, and
+       its flight ends on its own acknowledge.
+   * - AHB reset and the end of a stall that holds a captured start's arm
+     - Discarded if ``hresetn`` falls before ``clk`` edge ``E - 2``, where
+       ``E`` is the first edge that the stall does not hold, and armed if it
+       falls after that edge. Order free within the setup and hold window of
+       edge ``E - 2`` (section 6.2).
+   * - AHB reset after the sequencer has taken the arm
+     - The occasion runs to its end with that START's configuration. BUSY
+       reads 1 after release until the sweep ends, and a START written
+       meanwhile is refused with START_ERR.
+   * - START in the first cycle after the AHB reset ends
+     - Handled as in section 6.2. After a discarded capture BUSY reads 0 and
+       the START is accepted. After a taken arm BUSY reads 1 and START_ERR is
+       set.
    * - PAUSE set and ``res_tready`` low together
      - The block stalls while either holds. The units advance again two
        edges after the stall port register loads 0, which needs both
@@ -916,14 +939,39 @@ address or resource. Where the order is free, both outcomes are listed.
    * - Status event while the AHB domain is in reset
      - Lost.
 
-11 Differences from release 1.1
-===============================
+11 Differences from earlier releases
+====================================
 
-Release 1.2 changes only the status rules of the AHB register block. Its
-differences from release 1.1 are listed in the following table. The ports,
-the datapath, the core domain and every cycle figure are unchanged. Release
-1.3 is a new layout with less power and behaves as release 1.2 at every port
-in every cycle, so VERSION reads 0x0001_0102 in both.
+Release 1.4 changes only the core's start capture and VERSION. Its
+differences from release 1.3 are listed in the following table. The ports,
+the datapath, every other register and every cycle figure are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Release 1.3
+     - Release 1.4
+   * - VERSION
+     - 0x0001_0102, REVISION reads 1
+     - 0x0001_0202, REVISION reads 2
+   * - AHB reset alone, seen after the capture window and up to the edge that
+       takes the arm
+     - The capture stays. The occasion is armed with that START's
+       configuration and TAG when the stall ends, and the acknowledge ends the
+       flight of a START accepted after the release.
+     - The capture is discarded and nothing is armed. The next START is
+       captured with its own configuration and TAG.
+   * - Arm request while the synchronized AHB in-reset flag is 1
+     - Made
+     - Withheld
+
+Release 1.3 is a new layout with less power and behaves as release 1.2 at
+every port in every cycle, so VERSION reads 0x0001_0102 in both. Release 1.2
+changes only the status rules of the AHB register block. Its differences from
+release 1.1 are listed in the following table. The ports, the datapath, the
+core domain and every cycle figure are unchanged.
 
 .. list-table::
    :header-rows: 1
