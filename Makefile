@@ -15,6 +15,9 @@ LAYOUT_SDC := constraints/prach_fast_func.sdc
 # Cores of each sign-off run, since the machine is shared
 SIGNOFF_CORES ?= 4
 
+# Patched copies of the sources for release 1.4
+ECO_SRC := $(BUILD_DIR)/eco/src
+
 # The GDS stage takes the stream writer's version into its key, so it is
 # asked before the includes and handed to sub-makes
 KLAYOUT ?= klayout
@@ -64,6 +67,28 @@ early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early_fast
 
 test: check-tables function units trace-compare place check-floorplan equiv early
+
+# ------------------------------------------------------------------------------
+# Release 1.4 sources
+# ------------------------------------------------------------------------------
+
+# The released RTL, bench and unit benches stay as they are. The change is a
+# set of patches and new unit benches applied to copies, which the
+# configurations of release 1.4 and its layout stage read.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TESTS   := $(sort $(wildcard eco/tests/*))
+KEY_eco_src := $(call stage_key,eco_src,,$(ECO_PATCHES) $(ECO_TESTS) $(sort $(wildcard rtl/*.sv tb/*.sv tests/unit/*)))
+
+.PHONY: eco-sources
+$(ECO_SRC)/applied: $(KEY_DIR)/eco_src.key | $(TABLES_PACKAGE)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC)/
+	$(if $(ECO_TESTS),cp $(ECO_TESTS) $(ECO_SRC)/tests/unit/)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_SRC)/applied
 
 # ------------------------------------------------------------------------------
 # GDS and picture
