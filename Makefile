@@ -90,6 +90,9 @@ $(ECO_SRC)/applied: $(KEY_DIR)/eco_src.key | $(TABLES_PACKAGE)
 
 eco-sources: $(ECO_SRC)/applied
 
+# Synthesis of the patched copy, its cone and the change on the routed layout
+include tools/eco.mk
+
 # ------------------------------------------------------------------------------
 # GDS and picture
 # ------------------------------------------------------------------------------

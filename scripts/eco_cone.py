@@ -404,12 +404,26 @@ class Netlist:
         cell = self.cell(instance)
         return cell.sequential or cell.black_box
 
+    def on_tie_net(self, net):
+        source = self.driver.get(net)
+        if source is None or source[0] == "port":
+            return False
+        function = self.cell(self.instances[source[0]]).functions.get(source[1])
+        return function is not None and not function.inputs
+
+    def unused_spare(self, instance):
+        """A cell whose inputs all sit on tie nets and whose outputs drive nothing"""
+        inputs = [net for pin, net in instance.pins.items() if self.direction(instance, pin) == "input"]
+        outputs = [net for pin, net in instance.pins.items() if self.direction(instance, pin) == "output"]
+        return bool(inputs) and all(self.on_tie_net(net) for net in inputs) \
+            and not any(self.loads.get(net) for net in outputs)
+
     def endpoints(self):
         """Function inputs of registers, clock gates and macros, and output ports"""
         found = {}
         for instance in self.instances.values():
             cell = self.cell(instance)
-            if not self.is_leaf_instance(instance):
+            if not self.is_leaf_instance(instance) or self.unused_spare(instance):
                 continue
             for pin, net in instance.pins.items():
                 if self.direction(instance, pin) != "input" or pin in cell.clock_pins:
@@ -837,12 +851,14 @@ class Cone:
         return any(name == prefix or name.startswith(prefix + ".") for prefix in self.scope)
 
     def reaches_scope(self, roots):
-        """Nets whose fan-in holds a cell of the changed instances"""
+        """Nets whose fan-in holds a gate of the changed instances. Registers of
+        those instances are compared at their own inputs, so logic behind them
+        that comes from unchanged RTL needs the simulation alone."""
         netlist = self.new
 
         def visit(net, key, children, function=None):
             if key is not None:
-                return key[0] == "output" and self.in_scope(key[1])
+                return False
             return any(children) or self.in_scope(netlist.driver[net][0])
         return walk(netlist, roots, visit)
 
@@ -874,7 +890,9 @@ class Cone:
                 continue
             old_net = old_endpoints[endpoint]
             same_values = self.new_values[net] == self.old_values[old_net]
-            if not (reaching[net] or (endpoint[0] != "port" and self.in_scope(endpoint[0]))):
+            # Output ports are always compared, since synthesis moves the last
+            # gates of a port's logic to the top level
+            if not (reaching[net] or endpoint[0] == "port" or self.in_scope(endpoint[0])):
                 # Logic outside the changed instances comes from unchanged RTL
                 if not same_values:
                     raise EcoError(f"{'/'.join(endpoint)} lies outside the changed instances, but its function differs")
@@ -1256,14 +1274,35 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--old", required=True, help="final netlist of the released layout")
     parser.add_argument("--liberty", action="append", required=True, help="cell library, once a file")
-    parser.add_argument("--edits", required=True, help="Tcl edits to write")
-    parser.add_argument("--plan", required=True, help="plan to write")
+    parser.add_argument("--edits", help="Tcl edits to write")
+    parser.add_argument("--plan", help="plan to write")
     parser.add_argument("--scope", action="append", required=True,
                         help="instance whose module the change patches, once an instance")
     parser.add_argument("--skip-port", action="append", default=[], help="output port left out of the comparison")
     parser.add_argument("--budget", type=int, default=200000, help="conflicts allowed to one proof")
+    parser.add_argument("--verify", action="store_true",
+                        help="prove that the old netlist, already changed, equals the new one at every endpoint")
     arguments = parser.parse_args()
 
+    if arguments.verify:
+        try:
+            cells = read_liberty(arguments.liberty)
+            old = Netlist(arguments.old, cells)
+            new = Netlist(arguments.new, cells)
+            cone = Cone(old, new, arguments.scope, set(arguments.skip_port), arguments.budget)
+            cone.compare()
+        except (EcoError, OSError) as error:
+            sys.exit(f"ECO VERIFY FAIL: {error}")
+        differing = cone.changed + cone.added
+        if differing or cone.miter.undecided:
+            names = ", ".join("/".join(point) for point in differing[:8])
+            sys.exit(f"ECO VERIFY FAIL: {len(differing)} endpoints differ ({names}), {cone.miter.undecided} proofs undecided")
+        print(f"ECO VERIFY PASS: {cone.checked} endpoints of the changed instances compared, {cone.proved} proved "
+              f"by the solver, the rest equal in structure, and every other endpoint equal over {PATTERNS} patterns")
+        return
+
+    if not (arguments.edits and arguments.plan):
+        parser.error("--edits and --plan are needed without --verify")
     try:
         cells = read_liberty(arguments.liberty)
         old = Netlist(arguments.old, cells)
