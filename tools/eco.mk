@@ -1,0 +1,90 @@
+# ==============================================================================
+# eco.mk : release 1.4 metal-only change on the routed prach
+# ==============================================================================
+
+# Included by the Makefile after the release 1.4 sources, whose copy and key
+# it takes. The layout of release 1.3 is rebuilt unchanged from its own
+# stages, and every step here starts from its final database.
+
+ifndef KEY_eco_src
+$(error eco.mk needs the release 1.4 sources of the Makefile, so it is included after them)
+endif
+
+ECO_DIR        := $(BUILD_DIR)/eco
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_NETLIST    := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_FILES  := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-synth
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched copy
+# ------------------------------------------------------------------------------
+
+# The patched copy goes through release 1.3's script and mode file. The key
+# takes the RTL patch and the released RTL alone, so that a change of the
+# test patches leaves the layout change as it is.
+KEY_eco_synth := $(call stage_key,eco_synth,$(GATESYN_VERSION), \
+                     eco/rtl.patch $(filter-out $(TABLES_PACKAGE),$(RTL_FILES)) tools/synth.tcl $(TABLES_GENERATOR) \
+                     $(FUNC_CONSTRAINTS))
+
+$(ECO_NETLIST): $(KEY_DIR)/eco_synth.key | $(ECO_SRC)/applied
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(TOP) $(ECO_SYNTH_DIR) $(LAYOUT_SDC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|FLOW-046|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/units.txt
+
+eco-synth: $(ECO_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Cone of the change
+# ------------------------------------------------------------------------------
+
+# The patched copy's netlist is compared with release 1.3's at the changed
+# instances. Spare cells, whose inputs sit on tie nets, are left out. The
+# plan lists the changed endpoints and the logic that a cell-adding change
+# would copy, from which the spare reconnections are written.
+ECO_SCOPES    := u_ctrl.u_config_cdc u_ctrl.u_sequencer u_ctrl.u_ahb_regs
+ECO_PLAN_DIR  := $(ECO_DIR)/plan
+ECO_PLAN      := $(ECO_PLAN_DIR)/plan.txt
+ECO_CONE_ARGS := $(addprefix --liberty ,$(EQUIV_LIBS)) $(addprefix --scope ,$(ECO_SCOPES)) --skip-port scan_out
+
+.PHONY: eco-cone eco-layout eco-verify eco-gds
+
+$(ECO_PLAN): $(ECO_NETLIST) $(FINAL).v scripts/eco_cone.py
+	mkdir -p $(ECO_PLAN_DIR)
+	$(PYTHON) scripts/eco_cone.py --new $(ECO_NETLIST) --old $(FINAL).v $(ECO_CONE_ARGS) \
+	    --edits $(ECO_PLAN_DIR)/cell_edits.tcl --plan $@
+	sed -n '3,/^$$/p' $@
+
+eco-cone: $(ECO_PLAN)
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+
+ECO_LIST       := eco/reconnect.tcl
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_FINAL_DIR  := $(ECO_DIR)/final
+ECO_FINAL      := $(ECO_FINAL_DIR)/$(TOP)
+
+KEY_eco_layout := $(call stage_key,eco_layout,$(KEY_final) $(LAYPNR_VERSION), \
+                      flow/eco_metal.tcl flow/settings.tcl $(ECO_LIST) $(FUNC_CONSTRAINTS))
+
+ECO_ENV := RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) START_DB=$(abspath $(FINAL).odb) \
+           ECO_LIST=$(abspath $(ECO_LIST)) FINAL_DIR=$(abspath $(ECO_FINAL_DIR))
+
+$(ECO_FINAL).odb: $(KEY_DIR)/eco_layout.key $(FINAL).odb
+	mkdir -p $(ECO_LAYOUT_DIR) $(ECO_FINAL_DIR)
+	$(ECO_ENV) $(LAYPNR) -exit flow/eco_metal.tcl > $(ECO_LAYOUT_DIR)/eco_metal.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT_DIR)/eco_metal.log; exit 1; }
+	grep "^eco:" $(ECO_LAYOUT_DIR)/eco_metal.log
+
+$(ECO_FINAL).def $(ECO_FINAL).v: $(ECO_FINAL).odb ;
+
+eco-layout: $(ECO_FINAL).odb
+
+# The changed netlist must equal the patched copy's at every endpoint
+eco-verify: $(ECO_FINAL).v $(ECO_NETLIST)
+	$(PYTHON) scripts/eco_cone.py --verify --new $(ECO_NETLIST) --old $(ECO_FINAL).v $(ECO_CONE_ARGS)
