@@ -199,6 +199,68 @@ foreach bterm [$block getBTerms] {
 expect [expr {[llength $misplaced] == 0}] "every port on its side: [lrange $misplaced 0 5]"
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+proc is_tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# A spare is unused while every input sits on a tie net and its output
+# drives nothing, and used once no input is tied and its output drives a
+# load. Its name cannot tell, because a metal-only change keeps it.
+set spare_states {}
+set spare_ties 0
+set faulty_spares {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        incr spare_ties
+        continue
+    }
+    set inputs 0
+    set tied 0
+    set floating 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+            if {$net eq "NULL"} {
+                incr floating
+            } elseif {[is_tie_net $net]} {
+                incr tied
+            }
+        } elseif {$net ne "NULL"} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} { incr loads }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+            }
+        }
+    }
+    if {$inputs > 0 && $tied == $inputs && $loads == 0} {
+        dict set spare_states $name unused
+    } elseif {$tied == 0 && $floating == 0 && $loads > 0} {
+        dict set spare_states $name used
+    } else {
+        dict set spare_states $name faulty
+        lappend faulty_spares "$name ($tied of $inputs inputs tied, $floating open, $loads output loads)"
+    }
+}
+set used_spares   [llength [dict keys [dict filter $spare_states value used]]]
+set unused_spares [llength [dict keys [dict filter $spare_states value unused]]]
+expect [expr {[llength $faulty_spares] == 0}] \
+    "spare cells $used_spares used, $unused_spares unused, $spare_ties tie cells, [llength $faulty_spares] neither: [join [lrange $faulty_spares 0 5]]"
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -256,11 +318,13 @@ proc clock_port {iterm} {
     [lindex [$net getBTerms] 0] getName
 }
 
-# Spare flops have their inputs tied and belong to no chain
+# Unused spare flops belong to no chain, and used ones are scan flops like
+# any other
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} continue
-    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+    set name [$inst getName]
+    if {[dict exists $spare_states $name] && [dict get $spare_states $name] ne "used"} continue
+    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops $name 0 }
 }
 set wrong_enable 0
 dict for {name seen} $scan_flops {
@@ -271,8 +335,10 @@ expect [expr {$wrong_enable == 0}] "every scan flop shifts on scan_en ($wrong_en
 set chains 0
 for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set domain [expr {$chain == 15 ? "hclk" : "clk"}]
     set length 0
     set clocks {}
+    set foreign ""
     set ended 0
     while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
         set next ""
@@ -281,26 +347,34 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
         if {$next eq ""} break
         dict incr scan_flops [$next getName]
-        dict set clocks [clock_port [$next findITerm CLK]] 1
+        set clock [clock_port [$next findITerm CLK]]
+        dict set clocks $clock 1
+        if {$clock ne $domain && $foreign eq ""} { set foreign [$next getName] }
         incr length
         set net [[$next findITerm QN] getNet]
         if {[reaches_port $net "scan_out\[$chain\]"]} { set ended 1; break }
     }
-    set domain [expr {$chain == 15 ? "hclk" : "clk"}]
     set good [expr {$ended && $length > 0 && [dict keys $clocks] eq $domain}]
-    expect $good "chain $chain: $length flops on [dict keys $clocks] from scan_in\[$chain\] to scan_out\[$chain\]"
+    expect $good "chain $chain: $length flops on [dict keys $clocks] from scan_in\[$chain\] to scan_out\[$chain\][expr {$foreign ne "" ? ", $foreign not on $domain" : ""}]"
     incr chains $good
 }
 set loose 0
 set repeated 0
 set spares 0
+set strays {}
 dict for {name count} $scan_flops {
-    if {$count == 0} { incr loose }
+    if {$count == 0} {
+        incr loose
+        lappend strays $name
+    }
     if {$count > 1} { incr repeated }
-    if {[string match spare_* $name]} { incr spares }
+    if {[dict exists $spare_states $name] && [dict get $spare_states $name] ne "used"} {
+        incr spares
+        lappend strays $name
+    }
 }
 expect [expr {$chains == 16 && $loose == 0 && $repeated == 0 && $spares == 0}] \
-    "16 chains hold every scan flop once ($loose left out, $repeated repeated, $spares spare flops taken)"
+    "16 chains hold every scan flop once ($loose left out, $repeated repeated, $spares unused spare flops taken)[expr {[llength $strays] ? ": [lrange $strays 0 5]" : ""}]"
 
 # ------------------------------------------------------------------------------
 # Routing layers
