@@ -108,3 +108,29 @@ check-floorplan-final: $(FLOORPLAN_DEF)
 	$(LAYOUT_ENV) CHECK_DEF=$(abspath $(FLOORPLAN_DEF)) CHECK_ROUTED=1 $(LAYPNR) -exit scripts/check_floorplan.tcl \
 	    > $(CHECKS_DIR)/floorplan/routed.log 2>&1; \
 	    $(call checked,$(CHECKS_DIR)/floorplan/routed.log,^FLOORPLAN PASS,^(pass|FAIL) |^[0-9]+ checks|^FLOORPLAN|ERROR)
+
+# ------------------------------------------------------------------------------
+# Spare checks on copies with used and misused spares
+# ------------------------------------------------------------------------------
+
+# Each copy goes through the scan trace, the share and the floorplan check,
+# and the script then holds every outcome to the one that its copy expects.
+# A status file keeps each exit status, so that every run is judged.
+SPARES_DIR    := $(CHECKS_DIR)/spares
+SPARE_DEF     ?= $(FINAL).def
+SPARE_NETLIST ?= $(FINAL).v
+SPARE_CASES   := tied_gate_load flop_data unchained_flop hclk_chain_flop used_gate
+
+.PHONY: spare-checks-selftest
+
+spare-checks-selftest: $(SPARE_DEF) $(SPARE_NETLIST)
+	rm -rf $(SPARES_DIR)
+	$(PYTHON) tests/spares/spare_copies.py --out $(SPARES_DIR) write --def $(SPARE_DEF) --netlist $(SPARE_NETLIST)
+	for case in $(SPARE_CASES); do \
+	    folder=$(abspath $(SPARES_DIR))/$$case; \
+	    $(PYTHON) scripts/scan_chains.py $$folder/prach.v > $$folder/scan.log 2>&1; echo $$? > $$folder/scan.status; \
+	    $(PYTHON) scripts/vt_share.py $$folder/prach.def > $$folder/vt.log 2>&1; echo $$? > $$folder/vt.status; \
+	    $(LAYOUT_ENV) CHECK_DEF=$$folder/prach.def CHECK_ROUTED=1 $(LAYPNR) -exit scripts/check_floorplan.tcl \
+	        > $$folder/floorplan.log 2>&1; echo $$? > $$folder/floorplan.status; \
+	done
+	$(PYTHON) tests/spares/spare_copies.py --out $(SPARES_DIR) judge
