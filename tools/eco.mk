@@ -88,3 +88,39 @@ eco-layout: $(ECO_FINAL).odb
 # The changed netlist must equal the patched copy's at every endpoint
 eco-verify: $(ECO_FINAL).v $(ECO_NETLIST)
 	$(PYTHON) scripts/eco_cone.py --verify --new $(ECO_NETLIST) --old $(ECO_FINAL).v $(ECO_CONE_ARGS)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+KEY_eco_gds := $(call stage_key,eco_gds,$(KEY_eco_layout) $(KLAYOUT_VERSION),)
+
+$(ECO_FINAL).gds: $(KEY_DIR)/eco_gds.key $(ECO_FINAL).def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(ECO_FINAL_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO_FINAL_DIR)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(abspath $(ECO_FINAL).def) \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@) \
+	    -rd tech_file=$(abspath $(ECO_FINAL_DIR))/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(ECO_FINAL_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
+
+eco-gds: $(ECO_FINAL).gds
+
+# ------------------------------------------------------------------------------
+# Equivalence of the changed netlist with the patched RTL
+# ------------------------------------------------------------------------------
+
+# As equiv-final, with the patched copy as reference and the hints of its
+# own synthesis
+ECO_EQUIV_DIR := $(BUILD_DIR)/equiv_eco
+
+.PHONY: equiv-eco
+equiv-eco: $(ECO_FINAL).v tools/eqcheck.yaml $(ECO_NETLIST)
+	rm -rf $(ECO_EQUIV_DIR)/inputs
+	mkdir -p $(ECO_EQUIV_DIR)/inputs
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    -o $(ECO_EQUIV_DIR)/inputs/reference.v --findings $(ECO_EQUIV_DIR)/findings.txt $(ECO_RTL_FILES) \
+	    > $(ECO_EQUIV_DIR)/reference.log 2>&1
+	cp -r $(ECO_SYNTH_DIR)/hints $(ECO_EQUIV_DIR)/inputs/hints
+	sed $(NO_SCAN_OUT) $(ECO_FINAL).v > $(ECO_EQUIV_DIR)/inputs/netlist.v
+	sed $(EQUIV_FILL) -e 's|@NETLIST@|inputs/netlist.v|' tools/eqcheck.yaml > $(ECO_EQUIV_DIR)/job.yaml
+	cd -P $(ECO_EQUIV_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; grep "Verdict" equiv.log; exit $$status
