@@ -6,8 +6,10 @@ SHELL      := /bin/bash
 PYTHON     ?= python3
 BUILD_DIR  ?= build
 SIGNOFF    ?= signoff
-CONFIG      := signoff/prach.toml
-FAST_CONFIG := signoff/prach_fast.toml
+CONFIG          := signoff/prach.toml
+FAST_CONFIG     := signoff/prach_fast.toml
+ECO_CONFIG      := signoff/prach_eco.toml
+ECO_FAST_CONFIG := signoff/prach_fast_eco.toml
 
 # The one layout is built for the 1351.68 MHz grade
 LAYOUT_SDC := constraints/prach_fast_func.sdc
@@ -56,17 +58,20 @@ check-tables:
 # ------------------------------------------------------------------------------
 
 # Lock, design rules, the bench, its coverage and its mutants on the RTL,
-# then lock, design rules and the bench at the fast grade's period
-function: | $(TABLES_PACKAGE)
+# then lock, design rules and the bench at the fast grade's period, and the
+# same three under both configurations of release 1.4 on the patched copies
+function: eco-sources | $(TABLES_PACKAGE)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_fast
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_eco
+	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_fast_eco
 
 # Constraints and taps on the placed design, at each grade
 early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early_fast
 
-test: check-tables function units trace-compare place check-floorplan equiv early
+test: check-tables function units eco-units capture-cases trace-compare trace-compare-eco place check-floorplan equiv early
 
 # ------------------------------------------------------------------------------
 # Release 1.4 sources
@@ -119,40 +124,71 @@ $(FINAL).gds: $(KEY_DIR)/gds.key $(FINAL).def
 
 gds: $(FINAL).gds
 
-# Pictures of the layout for the README, about 1,000 pixels wide, and of
-# its spare cells
-picture: $(FINAL).def
+# Pictures of release 1.4's layout for the README, about 1,000 pixels wide,
+# of every spare cell, and of the spares that the change uses
+USED_SPARES := $(shell awk '$$1 == "use_spare" { print $$2 }' $(ECO_LIST))
+
+picture: $(ECO_FINAL).def
 	DEF_FILE=$(abspath $<) PNG_FILE=runs/layout.png ROUTED_PNG_FILE=runs/layout_routed.png MICRONS_PER_PIXEL=0.3 \
 	    CHANGE_PNG_FILE=runs/layout_spares.png CHANGE_CELLS="spare_*" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	    openroad -exit -no_init scripts/layout_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
+	DEF_FILE=$(abspath $<) PNG_FILE=$(abspath $(ECO_FINAL_DIR))/layout.png ROUTED_PNG_FILE=$(abspath $(ECO_FINAL_DIR))/layout_routed.png \
+	    MICRONS_PER_PIXEL=0.3 CHANGE_PNG_FILE=runs/layout_change.png CHANGE_CELLS="$(USED_SPARES)" QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/layout_picture.tcl > $(ECO_FINAL_DIR)/picture_change.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/picture_change.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole run, from synthesis to GDS, then the sign-off command under both
-# configurations and each project check on the final layout. Checks that
-# time the layout run at each grade, the others once, since both grades
-# share the layout. Every part runs even when another has failed, and the
+# The whole run, from synthesis to release 1.3's GDS and then release 1.4's
+# metal-only change, the sign-off command under the four configurations side
+# by side, and each project check on both final layouts. Checks that time
+# the layout run at each grade, the others once a layout, since both grades
+# share each layout. Every part runs even when another has failed, and the
 # target fails with the names of those that did.
-SIGNOFF_PARTS := signoff-runs power-breakdown trace-compare trace-compare-selftest xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast \
-                 vt-share check-floorplan-final equiv-final readback worst-paths worst-paths-fast
+SIGNOFF_PARTS := power-breakdown trace-compare trace-compare-selftest xcheck-rtl xcheck-netlist scan-chains \
+                 stall-broadcast stall-broadcast-fast vt-share check-floorplan-final equiv-final readback \
+                 worst-paths worst-paths-fast
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
-signoff: $(FINAL).gds views
+# Release 1.4: the changed layout, with folders of its own. Its views are
+# the hand-off views.
+ECO_VIEWS_DIR     := $(ECO_DIR)/views
+ECO_VIEW_VARS     := VIEW_FINAL_DIR=$(ECO_FINAL_DIR) VIEW_FINAL_KEY=$(KEY_eco_layout) VIEW_KEY_TAG=eco_ \
+                     VIEWS_DIR=$(ECO_VIEWS_DIR) READBACK_DIR=$(ECO_DIR)/readback
+ECO_SIGNOFF_PARTS := power-breakdown eco-verify eco-units capture-cases trace-compare-eco trace-compare-eco-selftest \
+                     xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast vt-share \
+                     check-floorplan-final spare-checks-selftest equiv-eco readback worst-paths worst-paths-fast
+ECO_INPUTS        := XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_FINAL).v SCAN_NETLIST=$(ECO_FINAL).v \
+                     TIMING_DEF=$(ECO_FINAL).def TIMING_SPEF=$(ECO_VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(ECO_FINAL).def \
+                     FLOORPLAN_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks PATHS_DEF=$(ECO_FINAL).def \
+                     PATHS_DIR=$(ECO_DIR)/checks/paths PATHS_SPEF=$(BUILD_DIR)/signoff/$(TOP)_eco/parasitics \
+                     POWER_RUNS="$(TOP)_eco $(TOP)_fast_eco" POWER_NETLIST=$(ECO_FINAL).v POWER_DIR=$(ECO_DIR)/checks/power \
+                     SPARE_DEF=$(ECO_FINAL).def SPARE_NETLIST=$(ECO_FINAL).v $(ECO_VIEW_VARS)
+
+signoff: $(FINAL).gds views $(ECO_FINAL).gds views-eco
 	failed=; \
+	$(MAKE) --no-print-directory signoff-runs || failed="$$failed signoff-runs"; \
 	for part in $(SIGNOFF_PARTS); do \
 	    $(MAKE) --no-print-directory $$part $(FINAL_INPUTS) || failed="$$failed $$part"; \
+	done; \
+	for part in $(ECO_SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory $$part $(ECO_INPUTS) || failed="$$failed eco:$$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# Both configurations side by side, each with its own cores, or one after
-# the other when both write the record file
-.PHONY: signoff-runs signoff-run-fast release-fast
-signoff-runs: $(FINAL).gds
-	$(MAKE) --no-print-directory -k -j $(if $(SIGNOFF_RECORD),1,2) --output-sync=target signoff-run signoff-run-fast
+.PHONY: views-eco
+views-eco: $(ECO_FINAL).gds
+	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+# The four configurations side by side, each with its own cores, or one
+# after the other when they write the record file
+.PHONY: signoff-runs signoff-run signoff-run-fast signoff-run-eco signoff-run-fast-eco
+signoff-runs: $(FINAL).gds $(ECO_FINAL).gds
+	$(MAKE) --no-print-directory -k -j $(if $(SIGNOFF_RECORD),1,4) --output-sync=target \
+	    signoff-run signoff-run-fast signoff-run-eco signoff-run-fast-eco
 
 # SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv,
 # after a change that moves them
@@ -164,11 +200,17 @@ signoff-run: $(FINAL).gds
 signoff-run-fast: $(FINAL).gds
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_fast
 
-# The release bars of both configurations on the layout, after a whole
-# sign-off run
-.PHONY: release-base release-fast
-release: $(FINAL).gds
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target release-base release-fast
+signoff-run-eco: $(ECO_FINAL).gds
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_eco
+
+signoff-run-fast-eco: $(ECO_FINAL).gds
+	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_fast_eco
+
+# The release bars of the four configurations on their layouts, after a
+# whole sign-off run
+.PHONY: release-base release-fast release-eco release-fast-eco
+release: $(FINAL).gds $(ECO_FINAL).gds
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target release-base release-fast release-eco release-fast-eco
 
 release-base: $(FINAL).gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release
@@ -176,15 +218,23 @@ release-base: $(FINAL).gds
 release-fast: $(FINAL).gds
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release_fast
 
+release-eco: $(ECO_FINAL).gds
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) --release --out $(BUILD_DIR)/signoff/release_eco
+
+release-fast-eco: $(ECO_FINAL).gds
+	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) --release --out $(BUILD_DIR)/signoff/release_fast_eco
+
 # Power of each grade's sign-off run by class and unit, from its instance
 # table, activity and the final netlist
-POWER_DIR := $(BUILD_DIR)/checks/power
+POWER_DIR     ?= $(BUILD_DIR)/checks/power
+POWER_RUNS    ?= $(TOP) $(TOP)_fast
+POWER_NETLIST ?= $(FINAL).v
 
 .PHONY: power-breakdown
-power-breakdown: $(FINAL).v
+power-breakdown: $(POWER_NETLIST)
 	mkdir -p $(POWER_DIR)
-	status=0; for run in $(TOP) $(TOP)_fast; do \
-	    $(PYTHON) scripts/power_breakdown.py --run $(BUILD_DIR)/signoff/$$run --netlist $(FINAL).v --label $$run \
+	status=0; for run in $(POWER_RUNS); do \
+	    $(PYTHON) scripts/power_breakdown.py --run $(BUILD_DIR)/signoff/$$run --netlist $(POWER_NETLIST) --label $$run \
 	        --json $(POWER_DIR)/$$run.json > $(POWER_DIR)/$$run.txt || status=1; \
 	    cat $(POWER_DIR)/$$run.txt; \
 	done; exit $$status

@@ -54,3 +54,11 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# The reconnection list touches 24 nets: 11 new outputs of spare cells, 10
+# functional nets that gain or lose a pin, and the tie nets of clusters 26,
+# 27 and 37. The trial run counted the same 24, since the router shifted no
+# untouched wire.
+[[goal]]
+figure = "nets_rerouted"
+max    = 24
