@@ -107,6 +107,19 @@ proc with_touch {objects script} {
     foreach object $objects state $locked { $object setDoNotTouch $state }
 }
 
+# A net that a reconnection joins must already have a driver, a cell output
+# or an input port, so that no pin is left open
+proc driven_net {name} {
+    set net [find_net $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $net }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $net }
+    }
+    error "eco: net $name has no driver"
+}
+
 proc tie_net {net} {
     if {$net eq "NULL"} { return 0 }
     foreach iterm [$net getITerms] {
@@ -120,6 +133,10 @@ proc tie_net {net} {
 proc use_spare {name inputs output_pin output_name} {
     set inst [find_instance $name]
     if {![string match spare_* $name]} { error "eco: $name is no spare cell" }
+
+    # A used flop belongs in a scan chain of its own clock, which this stage
+    # does not make, so a change that needs one is refused here
+    if {[[$inst getMaster] isSequential]} { error "eco: $name is a spare flop, and this stage joins no chain" }
     set output [find_pin $inst $output_pin]
     if {[$output getNet] ne "NULL"} { error "eco: $name/$output_pin is connected already" }
     foreach iterm [$inst getITerms] {
@@ -130,7 +147,7 @@ proc use_spare {name inputs output_pin output_name} {
     foreach {pin net_name} $inputs {
         set iterm [find_pin $inst $pin]
         set tie [$iterm getNet]
-        set net [find_net $net_name]
+        set net [driven_net $net_name]
         with_touch [list $inst $tie $net] {
             $iterm disconnect
             $iterm connect $net
@@ -151,7 +168,7 @@ proc move_load {inst_name pin old_name new_name} {
     set iterm [find_pin $inst $pin]
     set old_net [$iterm getNet]
     if {$old_net eq "NULL" || [$old_net getName] ne $old_name} { error "eco: $inst_name/$pin is not on $old_name" }
-    set new_net [find_net $new_name]
+    set new_net [driven_net $new_name]
     with_touch [list $inst $old_net $new_net] {
         $iterm disconnect
         $iterm connect $new_net

@@ -202,6 +202,17 @@ expect [expr {[llength $misplaced] == 0}] "every port on its side: [lrange $misp
 # Spare cells
 # ------------------------------------------------------------------------------
 
+# An input on a net that nothing drives counts as open
+proc has_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return 1 }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    return 0
+}
+
 proc is_tie_net {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
@@ -232,7 +243,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {[$mterm getIoType] eq "INPUT"} {
             incr inputs
-            if {$net eq "NULL"} {
+            if {$net eq "NULL" || ![has_driver $net]} {
                 incr floating
             } elseif {[is_tie_net $net]} {
                 incr tied

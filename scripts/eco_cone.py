@@ -862,6 +862,18 @@ class Cone:
             return any(children) or self.in_scope(netlist.driver[net][0])
         return walk(netlist, roots, visit)
 
+    def reaches_spares(self, roots):
+        """Nets of the old netlist whose fan-in holds a used spare cell, which a
+        reconnection of the metal-only change has given a function"""
+        netlist = self.old
+
+        def visit(net, key, children, function=None):
+            if key is not None:
+                return False
+            driver = netlist.instances[netlist.driver[net][0]]
+            return any(children) or (driver.name.startswith("spare_") and not netlist.unused_spare(driver))
+        return walk(netlist, roots, visit)
+
     def compare(self):
         """Endpoints whose function differs, by structure, simulation and proof"""
         old_endpoints = {point: net for point, net in self.old.endpoints().items()
@@ -880,6 +892,7 @@ class Cone:
         self.old_hashes = self.structure.hashes(self.old, list(self.old.driver))
         self.new_hashes = self.structure.hashes(self.new, list(self.new.driver))
         reaching = self.reaches_scope(list(new_endpoints.values()))
+        reaching_spares = self.reaches_spares([net for point, net in old_endpoints.items() if point in new_endpoints])
         self.changed = []
         self.added = []
         self.proved = 0
@@ -892,7 +905,7 @@ class Cone:
             same_values = self.new_values[net] == self.old_values[old_net]
             # Output ports are always compared, since synthesis moves the last
             # gates of a port's logic to the top level
-            if not (reaching[net] or endpoint[0] == "port" or self.in_scope(endpoint[0])):
+            if not (reaching[net] or reaching_spares[old_net] or endpoint[0] == "port" or self.in_scope(endpoint[0])):
                 # Logic outside the changed instances comes from unchanged RTL
                 if not same_values:
                     raise EcoError(f"{'/'.join(endpoint)} lies outside the changed instances, but its function differs")
@@ -1297,8 +1310,9 @@ def main():
         if differing or cone.miter.undecided:
             names = ", ".join("/".join(point) for point in differing[:8])
             sys.exit(f"ECO VERIFY FAIL: {len(differing)} endpoints differ ({names}), {cone.miter.undecided} proofs undecided")
-        print(f"ECO VERIFY PASS: {cone.checked} endpoints of the changed instances compared, {cone.proved} proved "
-              f"by the solver, the rest equal in structure, and every other endpoint equal over {PATTERNS} patterns")
+        print(f"ECO VERIFY PASS: {cone.checked} endpoints compared, those reached from the changed instances in "
+              f"the new netlist or from a used spare in the old one and every port, {cone.proved} proved by the "
+              f"solver and the rest equal in structure; every other endpoint equal over {PATTERNS} patterns")
         return
 
     if not (arguments.edits and arguments.plan):

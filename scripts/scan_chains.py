@@ -133,7 +133,7 @@ class Netlist:
         return targets
 
 
-def spare_states(cells, pins, nets, port_loads):
+def spare_states(cells, pins, nets, port_loads, input_nets=frozenset()):
     """Used and unused spare cells, spare tie cells and faulty spares with their faults."""
     # The input pins of a cell are those that any instance of its master connects
     inputs = collections.defaultdict(set)
@@ -142,6 +142,10 @@ def spare_states(cells, pins, nets, port_loads):
     tie_nets = {net for net, connections in nets.items()
                 if any(instance in cells and TIE_PATTERN.match(cells[instance]) and OUTPUT_PIN_PATTERN.search(pin)
                        for instance, pin in connections)}
+
+    def driven(net):
+        return net in input_nets or any(instance not in cells or OUTPUT_PIN_PATTERN.search(pin)
+                                        for instance, pin in nets.get(net, []))
 
     used, unused, ties, faults = [], [], [], {}
     for instance in sorted(name for name in cells if name.startswith("spare_")):
@@ -152,7 +156,8 @@ def spare_states(cells, pins, nets, port_loads):
         connections = pins.get(instance, {})
         expected = sorted(inputs[master])
         tied = [pin for pin in expected if connections.get(pin) in tie_nets]
-        floating = [pin for pin in expected if pin not in connections]
+        # An input on a net that nothing drives counts as open
+        floating = [pin for pin in expected if pin not in connections or not driven(connections[pin])]
         loads = 0
         for pin, net in connections.items():
             if OUTPUT_PIN_PATTERN.search(pin):
@@ -209,7 +214,8 @@ def trace(netlist):
 
     # A spare counts as unused only while its inputs are tied and its output
     # drives nothing. A used spare flop is a scan flop like any other.
-    used, unused, ties, faults = spare_states(netlist.cells, netlist.pins, netlist.nets, netlist.port_loads)
+    input_nets = {net for net in netlist.nets if port_name(net) in netlist.ports["input"]}
+    used, unused, ties, faults = spare_states(netlist.cells, netlist.pins, netlist.nets, netlist.port_loads, input_nets)
     for instance, fault in faults.items():
         errors.append(f"spare {instance} is neither used nor unused: {fault}")
     taken = sorted(set(placed) & set(unused))

@@ -56,6 +56,8 @@ def def_connections(text):
             if instance == "PIN":
                 if pin in outputs:
                     port_loads.add(net)
+                else:
+                    nets[net].append(("PIN", pin))
                 continue
             instance = instance.removeprefix("\\")
             pins[instance][pin] = net

@@ -16,6 +16,8 @@ from vt_share import def_connections  # noqa: E402
 GATE = "spare_c00_nand2_0"
 FLOP = "spare_c00_sdfh_0"
 NEW_NET = "taken_load"
+UNDRIVEN_NET = "undriven_input"
+NEW_NETS = (NEW_NET, UNDRIVEN_NET)
 # Names without a bit select read the same in the netlist and the DEF
 PLAIN = re.compile(r"^[A-Za-z_][\w.$]*$")
 
@@ -44,6 +46,12 @@ CASES = {
         (FLOP, "D", ("functional_flop", "D")), (FLOP, "SI", ("hclk_flop", "SI")),
         (FLOP, "QN", NEW_NET), ("hclk_flop", "SI", NEW_NET),
     ],
+    # One input on a net that nothing drives, the other functional, output
+    # loaded: the undriven input counts as open
+    "undriven_input": [
+        (GATE, "A", UNDRIVEN_NET), (GATE, "B", ("functional_gate", "B")),
+        (GATE, "Y", NEW_NET), ("functional_gate", "B", NEW_NET),
+    ],
     # Inputs on two functional nets, output takes over a load of one of them
     "used_gate": [
         (GATE, "A", ("functional_gate", "A")), (GATE, "B", ("functional_gate", "B")),
@@ -52,12 +60,14 @@ CASES = {
 }
 
 # Outcome of each check on each copy: the cell that its failure must name,
-# or the number of used spares that it must count in a pass
+# or the number of used spares that it must count in a pass beyond those of
+# the layout that the copies come from
 EXPECTED = {
     "tied_gate_load": {"scan": GATE, "vt": GATE, "floorplan": GATE},
     "flop_data": {"scan": FLOP, "vt": FLOP, "floorplan": FLOP},
     "unchained_flop": {"scan": FLOP, "vt": 1, "floorplan": FLOP},
     "hclk_chain_flop": {"scan": FLOP, "vt": 1, "floorplan": FLOP},
+    "undriven_input": {"scan": GATE, "vt": GATE, "floorplan": GATE},
     "used_gate": {"scan": 1, "vt": 1, "floorplan": 1},
 }
 
@@ -124,7 +134,7 @@ def raw_net(text, instance, pin):
 
 
 def edit_netlist(text, moves):
-    nets = {(instance, pin): NEW_NET if target == NEW_NET else raw_net(text, *target) for instance, pin, target in moves}
+    nets = {(instance, pin): target if target in NEW_NETS else raw_net(text, *target) for instance, pin, target in moves}
     for (instance, pin), net in nets.items():
         start, end = statement_span(text, instance)
         body = text[start:end]
@@ -135,7 +145,8 @@ def edit_netlist(text, moves):
             body = body.rstrip() + f",\n    .{pin}({net})"
         text = text[:start] + body + text[end:]
     declaration = re.search(r"^ wire ", text, re.MULTILINE)
-    return text[:declaration.start()] + f" wire {NEW_NET};\n" + text[declaration.start():]
+    added = "".join(f" wire {net};\n" for net in NEW_NETS if net in nets.values())
+    return text[:declaration.start()] + added + text[declaration.start():]
 
 
 def edit_def(text, moves, pins):
@@ -152,31 +163,37 @@ def edit_def(text, moves, pins):
                 sys.exit(f"spare_copies: {token} stands {section.count(token)} times in NETS")
             section = section.replace(token, "", 1)
 
-    added = []
+    added = {}
     for instance, pin, target in moves:
         token = f"( {instance} {pin} )"
-        if target == NEW_NET:
-            added.append(token)
+        if target in NEW_NETS:
+            added.setdefault(target, []).append(token)
             continue
         net = pins[target[0]][target[1]]
         section, count = re.subn(rf"^(\s*-\s+{re.escape(net)})(\s)", lambda match: f"{match.group(1)} {token}{match.group(2)}",
                                  section, count=1, flags=re.MULTILINE)
         if count != 1:
             sys.exit(f"spare_copies: no net {net} in NETS")
-    section += f"\n    - {NEW_NET} {' '.join(added)} + USE SIGNAL ;"
-    section = re.sub(r"^\nNETS (\d+) ;", lambda match: f"\nNETS {int(match.group(1)) + 1} ;", section, count=1)
+    for net, tokens in added.items():
+        section += f"\n    - {net} {' '.join(tokens)} + USE SIGNAL ;"
+    section = re.sub(r"^\nNETS (\d+) ;", lambda match: f"\nNETS {int(match.group(1)) + len(added)} ;", section, count=1)
     return text[:start] + section + text[end:]
 
 
 def write(options):
     netlist_text = options.netlist.read_text()
     def_text = options.def_file.read_text()
-    picked = pick_cells(Netlist(netlist_text))
+    netlist = Netlist(netlist_text)
+    picked = pick_cells(netlist)
     pins, _, _ = def_connections(def_text)
+    _, _, (used, _, _) = trace(netlist)
+    options.out.mkdir(parents=True, exist_ok=True)
+    (options.out / "used_before").write_text(f"{len(used)}\n")
+    print(f"spare_copies: {len(used)} spares used in the layout itself")
     print(f"spare_copies: gate {picked['functional_gate']}, flop {picked['functional_flop']}, chain 15 flop {picked['hclk_flop']}")
 
     for case, moves in CASES.items():
-        moves = [(picked.get(instance, instance), pin, target if target == NEW_NET else (picked[target[0]], target[1]))
+        moves = [(picked.get(instance, instance), pin, target if target in NEW_NETS else (picked[target[0]], target[1]))
                  for instance, pin, target in moves]
         folder = options.out / case
         folder.mkdir(parents=True, exist_ok=True)
@@ -191,6 +208,7 @@ def write(options):
 
 def judge(options):
     problems = []
+    used_before = int((options.out / "used_before").read_text())
     for case, checks in EXPECTED.items():
         for check, expected in checks.items():
             log = options.out / case / f"{check}.log"
@@ -221,11 +239,12 @@ def judge(options):
                 if code != 0 or failures or not any(passed.search(line) for line in lines):
                     outcome = "failed, a pass was expected: " + " | ".join(failures)
                     problems.append(f"{case} {check}: {outcome}")
-                elif counts[:1] != [expected]:
-                    outcome = f"passed with {counts[0] if counts else 'no count of'} used spares, {expected} expected"
+                elif counts[:1] != [used_before + expected]:
+                    outcome = (f"passed with {counts[0] if counts else 'no count of'} used spares, "
+                               f"{used_before + expected} expected")
                     problems.append(f"{case} {check}: {outcome}")
                 else:
-                    outcome = f"passes as expected with {counts[0]} used spare"
+                    outcome = f"passes as expected with {counts[0]} used spares"
             print(f"{case:<15} {check:<9} {outcome}")
 
     runs = sum(len(checks) for checks in EXPECTED.values())
