@@ -119,7 +119,7 @@ check-floorplan-final: $(FLOORPLAN_DEF)
 SPARES_DIR    := $(CHECKS_DIR)/spares
 SPARE_DEF     ?= $(FINAL).def
 SPARE_NETLIST ?= $(FINAL).v
-SPARE_CASES   := tied_gate_load flop_data unchained_flop hclk_chain_flop used_gate
+SPARE_CASES   := tied_gate_load flop_data unchained_flop hclk_chain_flop undriven_input used_gate
 
 .PHONY: spare-checks-selftest
 
