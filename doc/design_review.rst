@@ -388,13 +388,14 @@ following table.
        and its acknowledge ends B's flight, so B's configuration is never
        used. Release 1.1 behaves the same.
      - moderate
-     - None in this change, because the core domain stays as released. The
-       interface specification (section 10) gives the outcome and tells
-       software to let the stall end, or to reset the core as well, before
-       the next START.
-     - bench run ``ahb_reset`` (the arm with A's configuration and TAG, and
-       DONE after B's START)
-     - open, specified
+     - None in release 1.2, because the core domain stayed as released.
+       Release 1.4 drops a capture that the AHB reset reaches while it
+       waits for its arm, and withholds the arm request while the AHB reset
+       flag is high (section 4, interface specification, section 6.2).
+     - the patched bench run ``ahb_reset`` (B's configuration and TAG, no
+       arm of A's) and the unit bench of the start capture under
+       ``prach_eco`` and ``prach_fast_eco`` (run 028)
+     - met in release 1.4
    * - G3
      - The tests passed two wrong register blocks: one in which a START
        refused with CFG_ERR clears DONE and ABORT, and one in which a START
@@ -492,8 +493,9 @@ findings are listed in the following table.
        change gets a stage of its own, which maps its cone onto the spare
        cells, leaves unloaded gates in place and joins each flop to a chain
        of its own clock.
-     - the release that makes the first metal-only change
-     - open
+     - the metal-only stage of release 1.4 (runs 027 and 028), which uses
+       spare gates alone and refuses a spare flop, since it joins no chain
+     - met for gates
    * - P5
      - Spare cells placed and fixed before the clock tree, flops included,
        stop the tree builder, which refuses a ``dont_touch`` register.
@@ -542,11 +544,14 @@ findings are listed in the following table.
        chain, and both scan checks would then fail, while the share would
        leave used spare gates out of the functional cells.
      - minor
-     - None in this release, which uses no spare. The metal-only stage
-       must rename the spares that it uses, or the checks must count a
-       spare as unused only while its inputs sit on its tie net.
-     - the release that makes the first metal-only change
-     - open
+     - None in release 1.3, which uses no spare. In release 1.4 the checks
+       count a spare as unused only while every input sits on a tie net and
+       its output drives nothing, as used once no input is tied and its
+       output drives a load, and fail on any other state.
+     - ``spare-checks-selftest`` (five copies of the layout, each check
+       fails where a spare is misused) and the three checks on release
+       1.4's layout, 11 used and 429 unused (run 028)
+     - met
    * - R13-3
      - The integration notes gave release 1.1's chain lengths (433 or 434
        flops, 213 on ``hclk``), while release 1.3's chains hold 434 or 435
@@ -560,4 +565,117 @@ findings are listed in the following table.
      - minor
      - Removed.
      - none needed
+     - met
+
+4 Release 1.4 metal-only change
+===============================
+
+Release 1.4 changes the start capture and VERSION in the metal layers alone,
+on release 1.3's spare cells (interface specification, section 11). Before
+the work its plan was reviewed by a reviewer who was given the requirements,
+the plan and release 1.3 as released, and who worked cases through it by
+reading. No serious fault was found, and M1 to M4 come from that review. It
+did not check the timing of the changed paths, the distances to the
+clusters, whether the router reconnects pins of ``dont_touch`` spares, or
+DRC on the rerouted nets, which runs 027 and 028 cover. After the RTL
+patch, the reconnection list and the stage were written, a second reviewer
+who had no part in them reviewed them against the interface specification
+and release 1.3's netlist, and R14-1 onwards come from that review. It found
+no fault in the patch, which it worked through every order of AHB reset,
+stall end, arm and START, nor in the list, which it compared with the
+patched RTL over all 8,192 states of the 13 register bits that feed the
+changed endpoints, unreachable state codes included, and over every address
+for read-data bits 8 and 9. It found the layout metal-only by its own
+comparison of the two DEFs (every component, pin and special net equal, 24
+nets changed) and every path through the spares at least 127 ps from setup
+and 52.8 ps from hold. It did not run the floorplan check, look at DRC or
+LVS, or review the test patches. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The port-trace comparison builds both sides with one bench and stops
+       at the first difference. The config run reads VERSION early, so the
+       rest of that run, the writes around START included, is never
+       compared.
+     - moderate
+     - The patched bench runs on both RTLs. VERSION bits 9:8 are masked in
+       the data phase of its reads, release 1.3's failures are accepted only
+       for checks with the prefix of the new expectations, and a run's
+       comparison ends only inside a marked G2 case: the ``ahb_reset`` run's
+       case and the ``reset_cdc`` trials whose AHB reset meets a capture
+       that waits for its arm.
+     - ``trace-compare-eco``: 24 runs, 2,689,769 edges, 4 VERSION reads
+       masked, 6 failures accepted, 4 runs ended by a G2 case, and its
+       self-test on three bad inputs
+     - met
+   * - M2
+     - An AHB reset inside the capture window, one seen after the arm, and
+       one together with a core reset give the same outcome on both
+       releases, so the rule that each new case fails on release 1.3 would
+       push them out of the bench.
+     - moderate
+     - The cases whose outcome changes fail on release 1.3's RTL, and every
+       other case passes on both.
+     - ``capture-cases``: 34 cases a period, the 8 changed ones failing on
+       release 1.3 and the 26 others passing on both, every case passing on
+       the patched RTL, at both periods
+     - met
+   * - M3
+     - The cone comparison counts every data input of a register as an
+       endpoint, so the 44 spare flops of release 1.3, whose D pins sit on
+       tie nets, stop it before it reaches a changed register.
+     - minor
+     - Cells whose inputs all sit on tie nets and whose outputs drive
+       nothing are left out of the comparison.
+     - ``eco-cone`` on release 1.3's netlist (7 changed endpoints of 461
+       compared) and ``eco-verify`` on the changed netlist
+     - met
+   * - M4
+     - With the old wires fixed the router left about 19,800 violations in
+       release 1.2's change, and with them free it shifted 9 untouched nets,
+       so the count of rerouted nets is not the count of touched nets.
+     - minor
+     - The router may shift untouched wires, and the trial's count, which
+       includes them, bounds ``nets_rerouted``.
+     - run 027: 24 nets rerouted, all of them touched, none shifted, and the
+       sign-off's frozen figure of 24
+     - met
+   * - R14-1
+     - The verify mode of the cone script proved only the endpoints reached
+       from the three changed instances in the patched netlist, and its
+       message and the documents claimed a proof at every endpoint. A
+       changed netlist with ``u_ingest.acc_data[0]`` inverted under a
+       32-bit AND of other accumulator bits passed it, since 8,192 random
+       patterns never hit the AND.
+     - minor
+     - The mode also proves every endpoint reached from a used spare in the
+       changed netlist, and the message and documents say which endpoints
+       are proved and which rest on the patterns. A difference elsewhere
+       needs a cell that a metal-only change cannot add, which the frozen
+       check refuses, and the equivalence checker proves the whole netlist.
+     - ``eco-verify`` on release 1.3's netlist (7 endpoints differ) and
+       ``equiv-eco`` on the changed netlist (run 028)
+     - met
+   * - R14-2
+     - The spare-cell rule took an input on a net without a driver as
+       connected, and the stage accepted such a net. A copy with a spare's
+       input moved to a new net that nothing drives, and its output given a
+       load, counted the spare as used, and the scan and share checks
+       passed.
+     - minor
+     - An input on a net that nothing drives counts as open in the three
+       checks, so such a spare is in neither state and fails them, and the
+       stage refuses a reconnection to a net without a driver.
+     - the reviewer's copy, on which ``scan_chains.py`` and ``vt_share.py``
+       now fail naming the spare, and run 028
      - met

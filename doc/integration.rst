@@ -498,3 +498,44 @@ c42       209.2    63.6          0.5          98.2
 c43       283.6    63.6          0.6         172.6
 =======  ======  ======  ===========  ============
 
+
+7.6 Release 1.4
+---------------
+
+Release 1.4 changes the core's start capture and VERSION in the metal layers
+alone, on release 1.3's layout, and the views of section 7.1 come from the
+changed layout (``make views-eco`` writes them into ``build/eco/views``, and
+``make signoff`` builds them). The outline, the ports, the pin shapes and
+their order, every cell and its place, the fill, the clock tree and the grid
+above M7 are those of release 1.3, which the sign-off command's frozen check
+compares with release 1.3's final DEF. Nothing changes for the parent at the
+pins except the two cases below, and the conditions of section 7.3 hold
+unchanged.
+
+- An AHB reset alone that reaches a captured START while it waits for its
+  arm (a stall from ``res_tready`` or PAUSE, or the edge that would take the
+  arm) now drops that START. BUSY reads 0 after the release, and the next
+  START runs with its own configuration and TAG (interface specification,
+  sections 6.2 and 10).
+- VERSION reads 0x0001_0202, REVISION 2.
+
+A driver written for release 1.3 works unchanged. One that resets the AHB
+side alone to recover may now write the next START at once, without letting
+the stall end first or resetting the core as well.
+
+The change uses eleven spare gates from three clusters, all beside the
+control unit. The spares used and those left are listed below by cluster.
+Every other cluster keeps its ten spare cells and its tie cell.
+
+=======  =====================================  =======================================
+Cluster  Used in release 1.4                    Left
+=======  =====================================  =======================================
+c26      NOR2, AOI21, INV                       NAND2 x2, NOR2, OAI21, INV, BUF, SDFH
+c27      NAND2 x2, NOR2 x2, OAI21, INV x2       AOI21, BUF, SDFH
+c37      INV                                    NAND2 x2, NOR2 x2, AOI21, OAI21, INV,
+                                                BUF, SDFH
+=======  =====================================  =======================================
+
+The used spares keep their names ``spare_cNN_KIND_I`` and now carry
+function, so ``prach_logic.v`` shows them connected. They need nothing from
+the parent.

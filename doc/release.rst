@@ -17,10 +17,10 @@ release 1.1's routed layout, at both grades. Release 1.3 is a new build with
 release 1.2's behaviour at every port, 12% less power and spare cells for
 later changes in the metal layers.
 
-1 Release 1.3
+2 Release 1.3
 =============
 
-1.1 Content
+2.1 Content
 -----------
 
 The release commit is ``554ca93``. Run 026 rebuilt it from a clean
@@ -64,7 +64,7 @@ Runs                   Records 024 to 026
 Release 1.2 is rebuilt from its release commit ``5b1cbdc``, which builds
 release 1.1's layout and the change on it.
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 The verdicts of run 026 are listed below. The clean checkout stood in a
@@ -95,7 +95,7 @@ View read-back at SS and FF            pass at each grade
 Worst paths, mode ``func``             pass at each grade
 =====================================  ================================================
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of release 1.3 are compared with release 1.2's below.
@@ -126,11 +126,11 @@ search qualifies with its ``run``, so the peak search's ``stall_q`` reaches
 five more gate enables at the south edge. The power by class and each
 change's expected and measured saving are given in run 025, section 3.
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.2 (section 2.4) still hold, except where they are restated below,
+release 1.2 (section 3.4) still hold, except where they are restated below,
 and release 1.3 adds the following.
 
 - Review finding G2 stays open: an AHB reset alone while a captured start
@@ -163,10 +163,10 @@ and release 1.3 adds the following.
   simulation, so glitch power is left out.
 
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Content
+3.1 Content
 -----------
 
 The release commit is ``5b1cbdc``. Run 023 rebuilt it from a clean checkout
@@ -209,7 +209,7 @@ At commit ``5b1cbdc``, release 1.1 is rebuilt and signed off by the same
 patches, configurations and targets that this section names are those of
 that commit, and release 1.3 folded them into ``rtl/`` and ``tb/``.
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 The verdicts of run 023 are listed below. ``make signoff`` ran every part on
@@ -235,12 +235,12 @@ View read-back at SS and FF            pass at each grade on both layouts
 Worst paths, mode ``func``             pass at each grade on both layouts
 =====================================  ================================================
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of release 1.2 are compared with release 1.1's below. Only the
 slack and the cells of the change differ, and every other figure of
-section 3.3 holds for both.
+section 4.3 holds for both.
 
 ===========================  =====================  =====================  ====================
 Figure                       Release 1.1            Release 1.2,           Release 1.2,
@@ -270,11 +270,11 @@ the new flop ``done_seen`` through the START acceptance, four gates deep,
 where in release 1.1 it ended at a clock gate's enable. Their budget is
 1.8 ns of the 4 ns ``hclk`` period.
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.1 (section 3.5) still hold, except where they are restated below,
+release 1.1 (section 4.5) still hold, except where they are restated below,
 and release 1.2 adds the following.
 
 - An AHB reset alone while a captured start waits for a stall lets a later
@@ -306,14 +306,14 @@ and release 1.2 adds the following.
 - The frozen table lists the removed gates and added flops by name. A
   change of the patch that moves the plan needs the table and the goals
   written again from the new plan.
-- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 4.5), is
+- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 5.5), is
   removed by this release.
 
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 The release commit is ``3f1a1a0``, and the commits after it change only
@@ -346,7 +346,7 @@ Runs                   Records 016 to 021
 Release 1.0's RTL and flow are rebuilt from commit ``33124bc`` (``git
 checkout 33124bc``, then ``make signoff``).
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 The verdicts of run 021 are listed below. ``make signoff`` ran every part.
@@ -371,7 +371,7 @@ View read-back at SS and FF        pass at each grade, 299 ports timed through
 Worst paths, mode ``func``         pass at each grade
 =================================  ================================================
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The targets of the specification are compared with run 021 below, at each
@@ -404,7 +404,7 @@ Cells                        about 50,000          40,030 synthesized,    the sa
 The layout carries 2,012 hold cells and 498 other delay cells (5.5% of all
 cells), against 4,971 and 1,017 (12.8%) in release 1.0.
 
-3.4 Attempts at the faster grade
+4.4 Attempts at the faster grade
 --------------------------------
 
 The faster grade was closed in three steps, each recorded in ``runs/``. The
@@ -417,11 +417,11 @@ closed those with 13.3 ps in hand at 53.5% (run 019). Restructured
 multipliers, sums and dividers were written and left out, because no
 failing path asked for them (run 019, section 3).
 
-3.5 Open items and weaknesses
+4.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.0 (section 4.5) still hold, except where they are restated below,
+release 1.0 (section 5.5) still hold, except where they are restated below,
 and release 1.1 adds the following.
 
 - The whole draw of mutants keeps the three survivors of release 1.0 (27 of
@@ -457,10 +457,10 @@ and release 1.1 adds the following.
   count, the floorplan check and the equivalence proof run once, because
   both grades share the layout and the netlist.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.0 is the ``prach`` hard macro on ASAP7: the PRACH preamble
@@ -497,7 +497,7 @@ Sign-off               ``signoff/``, the sign-off command's configuration and th
 Runs                   ``runs/``, run table and records 001 to 015
 =====================  ===========================================================
 
-4.2 Verdict
+5.2 Verdict
 -----------
 
 The verdicts of run 015 are listed below. ``make signoff`` ran every part,
@@ -524,7 +524,7 @@ Worst paths, mode ``func``         pass
 Run 015 gave the same final DEF, byte for byte, as the closure run 014, and
 the same figures.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The targets of the specification are compared with run 015 below. Figures
@@ -558,7 +558,7 @@ Cells                                  about 50,000 (estimate)     36,819 synthe
                                                                    46,676 placed
 =====================================  ==========================  ============================
 
-4.4 Views
+5.4 Views
 ---------
 
 The hand-off views are built by ``make views`` into ``build/views``. Their
@@ -586,7 +586,7 @@ The models were read back under a small parent at SS and at FF in run
 6 to 26 ps worse through the models, which cannot credit the clock path
 shared inside the block (integration notes, section 7.2).
 
-4.5 Open items and weaknesses
+5.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open. The weaknesses below are known and
@@ -628,7 +628,7 @@ stay as they are in this release.
 - The design holds about 20% fewer cells than the plan's estimate, and was
   neither padded nor cut.
 
-5 Next steps
+6 Next steps
 ============
 
 The next work would rerun the sign-off with the production SRAMs' views at

@@ -866,8 +866,15 @@ with the rest, kept out of the scan chains and the clock tree, and every
 repair leaves them alone: the gates and tie cells are set ``dont_touch`` at
 once, and the flops once the clock tree is built, because the tree builder
 stops on a ``dont_touch`` register. The SLVT share is reported over the
-functional cells, without spare and tie cells, beside the share over all
-cells, and both must meet the limit.
+functional cells, without unused spare cells and the tie cells that hold
+them, beside the share over all cells, and both must meet the limit.
+
+A spare keeps its name when a change uses it, so the project's checks tell
+the two states apart by the connections. A spare is unused while every
+input sits on a tie net and its output drives nothing, and used once no
+input sits on a tie net and its output drives a load. A spare in neither
+state fails the scan, share and floorplan checks. A used spare counts as a
+functional cell, and a used spare flop must sit in a chain of its own clock.
 
 The clusters stood as listed below in run 025, each place the centre of the
 box around its cells, with the distance from each to the nearest ``clk``
@@ -1105,6 +1112,51 @@ In ``shift`` mode the ports are timed at 40% of the 10 ns period of the
 clock that serves them. Minimum delays are 0, and each port keeps its hold
 check.
 
+8.5 Metal-only change of release 1.4
+------------------------------------
+
+Release 1.4 changes the start capture and VERSION (interface specification,
+section 11) on release 1.3's routed layout, with every cell, its place and
+the fill kept. The patched RTL is synthesized with release 1.3's script and
+compared with the released netlist, leaving out the unused spares, which
+gives seven changed endpoints: state bits 1 and 2 of the start capture, the
+sequencer's ``arm``, ``busy`` and state bit 0 (the loads of the arm
+request), and read-data bits 8 and 9. Copying the resynthesized logic would
+take 36 new cells, because synthesis restructures the whole register block
+and start capture, so the change is written by hand as the reconnection
+list ``eco/reconnect.tcl`` on the released netlist. It needs one rewired pin
+and the eleven spare gates listed below, all from the clusters nearest the
+logic that they join.
+
+=======  ==========================================  ==========================
+Cluster  Cells used                                  Function
+=======  ==========================================  ==========================
+c27      ``NAND2`` x2, ``NOR2`` x2, ``OAI21``,       arm request withheld while
+         ``INV`` x2                                  the AHB reset flag is
+                                                     high, discard from
+                                                     START_ARMING
+c37      ``INV``                                     state bit 2 of the discard
+c26      ``NOR2``, ``AOI21``, ``INV``                VERSION bit 9
+=======  ==========================================  ==========================
+
+Bit 8 of VERSION needs no spare: the read-data gate that set it for ID and
+VERSION together takes the decode of ID alone, which the netlist already
+holds. No old gate is left without loads, and no spare flop is used. The
+stage that applies the list refuses a spare that is not fully tied, leaves
+no input of a used spare on its tie net, locks every cell and reroutes only
+the touched nets, in M2 to M4 as in release 1.2's change, so that the
+``clk`` trunk on M6 is not crossed. A net that a reconnection joins must
+have a driver. The changed netlist is then compared with the resynthesized
+patched RTL. Every port, and every endpoint reached from the changed
+instances in the patched netlist or from a used spare in the changed one, is
+proved equal, and every other endpoint must agree over 8,192 random
+patterns. The equivalence checker then proves the whole changed netlist
+equal to the patched RTL.
+
+The clusters left after the change hold 429 spare cells: 385 gates and all
+44 flops. Cluster c27 keeps its ``AOI21``, ``BUF`` and flop, c26 seven cells
+and c37 nine, and every other cluster is complete.
+
 11 Verification and sign-off
 ============================
 
@@ -1150,8 +1202,12 @@ that no spectrum beat is accepted two edges after ``res_tready`` was sampled
 low. The runs stay under 40 s together.
 
 Sign-off uses the sign-off command with one configuration for each grade
-(``signoff/prach.toml`` and ``signoff/prach_fast.toml``), on the one layout,
-in modes ``func`` and ``shift`` at SS, TT and FF. It covers the testbench on the
+(``signoff/prach.toml`` and ``signoff/prach_fast.toml``) on release 1.3's
+layout, and two more (``signoff/prach_eco.toml`` and
+``signoff/prach_fast_eco.toml``) on release 1.4's changed layout against the
+patched RTL, with a frozen table that holds every cell, its place, the
+clock tree, the pins and the grid above M7 to release 1.3's final layout.
+Each runs in modes ``func`` and ``shift`` at SS, TT and FF. It covers the testbench on the
 RTL and the netlists, coverage, mutants,
 equivalence, clock-domain crossings, timing with extracted parasitics,
 electrical limits, placement, routing, the power grid, static drop, DRC and
@@ -1165,9 +1221,15 @@ LVS. Scripts of the project cover the rest, as listed below.
 - Outline, utilization, pin sides, macro orientation, keep-outs, routing
   layers and scan chains against this specification.
 - The SLVT share, at most 32% of all cells and of the functional cells
-  (without spare and tie cells).
+  (without unused spare cells and their tie cells).
 - The port traces of every bench run at both periods, equal in every cycle
-  to those of release 1.2's RTL.
+  to those of release 1.2's RTL on release 1.3's RTL, and those of release
+  1.3's RTL and the patched RTL under the patched bench, equal but for
+  VERSION bits 9:8 and the marked cases of the change.
+- The unit bench of the start capture on both RTLs, in which exactly the
+  cases whose outcome the change moves fail on release 1.3's RTL.
+- The spare-cell rule of the scan, share and floorplan checks on copies of
+  the layout with used and misused spares.
 - The power of each grade's sign-off run by cell class and unit.
 
 Continuous integration runs the testbench under both configurations, the

@@ -14,7 +14,8 @@ capacity, and DRC the router's violations at the end of detailed routing.
 Area is the standard-cell area with taps and buffers, SRAMs included. From
 run 016 on, setup is read at the 1351.68 MHz grade (739.8 ps), and TNS is
 the total of the negative slacks in ns. Runs 022 and 023 are release 1.2's
-change on release 1.1's routed layout, and runs 024 on are release 1.3.
+change on release 1.1's routed layout, runs 024 to 026 are release 1.3, and
+runs 027 on are release 1.4's metal-only change on release 1.3's layout.
 
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
 Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold WNS (ps)  Overflow  DRC  Area (utilization)
@@ -49,4 +50,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 024  024_power_breakdown         power of run 023    +13.2           0      +7.1           0         0    11,114 um2 (53.5%)
 025  025_power_build             whole sign-off run  +14.2           0      +7.8           0         0    11,277 um2 (54.3%)
 026  026_release_1_3             whole sign-off run  +14.2           0      +7.8           0         0    11,277 um2 (54.3%)
+027  027_metal_change            change, trial       +14.1           0      +7.8           0         0    11,277 um2 (54.3%)
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
