@@ -167,7 +167,10 @@ ECO_INPUTS        := XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_FINAL).v
                      POWER_RUNS="$(TOP)_eco $(TOP)_fast_eco" POWER_NETLIST=$(ECO_FINAL).v POWER_DIR=$(ECO_DIR)/checks/power \
                      SPARE_DEF=$(ECO_FINAL).def SPARE_NETLIST=$(ECO_FINAL).v $(ECO_VIEW_VARS)
 
-signoff: $(FINAL).gds views $(ECO_FINAL).gds views-eco
+# Release 1.4's configurations read the patched copy and its synthesis
+ECO_SIGNOFF_INPUTS := $(ECO_FINAL).gds $(ECO_NETLIST) $(ECO_SRC)/applied
+
+signoff: $(FINAL).gds views $(ECO_SIGNOFF_INPUTS) views-eco
 	failed=; \
 	$(MAKE) --no-print-directory signoff-runs || failed="$$failed signoff-runs"; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -186,7 +189,7 @@ views-eco: $(ECO_FINAL).gds
 # The four configurations side by side, each with its own cores, or one
 # after the other when they write the record file
 .PHONY: signoff-runs signoff-run signoff-run-fast signoff-run-eco signoff-run-fast-eco
-signoff-runs: $(FINAL).gds $(ECO_FINAL).gds
+signoff-runs: $(FINAL).gds $(ECO_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory -k -j $(if $(SIGNOFF_RECORD),1,4) --output-sync=target \
 	    signoff-run signoff-run-fast signoff-run-eco signoff-run-fast-eco
 
@@ -200,16 +203,16 @@ signoff-run: $(FINAL).gds
 signoff-run-fast: $(FINAL).gds
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_fast
 
-signoff-run-eco: $(ECO_FINAL).gds
+signoff-run-eco: $(ECO_SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_eco
 
-signoff-run-fast-eco: $(ECO_FINAL).gds
+signoff-run-fast-eco: $(ECO_SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(TOP)_fast_eco
 
 # The release bars of the four configurations on their layouts, after a
 # whole sign-off run
 .PHONY: release-base release-fast release-eco release-fast-eco
-release: $(FINAL).gds $(ECO_FINAL).gds
+release: $(FINAL).gds $(ECO_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=target release-base release-fast release-eco release-fast-eco
 
 release-base: $(FINAL).gds
@@ -218,10 +221,10 @@ release-base: $(FINAL).gds
 release-fast: $(FINAL).gds
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release_fast
 
-release-eco: $(ECO_FINAL).gds
+release-eco: $(ECO_SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) --release --out $(BUILD_DIR)/signoff/release_eco
 
-release-fast-eco: $(ECO_FINAL).gds
+release-fast-eco: $(ECO_SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) --release --out $(BUILD_DIR)/signoff/release_fast_eco
 
 # Power of each grade's sign-off run by class and unit, from its instance
