@@ -539,3 +539,9 @@ c37      INV                                    NAND2 x2, NOR2 x2, AOI21, OAI21,
 The used spares keep their names ``spare_cNN_KIND_I`` and now carry
 function, so ``prach_logic.v`` shows them connected. They need nothing from
 the parent.
+
+The read-back of release 1.4's views (run 028) gives the figures of release
+1.3 within a picosecond, except the setup of the AHB outputs, which fell
+from 1,436.6 to 1,422.8 ps at SS and from 1,739.9 to 1,732.9 ps at FF as
+seen by the parent, because read-data bit 9 now passes three spare gates.
+Their hold is unchanged.

@@ -15,7 +15,146 @@ same cycle count takes 18% less time at the faster grade. Release 1.2 changes
 the status rules of the AHB register block as an engineering change on
 release 1.1's routed layout, at both grades. Release 1.3 is a new build with
 release 1.2's behaviour at every port, 12% less power and spare cells for
-later changes in the metal layers.
+later changes in the metal layers. Release 1.4 closes review finding G2 by
+a change in the metal layers alone, on eleven of those spare cells.
+
+1 Release 1.4
+=============
+
+1.1 Content
+-----------
+
+The release commit is ``c4744eb``. Run 028 rebuilt it from a clean checkout
+with an empty build folder: ``make signoff`` built release 1.3's layout,
+applied the metal-only change to it, signed both layouts off under the four
+configurations, and ran every project check on both layouts at both
+grades, and ``make release`` applied the release bars of all four. The
+changes from release 1.3 are listed below.
+
+=====================  ===========================================================
+Item                   Change from release 1.3
+=====================  ===========================================================
+Function               An AHB reset alone that reaches a captured START while it
+                       waits for its arm drops it, and the arm request is
+                       withheld while the AHB reset flag is high. VERSION reads
+                       0x0001_0202 (interface specification, section 11)
+RTL and tests          ``rtl/`` and ``tb/`` stay as released in the lock. The
+                       change is ``eco/rtl.patch`` with ``eco/tb.patch``,
+                       ``eco/tests.patch`` and the unit bench of the start
+                       capture, applied to copies under ``build/eco/src``
+Layout                 Release 1.3's final layout with one rewired pin and
+                       eleven spare gates of clusters c26, c27 and c37 joined
+                       to the logic (``eco/reconnect.tcl``, specification,
+                       section 8.5). No cell is added, removed, moved or
+                       resized, and 24 nets are rerouted on M2 to M4
+Sign-off               ``prach_eco`` and ``prach_fast_eco`` with the locked
+                       limits of release 1.3 and a frozen table against release
+                       1.3's final DEF. ``prach`` and ``prach_fast`` still sign
+                       off release 1.3's layout
+Checks                 The port traces of release 1.3's RTL and the patched RTL
+                       under the patched bench, the start-capture cases on both
+                       RTLs, the cone's proof, and the spare rule of the scan,
+                       share and floorplan checks with its self-test
+Views                  Built from the changed layout (``make views-eco``)
+Review                 Findings M1 to M4 of the plan and R14-1 and R14-2 of the
+                       change
+=====================  ===========================================================
+
+1.2 Verdict
+-----------
+
+The verdicts of run 028 are listed below.
+
+=====================================  ================================================
+Part                                   Verdict
+=====================================  ================================================
+Sign-off command, ``prach_eco``        SIGNOFF PASS, 30 checks passed, 4 not applicable
+                                       (antenna, rebuilt, levels, faults)
+Sign-off command, ``prach_fast_eco``   SIGNOFF PASS, the same
+Sign-off command, ``prach``,           SIGNOFF PASS each, 29 checks passed, 5 not
+``prach_fast`` (release 1.3)           applicable (frozen, antenna, rebuilt, levels,
+                                       faults)
+Release bars                           SIGNOFF PASS under each of the four
+Project checks, release 1.3's layout   every one passed
+Project checks, release 1.4's layout   every one passed
+=====================================  ================================================
+
+The project checks on release 1.4's layout are the power breakdown of both
+runs, the cone's proof against the patched copy, every unit bench of the
+patched copy, the start-capture cases on both RTLs, the port traces of
+release 1.3's RTL and the patched RTL with their self-test, the reset X
+check, the scan shift, the stall and broadcast paths at each grade, the
+SLVT share, the floorplan and scan targets, the spare rule's self-test, the
+equivalence of the changed netlist with the patched RTL, the read-back of
+the views and the worst paths at each grade.
+
+1.3 Figures
+-----------
+
+The figures of release 1.4 are compared with release 1.3's below (runs 026
+and 028).
+
+===========================  ======================  =====================  ====================
+Figure                       Release 1.3             Release 1.4,           Release 1.4,
+                                                     1105.92 MHz            1351.68 MHz
+===========================  ======================  =====================  ====================
+Setup at SS                  +178.6 ps, +14.2 ps     +178.5 ps, TNS 0       +14.1 ps, TNS 0
+Hold at FF                   +7.8 ps                 +7.8 ps, TNS 0         +7.8 ps, TNS 0
+Power at TT on the workload  44.81, 51.38 mW (est.)  44.81 mW (est.)        51.38 mW (est.)
+Cells added, removed,        \-                      0, 0, 0, 0             the same layout
+moved, resized
+Nets rerouted                \-                      24, bound 24           the same layout
+Spares used                  none                    11 of 440              the same layout
+Static drop VDD              1.24%, 1.50% (est.)     1.24% (est.)           1.50% (est.)
+16-root sweep                29,087 cycles           29,087 cycles          29,087 cycles
+Mutants, all and control     27 of 30, 18 of 20      26 of 30, 18 of 20     26 of 30, 18 of 20
+===========================  ======================  =====================  ====================
+
+No timing figure lost more than 0.2 ps. The paths through the spares keep
+at least 127 ps of setup slack at 739.8 ps and 52.8 ps of hold slack (run
+027).
+
+1.4 Open items and weaknesses
+-----------------------------
+
+No item of the specification is open at either grade. The weaknesses of
+release 1.3 (section 2.4) still hold, except where they are restated below,
+and release 1.4 adds the following.
+
+- Review findings R13-2 and P4 of release 1.3 are closed for spare gates:
+  the checks tell a used spare from an unused one by its connections, and a
+  metal-only stage exists.
+- Review finding G2 is closed, and with it goes the only case that let the
+  bench see mutant 12 of the whole draw, which makes the start capture load
+  ``cfg`` from the held configuration outside the capture cycle. The held
+  configuration changes only when a START is accepted, which now happens
+  only while the core is idle with no capture standing, so no port shows
+  the mutant, and the whole draw catches 26 of 30.
+- The reconnection list was written by hand from the cone report, since no
+  tool computes a patch onto spare cells. Its correctness rests on the
+  cone's proof (every port and every endpoint reached from the changed
+  modules or from a used spare) and on the equivalence checker's proof of
+  the whole changed netlist against the patched RTL. The list names nets of
+  release 1.3's netlist, so any rebuild of that layout that changes its net
+  names needs a new list.
+- The stage maps gates only. It refuses a spare flop, because it joins no
+  scan chain, so a change that needs a register is not yet possible in the
+  metal layers alone.
+- The patched bench marks the ``reset_cdc`` trials whose AHB reset may meet
+  a capture that waits for its arm by their offset from a measured arm
+  time, a band chosen from 40 seeds at both periods, so a trial outside the
+  band that still met the changed window would fail the trace comparison.
+- The test patch mends a race of the released bench's reset check, which
+  failed on the patched RTL once the random sequence shifted onto it: a
+  fall of ``rst_n`` in the time step of the falling-edge check is judged at
+  the next edge.
+- In 40 seeds of ``reset_cdc`` at both periods, 10 of 160 runs failed a
+  coverage check of the resets at DONE on both RTLs. The bench uses seed 2,
+  which passes, and the locked bench was left as it is.
+- The start capture's discard state lets a START in the first cycle after
+  the AHB reset be captured only while three ``clk`` periods are shorter
+  than one ``hclk`` period (1.29 ns of margin at 904.2 ps). Release 1.3 had
+  the same limit on its window discard.
 
 2 Release 1.3
 =============

@@ -51,4 +51,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 025  025_power_build             whole sign-off run  +14.2           0      +7.8           0         0    11,277 um2 (54.3%)
 026  026_release_1_3             whole sign-off run  +14.2           0      +7.8           0         0    11,277 um2 (54.3%)
 027  027_metal_change            change, trial       +14.1           0      +7.8           0         0    11,277 um2 (54.3%)
+028  028_release_1_4             whole sign-off run  +14.1           0      +7.8           0         0    11,277 um2 (54.3%)
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================

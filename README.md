@@ -11,97 +11,80 @@ clock: 1105.92 MHz and 1351.68 MHz.
 
 ![Floorplan of the routed design](runs/layout.png)
 
-*Release 1.3's layout (run 025), die 293.76 x 73.44 um: ingest SRAMs along
+*Release 1.4's layout (run 028), die 293.76 x 73.44 um: ingest SRAMs along
 the north edge, lane and power-delay SRAMs along the south edge, standard
-cells coloured by unit. The routed picture is `runs/layout_routed.png`, and
-`runs/layout_spares.png` shows the 44 clusters of spare cells (yellow) among
-the control unit's cells.*
+cells coloured by unit. The routed picture is `runs/layout_routed.png`,
+`runs/layout_spares.png` shows the 44 clusters of spare cells (yellow), and
+`runs/layout_change.png` the eleven spares that release 1.4 uses, beside the
+control unit.*
 
 ## Status
 
-Release 1.3 is **signed off at both grades**. It is a new build of the
-layout with release 1.2's behaviour at every port in every cycle, 12% less
-power on the sustained workload, and 44 clusters of spare cells for later
-changes in the metal layers (`doc/release.rst`, section 1). Run 026 took
-commit `554ca93` from a clean checkout with an empty build folder. `make
-signoff` built the layout and ended SIGNOFF PASS under `signoff/prach.toml`
-(1105.92 MHz) and `signoff/prach_fast.toml` (1351.68 MHz), with every
-project check passing at each grade, and `make release` applied the release
-bars of both with SIGNOFF PASS. Every figure below comes from run 025, whose
-final DEF run 026 rebuilt byte for byte, unless another run is named. The
-commits after `554ca93` change documents, CI's package list and the lane's
-unit bench, which gained a case.
+Release 1.4 is **signed off at both grades**. It closes review finding G2
+by a change in the metal layers alone on release 1.3's layout: an AHB reset
+alone now drops a captured START that waits for its arm, and VERSION reads
+0x0001_0202 (`doc/release.rst`, section 1). Eleven spare gates and one
+rewired pin carry the change, and no cell is added, removed, moved or
+resized. Run 028 took commit `c4744eb` from a clean checkout with an empty
+build folder. `make signoff` rebuilt release 1.3's layout, signed it off
+under `signoff/prach.toml` and `signoff/prach_fast.toml`, applied the change,
+signed the changed layout off under `signoff/prach_eco.toml` (1105.92 MHz)
+and `signoff/prach_fast_eco.toml` (1351.68 MHz), all four ending SIGNOFF PASS, and ran
+every project check on both layouts at both grades, every one passing. `make release`
+applied the release bars of all four with SIGNOFF PASS. Local CI on that commit passed in 16.5 minutes. Every figure below comes
+from run 028 unless another run is named.
 
-| Target | Specification | Release 1.3, 1105.92 MHz | Release 1.3, 1351.68 MHz | Release 1.2 (run 023) | State |
+| Target | Specification | Release 1.4, 1105.92 MHz | Release 1.4, 1351.68 MHz | Release 1.3 (run 026) | State |
 |---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 904.2 or 739.8 ps, 27 ps uncertainty | WNS +178.6 ps, TNS 0 | WNS +14.2 ps, TNS 0 | +177.6 and +13.2 ps | met |
-| Hold at FF | 8 ps uncertainty | WNS +7.8 ps (func and shift) | the same layout | +7.1 ps | met |
+| Core clock, setup at SS 0.63 V 100 C | 904.2 or 739.8 ps, 27 ps uncertainty | WNS +178.5 ps, TNS 0 | WNS +14.1 ps, TNS 0 | +178.6 and +14.2 ps | met |
+| Hold at FF | 8 ps uncertainty | WNS +7.8 ps (func and shift) | the same layout | +7.8 ps | met |
 | HCLK | 4.0 ns, asynchronous, 120 ps setup uncertainty | met in func and shift; every crossing listed and bounded | the same | met | met |
 | Modes | func, and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | the same | met |
-| Scan | 16 chains, clock gating throughout | 16 chains (15 of 434 or 435 flops on clk, 215 on hclk), shift simulation clean, no spare flop in a chain | the same layout | 433 or 434, and 215 | met |
-| Input and output delays | spectrum 400 / 450 ps, results 360 / 500 ps, AHB 1.8 ns | worst margin +178.6 ps (spec_tlast) | worst margin +14.2 ps (spec_tlast) | +177.6 and +13.2 ps (res_tready) | met |
-| Utilization | 54%, fixing the 4:1 outline | 54.3% in the fixed die of 293.76 x 73.44 um, spare cells included | the same layout | 53.5% | met |
-| Layers | M1 to M7 signals, M8 and M9 power | routed nets on M1 to M7 only | the same layout | the same | met |
-| SLVT share | at most 32% of cells | 20.7% of 46,048 cells, 21.1% of the 45,301 functional cells | the same layout | 29.9% | met |
-| Static IR drop | 2% per rail | VDD 1.24%, VSS 0.98% (estimate) | VDD 1.50%, VSS 1.19% (estimate) | 1.35% and 1.61% | met |
-| Power at TT on the workload | at most 47.8 and 55.2 mW | 44.81 mW over 26,762 ns | 51.38 mW over 21,943 ns | 50.90 and 58.81 mW | met |
-| Stall path, worst slack and slew | reported from the routed design | +358 ps, 122 ps | +194 ps, 122 ps | +500 and +336 ps, 106 ps | reported |
-| Broadcast path, worst slack and slew | reported from the routed design | +587 ps, 176 ps | +422 ps, 176 ps | +556 and +392 ps, 119 ps | reported |
-| Correlation time per lane | at most 1,152 cycles, no more than release 1.2's 773 | 773 cycles (bench run workload) | 773 cycles | 773 cycles | met |
-| 16-root sweep | under 40,000 cycles, no more than release 1.2's 29,087 | 29,087 cycles (26.3 us) | 29,087 cycles (21.5 us) | the same | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | the same | met |
-| Cell count | about 50,000 | 40,482 synthesized, 46,048 placed | the same layout | 40,030 and 45,278 | 20% below the plan, not padded |
+| Scan | 16 chains, clock gating throughout | 16 chains (15 of 434 or 435 flops on clk, 215 on hclk), shift simulation clean, no spare flop in a chain | the same layout | the same | met |
+| Input and output delays | spectrum 400 / 450 ps, results 360 / 500 ps, AHB 1.8 ns | worst margin +178.5 ps | worst margin +14.1 ps | +178.6 and +14.2 ps | met |
+| Utilization | 54%, fixing the 4:1 outline | 54.3% in the fixed die of 293.76 x 73.44 um, spare cells included | the same layout | 54.3% | met |
+| Layers | M1 to M7 signals, M8 and M9 power | routed nets on M1 to M7 only, the change on M2 to M4 | the same layout | the same | met |
+| SLVT share | at most 32% of cells | 20.7% of 46,048 cells, 21.1% of the 45,312 functional cells | the same layout | 20.7% and 21.1% | met |
+| Static IR drop | 2% per rail | VDD 1.24% (estimate) | VDD 1.50% (estimate) | the same | met |
+| Power at TT on the workload | at most 47.8 and 55.2 mW | 44.81 mW over 26,762 ns | 51.38 mW over 21,943 ns | the same | met |
+| Metal-only change | cells added, removed, moved, resized 0; nets rerouted at most the trial's 24 | 0, 0, 0, 0; 24 nets | the same layout | \- | met |
+| Stall and broadcast paths, worst slack and slew | reported from the routed design | stall +358 ps, 122 ps; broadcast +587 ps, 176 ps (trial, run 027) | stall +194 ps, 122 ps; broadcast +422 ps, 176 ps (run 027) | +358 / +587 ps and +194 / +422 ps | reported |
+| Correlation time per lane | at most 1,152 cycles, no more than 773 | 773 cycles (bench run workload) | 773 cycles | 773 cycles | met |
+| 16-root sweep | under 40,000 cycles, no more than 29,087 | 29,087 cycles (26.3 us) | 29,087 cycles (21.5 us) | the same | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 27 of 30, 18 of 20 | met |
+| Cell count | about 50,000 | 39,507 synthesized (patched copy), 46,048 placed | the same layout | 40,482 and 46,048 | 20% below the plan, not padded |
 
-The power by class before and after is listed below, in mW (runs 024 and
-025, `make power-breakdown`). The SRAM figures rest on the macros' typical
-views and the limits' fixed 13.5 mW, so all power figures are estimates.
+The power breakdown by class of release 1.3, which release 1.4 keeps to
+within 0.001 mW, is in `doc/release.rst`, section 2, and run 025.
 
-| Class | 1.2, 1105.92 MHz | 1.3, 1105.92 MHz | 1.2, 1351.68 MHz | 1.3, 1351.68 MHz |
-|---|---|---|---|---|
-| SRAMs, fixed in the limits | 13.50 | 13.50 | 13.50 | 13.50 |
-| SRAMs, from their views | 17.47 | 16.60 | 21.05 | 19.99 |
-| Register clock pins | 6.32 | 2.68 | 7.71 | 3.26 |
-| Clock tree buffers | 4.82 | 3.09 | 5.88 | 3.76 |
-| Datapath | 4.69 | 4.17 | 5.68 | 5.07 |
-| Registers, data | 2.11 | 1.85 | 2.56 | 2.25 |
-| Clock gates | 0.50 | 1.56 | 0.61 | 1.90 |
-| Repair buffers | 1.03 | 0.79 | 1.25 | 0.96 |
-| Hold and delay cells | 0.47 | 0.57 | 0.57 | 0.70 |
-| Total | 50.90 | 44.81 | 58.81 | 51.38 |
+Nothing is open against the specification at either grade. Known
+weaknesses, listed with their reasons in `doc/release.rst`, sections 1.4,
+2.4, 3.4, 4.5 and 5.5: the reconnection list was written by hand from the
+cone report and names nets of release 1.3's netlist, and its proof rests on
+the cone script and the equivalence checker; the metal-only stage maps gates
+only and refuses a spare flop; with G2 closed, mutant 12 of the whole draw
+(the start capture loading `cfg` outside the capture cycle) can no longer
+change an output, and four mutants of the whole draw survive, one of which
+shows only when BUSY and CORE_RESET cross a cycle apart (the register
+block's unit bench catches it); of the two survivors of the control draw,
+both in the lanes, one cannot change an output and the other fails only a
+first pass after power-up or after a reset inside a load (the lane's unit
+bench catches it); the patched bench marks the `reset_cdc` trials of the
+changed case by a band of offsets; the faster grade holds with 14.1 ps of
+setup slack and 7.8 ps of hold slack; the SRAMs are placeholder memories
+with typical-only views, so power, drop and SRAM timing are estimates; the
+kit has no LVS deck; the timing models leave out mode shift and the derate
+on delay arcs; and after power-up `ahb_hready` must be high at one `hclk`
+edge while `hresetn` is low.
 
-The saving comes from clock gates at the grain of each lane pipeline
-stage's valid, a gate for each result FIFO slot, ingest reads that clock
-only the macro of the antenna in use, ingest registers that load only with
-new data, and SLVT cells swapped to LVT where the fast grade's slack allows
-(run 025, section 3). Nothing changes at the pins, and a project check
-compares the port traces of release 1.2's RTL and the current RTL over every
-bench run at both periods.
-
-Nothing is open against the specification at either grade. Known weaknesses,
-listed with their reasons in `doc/release.rst`, sections 1.4, 2.4, 3.5 and
-4.5: an AHB reset alone while a captured start waits for a stall lets the
-next START run with the earlier configuration (review finding G2, open and
-specified); three mutants of the whole draw survive, one of which shows only
-when BUSY and CORE_RESET cross a cycle apart (the register block's unit
-bench catches it), and of the two survivors of the control draw, both in
-the lanes, one cannot change an output and the other fails only a first
-pass after power-up or after a reset inside a load (the lane's unit bench
-catches it); the faster
-grade holds with 14.2 ps of setup slack and 7.8 ps of hold slack; the spare
-cells are known to the scan and share checks by their names; the SRAMs are
-placeholder memories with typical-only views, so power, drop and SRAM
-timing are estimates; the kit has no LVS deck; the timing models leave out
-mode shift and the derate on delay arcs; and after power-up `ahb_hready`
-must be high at one `hclk` edge while `hresetn` is low.
-
-Earlier releases are rebuilt from their release commits: `git checkout
-5b1cbdc` followed by `make signoff` rebuilds release 1.1's layout and
-release 1.2's change on it (run 023), `git checkout 3f1a1a0` release 1.1
-alone (run 021), and `git checkout 33124bc` release 1.0 (1105.92 MHz only,
-run 015). The engineering-change stage of release 1.2
-(`flow/eco_change.tcl`, `scripts/eco_cone.py`) stays for a later change
-that adds cells, and was last run for release 1.2. A change in the metal
-layers alone needs a stage of its own, which this release does not have.
+Release 1.3 is rebuilt and signed off by the same `make signoff`, and by
+`git checkout 554ca93` followed by `make signoff` (run 026). Earlier
+releases are rebuilt from their release commits: `git checkout 5b1cbdc`
+followed by `make signoff` rebuilds release 1.1's layout and release 1.2's
+change on it (run 023), `git checkout 3f1a1a0` release 1.1 alone (run 021),
+and `git checkout 33124bc` release 1.0 (1105.92 MHz only, run 015). The
+cell-adding change stage of release 1.2 (`flow/eco_change.tcl`) stays for a
+later change that needs new cells.
 
 ## Layout of the repository
 
@@ -111,11 +94,12 @@ layers alone needs a stage of its own, which this release does not have.
 | `rtl/` | the RTL, one module per file |
 | `model/` | bit-exact reference model, own SRAM and clock-gate simulation models |
 | `tb/` | self-checking top-level testbench |
+| `eco/` | release 1.4's RTL and test patches, the start-capture unit bench, the spare-cell reconnection list, the design files of the patched copy |
 | `tests/` | unit benches, reset X check, scan shift bench, port-trace module |
 | `constraints/` | SDC of modes func (one file for each grade) and shift |
-| `flow/` | floorplan, grid, pins, scan, spare cells, placement, clock tree, routing, final repairs and threshold recovery, engineering change and view stages |
+| `flow/` | floorplan, grid, pins, scan, spare cells, placement, clock tree, routing, final repairs and threshold recovery, cell-adding and metal-only change stages, view stages |
 | `scripts/` | table generator, floorplan check, project checks, port-trace comparison, power breakdown, hold budget, layout picture, cone of an engineering change |
-| `signoff/` | sign-off configurations of both grades, locked limits, pending items |
+| `signoff/` | sign-off configurations of both grades and both layouts, locked limits, pending items |
 | `runs/` | run table and records |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
 
@@ -129,30 +113,39 @@ The test command, which CI runs, is:
 
     make test
 
-It checks the generated tables, runs the sign-off command's lock, design,
-bench, coverage and mutant checks under `signoff/prach.toml` and its lock,
-design and bench checks under `signoff/prach_fast.toml` (the whole bench at
-739.8 ps), runs every unit bench, compares the port traces of release 1.2's
-RTL and the current RTL over the twelve bench runs at both periods, takes the
-design through synthesis and placement, checks the floorplan and scan
-targets, proves the placed netlist equal to the RTL, and runs the early
-sign-off on the placed design under both grades. `make units` runs the unit
-benches, `make bench` the top-level bench in the four-state simulator, `make
-trace-compare` the port-trace comparison, `make full-sweep` the 138-root
-sweep that the specification quotes, and `make project-checks` the project's
-own checks.
+It checks the generated tables, makes the patched copy of release 1.4 in
+`build/eco/src`, runs the sign-off command's lock, design, bench, coverage
+and mutant checks under `signoff/prach.toml` and its lock, design and bench
+checks under `signoff/prach_fast.toml`, `signoff/prach_eco.toml` and
+`signoff/prach_fast_eco.toml` (the fast grades with the whole bench at 739.8
+ps), runs every unit bench on the released and the patched sources, the
+start-capture cases on both RTLs, compares the port traces of release 1.2's
+RTL and the current RTL, and of release 1.3's RTL and the patched RTL, over
+the twelve bench runs at both periods, takes the design through synthesis
+and placement, checks the floorplan and scan targets, proves the placed
+netlist equal to the RTL, and runs the early sign-off on the placed design
+under both grades. `make units` runs the unit benches, `make bench` the
+top-level bench in the four-state simulator, `make full-sweep` the 138-root
+sweep that the specification quotes, and `make project-checks` the
+project's own checks.
 
-`make signoff` builds the layout from synthesis to GDS and its hand-off
-views (GDS, abstract LEF, SS and FF Liberty, netlists, SPEF, the SDC of each
-grade and mode, in `build/views`), runs the sign-off command under both
-configurations side by side, and then each project check: the power
-breakdown of both runs, the port-trace comparison and its test on a
-deliberate bug, the reset X check on the RTL and the final netlist, the scan
-shift through all chains, the stall and broadcast figures and the worst
-paths at each grade, the SLVT share, the floorplan and scan targets on the
-routed layout, the equivalence of the final netlist with the RTL, and the
-read-back of the views. Each part runs even when another fails. `make
-release` then applies the release bars of both configurations, `make
-picture` draws the pictures in `runs/`, and `make hold-budget` gives the
-hold deficit of the tree before repair. Stages are redone when the content
-of their inputs changes (`tools/README.rst`, section 3).
+`make signoff` builds release 1.3's layout from synthesis to GDS, applies
+release 1.4's metal-only change to it (`make eco-gds`: the cone of the
+patched copy, `eco/reconnect.tcl` on release 1.3's final database, the
+proof of the cone), builds the hand-off views of both layouts (GDS,
+abstract LEF, SS and FF Liberty, netlists, SPEF, the SDC of each grade and
+mode, in `build/views` and `build/eco/views`, the latter being release
+1.4's), runs the sign-off command under the four configurations side by
+side, and then each project check on both layouts: the power breakdown of
+each run, the port-trace comparisons and their tests on bad inputs, the
+start-capture cases, the reset X check on the RTL and the final netlist,
+the scan shift through all chains, the stall and broadcast figures and the
+worst paths at each grade, the SLVT share, the floorplan and scan targets
+on the routed layout, the spare rule's self-test, the equivalence of each
+final netlist with its RTL, and the read-back of the views. Each part runs
+even when another fails. `make release` then applies the release bars of
+the four configurations, `make picture` draws the pictures in `runs/`, and
+`make hold-budget` gives the hold deficit of the tree before repair. Stages
+are redone when the content of their inputs changes (`tools/README.rst`,
+section 3).
+
