@@ -57,7 +57,7 @@ module prach_ahb_regs
   localparam logic [9:0] ADDR_DETECTIONS = 10'h00C;
 
   localparam logic [31:0] ID_VALUE      = 32'h5052_4143;
-  localparam logic [31:0] VERSION_VALUE = {16'd1, 8'd1, 8'(LANES)};
+  localparam logic [31:0] VERSION_VALUE = {16'd1, 8'd2, 8'(LANES)};
 
   localparam logic [2:0] SIZE_WORD = 3'b010;
 

@@ -74,6 +74,9 @@ module prach_config_cdc
             state             <= START_ACKNOWLEDGE;
             start_acknowledge <= ~ahb_reset;
           end
+          else if (ahb_reset) begin
+            state <= START_DISCARD;
+          end
         end
         START_ACKNOWLEDGE: begin
           if (!start_request_sync || ahb_reset) begin
@@ -93,7 +96,9 @@ module prach_config_cdc
     end
   end
 
-  assign arm_request = state == START_ARMING;
+  // An AHB reset drops a capture that still waits for its arm, because the
+  // AHB side has forgotten the start and would take the next one as its own.
+  assign arm_request = (state == START_ARMING) & ~ahb_reset;
 
   // Held configuration, stable on the AHB side while the request is up
   always_ff @(posedge clk) begin

@@ -1,5 +1,5 @@
 # ==============================================================================
-# prach_eco.limits.toml : limits of the metal-only change, 1105.92 MHz
+# prach_b.limits.toml : specification limits of derivative B at 1105.92 MHz
 # ==============================================================================
 
 kind  = "block"
@@ -18,7 +18,7 @@ top_supply_layer = "M9"
 [power]
 mode                         = "func"
 workload                     = "test=workload +period_ns=0.9042"
-macro_mw.fakeram_256x64      = 1.5
+macro_mw.fakeram_256x128     = 3.0
 macro_mw.fakeregfile_128x64  = 1.5
 
 # ------------------------------------------------------------------------------
@@ -107,7 +107,7 @@ figure = "bench_correlation_cycles"
 max    = 773
 
 # ------------------------------------------------------------------------------
-# Power at TT on the sustained run, 6% below release 1.2's 50.90 mW
+# Power at TT on the sustained run, bounded as for the 4:1 layout
 # ------------------------------------------------------------------------------
 
 [[goal]]
@@ -120,10 +120,10 @@ figure = "workload_ns"
 max    = 26770
 
 # ------------------------------------------------------------------------------
-# Outline fixed at RTL freeze: 293.76 x 73.44 um, 4:1, for 54% utilization
+# Outline fixed with the frozen RTL: 207.36 x 103.68 um, 2:1, for 54% utilization
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "die_area_um2"
-min    = 21573.7
-max    = 21573.8
+min    = 21499.0
+max    = 21499.1
