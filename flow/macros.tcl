@@ -14,32 +14,35 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 set center_x    [expr {($core_left + $core_right) / 2.0}]
 
 # ------------------------------------------------------------------------------
-# Macros by master
+# Macros by role
 # ------------------------------------------------------------------------------
 
-# Ingest antenna a lives in u_ram_(a/2).u_macro_(a%2), lane store s of lane l
-# in a lane instance numbered l, and the combiner's PDP in u_pdp.
-set antenna_macro {}
-set store_macro   {}
-set pdp_macro     {}
+# The level's settings give each role its master, count and instance pattern.
+# Instances of a role are taken in the order of their names, so the first
+# half of each role lies in the west.
+set macros_by_role {}
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set name   [$inst getName]
-    if {$master eq "fakeram_256x64" && [regexp {u_ram_(\d)\W+u_macro_(\d)$} $name -> ram half]} {
-        dict set antenna_macro [expr {2 * $ram + $half}] $inst
-    } elseif {$master eq "fakeregfile_128x64" && [regexp {lane\D*(\d+).*u_store_(\d)\W+u_macro$} $name -> lane store]} {
-        dict set store_macro $lane $store $inst
-    } elseif {$master eq "fakeregfile_128x64" && [regexp {u_pdp\W+u_macro$} $name]} {
-        lappend pdp_macro $inst
-    } elseif {[[$inst getMaster] isBlock]} {
-        error "macros: $name ($master) has no place in the floorplan"
+    if {![[$inst getMaster] isBlock]} continue
+    set role [macro_role $inst]
+    if {$role eq ""} {
+        error "macros: [$inst getName] ([[$inst getMaster] getName]) has no role in the floorplan"
     }
+    dict lappend macros_by_role $role $inst
 }
-if {[dict size $antenna_macro] != 4 || [dict size $store_macro] != 2 || [llength $pdp_macro] != 1} {
-    error "macros: expected 4 ingest, 2 x 2 lane and 1 combiner macros"
+dict for {role spec} $macro_roles {
+    set found [expr {[dict exists $macros_by_role $role] ? [llength [dict get $macros_by_role $role]] : 0}]
+    if {$found != [dict get $spec count]} {
+        error "macros: expected [dict get $spec count] $role macros, found $found"
+    }
+    dict set macros_by_role $role [sort_by_name [dict get $macros_by_role $role]]
 }
 
-set ram_master [[dict get $antenna_macro 0] getMaster]
+set ingest_macros   [dict get $macros_by_role ingest]
+set store_macros    [dict get $macros_by_role lane]
+set pdp_macro       [dict get $macros_by_role combiner]
+set ingest_per_half [expr {[llength $ingest_macros] / 2}]
+
+set ram_master [[lindex $ingest_macros 0] getMaster]
 set rf_master  [[lindex $pdp_macro 0] getMaster]
 set ram_width  [expr {[$ram_master getWidth]  / double($dbu)}]
 set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
@@ -51,20 +54,27 @@ set rf_width   [expr {[$rf_master getWidth]   / double($dbu)}]
 
 # Every macro has its pins on the west edge in R0, so MY turns them east.
 # Each pair faces its pins across a channel that holds the pair's logic:
-# accumulators between the two antenna macros, butterflies between the two
-# lane stores. The center column keeps sequencer, reference, peak search and
-# result FIFO round the combiner store.
+# butterflies between the two lane stores, and accumulators between two
+# antenna macros, or between the one ingest macro of a half and the stores.
+# The center column keeps sequencer, reference, peak search and result FIFO
+# round the combiner store.
 set center_half_width [expr {max(20.0, 0.09 * ($core_right - $core_left))}]
 set store_channel     18.0
-set ingest_channel    18.0
-set pair_gap          6.0
 
 set store_inner_x  [expr {$center_x - $center_half_width - $rf_width}]
 set store_outer_x  [expr {$store_inner_x - $store_channel - $rf_width}]
-set ingest_inner_x [expr {$store_outer_x - $pair_gap - $ram_width}]
-set ingest_outer_x [expr {$ingest_inner_x - $ingest_channel - $ram_width}]
+if {$ingest_per_half == 2} {
+    set ingest_inner_x [expr {$store_outer_x - $ingest_gap - $ram_width}]
+    set ingest_outer_x [expr {$ingest_inner_x - $ingest_channel - $ram_width}]
+    set ingest_columns [list $ingest_outer_x MY $ingest_inner_x R0]
+} elseif {$ingest_per_half == 1} {
+    set ingest_outer_x [expr {$store_outer_x - $ingest_channel - $ram_width}]
+    set ingest_columns [list $ingest_outer_x MY]
+} else {
+    error "macros: no column plan for $ingest_per_half ingest macros a half"
+}
 
-if {$ingest_outer_x - $core_left < 15.0} {
+if {$ingest_outer_x - $core_left < 12.0} {
     error "macros: the core is too narrow for the macro columns"
 }
 
@@ -129,13 +139,15 @@ proc place_mirrored {west_inst east_inst west_x y west_orient width} {
     place_macro -macro_name [$east_inst getName] -location [list $east_x $y] -orientation $east_orient
 }
 
-# Antennas 0 and 1 in the west, 2 and 3 mirrored in the east
-place_mirrored [dict get $antenna_macro 0] [dict get $antenna_macro 2] $ingest_outer_x $ingest_y MY $ram_width
-place_mirrored [dict get $antenna_macro 1] [dict get $antenna_macro 3] $ingest_inner_x $ingest_y R0 $ram_width
+# Ingest macros of the west half, mirrored in the east
+foreach {x orient} $ingest_columns west [lrange $ingest_macros 0 [expr {$ingest_per_half - 1}]] \
+    east [lrange $ingest_macros $ingest_per_half end] {
+    place_mirrored $west $east $x $ingest_y $orient $ram_width
+}
 
 # Lane 0 stores in the west, lane 1 mirrored in the east
-place_mirrored [dict get $store_macro 0 0] [dict get $store_macro 1 0] $store_outer_x $store_y MY $rf_width
-place_mirrored [dict get $store_macro 0 1] [dict get $store_macro 1 1] $store_inner_x $store_y R0 $rf_width
+place_mirrored [lindex $store_macros 0] [lindex $store_macros 2] $store_outer_x $store_y MY $rf_width
+place_mirrored [lindex $store_macros 1] [lindex $store_macros 3] $store_inner_x $store_y R0 $rf_width
 
 # Combiner store on the center line, pins west
 place_macro -macro_name [[lindex $pdp_macro 0] getName] \
@@ -173,9 +185,12 @@ foreach inst [$block getInsts] {
     create_blockage -region $strip -soft
 }
 
-foreach {left_edge width y height} [list \
-    [expr {$ingest_outer_x + $ram_width}] $ingest_channel $ingest_y $ram_height \
-    [expr {$store_outer_x + $rf_width}]   $store_channel  $store_y  [expr {[$rf_master getHeight] / double($dbu)}]] {
+set channels {}
+if {$ingest_per_half == 2} {
+    lappend channels [expr {$ingest_outer_x + $ram_width}] $ingest_channel $ingest_y $ram_height
+}
+lappend channels [expr {$store_outer_x + $rf_width}] $store_channel $store_y [expr {[$rf_master getHeight] / double($dbu)}]
+foreach {left_edge width y height} $channels {
     set inner [expr {$macro_halo + $pin_strip}]
     foreach x [list $left_edge [expr {$core_left + $core_right - $left_edge - $width}]] {
         if {$width > 2 * $inner} {

@@ -56,7 +56,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # rail that crosses it can carry, so every SRAM gets straps of its own from
 # M5 to M7, joined to the core's M8.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-    -cells {fakeram_256x64 fakeregfile_128x64} \
+    -cells $macro_masters \
     -orient {R0 MY} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300

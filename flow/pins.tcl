@@ -27,33 +27,30 @@ proc ports {pattern} {
     }
 }
 
-# x extent of the first macro whose name matches, in um
-proc macro_span {pattern} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
-        set box [$inst getBBox]
-        return [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu)}]]
-    }
-    error "pins: no macro matches $pattern"
+# x extent of a macro, in um
+proc macro_span {inst} {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu)}]
 }
 
 # ------------------------------------------------------------------------------
 # Spectrum stream (north)
 # ------------------------------------------------------------------------------
 
-# Each antenna's 32 bits sit right above the macro that accumulates them
+# The 32 bits of each antenna sit right above the ingest macro that holds it
+set ingest_macros [role_macros ingest]
+set antennas_per_macro [dict get $macro_roles ingest antennas]
 for {set antenna 0} {$antenna < 4} {incr antenna} {
-    set ram  [expr {$antenna / 2}]
-    set half [expr {$antenna % 2}]
-    lassign [macro_span "*u_ram_${ram}?u_macro_${half}"] left right
+    lassign [macro_span [lindex $ingest_macros [expr {$antenna / $antennas_per_macro}]]] left right
     set bits {}
     for {set bit [expr {32 * $antenna}]} {$bit < 32 * ($antenna + 1)} {incr bit} { lappend bits "spec_tdata\[$bit\]" }
     set_io_pin_constraint -pin_names $bits -region [span top $left $right]
 }
 
-# Handshake between the two inner antenna macros
-lassign [macro_span "*u_ram_0?u_macro_1"] west_left west_right
-lassign [macro_span "*u_ram_1?u_macro_1"] east_left east_right
+# Handshake between the innermost ingest macros of the two halves
+set half [expr {[llength $ingest_macros] / 2}]
+lassign [macro_span [lindex $ingest_macros [expr {$half - 1}]]] west_left west_right
+lassign [macro_span [lindex $ingest_macros end]] east_left east_right
 set_io_pin_constraint -pin_names {spec_tvalid spec_tlast spec_tuser spec_tready} -region [span top $west_right $east_left]
 
 # ------------------------------------------------------------------------------
@@ -68,12 +65,10 @@ set_io_pin_constraint -pin_names [ports res_*] \
 # AHB-Lite (south, west part)
 # ------------------------------------------------------------------------------
 
-# West of the westmost lane store, below the antenna macros
-lassign [macro_span "*u_store_*"] store_left store_right
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match *u_store_* [$inst getName]]} {
-        set store_left [expr {min($store_left, [[$inst getBBox] xMin] / double($dbu))}]
-    }
+# West of the westmost lane store
+set store_left $die_right
+foreach inst [role_macros lane] {
+    set store_left [expr {min($store_left, [lindex [macro_span $inst] 0])}]
 }
 set_io_pin_constraint -pin_names [ports ahb_*] -region [span bottom [expr {$die_left + 2.0}] [expr {$store_left - 2.0}]]
 

@@ -7,6 +7,42 @@ set project_dir     [file dirname $flow_dir]
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
 set results_dir     $::env(RESULTS_DIR)
 set design_top      prach
+
+# Outline, macros, bumps and spare grid of the level being built, the 4:1
+# block unless LEVEL names another
+set level_name prach
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+    set level_name $::env(LEVEL)
+}
+source $flow_dir/levels/$level_name.tcl
+
+set macro_masters [lsort -unique [lmap {role spec} $macro_roles {dict get $spec master}]]
+
+# Role of a macro instance, or nothing
+proc macro_role {inst} {
+    set master [[$inst getMaster] getName]
+    dict for {role spec} $::macro_roles {
+        if {[dict get $spec master] eq $master && [string match [dict get $spec pattern] [$inst getName]]} {
+            return $role
+        }
+    }
+    return ""
+}
+
+proc sort_by_name {insts} {
+    set named [lmap inst $insts { list [$inst getName] $inst }]
+    lmap entry [lsort -dictionary -index 0 $named] { lindex $entry 1 }
+}
+
+# Macros of one role, in the order of their names
+proc role_macros {role} {
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [macro_role $inst] eq $role} { lappend insts $inst }
+    }
+    sort_by_name $insts
+}
+
 # The layout is built for the 1351.68 MHz grade and signed off at both. A
 # check that times it at the other grade names that grade's mode file in
 # TIMING_SDC.
@@ -33,16 +69,16 @@ proc corner_liberty_files {process} {
     }
     # RVT buffers only model the port drivers of the constraints
     lappend files $::lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
-    lappend files $::lib_dir/fakeram_256x64.lib $::lib_dir/fakeregfile_128x64.lib
+    foreach master $::macro_masters { lappend files $::lib_dir/$master.lib }
+    return $files
 }
 set liberty_files [corner_liberty_files SS]
 
 set lef_files [list \
     $platform_dir/lef/asap7_tech_1x_201209.lef \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $platform_dir/lef/fakeram_256x64.lef \
-    $platform_dir/lef/fakeregfile_128x64.lef]
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+foreach master $macro_masters { lappend lef_files $platform_dir/lef/$master.lef }
 
 # Fractional drives as the platform bars them, the flop without a scan twin,
 # and RVT cells, which only model the port drivers
@@ -93,11 +129,6 @@ set pin_layer_vertical   M5
 set site_name          asap7sc7p5t
 set tap_master         TAPCELL_ASAP7_75t_L
 set tap_distance       25
-
-# Outline fixed at RTL freeze, in um: a 4:1 die of 264 rows of 5,400 sites
-# inside a 1.08 um margin
-set die_area           {0 0 293.76 73.44}
-set core_area          {1.08 1.08 292.68 72.36}
 
 # The stage estimates the routed utilization and stops when it leaves the
 # band that the floorplan check allows, rather than move the outline.

@@ -9,9 +9,8 @@
 # Clusters
 # ------------------------------------------------------------------------------
 
-# Grid over the core, one cluster at the middle of each grid cell
-set spare_columns 16
-set spare_rows    4
+# The level's settings give the grid over the core, spare_columns by
+# spare_rows, with one cluster at the middle of each grid cell.
 
 # Cells of one cluster: name, master and count
 set spare_mix {

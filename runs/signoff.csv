@@ -14,21 +14,6 @@ prach,setup_slack_ns,0.178626
 prach,synth_cells,40482
 prach,timed_endpoints,30544
 prach,wire_length_um,317090
-prach_eco,bench_correlation_cycles,773
-prach_eco,bench_sweep_cycles,29087
-prach_eco,cell_area_um2,6945.69
-prach_eco,core_area_um2,20785.2
-prach_eco,die_area_um2,21573.7
-prach_eco,excepted_endpoints,2032
-prach_eco,exceptions,12
-prach_eco,hold_slack_ns,0.007808
-prach_eco,max_delays_ns,14.9042
-prach_eco,period_ns,0.9042
-prach_eco,power_mw,44.8063
-prach_eco,setup_slack_ns,0.178451
-prach_eco,synth_cells,39507
-prach_eco,timed_endpoints,30544
-prach_eco,wire_length_um,317268
 prach_fast,bench_correlation_cycles,773
 prach_fast,bench_sweep_cycles,29087
 prach_fast,cell_area_um2,6945.69
@@ -44,18 +29,3 @@ prach_fast,setup_slack_ns,0.014226
 prach_fast,synth_cells,40482
 prach_fast,timed_endpoints,30544
 prach_fast,wire_length_um,317090
-prach_fast_eco,bench_correlation_cycles,773
-prach_fast_eco,bench_sweep_cycles,29087
-prach_fast_eco,cell_area_um2,6945.69
-prach_fast_eco,core_area_um2,20785.2
-prach_fast_eco,die_area_um2,21573.7
-prach_fast_eco,excepted_endpoints,2032
-prach_fast_eco,exceptions,12
-prach_fast_eco,hold_slack_ns,0.007808
-prach_fast_eco,max_delays_ns,14.7398
-prach_fast_eco,period_ns,0.7398
-prach_fast_eco,power_mw,51.3767
-prach_fast_eco,setup_slack_ns,0.014051
-prach_fast_eco,synth_cells,39507
-prach_fast_eco,timed_endpoints,30544
-prach_fast_eco,wire_length_um,317268

@@ -37,8 +37,14 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 set die_width  [um [$die dx]]
 set die_height [um [$die dy]]
-expect [expr {abs($die_width / $die_height - 4.0) < 0.001}] \
-    [format "outline %.3f x %.3f um is 4:1" $die_width $die_height]
+lassign $die_area die_left die_bottom die_right die_top
+expect [expr {abs($die_width - ($die_right - $die_left)) < 1e-6 && abs($die_height - ($die_top - $die_bottom)) < 1e-6}] \
+    [format "die %.3f x %.3f um is the level's outline" $die_width $die_height]
+expect [expr {abs($die_width / $die_height - $aspect_ratio) < 0.001}] \
+    [format "outline %.3f x %.3f um is %g:1" $die_width $die_height $aspect_ratio]
+# Macros cut rows into pieces, so rows are counted by their height
+set row_lines [llength [lsort -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]]
+expect [expr {$row_lines == $core_rows}] "$row_lines rows, $core_rows in the settings"
 
 proc is_fill {master} {
     foreach pattern $::fill_cells {
@@ -94,7 +100,9 @@ foreach inst $macros {
     set master [[$inst getMaster] getName]
     set box [$inst getBBox]
     expect [expr {[$inst getOrient] in {R0 MY}}] "$name stands upright ([$inst getOrient])"
-    if {$master eq "fakeram_256x64"} {
+    set role [macro_role $inst]
+    expect [expr {$role ne ""}] "$name ($master) has a role in the floorplan"
+    if {$role ne "" && [dict get $macro_roles $role edge] eq "north"} {
         expect [expr {[um [expr {[$core yMax] - [$box yMax]}]] >= 0 && [um [expr {[$core yMax] - [$box yMax]}]] < $m4_pitch}] \
             "$name is flush with the north edge"
     } else {
@@ -117,7 +125,13 @@ foreach inst $macros {
         [expr {[$box xMax] + round($macro_halo * $dbu)}] [expr {[$box yMax] + round($macro_halo * $dbu)}] \
         [$box xMin] [$box xMax]]
 }
-expect [expr {[llength $macros] == 9}] "9 macros are placed"
+set expected_macros 0
+dict for {role spec} $macro_roles {
+    set count [llength [lmap inst $macros { if {[macro_role $inst] ne $role} continue; set inst }]]
+    expect [expr {$count == [dict get $spec count]}] "$count $role macros ([dict get $spec master]) are placed, [dict get $spec count] planned"
+    incr expected_macros [dict get $spec count]
+}
+expect [expr {[llength $macros] == $expected_macros}] "[llength $macros] macros are placed"
 
 # ------------------------------------------------------------------------------
 # Keep-outs
@@ -172,9 +186,11 @@ proc pin_side {bterm} {
 }
 
 set store_left [$die xMax]
-foreach entry $boxes {
-    if {[string match *u_store_* [lindex $entry 0]]} { set store_left [expr {min($store_left, [lindex $entry 6])}] }
+foreach inst [role_macros lane] {
+    set store_left [expr {min($store_left, [[$inst getBBox] xMin])}]
 }
+set ingest_macros [role_macros ingest]
+set antennas_per_macro [dict get $macro_roles ingest antennas]
 
 set misplaced {}
 foreach bterm [$block getBTerms] {
@@ -185,9 +201,8 @@ foreach bterm [$block getBTerms] {
     switch -glob -- $name {
         spec_tdata* {
             regexp {\[(\d+)\]} $name -> bit
-            set antenna [expr {$bit / 32}]
-            set span [lsearch -inline -regexp $boxes "u_ram_[expr {$antenna / 2}]\\W+u_macro_[expr {$antenna % 2}] "]
-            set good [expr {$side eq "north" && $x >= [lindex $span 6] && $x <= [lindex $span 7]}]
+            set box [[lindex $ingest_macros [expr {$bit / 32 / $antennas_per_macro}]] getBBox]
+            set good [expr {$side eq "north" && $x >= [$box xMin] && $x <= [$box xMax]}]
         }
         spec_*  { set good [expr {$side eq "north"}] }
         res_*   { set good [expr {$side eq "south"}] }

@@ -1287,36 +1287,14 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--old", required=True, help="final netlist of the released layout")
     parser.add_argument("--liberty", action="append", required=True, help="cell library, once a file")
-    parser.add_argument("--edits", help="Tcl edits to write")
-    parser.add_argument("--plan", help="plan to write")
     parser.add_argument("--scope", action="append", required=True,
                         help="instance whose module the change patches, once an instance")
     parser.add_argument("--skip-port", action="append", default=[], help="output port left out of the comparison")
     parser.add_argument("--budget", type=int, default=200000, help="conflicts allowed to one proof")
-    parser.add_argument("--verify", action="store_true",
-                        help="prove that the old netlist, already changed, equals the new one at every endpoint")
+    parser.add_argument("--edits", required=True, help="Tcl edits to write")
+    parser.add_argument("--plan", required=True, help="plan to write")
     arguments = parser.parse_args()
 
-    if arguments.verify:
-        try:
-            cells = read_liberty(arguments.liberty)
-            old = Netlist(arguments.old, cells)
-            new = Netlist(arguments.new, cells)
-            cone = Cone(old, new, arguments.scope, set(arguments.skip_port), arguments.budget)
-            cone.compare()
-        except (EcoError, OSError) as error:
-            sys.exit(f"ECO VERIFY FAIL: {error}")
-        differing = cone.changed + cone.added
-        if differing or cone.miter.undecided:
-            names = ", ".join("/".join(point) for point in differing[:8])
-            sys.exit(f"ECO VERIFY FAIL: {len(differing)} endpoints differ ({names}), {cone.miter.undecided} proofs undecided")
-        print(f"ECO VERIFY PASS: {cone.checked} endpoints compared, those reached from the changed instances in "
-              f"the new netlist or from a used spare in the old one and every port, {cone.proved} proved by the "
-              f"solver and the rest equal in structure; every other endpoint equal over {PATTERNS} patterns")
-        return
-
-    if not (arguments.edits and arguments.plan):
-        parser.error("--edits and --plan are needed without --verify")
     try:
         cells = read_liberty(arguments.liberty)
         old = Netlist(arguments.old, cells)

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Inputs from the environment: DEF_FILE, PNG_FILE (units), ROUTED_PNG_FILE,
-# MICRONS_PER_PIXEL, and optionally CHANGE_PNG_FILE with CHANGE_CELLS, the
+# MICRONS_PER_PIXEL, MACRO_MASTERS, and optionally CHANGE_PNG_FILE with CHANGE_CELLS, the
 # name patterns of the cells that a change added
 
 proc draw {} {
@@ -14,8 +14,9 @@ proc draw {} {
     foreach flavour {L SL} {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
-    read_lef $platform_dir/lef/fakeram_256x64.lef
-    read_lef $platform_dir/lef/fakeregfile_128x64.lef
+    foreach master $::env(MACRO_MASTERS) {
+        read_lef $platform_dir/lef/$master.lef
+    }
     read_def $::env(DEF_FILE)
     set block [ord::get_db_block]
 
@@ -40,6 +41,8 @@ proc draw {} {
         set name [string map {\\ {}} [$inst getName]]
         if {[regexp {^u_ingest\.u_ram_(\d)\.u_macro_(\d)$} $name -> pair half]} {
             set lines [list ingest "ram $pair.$half"]
+        } elseif {[regexp {^u_ingest\.u_ram_(\d)\.u_macro$} $name -> pair]} {
+            set lines [list ingest "ram $pair"]
         } elseif {[regexp {^gen_lane\[(\d)\]\.u_lane\.u_store_(\d)\.u_macro$} $name -> lane store]} {
             set lines [list "lane $lane" "store $store"]
         } elseif {[regexp {^u_combiner\.u_pdp\.u_macro$} $name]} {

@@ -1,0 +1,46 @@
+# ==============================================================================
+# prach_b.tcl : outline, macros and bumps of derivative B
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed with the frozen RTL, in um: 376 rows of 3,800 sites inside the 4:1
+# block's 1.08 um margin
+set die_area     {0 0 207.36 103.68}
+set core_area    {1.08 1.08 206.28 102.60}
+set core_rows    376
+set aspect_ratio 2.0
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Role, master, count, instance pattern and the edge that the row stands on.
+# Each ingest macro holds both antennas of its pair.
+set macro_roles {
+    ingest   {master fakeram_256x128    count 2 pattern *u_ram_?*u_macro   edge north antennas 2}
+    lane     {master fakeregfile_128x64 count 4 pattern *u_store_?*u_macro edge south}
+    combiner {master fakeregfile_128x64 count 1 pattern *u_pdp*u_macro     edge south}
+}
+
+# The one ingest macro of each half faces the lane stores across a channel
+# that holds the pair's accumulators
+set ingest_channel 18.0
+set ingest_gap     0.0
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Bumps of one rail stand every fourth M9 strap of that rail, in three rows
+set bump_pitch   43.2
+set bump_rows    {17.28 51.84 86.40}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+set spare_columns 11
+set spare_rows    6
