@@ -24,9 +24,11 @@ foreach flavour {LVT SLVT} {
 # RVT buffers only model the drivers that the constraints name
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-# Macro views are in ns and pF, so they come after the cells that set the units
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+# Macro views of the level are in ns and pF, so they come after the cells
+# that set the units
+foreach macro_lib $env(MACRO_LIBS) {
+    read_liberty $macro_lib
+}
 
 # ------------------------------------------------------------------------------
 # Cell choice

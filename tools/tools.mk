@@ -2,8 +2,9 @@
 # tools.mk : synthesis, layout and equivalence recipes of prach
 # ==============================================================================
 
-# Included by the Makefile from the project root. BUILD_DIR, RTL_FILES and
-# the unit variables may be given on the command line.
+# Included by the Makefile from the project root, which sets LEVEL, its
+# design file and its build folder. BUILD_DIR, RTL_FILES and the unit
+# variables may be given on the command line.
 
 PYTHON      ?= python3
 GATESYN     ?= gatesyn
@@ -11,8 +12,18 @@ LAYPNR      ?= laypnr
 EQCHECK     ?= eqcheck
 BUILD_DIR   ?= build
 TOP         ?= prach
-RTL_FILES   ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+LEVEL       ?= prach
+DESIGN_FILE ?= design.json
+RTL_FILES   ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 ASAP7_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Macro masters of the level, from its settings
+LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
+MACRO_MASTERS  := $(shell echo 'source $(LEVEL_SETTINGS); puts [lsort -unique [lmap {role spec} $$macro_roles {dict get $$spec master}]]' | tclsh)
+ifeq ($(strip $(MACRO_MASTERS)),)
+$(error no macro masters in $(LEVEL_SETTINGS))
+endif
+MACRO_LIBS     := $(foreach master,$(MACRO_MASTERS),$(ASAP7_LIB)/$(master).lib)
 
 SYNTH_DIR   := $(BUILD_DIR)/synth
 LAYOUT_DIR  := $(BUILD_DIR)/layout
@@ -54,11 +65,12 @@ synth: $(NETLIST)
 # The tables package is keyed by its generator, because make rewrites the
 # package only after the keys have been taken.
 KEY_synth := $(call stage_key,synth,$(GATESYN_VERSION), \
-                 tools/synth.tcl $(filter-out $(TABLES_PACKAGE),$(RTL_FILES)) $(TABLES_GENERATOR) $(FUNC_CONSTRAINTS))
+                 tools/synth.tcl $(filter-out $(TABLES_PACKAGE),$(RTL_FILES)) $(TABLES_GENERATOR) $(FUNC_CONSTRAINTS) \
+                 $(LEVEL_SETTINGS))
 
 $(NETLIST): $(KEY_DIR)/synth.key | $(TABLES_PACKAGE)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(LAYOUT_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	MACRO_LIBS="$(MACRO_LIBS)" $(GATESYN) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(LAYOUT_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-046|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/units.txt
 
@@ -70,7 +82,7 @@ UNIT_DIR    := $(BUILD_DIR)/units/$(UNIT)
 
 unit-synth:
 	mkdir -p $(UNIT_DIR)
-	$(GATESYN) tools/synth.tcl $(UNIT) $(UNIT_DIR) constraints/unit.sdc $(UNIT_FILES) > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
+	MACRO_LIBS="$(MACRO_LIBS)" $(GATESYN) tools/synth.tcl $(UNIT) $(UNIT_DIR) constraints/unit.sdc $(UNIT_FILES) > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
 	grep -E "Warning|FLOW-040|FLOW-046" $(UNIT_DIR)/synth.log
 	cat $(UNIT_DIR)/units.txt
 
@@ -80,12 +92,12 @@ unit-synth:
 
 .PHONY: floorplan place check-floorplan
 
-LAYOUT_ENV := RESULTS_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(NETLIST)) \
+LAYOUT_ENV := LEVEL=$(LEVEL) RESULTS_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(NETLIST)) \
               PLACE_HOOK=$(abspath tools/hooks/place.tcl)
 
 # (stage, stage before, flow script, further inputs)
 define layout_stage
-KEY_$(1) := $$(call stage_key,$(1),$$(KEY_$(2)) $$(LAYPNR_VERSION),flow/$(3).tcl flow/settings.tcl $(4))
+KEY_$(1) := $$(call stage_key,$(1),$$(KEY_$(2)) $$(LAYPNR_VERSION),flow/$(3).tcl flow/settings.tcl $(LEVEL_SETTINGS) $(4))
 RESULT_$(1) := $(LAYOUT_DIR)/$(1).odb
 
 $(LAYOUT_DIR)/$(1).odb: $(KEY_DIR)/$(1).key $$(RESULT_$(2))
@@ -125,7 +137,7 @@ FINAL       := $(FINAL_DIR)/$(TOP)
 $(eval $(call layout_stage,4_cts,3_place,cts,flow/scan.tcl flow/spares.tcl $(FUNC_CONSTRAINTS)))
 $(eval $(call layout_stage,5_route,4_cts,route,flow/spares.tcl $(FUNC_CONSTRAINTS)))
 
-KEY_final := $(call stage_key,final,$(KEY_5_route) $(LAYPNR_VERSION),flow/eco.tcl flow/settings.tcl flow/spares.tcl $(FUNC_CONSTRAINTS))
+KEY_final := $(call stage_key,final,$(KEY_5_route) $(LAYPNR_VERSION),flow/eco.tcl flow/settings.tcl $(LEVEL_SETTINGS) flow/spares.tcl $(FUNC_CONSTRAINTS))
 
 $(FINAL).odb: $(KEY_DIR)/final.key $(LAYOUT_DIR)/5_route.odb
 	mkdir -p $(FINAL_DIR)
@@ -154,7 +166,7 @@ final: $(FINAL).odb
 comma      := ,
 space      := $(subst ,, )
 EQUIV_LIBS := $(foreach flavour,LVT SLVT,$(foreach group,AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib,$(ASAP7_LIB)/asap7sc7p5t_$(group))) \
-              $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
+              $(MACRO_LIBS)
 EQUIV_FILL := -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
               -e 's|@REFERENCE@|inputs/reference.v|; s|@BOXES@|inputs/reference.v.boxes|; s|@HINTS@|inputs/hints|'
 NO_SCAN_OUT := -e 's/^\(\s*\)output \(\[15:0\] \)\?scan_out\b/\1wire \2scan_out/' -e 's/\bscan_out,\s*//; s/,\s*scan_out\s*)/)/'
