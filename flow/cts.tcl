@@ -187,6 +187,9 @@ keep_spare_cells
 # up the register tree by four buffer levels. The SRAM clock then comes a
 # little ahead of the registers that feed it, which takes part of the SRAMs'
 # 50 ps of hold off the data paths, and setup into the SRAMs can spare it.
+# A gate stops below the root buffer of a gated branch: hung on the clock
+# gate's own output with the 4:1 block's four ingest gates, that output
+# drove 50 fF at a slew of 280 ps and made the ingest registers 120 ps late.
 set sram_gates {}
 foreach {iterm net} $sram_clock_pins {
     $iterm connect $net
@@ -203,7 +206,10 @@ foreach gate $sram_gates {
     for {set level 0} {$level < $sram_gate_levels} {incr level} {
         set driver [[$net getFirstOutput] getInst]
         if {![string match BUF* [[$driver getMaster] getName]]} break
-        set net [[$driver getFirstInput] getNet]
+        set upper [[$driver getFirstInput] getNet]
+        set upper_driver [$upper getFirstOutput]
+        if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} break
+        set net $upper
     }
     $clock_pin disconnect
     $clock_pin connect $net
