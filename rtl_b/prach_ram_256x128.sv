@@ -38,8 +38,10 @@ module prach_ram_256x128 (
   );
 
   // The macro has no write mask, so a write must carry both halves. The
-  // ingest writes both antennas of a pair in every accumulation cycle.
-  assert property (@(posedge clk) disable iff (scan_en) write && enable != 2'b00 |-> enable == 2'b11);
+  // ingest writes both antennas of a pair in every accumulation cycle. Shift
+  // cycles are left out by scan_en's sampled value, since disable iff would
+  // read it after the edge at which it changes.
+  assert property (@(posedge clk) !scan_en && write && enable != 2'b00 |-> enable == 2'b11);
 
   // Read data register, each half loaded by a read of that half
   always_ff @(posedge clk) begin
