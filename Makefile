@@ -97,7 +97,7 @@ bump-sites: $(LAYOUT_DIR)/2_2_pdn.def
 	$(PYTHON) scripts/bump_sites.py --def $< --settings $(LEVEL_SETTINGS) > $(CHECKS_DIR)/$(LEVEL)_power.toml
 	diff signoff/$(LEVEL)_power.toml $(CHECKS_DIR)/$(LEVEL)_power.toml && echo "bump-sites: signoff/$(LEVEL)_power.toml is up to date"
 
-test: check-tables function units capture-cases \
+test: check-tables function units unit-wrapper-b capture-cases trace-compare-b trace-compare-b-selftest \
       place check-floorplan equiv early layout-b
 
 # ------------------------------------------------------------------------------
@@ -152,7 +152,7 @@ FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
 # Checks of the code that serve both layouts, run once
-SHARED_PARTS := units capture-cases spare-checks-selftest
+SHARED_PARTS := units unit-wrapper-b capture-cases trace-compare-b trace-compare-b-selftest spare-checks-selftest
 
 signoff: $(FINAL).gds views
 	$(B_MAKE) gds views
