@@ -83,3 +83,36 @@ capture-cases:
 	  done; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# B's ingest memory wrapper
+# ------------------------------------------------------------------------------
+
+# The plain run must pass. The run with +one_half_write must end with exit 1
+# from the wrapper's assertion alone, after the bench reached its end with
+# its own checks clean.
+UNIT_B_DIR    := $(SIM_DIR)/unit_b
+UNIT_B_BENCH  := prach_ram_256x128_tb
+UNIT_B_FILES  := tests/unit_b/$(UNIT_B_BENCH).f
+UNIT_B_ASSERT := ^ERROR: rtl_b/prach_ram_256x128\.sv:[0-9]+: \[ProcAssertFail\] concurrent assertion failed$$
+
+.PHONY: unit-wrapper-b
+
+unit-wrapper-b:
+	rm -rf $(UNIT_B_DIR)
+	mkdir -p $(UNIT_B_DIR)
+	$(POPPY) sim -f $(UNIT_B_FILES) --top $(UNIT_B_BENCH) --threads 4 --seed 1 > $(UNIT_B_DIR)/plain.log 2>&1; \
+	status=$$?; grep -E "^(PASS|ERROR)" $(UNIT_B_DIR)/plain.log | tail -3; \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS $(UNIT_B_BENCH): " $(UNIT_B_DIR)/plain.log; then \
+	    echo "UNIT WRAPPER B FAIL: the plain run ended with exit $$status"; exit 1; fi
+	$(POPPY) sim -f $(UNIT_B_FILES) --top $(UNIT_B_BENCH) --threads 4 --seed 1 +one_half_write \
+	    > $(UNIT_B_DIR)/one_half_write.log 2>&1; \
+	status=$$?; log=$(UNIT_B_DIR)/one_half_write.log; \
+	grep -E -A1 "^(ERROR|END|PASS)" $$log | tail -4; \
+	errors=$$(grep -c "^ERROR" $$log); asserts=$$(grep -Ec "$(UNIT_B_ASSERT)" $$log); \
+	if [ $$status -ne 1 ]; then echo "UNIT WRAPPER B FAIL: the one-half write run ended with exit $$status, not 1"; exit 1; fi; \
+	if [ $$asserts -ne 1 ] || [ $$errors -ne 1 ]; then \
+	    echo "UNIT WRAPPER B FAIL: the one-half write run gave $$asserts assertion failures of the wrapper in $$errors errors, not 1 alone"; exit 1; fi; \
+	if ! grep -Eq "^END $(UNIT_B_BENCH): one-half write in cycle [0-9]+, 0 errors in [0-9]+ reads$$" $$log; then \
+	    echo "UNIT WRAPPER B FAIL: the one-half write run did not reach the end of the bench with its checks clean"; exit 1; fi; \
+	echo "UNIT WRAPPER B PASS: the plain run passes, and a write with one half enabled fails the wrapper's assertion"
