@@ -40,10 +40,10 @@ xcheck: xcheck-rtl xcheck-netlist
 # through reset must not leave a control output unknown either
 xcheck-rtl: $(XCHECK_RTL)
 	mkdir -p $(CHECKS_DIR)/xcheck
-	$(POPPY) sim $(SIM_OPTIONS) -f tests/xcheck/prach_xcheck_rtl.f $(XCHECK_RTL) --top prach_xcheck_tb \
+	$(POPPY) sim $(SIM_OPTIONS) $(MACRO_MODELS) -f tests/xcheck/prach_xcheck_rtl.f $(XCHECK_RTL) --top prach_xcheck_tb \
 	    > $(CHECKS_DIR)/xcheck/rtl.log 2>&1; \
 	    $(call checked,$(CHECKS_DIR)/xcheck/rtl.log,^XCHECK PASS,XCHECK|unknown|ERROR)
-	$(POPPY) sim $(SIM_OPTIONS) -f tests/xcheck/prach_xcheck_rtl.f $(XCHECK_RTL) --top prach_xcheck_tb +stall \
+	$(POPPY) sim $(SIM_OPTIONS) $(MACRO_MODELS) -f tests/xcheck/prach_xcheck_rtl.f $(XCHECK_RTL) --top prach_xcheck_tb +stall \
 	    > $(CHECKS_DIR)/xcheck/rtl_stall.log 2>&1; \
 	    $(call checked,$(CHECKS_DIR)/xcheck/rtl_stall.log,^XCHECK PASS,XCHECK|unknown|ERROR)
 
@@ -51,10 +51,10 @@ xcheck-rtl: $(XCHECK_RTL)
 xcheck-netlist: $(XCHECK_NETLIST)
 	mkdir -p $(CHECKS_DIR)/xcheck
 	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELLS) --out $(CHECKS_DIR)/xcheck/cells.v $(XCHECK_NETLIST)
-	$(POPPY) sim $(SIM_OPTIONS) -nospecify -f tests/xcheck/prach_xcheck_netlist.f $(CHECKS_DIR)/xcheck/cells.v \
+	$(POPPY) sim $(SIM_OPTIONS) -nospecify $(MACRO_MODELS) -f tests/xcheck/prach_xcheck_netlist.f $(CHECKS_DIR)/xcheck/cells.v \
 	    $(XCHECK_NETLIST) --top prach_xcheck_tb > $(CHECKS_DIR)/xcheck/netlist.log 2>&1; \
 	    $(call checked,$(CHECKS_DIR)/xcheck/netlist.log,^XCHECK PASS,XCHECK|unknown|ERROR)
-	$(POPPY) sim $(SIM_OPTIONS) -nospecify -f tests/xcheck/prach_xcheck_netlist.f $(CHECKS_DIR)/xcheck/cells.v \
+	$(POPPY) sim $(SIM_OPTIONS) -nospecify $(MACRO_MODELS) -f tests/xcheck/prach_xcheck_netlist.f $(CHECKS_DIR)/xcheck/cells.v \
 	    $(XCHECK_NETLIST) --top prach_xcheck_tb +stall > $(CHECKS_DIR)/xcheck/netlist_stall.log 2>&1; \
 	    $(call checked,$(CHECKS_DIR)/xcheck/netlist_stall.log,^XCHECK PASS,XCHECK|unknown|ERROR)
 
@@ -69,7 +69,7 @@ scan-chains: $(SCAN_NETLIST)
 	$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_DIR)/scan/chains.args \
 	    --order $(CHECKS_DIR)/scan/chains.txt
 	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELLS) --out $(CHECKS_DIR)/scan/cells.v $(SCAN_NETLIST)
-	$(POPPY) sim $(SIM_OPTIONS) -nospecify -f tests/scan/prach_scan_tb.f $(CHECKS_DIR)/scan/cells.v \
+	$(POPPY) sim $(SIM_OPTIONS) -nospecify $(MACRO_MODELS) -f tests/scan/prach_scan_tb.f $(CHECKS_DIR)/scan/cells.v \
 	    $(SCAN_NETLIST) --top prach_scan_tb $$(cat $(CHECKS_DIR)/scan/chains.args) > $(CHECKS_DIR)/scan/shift.log 2>&1; \
 	    $(call checked,$(CHECKS_DIR)/scan/shift.log,^SCAN PASS,SCAN|wrong|ERROR)
 
