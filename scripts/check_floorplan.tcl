@@ -133,6 +133,59 @@ dict for {role spec} $macro_roles {
 }
 expect [expr {[llength $macros] == $expected_macros}] "[llength $macros] macros are placed"
 
+# Pins are on the west edge in R0 and on the east edge in MY. A macro alone
+# in its half of a role faces the center, the two of a pair face each other
+# across their channel, and a macro on the center line faces west.
+set die_center [expr {([$die xMin] + [$die xMax]) / 2}]
+dict for {role spec} $macro_roles {
+    set halves {west {} east {} center {}}
+    foreach inst $macros {
+        if {[macro_role $inst] ne $role} continue
+        set box [$inst getBBox]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[$box xMin] < $die_center && [$box xMax] > $die_center} {
+            dict lappend halves center $inst
+        } else {
+            dict lappend halves [expr {$middle < $die_center ? "west" : "east"}] $inst
+        }
+    }
+    dict for {half insts} $halves {
+        set by_distance [lsort -integer -index 0 [lmap inst $insts {
+            set box [$inst getBBox]
+            list [expr {abs(([$box xMin] + [$box xMax]) / 2 - $die_center)}] $inst
+        }]]
+        set count [llength $by_distance]
+        foreach entry $by_distance position [lrange {inner outer} 0 [expr {$count - 1}]] {
+            set inst [lindex $entry 1]
+            if {$half eq "center"} {
+                set facing west
+            } elseif {$count == 1 || $position eq "outer"} {
+                set facing [expr {$half eq "west" ? "east" : "west"}]
+            } else {
+                set facing $half
+            }
+            set pins [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
+            set where [expr {$half eq "center" ? "center line" : "$half half"}]
+            expect [expr {$count <= 2 && $pins eq $facing}] \
+                "[$inst getName] ($role, $where) has its pins on the $pins edge, facing $facing"
+        }
+    }
+}
+
+# No two macros, halos included, overlap
+set overlapping {}
+foreach first $boxes {
+    foreach second $boxes {
+        if {[string compare [lindex $first 0] [lindex $second 0]] >= 0} continue
+        lassign $first name orient left bottom right top
+        lassign [lrange $second 2 5] other_left other_bottom other_right other_top
+        if {$left < $other_right && $other_left < $right && $bottom < $other_top && $other_bottom < $top} {
+            lappend overlapping "[lindex $first 0] and [lindex $second 0]"
+        }
+    }
+}
+expect [expr {[llength $overlapping] == 0}] "no two macro halos overlap: [lrange $overlapping 0 3]"
+
 # ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
