@@ -245,6 +245,15 @@ foreach inst [role_macros lane] {
 set ingest_macros [role_macros ingest]
 set antennas_per_macro [dict get $macro_roles ingest antennas]
 
+# The result pins lie between the facing edges of the two inner lane stores
+set result_west [$die xMin]
+set result_east [$die xMax]
+foreach inst [role_macros lane] {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $die_center} { set result_west [expr {max($result_west, [$box xMax])}] }
+    if {[$box xMin] >= $die_center} { set result_east [expr {min($result_east, [$box xMin])}] }
+}
+
 set misplaced {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -258,7 +267,7 @@ foreach bterm [$block getBTerms] {
             set good [expr {$side eq "north" && $x >= [$box xMin] && $x <= [$box xMax]}]
         }
         spec_*  { set good [expr {$side eq "north"}] }
-        res_*   { set good [expr {$side eq "south"}] }
+        res_*   { set good [expr {$side eq "south" && $x > $result_west && $x < $result_east}] }
         ahb_*   { set good [expr {$side eq "south" && $x < $store_left}] }
         default { set good [expr {$side eq "west"}] }
     }
