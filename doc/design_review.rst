@@ -287,8 +287,8 @@ command's bench check on the RTL, and layout runs from the records in
 ====================
 
 Release 1.2 changes the status rules of the AHB register block as an
-engineering change on release 1.1's routed layout (interface specification,
-section 11). Before the change, its plan was reviewed by a reviewer who was
+engineering change on release 1.1's routed layout (Murchison-PRACH release
+notes, release 1.2). Before the change, its plan was reviewed by a reviewer who was
 given the requirements, the plan, the released interface specification and
 the register RTL, and who worked the change through by hand. E1 to E5 come
 from that review. After the RTL and test patches were written, a second
@@ -571,7 +571,7 @@ findings are listed in the following table.
 ===============================
 
 Release 1.4 changes the start capture and VERSION in the metal layers alone,
-on release 1.3's spare cells (interface specification, section 11). Before
+on release 1.3's spare cells (Murchison-PRACH release notes, release 1.4). Before
 the work its plan was reviewed by a reviewer who was given the requirements,
 the plan and release 1.3 as released, and who worked cases through it by
 reading. No serious fault was found, and M1 to M4 come from that review. It
@@ -679,3 +679,221 @@ table.
      - the reviewer's copy, on which ``scan_chains.py`` and ``vt_share.py``
        now fail naming the spare, and run 028
      - met
+
+5 Release 1.5 derivative B
+==========================
+
+Release 1.5 makes release 1.4's change the mainline RTL, rebuilds the 4:1
+block from it, and adds derivative B, the same block in a 2:1 outline with
+one ``fakeram_256x128`` for each antenna pair (specification, section 12).
+Before the work its plan was reviewed by a reviewer who was given the
+requirements, the plan and release 1.4 as released, and who worked cases
+through it by reading. D1 to D5 come from that review. The same review read
+release 1.4 as released, and H1 to H4 come from that reading. It did not
+check B's static drop, CI's time, timing and congestion under the ingest
+macros, B's clock tree and spare grid, or the mutants and coverage of B's
+wrapper, which runs 029 to 031 cover.
+
+After B's wrapper, model, settings and first layout were written, a second
+reviewer who had no part in them reviewed them against the plan, the
+4:1 block and the kit's views, and B15-1 onwards come from that review. It
+found the wrapper, the model, the outline, the macro places, the bump sites
+and the derates sound. It did not run the flow or any sign-off, and did
+not check the static drop or the mutants. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - D1
+     - With release 1.4's patches applied to ``rtl/`` and ``tb/``, ``make
+       test`` still compared the current bench on release 1.2's RTL, which
+       reads VERSION 0x0001_0102 and arms START A in the AHB-reset run, so
+       CI would fail on every landing.
+     - serious
+     - The comparisons against releases 1.2 and 1.3 leave ``make test`` and
+       ``make signoff``. The port traces of the 4:1 RTL and B's RTL are
+       compared instead, and the lock shows that ``rtl/`` and ``tb/`` equal
+       release 1.4's patched copies.
+     - CI on the merge, ``signoff lock`` under all four configurations,
+       ``trace-compare-b``
+     - met
+   * - D2
+     - Macro placement, pin placement, the SRAM grid, synthesis, the SRAM
+       derate and the floorplan check knew only the 4:1 macros and outline,
+       so B's 256x128 supply pins would stay open and its ingest memory
+       would be timed at 5%.
+     - moderate
+     - Each level has one settings file (``flow/levels/``) with its outline,
+       rows, aspect ratio, macro roles, bump rows and pitch and spare grid,
+       and every script finds its macros by role from it. The derate covers
+       every SRAM master by name.
+     - B's placement and early sign-off in CI, ``check-floorplan`` on both
+       layouts, and the slack check of ``prach_b`` and ``prach_b_fast``
+     - met
+   * - D3
+     - The kit's ``fakeram_256x128`` model ORs a write into the old word and
+       drives unknown read data on an idle clock, so the project's runs
+       would fail while sign-off passes.
+     - moderate
+     - ``model/macros_b/fakeram_256x128.sv`` is written like the 256x64
+       model, and B's macro entry and every B file list name it.
+     - ``unit-wrapper-b``, ``trace-compare-b``, B's bench in sign-off
+     - met
+   * - D4
+     - With only a maximum die area in B's limits and B's wrapper outside
+       the lock, a closure run could move to a smaller 2:1 outline or edit
+       the wrapper unseen.
+     - moderate
+     - B's die is fixed at 207.36 x 103.68 um (376 rows), locked as a
+       minimum and maximum area, and the floorplan check holds the die, the
+       rows and the ratio to the settings. Until B's wrapper and model join
+       the lock, the port traces and the equivalence check hold their
+       function.
+     - ``die_area_um2`` under ``prach_b`` and ``prach_b_fast``,
+       ``check-floorplan``, ``trace-compare-b``
+     - met
+   * - D5
+     - A final database renamed ``prach_b`` gives a netlist that the bench,
+       which instantiates ``prach``, cannot simulate, and renaming the views
+       afterwards would deliver views that were never judged.
+     - minor
+     - B is signed off and delivered under the top name ``prach``, in
+       ``build/b``, with its views in ``build/b/views``.
+     - ``readback`` on B's views
+     - met
+   * - H1
+     - The integration notes said that ``hclk`` needs no relation to
+       ``clk``, while the start capture needs one, and a parent at 400 MHz
+       beside 1105.92 MHz would meet an outcome that no document gave.
+     - minor
+     - The relation was measured: a START in the first ``hclk`` cycle after
+       an AHB reset is captured at every phase while the ``hclk`` period is
+       longer than one ``clk`` period and a flop's window (3.096 ns of
+       margin at 1105.92 MHz, 3.260 ns at 1351.68 MHz). Beyond it the START
+       may be accepted and never armed until a core reset. The interface
+       specification (section 9) and the integration notes (section 3)
+       state it as a requirement on the parent. The release notes of 1.4
+       gave three ``clk`` periods, which was too strict.
+     - ``prach_clock_relation_tb`` in ``capture-cases``, at 4.0 ns, at three
+       ``clk`` periods less 0.1 ns and just above and below one ``clk``
+       period, at both grades
+     - met
+   * - H2
+     - The cone script's verify mode proved endpoints with its own solver,
+       beside the sign-off's check and the equivalence checker, and its
+       first version claimed a proof that it did not make.
+     - minor
+     - The verify mode is removed. The cone report stays for mapping a
+       change, and equivalence rests on the sign-off's check and the
+       equivalence checker.
+     - ``equiv-final`` on both layouts and the sign-off's equiv check
+     - met
+   * - H3
+     - In 40 seeds of the ``reset_cdc`` run at both periods, 10 of 160 runs
+       missed the coverage of resets at DONE, so that coverage rests on the
+       bench's seed.
+     - minor
+     - A directed unit bench puts ``rst_n``, ``hresetn`` and both at every
+       ``clk`` edge from two before to nine after the last accepted beat,
+       and just before and after the ``hclk`` edge that captures the DONE
+       request, at the minimum length, with a START in the first cycle
+       after each reset. The locked bench's dependence on its seed stays
+       listed.
+     - ``prach_reset_done_tb`` in ``capture-cases``, 42 cases at each
+       grade
+     - met
+   * - H4
+     - The README gave 39,507 synthesized cells for release 1.4's patched
+       copy against 40,482 for release 1.3, with the same script, and no
+       record explained the 975 cells.
+     - minor
+     - The synthesis builds each design at two efforts and keeps the one
+       that rates better (its log says which). Release 1.3's RTL kept the
+       effort 2 build (40,491 cells, effort 3 rated 0.8% worse), the merged
+       RTL keeps the effort 3 build (39,516 cells, effort 2 rated 1.1%
+       worse), with 574 fewer lane cells, 168 fewer in the peak search and
+       129 fewer in the reference generator, units that the change does not
+       touch. The sign-off counts 9 cells fewer than the log in both. The
+       merged RTL's netlist is byte-identical to release 1.4's patched
+       synthesis.
+     - run 029
+     - met
+   * - B15-1
+     - The reset X check and the scan shift simulation named only the 4:1
+       block's ``fakeram_256x64`` model in their file lists, so both stopped
+       at elaboration on B.
+     - moderate
+     - The file lists name no macro model, and make passes the level's
+       models.
+     - ``xcheck-rtl``, ``xcheck-netlist`` and ``scan-chains`` on B
+     - met
+   * - B15-2
+     - The floorplan check tested only that macros stand upright, flush and
+       mirrored. A copy of B's DEF with both ingest macros turned to face
+       the die edges passed it, and overlapping macros were never looked
+       for.
+     - moderate
+     - Each macro's pin edge must face the center when it stands alone in
+       its half of a role, its twin across the channel in a pair, and west
+       on the center line, and no two macro halos may overlap.
+     - ``check-floorplan`` on both layouts, and the turned copy, which fails
+       4 of 82 checks
+     - met
+   * - B15-3
+     - In B the input and write-data registers of each pair sit mostly
+       behind the ingest macro, away from its pins, since the
+       ``spec_tdata`` pins above the macro pull them to both sides. The
+       first global route had 46 gcell edges over the adjusted capacity, the
+       worst in the margin over each macro's outer corner.
+     - minor
+     - None. A trial that put each antenna's bits over the pin-edge half of
+       its macro, with the AHB logic held to the west end (B15-5), raised
+       B's edges over the adjusted capacity from 46 to 74 and gained no
+       setup (+10.4 against +10.6 ps in the flow's timing), and it was not
+       kept. Every edge keeps free tracks, and detailed routing ends with no
+       violation.
+     - run 030, trial 2
+     - open, listed
+   * - B15-4
+     - The result pins took a fixed 25 um either side of the center, which
+       in B reaches 5 um under each inner lane store, and the floorplan
+       check tested only their side.
+     - minor
+     - The check holds every result pin between the facing edges of the
+       inner lane stores. The pins lie there on both layouts
+       (86.6 to 121.3 um in B).
+     - ``check-floorplan``, and a copy with ``res_tvalid`` moved to 60 um,
+       which fails
+     - met
+   * - B15-5
+     - The AHB logic is not at the west end as the specification stated. In
+       B the mean place of the AHB registers is (76.5, 60.4) um, and in the
+       4:1 block 113.4 um from the west edge, so each AHB net runs 30 to
+       70 um.
+     - minor
+     - None in the layout. A region that held the AHB registers to the west
+       end left the rest of B's strip west of the ingest macro empty, raised
+       B's edges over the adjusted capacity from 46 to 62, and cost the 4:1
+       block 2.5 ps of setup and 4.5 ps of hold in the flow's timing (run
+       030, trial 3), so it was not kept. The AHB ports have 1.8 ns of the
+       4 ns period and keep 1,435.6 ps in the 4:1 block and 1,419.7 ps in B of slack. The specification
+       now says where the placer puts the AHB logic.
+     - run 030, trials 2 and 3, and the slack of the AHB ports
+     - met by the text
+   * - B15-6
+     - The bit order of each bus along its edge is left to the pin placer:
+       ``spec_tdata`` runs 0, 10 to 19, 1, 20 to 29 and so on, and
+       ``res_tdata`` 63, 55, 54, 61, 36.
+     - minor
+     - None. The integration notes say that the order is the pin placer's
+       and that the abstract LEF gives every position.
+     - the read-back of the abstract LEF
+     - met by the text

@@ -17,19 +17,24 @@ specification, and its ports and registers in the Murchison-PRACH interface
 specification. These notes list what the parent must provide and what it
 receives.
 
+Derivative B is the same block in an outline twice as wide as tall, for a
+parent whose slot has that shape. Sections 2 to 7 describe the 4:1 block,
+and section 8 gives what differs in B. Both are delivered under the top name
+``prach``, with the same ports, registers and behaviour.
+
 2 Outline and pins
 ==================
 
 The outline and its figures are listed in the following table. The figures
-come from the routed design of run 025 (release 1.3). The planning
-estimate is derived in the specification, section 8.1.
+come from the routed design of release 1.5 (run 029). The
+planning estimate is derived in the specification, section 8.1.
 
 ==========================  ==============================  ===============
 Item                        Rule                            Figure
 ==========================  ==============================  ===============
 Core width x height         4:1                             291.60 x 71.28 um
 Die width x height          core plus margin                293.76 x 73.44 um
-Utilization                 54% of the core area            54.3%
+Utilization                 54% of the core area            54.6%
 Routing layers              M1 to M7 signals, M8 and M9     as specified
                             power only
 ==========================  ==============================  ===============
@@ -62,9 +67,22 @@ Clock        Frequency     Source
              or 1351.68    MHz capture rate, or eleven times it in the
              MHz           faster grade. The spectrum source and the
                            result receiver run on the same clock.
-``hclk``     250 MHz       The parent's AHB clock. No phase or frequency
-                           relation to ``clk`` is needed.
+``hclk``     250 MHz       The parent's AHB clock, asynchronous to
+                           ``clk``. Its period must be longer than one
+                           ``clk`` period plus the setup and hold window of
+                           a synchronizer flop.
 ===========  ============  =================================================
+
+The two clocks need no phase relation, but the start capture needs the
+period relation above (interface specification, section 9). A START written
+at the first ``hclk`` edge after an AHB reset ends is captured only while it
+holds. At the specified 4.0 ns the ``hclk`` period exceeds the ``clk``
+period by 3.096 ns at 1105.92 MHz and by 3.260 ns at 1351.68 MHz. Beyond
+the limit such a START may be accepted but never armed, depending on the
+phase of the two clocks. BUSY and ARMED then never rise, no DONE follows and
+every later START is refused with START_ERR, until a core reset ends the
+start with ABORT alone. The unit bench ``prach_clock_relation_tb`` shows
+both outcomes at each grade.
 
 In scan shift both clocks run at 100 MHz from the tester. The stream ports
 are synchronous to ``clk``, and their budgets (specification, section 10.3)
@@ -123,31 +141,59 @@ Sites of one rail stand 42 to 43.2 um apart.
 
 The static drop limit is shared between the levels because their drops add.
 The block's share is 2% of the supply on each rail, measured from the M9
-bump sites. The parent's drop to those sites comes on top of it. In run 025
-the block drew 44.8 mW at the typical corner at 1105.92 MHz and dropped
-1.24% on VDD and 0.98% on VSS, and 51.4 mW, 1.50% and 1.19% at 1351.68 MHz,
-all estimates because the SRAM views are typical only. The power is taken
-over the whole sustained workload of the testbench at each grade's period.
-Its breakdown by class is listed below, in mW (runs 024 and 025).
+bump sites. The parent's drop to those sites comes on top of it. In release
+1.5 the block draws 45.51 mW at the typical corner at
+1105.92 MHz and drops 1.14% on VDD and
+0.94% on VSS. At 1351.68 MHz it draws
+52.23 mW and drops 1.32% and
+1.12%. All are estimates because the SRAM views are
+typical only. The power is taken over the whole sustained workload of the
+testbench at each grade's period. Its breakdown by class is listed below, in
+mW.
 
-============================  ======================  ======================
-Class                         1105.92 MHz, 1.2 / 1.3  1351.68 MHz, 1.2 / 1.3
-============================  ======================  ======================
-SRAMs, fixed in the limits    13.50 / 13.50           13.50 / 13.50
-SRAMs, from their views       17.47 / 16.60           21.05 / 19.99
-Register clock pins           6.32 / 2.68             7.71 / 3.26
-Clock tree buffers            4.82 / 3.09             5.88 / 3.76
-Datapath                      4.69 / 4.17             5.68 / 5.07
-Registers, data               2.11 / 1.85             2.56 / 2.25
-Clock gates                   0.50 / 1.56             0.61 / 1.90
-Repair buffers                1.03 / 0.79             1.25 / 0.96
-Hold and delay cells          0.47 / 0.57             0.57 / 0.70
-Total                         50.90 / 44.81           58.81 / 51.38
-============================  ======================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
-The lanes take 24.8 mW at 1105.92 MHz, 14.0 of it in their SRAMs, the
-ingest 3.0 mW, the combiner 1.7 mW, and the peak search, the reference
-generator, the control unit and the clock roots 1.7 mW together.
+   * - Class
+     - 1105.92 MHz
+     - 1351.68 MHz
+   * - SRAMs, fixed in the limits
+     - 13.50
+     - 13.50
+   * - SRAMs, from their views
+     - 16.59
+     - 19.98
+   * - Register clock pins
+     - 2.67
+     - 3.25
+   * - Clock tree buffers
+     - 4.02
+     - 4.89
+   * - Datapath
+     - 4.03
+     - 4.89
+   * - Registers, data
+     - 1.82
+     - 2.21
+   * - Clock gates
+     - 1.48
+     - 1.80
+   * - Repair buffers
+     - 0.79
+     - 0.96
+   * - Hold and delay cells
+     - 0.60
+     - 0.73
+   * - Total
+     - 45.51
+     - 52.23
+
+The lanes take 25.01 mW at 1105.92 MHz,
+13.96 of it in their SRAMs, the ingest
+2.94 mW, the combiner 1.73
+mW, and the peak search, the reference generator, the control unit and the
+clock roots 2.33 mW together.
 
 6 Scan
 ======
@@ -157,8 +203,9 @@ The block has 16 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
 ``hclk``. Shift uses ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks
 at 100 MHz and the scan ports timed at 40% of the period. The scan flops have
 an inverted output, and a pattern is inverted at each flop along a chain.
-Chains 0 to 14 hold 434 or 435 flops and chain 15 holds 215 (run 025). The
-44 spare flops are in no chain. In functional use ``scan_en`` and
+Chains 0 to 14 hold 434 or 435 flops and chain 15 holds
+215. The 44 spare flops (50 in derivative B) are in
+no chain. In functional use ``scan_en`` and
 ``scan_in`` are held at 0.
 
 7 Hand-off
@@ -168,12 +215,14 @@ Chains 0 to 14 hold 434 or 435 flops and chain 15 holds 215 (run 025). The
 ---------
 
 ``make views`` writes every view below into ``build/views`` from the final
-database, and ``make signoff`` builds them before the sign-off run. None of
-them is kept in the repository. The abstract with both netlists, each mode's
-constraints, and each corner's model and parasitics are written in tool
-sessions of their own. The views are listed in the following table, with
-the counts of run 025. One layout serves both grades, so the two grades
-share every view but the functional constraints.
+database of the 4:1 block, and ``make signoff`` builds them before the
+sign-off run. Derivative B's views have the same files and rules and lie in
+``build/b/views`` (section 8.6). None of them is kept in the repository. The
+abstract with both netlists, each mode's constraints, and each corner's
+model and parasitics are written in tool sessions of their own. The views
+are listed in the following table, with the counts of the 4:1 block in
+release 1.5. One layout serves both grades, so the two grades share every
+view but the functional constraints.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +254,12 @@ share every view but the functional constraints.
      - FF, ``func``
      - As ``prach_ss.lib``
    * - ``prach_logic.v``
-     - Netlist of the 46,048 logic cells, spare cells and SRAMs, clock
-       tree and scan chains included, for simulation and timing
+     - Netlist of the 46,541 logic cells, spare cells
+       and SRAMs, clock tree and scan chains included, for simulation and
+       timing
      - all
-     - Fill, decap and tap cells (63,665), supply connections
+     - Fill, decap and tap cells (63,230), supply
+       connections
    * - ``prach_physical.v``
      - Netlist of every placed cell with its ``VDD`` and ``VSS``
        connections, for LVS and power analysis at the parent
@@ -262,20 +313,20 @@ The parent times an instance from its abstract and timing model, with its
 clocks propagated. The port budgets count from the mean clock arrival at the
 block's registers, so the neighbours that drive and receive the ports must
 be clocked that much after the block's clock pin. The arrival at the
-reference register of the SDC views is given below (run 025). It is the
-same register at both grades. A neighbour
+reference register of the SDC views is given below. It is the same register
+at both grades. A neighbour
 that launches into the block is timed with the late arrival for setup and
 the early one for hold, and a neighbour that captures from it the other way
 round.
 
-=========  ==========  =========================  =========================
-Clock      Corner      Early arrival (ps)         Late arrival (ps)
-=========  ==========  =========================  =========================
-``clk``    SS          280.2                      334.2
-``clk``    FF          170.6                      200.9
-``hclk``   SS          125.8                      149.1
-``hclk``   FF          80.2                       93.7
-=========  ==========  =========================  =========================
+=========  ==========  ==================================  ==================================
+Clock      Corner      Early arrival (ps)                  Late arrival (ps)
+=========  ==========  ==================================  ==================================
+``clk``    SS          249.6     294.6
+``clk``    FF          149.8     175.2
+``hclk``   SS          119.6    140.9
+``hclk``   FF          74.5    86.5
+=========  ==========  ==================================  ==================================
 
 The models carry the block's 5% derate in their setup and hold checks but not
 in their clock-to-output and reset arcs. The parent therefore applies the
@@ -301,25 +352,91 @@ view with the neighbours clocked as in the table above. The check fails on a
 missing or unreadable view, a pin off its edge, a layer not blocked, a port
 that is timed in the block but not through the model, a negative slack, or a
 model that gives more than 5 ps of slack beyond the block's own. The worst
-slack of each port group in run 025 is listed below. Hold does not depend on
-the grade.
+slack of each port group is listed below, in ps. Hold does not depend on the
+grade.
 
-==========================  ========  ===============  ===============  ===============  ===============
-Ports                       Check     1105.92 block    1105.92 parent   1351.68 block    1351.68 parent
-==========================  ========  ===============  ===============  ===============  ===============
-``spec_*`` inputs           SS setup  177.4            177.6            13.0             13.2
-                            FF hold   45.4             45.3             45.4             45.3
-``spec_tready``             SS setup  205.9            190.5            41.5             26.1
-                            FF hold   43.9             34.4             43.9             34.4
-``res_tdata``,              SS setup  225.4            209.8            61.0             45.4
-``res_tvalid``              FF hold   37.3             27.8             37.3             27.8
-``res_tready``              SS setup  195.8            195.9            31.4             31.5
-                            FF hold   10.4             10.3             10.4             10.3
-``ahb_*`` inputs            SS setup  1,825.9          1,825.6          1,825.9          1,825.6
-                            FF hold   11.5             11.4             11.5             11.4
-``ahb_*`` outputs           SS setup  1,447.0          1,436.6          1,447.0          1,436.6
-                            FF hold   46.4             40.7             46.4             40.7
-==========================  ========  ===============  ===============  ===============  ===============
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 17 17 18 18
+
+   * - Ports
+     - Check
+     - 1105.92 block
+     - 1105.92 parent
+     - 1351.68 block
+     - 1351.68 parent
+   * - ``spec_*`` inputs
+     - SS setup
+     - 199.6
+     - 201.2
+     - 35.2
+     - 36.8
+   * -
+     - FF hold
+     - 26.2
+     - 23.8
+     - 26.2
+     - 23.8
+   * - ``spec_tready``
+     - SS setup
+     - 219.9
+     - 205.3
+     - 55.5
+     - 40.9
+   * -
+     - FF hold
+     - 35.0
+     - 30.4
+     - 35.0
+     - 30.4
+   * - ``res_tdata``, ``res_tvalid``
+     - SS setup
+     - 202.1
+     - 187.7
+     - 37.7
+     - 23.3
+   * -
+     - FF hold
+     - 41.4
+     - 36.7
+     - 41.4
+     - 36.7
+   * - ``res_tready``
+     - SS setup
+     - 198.2
+     - 199.9
+     - 33.8
+     - 35.5
+   * -
+     - FF hold
+     - 13.7
+     - 11.3
+     - 13.7
+     - 11.3
+   * - ``ahb_*`` inputs
+     - SS setup
+     - 1,821.3
+     - 1,821.2
+     - 1,821.3
+     - 1,821.2
+   * -
+     - FF hold
+     - 8.7
+     - 8.6
+     - 8.7
+     - 8.6
+   * - ``ahb_*`` outputs
+     - SS setup
+     - 1,446.7
+     - 1,435.6
+     - 1,446.7
+     - 1,435.6
+   * -
+     - FF hold
+     - 51.9
+     - 46.1
+     - 51.9
+     - 46.1
 
 7.3 What the parent provides
 ----------------------------
@@ -335,9 +452,12 @@ are listed below. The figures of each row are given in the section named.
      - Condition
    * - Clocks
      - ``clk`` at 1105.92 MHz, or at 1351.68 MHz for the faster grade, and
-       ``hclk`` at 250 MHz, all 100 MHz in shift (section 3). Each grade is
-       signed off with its own functional constraints view. The block was closed with 27 ps of setup and 8 ps
-       of hold uncertainty on ``clk``, and 120 ps and 8 ps on ``hclk``.
+       ``hclk`` at 250 MHz, all 100 MHz in shift (section 3). The ``hclk``
+       period must be longer than one ``clk`` period plus the setup and
+       hold window of a synchronizer flop. Each grade is signed off with
+       its own functional constraints view. The block was closed with 27 ps
+       of setup and 8 ps of hold uncertainty on ``clk``, and 120 ps and 8 ps
+       on ``hclk``.
        Source jitter and the skew between the neighbours' registers and the
        block's reference register must fit within them.
    * - Port budgets
@@ -351,8 +471,10 @@ are listed below. The figures of each row are given in the section named.
        section 10.3.
    * - Static drop
      - The block's share is 2% of the supply on each rail, measured from
-       its bump sites, and run 025 used 1.24% on ``VDD`` and 0.98% on
-       ``VSS`` at 1105.92 MHz, and 1.50% and 1.19% at 1351.68 MHz. Those figures rest on the SRAMs' typical views, so the
+       its bump sites, and release 1.5 uses 1.14% on
+       ``VDD`` and 0.94% on ``VSS`` at 1105.92 MHz, and
+       1.32% and 1.12% at
+       1351.68 MHz. Those figures rest on the SRAMs' typical views, so the
        margin is not lent to the parent, whose own drop to the sites must
        fit within the chip's limit less 2%.
    * - Bump sites
@@ -365,38 +487,41 @@ are listed below. The figures of each row are given in the section named.
        across it and reaches its pins only at the edges.
    * - Four instances
      - The four copies share one supply, each through its own bump sites,
-       and draw about 4 x 44.8 mW at the typical corner at 1105.92 MHz, or
-       4 x 51.4 mW at 1351.68 MHz (run 025, estimates). Each copy gets its
+       and draw about 4 x 45.51 mW at the typical corner at
+       1105.92 MHz, or 4 x 52.23 mW at 1351.68 MHz
+       (estimates). Each copy gets its
        own branch of the ``clk`` tree, balanced to its own neighbours as in
        section 7.2. No path runs between copies. Placed side by side at a
        pitch of 302.4 um (seven site pitches of 43.2 um), the copies keep
        every site on one grid and leave 8.64 um at each west edge for the 38
        west pins, which lie on M4 between 2.1 and 71.3 um from the bottom
-       edge (run 025, the pins of run 014 unchanged).
+       edge (the pins of run 014, unchanged since).
 
 7.4 Release 1.2
 ---------------
 
-Release 1.2 changes the status rules of the AHB register block (interface
-specification, section 11) by an engineering change on release 1.1's routed
-layout, and nothing changes for the parent at the pins. The outline, the
-ports, the pin shapes and their order, the clock tree and the grid above M7
-are those of release 1.1, which the sign-off command's frozen check compared
-with release 1.1's final DEF (run 022). At commit ``5b1cbdc``, ``make
-views-eco`` writes the views of the changed layout into ``build/eco/views``, with the same files and
-rules as section 7.1, and ``make signoff`` builds them. Their logic
-netlist holds 45,287 cells and SRAMs, 13 more than release 1.1's. The clock
-arrivals of section 7.2 and the conditions of section 7.3 hold unchanged.
+Release 1.2 changed the status rules of the AHB register block (the
+Murchison-PRACH release notes) by an engineering change on release 1.1's
+routed layout, and nothing changed for the parent at the pins. The outline,
+the ports, the pin shapes and their order, the clock tree and the grid above
+M7 were those of release 1.1, which the sign-off command's frozen check
+compared with release 1.1's final DEF (run 022). At commit ``5b1cbdc``,
+``make views-eco`` writes the views of the changed layout into
+``build/eco/views``, with the same files and rules as section 7.1, and
+``make signoff`` builds them. Their logic netlist holds 45,287 cells and
+SRAMs, 13 more than release 1.1's. The clock arrivals and the conditions of
+release 1.1 held unchanged.
 
-Software reads VERSION as 0x0001_0102 and follows the status rules of the
-interface specification, section 6.3. A driver written for release 1.1
-works unchanged, except that a START written in the first ``hclk`` cycle
-in which BUSY reads 0 is now refused with START_ERR, and DONE and ABORT are
-cleared by the next accepted START.
+From release 1.2 on, software reads VERSION as 0x0001_0102 (0x0001_0202
+from release 1.4) and follows the status rules of the interface
+specification, section 6.3. A driver written for release 1.1 works
+unchanged, except that a START written in the first ``hclk`` cycle in which
+BUSY reads 0 is refused with START_ERR, and DONE and ABORT are cleared by
+the next accepted START.
 
 The read-back of release 1.2's views gave the worst slacks below, in ps,
 as seen through the models by the parent (run 023). Only the AHB inputs
-moved by more than a picosecond: their worst path now ends at a flop that
+moved by more than a picosecond: their worst path then ended at a flop that
 the change added, four gates from ``ahb_hwdata[0]``.
 
 ==========================  ========  ===============  ===============
@@ -419,35 +544,35 @@ Ports                       Check     1105.92 parent   1351.68 parent
 7.5 Release 1.3
 ---------------
 
-Release 1.3 is a new build of the layout with less power, and nothing
-changes for the parent at the pins. The outline, the ports, the pin shapes
-and their order, the grid and the bump sites are those of release 1.2, and
-the ports behave as in release 1.2 in every cycle, which a project check
-shows over every bench run at both periods. VERSION still reads
-0x0001_0102, so software cannot tell the two releases apart and needs no
-change. The views of section 7.1 come from the new layout (``make views``),
-and the tables of sections 5, 6 and 7.2 give its figures. The clock
-arrivals at the reference register moved by up to 9 ps, and the parent
-balances its neighbours to the new figures.
+Release 1.3 was a new build of the layout with less power, and nothing
+changed for the parent at the pins. The outline, the ports, the pin shapes
+and their order, the grid and the bump sites were those of release 1.2, and
+the ports behaved as in release 1.2 in every cycle, which a project check
+showed over every bench run at both periods. VERSION still read
+0x0001_0102, so software could not tell the two releases apart and needed
+no change. Its views came from the new layout, and its figures are those of
+run 025 (the Murchison-PRACH release notes). The clock arrivals at the
+reference register moved by up to 9 ps from release 1.2's.
 
-The power falls from 50.9 to 44.8 mW at 1105.92 MHz and from 58.8 to 51.4 mW
-at 1351.68 MHz (section 5). Below each unit's clock gate, the registers of
-each pipeline stage are now clocked only while that stage holds data, each
-result FIFO slot only when it is written or the queue moves, and each ingest
-macro only for the antenna that a pass reads. SLVT cells with setup slack
-to spare were swapped to LVT, and the SLVT share fell from 29.9% to 20.7%.
+The power fell from 50.9 to 44.8 mW at 1105.92 MHz and from 58.8 to 51.4 mW
+at 1351.68 MHz. Below each unit's clock gate, the registers of each pipeline
+stage were clocked only while that stage holds data, each result FIFO slot
+only when it is written or the queue moves, and each ingest macro only for
+the antenna that a pass reads. SLVT cells with setup slack to spare were
+swapped to LVT, and the SLVT share fell from 29.9% to 20.7%. Every later
+build keeps these measures.
 
-The layout carries 44 clusters of spare cells for later changes in the
-metal layers alone, at the places that the specification lists (section
-8.4). Each holds two NAND2, two NOR2, an AOI21, an OAI21, two inverters, a
-buffer and a scan flop, with every input tied low through a tie cell and
-every output open. They appear in ``prach_logic.v`` and
+From release 1.3 on, the layout carries 44 clusters of spare cells for later
+changes in the metal layers alone, at the places that the specification
+lists (section 8.4). Each holds two NAND2, two NOR2, an AOI21, an OAI21, two
+inverters, a buffer and a scan flop, with every input tied low through a
+tie cell and every output open. They appear in ``prach_logic.v`` and
 ``prach_physical.v`` as cells named ``spare_*``, have no timing arc, and
 need nothing from the parent.
 
-The clusters stand at the places below in the final layout (run 025), with
-the distance from each to the nearest ``clk`` and ``hclk`` register. Each
-place is the centre of the box around the cluster's cells.
+The clusters stood at the places below in release 1.3's final layout (run
+025), with the distance from each to the nearest ``clk`` and ``hclk``
+register. Each place is the centre of the box around the cluster's cells.
 
 =======  ======  ======  ===========  ============
 Cluster  x (um)  y (um)  To clk (um)  To hclk (um)
@@ -502,30 +627,32 @@ c43       283.6    63.6          0.6         172.6
 7.6 Release 1.4
 ---------------
 
-Release 1.4 changes the core's start capture and VERSION in the metal layers
-alone, on release 1.3's layout, and the views of section 7.1 come from the
-changed layout (``make views-eco`` writes them into ``build/eco/views``, and
-``make signoff`` builds them). The outline, the ports, the pin shapes and
+Release 1.4 changed the core's start capture and VERSION in the metal layers
+alone, on release 1.3's layout. At its release commit ``c4744eb``, ``make
+views-eco`` writes the views of the changed layout into ``build/eco/views``,
+and ``make signoff`` builds them. The outline, the ports, the pin shapes and
 their order, every cell and its place, the fill, the clock tree and the grid
-above M7 are those of release 1.3, which the sign-off command's frozen check
-compares with release 1.3's final DEF. Nothing changes for the parent at the
-pins except the two cases below, and the conditions of section 7.3 hold
-unchanged.
+above M7 were those of release 1.3, which the sign-off command's frozen
+check compared with release 1.3's final DEF. Nothing changed for the parent
+at the pins except the two cases below, and the conditions of release 1.3
+held unchanged.
 
 - An AHB reset alone that reaches a captured START while it waits for its
   arm (a stall from ``res_tready`` or PAUSE, or the edge that would take the
-  arm) now drops that START. BUSY reads 0 after the release, and the next
-  START runs with its own configuration and TAG (interface specification,
+  arm) drops that START. BUSY reads 0 after the release, and the next START
+  runs with its own configuration and TAG (interface specification,
   sections 6.2 and 10).
 - VERSION reads 0x0001_0202, REVISION 2.
 
 A driver written for release 1.3 works unchanged. One that resets the AHB
-side alone to recover may now write the next START at once, without letting
-the stall end first or resetting the core as well.
+side alone to recover may write the next START at once, without letting the
+stall end first or resetting the core as well, while the clocks keep the
+relation of section 3.
 
-The change uses eleven spare gates from three clusters, all beside the
-control unit. The spares used and those left are listed below by cluster.
-Every other cluster keeps its ten spare cells and its tie cell.
+The change used eleven spare gates from three clusters, all beside the
+control unit. The spares used and those left in release 1.4's layout are
+listed below by cluster. Every other cluster kept its ten spare cells and
+its tie cell.
 
 =======  =====================================  =======================================
 Cluster  Used in release 1.4                    Left
@@ -536,12 +663,168 @@ c37      INV                                    NAND2 x2, NOR2 x2, AOI21, OAI21,
                                                 BUF, SDFH
 =======  =====================================  =======================================
 
-The used spares keep their names ``spare_cNN_KIND_I`` and now carry
-function, so ``prach_logic.v`` shows them connected. They need nothing from
-the parent.
+The used spares kept their names ``spare_cNN_KIND_I`` and carried function,
+so release 1.4's ``prach_logic.v`` shows them connected. They needed nothing
+from the parent.
 
-The read-back of release 1.4's views (run 028) gives the figures of release
+The read-back of release 1.4's views (run 028) gave the figures of release
 1.3 within a picosecond, except the setup of the AHB outputs, which fell
 from 1,436.6 to 1,422.8 ps at SS and from 1,739.9 to 1,732.9 ps at FF as
-seen by the parent, because read-data bit 9 now passes three spare gates.
-Their hold is unchanged.
+seen by the parent, because read-data bit 9 passed three spare gates. Their
+hold was unchanged.
+
+From release 1.5 the change is part of the RTL, and the 4:1 block is built
+anew from it. Its logic lies in ordinary cells, every spare is unused again,
+and VERSION still reads 0x0001_0202. Sections 2 to 7 give the figures of
+that build.
+
+8 Derivative B
+==============
+
+8.1 Outline
+-----------
+
+Derivative B has the function, ports, registers, port budgets and
+conditions of the 4:1 block (section 7.3) in an outline twice as wide as
+tall, which the specification derives (section 12). It is signed off at
+both grades on one layout under the levels ``prach_b`` and ``prach_b_fast``.
+Its outline and figures are listed in the following table.
+
+==========================  ==============================  ==================
+Item                        Rule                            Figure
+==========================  ==============================  ==================
+Core width x height         2:1, 376 rows of 3,800 sites    205.20 x 101.52 um
+Die width x height          core plus 1.08 um margin        207.36 x 103.68 um
+Die area                    fixed in B's limits             21,499.08 um2
+Utilization                 54% of the core area            54.4%
+Routing layers              M1 to M7 signals, M8 and M9     as specified
+                            power only
+==========================  ==============================  ==================
+
+8.2 Pins
+--------
+
+The pins lie on the same edges as those of the 4:1 block, at the places
+below (x and y from the die's lower left corner). The abstract LEF in
+``build/b/views`` gives each pin's layer and position.
+
+==========  =========================================================  ====================
+Edge        Ports                                                      Span (um)
+==========  =========================================================  ====================
+North       ``spec_tdata[63:0]``, above the west ingest macro, on M5   x = 14.3 to 30.9
+North       ``spec_tvalid``, ``spec_tuser``, ``spec_tlast``,           x = 85.3 to 87.9
+            ``spec_tready``, on M5
+North       ``spec_tdata[127:64]``, above the east ingest macro,       x = 176.5 to 193.1
+            on M5
+South       Result stream, on M5, near the center line                 x = 86.6 to 121.3
+            (x = 103.68 um)
+South       AHB-Lite, on M5                                            x = 2.0 to 46.9
+West        ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``,  y = 2.0 to 101.6
+            ``scan_en``, ``scan_in``, ``scan_out``, on M4
+East        None
+==========  =========================================================  ====================
+
+8.3 Bump sites
+--------------
+
+The parent feeds B's grid at the sites listed in
+``signoff/prach_b_power.toml``, under the rules of section 5. Each site is a
+16 um pad in one of three rows, fed at four points on the M9 strap of its
+rail under the pad, as listed below.
+
+======  ===========  ================================  ==============
+Rail    Row y (um)   x of the pad centres (um)         y (um)
+======  ===========  ================================  ==============
+VDD     17.28        7.68 + 43.2 k, k = 0 to 4         11.28 to 23.28
+VDD     51.84        29.28 + 43.2 k, k = 0 to 4        45.84 to 57.84
+VDD     86.40        7.68 + 43.2 k, k = 0 to 4         80.40 to 92.40
+VSS     17.28        26.68 + 43.2 k, k = 0 to 4        11.28 to 23.28
+VSS     51.84        5.08 + 43.2 k, k = 0 to 4         45.84 to 57.84
+VSS     86.40        26.68 + 43.2 k, k = 0 to 4        80.40 to 92.40
+======  ===========  ================================  ==============
+
+Sites of one rail stand 43.2 um apart in a row and about 40.8 um apart
+between rows. Each rail has 19 M9 straps, 1.6 um wide at a 10.8 um pitch,
+joined through M8 and M7 to the grid below. The static drop is
+1.17% on VDD and 0.92% on VSS at 1105.92 MHz, and 1.39% and 1.10% at 1351.68 MHz, an estimate that rests on the SRAMs' typical views, and
+the block's share of 2% on each rail applies as in section 7.3.
+
+8.4 Clock arrivals
+------------------
+
+The port budgets count from the mean clock arrival at B's registers, as in
+section 7.2. The arrivals at the reference register of B's SDC views are
+given below, and the parent clocks the neighbours of a B instance to them.
+
+=========  ==========  ==================  ==================
+Clock      Corner      Early arrival (ps)  Late arrival (ps)
+=========  ==========  ==================  ==================
+``clk``    SS          256.6               303.9
+``clk``    FF          159.2               186.7
+``hclk``   SS          112.0               130.3
+``hclk``   FF          65.1                75.2
+=========  ==========  ==================  ==================
+
+8.5 Power
+---------
+
+B's power at the typical corner over the sustained workload of the
+testbench is 44.98 mW at 1105.92 MHz and 51.64 mW at 1351.68 MHz. The static drop counts 3.0 mW for each
+``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_128x64``, 13.5 mW in
+all as in the 4:1 block, added to what their Liberty views give.
+
+8.6 Views
+---------
+
+``make LEVEL=prach_b BUILD_DIR=build/b views`` writes B's views into
+``build/b/views``, and ``make signoff`` builds them and reads them back as in
+section 7.2. They are the files of section 7.1 under the top name ``prach``,
+so that B's netlist runs in the same testbench and the views delivered are
+those that were signed off. ``build/views`` holds the 4:1 block's views.
+The file names are the same in both folders, so a parent takes every view
+of an instance from the folder of the layout that it places.
+
+8.7 Differences from the 4:1 block
+----------------------------------
+
+B differs from the 4:1 block only in the items below. The ports, registers,
+behaviour at the ports in every cycle, port budgets, constraints, clocks
+and their relation, resets, scan chains and routing layers are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 4:1 block
+     - Derivative B
+   * - Outline
+     - 293.76 x 73.44 um, 4:1
+     - 207.36 x 103.68 um, 2:1
+   * - Ingest memories
+     - four ``fakeram_256x64``, one for each antenna
+     - two ``fakeram_256x128``, one for each antenna pair
+   * - Macros
+     - nine
+     - seven
+   * - West pins
+     - M4, y = 2.1 to 71.3 um
+     - M4, y = 2.0 to 101.6 um
+   * - M9 straps of each rail
+     - 27
+     - 19
+   * - Bump rows
+     - two, section 5
+     - three, section 8.3
+   * - Spare clusters
+     - 44, on a grid of 16 by 4
+     - 50, on a grid of 11 by 6
+   * - Stall and broadcast span
+     - about 292 um
+     - about 205 um
+   * - Sign-off configurations
+     - ``prach``, ``prach_fast``
+     - ``prach_b``, ``prach_b_fast``
+   * - Views
+     - ``build/views``
+     - ``build/b/views``

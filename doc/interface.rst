@@ -20,10 +20,12 @@ Software writes the configuration and then START, which arms the block for
 one occasion. The block accumulates that occasion, sweeps the configured
 roots, streams the detections and sets DONE once the last beat has been
 accepted. The algorithm and its arithmetic are given in the Murchison-PRACH
-specification. This document describes release 1.4, and section 11 lists
-how releases 1.1 to 1.3 differ. The rules of the AMBA 4
-AXI4-Stream Protocol Specification and of the AMBA 3 AHB-Lite Protocol
-Specification apply wherever this document does not depart from them.
+specification. The 4:1 block and its derivative B have the same ports,
+registers and behaviour, which this document gives for both. The
+differences between releases are listed in the Murchison-PRACH release
+notes. The rules of the AMBA 4 AXI4-Stream Protocol Specification and of the
+AMBA 3 AHB-Lite Protocol Specification apply wherever this document does not
+depart from them.
 
 2 Ports
 =======
@@ -46,7 +48,8 @@ are timed on ``clk`` and the AHB ports on ``hclk``.
    * - ``hclk``
      - in
      - 1
-     - AHB clock, 250 MHz, asynchronous to ``clk``.
+     - AHB clock, 250 MHz, asynchronous to ``clk``, with a period longer
+       than that of ``clk`` (section 9).
    * - ``rst_n``
      - in
      - 1
@@ -402,8 +405,7 @@ cleared by writing 1, and writing 0 leaves them unchanged.
      - REVISION
      - RO
      - 2
-     - Revision of the interface, 1 in releases 1.2 and 1.3 and 2 from
-       release 1.4.
+     - Revision of the interface.
    * -
      -
      - 7:0
@@ -642,6 +644,11 @@ alone always ends after the flag is seen, because the AHB reset clears PAUSE
 and the cleared bit still has to pass its synchronizer and the stall
 registers, so such a capture is always discarded.
 
+After a discard the core takes no new request until a ``clk`` edge sees both
+the synchronized AHB in-reset flag and the synchronized start request low. A
+START written in the first ``hclk`` cycle after the AHB reset therefore
+relies on the clock relation of section 9.
+
 6.3 Status events
 -----------------
 
@@ -801,6 +808,40 @@ While one domain is in reset, the other holds its side of each handshake at
 the idle value, and no event appears at release. When both domains are reset
 together, the block returns to its reset state.
 
+A START written at the first ``hclk`` edge after an AHB reset ends is
+captured only while the ``hclk`` period is longer than one ``clk`` period
+plus the setup and hold window of a synchronizer flop. The parent must keep
+this relation in ``func`` mode. The margins at the specified ``hclk`` period
+of 4.0 ns are listed below.
+
+=============  ================  ===========================================
+Grade          ``clk`` period    ``hclk`` period less one ``clk`` period
+=============  ================  ===========================================
+1105.92 MHz    904.2 ps          3.096 ns
+1351.68 MHz    739.8 ps          3.260 ns
+=============  ================  ===========================================
+
+The relation comes from the discard state of section 6.2. If no ``clk``
+edge falls between the ``hclk`` edge that releases the AHB reset and the
+``hclk`` edge that writes the START, the START's request reaches the core
+before the discard state has ended. Beyond the limit the outcome therefore
+depends on the phase of the two clocks. The START is either captured as
+usual, or accepted and never armed. In the second case STATUS shows neither
+CFG_ERR nor START_ERR, DONE and ABORT are cleared, and the start stays in
+flight. BUSY and ARMED never rise, no DONE follows, and every later START is
+refused with START_ERR. A core reset ends the flight with ABORT alone, and a
+START after it runs normally. An AHB reset also ends the flight in the RTL,
+but no bench simulates that case.
+
+The unit bench ``prach_clock_relation_tb`` covers the relation at both
+grades (``make capture-cases``). The AHB reset is held for its minimum length
+and the START is written at the first ``hclk`` edge after the release. With
+``hclk`` at 4.0 ns, at three ``clk`` periods less 0.1 ns and at one ``clk``
+period plus 0.1 ns, the START is captured at each of eight phases of the
+release against ``clk``. At one ``clk`` period less 0.1 ns, a release half a
+``clk`` period after a ``clk`` edge still gives a capture, and a release
+0.05 ns after a ``clk`` edge gives the second outcome above.
+
 The rule of section 6.3 that exactly one of DONE and ABORT follows each
 accepted START holds in ``func`` mode. In ``test_mode`` a reset may span only
 two edges of its domain's clock, which is shorter than the handshakes need
@@ -883,8 +924,9 @@ address or resource. Where the order is free, both outcomes are listed.
        meanwhile is refused with START_ERR.
    * - START in the first cycle after the AHB reset ends
      - Handled as in section 6.2. After a discarded capture BUSY reads 0 and
-       the START is accepted. After a taken arm BUSY reads 1 and START_ERR is
-       set.
+       the START is accepted, and it is armed while the clocks keep the
+       relation of section 9. After a taken arm BUSY reads 1 and START_ERR
+       is set.
    * - PAUSE set and ``res_tready`` low together
      - The block stalls while either holds. The units advance again two
        edges after the stall port register loads 0, which needs both
@@ -938,63 +980,3 @@ address or resource. Where the order is free, both outcomes are listed.
        both resets end together, START_ERR is set instead.
    * - Status event while the AHB domain is in reset
      - Lost.
-
-11 Differences from earlier releases
-====================================
-
-Release 1.4 changes only the core's start capture and VERSION. Its
-differences from release 1.3 are listed in the following table. The ports,
-the datapath, every other register and every cycle figure are unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Case
-     - Release 1.3
-     - Release 1.4
-   * - VERSION
-     - 0x0001_0102, REVISION reads 1
-     - 0x0001_0202, REVISION reads 2
-   * - AHB reset alone, seen after the capture window and up to the edge that
-       takes the arm
-     - The capture stays. The occasion is armed with that START's
-       configuration and TAG when the stall ends, and the acknowledge ends the
-       flight of a START accepted after the release.
-     - The capture is discarded and nothing is armed. The next START is
-       captured with its own configuration and TAG.
-   * - Arm request while the synchronized AHB in-reset flag is 1
-     - Made
-     - Withheld
-
-Release 1.3 is a new layout with less power and behaves as release 1.2 at
-every port in every cycle, so VERSION reads 0x0001_0102 in both. Release 1.2
-changes only the status rules of the AHB register block. Its differences from
-release 1.1 are listed in the following table. The ports, the datapath, the
-core domain and every cycle figure are unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Case
-     - Release 1.1
-     - Release 1.2
-   * - VERSION
-     - 0x0001_0002, bits 15:8 read 0
-     - 0x0001_0102, REVISION reads 1
-   * - Accepted START
-     - DONE and ABORT unchanged
-     - DONE and ABORT cleared
-   * - Core reset from DONE until two ``hclk`` cycles after BUSY falls
-     - ABORT set beside DONE
-     - No ABORT
-   * - The same, after software has cleared DONE
-     - ABORT alone
-     - No ABORT
-   * - START in the first cycle in which BUSY reads 0
-     - Accepted
-     - START_ERR
-   * - Core reset between the core's DONE and its crossing
-     - ABORT alone, window not specified
-     - ABORT alone, window in section 6.3

@@ -33,6 +33,15 @@ AHB-Lite configuration port runs on a separate clock ``hclk`` at 250 MHz,
 asynchronous to ``clk``. Ports, registers and their behaviour are given in the
 Murchison-PRACH interface specification.
 
+Derivative B is the same block in an outline twice as wide as tall, for a
+parent whose slot has that shape. It keeps the top module ``prach``, the
+function, the ports, the registers and every cycle at the ports. It differs
+in its ingest memory wrapper and the model of one macro (section 1.3), and
+in its floorplan (section 12). Where this specification gives a figure of
+the layout without naming a level, the figure is that of the 4:1 block. The
+differences between releases are listed in the Murchison-PRACH release
+notes.
+
 1.1 Data path
 -------------
 
@@ -48,8 +57,8 @@ transforms them in place in two local memories and streams squared
 magnitudes to the combiner. After the second pass the combiner holds the
 root's PDP. The peak search reads it and pushes one result for each detection
 into the result FIFO, which drives the result stream on the south edge. The
-AHB-Lite registers and the clock-domain crossings sit at the west end on
-``hclk``.
+AHB-Lite registers run on ``hclk``, with their pins on the south edge
+towards the west end.
 
 The six units are listed in the following table.
 
@@ -156,6 +165,41 @@ of both macros with the pin names of the PDK's LEF, because the PDK's
 register-file model does not match its LEF. In these models a write
 replaces the masked bits, and the read data changes only on a read.
 
+Derivative B holds each 256x128 memory in one ``fakeram_256x128``, which its
+taller core can stand upright (section 12). Its wrapper has the same module
+name ``prach_ram_256x128`` and the same ports, and it lies in a file of its
+own that only B's file lists name, so that no list can pick up both
+wrappers. The project's own model of ``fakeram_256x128`` is written like that
+of the 256x64 macro, because the PDK's model ORs each write into the old
+word and drives unknown read data on an idle clock. B holds seven SRAMs in
+seven macros, as listed below. The lane and combiner memories are those of
+the 4:1 block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - Instance
+     - Wrapper
+     - Macro
+     - Use
+   * - ``u_ingest.u_ram_0``
+     - ``prach_ram_256x128``
+     - ``u_macro`` (``fakeram_256x128``)
+     - antennas 0 and 1
+   * - ``u_ingest.u_ram_1``
+     - ``prach_ram_256x128``
+     - ``u_macro`` (``fakeram_256x128``)
+     - antennas 2 and 3
+
+The macro has no write mask. The wrapper therefore enables the macro and its
+clock gate when either half is enabled, and an assertion fails a write with
+only one half enabled. Every ingest write carries both antennas of a pair,
+so the assertion never fires in use. Read data is registered per half, as
+in the 4:1 wrapper, and a read loads only the halves that it enables, so a
+load read of one antenna leaves the other half held. The read latency and every port
+cycle of the wrapper are those of the 4:1 wrapper.
+
 2 Data flow and units
 =====================
 
@@ -192,7 +236,9 @@ in cycle ``LOAD_LATENCY + k``, with I in bits 23:0 and Q in bits 47:24 of each
 antenna's 48-bit field. Pass ``p`` reads only the macros of the antennas that
 the lanes take in that pass (section 2.3), one macro of each antenna pair,
 and the fields of the other antennas read as zero. The accumulation reads and
-writes both macros of a pair.
+writes both macros of a pair. In derivative B a load read enables the pair's
+one macro as a whole, and only the read antenna's half of the wrapper's
+data register loads.
 
 2.2 Reference generator
 -----------------------
@@ -472,7 +518,7 @@ peak-search times were observed in the workload, zones and random runs.
 
 The rule of 5 cycles a detection does not hold where every zone has a
 detection and the zones are only 3 or 4 bins long. The full-sweep run of the
-release 1.2 testbench (``make full-sweep``, 138 roots, ``N_CS`` = 2, a flat
+testbench (``make full-sweep``, 138 roots, ``N_CS`` = 2, a flat
 profile that puts a detection in every zone) measured 301,531 cycles in
 PERF_SWEEP and 9,522 detections, which is 2,185 cycles a root, 21 more than
 1,816 + 5 x 69 + 3. The row of that case in the following table is this
@@ -568,9 +614,8 @@ load in every running cycle as before. The lane's input registers take the
 reference sample and the accumulators with the accumulator's valid, which
 the ingest raises in the same cycles as the generator's valid, so the
 broadcast path still ends at a data pin and not at a clock gate. A held
-register keeps a value that no later stage reads, so the results and the
-cycle of every port event are those of release 1.2, which a project check
-compares over every bench run.
+register keeps a value that no later stage reads, so the held values change
+neither a result nor the cycle of any port event.
 
 The reference sample and the root descriptor reach each lane's multiplier
 input register one cycle after the generator's output register, with no logic
@@ -603,6 +648,11 @@ Name         Kind                                         Value
 ``shift``    mode                                         ``test_mode`` = 1,
                                                           ``scan_en`` = 1
 ===========  ===========================================  ====================
+
+The two clocks are asynchronous, but the start capture needs the ``hclk``
+period to exceed one ``clk`` period plus the setup and hold window of a
+synchronizer flop (interface specification, section 9, and section 6.2
+below).
 
 The ``clk`` tree starts at the west pin. A trunk of two buffers takes it to
 the center column (x = 141 um in run 014), and from there the tree branches
@@ -644,10 +694,19 @@ specification, section 6.3).
 The AHB reset (``hresetn``) alone returns the registers to their reset values.
 The address-phase registers have no reset, so a transfer addressed to the
 block in reset is held with ``ahb_hreadyout`` low and completed after
-release. The core sees it through a synchronized
-in-reset flag, discards a configuration captured in the last 4 cycles and
-holds its side of each handshake idle. A sweep that has already started runs
-on with its captured configuration.
+release. The core sees it through a synchronized in-reset flag and holds
+its side of each handshake idle. It discards a captured configuration whose
+arm the sequencer has not yet taken, in the 4-cycle capture window or while
+the capture waits for a stall to end, and it withholds the arm request in
+every cycle in which the flag is 1. A sweep whose arm was taken runs on with
+its captured configuration.
+
+After a discard the start capture stays in a discard state until a ``clk``
+edge sees both the flag and the synchronized start request low. A START
+written at the first ``hclk`` edge after the AHB reset ends is captured only
+if a ``clk`` edge falls between the ``hclk`` edge that releases the reset and
+the one that writes the START. The interface specification (section 9)
+states the resulting clock relation and the outcome beyond it.
 
 While one domain is in reset, the other holds its side of each handshake at the
 idle value. No spurious event can then appear at release. The outcome seen at
@@ -722,8 +781,8 @@ the run records.
 
 The block sits in the channel between the subcarrier extraction block and
 the measurement processor, so its outline is four times as wide as tall. The
-outline was fixed at RTL freeze and is held as fixed numbers in the flow's
-settings, as listed below.
+outline was fixed at RTL freeze and is held as fixed numbers in the level's
+settings file (``flow/levels/prach.tcl``), as listed below.
 
 ==========================  ==========================================
 Item                        Value
@@ -754,9 +813,9 @@ Run 014 fills the same outline to 54.0%, with 6,885 um2 of cells, 118 um2 of
 taps and 4,213 um2 of macros. The layout of release 1.1, built for the
 1351.68 MHz grade, fills it to 53.5% (run 021), with 6,781 um2 of cells. It
 needs less area than release 1.0 because hold repair adds 2,510 delay cells
-where release 1.0 had 5,988 (run 018). Release 1.3 fills the outline to 54.3% (run 025),
-with 6,946 um2 of cells, the spare cells and the added clock gates
-included.
+where release 1.0 had 5,988 (run 018). Release 1.3 filled the outline to
+54.3% (run 025), with 6,946 um2 of cells, the spare cells and the added
+clock gates included. The release notes give the fill of each later build.
 
 The floorplan stage never moves the outline. It estimates the routed
 utilization from the synthesized netlist, with every flop counted as its
@@ -792,8 +851,12 @@ shows.
    * - Region
      - Contents
    * - West end
-     - AHB-Lite registers and crossings (``hclk``), clock, reset and scan
-       pins, reset synchronizers.
+     - Clock, reset and scan pins, reset synchronizers, and the AHB-Lite
+       pins on the south edge. The placer puts the AHB registers
+       (``hclk``) between those pins and the configuration crossing, about
+       113 um from the west edge on average. A region that held them at the
+       west end cost 2.5 ps of setup and 4.5 ps of hold in run 030, and was
+       not kept.
    * - West half
      - Macros of antennas 0 and 1 (north) with the ingest logic, lane 0 with
        its two macros (south). Macro pin edges face the logic of the half.
@@ -813,9 +876,10 @@ width is a whole number of M3 pitches.
 Each macro keeps a halo on its pin edge for the hold buffers of its inputs
 (the macros' hold requirement is 50 ps at every corner) and a narrower halo on
 its other edges. Channels narrower than a row of logic get a soft placement
-blockage. The macro and pin placement scripts find the macros by querying
-their masters. Halo widths are set in the floorplan scripts and recorded in
-``runs/``.
+blockage. The macro and pin placement scripts find the macros by their
+roles in the level's settings file, each role with its master, count,
+instance pattern and edge. Halo widths are set in the floorplan scripts and
+recorded in ``runs/``.
 
 8.3 Pins
 --------
@@ -869,10 +933,11 @@ stops on a ``dont_touch`` register. The SLVT share is reported over the
 functional cells, without unused spare cells and the tie cells that hold
 them, beside the share over all cells, and both must meet the limit.
 
-A spare keeps its name when a change uses it, so the project's checks tell
-the two states apart by the connections. A spare is unused while every
-input sits on a tie net and its output drives nothing, and used once no
-input sits on a tie net and its output drives a load. A spare in neither
+Every spare is unused in a new build. A spare keeps its name when a later
+change uses it, so the project's checks tell the two states apart by the
+connections. A spare is unused while every input sits on a tie net and its
+output drives nothing, and used once no input sits on a tie net and its
+output drives a load. A spare in neither
 state fails the scan, share and floorplan checks. A used spare counts as a
 functional cell, and a used spare flop must sit in a chain of its own clock.
 
@@ -1112,51 +1177,6 @@ In ``shift`` mode the ports are timed at 40% of the 10 ns period of the
 clock that serves them. Minimum delays are 0, and each port keeps its hold
 check.
 
-8.5 Metal-only change of release 1.4
-------------------------------------
-
-Release 1.4 changes the start capture and VERSION (interface specification,
-section 11) on release 1.3's routed layout, with every cell, its place and
-the fill kept. The patched RTL is synthesized with release 1.3's script and
-compared with the released netlist, leaving out the unused spares, which
-gives seven changed endpoints: state bits 1 and 2 of the start capture, the
-sequencer's ``arm``, ``busy`` and state bit 0 (the loads of the arm
-request), and read-data bits 8 and 9. Copying the resynthesized logic would
-take 36 new cells, because synthesis restructures the whole register block
-and start capture, so the change is written by hand as the reconnection
-list ``eco/reconnect.tcl`` on the released netlist. It needs one rewired pin
-and the eleven spare gates listed below, all from the clusters nearest the
-logic that they join.
-
-=======  ==========================================  ==========================
-Cluster  Cells used                                  Function
-=======  ==========================================  ==========================
-c27      ``NAND2`` x2, ``NOR2`` x2, ``OAI21``,       arm request withheld while
-         ``INV`` x2                                  the AHB reset flag is
-                                                     high, discard from
-                                                     START_ARMING
-c37      ``INV``                                     state bit 2 of the discard
-c26      ``NOR2``, ``AOI21``, ``INV``                VERSION bit 9
-=======  ==========================================  ==========================
-
-Bit 8 of VERSION needs no spare: the read-data gate that set it for ID and
-VERSION together takes the decode of ID alone, which the netlist already
-holds. No old gate is left without loads, and no spare flop is used. The
-stage that applies the list refuses a spare that is not fully tied, leaves
-no input of a used spare on its tie net, locks every cell and reroutes only
-the touched nets, in M2 to M4 as in release 1.2's change, so that the
-``clk`` trunk on M6 is not crossed. A net that a reconnection joins must
-have a driver. The changed netlist is then compared with the resynthesized
-patched RTL. Every port, and every endpoint reached from the changed
-instances in the patched netlist or from a used spare in the changed one, is
-proved equal, and every other endpoint must agree over 8,192 random
-patterns. The equivalence checker then proves the whole changed netlist
-equal to the patched RTL.
-
-The clusters left after the change hold 429 spare cells: 385 gates and all
-44 flops. Cluster c27 keeps its ``AOI21``, ``BUF`` and flop, c26 seven cells
-and c37 nine, and every other cluster is complete.
-
 11 Verification and sign-off
 ============================
 
@@ -1201,17 +1221,28 @@ Every run compares each result beat with the model and checks at the ports
 that no spectrum beat is accepted two edges after ``res_tready`` was sampled
 low. The runs stay under 40 s together.
 
-Sign-off uses the sign-off command with one configuration for each grade
-(``signoff/prach.toml`` and ``signoff/prach_fast.toml``) on release 1.3's
-layout, and two more (``signoff/prach_eco.toml`` and
-``signoff/prach_fast_eco.toml``) on release 1.4's changed layout against the
-patched RTL, with a frozen table that holds every cell, its place, the
-clock tree, the pins and the grid above M7 to release 1.3's final layout.
-Each runs in modes ``func`` and ``shift`` at SS, TT and FF. It covers the testbench on the
-RTL and the netlists, coverage, mutants,
-equivalence, clock-domain crossings, timing with extracted parasitics,
-electrical limits, placement, routing, the power grid, static drop, DRC and
-LVS. Scripts of the project cover the rest, as listed below.
+Sign-off uses the sign-off command with one configuration for each layout
+and grade, as listed below. Both layouts are judged under the top name
+``prach``, since the delivered bench and netlist must be the ones that were
+judged.
+
+==============================  ===============  ============================
+Configuration                   Layout           ``clk`` period in ``func``
+==============================  ===============  ============================
+``signoff/prach.toml``          4:1 block        904.2 ps
+``signoff/prach_fast.toml``     4:1 block        739.8 ps
+``signoff/prach_b.toml``        derivative B     904.2 ps
+``signoff/prach_b_fast.toml``   derivative B     739.8 ps
+==============================  ===============  ============================
+
+The limits of B equal those of the 4:1 block except for the macro power list
+and the die area, which each level's limits hold between a minimum and a
+maximum. Each configuration runs in modes ``func`` and ``shift`` at SS, TT
+and FF. It covers the testbench on the RTL and the netlists, coverage,
+mutants, equivalence, clock-domain crossings, timing with extracted
+parasitics, electrical limits, placement, routing, the power grid, static
+drop, DRC and LVS. Scripts of the project cover the rest, as listed below. Those that
+judge a layout run on both.
 
 - A scan shift simulation through all 16 chains.
 - A short four-state simulation in which no control output is unknown after
@@ -1223,18 +1254,240 @@ LVS. Scripts of the project cover the rest, as listed below.
 - The SLVT share, at most 32% of all cells and of the functional cells
   (without unused spare cells and their tie cells).
 - The port traces of every bench run at both periods, equal in every cycle
-  to those of release 1.2's RTL on release 1.3's RTL, and those of release
-  1.3's RTL and the patched RTL under the patched bench, equal but for
-  VERSION bits 9:8 and the marked cases of the change.
-- The unit bench of the start capture on both RTLs, in which exactly the
-  cases whose outcome the change moves fail on release 1.3's RTL.
+  on the 4:1 RTL and on B's RTL. A copy of B's RTL with a deliberate bug
+  must differ from the 4:1 RTL on ``ahb_hrdata`` alone.
+- The unit bench of B's ingest wrapper, which writes and reads both halves
+  and reads each half alone with the other held. A run with a one-half write
+  must fail on the wrapper's assertion alone.
+- The unit benches of the start capture under resets, of the clock relation
+  (interface specification, section 9) and of each reset at DONE, at both
+  periods.
 - The spare-cell rule of the scan, share and floorplan checks on copies of
   the layout with used and misused spares.
+- B's bump sites, written again from its grid and compared with the list
+  that sign-off reads.
 - The power of each grade's sign-off run by cell class and unit.
 
-Continuous integration runs the testbench under both configurations, the
-flow through global placement with the floorplan and scan check, an
-equivalence proof of that netlist against the RTL, and the early check of
-both configurations on the placed design. The full sign-off run rebuilds the design from a
-clean checkout to GDS outside continuous integration. A check that cannot run
-counts as failed.
+Continuous integration runs the testbench under the four configurations, the
+flow of both layouts through global placement with the floorplan and scan
+check, an equivalence proof of each placed netlist against the RTL, and the
+early check of each configuration on its placed design. The full sign-off
+run rebuilds both layouts from a clean checkout to GDS outside continuous
+integration. A check that cannot run counts as failed.
+
+12 Derivative B
+===============
+
+12.1 Outline
+------------
+
+Derivative B is built as the levels ``prach_b`` (1105.92 MHz) and
+``prach_b_fast`` (1351.68 MHz), one layout signed off at both grades as the
+4:1 block is. Its clocks, modes, ports, port budgets, constraints, layers,
+SLVT cap, static drop limit and cycle and power goals are those of the 4:1
+block. Each level has a settings file, ``flow/levels/prach.tcl`` and
+``flow/levels/prach_b.tcl``, which holds its outline, rows, aspect ratio,
+macro roles (master, count, instance pattern and edge), ingest channel, bump
+rows and pitch, and spare grid. The flow's scripts read the file of the level
+that they build and find macros, pins and regions by query, so one set of
+scripts serves both levels. B is built in ``build/b``.
+
+The outline follows from the ingest macro. A ``fakeram_256x128`` is
+16.72 x 84 um and must stand upright with its M4 pins on a vertical edge
+(section 8.2), so the core must be taller than 84 um. A die exactly twice as
+wide as tall, with the 4:1 die's margin of 1.08 um, gives ``r`` rows a core
+0.27 ``r`` um tall and 0.54 ``r`` + 2.16 um wide. The floorplan stage
+estimated B's content from its synthesized netlist as listed below, with the
+growth factors of section 8.1.
+
+===============================================================  ============
+Item                                                             Area (um2)
+===============================================================  ============
+Standard cells after synthesis                                   5,881
+Growth of the flops into scan flops                              491
+Cells after placement repair, clock tree and hold repair         6,931
+Macros, two ``fakeram_256x128`` and five ``fakeregfile_128x64``  4,213
+Tap cells of 376 rows                                            110
+Total                                                            11,254
+===============================================================  ============
+
+The row counts near 54% give the following utilizations, from this estimate
+and from the 4:1 block's routed content (11,286 um2, 54.3% of its core in
+run 025). 376 rows come closest to 54% on both.
+
+======  ======================  ======================  ==========  ==========
+Rows    Die (um)                Core (um)               Estimate    4:1 content
+======  ======================  ======================  ==========  ==========
+374     206.28 x 103.14         204.12 x 100.98         54.6%       54.8%
+376     207.36 x 103.68         205.20 x 101.52         54.0%       54.2%
+378     208.44 x 104.22         206.28 x 102.06         53.5%       53.6%
+======  ======================  ======================  ==========  ==========
+
+The outline is fixed as listed below, and B's limits hold its die area.
+The die is smaller than the 4:1 die of 21,573.7 um2.
+
+==========================  ==============================================
+Item                        Value
+==========================  ==============================================
+Die                         207.36 x 103.68 um (21,499.08 um2)
+Core                        205.20 x 101.52 um (20,831.9 um2)
+Core margin                 1.08 um on every side
+Rows                        376 rows of 3,800 sites (0.27 x 0.054 um)
+Utilization                 54.0% estimated at the floorplan stage
+==========================  ==============================================
+
+12.2 Macro placement
+--------------------
+
+B keeps the data flow and the mirrored halves of section 8.2. An ingest
+macro flush with the north edge leaves 17.5 um of core below it, too little
+for a 33.6 um lane store, so the ingest macros and the south row stand in
+separate columns. Each half holds, from the outer end towards the center,
+its ingest macro, an 18 um channel with the pair's accumulators, the lane's
+outer store, an 18 um channel with the lane's butterflies and the lane's
+inner store. The center column is 40 um wide (the larger of 40 um and 18% of
+the core width) and holds the combiner store on the center line, with the
+sequencer, reference generator, peak search, result FIFO and stall port
+register round it. A half thus spans 89.44 um from the center line, which
+leaves 13.16 um of core at each end. The west end holds the reset
+synchronizers and logic of the west lane, and the flow stops if less than
+12 um is left. The AHB registers lie about 76 um from the west edge on
+average, as in the 4:1 block (section 8.2).
+
+The macros stand as listed below in the placed design, each place the lower
+left corner of the macro. In R0 the pins of both masters lie on the west
+edge, so MY turns them east.
+
+========================================  ======================  =============  ======  ========
+Instance                                  Master                  x, y (um)      Orient  Pin edge
+========================================  ======================  =============  ======  ========
+``u_ingest.u_ram_0.u_macro``              ``fakeram_256x128``     14.24, 18.58   MY      east
+``gen_lane[0].u_lane.u_store_0.u_macro``  ``fakeregfile_128x64``  48.96, 3.26    MY      east
+``gen_lane[0].u_lane.u_store_1.u_macro``  ``fakeregfile_128x64``  75.33, 3.26    R0      west
+``u_combiner.u_pdp.u_macro``              ``fakeregfile_128x64``  99.48, 3.26    R0      west
+``gen_lane[1].u_lane.u_store_1.u_macro``  ``fakeregfile_128x64``  123.69, 3.26   MY      east
+``gen_lane[1].u_lane.u_store_0.u_macro``  ``fakeregfile_128x64``  150.03, 3.26   R0      west
+``u_ingest.u_ram_1.u_macro``              ``fakeram_256x128``     176.38, 18.58  R0      west
+========================================  ======================  =============  ======  ========
+
+The ingest macros end at y = 102.58 um, 0.02 um below the core's top edge,
+because their origin is snapped to the M4 pitch. The south row stands at y = 3.26 um, one halo above the core
+edge, as in the 4:1 block. Each ingest macro faces its lane's outer store
+across the accumulator channel, and each lane's two stores face each other
+across the butterfly channel. Every macro is moved onto the M3 and M5 tracks
+as section 8.2 describes, and the east half stands within 0.02 um of an
+exact mirror of the west half.
+
+12.3 Keep-outs
+--------------
+
+The keep-outs are those of the 4:1 block, placed by the same script from the
+macro places. They are listed below.
+
+=========================================  ===============================  ==========================================
+Keep-out                                   Size                             Purpose
+=========================================  ===============================  ==========================================
+Halo round each macro                      2.16 um on every edge            no rows and no cells
+Soft blockage along each pin edge,         4.32 um wide, the macro's        room at the pins for the hold buffers of
+outside the halo                           height                           the SRAM inputs
+Partial blockage in each butterfly         5.04 um wide, 60% density        tracks for the pins of both stores
+channel, between the two soft blockages
+=========================================  ===============================  ==========================================
+
+An accumulator channel has one pin edge, that of the ingest macro, since
+the outer store turns its back to it. It therefore holds one soft blockage
+and no partial blockage.
+
+12.4 Pins
+---------
+
+The pins keep the sides of section 8.3 and are placed by the same script,
+which finds the macros by role. Pins lie on M5 on the north and south edges
+and on M4 on the west edge. Inside each region the placer orders the pins
+for wire length. The regions are listed below, with the span of the placed
+pins.
+
+=====  =====================================================  =====================
+Edge   Ports                                                  Span (um)
+=====  =====================================================  =====================
+North  ``spec_tdata[63:0]``, above the west ingest macro      x = 14.32 to 30.92
+North  ``spec_tvalid``, ``spec_tuser``, ``spec_tlast``,       x = 85.26 to 87.95
+       ``spec_tready``, between the ingest macros
+North  ``spec_tdata[127:64]``, above the east ingest macro    x = 176.46 to 193.07
+South  ``res_tdata``, ``res_tvalid``, ``res_tready``, within  x = 86.60 to 121.26
+       25 um of the center line (x = 103.68 um)
+South  ``ahb_*``, west of the westmost lane store             x = 2.03 to 46.86
+West   ``clk``, ``hclk``, ``rst_n``, ``hresetn``,             y = 25.93 to 65.20
+       ``test_mode``, ``scan_en``, ``scan_out``
+West   ``scan_in``                                            y = 2.03 to 2.32, and
+                                                              100.52 to 101.58
+East   none
+=====  =====================================================  =====================
+
+12.5 Clock trees
+----------------
+
+The clock trees are built by the script of the 4:1 block (``flow/cts.tcl``).
+The tree builder makes its own trunk from the west pin, and the designed
+trunk of section 6.1 stays off. The register trees of ``clk`` and ``hclk``
+are built with a maximum slew of 60 ps and a skew target of 30 ps. The SRAM
+clock pins leave their clock gates while the trees are built, because the
+builder would otherwise balance the SRAMs as a tree of their own and clock
+them early. Each SRAM's clock gate is then moved up the register tree by up
+to four buffer levels. It stops below the root buffer of a gated branch, so
+it never hangs on a clock gate's own output. A ``BUFx8`` stands beside each
+SRAM clock pin, one halo and 1 um outside the macro. The SRAM clock thus
+arrives a little ahead of the registers that feed the SRAM, which takes part
+of the SRAM's 50 ps of hold off the data paths. B has seven SRAM clock
+gates, one for each macro, against nine in the 4:1 block.
+
+12.6 Power grid and bump sites
+------------------------------
+
+The grid is that of section 9, built by the same script (``flow/pdn.tcl``).
+It has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and an M7 to M9
+mesh at 10.8 um, with M5 to M7 grids over every SRAM master of the level
+joined to the macros' M4 supply bars. Over B's width each rail has 19 M9
+straps. The static drop analysis counts 3.0 mW for each ``fakeram_256x128``
+and 1.5 mW for each ``fakeregfile_128x64``, 13.5 mW in all as in the 4:1
+block, added to what their Liberty views give.
+
+The bump sites are written from B's grid and settings by
+``scripts/bump_sites.py`` into ``signoff/prach_b_power.toml``, which sign-off
+reads. Each rail has a bump on every fourth M9 strap of its own, 43.2 um
+apart in a row. The three rows stand at one sixth, one half and five sixths
+of the die height, 34.56 um apart, and the bumps of one rail are staggered
+by 21.6 um from row to row. The nearest bump of the same rail is then about
+40.8 um away, under the limit of 50 um. Each bump feeds the M9 strap of its
+rail under its 16 um pad at four points, 2 and 6 um either side of the row.
+The sites are listed below (x and y from the die's lower left corner).
+
+===========  ================================  ================================
+Row y (um)   ``VDD`` x (um)                    ``VSS`` x (um)
+===========  ================================  ================================
+17.28        7.68 + 43.2 k, k = 0 to 4         26.68 + 43.2 k, k = 0 to 4
+51.84        29.28 + 43.2 k, k = 0 to 4        5.08 + 43.2 k, k = 0 to 4
+86.40        7.68 + 43.2 k, k = 0 to 4         26.68 + 43.2 k, k = 0 to 4
+===========  ================================  ================================
+
+The bump pitch was kept from the 4:1 block, which reached a drop of 1.50% at
+the faster grade with bumps of one rail 42 to 43 um apart. B's drop is
+1.17% on VDD and 0.92% on VSS at 1105.92 MHz, and 1.39% and 1.10% at 1351.68 MHz.
+
+12.7 Spare cells
+----------------
+
+The spare cells follow section 8.4, with the same cluster mix and rules, on
+a grid of 11 columns by 6 rows against 16 by 4 in the 4:1 block. A grid cell
+is then about as large in both (18.7 x 16.9 um in B and 18.2 x 17.8 um in
+the 4:1 block), so a cluster serves about the same area. Of the 66 grid
+points, 16 lie in a macro, its halo or a blockage and cannot move clear
+within 4.5 um along their row, so they are dropped. That leaves 50 clusters
+of 550 cells (57.6 um2, about 0.8% of the cell area).
+
+12.8 Stall and broadcast
+------------------------
+
+The stall and broadcast paths of section 5 run from the center column to
+the units of both halves. They span about 205 um in B against 292 um in the
+4:1 block, and both are reported at each grade as in section 5.
