@@ -14,8 +14,10 @@ capacity, and DRC the router's violations at the end of detailed routing.
 Area is the standard-cell area with taps and buffers, SRAMs included. From
 run 016 on, setup is read at the 1351.68 MHz grade (739.8 ps), and TNS is
 the total of the negative slacks in ns. Runs 022 and 023 are release 1.2's
-change on release 1.1's routed layout, runs 024 to 026 are release 1.3, and
-runs 027 on are release 1.4's metal-only change on release 1.3's layout.
+change on release 1.1's routed layout, runs 024 to 026 are release 1.3,
+runs 027 and 028 are release 1.4's metal-only change on release 1.3's
+layout, and runs 029 on are release 1.5: run 029 rebuilt the 4:1 block from
+the mainline RTL, and the rows of run 030 give derivative B's figures.
 
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
 Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold WNS (ps)  Overflow  DRC  Area (utilization)
@@ -52,4 +54,10 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 026  026_release_1_3             whole sign-off run  +14.2           0      +7.8           0         0    11,277 um2 (54.3%)
 027  027_metal_change            change, trial       +14.1           0      +7.8           0         0    11,277 um2 (54.3%)
 028  028_release_1_4             whole sign-off run  +14.1           0      +7.8           0         0    11,277 um2 (54.3%)
+029  029_mainline_rebuild        global route, stop  -71.4 flow      \-     +6.9 flow      0         \-   \-
+029  029_mainline_rebuild        whole sign-off run  +32.9           0      +8.7           0         0    11,353 um2 (54.6%)
+030  030_derivative_b            routed, first       +5.0 flow       0      +7.0 flow      0         0    \-
+030  030_derivative_b            whole sign-off run  +38.2           0      +7.3           0         0    11,330 um2 (54.4%)
+030  030_derivative_b            trial 2, routed     +10.4 flow      0      +6.3 flow      0         0    \-
+030  030_derivative_b            trial 3, routed     +10.2 flow      0      +6.4 flow      0         0    \-
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
