@@ -7,8 +7,8 @@ Murchison-PRACH releases
 ==============================
 
 The ``prach`` hard macro on ASAP7 is the PRACH preamble correlator and peak
-search of the conformance tester's analyzer, with two correlation lanes,
-seven SRAMs in nine macros, in a die of 293.76 x 73.44 um. Release 1.0 runs
+search of the conformance tester's analyzer, with two correlation lanes and
+seven SRAMs, in nine macros in a die of 293.76 x 73.44 um. Release 1.0 runs
 its core clock at 1105.92 MHz. Release 1.1 is a new layout of the same block,
 built for 1351.68 MHz and signed off at both clocks, so that a sweep of the
 same cycle count takes 18% less time at the faster grade. Release 1.2 changes
@@ -17,11 +17,164 @@ release 1.1's routed layout, at both grades. Release 1.3 is a new build with
 release 1.2's behaviour at every port, 12% less power and spare cells for
 later changes in the metal layers. Release 1.4 closes review finding G2 by
 a change in the metal layers alone, on eleven of those spare cells.
+Release 1.5 makes that change the mainline RTL, rebuilds the 4:1 block from
+it, and adds derivative B, the same block in a 2:1 die of 207.36 x
+103.68 um with one 256x128 memory for each antenna pair, signed off at both
+grades on one layout.
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Content
+-----------
+
+The release commit is given in run 031, which rebuilt it from a clean
+checkout with an empty build folder: ``make signoff`` built both layouts
+from synthesis to GDS and views, signed them off under the four
+configurations, and ran every project check on both layouts at both grades,
+and ``make release`` applied the release bars of all four. The changes from
+release 1.4 are listed below.
+
+=====================  ===========================================================
+Item                   Change from release 1.4
+=====================  ===========================================================
+Function               None. Release 1.4's start capture and VERSION
+                       0x0001_0202 are now the mainline RTL in ``rtl/``
+RTL and tests          ``rtl/`` and ``tb/`` equal release 1.4's patched copies
+                       and are locked. The start-capture bench joins the unit
+                       benches, with a clock-relation bench (finding H1) and a
+                       reset-at-DONE bench (finding H3). The patches, the
+                       reconnection list and the configurations
+                       ``prach_eco`` and ``prach_fast_eco`` are gone
+4:1 block              Rebuilt from the mainline RTL with its own flow (run
+                       029). Every spare cell is unused again
+Derivative B           New level ``prach_b`` in a 2:1 outline with one
+                       ``fakeram_256x128`` for each antenna pair
+                       (``rtl_b/prach_ram_256x128.sv``,
+                       ``model/macros_b/fakeram_256x128.sv``), seven macros,
+                       delivered under the top name ``prach`` (run 030,
+                       specification, section 12)
+Flow                   One settings file for each level (``flow/levels/``),
+                       from which every layout script finds its macros by
+                       role. An SRAM clock gate no longer hangs on a clock
+                       gate's own output (run 029)
+Sign-off               ``prach``, ``prach_fast``, ``prach_b`` and
+                       ``prach_b_fast``, each with its locked limits
+Checks                 The port traces of the 4:1 RTL and B's RTL over every
+                       bench run at both periods, B's wrapper bench, the
+                       directed cases at both grades, B's bump sites against
+                       the committed list, and every project check on both
+                       layouts. The comparisons against releases 1.2 and 1.3
+                       and the cone script's verify mode are gone (findings D1
+                       and H2)
+Views                  ``build/views`` for the 4:1 block and ``build/b/views``
+                       for B
+Review                 Findings D1 to D5 of the plan, H1 to H4 of release 1.4
+                       as released, and B15-1 to B15-6 of B's floorplan,
+                       settings and wrapper
+=====================  ===========================================================
+
+Release 1.4 is rebuilt from its release commit: ``git checkout c4744eb``
+followed by ``make signoff`` (run 028).
+
+1.2 Verdict
+-----------
+
+The verdicts are listed below.
+
+=====================================  ================================================
+Part                                   Verdict
+=====================================  ================================================
+Sign-off command, ``prach``            SIGNOFF PASS, runs 029 and 030
+Sign-off command, ``prach_fast``       SIGNOFF PASS, runs 029 and 030
+Sign-off command, ``prach_b``          SIGNOFF PASS, runs 029 and 030
+Sign-off command, ``prach_b_fast``     SIGNOFF PASS, runs 029 and 030
+Release bars                           not yet run
+Project checks, the 4:1 block          every one passed, run 029
+Project checks, derivative B           every one passed, run 030
+=====================================  ================================================
+
+The project checks on each layout are the power breakdown of both grades,
+the reset X check on the RTL and the final netlist, the scan shift through
+every chain, the stall and broadcast paths at each grade, the SLVT share,
+the floorplan and scan targets on the routed layout, the equivalence of the
+final netlist with the RTL, the read-back of the views and the worst paths
+at each grade. Once for both layouts run the unit benches, B's wrapper
+bench, the directed cases at both grades, the port traces of the 4:1 RTL
+and B's RTL with their self-test, and the spare rule's self-test.
+
+1.3 Figures
+-----------
+
+The figures of both layouts are compared with release 1.4's below (runs
+028, 029 and 030). Both grades share each layout, so hold, area and the
+drop's layout are one for both.
+
+===========================  ==================  ==================  ==================
+Figure                       Release 1.4         4:1 block           Derivative B
+===========================  ==================  ==================  ==================
+Setup at SS, 1105.92 MHz     +178.5 ps           +190.0 ps           +202.4 ps
+Setup at SS, 1351.68 MHz     +14.1 ps            +32.9 ps            +38.2 ps
+Hold at FF                   +7.8 ps             +8.7 ps             +7.3 ps
+Power at TT, 1105.92 MHz     44.81 mW (est.)     45.51 mW (est.)     44.98 mW (est.)
+Power at TT, 1351.68 MHz     51.38 mW (est.)     52.23 mW (est.)     51.64 mW (est.)
+Static drop VDD, 1105.92     1.24% (est.)        1.14% (est.)        1.17% (est.)
+Static drop VDD, 1351.68     1.50% (est.)        1.32% (est.)        1.39% (est.)
+Die                          293.76 x 73.44 um   293.76 x 73.44 um   207.36 x 103.68 um
+Routed utilization           54.3%               54.6%               54.4%
+Macros                       9                   9                   7
+Synthesized cells            39,507              39,507              40,514
+Placed cells                 46,048              46,541              46,506
+SLVT share, all cells        20.7%               19.9%               21.3%
+16-root sweep                29,087 cycles       29,087 cycles       29,087 cycles
+Mutants, all and control     26 of 30, 18 of 20  26 of 30, 18 of 20  26 of 30, 18 of 20
+===========================  ==================  ==================  ==================
+
+No setup or hold figure lost against release 1.4. B keeps 1.4 ps less
+hold slack than the 4:1 block, and both stay above the 8 ps uncertainty.
+Power rose by 0.70 and 0.86 mW in the 4:1 block, in its clock tree, which
+the tree builder gave 351 buffers on the new placement against 239 (run
+029, section 5). It stays within the goals of 47.8 and 55.2 mW.
+
+1.4 Open items and weaknesses
+-----------------------------
+
+No item of the specification is open at either grade on either layout. The
+weaknesses of release 1.4 (section 2.4) still hold, except where they are
+restated below, and release 1.5 adds the following.
+
+- The start capture's limit on the ``hclk`` period is one ``clk`` period
+  and a flop's window, not three ``clk`` periods as release 1.4 said
+  (interface specification, section 9). Beyond it a START in the first
+  ``hclk`` cycle after an AHB reset may be accepted and never armed, until
+  a core reset ends it with ABORT. That the AHB reset also ends it rests on
+  the RTL alone, since no bench simulates it.
+- The reconnection list, the patched bench's band of ``reset_cdc`` offsets
+  and its race fix left with the patches. The metal-only stage and the cone
+  report stay for a later change and ran last in release 1.4.
+- The resets at DONE are now covered by a directed unit bench at both
+  grades. The locked top-level bench still reaches them with its seed 2
+  only.
+- In B the ingest's input and write-data registers lie mostly behind the
+  ingest macros, and the margin above each macro's outer corner is the most
+  crowded place of global routing (46 edges over the adjusted capacity,
+  every one with free tracks). Two trials that moved the pins and the AHB
+  logic were not kept (run 030).
+- The AHB registers lie where the placer puts them, 76 um (B) and 113 um
+  (4:1) from the west edge, not at the west end as the plan placed them.
+- The bit order of each bus along its edge is the pin placer's, which the
+  abstract LEF gives.
+- B's wrapper and model are not in the lock yet. The port traces, the
+  wrapper bench and the equivalence check hold their function.
+- The mutants that survive are those of release 1.4 on both layouts: four
+  of the whole draw and two of the control draw.
+- The 4:1 block's clock tree has 112 more buffers than release 1.3's,
+  0.93 mW at 1105.92 MHz, which no goal asks back.
+
+2 Release 1.4
+=============
+
+2.1 Content
 -----------
 
 The release commit is ``c4744eb``. Run 028 rebuilt it from a clean checkout
@@ -37,7 +190,7 @@ Item                   Change from release 1.3
 Function               An AHB reset alone that reaches a captured START while it
                        waits for its arm drops it, and the arm request is
                        withheld while the AHB reset flag is high. VERSION reads
-                       0x0001_0202 (interface specification, section 11)
+                       0x0001_0202 (interface specification of release 1.4, section 11)
 RTL and tests          ``rtl/`` and ``tb/`` stay as released in the lock. The
                        change is ``eco/rtl.patch`` with ``eco/tb.patch``,
                        ``eco/tests.patch`` and the unit bench of the start
@@ -45,7 +198,7 @@ RTL and tests          ``rtl/`` and ``tb/`` stay as released in the lock. The
 Layout                 Release 1.3's final layout with one rewired pin and
                        eleven spare gates of clusters c26, c27 and c37 joined
                        to the logic (``eco/reconnect.tcl``, specification,
-                       section 8.5). No cell is added, removed, moved or
+                       section 8.5, of release 1.4). No cell is added, removed, moved or
                        resized, and 24 nets are rerouted on M2 to M4
 Sign-off               ``prach_eco`` and ``prach_fast_eco`` with the locked
                        limits of release 1.3 and a frozen table against release
@@ -60,7 +213,7 @@ Review                 Findings M1 to M4 of the plan and R14-1 and R14-2 of the
                        change
 =====================  ===========================================================
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 The verdicts of run 028 are listed below.
@@ -88,7 +241,7 @@ SLVT share, the floorplan and scan targets, the spare rule's self-test, the
 equivalence of the changed netlist with the patched RTL, the read-back of
 the views and the worst paths at each grade.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of release 1.4 are compared with release 1.3's below (runs 026
@@ -114,11 +267,11 @@ No timing figure lost more than 0.2 ps. The paths through the spares keep
 at least 127 ps of setup slack at 739.8 ps and 52.8 ps of hold slack (run
 027).
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.3 (section 2.4) still hold, except where they are restated below,
+release 1.3 (section 3.4) still hold, except where they are restated below,
 and release 1.4 adds the following.
 
 - Review findings R13-2 and P4 of release 1.3 are closed for spare gates:
@@ -156,10 +309,10 @@ and release 1.4 adds the following.
   than one ``hclk`` period (1.29 ns of margin at 904.2 ps). Release 1.3 had
   the same limit on its window discard.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Content
+3.1 Content
 -----------
 
 The release commit is ``554ca93``. Run 026 rebuilt it from a clean
@@ -203,7 +356,7 @@ Runs                   Records 024 to 026
 Release 1.2 is rebuilt from its release commit ``5b1cbdc``, which builds
 release 1.1's layout and the change on it.
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 The verdicts of run 026 are listed below. The clean checkout stood in a
@@ -234,7 +387,7 @@ View read-back at SS and FF            pass at each grade
 Worst paths, mode ``func``             pass at each grade
 =====================================  ================================================
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of release 1.3 are compared with release 1.2's below.
@@ -265,11 +418,11 @@ search qualifies with its ``run``, so the peak search's ``stall_q`` reaches
 five more gate enables at the south edge. The power by class and each
 change's expected and measured saving are given in run 025, section 3.
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.2 (section 3.4) still hold, except where they are restated below,
+release 1.2 (section 4.4) still hold, except where they are restated below,
 and release 1.3 adds the following.
 
 - Review finding G2 stays open: an AHB reset alone while a captured start
@@ -302,10 +455,10 @@ and release 1.3 adds the following.
   simulation, so glitch power is left out.
 
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 The release commit is ``5b1cbdc``. Run 023 rebuilt it from a clean checkout
@@ -323,7 +476,7 @@ Item                   Change from release 1.1
 Function               DONE and ABORT exclusive after each accepted START, a
                        START refused in the first cycle in which BUSY reads 0,
                        REVISION 1 in VERSION (interface specification,
-                       section 11). Ports, datapath, core domain and cycle
+                       section 11, of release 1.2). Ports, datapath, core domain and cycle
                        counts are unchanged.
 RTL and tests          ``eco/rtl.patch``, ``eco/tb.patch`` and
                        ``eco/tests.patch`` on copies of the released files,
@@ -348,7 +501,7 @@ At commit ``5b1cbdc``, release 1.1 is rebuilt and signed off by the same
 patches, configurations and targets that this section names are those of
 that commit, and release 1.3 folded them into ``rtl/`` and ``tb/``.
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 The verdicts of run 023 are listed below. ``make signoff`` ran every part on
@@ -374,12 +527,12 @@ View read-back at SS and FF            pass at each grade on both layouts
 Worst paths, mode ``func``             pass at each grade on both layouts
 =====================================  ================================================
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures of release 1.2 are compared with release 1.1's below. Only the
 slack and the cells of the change differ, and every other figure of
-section 4.3 holds for both.
+section 5.3 holds for both.
 
 ===========================  =====================  =====================  ====================
 Figure                       Release 1.1            Release 1.2,           Release 1.2,
@@ -409,11 +562,11 @@ the new flop ``done_seen`` through the START acceptance, four gates deep,
 where in release 1.1 it ended at a clock gate's enable. Their budget is
 1.8 ns of the 4 ns ``hclk`` period.
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.1 (section 4.5) still hold, except where they are restated below,
+release 1.1 (section 5.5) still hold, except where they are restated below,
 and release 1.2 adds the following.
 
 - An AHB reset alone while a captured start waits for a stall lets a later
@@ -445,14 +598,14 @@ and release 1.2 adds the following.
 - The frozen table lists the removed gates and added flops by name. A
   change of the patch that moves the plan needs the table and the goals
   written again from the new plan.
-- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 5.5), is
+- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 6.5), is
   removed by this release.
 
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Content
+5.1 Content
 -----------
 
 The release commit is ``3f1a1a0``, and the commits after it change only
@@ -485,7 +638,7 @@ Runs                   Records 016 to 021
 Release 1.0's RTL and flow are rebuilt from commit ``33124bc`` (``git
 checkout 33124bc``, then ``make signoff``).
 
-4.2 Verdict
+5.2 Verdict
 -----------
 
 The verdicts of run 021 are listed below. ``make signoff`` ran every part.
@@ -510,7 +663,7 @@ View read-back at SS and FF        pass at each grade, 299 ports timed through
 Worst paths, mode ``func``         pass at each grade
 =================================  ================================================
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The targets of the specification are compared with run 021 below, at each
@@ -543,7 +696,7 @@ Cells                        about 50,000          40,030 synthesized,    the sa
 The layout carries 2,012 hold cells and 498 other delay cells (5.5% of all
 cells), against 4,971 and 1,017 (12.8%) in release 1.0.
 
-4.4 Attempts at the faster grade
+5.4 Attempts at the faster grade
 --------------------------------
 
 The faster grade was closed in three steps, each recorded in ``runs/``. The
@@ -556,11 +709,11 @@ closed those with 13.3 ps in hand at 53.5% (run 019). Restructured
 multipliers, sums and dividers were written and left out, because no
 failing path asked for them (run 019, section 3).
 
-4.5 Open items and weaknesses
+5.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.0 (section 5.5) still hold, except where they are restated below,
+release 1.0 (section 6.5) still hold, except where they are restated below,
 and release 1.1 adds the following.
 
 - The whole draw of mutants keeps the three survivors of release 1.0 (27 of
@@ -596,10 +749,10 @@ and release 1.1 adds the following.
   count, the floorplan check and the equivalence proof run once, because
   both grades share the layout and the netlist.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Content
+6.1 Content
 -----------
 
 Release 1.0 is the ``prach`` hard macro on ASAP7: the PRACH preamble
@@ -636,7 +789,7 @@ Sign-off               ``signoff/``, the sign-off command's configuration and th
 Runs                   ``runs/``, run table and records 001 to 015
 =====================  ===========================================================
 
-5.2 Verdict
+6.2 Verdict
 -----------
 
 The verdicts of run 015 are listed below. ``make signoff`` ran every part,
@@ -663,7 +816,7 @@ Worst paths, mode ``func``         pass
 Run 015 gave the same final DEF, byte for byte, as the closure run 014, and
 the same figures.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The targets of the specification are compared with run 015 below. Figures
@@ -697,7 +850,7 @@ Cells                                  about 50,000 (estimate)     36,819 synthe
                                                                    46,676 placed
 =====================================  ==========================  ============================
 
-5.4 Views
+6.4 Views
 ---------
 
 The hand-off views are built by ``make views`` into ``build/views``. Their
@@ -725,7 +878,7 @@ The models were read back under a small parent at SS and at FF in run
 6 to 26 ps worse through the models, which cannot credit the clock path
 shared inside the block (integration notes, section 7.2).
 
-5.5 Open items and weaknesses
+6.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open. The weaknesses below are known and
@@ -767,7 +920,7 @@ stay as they are in this release.
 - The design holds about 20% fewer cells than the plan's estimate, and was
   neither padded nor cut.
 
-6 Next steps
+7 Next steps
 ============
 
 The next work would rerun the sign-off with the production SRAMs' views at
