@@ -170,6 +170,9 @@ restated below, and release 1.5 adds the following.
   of the whole draw and two of the control draw.
 - The 4:1 block's clock tree has 112 more buffers than release 1.3's,
   0.93 mW at 1105.92 MHz, which no goal asks back.
+- The constraints set no slew limit on clock paths, so no clock-pin slew
+  check of the project's own runs. The sign-off's clocks check reads a
+  worst clock slew of 34.5 ps in the 4:1 block and 31.2 ps in B.
 
 2 Release 1.4
 =============
