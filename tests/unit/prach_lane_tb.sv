@@ -204,6 +204,29 @@ module prach_lane_tb;
   end
 
   // ===========================================================================
+  // Store clocks
+  // ===========================================================================
+
+  // scan_en is low, so a store macro may see a clock edge only with an
+  // access of that port
+  int idle_store_edges = 0;
+
+  task automatic store_edge(input int lane, input string port, input logic access);
+    if (access !== 1'b1) begin
+      errors++;
+      idle_store_edges++;
+      if (idle_store_edges <= 5) $error("lane %0d %s: clock edge at %t without an access", lane, port, $realtime);
+    end
+  endtask
+
+  for (genvar l = 0; l < LANES; l++) begin : g_store_clock
+    always @(posedge g_lane[l].u_lane.u_store_0.u_macro.rclk) store_edge(l, "store 0 read port", g_lane[l].u_lane.u_store_0.u_macro.ren_in);
+    always @(posedge g_lane[l].u_lane.u_store_0.u_macro.wclk) store_edge(l, "store 0 write port", g_lane[l].u_lane.u_store_0.u_macro.wen_in);
+    always @(posedge g_lane[l].u_lane.u_store_1.u_macro.rclk) store_edge(l, "store 1 read port", g_lane[l].u_lane.u_store_1.u_macro.ren_in);
+    always @(posedge g_lane[l].u_lane.u_store_1.u_macro.wclk) store_edge(l, "store 1 write port", g_lane[l].u_lane.u_store_1.u_macro.wen_in);
+  end
+
+  // ===========================================================================
   // Stimulus
   // ===========================================================================
 
@@ -359,8 +382,8 @@ module prach_lane_tb;
                passes_checked, outputs_checked, longest);
     end
     else begin
-      $error("FAIL prach_lane_tb: %0d errors, %0d passes, %0d outputs checked, longest pass %0d cycles",
-             errors, passes_checked, outputs_checked, longest);
+      $error("FAIL prach_lane_tb: %0d errors, %0d store clock edges without an access, %0d passes, %0d outputs checked, longest pass %0d cycles",
+             errors, idle_store_edges, passes_checked, outputs_checked, longest);
     end
     $finish;
   end

@@ -4,13 +4,18 @@
 
 module prach_sram_tb;
 
-  localparam int CYCLES = 20000;
+  localparam int CYCLES       = 20000;
+  localparam int SHIFT_START  = CYCLES + 8;
+  localparam int SHIFT_CYCLES = 64;
+  localparam int END_CYCLE    = SHIFT_START + SHIFT_CYCLES + 8;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic stall_q = 1'b0;
   logic run;
   logic unit_clk;
+  logic quiet = 1'b0;
+  logic scan_en = 1'b0;
   int   cycle = 0;
   int   errors = 0;
   int   ram_reads = 0;
@@ -48,7 +53,7 @@ module prach_sram_tb;
 
   prach_ram_256x128 u_ram (
     .clk        (unit_clk),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
@@ -67,7 +72,7 @@ module prach_sram_tb;
 
   // Random accesses to one or both macros, mostly to a few addresses
   always @(posedge unit_clk) begin
-    if (rst) begin
+    if (rst || quiet) begin
       ram_enable <= 2'b00;
     end
     else begin
@@ -120,7 +125,7 @@ module prach_sram_tb;
 
   prach_regfile_128x64 u_regfile (
     .clk           (unit_clk),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .read_enable   (regfile_read_enable),
     .read_address  (regfile_read_address),
     .read_data     (regfile_read_data),
@@ -146,7 +151,7 @@ module prach_sram_tb;
     next_read_address = 7'($urandom_range(0, 15));
     next_write_address = 7'($urandom_range(0, 15));
     next_write = ($urandom_range(0, 2) != 0) && (next_write_address != next_read_address);
-    if (rst) begin
+    if (rst || quiet) begin
       regfile_read_enable <= 1'b0;
       regfile_write_enable <= 1'b0;
     end
@@ -158,7 +163,7 @@ module prach_sram_tb;
     regfile_write_address <= next_write_address;
     regfile_write_data <= {$urandom, $urandom};
     regfile_write_mask <= regfile_written[next_write_address] ? {$urandom, $urandom} : '1;
-    if (!rst && next_write) begin
+    if (!rst && !quiet && next_write) begin
       regfile_written[next_write_address] <= 1'b1;
     end
   end
@@ -187,16 +192,64 @@ module prach_sram_tb;
   end
 
   // ===========================================================================
+  // Macro clocks
+  // ===========================================================================
+
+  // Outside scan shift a macro clock may pulse only with that macro's own
+  // enable. In shift every edge of the wrapper clock must reach each macro.
+  // The enables are unknown until the first edge of reset, so edges in reset
+  // are not checked.
+  localparam int MACROS = 4;
+
+  string macro_name [MACROS] = '{"ram macro 0", "ram macro 1", "regfile read port", "regfile write port"};
+  int    idle_edges [MACROS] = '{default: 0};
+  int    shift_edges [MACROS] = '{default: 0};
+  int    unit_shift_edges = 0;
+  int    clock_errors = 0;
+
+  task automatic macro_edge(input int macro, input logic access);
+    if (scan_en) begin
+      shift_edges[macro]++;
+    end
+    else if (!rst && access !== 1'b1) begin
+      idle_edges[macro]++;
+      clock_errors++;
+      if (idle_edges[macro] <= 5) $error("%s: clock edge at %t without an access", macro_name[macro], $realtime);
+    end
+  endtask
+
+  always @(posedge u_ram.u_macro_0.clk) macro_edge(0, u_ram.u_macro_0.ce_in);
+  always @(posedge u_ram.u_macro_1.clk) macro_edge(1, u_ram.u_macro_1.ce_in);
+  always @(posedge u_regfile.u_macro.rclk) macro_edge(2, u_regfile.u_macro.ren_in);
+  always @(posedge u_regfile.u_macro.wclk) macro_edge(3, u_regfile.u_macro.wen_in);
+
+  always @(posedge unit_clk) begin
+    if (scan_en) unit_shift_edges++;
+  end
+
+  // ===========================================================================
   // End of run
   // ===========================================================================
 
+  // Random traffic, then idle cycles in which no macro may see an edge, then
+  // a scan shift with every enable low, then idle again
   always @(posedge clk) begin
-    if (cycle == CYCLES) begin
-      if (errors == 0 && ram_reads > 1000 && regfile_reads > 1000) begin
-        $display("PASS prach_sram_tb: %0d ram reads, %0d regfile reads checked", ram_reads, regfile_reads);
+    if (cycle == CYCLES) quiet <= 1'b1;
+    if (cycle == SHIFT_START) scan_en <= 1'b1;
+    if (cycle == SHIFT_START + SHIFT_CYCLES) scan_en <= 1'b0;
+    if (cycle == END_CYCLE) begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (shift_edges[m] != unit_shift_edges) begin
+          clock_errors++;
+          $error("%s: %0d clock edges in scan shift, the wrapper clock gave %0d", macro_name[m], shift_edges[m], unit_shift_edges);
+        end
+        if (idle_edges[m] > 0) $display("%s: %0d clock edges without an access", macro_name[m], idle_edges[m]);
+      end
+      if (errors == 0 && clock_errors == 0 && ram_reads > 1000 && regfile_reads > 1000 && unit_shift_edges > SHIFT_CYCLES / 2) begin
+        $display("PASS prach_sram_tb: %0d ram reads, %0d regfile reads checked, %0d shift edges at each macro", ram_reads, regfile_reads, unit_shift_edges);
       end
       else begin
-        $error("FAIL prach_sram_tb: %0d errors, %0d ram reads, %0d regfile reads", errors, ram_reads, regfile_reads);
+        $error("FAIL prach_sram_tb: %0d errors, %0d clock errors, %0d ram reads, %0d regfile reads, %0d shift edges", errors, clock_errors, ram_reads, regfile_reads, unit_shift_edges);
       end
       $finish;
     end

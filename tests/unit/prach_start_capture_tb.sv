@@ -288,6 +288,32 @@ module prach_start_capture_tb;
     acknowledge_last = u_ctrl.start_acknowledge;
   end
 
+  // cfg is held data from hclk, so it may load only at the capture, where
+  // the start request has come through its two synchronizer flops. The held
+  // register and the request change on one hclk edge, so the held register
+  // must read the same at the two falling clk edges before a change of cfg.
+  config_t cfg_last;
+  config_t held_last [2];
+  int      cfg_loads = 0;
+  int      early_loads = 0;
+
+  always @(negedge clk) begin
+    if (cfg !== cfg_last) begin
+      cfg_loads++;
+      if (cfg !== u_ctrl.held_config) begin
+        early_loads++;
+        fail($sformatf("cfg loaded %h, the held register holds %h", cfg, u_ctrl.held_config));
+      end
+      else if (held_last[0] !== cfg || held_last[1] !== cfg) begin
+        early_loads++;
+        fail($sformatf("cfg loaded %h within two clk edges of the held register's change", cfg));
+      end
+    end
+    cfg_last     = cfg;
+    held_last[1] = held_last[0];
+    held_last[0] = u_ctrl.held_config;
+  end
+
   // ===========================================================================
   // AHB master
   // ===========================================================================
@@ -617,6 +643,7 @@ module prach_start_capture_tb;
       run_case(variant, 0, 1'b1);
     end
 
+    $display("cfg loaded %0d times, %0d of them early", cfg_loads, early_loads);
     $display("SUMMARY %0d cases, %0d failed, %0d errors", cases, cases_failed, errors);
     if (errors == 0) begin
       $display("PASS prach_start_capture_tb");
