@@ -166,8 +166,16 @@ restated below, and release 1.5 adds the following.
   abstract LEF gives.
 - B's wrapper and model are not in the lock yet. The port traces, the
   wrapper bench and the equivalence check hold their function.
-- The mutants that survive are those of release 1.4 on both layouts: four
-  of the whole draw and two of the control draw.
+- The mutants that survive the sign-off's draw are those of release 1.4 on
+  both layouts: four of the whole draw and two of the control draw. The
+  locked top-level bench cannot see them, and unit benches now catch five:
+  the event bench catches a sender that never releases its request
+  (mutant 1), the start-capture bench a ``cfg`` loaded outside the capture
+  (12), the SRAM and lane benches a store's read gate held open (21), the
+  register bench ``core_busy_before`` stuck at 0 (29) and the lane bench
+  the inverted ``partial_last_q`` load (107). Mutant 106 changes only the
+  lane sequencer's read address while its store is not read, and the first
+  load overwrites it, so no stimulus shows it.
 - The 4:1 block's clock tree has 112 more buffers than release 1.3's,
   0.93 mW at 1105.92 MHz, which no goal asks back.
 - The constraints set no slew limit on clock paths, so no clock-pin slew

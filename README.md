@@ -61,8 +61,9 @@ layout. Known weaknesses, listed with their reasons in `doc/release.rst`,
 sections 1.4 to 6.5: the start capture needs an `hclk` period longer than
 one `clk` period and a flop's window, beyond which a START right after an
 AHB reset can hang until a core reset (interface specification, section 9);
-four mutants of the whole draw and two of the control draw survive on both
-layouts, argued unobservable at the ports or caught by unit benches; in B
+four mutants of the whole draw and two of the control draw survive the
+locked bench on both layouts, and unit benches catch five of them while the
+sixth cannot change any output; in B
 the ingest's input registers lie mostly behind the ingest macros and the
 margin above their outer corners is the most crowded spot of global
 routing; the AHB registers lie where the placer puts them, not at the west
