@@ -28,7 +28,7 @@ grades on one layout.
 1.1 Content
 -----------
 
-The release commit is given in run 031, which rebuilt it from a clean
+The release commit is ``50b3169``. Run 031 rebuilt it from a clean
 checkout with an empty build folder: ``make signoff`` built both layouts
 from synthesis to GDS and views, signed them off under the four
 configurations, and ran every project check on both layouts at both grades,
@@ -80,18 +80,20 @@ followed by ``make signoff`` (run 028).
 1.2 Verdict
 -----------
 
-The verdicts are listed below.
+The verdicts of run 031 are listed below.
 
 =====================================  ================================================
 Part                                   Verdict
 =====================================  ================================================
-Sign-off command, ``prach``            SIGNOFF PASS, runs 029 and 030
-Sign-off command, ``prach_fast``       SIGNOFF PASS, runs 029 and 030
-Sign-off command, ``prach_b``          SIGNOFF PASS, runs 029 and 030
-Sign-off command, ``prach_b_fast``     SIGNOFF PASS, runs 029 and 030
-Release bars                           not yet run
-Project checks, the 4:1 block          every one passed, run 029
-Project checks, derivative B           every one passed, run 030
+Sign-off command, ``prach``            SIGNOFF PASS, 29 checks passed, 5 not
+                                       applicable (frozen, antenna, rebuilt, levels,
+                                       faults)
+Sign-off command, ``prach_fast``       SIGNOFF PASS, the same
+Sign-off command, ``prach_b``          SIGNOFF PASS, the same
+Sign-off command, ``prach_b_fast``     SIGNOFF PASS, the same
+Release bars                           SIGNOFF PASS under each of the four
+Project checks, the 4:1 block          every one passed
+Project checks, derivative B           every one passed
 =====================================  ================================================
 
 The project checks on each layout are the power breakdown of both grades,
@@ -107,7 +109,8 @@ and B's RTL with their self-test, and the spare rule's self-test.
 -----------
 
 The figures of both layouts are compared with release 1.4's below (runs
-028, 029 and 030). Both grades share each layout, so hold, area and the
+028, 029 and 030). Run 031 rebuilt both final DEFs byte for byte and gave
+the same sign-off figures. Both grades share each layout, so hold, area and the
 drop's layout are one for both.
 
 ===========================  ==================  ==================  ==================

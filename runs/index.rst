@@ -60,4 +60,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 030  030_derivative_b            whole sign-off run  +38.2           0      +7.3           0         0    11,330 um2 (54.4%)
 030  030_derivative_b            trial 2, routed     +10.4 flow      0      +6.3 flow      0         0    \-
 030  030_derivative_b            trial 3, routed     +10.2 flow      0      +6.4 flow      0         0    \-
+031  031_release_1_5             whole sign-off run  +32.9, +38.2    0      +8.7, +7.3     0         0    11,353, 11,330 um2
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================

@@ -26,11 +26,16 @@ spare cells (yellow).*
 
 Release 1.5 makes release 1.4's change the mainline RTL, rebuilds the 4:1
 block from it, and adds derivative B (`doc/release.rst`, section 1). Both
-layouts are **signed off at both grades**: SIGNOFF PASS under
-`signoff/prach.toml`, `signoff/prach_fast.toml`, `signoff/prach_b.toml` and
-`signoff/prach_b_fast.toml`. Every project check passed on both layouts at both grades. Every figure below
-comes from the sign-off command on the layouts of runs 029 (4:1 block) and
-030 (B), built at commit `c3ffff5`, unless another run is named.
+layouts are **signed off at both grades**. Run 031 took the release commit
+`50b3169` from a clean checkout with an empty build folder: `make signoff`
+built both layouts, ended SIGNOFF PASS under `signoff/prach.toml`,
+`signoff/prach_fast.toml`, `signoff/prach_b.toml` and
+`signoff/prach_b_fast.toml` (29 checks passed each), and ran every project
+check on both layouts at both grades, every one passing, in 69 minutes.
+`make release` applied the release bars of all four with SIGNOFF PASS. Its
+final DEFs equal those of runs 029 (4:1 block) and 030 (B) byte for byte,
+and every figure below comes from those runs, built at commit `c3ffff5`,
+unless another run is named. Local CI on the release commit passed in 17.8 minutes.
 
 | Target | Specification | 4:1 block, 1105.92 MHz | 4:1 block, 1351.68 MHz | B, 1105.92 MHz | B, 1351.68 MHz | Release 1.4 (run 028) | State |
 |---|---|---|---|---|---|---|---|
