@@ -52,6 +52,10 @@ module prach_clock_relation_tb;
   localparam int  ARM_TIMEOUT  = 400;
   localparam int  STUCK_CYCLES = 2000;
 
+  // States of the start crossing in the core
+  localparam logic [2:0] CROSSING_IDLE    = 3'd0;
+  localparam logic [2:0] CROSSING_DISCARD = 3'd4;
+
   // Stub sweep
   localparam int OCCASION_CYCLES = 40;
   localparam int LANE_CYCLES     = 20;
@@ -591,6 +595,72 @@ module prach_clock_relation_tb;
     end_case();
   endtask
 
+  // A START held in the discard state as in stuck_case, then ended by a core
+  // reset, an AHB reset or both, each of the minimum length at the same hclk
+  // period. hclk then returns to the specified period for a START that must
+  // arm with its own configuration and end in DONE alone.
+  typedef enum {RESET_CORE, RESET_AHB, RESET_BOTH} reset_kind_t;
+
+  task automatic hung_case(input string name, input real period, input reset_kind_t kind);
+    logic [31:0] status;
+    logic [31:0] expected;
+    bit          captured;
+    int          arms_before;
+
+    begin_case(name, period);
+    $display("%s: hclk period %0.4f ns, %s", name, period, kind.name());
+    arms_before = arms;
+    start_after_reset(STUCK_PHASE, captured, status);
+    if (captured) fail("the START at the release was captured, expected it held in the discard state");
+
+    if (!captured) begin
+      repeat (STUCK_CYCLES) @(negedge clk);
+      read_status(status);
+      if ((status & ST_ALL) != 32'h0) fail($sformatf("STATUS 0x%03h while the START is held, expected 0", status));
+      if (u_ctrl.start_request !== 1'b1) fail("the START at the release is no longer in flight");
+      if (u_ctrl.u_config_cdc.state !== CROSSING_DISCARD) fail("the crossing is not in its discard state");
+
+      ahb_write(ADDR_CTRL, 32'h1);
+      read_status(status);
+      if ((status & ST_ALL) != ST_START_ERR) fail($sformatf("STATUS 0x%03h after a later START, expected START_ERR alone", status));
+      ahb_write(ADDR_STATUS, ST_EVENTS);
+
+      // Reset under test, minimum length
+      @(negedge hclk);
+      if (kind != RESET_AHB) rst_n = 1'b0;
+      if (kind != RESET_CORE) hresetn = 1'b0;
+      repeat (RESET_PERIODS) @(negedge hclk);
+      rst_n   = 1'b1;
+      hresetn = 1'b1;
+      wait (hrst === 1'b0);
+
+      // Core reset alone sets ABORT, and an AHB reset clears every bit.
+      // CORE_RESET can still read 1 at the first read after a release.
+      expected = (kind == RESET_CORE) ? ST_ABORT : 32'h0;
+      read_status(status);
+      $display("%s: STATUS 0x%03h at the first read after the release", name, status);
+      if ((status & ST_ALL & ~ST_CORE_RESET) != expected) begin
+        fail($sformatf("STATUS 0x%03h at the first read after the release, expected 0x%03h", status, expected));
+      end
+      wait_status(ST_CORE_RESET, 32'h0, 40, "release after the held START", status);
+      if ((status & ST_ALL) != expected) fail($sformatf("STATUS 0x%03h after the reset, expected 0x%03h", status, expected));
+      repeat (ARM_TIMEOUT) @(negedge clk);
+      read_status(status);
+      if ((status & ST_ALL) != expected) fail($sformatf("STATUS 0x%03h later, expected 0x%03h", status, expected));
+      if (u_ctrl.start_request !== 1'b0) fail("the held START is still in flight after the reset");
+      if (u_ctrl.u_config_cdc.state !== CROSSING_IDLE) fail("the crossing is not idle after the reset");
+      if (arms != arms_before) fail($sformatf("%0d arms from the held START", arms - arms_before));
+      $display("%s: STATUS 0x%03h after the reset, start_request %b", name, status, u_ctrl.start_request);
+
+      // Next START within the relation
+      hclk_period = SPEC_HCLK_PERIOD;
+      repeat (2) @(negedge hclk);
+      write_config(LATER_CFG);
+      accepted_sweep(LATER_CFG, "START after the reset");
+    end
+    end_case();
+  endtask
+
   // ===========================================================================
   // Test body
   // ===========================================================================
@@ -618,6 +688,9 @@ module prach_clock_relation_tb;
     captured_case("relation_hclk_three_clk", 3.0 * clk_period - BEYOND_MARGIN);
     captured_case("relation_hclk_above_clk", clk_period + BEYOND_MARGIN);
     stuck_case("relation_hclk_below_clk", beyond_period);
+    hung_case("relation_hung_core_reset", beyond_period, RESET_CORE);
+    hung_case("relation_hung_ahb_reset", beyond_period, RESET_AHB);
+    hung_case("relation_hung_both_resets", beyond_period, RESET_BOTH);
 
     $display("SUMMARY %0d cases, %0d failed, %0d errors", cases, cases_failed, errors);
     if (errors == 0) begin
