@@ -109,6 +109,22 @@ check-floorplan-final: $(FLOORPLAN_DEF)
 	    > $(CHECKS_DIR)/floorplan/routed.log 2>&1; \
 	    $(call checked,$(CHECKS_DIR)/floorplan/routed.log,^FLOORPLAN PASS,^(pass|FAIL) |^[0-9]+ checks|^FLOORPLAN|ERROR)
 
+# The placed layout's copy with two spectrum bits swapped must fail the
+# check on the edge order and the bus order, and on nothing else
+.PHONY: check-floorplan-selftest
+SWAPPED_DIR := $(CHECKS_DIR)/floorplan_swapped
+
+check-floorplan-selftest: $(LAYOUT_DIR)/3_place.def
+	mkdir -p $(SWAPPED_DIR)
+	$(PYTHON) tests/floorplan/swap_pins.py $< $(SWAPPED_DIR)/3_place.def 'spec_tdata[5]' 'spec_tdata[6]'
+	$(LAYOUT_ENV) CHECK_DEF=$(abspath $(SWAPPED_DIR))/3_place.def $(LAYPNR) -exit scripts/check_floorplan.tcl \
+	    > $(SWAPPED_DIR)/check.log 2>&1; status=$$?; grep -E "^FAIL |checks," $(SWAPPED_DIR)/check.log; \
+	    failures=$$(grep -c "^FAIL " $(SWAPPED_DIR)/check.log); \
+	    if [ $$status -ne 0 ] && [ "$$failures" = 2 ] && grep -q "^FAIL .* ports of the north edge in order" $(SWAPPED_DIR)/check.log \
+	        && grep -q "^FAIL .*every bus in ascending bit order" $(SWAPPED_DIR)/check.log; then \
+	        echo "check-floorplan-selftest: the swapped copy fails on the pin order alone"; \
+	    else echo "check-floorplan-selftest: the swapped copy was not caught as expected (exit $$status, $$failures failures)"; exit 1; fi
+
 # ------------------------------------------------------------------------------
 # Spare checks on copies with used and misused spares
 # ------------------------------------------------------------------------------

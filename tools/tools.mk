@@ -109,7 +109,7 @@ RESULT_synth := $(NETLIST)
 
 $(eval $(call layout_stage,2_1_floorplan,synth,floorplan,flow/macros.tcl flow/scan.tcl $(FUNC_CONSTRAINTS)))
 $(eval $(call layout_stage,2_2_pdn,2_1_floorplan,pdn,))
-$(eval $(call layout_stage,2_3_pins,2_2_pdn,pins,$(FUNC_CONSTRAINTS)))
+$(eval $(call layout_stage,2_3_pins,2_2_pdn,pins,flow/pin_groups.tcl $(FUNC_CONSTRAINTS)))
 $(eval $(call layout_stage,3_place,2_3_pins,place,flow/scan.tcl flow/spares.tcl tools/hooks/place.tcl $(FUNC_CONSTRAINTS)))
 
 # Each stage writes its DEF beside its database
