@@ -63,19 +63,30 @@ set store_channel     18.0
 
 set store_inner_x  [expr {$center_x - $center_half_width - $rf_width}]
 set store_outer_x  [expr {$store_inner_x - $store_channel - $rf_width}]
-if {$ingest_per_half == 2} {
-    set ingest_inner_x [expr {$store_outer_x - $ingest_gap - $ram_width}]
-    set ingest_outer_x [expr {$ingest_inner_x - $ingest_channel - $ram_width}]
-    set ingest_columns [list $ingest_outer_x MY $ingest_inner_x R0]
-} elseif {$ingest_per_half == 1} {
-    set ingest_outer_x [expr {$store_outer_x - $ingest_channel - $ram_width}]
-    set ingest_columns [list $ingest_outer_x MY]
-} else {
+if {$ingest_per_half ni {1 2}} {
     error "macros: no column plan for $ingest_per_half ingest macros a half"
 }
+if {$ingest_per_half == 2} {
+    set ingest_inner_x [expr {$store_outer_x - $ingest_gap - $ram_width}]
+    set channel_edge $ingest_inner_x
+} else {
+    set channel_edge $store_outer_x
+}
 
-if {$ingest_outer_x - $core_left < 12.0} {
-    error "macros: the core is too narrow for the macro columns"
+# An outer ingest macro in the corner leaves no cells behind it, and its
+# pair's logic then fills the wider channel in front of its pins.
+if {$ingest_outer_in_corner} {
+    set ingest_outer_x [expr {$core_left + $macro_halo}]
+} else {
+    set ingest_outer_x [expr {$channel_edge - $ingest_channel - $ram_width}]
+    if {$ingest_outer_x - $core_left < 12.0} {
+        error "macros: the core is too narrow for the macro columns"
+    }
+}
+
+set ingest_columns [list $ingest_outer_x MY]
+if {$ingest_per_half == 2} {
+    lappend ingest_columns $ingest_inner_x R0
 }
 
 # Macro pins sit on the M4 track grid only if the origin is a multiple of the
@@ -139,9 +150,11 @@ proc place_mirrored {west_inst east_inst west_x y west_orient width} {
     place_macro -macro_name [$east_inst getName] -location [list $east_x $y] -orientation $east_orient
 }
 
-# Ingest macros of the west half, mirrored in the east
+# Ingest macros of the west half from the outside in, mirrored in the east.
+# The east half takes its macros in reverse, so that the antennas run in
+# ascending order from west to east, under the spectrum bits.
 foreach {x orient} $ingest_columns west [lrange $ingest_macros 0 [expr {$ingest_per_half - 1}]] \
-    east [lrange $ingest_macros $ingest_per_half end] {
+    east [lreverse [lrange $ingest_macros $ingest_per_half end]] {
     place_mirrored $west $east $x $ingest_y $orient $ram_width
 }
 
@@ -185,8 +198,9 @@ foreach inst [$block getInsts] {
     create_blockage -region $strip -soft
 }
 
+# A channel widened by the corner move holds the pair's logic at full density
 set channels {}
-if {$ingest_per_half == 2} {
+if {$ingest_per_half == 2 && !$ingest_outer_in_corner} {
     lappend channels [expr {$ingest_outer_x + $ram_width}] $ingest_channel $ingest_y $ram_height
 }
 lappend channels [expr {$store_outer_x + $rf_width}] $store_channel $store_y [expr {[$rf_master getHeight] / double($dbu)}]

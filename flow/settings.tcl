@@ -123,6 +123,18 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
 # ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Four tracks of the pin layer between neighbouring pins, and one free pin
+# place between two groups on an edge
+set pin_pitch 0.192
+set group_gap 0.384
+
+# Groups of ports and their order along each edge
+source $flow_dir/pin_groups.tcl
+
+# ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 

@@ -263,8 +263,20 @@ foreach bterm [$block getBTerms] {
     switch -glob -- $name {
         spec_tdata* {
             regexp {\[(\d+)\]} $name -> bit
-            set box [[lindex $ingest_macros [expr {$bit / 32 / $antennas_per_macro}]] getBBox]
-            set good [expr {$side eq "north" && $x >= [$box xMin] && $x <= [$box xMax]}]
+            set inst [lindex $ingest_macros [expr {$bit / 32 / $antennas_per_macro}]]
+            set box [$inst getBBox]
+            if {[lindex $spectrum_span 0] eq "over_macro"} {
+                set good [expr {$side eq "north" && $x >= [$box xMin] && $x <= [$box xMax]}]
+            } else {
+                # Off the pin edge, within the span that the settings give
+                set reach [expr {round(([lindex $spectrum_span 1] + 32 * $antennas_per_macro * $pin_pitch) * $dbu)}]
+                if {[$inst getOrient] eq "MY"} {
+                    set good [expr {$x > [$box xMax] && $x <= [$box xMax] + $reach}]
+                } else {
+                    set good [expr {$x < [$box xMin] && $x >= [$box xMin] - $reach}]
+                }
+                set good [expr {$side eq "north" && $good}]
+            }
         }
         spec_*  { set good [expr {$side eq "north"}] }
         res_*   { set good [expr {$side eq "south" && $x > $result_west && $x < $result_east}] }
@@ -274,6 +286,50 @@ foreach bterm [$block getBTerms] {
     if {!$good} { lappend misplaced "$name ($side)" }
 }
 expect [expr {[llength $misplaced] == 0}] "every port on its side: [lrange $misplaced 0 5]"
+
+# Along each edge the ports run in the settings' order, west to east or
+# north to south, and every bus in ascending bit order
+proc edge_position {bterm edge} {
+    set box [$bterm getBBox]
+    expr {$edge eq "west" ? -[$box yCenter] : [$box xCenter]}
+}
+
+foreach {edge groups} $edge_groups {
+    set sequence {}
+    foreach group $groups { lappend sequence {*}[dict get $pin_groups $group] }
+    set out_of_order {}
+    set previous ""
+    foreach name $sequence {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend out_of_order "$name (no port)"
+            continue
+        }
+        set position [edge_position $bterm $edge]
+        if {$previous ne "" && $position <= [lindex $previous 1]} {
+            lappend out_of_order "$name after [lindex $previous 0]"
+        }
+        set previous [list $name $position]
+    }
+    expect [expr {[llength $out_of_order] == 0}] \
+        "[llength $sequence] ports of the $edge edge in order ([join $groups {, }]): [lrange $out_of_order 0 3]"
+}
+
+set buses {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} { dict lappend buses $bus [list $bit $bterm] }
+}
+set descending {}
+dict for {bus bits} $buses {
+    set edge [pin_side [lindex $bits 0 1]]
+    set previous ""
+    foreach entry [lsort -integer -index 0 $bits] {
+        set position [edge_position [lindex $entry 1] $edge]
+        if {$previous ne "" && $position <= $previous} { lappend descending "$bus\[[lindex $entry 0]\]" }
+        set previous $position
+    }
+}
+expect [expr {[llength $descending] == 0}] "every bus in ascending bit order along its edge: [lrange $descending 0 3]"
 
 # ------------------------------------------------------------------------------
 # Spare cells

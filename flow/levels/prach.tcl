@@ -29,6 +29,17 @@ set macro_roles {
 set ingest_channel 18.0
 set ingest_gap     6.0
 
+# The outer ingest macros stand in the corners, or at the channel width from
+# the inner ones
+set ingest_outer_in_corner 0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Each antenna's 32 spectrum bits stand centred over its own ingest macro
+set spectrum_span over_macro
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------

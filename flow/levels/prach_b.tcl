@@ -25,10 +25,18 @@ set macro_roles {
     combiner {master fakeregfile_128x64 count 1 pattern *u_pdp*u_macro     edge south}
 }
 
-# The one ingest macro of each half faces the lane stores across a channel
-# that holds the pair's accumulators
-set ingest_channel 18.0
-set ingest_gap     0.0
+# The one ingest macro of each half stands in its corner and faces the lane
+# stores across a channel that holds the pair's accumulators
+set ingest_outer_in_corner 1
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Each pair's 64 spectrum bits start this far from its ingest macro's pin
+# edge and run towards the center, over the pair's input registers and
+# accumulators
+set spectrum_span {off_pin_edge 3.0}
 
 # ------------------------------------------------------------------------------
 # Power
