@@ -45,6 +45,7 @@ include tools/sim.mk
 include tools/trace.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/clocks.mk
 
 .PHONY: all test check-tables function early signoff signoff-run release signoff-timing clean
 
@@ -87,7 +88,7 @@ early: $(LAYOUT_DIR)/3_place.def
 # early sign-off of B's layout
 .PHONY: layout-b
 layout-b:
-	$(B_MAKE) place check-floorplan bump-sites equiv early
+	$(B_MAKE) place check-floorplan check-floorplan-selftest bump-sites equiv early
 
 # The parent's bump sites of a level whose list is generated, written from
 # its grid and compared with the committed list
@@ -98,7 +99,24 @@ bump-sites: $(LAYOUT_DIR)/2_2_pdn.def
 	diff signoff/$(LEVEL)_power.toml $(CHECKS_DIR)/$(LEVEL)_power.toml && echo "bump-sites: signoff/$(LEVEL)_power.toml is up to date"
 
 test: check-tables function units unit-wrapper-b capture-cases trace-compare-b trace-compare-b-selftest \
-      place check-floorplan equiv early layout-b
+      place check-floorplan check-floorplan-selftest equiv early layout-b
+
+# ------------------------------------------------------------------------------
+# Pin table
+# ------------------------------------------------------------------------------
+
+# The level's pin table in the integration notes is written from its abstract
+# and committed. pin-table-check holds the committed table to the views.
+PIN_TABLE   := doc/pins$(LEVEL_SUFFIX).rst
+LEVEL_TITLE := $(if $(LEVEL_SUFFIX),derivative B,the 4:1 block)
+
+.PHONY: pin-table pin-table-check
+
+pin-table: $(VIEWS_DIR)/$(TOP).lef
+	$(PYTHON) scripts/pin_table.py --lef $< --title "$(LEVEL_TITLE)" > $(PIN_TABLE)
+
+pin-table-check: $(VIEWS_DIR)/$(TOP).lef
+	$(PYTHON) scripts/pin_table.py --lef $< --title "$(LEVEL_TITLE)" --check $(PIN_TABLE)
 
 # ------------------------------------------------------------------------------
 # GDS and picture
@@ -147,12 +165,14 @@ picture: $(FINAL).def
 # when another has failed, and the target fails with the names of those that
 # did.
 SIGNOFF_PARTS := power-breakdown xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast vt-share \
-                 check-floorplan-final equiv-final readback worst-paths worst-paths-fast
+                 check-floorplan-final equiv-final readback worst-paths worst-paths-fast clock-slew clock-arrivals \
+                 pin-table-check
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
 # Checks of the code that serve both layouts, run once
-SHARED_PARTS := units unit-wrapper-b capture-cases trace-compare-b trace-compare-b-selftest spare-checks-selftest
+SHARED_PARTS := units unit-wrapper-b capture-cases trace-compare-b trace-compare-b-selftest spare-checks-selftest \
+                check-floorplan-selftest clock-slew-selftest clock-arrivals-selftest
 
 signoff: $(FINAL).gds views
 	$(B_MAKE) gds views
