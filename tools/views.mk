@@ -22,11 +22,13 @@ VIEW_ENV := $(LAYOUT_ENV) FINAL_DIR=$(abspath $(VIEW_FINAL_DIR)) VIEWS_DIR=$(abs
             VIEWS_HOOK=$(abspath tools/hooks/views.tcl)
 
 # One session a view: the abstract with both netlists, each mode's
-# constraints, then each corner's parasitics and timing model
+# constraints, each corner's parasitics and func model, then each corner's
+# shift model on those parasitics. (files, view, inputs of the key, views
+# read)
 define view_session
 KEY_views_$(2) := $$(call stage_key,$(VIEW_KEY_TAG)views_$(2),$$(VIEW_FINAL_KEY) $$(LAYPNR_VERSION),flow/views.tcl flow/settings.tcl tools/hooks/views.tcl $(3))
 
-$(addprefix $(VIEWS_DIR)/$(TOP),$(1)) &: $(KEY_DIR)/$(VIEW_KEY_TAG)views_$(2).key $(VIEW_FINAL).odb
+$(addprefix $(VIEWS_DIR)/$(TOP),$(1)) &: $(KEY_DIR)/$(VIEW_KEY_TAG)views_$(2).key $(VIEW_FINAL).odb $(4)
 	mkdir -p $(VIEWS_DIR)
 	VIEW=$(2) $(VIEW_ENV) $(LAYPNR) -exit flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(2).log; exit 1; }
 	grep -E "^\[WARNING LPN" $(VIEWS_DIR)/$(2).log || true
@@ -40,13 +42,15 @@ $(eval $(call view_session,_fast_func.sdc,fast_func,constraints/prach_fast_func.
 $(eval $(call view_session,_shift.sdc,shift,constraints/prach_shift.sdc $(MODE_SDC_FILES)))
 $(eval $(call view_session,_ss.lib _ss.spef,slow,$(LAYOUT_SDC) $(MODE_SDC_FILES)))
 $(eval $(call view_session,_ff.lib _ff.spef,fast,$(LAYOUT_SDC) $(MODE_SDC_FILES)))
+$(eval $(call view_session,_shift_ss.lib,shift_slow,constraints/prach_shift.sdc $(MODE_SDC_FILES),$(VIEWS_DIR)/$(TOP)_ss.spef))
+$(eval $(call view_session,_shift_ff.lib,shift_fast,constraints/prach_shift.sdc $(MODE_SDC_FILES),$(VIEWS_DIR)/$(TOP)_ff.spef))
 
 $(VIEWS_DIR)/$(TOP).gds: $(VIEW_FINAL).gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _physical.v _logic.v _func.sdc _fast_func.sdc _shift.sdc \
-                  _ss.lib _ff.lib _ss.spef _ff.spef)
+                  _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib _ss.spef _ff.spef)
 
 views: $(VIEW_FILES)
 	ls -l $(VIEW_FILES)
@@ -75,15 +79,41 @@ $(READBACK_DIR)/$(1)_$(2)$(4).txt: $(KEY_DIR)/$(VIEW_KEY_TAG)readback_$(1)_$(2)$
 	test -s $$@
 endef
 
-# The views that each side reads, by (corner, mode)
+# The views that each side reads, by (corner, mode, prefix of the model)
 block_views  = $(addprefix $(VIEWS_DIR)/$(TOP),.gds _physical.v _logic.v _$(2).sdc _shift.sdc _$(1).spef)
-parent_views = $(addprefix $(VIEWS_DIR)/$(TOP),.lef _$(1).lib _$(2).sdc)
+parent_views = $(addprefix $(VIEWS_DIR)/$(TOP),.lef _$(3)$(1).lib _$(2).sdc)
 
-# Each corner at each grade: (corner, side, inputs, suffix of the grade, mode)
+# Each corner at each grade of func and in shift: (corner, side, inputs,
+# suffix of the mode, mode)
 $(foreach corner,ss ff,$(eval $(call readback_session,$(corner),block,$(call block_views,$(corner),func),,func)))
 $(foreach corner,ss ff,$(eval $(call readback_session,$(corner),block,$(call block_views,$(corner),fast_func),_fast,fast_func)))
-$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),parent,$(call parent_views,$(corner),func) $(READBACK_DIR)/$(corner)_block.txt,,func)))
-$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),parent,$(call parent_views,$(corner),fast_func) $(READBACK_DIR)/$(corner)_block_fast.txt,_fast,fast_func)))
+$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),block,$(call block_views,$(corner),shift),_shift,shift)))
+$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),parent,$(call parent_views,$(corner),func,) $(READBACK_DIR)/$(corner)_block.txt,,func)))
+$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),parent,$(call parent_views,$(corner),fast_func,) $(READBACK_DIR)/$(corner)_block_fast.txt,_fast,fast_func)))
+$(foreach corner,ss ff,$(eval $(call readback_session,$(corner),parent,$(call parent_views,$(corner),shift,shift_) $(READBACK_DIR)/$(corner)_block_shift.txt,_shift,shift)))
 
-readback: $(foreach corner,ss ff,$(READBACK_DIR)/$(corner)_parent.txt $(READBACK_DIR)/$(corner)_parent_fast.txt)
+READBACK_TABLES := $(foreach corner,ss ff,$(addprefix $(READBACK_DIR)/$(corner)_parent,.txt _fast.txt _shift.txt))
+
+readback: $(READBACK_TABLES)
 	cat $^
+
+# ------------------------------------------------------------------------------
+# Read-back of models with one optimistic arc
+# ------------------------------------------------------------------------------
+
+.PHONY: readback-selftest
+
+# Each case runs the parent's session on a clean model and on a copy with one
+# arc 20 ps optimistic, and passes only when the copy fails on that arc
+READBACK_FAULT_DIR := $(BUILD_DIR)/readback_faults
+READBACK_BLOCKS    := $(foreach corner,ss ff,$(addprefix $(READBACK_DIR)/$(corner)_block,.txt _shift.txt))
+
+readback-selftest: $(VIEW_FILES) $(READBACK_BLOCKS)
+	$(PYTHON) tests/readback/model_faults.py --out $(READBACK_FAULT_DIR) write --views $(VIEWS_DIR) --readback $(READBACK_DIR)
+	for folder in $(abspath $(READBACK_FAULT_DIR))/*/*/; do \
+	    read corner mode < $$folder/session; \
+	    READBACK_CORNER=$$corner READBACK_SIDE=parent READBACK_MODE=$$mode RESULTS_DIR=$$folder/readback \
+	        VIEWS_DIR=$$folder/views READBACK_DIR=$$folder/readback $(LAYPNR) -exit flow/readback.tcl \
+	        > $$folder/parent.log 2>&1; echo $$? > $$folder/parent.status; \
+	done
+	$(PYTHON) tests/readback/model_faults.py --out $(READBACK_FAULT_DIR) judge
