@@ -165,8 +165,8 @@ picture: $(FINAL).def
 # when another has failed, and the target fails with the names of those that
 # did.
 SIGNOFF_PARTS := power-breakdown xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast vt-share \
-                 check-floorplan-final equiv-final readback worst-paths worst-paths-fast clock-slew clock-arrivals \
-                 pin-table-check
+                 check-floorplan-final equiv-final readback readback-selftest worst-paths worst-paths-fast clock-slew \
+                 clock-arrivals pin-table-check
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
@@ -251,10 +251,9 @@ power-breakdown: $(POWER_NETLIST)
 	done; exit $$status
 
 # Worst paths and port margins of mode func at each grade, setup at SS and
-# hold at FF, on the sign-off command's own parasitics. Mode shift is left
-# out: with scan_en held at 1 the timer passes no rising edge through a clock
-# gate, so it leaves the gated registers untimed there, while the sign-off
-# command times them.
+# hold at FF, on the sign-off command's own parasitics. Mode shift, whose
+# paths have 1.5 ns of setup to spare, is read in the sign-off command's
+# reports and in the read-back of its models.
 PATHS_DIR  := $(BUILD_DIR)/checks/paths
 PATHS_DEF  ?= $(FINAL).def
 PATHS_SPEF ?= $(BUILD_DIR)/signoff/$(LEVEL)/parasitics

@@ -20,10 +20,6 @@ source [file join $constraints_dir clocks.tcl]
 # directly and the tester controls them.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift mode holds scan_en high, so every scan flop loads its scan input and
-# every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
-
 # ------------------------------------------------------------------------------
 # Boundary and variation
 # ------------------------------------------------------------------------------
@@ -46,7 +42,8 @@ set ahb_delay  [expr {0.4 * $hclk_period}]
 
 set ahb_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn scan_in[15]}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp ahb_irq scan_out[15]}]
-set core_inputs  [delete_from_list $data_inputs $ahb_inputs]
+set scan_enable  [get_ports scan_en]
+set core_inputs  [delete_from_list $data_inputs [concat $ahb_inputs $scan_enable]]
 set core_outputs [delete_from_list [all_outputs] $ahb_outputs]
 
 set_input_delay  {*}$core_clock -max $core_delay $core_inputs
@@ -57,6 +54,23 @@ set_input_delay  {*}$ahb_clock  -max $ahb_delay  $ahb_inputs
 set_input_delay  {*}$ahb_clock  -min 0           $ahb_inputs
 set_output_delay {*}$ahb_clock  -max $ahb_delay  $ahb_outputs
 set_output_delay {*}$ahb_clock  -min 0           $ahb_outputs
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_en gets a port budget rather than a case value, so that the switch
+# between shift and capture is timed at 100 MHz at both corners and a parent
+# can time it through the model. Chains 0 to 14 and their clock gates are on
+# clk.
+set_input_delay  {*}$core_clock -max $core_delay $scan_enable
+set_input_delay  {*}$core_clock -min 0           $scan_enable
+
+# Chain 15 and the AHB clock gates take scan_en on hclk, which is asynchronous
+# to clk. With the clk budget alone their pins would fall under the crossing
+# bound, which has no hold check, so the same budget is added on hclk.
+set_input_delay  {*}$ahb_clock  -max $ahb_delay  -add_delay $scan_enable
+set_input_delay  {*}$ahb_clock  -min 0           -add_delay $scan_enable
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings

@@ -11,10 +11,12 @@ set views_dir    $::env(VIEWS_DIR)
 set readback_dir $::env(READBACK_DIR)
 set process      [string toupper $corner]
 
-# The grade's functional constraints, func (1105.92 MHz) or fast_func
+# The mode's constraints: func (1105.92 MHz), fast_func or shift. Both grades
+# of func read the func model, shift reads its own.
 set mode         $::env(READBACK_MODE)
-set grade        [expr {$mode eq "func" ? "" : "_fast"}]
-set table_file   $readback_dir/${corner}_$side$grade.txt
+set mode_suffix  [dict get {func "" fast_func _fast shift _shift} $mode]
+set model_suffix [expr {$mode eq "shift" ? "_shift_$corner" : "_$corner"}]
+set table_file   $readback_dir/${corner}_$side$mode_suffix.txt
 
 # A view that is missing or empty stops the session before anything is read
 proc view_file {suffix} {
@@ -39,16 +41,46 @@ set port_groups {
     reset_in    input  {rst_n hresetn}
     scan_in     input  {scan_in[*]}
     scan_out    output {scan_out[*]}
+    scan_en     input  {scan_en}
+}
+
+# A neighbour counts as its own clock
+proc clock_base {clock} {
+    if {$clock in {NULL ""}} { return "" }
+    regsub {_neighbour$} [get_name $clock] {} name
+    return $name
 }
 
 # Worst slack in ps of the paths that start (inputs) or end (outputs) at the
-# ports, or "none" where no constrained path does
-proc worst_slack {direction ports delay} {
-    set end [expr {$direction eq "input" ? "-from" : "-to"}]
-    set worst none
-    foreach path [find_timing_paths $end $ports -path_delay $delay -group_path_count 1 -sort_by_slack] {
-        set slack [get_property $path slack]
-        if {$worst eq "none" || $slack < $worst} { set worst $slack }
+# ports, with the block's clock reconvergence credit on that path. Paths
+# within one clock (own) and paths from one clock to the other (crossing)
+# are kept apart, each "none" where no constrained path runs. Each query
+# names its launch clock, and for inputs its capture clock too, so that a
+# worse path of the other kind cannot hide one.
+proc worst_slacks {direction ports delay} {
+    set worst [dict create own {none 0.0} crossing {none 0.0}]
+    foreach launch [all_clocks] {
+        set queries {}
+        if {$direction eq "input"} {
+            foreach capture [all_clocks] {
+                lappend queries [list -from $launch -through $ports -to $capture]
+            }
+        } else {
+            lappend queries [list -from $launch -to $ports]
+        }
+        foreach query $queries {
+            foreach path [find_timing_paths {*}$query -path_delay $delay -group_path_count 1] {
+                set from [clock_base [$path startpoint_clock]]
+                set to   [clock_base [$path target_clk]]
+                set kind [expr {$from ne "" && $to ne "" && $from ne $to ? "crossing" : "own"}]
+                set slack [get_property $path slack]
+                lassign [dict get $worst $kind] known
+                if {$known eq "none" || $slack < $known} {
+                    set credit [expr {abs([sta::time_sta_ui [$path check_crpr]])}]
+                    dict set worst $kind [list $slack $credit]
+                }
+            }
+        }
     }
     return $worst
 }
@@ -65,13 +97,16 @@ proc timed_ports {} {
     lsort $timed
 }
 
-# Worst slack of each group and check, then the timed ports, one a line
+# Worst slack and credit of each group, check and kind of path, then the
+# timed ports, one a line
 proc port_figures {} {
     set lines {}
     foreach {group direction patterns} $::port_groups {
         set ports [get_ports $patterns]
         foreach delay {max min} {
-            lappend lines [list slack $group $delay [worst_slack $direction $ports $delay]]
+            dict for {kind figures} [worst_slacks $direction $ports $delay] {
+                lappend lines [list slack $group $delay $kind {*}$figures]
+            }
         }
     }
     foreach name [timed_ports] { lappend lines [list timed $name] }
@@ -125,7 +160,7 @@ if {$side eq "block"} {
     close $out
 
     # The shift constraints are read last, only to show that they load
-    read_sdc [view_file _shift.sdc]
+    if {$mode ne "shift"} { read_sdc [view_file _shift.sdc] }
     file rename -force $table_file.part $table_file
     exit
 }
@@ -135,9 +170,9 @@ if {$side eq "block"} {
 # ==============================================================================
 
 set lef_file    [view_file .lef]
-set lib_file    [view_file _$corner.lib]
+set lib_file    [view_file $model_suffix.lib]
 set sdc_file    [view_file _$mode.sdc]
-set block_file  $readback_dir/${corner}_block$grade.txt
+set block_file  $readback_dir/${corner}_block$mode_suffix.txt
 set parent_file $project_dir/tests/cases/prach_parent.v
 
 # Technology, the abstract, the RVT buffers that model the port drivers, and
@@ -220,7 +255,9 @@ close $channel
 # arcs. Those on the SRAMs name cells that the parent does not have. The
 # budgets count from a register inside the block, which the parent cannot
 # see, so each clock gets a virtual twin for the neighbours of the block,
-# clocked as late as that register.
+# clocked as late as that register. The exceptions between the clocks hold
+# for the twins as well, or a port timed on both clocks (scan_en in shift)
+# and the resets would be timed across the crossings that the block excepts.
 set neighbours {}
 foreach line $block_lines {
     if {[lindex $line 0] eq "reference"} {
@@ -256,6 +293,16 @@ foreach command [sdc_commands $sdc_file] {
             lset command end [lindex $command end]_neighbour
             eval $command
         }
+        "set_false_path *" -
+        "set_max_delay *" {
+            set variants [list $command]
+            foreach {- clock} [regexp -all -inline {\[get_clocks \{(\S+)\}\]} $command] {
+                foreach variant $variants {
+                    lappend variants [string map [list "\[get_clocks \{$clock\}\]" "\[get_clocks \{${clock}_neighbour\}\]"] $variant]
+                }
+            }
+            foreach variant [lsort -unique $variants] { eval $variant }
+        }
         default {
             eval $command
         }
@@ -268,43 +315,62 @@ puts "readback: constraints read, left out [lsort -unique $dropped]"
 # ------------------------------------------------------------------------------
 
 set parent_lines [port_figures]
-set block_timed {}
-foreach line $block_lines {
-    switch [lindex $line 0] {
-        slack { dict set block_slack [lindex $line 1] [lindex $line 2] [lindex $line 3] }
-        timed { lappend block_timed [lindex $line 1] }
-    }
-}
-set parent_timed {}
-foreach line $parent_lines {
-    switch [lindex $line 0] {
-        slack { dict set parent_slack [lindex $line 1] [lindex $line 2] [lindex $line 3] }
-        timed { lappend parent_timed [lindex $line 1] }
+foreach side {block parent} {
+    set ${side}_timed {}
+    foreach line [set ${side}_lines] {
+        switch [lindex $line 0] {
+            slack { dict set ${side}_slack {*}[lrange $line 1 3] [lrange $line 4 5] }
+            timed { lappend ${side}_timed [lindex $line 1] }
+        }
     }
 }
 
-# The parent must see no miss at the ports, and the model must not promise
-# more than the block keeps. The allowance covers the rounding of the model's
-# tables.
+# The parent must see no miss at the ports, and on the paths within one
+# clock the model must not promise more than the block keeps. The allowance
+# covers the rounding of the model's tables and the load of the clock pins.
+# Paths from one clock to the other are bounded by the crossing constraints
+# without clock latency. The parent drops the neighbour's latency there, and
+# the model holds the capturing clock's latency inside its checks, so through
+# the model these paths gain the latency of both clocks. Their bound is held
+# in the block, and only misses count there.
+#
+# The difference of each row is given with its causes: the clock
+# reconvergence credit that the block takes on its worst path and the model
+# cannot carry (credit), and the clock pin, which the parent's driver sees as
+# a lumped load where the block's sees a wire, so the clock reaches the model
+# a few ps late. The interpolation of the model's tables adds under 1 ps.
 set allowance 5.0
+set row_format "%-12s %-5s %-8s %10s %10s %10s %8s  %s"
 set report [open $table_file.part w]
-puts $report [format "%-12s %-5s %10s %10s %10s" group check block parent difference]
+puts $report [format $row_format group check paths block parent difference credit cause]
 foreach {group direction patterns} $port_groups {
-    foreach delay {max min} {
-        set block  [dict get $block_slack $group $delay]
-        set parent [dict get $parent_slack $group $delay]
-        set check  [expr {$delay eq "max" ? "setup" : "hold"}]
-        if {"none" in [list $block $parent]} {
-            set difference -
-            if {$block ne $parent} { lappend failures "$group $check timed on one side only" }
-        } else {
-            if {$parent < 0} { lappend failures "$group $check misses by [format %.1f [expr {-$parent}]] ps" }
-            if {$parent > $block + $allowance} { lappend failures "$group $check through the model is optimistic" }
-            set difference [format %.1f [expr {$parent - $block}]]
-            set block      [format %.1f $block]
-            set parent     [format %.1f $parent]
+    foreach kind {own crossing} {
+        foreach delay {max min} {
+            lassign [dict get $block_slack $group $delay $kind] block credit
+            lassign [dict get $parent_slack $group $delay $kind] parent
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            set label [expr {$kind eq "own" ? $check : "$check from the other clock"}]
+            if {"none" in [list $block $parent]} {
+                if {$block ne $parent} { lappend failures "$group $label timed on one side only" }
+                if {$kind eq "crossing" && $block eq $parent} continue
+                puts $report [format $row_format $group $check $kind $block $parent - - -]
+                continue
+            }
+            if {$parent < 0} { lappend failures "$group $label misses by [format %.1f [expr {-$parent}]] ps" }
+            if {$kind eq "own" && $parent > $block + $allowance} {
+                lappend failures "$group $label through the model is optimistic"
+            }
+            set difference [expr {abs($parent - $block) < 0.05 ? 0.0 : $parent - $block}]
+            set causes {}
+            if {$kind eq "crossing"} {
+                lappend causes "bound without latency"
+            } else {
+                if {$credit >= 0.5} { lappend causes reconvergence }
+                if {abs($difference + $credit) >= 0.5} { lappend causes "clock pin" }
+            }
+            puts $report [format $row_format $group $check $kind [format %.1f $block] [format %.1f $parent] \
+                [format %.1f $difference] [format %.1f $credit] [expr {[llength $causes] ? [join $causes ", "] : "-"}]]
         }
-        puts $report [format "%-12s %-5s %10s %10s %10s" $group $check $block $parent $difference]
     }
 }
 

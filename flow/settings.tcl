@@ -108,6 +108,20 @@ proc load_constraints {} {
     set_dont_use $::dont_use_cells
 }
 
+# Mode func holds scan_en at 0, which leaves its paths untimed there, while
+# mode shift times their hold from the same port budget. A repair session
+# behind the tree therefore frees scan_en and times its hold as mode shift
+# does, so that a short branch to a late-clocked scan flop gets hold cells.
+# Its setup is timed in mode shift at 100 MHz, with some 5 ns to spare, and
+# is left out here.
+proc time_scan_enable_hold {} {
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    set_input_delay -min 0 {*}[at_mean_arrival clk] $scan_enable
+    set_input_delay -min 0 {*}[at_mean_arrival hclk] -add_delay $scan_enable
+    set_false_path -setup -from $scan_enable
+}
+
 proc save_stage {name} {
     write_db  $::results_dir/$name.odb
     write_def $::results_dir/$name.def

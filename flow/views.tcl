@@ -62,25 +62,45 @@ if {$view in {func fast_func shift}} {
 }
 
 # ------------------------------------------------------------------------------
-# Parasitics and timing model of one corner (slow, fast)
+# Parasitics and timing model of one corner (slow, fast) in mode func, or
+# timing model of one corner in mode shift (shift_slow, shift_fast)
 # ------------------------------------------------------------------------------
 
 # Each corner has a session of its own, because with both corners loaded the
 # model writer gives the fast model the slow clock-to-output times, which
 # would hide hold misses at the parent.
+set mode func
+if {[regexp {^shift_(\S+)$} $view -> corner]} {
+    set mode shift
+    set view $corner
+}
 set process [dict get $timing_corners $view]
+set suffix  [string tolower $process]
 foreach file [corner_liberty_files $process] { read_liberty $file }
 read_final_database
 
 # The model writer adds the clock port's driving cell to every arc, so the
-# drivers of the functional constraints are dropped in this session only.
+# drivers of the mode's constraints are dropped in this session only.
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
+
+# load_constraints reads the mode file named here
+if {$mode eq "shift"} {
+    set func_sdc $project_dir/constraints/prach_shift.sdc
+}
 load_constraints
 set_propagated_clock [all_clocks]
 
-set suffix [string tolower $process]
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $views_dir/${design_top}_$suffix.spef
-read_spef $views_dir/${design_top}_$suffix.spef
-write_timing_model -library_name ${design_top}_$suffix $views_dir/${design_top}_$suffix.lib
+# The func session extracts the corner's parasitics view, and the shift
+# session reads it back, so that the models of both modes share one
+# extraction.
+set spef_file $views_dir/${design_top}_$suffix.spef
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef_file
+    read_spef $spef_file
+    write_timing_model -library_name ${design_top}_$suffix $views_dir/${design_top}_$suffix.lib
+} else {
+    read_spef $spef_file
+    write_timing_model -library_name ${design_top}_shift_$suffix $views_dir/${design_top}_shift_$suffix.lib
+}
