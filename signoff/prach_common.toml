@@ -39,6 +39,12 @@ modes  = ["func"]
 reason = "each synchronizer asserts its output at once, so that no port accepts a transfer in reset; every register behind it takes that output as a synchronous reset, held for at least 20 clk and 4 hclk cycles by the specification's minimum length, so a first edge that sees it change settles before release, which is synchronous"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, so each reset pin drives its domain's reset and, through the other domain's two-flop in-reset synchronizer, that domain's flag; the tester holds both pins steady while it shifts"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ctrl.u_ahb_regs.pause", "u_ctrl.u_ahb_regs.start_request", "u_ctrl.u_ahb_regs.u_done_receiver.acknowledge", "u_ctrl.u_ahb_regs.u_length_error_receiver.acknowledge", "u_ctrl.u_ahb_regs.u_mark_error_receiver.acknowledge", "u_ctrl.u_config_cdc.start_acknowledge", "u_ctrl.u_done_sender.request", "u_ctrl.u_length_error_sender.request", "u_ctrl.u_mark_error_sender.request", "u_ctrl.busy_status", "u_ingest.armed", "u_ahb_reset.second_stage", "u_core_reset.second_stage"]
 reason = "levels and four-phase handshake signals, each through a two-flop synchronizer in the receiving domain; the reset flags tell each domain that the other is in reset"
