@@ -126,17 +126,24 @@ clock-arrivals: $(ARRIVAL_VIEWS) $(CLOCK_ARRIVAL_TABLE)
 	exit $$status
 
 # The published table with the first clk figure of this level at SS moved
-# by 11 ps, against which the functional view must fail
+# by 11 ps, once with the derates and once without, against which the
+# functional view must fail on the moved figure. (case, field, cause)
+define arrival_selftest_case
+	awk -F, -v OFS=, -v level=$(LEVEL) -v field=$(2) \
+	    '$$1 == level && $$2 == "clk" && $$3 == "SS" && !moved { $$field = sprintf("%.1f", $$field + 11); moved = 1 } \
+	    { print } END { if (!moved) exit 1 }' $(CLOCK_ARRIVAL_TABLE) > $(ARRIVAL_MOVED_DIR)/$(1)_table.csv \
+	    || { echo "clock-arrivals-selftest: no clk row of $(LEVEL) at SS in $(CLOCK_ARRIVAL_TABLE)"; exit 1; }
+	$(call arrival_session,ss,func,$(ARRIVAL_MOVED_DIR)/$(1)_table.csv,$(ARRIVAL_MOVED_DIR),$(1)); \
+	    status=$$?; grep -h "^CLOCK ARRIVALS" $(ARRIVAL_MOVED_DIR)/$(1).log; \
+	    if [ $$status -ne 0 ] && grep -q "^CLOCK ARRIVALS FAIL: .*$(3)" $(ARRIVAL_MOVED_DIR)/$(1).log; then \
+	        echo "clock-arrivals-selftest: $(1) failed as it must"; \
+	    else \
+	        echo "clock-arrivals-selftest: $(1) did not fail"; exit 1; \
+	    fi
+endef
+
 clock-arrivals-selftest: $(ARRIVAL_VIEWS) $(CLOCK_ARRIVAL_TABLE)
 	rm -rf $(ARRIVAL_MOVED_DIR)
 	mkdir -p $(ARRIVAL_MOVED_DIR)
-	awk -F, -v OFS=, -v level=$(LEVEL) '$$1 == level && $$2 == "clk" && $$3 == "SS" && !moved { $$6 = sprintf("%.1f", $$6 + 11); moved = 1 } \
-	    { print } END { if (!moved) exit 1 }' $(CLOCK_ARRIVAL_TABLE) > $(ARRIVAL_MOVED_DIR)/moved.csv \
-	    || { echo "clock-arrivals-selftest: no clk row of $(LEVEL) at SS in $(CLOCK_ARRIVAL_TABLE)"; exit 1; }
-	$(call arrival_session,ss,func,$(ARRIVAL_MOVED_DIR)/moved.csv,$(ARRIVAL_MOVED_DIR),ss_func); \
-	    status=$$?; grep -h "^CLOCK ARRIVALS" $(ARRIVAL_MOVED_DIR)/ss_func.log; \
-	    if [ $$status -ne 0 ] && grep -q "^CLOCK ARRIVALS FAIL: .*clk at SS moved" $(ARRIVAL_MOVED_DIR)/ss_func.log; then \
-	        echo "clock-arrivals-selftest: the moved figure failed as it must"; \
-	    else \
-	        echo "clock-arrivals-selftest: the moved figure did not fail"; exit 1; \
-	    fi
+	$(call arrival_selftest_case,moved_late,6,clk at SS moved)
+	$(call arrival_selftest_case,moved_late_underated,8,clk at SS without derate moved)
