@@ -44,6 +44,10 @@ set port_groups {
     scan_en     input  {scan_en}
 }
 
+# Paths from these pins through the combinational arcs to an output are
+# kept apart from the clock-launched paths of that output
+set reset_ports {rst_n hresetn}
+
 # A neighbour counts as its own clock
 proc clock_base {clock} {
     if {$clock in {NULL ""}} { return "" }
@@ -51,36 +55,64 @@ proc clock_base {clock} {
     return $name
 }
 
-# Worst slack in ps of the paths that start (inputs) or end (outputs) at the
-# ports, with the block's clock reconvergence credit on that path. Paths
-# within one clock (own) and paths from one clock to the other (crossing)
-# are kept apart, each "none" where no constrained path runs. Each query
-# names its launch clock, and for inputs its capture clock too, so that a
-# worse path of the other kind cannot hide one.
-proc worst_slacks {direction ports delay} {
-    set worst [dict create own {none 0.0} crossing {none 0.0}]
-    foreach launch [all_clocks] {
-        set queries {}
-        if {$direction eq "input"} {
-            foreach capture [all_clocks] {
-                lappend queries [list -from $launch -through $ports -to $capture]
-            }
+# Keeps the worst slack in ps and the clock reconvergence credit of each
+# port and kind of path. Kinds: own (one clock), crossing (one clock to the
+# other), unclocked (from an input that no clock launches), reset and
+# reset_crossing (a reset pin through the combinational arcs to an output).
+proc keep_worst {worst_name paths from_reset {port ""}} {
+    upvar 1 $worst_name worst
+    foreach path $paths {
+        set from [clock_base [$path startpoint_clock]]
+        set to   [clock_base [$path target_clk]]
+        if {$from eq ""} {
+            set kind unclocked
+        } elseif {$to ne "" && $from ne $to} {
+            set kind crossing
         } else {
-            lappend queries [list -from $launch -to $ports]
+            set kind own
         }
-        foreach query $queries {
-            foreach path [find_timing_paths {*}$query -path_delay $delay -group_path_count 1] {
-                set from [clock_base [$path startpoint_clock]]
-                set to   [clock_base [$path target_clk]]
-                set kind [expr {$from ne "" && $to ne "" && $from ne $to ? "crossing" : "own"}]
-                set slack [get_property $path slack]
-                lassign [dict get $worst $kind] known
-                if {$known eq "none" || $slack < $known} {
-                    set credit [expr {abs([sta::time_sta_ui [$path check_crpr]])}]
-                    dict set worst $kind [list $slack $credit]
-                }
+        set end [get_full_name [$path pin]]
+        if {$from_reset && $end in $::output_names} {
+            set kind [expr {$kind eq "crossing" ? "reset_crossing" : "reset"}]
+        }
+        set name [expr {$port eq "" ? $end : $port}]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $name $kind] || $slack < [lindex [dict get $worst $name $kind] 0]} {
+            set credit [expr {abs([sta::time_sta_ui [$path check_crpr]])}]
+            dict set worst $name $kind [list $slack $credit]
+        }
+    }
+}
+
+# Worst paths of each port. An input is queried per launch clock through
+# the port, and once from the port alone for the paths that only a path
+# delay bounds (the resets in func). An output is queried from the
+# registers of each clock and from each reset pin. Every query keeps the
+# worst path to each endpoint, so that no kind of path hides another.
+proc port_slacks {delay} {
+    set worst {}
+    set ::output_names [lmap port [all_outputs] { get_full_name $port }]
+    set limits [list -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
+
+    foreach {group direction patterns} $::port_groups {
+        if {$direction ne "input"} continue
+        foreach port [get_ports $patterns] {
+            set name [get_full_name $port]
+            set from_reset [expr {$name in $::reset_ports}]
+            foreach launch [all_clocks] {
+                keep_worst worst [find_timing_paths -from $launch -through $port {*}$limits] $from_reset $name
             }
+            keep_worst worst [find_timing_paths -from $port {*}$limits] $from_reset $name
         }
+    }
+
+    foreach clock [all_clocks] {
+        set registers [all_registers -clock_pins -clock $clock]
+        if {[llength $registers] == 0} continue
+        keep_worst worst [find_timing_paths -from $registers -to [all_outputs] {*}$limits] 0
+    }
+    foreach reset [get_ports -quiet $::reset_ports] {
+        keep_worst worst [find_timing_paths -from $reset -to [all_outputs] {*}$limits] 1
     }
     return $worst
 }
@@ -97,15 +129,14 @@ proc timed_ports {} {
     lsort $timed
 }
 
-# Worst slack and credit of each group, check and kind of path, then the
+# Worst slack and credit of each port, check and kind of path, then the
 # timed ports, one a line
 proc port_figures {} {
     set lines {}
-    foreach {group direction patterns} $::port_groups {
-        set ports [get_ports $patterns]
-        foreach delay {max min} {
-            dict for {kind figures} [worst_slacks $direction $ports $delay] {
-                lappend lines [list slack $group $delay $kind {*}$figures]
+    foreach delay {max min} {
+        dict for {port kinds} [port_slacks $delay] {
+            dict for {kind figures} $kinds {
+                lappend lines [list slack $port $delay $kind {*}$figures]
             }
         }
     }
@@ -317,6 +348,7 @@ puts "readback: constraints read, left out [lsort -unique $dropped]"
 set parent_lines [port_figures]
 foreach side {block parent} {
     set ${side}_timed {}
+    set ${side}_slack {}
     foreach line [set ${side}_lines] {
         switch [lindex $line 0] {
             slack { dict set ${side}_slack {*}[lrange $line 1 3] [lrange $line 4 5] }
@@ -326,57 +358,126 @@ foreach side {block parent} {
 }
 
 # The parent must see no miss at the ports, and on the paths within one
-# clock the model must not promise more than the block keeps. The allowance
-# covers the rounding of the model's tables and the load of the clock pins.
-# Paths from one clock to the other are bounded by the crossing constraints
-# without clock latency. The parent drops the neighbour's latency there, and
-# the model holds the capturing clock's latency inside its checks, so through
-# the model these paths gain the latency of both clocks. Their bound is held
-# in the block, and only misses count there.
+# clock, the reset paths included, the model must not promise more than the
+# block keeps, port by port. The allowance covers the rounding of the
+# model's tables and the load of the pins. Paths from one clock to the
+# other are bounded by the crossing constraints without clock latency. The
+# parent drops the neighbour's latency there, and the model holds the
+# capturing clock's latency inside its checks, so through the model these
+# paths gain the latency of both clocks. Their bound is held in the block,
+# and only misses count there. The same holds for the paths from an
+# unclocked input (the resets in func) to a check inside the block.
 #
 # The difference of each row is given with its causes: the clock
 # reconvergence credit that the block takes on its worst path and the model
-# cannot carry (credit), and the clock pin, which the parent's driver sees as
-# a lumped load where the block's sees a wire, so the clock reaches the model
-# a few ps late. The interpolation of the model's tables adds under 1 ps.
+# cannot carry (credit), and the load of the pins, which the parent's
+# drivers see lumped where the block's see a wire. The clock reaches the
+# model a few ps late, and on a heavily loaded input the data as well,
+# which raises that input's hold slack by up to 4 ps. The interpolation of
+# the model's tables adds under 1 ps.
 set allowance 5.0
-set row_format "%-12s %-5s %-8s %10s %10s %10s %8s  %s"
-set report [open $table_file.part w]
-puts $report [format $row_format group check paths block parent difference credit cause]
+set kinds     {own crossing unclocked reset reset_crossing}
+set labels    {own "" crossing " from the other clock" unclocked " unclocked" reset " from a reset pin"
+               reset_crossing " from a reset pin of the other clock"}
+
+# One row of each port, check and kind of path timed on either side
+set rows {}
+set grouped {}
 foreach {group direction patterns} $port_groups {
-    foreach kind {own crossing} {
+    foreach name [lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]] {
+        lappend grouped $name
         foreach delay {max min} {
-            lassign [dict get $block_slack $group $delay $kind] block credit
-            lassign [dict get $parent_slack $group $delay $kind] parent
             set check [expr {$delay eq "max" ? "setup" : "hold"}]
-            set label [expr {$kind eq "own" ? $check : "$check from the other clock"}]
-            if {"none" in [list $block $parent]} {
-                if {$block ne $parent} { lappend failures "$group $label timed on one side only" }
-                if {$kind eq "crossing" && $block eq $parent} continue
-                puts $report [format $row_format $group $check $kind $block $parent - - -]
-                continue
+            foreach kind $kinds {
+                set label "$name $check[dict get $labels $kind]"
+                set block  none
+                set parent none
+                set credit 0.0
+                if {[dict exists $block_slack $name $delay $kind]} {
+                    lassign [dict get $block_slack $name $delay $kind] block credit
+                }
+                if {[dict exists $parent_slack $name $delay $kind]} {
+                    lassign [dict get $parent_slack $name $delay $kind] parent
+                }
+                if {$block eq "none" && $parent eq "none"} continue
+                if {"none" in [list $block $parent]} {
+                    lappend failures "$label timed on one side only"
+                    lappend rows [list $group $name $check $kind $block $parent - - -]
+                    continue
+                }
+                if {$parent < 0} { lappend failures "$label misses by [format %.1f [expr {-$parent}]] ps" }
+                if {$kind in {own reset} && $parent > $block + $allowance} {
+                    lappend failures "$label through the model is optimistic"
+                }
+                set difference [expr {abs($parent - $block) < 0.05 ? 0.0 : $parent - $block}]
+                set causes {}
+                if {$kind in {crossing unclocked reset_crossing}} {
+                    lappend causes "bound without latency"
+                } else {
+                    if {$credit >= 0.5} { lappend causes reconvergence }
+                    if {abs($difference + $credit) >= 0.5} {
+                        lappend causes [expr {$direction eq "output" && $kind eq "own" ? "clock pin" : "pin load"}]
+                    }
+                }
+                lappend rows [list $group $name $check $kind $block $parent $difference $credit \
+                    [expr {[llength $causes] ? [join $causes ", "] : "-"}]]
             }
-            if {$parent < 0} { lappend failures "$group $label misses by [format %.1f [expr {-$parent}]] ps" }
-            if {$kind eq "own" && $parent > $block + $allowance} {
-                lappend failures "$group $label through the model is optimistic"
-            }
-            set difference [expr {abs($parent - $block) < 0.05 ? 0.0 : $parent - $block}]
-            set causes {}
-            if {$kind eq "crossing"} {
-                lappend causes "bound without latency"
-            } else {
-                if {$credit >= 0.5} { lappend causes reconvergence }
-                if {abs($difference + $credit) >= 0.5} { lappend causes "clock pin" }
-            }
-            puts $report [format $row_format $group $check $kind [format %.1f $block] [format %.1f $parent] \
-                [format %.1f $difference] [format %.1f $credit] [expr {[llength $causes] ? [join $causes ", "] : "-"}]]
         }
     }
 }
 
+# Each group's worst slack on either side, the port of the parent's worst,
+# and the group's largest difference with its port and causes
+set summary_format "%-12s %-5s %-14s %9s %9s  %-16s %10s  %-16s %7s  %s"
+set port_format    "%-16s %-12s %-5s %-14s %9s %9s %10s %7s  %s"
+set report [open $table_file.part w]
+puts $report [format $summary_format group check paths block parent "worst port" difference "largest at" credit cause]
+foreach {group direction patterns} $port_groups {
+    foreach check {setup hold} {
+        foreach kind $kinds {
+            set members [lmap row $rows {
+                if {[lindex $row 0] ne $group || [lindex $row 2] ne $check || [lindex $row 3] ne $kind} continue
+                set row
+            }]
+            if {[llength $members] == 0} {
+                if {$kind eq "own"} { puts $report [format $summary_format $group $check $kind none none - - - - -] }
+                continue
+            }
+            set timed [lmap row $members { if {"none" in [lrange $row 4 5]} continue; set row }]
+            if {[llength $timed] == 0} {
+                puts $report [format $summary_format $group $check $kind - - - "one side" - - -]
+                continue
+            }
+            set block_worst  [lindex [lsort -real -index 4 $timed] 0 4]
+            set parent_row   [lindex [lsort -real -index 5 $timed] 0]
+            set largest      [lindex [lsort -real -decreasing -index 6 $timed] 0]
+            lassign $largest - port - - - - difference credit cause
+            puts $report [format $summary_format $group $check $kind [format %.1f $block_worst] \
+                [format %.1f [lindex $parent_row 5]] [lindex $parent_row 1] [format %.1f $difference] $port \
+                [format %.1f $credit] $cause]
+        }
+    }
+}
+
+# Rows of every port
+puts $report ""
+puts $report [format $port_format port group check paths block parent difference credit cause]
+foreach row $rows {
+    lassign $row group name check kind block parent difference credit cause
+    if {$block ne "none"} { set block [format %.1f $block] }
+    if {$parent ne "none"} { set parent [format %.1f $parent] }
+    if {$difference ne "-"} { set difference [format %.1f $difference] }
+    if {$credit ne "-"} { set credit [format %.1f $credit] }
+    puts $report [format $port_format $name $group $check $kind $block $parent $difference $credit $cause]
+}
+puts $report ""
+
 set lost [lmap name $block_timed { if {$name in $parent_timed} continue; set name }]
 set gained [lmap name $parent_timed { if {$name in $block_timed} continue; set name }]
 foreach name $lost { lappend failures "port $name timed in the block but not through the model" }
+foreach name $block_timed {
+    if {$name ni $grouped} { lappend failures "port $name timed in the block but in no port group" }
+}
 puts $report "ports timed: [llength $block_timed] in the block, [llength $parent_timed] through the model"
 if {[llength $gained]} { puts $report "timed through the model only: $gained" }
 foreach failure $failures { puts $report "FAIL $failure" }

@@ -43,13 +43,14 @@ set sdc_file     [view_file _$view.sdc]
 # Published table
 # ------------------------------------------------------------------------------
 
-# level,clock,corner,reference_pin,early_ps,late_ps; rows of this level and
-# corner only, and every line must read
+# level,clock,corner,reference_pin, the early and late arrival with the
+# view's derates, then both without them; rows of this level and corner
+# only, and every line must read
 if {![file isfile $table]} { stop "table $table is missing" }
 set channel [open $table]
 set table_lines [split [string trim [read $channel]] \n]
 close $channel
-set header {level clock corner reference_pin early_ps late_ps}
+set header {level clock corner reference_pin early_ps late_ps early_underated_ps late_underated_ps}
 if {[split [lindex $table_lines 0] ,] ne $header} { stop "table $table does not start with the header [join $header ,]" }
 
 set published {}
@@ -57,15 +58,15 @@ set number 1
 foreach line [lrange $table_lines 1 end] {
     incr number
     set fields [split [string trim $line] ,]
-    if {[llength $fields] != 6} { stop "table $table, line $number has [llength $fields] fields, not 6" }
-    lassign $fields row_level row_clock row_corner row_pin early late
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-        stop "table $table, line $number holds no arrival in ps"
+    if {[llength $fields] != 8} { stop "table $table, line $number has [llength $fields] fields, not 8" }
+    lassign $fields row_level row_clock row_corner row_pin
+    foreach value [lrange $fields 4 end] {
+        if {![string is double -strict $value]} { stop "table $table, line $number holds no arrival in ps" }
     }
     if {$row_corner ni {SS FF}} { stop "table $table, line $number names corner $row_corner" }
     if {$row_level ne $level_name || $row_corner ne $corner} continue
     if {[dict exists $published $row_clock]} { stop "table $table gives $row_clock at $corner twice for $level_name" }
-    dict set published $row_clock [list $row_pin $early $late]
+    dict set published $row_clock [list $row_pin {*}[lrange $fields 4 end]]
 }
 if {[dict size $published] == 0} { stop "table $table has no row of $level_name at $corner" }
 
@@ -112,7 +113,7 @@ if {[dict size $references] == 0} { stop "$sdc_file holds no port delay" }
 # ------------------------------------------------------------------------------
 
 # Early and late rising arrival at a register clock pin, in ps, with the
-# derates of the view
+# derates in force
 proc rising_arrival {clock pin} {
     with_output_to_variable text { report_arrival -digits 3 $pin }
     if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
@@ -140,6 +141,35 @@ proc register_mean {clock} {
     return [list [expr {$sum / $count}] $count]
 }
 
+# Early and late delay of the clock port's modelled driver, from the ideal
+# edge to the port, read off the launching clock path of the reference
+# register. The timer books the driver on the port's line of that path.
+proc driver_delay {clock pin} {
+    set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set delays {}
+    foreach delay {min max} {
+        with_output_to_variable text {
+            report_checks -from $pin -path_delay $delay -format full_clock_expanded -digits 3
+        }
+        if {![regexp -line "^\\s*(-?\[0-9.\]+)\\s+\[0-9.\]+ \\^ $port \\(in\\)\$" \
+                $text -> driver]} {
+            stop "no rising edge of $clock at port $port on the path from [get_full_name $pin]"
+        }
+        lappend delays $driver
+    }
+    return $delays
+}
+
+# Modelled driver of each clock port, as the view sets it
+proc driver_cell {port} {
+    foreach command [split $::sdc_text \n] {
+        if {[regexp "^set_driving_cell -lib_cell (\\S+) .*\\\[get_ports \\{$port\\}\\\]" $command -> cell]} {
+            return $cell
+        }
+    }
+    return none
+}
+
 set lines {}
 set failures {}
 set rows {}
@@ -148,38 +178,86 @@ proc out {text} {
     lappend ::lines $text
 }
 
-out "Clock arrivals of $level_name at $corner, view [file tail $sdc_file]"
-out "netlist      $netlist_file"
-out "parasitics   $spef_file"
-out "table        $table"
-out ""
-out [format "%-5s %-36s  %-17s" "" "view (mean over the registers)" published]
-out [format "%-5s %8s %8s %8s %9s  %8s %8s %7s  %s" clock early late mean registers early late moved "reference pin"]
-
+# With the view's derates, then without them. The SRAM derates go with the
+# others but touch no clock path.
+set measured {}
+set drivers {}
 foreach clock [lsort [dict keys $references]] {
     lassign [register_mean $clock] mean count
     foreach pin [lsort [dict keys [dict get $references $clock]]] {
         set pin_object [get_pins -quiet $pin]
         if {[llength $pin_object] != 1} { stop "reference pin $pin of $clock is not in $netlist_file" }
-        lassign [rising_arrival $clock $pin_object] early late
-        lappend rows [join [list $level_name $clock $corner $pin [format %.1f $early] [format %.1f $late]] ,]
+        dict set measured $clock $pin [list {*}[rising_arrival $clock $pin_object] $mean $count]
+    }
+    dict set drivers $clock [driver_delay $clock [get_pins [lindex [lsort [dict keys [dict get $references $clock]]] 0]]]
+}
+unset_timing_derate
+dict for {clock pins} $measured {
+    foreach pin [dict keys $pins] {
+        dict set measured $clock $pin [list {*}[dict get $pins $pin] {*}[rising_arrival $clock [get_pins $pin]]]
+    }
+    dict set drivers $clock [list {*}[dict get $drivers $clock] \
+        {*}[driver_delay $clock [get_pins [lindex [lsort [dict keys $pins]] 0]]]]
+}
+
+out "Clock arrivals of $level_name at $corner, view [file tail $sdc_file]"
+out "netlist      $netlist_file"
+out "parasitics   $spef_file"
+out "table        $table"
+out ""
+
+set arrival_format "%-5s %8s %8s %8s %9s  %8s %8s %7s  %s"
+set underated_format "%-5s %8s %8s  %8s %8s %7s"
+out "With the view's derates"
+out [format "%-5s %-36s  %-17s" "" "view (mean over the registers)" published]
+out [format $arrival_format clock early late mean registers early late moved "reference pin"]
+set underated_lines {}
+dict for {clock pins} $measured {
+    dict for {pin figures} $pins {
+        lassign $figures early late mean count early_underated late_underated
+        set figures [lmap value [list $early $late $early_underated $late_underated] { format %.1f $value }]
+        lappend rows [join [list $level_name $clock $corner $pin {*}$figures] ,]
         if {![dict exists $published $clock]} {
-            out [format "%-5s %8.1f %8.1f %8.1f %9d  %8s %8s %7s  %s" $clock $early $late $mean $count - - - $pin]
+            out [format $arrival_format $clock {*}[lrange $figures 0 1] [format %.1f $mean] $count - - - $pin]
+            lappend underated_lines [format $underated_format $clock {*}[lrange $figures 2 3] - - -]
             lappend failures "no published arrival of $clock at $corner for $level_name"
             continue
         }
-        lassign [dict get $published $clock] published_pin published_early published_late
+        lassign [dict get $published $clock] published_pin published_early published_late \
+            published_early_underated published_late_underated
         set moved [expr {max(abs($early - $published_early), abs($late - $published_late))}]
-        out [format "%-5s %8.1f %8.1f %8.1f %9d  %8.1f %8.1f %7.1f  %s" $clock $early $late $mean $count \
-                 $published_early $published_late $moved $pin]
+        set moved_underated [expr {max(abs($early_underated - $published_early_underated), \
+                                       abs($late_underated - $published_late_underated))}]
+        out [format $arrival_format $clock {*}[lrange $figures 0 1] [format %.1f $mean] $count \
+                 $published_early $published_late [format %.1f $moved] $pin]
         if {$pin ne $published_pin} { out "      the published reference pin is $published_pin" }
+        lappend underated_lines [format $underated_format $clock {*}[lrange $figures 2 3] \
+            $published_early_underated $published_late_underated [format %.1f $moved_underated]]
         if {$moved > $tolerance} {
             lappend failures [format "%s at %s moved %.1f ps from the published arrival" $clock $corner $moved]
+        }
+        if {$moved_underated > $tolerance} {
+            lappend failures [format "%s at %s without derate moved %.1f ps from the published arrival" \
+                $clock $corner $moved_underated]
         }
     }
 }
 foreach clock [dict keys $published] {
     if {![dict exists $references $clock]} { lappend failures "published clock $clock has no port delay in the view" }
+}
+out ""
+out "Without derates"
+out [format "%-5s %-17s  %-17s" "" view published]
+out [format $underated_format clock early late early late moved]
+foreach line $underated_lines { out $line }
+out ""
+
+set driver_format "%-5s %-20s %8s %8s %16s %16s"
+out "Clock driver, ideal edge to the clock port"
+out [format $driver_format clock cell early late "early underated" "late underated"]
+dict for {clock delays} $drivers {
+    set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    out [format $driver_format $clock [driver_cell $port] {*}[lmap value $delays { format %.1f $value }]]
 }
 out ""
 

@@ -32,6 +32,13 @@ CASES = {
         "tables": ("cell_rise", "cell_fall"),
         "expected": "FAIL spec_tready setup through the model is optimistic",
     },
+    # A port that does not set its group's worst slack, so that only the
+    # comparison port by port can see it
+    "output_not_worst": {
+        "corner": "ss", "mode": "func", "pin": "res_tdata[0]", "arc": "rising_edge",
+        "tables": ("cell_rise", "cell_fall"), "group": "res_out",
+        "expected": "FAIL res_tdata[0] setup through the model is optimistic",
+    },
 }
 
 PIN_START = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
@@ -148,6 +155,15 @@ def failures(folder):
     return status, found
 
 
+def group_worst_port(folder, group):
+    # The port of the worst parent slack in the group's setup row of own paths
+    for line in (folder / "parent.log").read_text().split("\n"):
+        fields = line.split()
+        if fields[:3] == [group, "setup", "own"] and len(fields) > 5:
+            return fields[5]
+    raise SystemExit(f"model_faults: {folder / 'parent.log'} has no setup row of {group}")
+
+
 def judge(arguments):
     out = pathlib.Path(arguments.out)
     missed = []
@@ -157,6 +173,9 @@ def judge(arguments):
         if case["expected"] in clean_found:
             missed.append(name)
             print(f"FAIL {name}: the clean model already gives '{case['expected']}'")
+        elif "group" in case and group_worst_port(out / name / "clean", case["group"]) == case["pin"]:
+            missed.append(name)
+            print(f"FAIL {name}: {case['pin']} sets the worst setup slack of {case['group']}")
         elif status != 0 and case["expected"] in found:
             print(f"pass {name}: read-back failed with '{case['expected']}' "
                   f"(clean model: exit {clean_status}, {len(clean_found)} failures)")
