@@ -860,8 +860,8 @@ following table.
        setup (+10.4 against +10.6 ps in the flow's timing), and it was not
        kept. Every edge keeps free tracks, and detailed routing ends with no
        violation.
-     - run 030, trial 2
-     - open, listed
+     - run 030, trial 2, and release 1.6 (section 6)
+     - met in release 1.6
    * - B15-4
      - The result pins took a fixed 25 um either side of the center, which
        in B reaches 5 um under each inner lane store, and the floorplan
@@ -887,7 +887,7 @@ following table.
        4 ns period and keep 1,435.6 ps in the 4:1 block and 1,419.7 ps in B of slack. The specification
        now says where the placer puts the AHB logic.
      - run 030, trials 2 and 3, and the slack of the AHB ports
-     - met by the text
+     - met by the text, see section 6
    * - B15-6
      - The bit order of each bus along its edge is left to the pin placer:
        ``spec_tdata`` runs 0, 10 to 19, 1, 20 to 29 and so on, and
@@ -896,4 +896,219 @@ following table.
      - None. The integration notes say that the order is the pin placer's
        and that the abstract LEF gives every position.
      - the read-back of the abstract LEF
+     - met in release 1.6 (R16-2)
+
+6 Release 1.6 integration
+=========================
+
+Release 1.6 gives chip integration a fixed bit order at every edge, timing
+of ``scan_en`` and models of both modes, a limit on clock slew, published
+clock arrivals, and a third attempt at B's ingest floorplan, with the RTL
+and testbench frozen. Before the work its plan was reviewed by a reviewer
+who was given the requirements, the plan and release 1.5 as released, and
+who worked cases through it by reading. R16-1 to R16-5 come from that
+review, and J1 to J4 from its reading of release 1.5 as released. The
+reviewer ran no flow and did not check the corner move of B's ingest
+macros against the west pins, the spare grid and the bump sites, the static
+drop after the move, or the new unit-bench case, which runs 033 and 034
+cover. After the work, a second reviewer who had no part in it read the
+hand-off as a parent would (the pin tables against the abstract, both
+modes' models, the clock arrivals against the SDC views, and the
+integration notes) and re-timed several cases from the views with a timer
+of its own. It found the pin tables, the arc counts, the placement of the
+derate and the published arrivals sound, and P16-1 to P16-4 come from that
+review. It did not check the clock-slew measurement, B's reset arcs in
+``func``, power, bumps or the GDS. The findings are listed in the following
+table, with the state of B15-3 and B15-5 after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R16-1
+     - A tolerance of 2 ps or 1% both ways fails on release 1.5's own views,
+       whose models give the outputs 11 to 15 ps less slack at SS than the
+       block, and at 1% of a 1.4 ns slack an altered arc passes.
+     - serious
+     - The read-back stays one-sided (the model may never give more than
+       5 ps of slack beyond the block's own), extends to mode ``shift``,
+       lists each port's and each group's pessimism with its cause (the
+       block's clock reconvergence credit, and pins seen as lumped loads),
+       and compares paths within one clock apart from paths between the
+       clocks, which a bound without latency keeps 209 to 412 ps apart. The
+       integration notes state per arc type where the 5% derate sits.
+     - ``readback`` at SS and FF in ``func`` at both grades and in
+       ``shift`` on both layouts, and ``readback-selftest``, whose three
+       models with one arc 20 ps optimistic each fail
+     - met
+   * - R16-2
+     - Ascending ``spec_tdata`` bits with the east pair placed by instance
+       name put antenna 2's bits over antenna 3's macro in the 4:1 block.
+     - serious
+     - The east pair stands in antenna order (antenna 2 inner), the flow
+       places every port in the order of ``flow/pin_groups.tcl`` at a
+       0.192 um pitch, and the bits of each antenna pair lie in the span
+       that the level's settings give. The floorplan check holds the edge
+       order and the bit order of every bus.
+     - ``check-floorplan`` on both placed and routed layouts in CI and
+       sign-off, ``check-floorplan-selftest`` (two bits swapped fail), and
+       ``pin-table-check``
+     - met
+   * - R16-3
+     - The only clock slew on record was the sign-off's typical figure at
+       register clock pins, while a gate output had reached 280 ps on one
+       layout, so a limit taken from the record could fail the tree.
+     - moderate
+     - Every clock-tree pin of release 1.5 was measured at SS and FF in
+       both modes first (115.0 ps worst, on the 4:1 block's ingest root
+       net). The limit of 150 ps follows from that and the kit's
+       characterised range (specification, section 6.4). The trees of
+       release 1.6 reach 81.6 ps (4:1) and 59.3 ps (B) at SS.
+     - run 032, ``clock-slew`` on both layouts at SS and FF in each mode,
+       ``clock-slew-selftest``
+     - met
+   * - R16-4
+     - Both SDC views held ``scan_en`` by a case value, so its paths to
+       about 6,730 scan flop and clock gate enables were timed nowhere.
+     - moderate
+     - Mode ``shift`` gives ``scan_en`` the mode's input delay on both
+       clocks. Timed so on release 1.5's layout, one branch missed hold by
+       33.9 ps at SS, so the flow's repair sessions behind the tree now
+       time ``scan_en``'s hold too. The ``shift`` models carry its arcs. The
+       plan's premise that the ``func`` models lacked scan arcs was wrong,
+       since they carry ``scan_in`` and ``scan_out``.
+     - the sign-off's timing of mode ``shift`` at SS, TT and FF on both
+       layouts, and the read-back of the ``shift`` models
+     - met
+   * - R16-5
+     - The neighbours are clocked at the reference register's arrival, and
+       a rebuild moved it by up to 55 ps, more than the fast grade's 34 ps
+       of port margin.
+     - moderate
+     - The arrival of each clock at each corner is published for each
+       layout (integration notes, section 7.2), ``make signoff`` holds
+       every SDC view to it within 10 ps, and the release notes state each
+       move with its cause. Release 1.6 moved B's ``clk`` arrivals by 18 to
+       24 ps and its ``hclk`` arrivals by 9 to 11 ps, and the 4:1 block's
+       by at most 5.1 ps.
+     - ``clock-arrivals`` on both layouts, ``clock-arrivals-selftest``
+     - met
+   * - J1
+     - The rebuilt 4:1 block's ``clk`` tree had 351 buffers against 239 in
+       release 1.3, 0.93 mW more, with no cause on record.
+     - minor
+     - The cause is the tree builder's look at the data paths, which
+       sharpens the clock of gates whose registers have little setup slack
+       (10.6 ps at placement against 25.0 ps in release 1.3). With it off
+       the same placement took 262 buffers but 4.3 ps more skew, 1.9 ps
+       less setup and 118 more hold cells, and release 1.3's own placement
+       took 337, so the look stays. Release 1.6's tree has 316 buffers on
+       its own placement, within the slew limit.
+     - runs 032 and 034
+     - met
+   * - J2
+     - The constraints set no clock slew limit.
+     - minor
+     - Every mode limits clock-path transition to 150 ps (R16-3).
+     - ``clock-slew`` in ``make signoff``
+     - met
+   * - J3
+     - An AHB reset after a START hung beyond the ``hclk`` limit of the
+       start capture was not simulated.
+     - minor
+     - The clock-relation bench hangs a START for 2,000 ``clk`` cycles and
+       ends it with each reset alone and with both: a core reset sets
+       ABORT alone, an AHB reset alone or both return STATUS to 0, and a
+       START after each arms with its own configuration.
+     - ``prach_clock_relation_tb`` in ``capture-cases``, 7 cases at each
+       grade
+     - met
+   * - J4
+     - The timing models were written from mode ``func`` alone.
+     - minor
+     - Each layout delivers ``prach_shift_ss.lib`` and
+       ``prach_shift_ff.lib`` beside the ``func`` models (R16-4).
+     - ``readback`` of the ``shift`` models
+     - met
+   * - B15-3
+     - In B the ingest's input and write-data registers stood mostly behind
+       the ingest macros (1,748 of 2,836 ingest cells), where global
+       routing was most crowded.
+     - minor
+     - Third attempt: each ingest macro stands in its corner with its pins
+       facing the center and each pair's bits start off its pin edge. No
+       ingest cell stands behind a macro, the gcell edges over the adjusted
+       capacity fell from 20 (4 tracks over at worst, above the outer
+       corners) to 16 (1 track over, beside the lane stores), and the
+       global route's wire from 299 to 271 mm. Setup at 1105.92 MHz stays
+       within 0.1 ps of release 1.5's. The same move on the 4:1 block cost
+       1.9 ps at global route and nearly three times the crowded edges, and
+       was not kept.
+     - runs 033 and 034
+     - met
+   * - B15-5
+     - The AHB logic is not at the west end.
+     - minor
+     - None in the layout. With the AHB pins centred west of the west lane
+       store and the corner macro in B, the placer still draws the AHB
+       registers towards the configuration crossing (about 71 um from the
+       west edge in B, 110 um in the 4:1 block, 53 of 588 cells west of
+       B's west lane store). A region was tried in run 030 and cost
+       setup and hold.
+     - run 033, and the slack of the AHB ports
      - met by the text
+   * - P16-1
+     - The read-back kept one path for each port group. With the late
+       tables of ``res_tdata[0]`` lowered by 40 ps the model gave that port
+       29 ps more than the block, but the group's row, set by
+       ``res_tdata[6]``, did not move and the check passed. In ``shift``
+       the setup rows of three output groups came from the reset pins, so
+       no clock-to-output arc of them was compared.
+     - moderate
+     - The read-back compares every port on its own, for setup and hold,
+       and keeps paths from the reset pins apart from clock-launched paths.
+       A fourth self-test case lowers the tables of ``res_tdata[0]``, which
+       does not set its group's worst slack, by 20 ps and must fail.
+     - ``readback`` and ``readback-selftest`` (4 of 4) on both layouts
+     - met
+   * - P16-2
+     - In ``func`` the models' setup arcs on ``rst_n`` and ``hresetn``
+       include the clock latency, and with an input delay of 0 they gave
+       241 ps and 114 ps more than the block's bound, while the notes
+       listed them as derated in the model.
+     - moderate
+     - The notes state that both pins are asynchronous in ``func``, that
+       the block bounds only the pin to its synchronizer, and that these
+       arcs are no limit. The read-back compares the paths as
+       ``unclocked``, held to no miss only, and the reset-to-output paths
+       as ``reset``, held to the 5 ps rule.
+     - integration notes, section 7.2, and ``readback``
+     - met
+   * - P16-3
+     - The notes told the parent to clock its neighbours the published time
+       after the clock pin, while the figures count from the edge ahead of
+       the modelled clock driver (8.7 to 20.1 ps at SS on ``clk``) and carry
+       the 5% derate, and neither was stated. The notes also called the
+       reference register a port register, and said B's constraints were
+       the same as the 4:1 block's.
+     - moderate
+     - The notes name the modelled driver and its delay, state the edge and
+       the derate, and publish the arrivals without derate beside the
+       derated ones, which the check holds within 10 ps too. The wording of
+       sections 3 and 8.7 is corrected.
+     - ``clock-arrivals`` and ``clock-arrivals-selftest`` (both columns) on
+       both layouts
+     - met
+   * - P16-4
+     - The notes gave the west pins of four instances side by side as lying
+       between 2.1 and 71.3 um, the span before the fixed order.
+     - minor
+     - The span is taken from the pin table (32.89 to 40.57 um).
+     - ``pin-table-check``
+     - met

@@ -26,7 +26,7 @@ and section 8 gives what differs in B. Both are delivered under the top name
 ==================
 
 The outline and its figures are listed in the following table. The figures
-come from the routed design of release 1.5 (run 029). The
+come from the routed design of release 1.6 (run 034). The
 planning estimate is derived in the specification, section 8.1.
 
 ==========================  ==============================  ===============
@@ -34,26 +34,24 @@ Item                        Rule                            Figure
 ==========================  ==============================  ===============
 Core width x height         4:1                             291.60 x 71.28 um
 Die width x height          core plus margin                293.76 x 73.44 um
-Utilization                 54% of the core area            54.6%
+Utilization                 54% of the core area            54.4%
 Routing layers              M1 to M7 signals, M8 and M9     as specified
                             power only
 ==========================  ==============================  ===============
 
 The block uses all layers up to M9, and the parent routes no signal across
-it. The pins lie on three edges, as listed below. Pin layers and positions
-are given by the abstract LEF.
+it. The pins lie on three edges in a fixed order, so that the neighbouring
+blocks can route their buses straight in. Each bus runs in ascending bit
+order, west to east on the north and south edges and north to south on the
+west edge, and both layouts place the groups in the same sequence
+(specification, section 8.3). The bits of antenna ``a`` lie over that
+antenna's macro, antennas 0 and 1 in the west half and 2 and 3 in the east
+half. Every pin is 0.024 um wide and 0.084 um long, 0.192 um from its
+neighbours. The table below is written by ``make pin-table`` from the
+abstract LEF, and ``make signoff`` checks it against the views. A group
+whose pitch changes along the edge takes one row for each run.
 
-==========  ================================================================
-Edge        Ports
-==========  ================================================================
-North       Spectrum stream. The bits of antenna ``a`` lie above that
-            antenna's macro, antennas 0 and 1 in the west half and 2 and 3
-            in the east half.
-South       Result stream at the center, AHB-Lite in the west part.
-West        ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``,
-            ``scan_en``, ``scan_in``, ``scan_out``.
-East        None.
-==========  ================================================================
+.. include:: pins.rst
 
 3 Clocks
 ========
@@ -80,15 +78,17 @@ holds. At the specified 4.0 ns the ``hclk`` period exceeds the ``clk``
 period by 3.096 ns at 1105.92 MHz and by 3.260 ns at 1351.68 MHz. Beyond
 the limit such a START may be accepted but never armed, depending on the
 phase of the two clocks. BUSY and ARMED then never rise, no DONE follows and
-every later START is refused with START_ERR, until a core reset ends the
-start with ABORT alone. The unit bench ``prach_clock_relation_tb`` shows
-both outcomes at each grade.
+every later START is refused with START_ERR, until a reset ends the start.
+A core reset sets ABORT alone, and an AHB reset, alone or with a core
+reset, returns STATUS to 0. The unit bench ``prach_clock_relation_tb``
+shows both outcomes and each reset at each grade.
 
 In scan shift both clocks run at 100 MHz from the tester. The stream ports
 are synchronous to ``clk``, and their budgets (specification, section 10.3)
-count from the mean clock arrival at the block's port registers. The parent
-therefore clocks the neighbours' registers with the early and late arrival
-at the block's reference register, given in section 7.2. The Liberty views
+count from the clock arrival at a reference register of the block, the
+register whose arrival lies nearest the mean of all its registers. The
+parent therefore clocks the neighbours' registers with the early and late
+arrival at that register, given in section 7.2. The Liberty views
 give only a minimum and a maximum clock insertion (``min_clock_tree_path``
 and ``max_clock_tree_path``), not the mean, and must not be used for this
 balance. The budgets assume a driver no
@@ -142,11 +142,9 @@ Sites of one rail stand 42 to 43.2 um apart.
 The static drop limit is shared between the levels because their drops add.
 The block's share is 2% of the supply on each rail, measured from the M9
 bump sites. The parent's drop to those sites comes on top of it. In release
-1.5 the block draws 45.51 mW at the typical corner at
-1105.92 MHz and drops 1.14% on VDD and
-0.94% on VSS. At 1351.68 MHz it draws
-52.23 mW and drops 1.32% and
-1.12%. All are estimates because the SRAM views are
+1.6 the block draws 45.03 mW at the typical corner at 1105.92 MHz and
+drops 1.14% on VDD and 0.84% on VSS. At 1351.68 MHz it draws 51.65 mW and
+drops 1.31% and 0.97% (run 034). All are estimates because the SRAM views are
 typical only. The power is taken over the whole sustained workload of the
 testbench at each grade's period. Its breakdown by class is listed below, in
 mW.
@@ -165,35 +163,33 @@ mW.
      - 16.59
      - 19.98
    * - Register clock pins
-     - 2.67
-     - 3.25
+     - 2.71
+     - 3.30
    * - Clock tree buffers
-     - 4.02
-     - 4.89
+     - 3.59
+     - 4.37
    * - Datapath
-     - 4.03
-     - 4.89
+     - 3.95
+     - 4.79
    * - Registers, data
      - 1.82
-     - 2.21
+     - 2.22
    * - Clock gates
-     - 1.48
-     - 1.80
+     - 1.44
+     - 1.75
    * - Repair buffers
-     - 0.79
-     - 0.96
+     - 0.90
+     - 1.09
    * - Hold and delay cells
-     - 0.60
-     - 0.73
+     - 0.53
+     - 0.64
    * - Total
-     - 45.51
-     - 52.23
+     - 45.03
+     - 51.65
 
-The lanes take 25.01 mW at 1105.92 MHz,
-13.96 of it in their SRAMs, the ingest
-2.94 mW, the combiner 1.73
-mW, and the peak search, the reference generator, the control unit and the
-clock roots 2.33 mW together.
+The lanes take 24.97 mW at 1105.92 MHz, 13.96 of it in their SRAMs, the
+ingest 2.80 mW, the combiner 1.72 mW, and the peak search, the reference
+generator, the control unit and the clock roots 2.03 mW together.
 
 6 Scan
 ======
@@ -221,7 +217,7 @@ sign-off run. Derivative B's views have the same files and rules and lie in
 abstract with both netlists, each mode's constraints, and each corner's
 model and parasitics are written in tool sessions of their own. The views
 are listed in the following table, with the counts of the 4:1 block in
-release 1.5. One layout serves both grades, so the two grades share every
+release 1.6. One layout serves both grades, so the two grades share every
 view but the functional constraints.
 
 .. list-table::
@@ -247,18 +243,27 @@ view but the functional constraints.
      - Timing model: setup and hold at each input, clock-to-output and
        reset arcs, clock insertion, pin loads and limits, minimum period
      - SS, ``func``
-     - Mode ``shift``, power, exceptions given with ``-to`` or
-       ``-through``, and the 5% derate on delay arcs (section 7.2)
+     - Power, exceptions given with ``-to`` or ``-through``, and the 5%
+       derate on delay arcs (section 7.2)
    * - ``prach_ff.lib``
      - As ``prach_ss.lib``
      - FF, ``func``
      - As ``prach_ss.lib``
+   * - ``prach_shift_ss.lib``
+     - As ``prach_ss.lib``, with the ``scan_en`` arcs and the reset arcs of
+       the ``test_mode`` bypass, on the parasitics of ``prach_ss.spef``
+     - SS, ``shift``
+     - As ``prach_ss.lib``
+   * - ``prach_shift_ff.lib``
+     - As ``prach_shift_ss.lib``
+     - FF, ``shift``
+     - As ``prach_ss.lib``
    * - ``prach_logic.v``
-     - Netlist of the 46,541 logic cells, spare cells
+     - Netlist of the 46,027 logic cells, spare cells
        and SRAMs, clock tree and scan chains included, for simulation and
        timing
      - all
-     - Fill, decap and tap cells (63,230), supply
+     - Fill, decap and tap cells (62,601), supply
        connections
    * - ``prach_physical.v``
      - Netlist of every placed cell with its ``VDD`` and ``VSS``
@@ -310,133 +315,238 @@ delivered with the views.
 ------------------------
 
 The parent times an instance from its abstract and timing model, with its
-clocks propagated. The port budgets count from the mean clock arrival at the
-block's registers, so the neighbours that drive and receive the ports must
-be clocked that much after the block's clock pin. The arrival at the
-reference register of the SDC views is given below. It is the same register
-at both grades. A neighbour
-that launches into the block is timed with the late arrival for setup and
-the early one for hold, and a neighbour that captures from it the other way
-round.
+clocks propagated. The port budgets count from the clock arrival at a
+reference register of the block, the register whose arrival lies nearest
+the mean of all its registers at every corner, so the neighbours that drive
+and receive the ports must be clocked that much after the block's clock
+edge. A neighbour that launches into the block is timed with the late
+arrival for setup and the early one for hold, and a neighbour that captures
+from it the other way round. The arrivals are part of the interface. They
+are listed below for both layouts, from ``doc/clock_arrivals.csv``, which
+``make clock-arrivals`` writes from the SDC views. The views of both grades
+and of ``shift`` name the same reference register of each clock and give
+the same arrivals. ``make signoff`` holds every built SDC view of each
+layout to this table within 10 ps, and a release that moves an arrival
+states the new figure and its cause in the release notes.
 
-=========  ==========  ==================================  ==================================
-Clock      Corner      Early arrival (ps)                  Late arrival (ps)
-=========  ==========  ==================================  ==================================
-``clk``    SS          249.6     294.6
-``clk``    FF          149.8     175.2
-``hclk``   SS          119.6    140.9
-``hclk``   FF          74.5    86.5
-=========  ==========  ==================================  ==================================
-
-The models carry the block's 5% derate in their setup and hold checks but not
-in their clock-to-output and reset arcs. The parent therefore applies the
-derates of the constraints (0.95 early and 1.05 late on cell delays) to the
-instance. The writer also leaves out every exception given with ``-to`` or
-``-through``, and warns of it. In this block those are the bounds between
-``clk`` and ``hclk``, which end inside the block and reach no port.
-
-Of the 323 signal pins, 24 have no arc. ``clk`` and ``hclk`` are the clock
-pins, ``test_mode`` and ``scan_en`` are constant in ``func``, and
-``ahb_hresp`` is tied low. ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
-``ahb_hwdata[31:16]`` reach no register, because transfers are word-wide, bit
-1 of ``ahb_htrans`` alone marks a transfer, and no writable field lies above
-bit 15.
-
-``make readback`` checks the views as a parent reads them, at SS and at FF
-and at each grade, and ``make signoff`` runs it with the project's checks
-because it takes a few seconds. The block is first timed from
-``prach_logic.v``, its SPEF and the grade's SDC view (``prach_func.sdc`` or
-``prach_fast_func.sdc``). A wrapper netlist (``tests/cases/prach_parent.v``) then
-holds one instance as its abstract and model, constrained by the same SDC
-view with the neighbours clocked as in the table above. The check fails on a
-missing or unreadable view, a pin off its edge, a layer not blocked, a port
-that is timed in the block but not through the model, a negative slack, or a
-model that gives more than 5 ps of slack beyond the block's own. The worst
-slack of each port group is listed below, in ps. Hold does not depend on the
-grade.
-
-.. list-table::
+.. csv-table::
+   :file: clock_arrivals.csv
    :header-rows: 1
-   :widths: 20 10 17 17 18 18
 
-   * - Ports
-     - Check
-     - 1105.92 block
-     - 1105.92 parent
-     - 1351.68 block
-     - 1351.68 parent
-   * - ``spec_*`` inputs
-     - SS setup
-     - 199.6
-     - 201.2
-     - 35.2
-     - 36.8
-   * -
-     - FF hold
-     - 26.2
-     - 23.8
-     - 26.2
-     - 23.8
-   * - ``spec_tready``
-     - SS setup
-     - 219.9
-     - 205.3
-     - 55.5
-     - 40.9
-   * -
-     - FF hold
-     - 35.0
-     - 30.4
-     - 35.0
-     - 30.4
-   * - ``res_tdata``, ``res_tvalid``
-     - SS setup
-     - 202.1
-     - 187.7
-     - 37.7
-     - 23.3
-   * -
-     - FF hold
-     - 41.4
-     - 36.7
-     - 41.4
-     - 36.7
-   * - ``res_tready``
-     - SS setup
-     - 198.2
-     - 199.9
-     - 33.8
-     - 35.5
-   * -
-     - FF hold
-     - 13.7
-     - 11.3
-     - 13.7
-     - 11.3
-   * - ``ahb_*`` inputs
-     - SS setup
-     - 1,821.3
-     - 1,821.2
-     - 1,821.3
-     - 1,821.2
-   * -
-     - FF hold
-     - 8.7
-     - 8.6
-     - 8.7
-     - 8.6
-   * - ``ahb_*`` outputs
-     - SS setup
-     - 1,446.7
-     - 1,435.6
-     - 1,446.7
-     - 1,435.6
-   * -
-     - FF hold
-     - 51.9
-     - 46.1
-     - 51.9
-     - 46.1
+The figures are in ps, for the rising edge. Each counts from the clock's
+edge at the input of the driver that the SDC views place on the clock port
+(``BUFx4_ASAP7_75t_R``), not from the port itself. That driver takes 8.7 to
+10.8 ps at SS and 3.8 to 4.7 ps at FF on ``clk`` of the 4:1 block, 17.4 to
+20.1 ps and 6.5 to 7.4 ps on B's ``clk``, and up to 5.2 ps on ``hclk``. The
+first two arrival columns carry the views' 5% derate (1.05 on the late
+arrival, 0.95 on the early one), as the parent times them with the views'
+derates, and the last two are the same arrivals without derate. A parent
+that drives the clock port from a different source adds its own driver's
+delay in place of the modelled one. Release 1.6 moved the arrivals of the
+4:1 block by at most 5.1 ps from release 1.5, and those of derivative B by
+up to 24.4 ps (section 8.4).
+
+The models carry the following arcs. In ``func`` the scan ports have their
+arcs, while ``test_mode`` and ``scan_en`` are constant and have none. In
+``shift`` ``scan_en`` gains setup and hold checks against both clocks, and
+``rst_n`` and ``hresetn`` gain hold checks, since ``test_mode`` bypasses the
+reset synchronizers and the reset pins then drive the domain resets
+directly. ``test_mode`` has no arc in either mode. ``ahb_hresp`` is tied low
+and ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` reach no
+register, because transfers are word-wide, bit 1 of ``ahb_htrans`` alone
+marks a transfer, and no writable field lies above bit 15. Of the 323
+signal pins, 24 therefore have no arc in ``func`` and 23 in ``shift``.
+
+The block's derate of 5% (0.95 early, 1.05 late on cell and net delays) is
+inside the check arcs and outside the delay arcs, as the following table
+gives for each type. The parent applies the derates of the SDC view to the
+instance, which derates the delay arcs once. Without them the read-back
+finds the outputs up to 25 ps optimistic at SS.
+
+=============================  =============  ==========================  ===============
+Arc                            Modes          Arcs in the model           5% derate
+=============================  =============  ==========================  ===============
+Setup and hold on inputs       func, shift    ``setup_rising``,           in the model
+(stream, AHB, ``scan_in``)                    ``hold_rising``
+Clock to output                func, shift    ``rising_edge``, a late     parent derates
+(stream, AHB, ``scan_out``)                   and an early table
+Combinational                  func, shift    ``rst_n`` to                parent derates
+                                              ``spec_tready`` and
+                                              ``res_tvalid``,
+                                              ``hresetn`` to
+                                              ``ahb_hreadyout``
+``scan_en`` to either clock    shift          ``setup_rising``,           in the model
+                                              ``hold_rising``
+``rst_n``, ``hresetn`` to      shift          ``setup_rising``,           in the model
+either clock                                  ``hold_rising``
+``rst_n``, ``hresetn`` to      func           ``setup_rising``            no limit, see
+either clock                                                              below
+=============================  =============  ==========================  ===============
+
+In each delay arc the early table is the group with an ``sdf_cond``. Both
+tables are written without derate, so the parent's 0.95 applies to the
+early table and 1.05 to the late one.
+
+In ``func`` the reset pins are asynchronous. Each is asserted at any time
+and released through its own synchronizer inside the block, and the
+constraints bound only the path from the pin to that synchronizer, within
+one period of its clock and without clock latency (``set_max_delay
+-ignore_clock_latency``). The writer leaves that bound out, and the setup
+arcs that the ``func`` models carry on ``rst_n`` and ``hresetn`` include the
+clock latency. Timed with an input delay of 0, they give up to 241 ps
+(``rst_n``) and 114 ps (``hresetn``) more than the block's own paths, so they
+are no limit. The parent treats both pins as asynchronous in ``func`` and
+does not time them against the block's clocks. The read-back marks them
+``--`` for that reason.
+
+The writer leaves out every exception given with ``-to`` or ``-through``
+and warns of it. In this block those are the bounds between ``clk`` and
+``hclk``. In ``func`` they end inside the block and reach no port. In
+``shift`` they also cover the paths from ``scan_en`` into the registers of
+the other clock, and from each reset pin into the registers of the other
+domain. The model holds the capturing clock's latency inside its checks,
+which a bound without clock latency cannot remove, so through the model
+these paths read 209 to 412 ps better than in the block. They are bounded
+in the block's own sign-off and need nothing from the parent. Within each
+clock, ``scan_en`` is timed through the model as closely as any other
+input.
+
+``make readback`` checks the views as a parent reads them, at SS and FF, in
+``func`` at each grade and in ``shift``, and ``make signoff`` runs it with
+the project's checks because it takes a few seconds. The block is first
+timed from ``prach_logic.v``, its SPEF and the mode's SDC view. A wrapper
+netlist (``tests/cases/prach_parent.v``) then holds one instance as its
+abstract and the mode's model, constrained by the same SDC view. The
+neighbours are clocked by a virtual twin of each clock with the arrivals in
+the table above, and the bounds between the clocks apply to the twins. The
+check compares the worst slack of every port on its own, for setup and for
+hold, on each kind of path: paths launched and captured by one clock,
+paths from a reset pin through the block to an output, and paths from one
+clock to the other. It fails on a missing or unreadable view, a pin off its
+edge, a layer not blocked, a port or a kind of path timed on one side only,
+a negative slack through the model, or a port on which the model gives more
+than 5 ps of slack beyond the block's own on a path within one clock or
+from a reset pin. Paths between the clocks, and the ``func`` paths from the
+reset pins to registers (section above), are held to no miss only, since
+a bound without latency keeps the two sides apart.
+
+The model may be pessimistic, and each difference has one of the causes
+below, which the read-back lists with every row:
+
+- Clock reconvergence. The block credits the shared part of the clock tree
+  between a launching register and the reference register of the port
+  budget. The model starts its clock-to-output arcs at the clock pin and
+  cannot carry the credit. This gives the outputs 9.7 to 14.0 ps less slack
+  at SS and 4.5 to 9.0 ps at FF.
+- Clock pin and pin load. The parent's drivers see the model's pins as
+  lumped loads, where in the block they drive the wire from the pin. The
+  clock thus reaches the model up to 2.4 ps late, so inputs gain up to
+  that much setup slack and lose as much hold slack, and outputs the
+  reverse. A data input with a long wire behind its pin is driven a little
+  slower through the model. The largest such case, ``ahb_hwdata[15]`` with
+  15 fF in the 4:1 block, gives 3.4 ps more hold slack at FF through the
+  model. The interpolation of the model's tables adds under 1 ps.
+
+Setup and hold arcs written as single values, which the plan expected as a
+third cause, left no difference that these causes do not explain. The
+largest gain of the model on any port is 3.4 ps, so the bound stays at
+5 ps. An arc error on a port is found once the model's slack there exceeds
+the block's by more than the bound. On an output at SS this takes an error
+larger than the recorded pessimism of that port plus 5 ps, that is 15 to
+19 ps.
+
+The largest difference of any port of each group (parent minus block, in
+ps) is given below for the 4:1 block, on paths within one clock. A negative
+figure is pessimistic. The ``func`` figures hold at both grades, because
+both read the same model.
+
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+Ports            func SS       func FF       shift SS      shift FF      Cause
+---------------  ------------  ------------  ------------  ------------  --------------------------
+..               setup  hold   setup  hold   setup  hold   setup  hold
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+spec inputs      0.4    -0.4   0.4    -0.4   0.4    -0.4   0.4    -0.4   none
+``spec_tready``  -12.9  -11.4  -7.9   -6.5   -12.9  -11.5  -7.9   -6.5   clock pin, reconvergence
+res outputs      -12.6  -11.5  -7.7   -6.5   -12.6  -11.5  -7.7   -6.5   clock pin, reconvergence
+``res_tready``   0.4    -0.6   0.4    -0.6   0.4    -0.6   0.4    -0.6   pin load
+AHB inputs       0.1    3.3    0.1    3.4    0.1    3.3    0.1    3.4    pin load
+AHB outputs      -10.2  -9.7   -5.5   -5.2   -10.2  -9.7   -5.5   -5.2   reconvergence
+resets           --     --     --     --     0.4    -0.6   0.4    -0.6   pin load
+``scan_in``      0.4    -0.2   0.4    -0.1   0.4    -0.2   0.4    -0.1   none
+``scan_out``     -10.1  -9.8   -5.5   -5.3   -10.1  -9.8   -5.5   -5.3   reconvergence
+``scan_en``      --     --     --     --     0.4    -0.6   0.1    -0.6   pin load
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+
+``--`` marks a check that the mode does not have (the resets are
+asynchronous in ``func``, and ``scan_en`` is constant there). The paths
+from a reset pin differ by less than a picosecond, as listed below.
+
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+Ports            func SS       func FF       shift SS      shift FF      Cause
+---------------  ------------  ------------  ------------  ------------  --------------------------
+..               setup  hold   setup  hold   setup  hold   setup  hold
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+``spec_tready``  -0.4   --     -0.1   --     -0.4   0.0    -0.1   0.0    none
+res outputs      -0.4   --     -0.1   --     -0.4   0.0    -0.1   0.0    none
+AHB outputs      -0.4   --     -0.6   --     -0.4   0.1    -0.6   0.3    pin load
+resets           -0.4   --     -0.1   --     -0.4   0.1    -0.1   0.3    none
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+
+The figures of derivative B are given below in the same form.
+
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+Ports            func SS       func FF       shift SS      shift FF      Cause
+---------------  ------------  ------------  ------------  ------------  --------------------------
+..               setup  hold   setup  hold   setup  hold   setup  hold
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+spec inputs      1.7    -2.1   1.9    -2.3   1.7    -2.1   1.9    -2.3   pin load
+``spec_tready``  -14.0  -9.8   -9.0   -4.5   -14.0  -9.8   -9.0   -4.5   clock pin, reconvergence
+res outputs      -13.8  -9.8   -8.9   -4.5   -13.8  -9.8   -8.9   -4.5   clock pin, reconvergence
+``res_tready``   1.6    -2.1   1.9    -2.4   1.6    -2.1   1.9    -2.4   pin load
+AHB inputs       0.1    0.3    0.0    0.5    0.1    0.2    0.0    0.5    pin load
+AHB outputs      -9.7   -9.3   -5.3   -5.1   -9.7   -9.3   -5.3   -5.1   reconvergence
+resets           --     --     --     --     1.6    -0.1   1.9    0.0    pin load
+``scan_in``      1.7    -0.2   1.9    -0.1   1.7    -0.2   1.9    -0.1   pin load
+``scan_out``     -9.8   -9.3   -5.3   -4.5   -9.8   -9.3   -5.3   -4.5   clock pin, reconvergence
+``scan_en``      --     --     --     --     1.6    -2.1   1.9    -2.4   pin load
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+
+
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+Ports            func SS       func FF       shift SS      shift FF      Cause
+---------------  ------------  ------------  ------------  ------------  --------------------------
+..               setup  hold   setup  hold   setup  hold   setup  hold
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+``spec_tready``  -0.4   --     -0.1   --     -0.4   0.0    -0.1   0.0    none
+res outputs      -0.4   --     -0.2   --     -0.4   0.0    -0.2   0.0    none
+AHB outputs      -0.3   --     -0.2   --     -0.3   -0.2   -0.3   0.1    none
+resets           -0.3   --     -0.1   --     -0.3   0.0    -0.2   0.1    none
+===============  =====  =====  =====  =====  =====  =====  =====  =====  ==========================
+
+``make readback-selftest`` shows that the read-back finds an optimistic
+model. It runs the parent's session on four copies of the views, each with
+one arc of one model made 20 ps optimistic, and on the clean views beside
+each, as listed below. The target passes only when each copy fails with the
+failure of its own arc and the clean model does not.
+
+================  ======================  ==================================  ==========================================
+Case              Model                   Change                              Expected failure
+================  ======================  ==================================  ==========================================
+setup_check       ``prach_ss.lib``        ``res_tready`` setup check 20 ps    ``res_tready`` setup optimistic
+                                          lower
+hold_check        ``prach_ff.lib``        ``res_tready`` hold check 20 ps     ``res_tready`` hold optimistic
+                                          lower
+output_delay      ``prach_shift_ss.lib``  every delay table of                ``spec_tready`` setup optimistic
+                                          ``spec_tready`` 20 ps lower
+output_not_worst  ``prach_ss.lib``        the delay tables of                 ``res_tdata[0]`` setup optimistic
+                                          ``res_tdata[0]``, which does not
+                                          set its group's worst slack,
+                                          20 ps lower
+================  ======================  ==================================  ==========================================
+
+On the 4:1 block the read-back gives the changed arcs 20.4, 19.4, 8.1 and
+8.3 ps beyond the block. The last two are outputs, whose pessimism of 11.9
+to 12.7 ps the change first used up. On B the last case reads 7.2 ps.
 
 7.3 What the parent provides
 ----------------------------
@@ -471,9 +581,9 @@ are listed below. The figures of each row are given in the section named.
        section 10.3.
    * - Static drop
      - The block's share is 2% of the supply on each rail, measured from
-       its bump sites, and release 1.5 uses 1.14% on
-       ``VDD`` and 0.94% on ``VSS`` at 1105.92 MHz, and
-       1.32% and 1.12% at
+       its bump sites, and release 1.6 uses 1.14% on
+       ``VDD`` and 0.84% on ``VSS`` at 1105.92 MHz, and
+       1.31% and 0.97% at
        1351.68 MHz. Those figures rest on the SRAMs' typical views, so the
        margin is not lent to the parent, whose own drop to the sites must
        fit within the chip's limit less 2%.
@@ -487,15 +597,15 @@ are listed below. The figures of each row are given in the section named.
        across it and reaches its pins only at the edges.
    * - Four instances
      - The four copies share one supply, each through its own bump sites,
-       and draw about 4 x 45.51 mW at the typical corner at
-       1105.92 MHz, or 4 x 52.23 mW at 1351.68 MHz
+       and draw about 4 x 45.03 mW at the typical corner at
+       1105.92 MHz, or 4 x 51.65 mW at 1351.68 MHz
        (estimates). Each copy gets its
        own branch of the ``clk`` tree, balanced to its own neighbours as in
        section 7.2. No path runs between copies. Placed side by side at a
        pitch of 302.4 um (seven site pitches of 43.2 um), the copies keep
        every site on one grid and leave 8.64 um at each west edge for the 38
-       west pins, which lie on M4 between 2.1 and 71.3 um from the bottom
-       edge (the pins of run 014, unchanged since).
+       west pins, which lie on M4 between 32.89 and 40.57 um from the
+       bottom edge (section 2).
 
 7.4 Release 1.2
 ---------------
@@ -696,7 +806,7 @@ Item                        Rule                            Figure
 Core width x height         2:1, 376 rows of 3,800 sites    205.20 x 101.52 um
 Die width x height          core plus 1.08 um margin        207.36 x 103.68 um
 Die area                    fixed in B's limits             21,499.08 um2
-Utilization                 54% of the core area            54.4%
+Utilization                 54% of the core area            54.2%
 Routing layers              M1 to M7 signals, M8 and M9     as specified
                             power only
 ==========================  ==============================  ==================
@@ -704,25 +814,14 @@ Routing layers              M1 to M7 signals, M8 and M9     as specified
 8.2 Pins
 --------
 
-The pins lie on the same edges as those of the 4:1 block, at the places
-below (x and y from the die's lower left corner). The abstract LEF in
-``build/b/views`` gives each pin's layer and position.
+B's pins keep the groups, order, pitch and layers of the 4:1 block
+(section 2). Each pair's 64 spectrum bits start 3.0 um off its ingest
+macro's pin edge and run towards the center, over the pair's input
+registers, since the macros stand in the corners. The west pins stand
+below the west ingest macro. The table below is written by ``make
+pin-table`` from B's abstract LEF.
 
-==========  =========================================================  ====================
-Edge        Ports                                                      Span (um)
-==========  =========================================================  ====================
-North       ``spec_tdata[63:0]``, above the west ingest macro, on M5   x = 14.3 to 30.9
-North       ``spec_tvalid``, ``spec_tuser``, ``spec_tlast``,           x = 85.3 to 87.9
-            ``spec_tready``, on M5
-North       ``spec_tdata[127:64]``, above the east ingest macro,       x = 176.5 to 193.1
-            on M5
-South       Result stream, on M5, near the center line                 x = 86.6 to 121.3
-            (x = 103.68 um)
-South       AHB-Lite, on M5                                            x = 2.0 to 46.9
-West        ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``,  y = 2.0 to 101.6
-            ``scan_en``, ``scan_in``, ``scan_out``, on M4
-East        None
-==========  =========================================================  ====================
+.. include:: pins_b.rst
 
 8.3 Bump sites
 --------------
@@ -746,30 +845,44 @@ VSS     86.40        26.68 + 43.2 k, k = 0 to 4        80.40 to 92.40
 Sites of one rail stand 43.2 um apart in a row and about 40.8 um apart
 between rows. Each rail has 19 M9 straps, 1.6 um wide at a 10.8 um pitch,
 joined through M8 and M7 to the grid below. The static drop is
-1.17% on VDD and 0.92% on VSS at 1105.92 MHz, and 1.39% and 1.10% at 1351.68 MHz, an estimate that rests on the SRAMs' typical views, and
+1.12% on VDD and 0.86% on VSS at 1105.92 MHz, and 1.31% and 1.02% at
+1351.68 MHz, an estimate that rests on the SRAMs' typical views, and
 the block's share of 2% on each rail applies as in section 7.3.
 
 8.4 Clock arrivals
 ------------------
 
-The port budgets count from the mean clock arrival at B's registers, as in
-section 7.2. The arrivals at the reference register of B's SDC views are
-given below, and the parent clocks the neighbours of a B instance to them.
+The port budgets count from the clock arrival at B's reference registers,
+as in section 7.2, whose table gives B's arrivals beside those of the 4:1
+block. Release 1.6 moved them from release 1.5 as listed below (ps, late
+arrival at SS and FF).
 
-=========  ==========  ==================  ==================
-Clock      Corner      Early arrival (ps)  Late arrival (ps)
-=========  ==========  ==================  ==================
-``clk``    SS          256.6               303.9
-``clk``    FF          159.2               186.7
-``hclk``   SS          112.0               130.3
-``hclk``   FF          65.1                75.2
-=========  ==========  ==================  ==================
+=========  ==============  ==============  =================================
+Clock      Release 1.5     Release 1.6     Cause
+=========  ==============  ==============  =================================
+``clk``    303.8, 186.6    279.4, 164.5    The tree was rebuilt on the new
+                                           floorplan. The ``clk`` pin moved
+                                           from y = 53.1 to 12.1 um, below
+                                           the west ingest macro, and the
+                                           tree has 282 buffers in place
+                                           of 337.
+``hclk``   130.3, 75.2     141.3, 86.5     The ``hclk`` pin moved from
+                                           y = 57.5 to 11.9 um, further
+                                           from the AHB registers, which
+                                           stand about 71 um from the west
+                                           edge.
+=========  ==============  ==============  =================================
+
+The early arrivals moved alike (256.6 to 237.3 ps and 159.2 to 140.9 ps on
+``clk``, 112.0 to 121.0 ps and 65.1 to 74.8 ps on ``hclk``). A parent
+planned on release 1.5's figures must take the new ones, which ``make
+signoff`` holds within 10 ps.
 
 8.5 Power
 ---------
 
 B's power at the typical corner over the sustained workload of the
-testbench is 44.98 mW at 1105.92 MHz and 51.64 mW at 1351.68 MHz. The static drop counts 3.0 mW for each
+testbench is 44.43 mW at 1105.92 MHz and 50.97 mW at 1351.68 MHz. The static drop counts 3.0 mW for each
 ``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_128x64``, 13.5 mW in
 all as in the 4:1 block, added to what their Liberty views give.
 
@@ -788,8 +901,10 @@ of an instance from the folder of the layout that it places.
 ----------------------------------
 
 B differs from the 4:1 block only in the items below. The ports, registers,
-behaviour at the ports in every cycle, port budgets, constraints, clocks
-and their relation, resets, scan chains and routing layers are the same.
+behaviour at the ports in every cycle, port budgets, constraint files,
+clocks and their relation, resets, scan chains and routing layers are the
+same. The SDC views differ in the reference registers that each layout's
+budgets count from, and so in the published arrivals (section 7.2).
 
 .. list-table::
    :header-rows: 1
@@ -808,8 +923,16 @@ and their relation, resets, scan chains and routing layers are the same.
      - nine
      - seven
    * - West pins
-     - M4, y = 2.1 to 71.3 um
-     - M4, y = 2.0 to 101.6 um
+     - M4, y = 32.89 to 40.57 um
+     - M4, y = 4.38 to 12.06 um
+   * - Reference registers of the port budgets
+     - ``clk``: a lane 0 store register, ``hclk``: an AHB configuration
+       register
+     - ``clk``: a peak search register, ``hclk``: another AHB configuration
+       register
+   * - Outer ingest macros
+     - at the channel width from the inner ones
+     - in the corners
    * - M9 straps of each rail
      - 27
      - 19

@@ -829,9 +829,12 @@ depends on the phase of the two clocks. The START is either captured as
 usual, or accepted and never armed. In the second case STATUS shows neither
 CFG_ERR nor START_ERR, DONE and ABORT are cleared, and the start stays in
 flight. BUSY and ARMED never rise, no DONE follows, and every later START is
-refused with START_ERR. A core reset ends the flight with ABORT alone, and a
-START after it runs normally. An AHB reset also ends the flight in the RTL,
-but no bench simulates that case.
+refused with START_ERR. Either reset ends the flight, and the held START is
+never armed. A core reset alone sets ABORT alone, while an AHB reset alone or
+both resets together return STATUS to 0 without ABORT, because the AHB
+registers return to their reset values. In each case a START written after
+the release, with the clocks in the relation above, is accepted and runs
+normally.
 
 The unit bench ``prach_clock_relation_tb`` covers the relation at both
 grades (``make capture-cases``). The AHB reset is held for its minimum length
@@ -840,7 +843,11 @@ and the START is written at the first ``hclk`` edge after the release. With
 period plus 0.1 ns, the START is captured at each of eight phases of the
 release against ``clk``. At one ``clk`` period less 0.1 ns, a release half a
 ``clk`` period after a ``clk`` edge still gives a capture, and a release
-0.05 ns after a ``clk`` edge gives the second outcome above.
+0.05 ns after a ``clk`` edge gives the second outcome above. The bench also
+holds such a START for 2,000 ``clk`` cycles, ends it with each reset alone
+and with both together at the minimum length, and then runs a START with
+``hclk`` at 4.0 ns and a new configuration, which must arm with that
+configuration and end in DONE alone.
 
 The rule of section 6.3 that exactly one of DONE and ABORT follows each
 accepted START holds in ``func`` mode. In ``test_mode`` a reset may span only

@@ -646,7 +646,8 @@ Name         Kind                                         Value
 ``func``     mode                                         ``test_mode`` = 0,
                                                           ``scan_en`` = 0
 ``shift``    mode                                         ``test_mode`` = 1,
-                                                          ``scan_en`` = 1
+                                                          ``scan_en`` timed
+                                                          as an input
 ===========  ===========================================  ====================
 
 The two clocks are asynchronous, but the start capture needs the ``hclk``
@@ -757,6 +758,35 @@ spans 22 ``clk`` periods (27 at the 1351.68 MHz grade), well beyond the 4
 edges of the AHB reset. The
 top-level testbench holds the resets for exactly this minimum.
 
+6.4 Clock slew
+--------------
+
+The constraints of every mode limit the transition on clock paths to 150 ps
+(``set_max_transition -clock_path``). The limit was set after the slew at
+every pin of both clock trees of release 1.5 had been measured at SS and FF
+(run 032). The worst pin was 115.0 ps at SS, on the 4:1 block's net that
+carries the four ingest SRAM gates across the die. Register clock pins read
+50.6 ps and SRAM clock pins 39.7 ps. The PDK characterises the clock pins of
+the registers, clock gates and clock buffers from 5 to 320 ps, and the SRAM
+views give 9 to 227 ps at the typical corner only. A limit of 150 ps keeps
+every clock pin below half of the cells' range and two thirds of the SRAMs'
+range, and leaves 35 ps above release 1.5's worst pin for changes of the
+tree.
+
+The trees are built with a leaf slew aim of 60 ps and meet the limit at SS.
+``make signoff`` reads the slew at every clock-tree pin of the final layout
+(the clock port nets, buffer and clock gate pins, register and SRAM clock
+pins, the SRAM branches included) at SS and FF in each mode, and fails on a
+pin over the limit. The worst pins of release 1.6 are listed below (ps).
+
+==========  ========  ========  =============================================
+Layout      SS        FF        Worst pin at both corners
+==========  ========  ========  =============================================
+4:1 block   81.6      73.1      clock input of an ingest SRAM gate
+                                (``u_ingest.u_ram_1.u_macro_gate_1``)
+B           59.3      47.6      input of a lane 1 leaf buffer
+==========  ========  ========  =============================================
+
 7 Scan
 ======
 
@@ -770,7 +800,10 @@ the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unused.
 
 In ``shift`` mode both clocks run at 100 MHz, ``scan_en`` shifts the chains
 and enables all clock gates, and ``test_mode`` bypasses the reset
-synchronizers. Chain lengths are set by the stitching and recorded in
+synchronizers. The constraints of ``shift`` give ``scan_en`` an input delay
+of 40% of the period on both clocks rather than a case value, so that its
+paths to the scan flops and clock gates, and the switch between shift and
+capture, are timed at both corners. Chain lengths are set by the stitching and recorded in
 the run records.
 
 8 Floorplan
@@ -854,17 +887,27 @@ shows.
      - Clock, reset and scan pins, reset synchronizers, and the AHB-Lite
        pins on the south edge. The placer puts the AHB registers
        (``hclk``) between those pins and the configuration crossing, about
-       113 um from the west edge on average. A region that held them at the
+       110 um from the west edge on average. A region that held them at the
        west end cost 2.5 ps of setup and 4.5 ps of hold in run 030, and was
        not kept.
    * - West half
-     - Macros of antennas 0 and 1 (north) with the ingest logic, lane 0 with
-       its two macros (south). Macro pin edges face the logic of the half.
+     - Macros of antennas 0 (outer) and 1 (inner) on the north edge with
+       the ingest logic, lane 0 with its two macros (south). Macro pin edges
+       face the logic of the half.
    * - Center column
      - Sequencer, reference generator, combiner macro (south), peak search,
        result FIFO, ``res_*`` pins and the stall port register.
    * - East half
-     - Mirror of the west half, with antennas 2 and 3 and lane 1.
+     - Mirror of the west half, with antennas 2 (inner) and 3 (outer) and
+       lane 1. The east pair takes its macros in antenna order, so that the
+       antennas run from 0 to 3 from west to east under the spectrum bits.
+
+The outer ingest macros could also stand in the corners, one halo from the
+core's west and east edges, as B's do (section 12.2). That widened each
+accumulator channel from 18 to 43 um, and in run 033 it cost 1.9 ps of
+setup at global route, 0.8 ps after repair and nearly three times the congested
+gcell edges, so the outer macros keep their place at the channel width from
+the inner ones.
 
 Each macro is moved by less than one M3 pitch so that its pin centres lie
 halfway between M3 tracks, and by up to two more M3 pitches so that no M5
@@ -884,19 +927,44 @@ recorded in ``runs/``.
 8.3 Pins
 --------
 
-The ports are grouped by interface, each group on one edge, as listed below.
+The neighbouring blocks route their buses straight into the block, so the
+order of the bits along each edge is part of the interface. The ports are
+placed in groups, each group on one edge and each bus in ascending bit
+order, in the sequence listed below (west to east on the north and south
+edges, north to south on the west edge). Both layouts use this sequence.
 
 ================  ============================================================
-Edge              Ports
+Edge              Groups in order
 ================  ============================================================
-North             ``spec_tdata``, ``spec_tvalid``, ``spec_tlast``,
-                  ``spec_tuser``, ``spec_tready``. The bits of antenna ``a``
-                  lie above that antenna's macro.
-South, center     ``res_tdata``, ``res_tvalid``, ``res_tready``
-South, west part  ``ahb_*``
+North             ``spec_tdata[63:0]`` (antennas 0 and 1), then
+                  ``spec_tvalid``, ``spec_tlast``, ``spec_tuser``,
+                  ``spec_tready`` on the center line, then
+                  ``spec_tdata[127:64]`` (antennas 2 and 3). The 32 bits of
+                  antenna ``a`` are centred over that antenna's macro.
+South             ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+                  ``ahb_hsize[2:0]``, ``ahb_hready``, then
+                  ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``,
+                  ``ahb_hrdata[31:0]``, then ``ahb_hreadyout``,
+                  ``ahb_hresp``, ``ahb_irq``, all centred between the west
+                  edge and the westmost lane store. ``res_tdata[63:0]``,
+                  ``res_tvalid`` and ``res_tready`` are centred on the center
+                  line.
 West              ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``,
-                  ``scan_en``, ``scan_in``, ``scan_out``
+                  ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for
+                  each chain ``i`` from 0 to 15, centred on the longest
+                  stretch of the edge with no macro behind it.
+East              none
 ================  ============================================================
+
+Every pin is a 0.024 x 0.084 um stub on M5 on the north and south edges and
+on M4 on the west edge, 0.192 um (four tracks) from its neighbours, with one
+free place between two groups. The groups and their order are set in one
+file of the flow (``flow/pin_groups.tcl``) and the spans in the level's
+settings. The pin placer's own order was shorter in wire. The ordered pins
+and the other changes of the release moved setup at 1105.92 MHz by
++0.6 ps (4:1 block) and -0.1 ps (B) against release 1.5 (run 034). The floorplan check holds the order on the placed
+and routed layouts and fails on a copy with two bits swapped, and the
+integration notes give each level's pin table, written from its abstract.
 
 8.4 Spare cells
 ---------------
@@ -1175,7 +1243,20 @@ Ports                              Outside   Inside, 904.2    Inside, 739.8
 
 In ``shift`` mode the ports are timed at 40% of the 10 ns period of the
 clock that serves them. Minimum delays are 0, and each port keeps its hold
-check.
+check. ``scan_en`` is not held by the constraints in ``shift``. It has the
+input delay of the mode on ``clk``, because chains 0 to 14 and their clock
+gates are on ``clk``, and the same delay is added on ``hclk`` for chain 15
+and the AHB clock gates, whose paths would otherwise fall under the bound
+between the clocks, which has no hold check. The switch between shift and
+capture is therefore timed at both corners, and a parent can time it
+through the ``shift`` models. ``func`` mode holds ``scan_en`` at 0.
+
+The flow's repair sessions behind the clock tree take ``scan_en`` off the
+case value of ``func`` and time its hold from the same minimum delay,
+because a short branch of its tree to a late-clocked scan flop missed hold
+by 33.9 ps at SS when release 1.5's layout was timed with these
+constraints (run 033). Its setup is left to mode ``shift``, which has about
+4.7 ns to spare.
 
 11 Verification and sign-off
 ============================
@@ -1249,8 +1330,22 @@ judge a layout run on both.
   reset.
 - Worst slack and slew of the stall and broadcast paths (section 5), at
   each grade.
-- Outline, utilization, pin sides, macro orientation, keep-outs, routing
-  layers and scan chains against this specification.
+- Outline, utilization, pin sides and pin order, macro orientation,
+  keep-outs, routing layers and scan chains against this specification. A
+  copy of the placed layout with two spectrum bits swapped must fail on the
+  pin order alone.
+- The slew at every clock-tree pin at SS and FF in each mode on the final
+  layout, against the limit of section 6.4, and the same with a limit 0.5 ps
+  below the worst pin, which must fail.
+- The clock arrival at each reference register in every SDC view, within
+  10 ps of the figures that the integration notes publish, and the same
+  against a table with one figure moved by 11 ps, which must fail.
+- The read-back of the views at SS and FF in ``func`` at each grade and in
+  ``shift``, in which the timing models may be pessimistic but never give
+  more than 5 ps of slack beyond the block's own, and the same on models
+  with one arc made 20 ps optimistic, each of which must fail.
+- The pin table of the integration notes, equal to the one written from the
+  abstract.
 - The SLVT share, at most 32% of all cells and of the functional cells
   (without unused spare cells and their tie cells).
 - The port traces of every bench run at both periods, equal in every cycle
@@ -1260,8 +1355,8 @@ judge a layout run on both.
   and reads each half alone with the other held. A run with a one-half write
   must fail on the wrapper's assertion alone.
 - The unit benches of the start capture under resets, of the clock relation
-  (interface specification, section 9) and of each reset at DONE, at both
-  periods.
+  (interface specification, section 9) with a START hung beyond it and ended
+  by each reset, and of each reset at DONE, at both periods.
 - The spare-cell rule of the scan, share and floorplan checks on copies of
   the layout with used and misused spares.
 - B's bump sites, written again from its grid and compared with the list
@@ -1270,7 +1365,7 @@ judge a layout run on both.
 
 Continuous integration runs the testbench under the four configurations, the
 flow of both layouts through global placement with the floorplan and scan
-check, an equivalence proof of each placed netlist against the RTL, and the
+check (the pin order included) and its swapped-pin copy, an equivalence proof of each placed netlist against the RTL, and the
 early check of each configuration on its placed design. The full sign-off
 run rebuilds both layouts from a clean checkout to GDS outside continuous
 integration. A check that cannot run counts as failed.
@@ -1342,17 +1437,29 @@ Utilization                 54.0% estimated at the floorplan stage
 B keeps the data flow and the mirrored halves of section 8.2. An ingest
 macro flush with the north edge leaves 17.5 um of core below it, too little
 for a 33.6 um lane store, so the ingest macros and the south row stand in
-separate columns. Each half holds, from the outer end towards the center,
-its ingest macro, an 18 um channel with the pair's accumulators, the lane's
-outer store, an 18 um channel with the lane's butterflies and the lane's
-inner store. The center column is 40 um wide (the larger of 40 um and 18% of
-the core width) and holds the combiner store on the center line, with the
-sequencer, reference generator, peak search, result FIFO and stall port
-register round it. A half thus spans 89.44 um from the center line, which
-leaves 13.16 um of core at each end. The west end holds the reset
-synchronizers and logic of the west lane, and the flow stops if less than
-12 um is left. The AHB registers lie about 76 um from the west edge on
-average, as in the 4:1 block (section 8.2).
+separate columns. Each ingest macro stands in its corner, flush with the
+north edge and one halo from the core's west or east edge, with its pins
+facing the center, so no standard cell stands behind it. The channel in
+front of its pins holds the pair's input and write-data registers and
+accumulators, under the pair's spectrum bits. Each half then holds, towards
+the center, the lane's outer store, an 18 um channel with the lane's
+butterflies and the lane's inner store. The center column is 40 um wide (the
+larger of 40 um and 18% of the core width) and holds the combiner store on
+the center line, with the sequencer, reference generator, peak search,
+result FIFO and stall port register round it. The AHB registers lie about
+71 um from the west edge on average, 53 of 588 cells west of the west lane
+store. The placer draws them towards the configuration crossing in the
+center, as in the 4:1 block (section 8.2).
+
+In release 1.5 each ingest macro stood 18 um from the outer store, and 1,748
+of the ingest's 2,836 cells, the input and write-data registers among them,
+stood behind the macros, where the margin above each macro's outer corner
+was the most crowded place of global routing. With the macros in the
+corners no ingest cell stands behind them. The gcell edges over the
+adjusted capacity at global route fell from 20 (4 tracks over at worst,
+above the outer corners) to 16 (1 track over, beside the lane stores), and
+the global route's wire from 299 to 271 mm. Setup at 1105.92 MHz stays
+within 0.1 ps of release 1.5's (run 034).
 
 The macros stand as listed below in the placed design, each place the lower
 left corner of the macro. In R0 the pins of both masters lie on the west
@@ -1361,22 +1468,21 @@ edge, so MY turns them east.
 ========================================  ======================  =============  ======  ========
 Instance                                  Master                  x, y (um)      Orient  Pin edge
 ========================================  ======================  =============  ======  ========
-``u_ingest.u_ram_0.u_macro``              ``fakeram_256x128``     14.24, 18.58   MY      east
+``u_ingest.u_ram_0.u_macro``              ``fakeram_256x128``     3.30, 18.58    MY      east
 ``gen_lane[0].u_lane.u_store_0.u_macro``  ``fakeregfile_128x64``  48.96, 3.26    MY      east
 ``gen_lane[0].u_lane.u_store_1.u_macro``  ``fakeregfile_128x64``  75.33, 3.26    R0      west
 ``u_combiner.u_pdp.u_macro``              ``fakeregfile_128x64``  99.48, 3.26    R0      west
 ``gen_lane[1].u_lane.u_store_1.u_macro``  ``fakeregfile_128x64``  123.69, 3.26   MY      east
 ``gen_lane[1].u_lane.u_store_0.u_macro``  ``fakeregfile_128x64``  150.03, 3.26   R0      west
-``u_ingest.u_ram_1.u_macro``              ``fakeram_256x128``     176.38, 18.58  R0      west
+``u_ingest.u_ram_1.u_macro``              ``fakeram_256x128``     187.32, 18.58  R0      west
 ========================================  ======================  =============  ======  ========
 
 The ingest macros end at y = 102.58 um, 0.02 um below the core's top edge,
-because their origin is snapped to the M4 pitch. The south row stands at y = 3.26 um, one halo above the core
-edge, as in the 4:1 block. Each ingest macro faces its lane's outer store
-across the accumulator channel, and each lane's two stores face each other
-across the butterfly channel. Every macro is moved onto the M3 and M5 tracks
-as section 8.2 describes, and the east half stands within 0.02 um of an
-exact mirror of the west half.
+because their origin is snapped to the M4 pitch. The south row stands at y =
+3.26 um, one halo above the core edge, as in the 4:1 block. Each lane's two
+stores face each other across the butterfly channel. Every macro is moved
+onto the M3 and M5 tracks as section 8.2 describes, and the east half stands
+within 0.02 um of an exact mirror of the west half.
 
 12.3 Keep-outs
 --------------
@@ -1394,33 +1500,31 @@ Partial blockage in each butterfly         5.04 um wide, 60% density        trac
 channel, between the two soft blockages
 =========================================  ===============================  ==========================================
 
-An accumulator channel has one pin edge, that of the ingest macro, since
-the outer store turns its back to it. It therefore holds one soft blockage
-and no partial blockage.
+The channel in front of an ingest macro has one pin edge, that of the
+ingest macro, since the outer store turns its back to it. It therefore
+holds one soft blockage and no partial blockage. The halo of a corner macro
+reaches the core's edge, so no row stands behind it.
 
 12.4 Pins
 ---------
 
-The pins keep the sides of section 8.3 and are placed by the same script,
-which finds the macros by role. Pins lie on M5 on the north and south edges
-and on M4 on the west edge. Inside each region the placer orders the pins
-for wire length. The regions are listed below, with the span of the placed
-pins.
+The pins keep the groups, order, pitch and layers of section 8.3 and are
+placed by the same script. Each pair's 64 spectrum bits start 3.0 um off its
+ingest macro's pin edge and run towards the center, over the pair's input
+registers. The groups lie as listed below, with the span of the pin
+centres.
 
 =====  =====================================================  =====================
 Edge   Ports                                                  Span (um)
 =====  =====================================================  =====================
-North  ``spec_tdata[63:0]``, above the west ingest macro      x = 14.32 to 30.92
-North  ``spec_tvalid``, ``spec_tuser``, ``spec_tlast``,       x = 85.26 to 87.95
-       ``spec_tready``, between the ingest macros
-North  ``spec_tdata[127:64]``, above the east ingest macro    x = 176.46 to 193.07
-South  ``res_tdata``, ``res_tvalid``, ``res_tready``, within  x = 86.60 to 121.26
-       25 um of the center line (x = 103.68 um)
-South  ``ahb_*``, west of the westmost lane store             x = 2.03 to 46.86
-West   ``clk``, ``hclk``, ``rst_n``, ``hresetn``,             y = 25.93 to 65.20
-       ``test_mode``, ``scan_en``, ``scan_out``
-West   ``scan_in``                                            y = 2.03 to 2.32, and
-                                                              100.52 to 101.58
+North  ``spec_tdata[63:0]``, off the west ingest macro        x = 23.00 to 35.10
+North  ``spec_tvalid``, ``spec_tlast``, ``spec_tuser``,       x = 103.40 to 103.98
+       ``spec_tready``, on the center line
+North  ``spec_tdata[127:64]``, off the east ingest macro      x = 172.24 to 184.33
+South  AHB-Lite groups, west of the westmost lane store       x = 15.85 to 33.13
+South  ``res_tdata``, ``res_tvalid``, ``res_tready``, on the  x = 97.45 to 109.93
+       center line (x = 103.68 um)
+West   ``clk`` to ``scan_en``, then the scan pins by chain    y = 12.06 down to 4.38
 East   none
 =====  =====================================================  =====================
 
