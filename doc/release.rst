@@ -21,11 +21,148 @@ Release 1.5 makes that change the mainline RTL, rebuilds the 4:1 block from
 it, and adds derivative B, the same block in a 2:1 die of 207.36 x
 103.68 um with one 256x128 memory for each antenna pair, signed off at both
 grades on one layout.
+Release 1.6 gives chip integration both layouts with a fixed bit order at
+every edge, timing of ``scan_en`` and models of modes ``func`` and
+``shift``, a limit on clock slew, and published clock arrivals, and moves
+B's ingest macros to the corners, with the RTL and testbench unchanged.
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Content
+-----------
+
+The changes from release 1.5 are listed below.
+
+=====================  ===========================================================
+Item                   Change from release 1.5
+=====================  ===========================================================
+Function, RTL, tests   None. The lock now holds B's wrapper and memory model as
+                       well, unchanged. The clock-relation bench hangs a START
+                       beyond the ``hclk`` limit and ends it with each reset
+                       (finding J3)
+Pins                   Every port placed by the flow in a fixed order at a
+                       0.192 um pitch, the same on both levels (specification,
+                       section 8.3). The 4:1 block's east ingest pair stands in
+                       antenna order (finding R16-2)
+B's floorplan          Each ingest macro in its corner, pins to the center, and
+                       each pair's bits off its pin edge (finding B15-3, runs
+                       033 and 034)
+Constraints            Clock-path transition limited to 150 ps in every mode
+                       (specification, section 6.4). ``scan_en`` timed by an
+                       input delay in ``shift`` (findings R16-3, R16-4, J2)
+Flow                   The repair sessions behind the tree time ``scan_en``'s
+                       hold as ``shift`` does (run 033)
+Views                  ``prach_shift_ss.lib`` and ``prach_shift_ff.lib`` beside
+                       the ``func`` models of each layout (finding J4)
+Checks                 Pin order in the floorplan check and its swapped-pin
+                       self-test (also in CI), the pin tables, the slew at every
+                       clock-tree pin at SS and FF in each mode, the clock
+                       arrivals of every SDC view within 10 ps of the published
+                       ones, and the read-back of both modes by port, each
+                       with a self-test (findings R16-1, R16-5, P16-1 to P16-4)
+Sign-off               The crossings of mode ``shift`` through the
+                       ``test_mode`` bypass are listed (run 034)
+Review                 Findings R16-1 to R16-5 of the plan, J1 to J4 of release
+                       1.5 as released, and P16-1 to P16-4 of the hand-off
+=====================  ===========================================================
+
+Release 1.5 is rebuilt from its release commit: ``git checkout 50b3169``
+followed by ``make signoff`` (run 031).
+
+1.2 Verdict
+-----------
+
+Run 034 signed off both layouts under the four configurations, 26 checks
+passing in each, with the crossings of mode ``shift`` listed after the run
+and passing alone, and every project check passing on both layouts. The
+clean release run from the release commit is run 035.
+
+The project checks on each layout are those of release 1.5 (section 2.2)
+with the clock-slew measurement, the clock arrivals, the pin table and the
+read-back's self-test. The checks that serve both layouts gained the
+floorplan check's swapped-pin copy and the self-tests of the clock-slew
+measurement and the clock arrivals.
+
+1.3 Figures
+-----------
+
+The figures of both layouts are compared with release 1.5's below (runs 029,
+030 and 034).
+
+===========================  ===========  ===========  ===========  ===========
+Figure                       4:1, 1.5     4:1, 1.6     B, 1.5       B, 1.6
+===========================  ===========  ===========  ===========  ===========
+Setup at SS, 1105.92 MHz     +190.0 ps    +190.6 ps    +202.4 ps    +202.3 ps
+Setup at SS, 1351.68 MHz     +32.9 ps     +26.2 ps     +38.2 ps     +37.9 ps
+Hold at FF                   +8.7 ps      +5.7 ps      +7.3 ps      +7.8 ps
+Worst clock-tree pin, SS     115.0 ps     81.6 ps      58.2 ps      59.3 ps
+Worst clock-tree pin, FF     106.6 ps     73.1 ps      48.4 ps      47.6 ps
+``clk`` late arrival, SS     294.5 ps     293.6 ps     303.8 ps     279.4 ps
+``clk`` tree buffers         351          316          337          282
+Power at TT, 1105.92 MHz     45.51 mW     45.03 mW     44.98 mW     44.43 mW
+Power at TT, 1351.68 MHz     52.23 mW     51.65 mW     51.64 mW     50.97 mW
+Static drop VDD, 1351.68     1.32%        1.31%        1.39%        1.31%
+Routed utilization           54.6%        54.4%        54.4%        54.2%
+Placed cells                 46,541       46,027       46,506       46,410
+SLVT share, all cells        19.9%        19.4%        21.3%        19.6%
+Mutants, all                 26 of 30     26 of 30     26 of 30     26 of 30
+Mutants, control             18 of 20     18 of 20     18 of 20     18 of 20
+===========================  ===========  ===========  ===========  ===========
+
+Power, drop and SRAM timing remain estimates. The 4:1 block lost 6.7 ps of
+setup at 1351.68 MHz, on the ``res_tready`` path into the result FIFO,
+which now ends at a register with 5.0 ps more setup time on a leaf 4.3 ps
+earlier (run 034, section 2). Hold lost 3.0 ps on the 4:1 block, on the
+``scan_en`` path that release 1.6 times for the first time and on the AHB
+address inputs, and stays above the flow's 5 ps margin. The clock slew
+limit is 150 ps at every corner. The published arrivals moved by at most
+5.1 ps on the 4:1 block and by 9 to 24 ps on B, whose ``clk`` pin now
+stands below the west ingest macro and whose tree has 55 fewer buffers
+(integration notes, section 8.4).
+
+1.4 Open items and weaknesses
+-----------------------------
+
+No item of the specification is open at either grade on either layout. The
+weaknesses of release 1.5 (section 2.4) still hold, except where they are
+restated below.
+
+- Either reset ends a START hung beyond the ``hclk`` limit, as the
+  clock-relation bench now shows at both grades. The limit itself stays a
+  requirement on the parent.
+- B's ingest registers no longer stand behind the ingest macros. The same
+  corner move on the 4:1 block cost 1.9 ps at global route and nearly three
+  times the crowded edges, and was not kept (run 033).
+- The AHB registers still lie where the placer draws them, about 71 um (B)
+  and 110 um (4:1) from the west edge, although their pins now stand
+  centred west of the west lane store (finding B15-5).
+- The bit order along every edge is now fixed, and B's wrapper and model
+  are in the lock.
+- The 4:1 block's ``clk`` tree has 316 buffers. Its size follows the tree
+  builder's look at the data paths, which turned off saved about 0.55 mW
+  at the cost of skew, setup and hold cells (run 032, finding J1).
+- The worst clock-tree pin of the 4:1 block is the clock input of an
+  ingest SRAM gate on the ingest branch's root net, which spans the die
+  (81.6 ps at SS against the limit of 150 ps).
+- The models' ``func`` setup arcs on ``rst_n`` and ``hresetn`` include the
+  clock latency and are no limit, since both pins are asynchronous in
+  ``func`` (finding P16-2). The read-back holds those paths to no miss only.
+- The read-back's bound of 5 ps finds an arc error on an output only once
+  it exceeds that port's pessimism (10 to 14 ps at SS) plus the bound. Its
+  cause column is derived from the clock reconvergence credit, and the
+  pin-load cause was traced by hand on one port only.
+- The placement report of the 4:1 block reads -82.6 ps on an ingest path
+  after placement repair ended at +18.1 ps, and the clock tree stage closes
+  it. Its cause was not studied (run 033).
+- The record runs of run 034 read no lock, and the crossings check of mode
+  ``shift`` was rerun alone under ``prach``. Run 035 ran both under all four
+  configurations.
+
+2 Release 1.5
+=============
+
+2.1 Content
 -----------
 
 The release commit is ``50b3169``. Run 031 rebuilt it from a clean
@@ -77,7 +214,7 @@ Review                 Findings D1 to D5 of the plan, H1 to H4 of release 1.4
 Release 1.4 is rebuilt from its release commit: ``git checkout c4744eb``
 followed by ``make signoff`` (run 028).
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 The verdicts of run 031 are listed below.
@@ -105,7 +242,7 @@ at each grade. Once for both layouts run the unit benches, B's wrapper
 bench, the directed cases at both grades, the port traces of the 4:1 RTL
 and B's RTL with their self-test, and the spare rule's self-test.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of both layouts are compared with release 1.4's below (runs
@@ -139,11 +276,11 @@ Power rose by 0.70 and 0.86 mW in the 4:1 block, in its clock tree, which
 the tree builder gave 351 buffers on the new placement against 239 (run
 029, section 5). It stays within the goals of 47.8 and 55.2 mW.
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade on either layout. The
-weaknesses of release 1.4 (section 2.4) still hold, except where they are
+weaknesses of release 1.4 (section 3.4) still hold, except where they are
 restated below, and release 1.5 adds the following.
 
 - The start capture's limit on the ``hclk`` period is one ``clk`` period
@@ -185,10 +322,10 @@ restated below, and release 1.5 adds the following.
   check of the project's own runs. The sign-off's clocks check reads a
   worst clock slew of 34.5 ps in the 4:1 block and 31.2 ps in B.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Content
+3.1 Content
 -----------
 
 The release commit is ``c4744eb``. Run 028 rebuilt it from a clean checkout
@@ -227,7 +364,7 @@ Review                 Findings M1 to M4 of the plan and R14-1 and R14-2 of the
                        change
 =====================  ===========================================================
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 The verdicts of run 028 are listed below.
@@ -255,7 +392,7 @@ SLVT share, the floorplan and scan targets, the spare rule's self-test, the
 equivalence of the changed netlist with the patched RTL, the read-back of
 the views and the worst paths at each grade.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of release 1.4 are compared with release 1.3's below (runs 026
@@ -281,11 +418,11 @@ No timing figure lost more than 0.2 ps. The paths through the spares keep
 at least 127 ps of setup slack at 739.8 ps and 52.8 ps of hold slack (run
 027).
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.3 (section 3.4) still hold, except where they are restated below,
+release 1.3 (section 4.4) still hold, except where they are restated below,
 and release 1.4 adds the following.
 
 - Review findings R13-2 and P4 of release 1.3 are closed for spare gates:
@@ -323,10 +460,10 @@ and release 1.4 adds the following.
   than one ``hclk`` period (1.29 ns of margin at 904.2 ps). Release 1.3 had
   the same limit on its window discard.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 The release commit is ``554ca93``. Run 026 rebuilt it from a clean
@@ -370,7 +507,7 @@ Runs                   Records 024 to 026
 Release 1.2 is rebuilt from its release commit ``5b1cbdc``, which builds
 release 1.1's layout and the change on it.
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 The verdicts of run 026 are listed below. The clean checkout stood in a
@@ -401,7 +538,7 @@ View read-back at SS and FF            pass at each grade
 Worst paths, mode ``func``             pass at each grade
 =====================================  ================================================
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures of release 1.3 are compared with release 1.2's below.
@@ -432,11 +569,11 @@ search qualifies with its ``run``, so the peak search's ``stall_q`` reaches
 five more gate enables at the south edge. The power by class and each
 change's expected and measured saving are given in run 025, section 3.
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.2 (section 4.4) still hold, except where they are restated below,
+release 1.2 (section 5.4) still hold, except where they are restated below,
 and release 1.3 adds the following.
 
 - Review finding G2 stays open: an AHB reset alone while a captured start
@@ -469,10 +606,10 @@ and release 1.3 adds the following.
   simulation, so glitch power is left out.
 
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Content
+5.1 Content
 -----------
 
 The release commit is ``5b1cbdc``. Run 023 rebuilt it from a clean checkout
@@ -515,7 +652,7 @@ At commit ``5b1cbdc``, release 1.1 is rebuilt and signed off by the same
 patches, configurations and targets that this section names are those of
 that commit, and release 1.3 folded them into ``rtl/`` and ``tb/``.
 
-4.2 Verdict
+5.2 Verdict
 -----------
 
 The verdicts of run 023 are listed below. ``make signoff`` ran every part on
@@ -541,12 +678,12 @@ View read-back at SS and FF            pass at each grade on both layouts
 Worst paths, mode ``func``             pass at each grade on both layouts
 =====================================  ================================================
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures of release 1.2 are compared with release 1.1's below. Only the
 slack and the cells of the change differ, and every other figure of
-section 5.3 holds for both.
+section 6.3 holds for both.
 
 ===========================  =====================  =====================  ====================
 Figure                       Release 1.1            Release 1.2,           Release 1.2,
@@ -576,11 +713,11 @@ the new flop ``done_seen`` through the START acceptance, four gates deep,
 where in release 1.1 it ended at a clock gate's enable. Their budget is
 1.8 ns of the 4 ns ``hclk`` period.
 
-4.4 Open items and weaknesses
+5.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.1 (section 5.5) still hold, except where they are restated below,
+release 1.1 (section 6.5) still hold, except where they are restated below,
 and release 1.2 adds the following.
 
 - An AHB reset alone while a captured start waits for a stall lets a later
@@ -612,14 +749,14 @@ and release 1.2 adds the following.
 - The frozen table lists the removed gates and added flops by name. A
   change of the patch that moves the plan needs the table and the goals
   written again from the new plan.
-- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 6.5), is
+- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 7.5), is
   removed by this release.
 
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Content
+6.1 Content
 -----------
 
 The release commit is ``3f1a1a0``, and the commits after it change only
@@ -652,7 +789,7 @@ Runs                   Records 016 to 021
 Release 1.0's RTL and flow are rebuilt from commit ``33124bc`` (``git
 checkout 33124bc``, then ``make signoff``).
 
-5.2 Verdict
+6.2 Verdict
 -----------
 
 The verdicts of run 021 are listed below. ``make signoff`` ran every part.
@@ -677,7 +814,7 @@ View read-back at SS and FF        pass at each grade, 299 ports timed through
 Worst paths, mode ``func``         pass at each grade
 =================================  ================================================
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The targets of the specification are compared with run 021 below, at each
@@ -710,7 +847,7 @@ Cells                        about 50,000          40,030 synthesized,    the sa
 The layout carries 2,012 hold cells and 498 other delay cells (5.5% of all
 cells), against 4,971 and 1,017 (12.8%) in release 1.0.
 
-5.4 Attempts at the faster grade
+6.4 Attempts at the faster grade
 --------------------------------
 
 The faster grade was closed in three steps, each recorded in ``runs/``. The
@@ -723,11 +860,11 @@ closed those with 13.3 ps in hand at 53.5% (run 019). Restructured
 multipliers, sums and dividers were written and left out, because no
 failing path asked for them (run 019, section 3).
 
-5.5 Open items and weaknesses
+6.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.0 (section 6.5) still hold, except where they are restated below,
+release 1.0 (section 7.5) still hold, except where they are restated below,
 and release 1.1 adds the following.
 
 - The whole draw of mutants keeps the three survivors of release 1.0 (27 of
@@ -763,10 +900,10 @@ and release 1.1 adds the following.
   count, the floorplan check and the equivalence proof run once, because
   both grades share the layout and the netlist.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Content
+7.1 Content
 -----------
 
 Release 1.0 is the ``prach`` hard macro on ASAP7: the PRACH preamble
@@ -803,7 +940,7 @@ Sign-off               ``signoff/``, the sign-off command's configuration and th
 Runs                   ``runs/``, run table and records 001 to 015
 =====================  ===========================================================
 
-6.2 Verdict
+7.2 Verdict
 -----------
 
 The verdicts of run 015 are listed below. ``make signoff`` ran every part,
@@ -830,7 +967,7 @@ Worst paths, mode ``func``         pass
 Run 015 gave the same final DEF, byte for byte, as the closure run 014, and
 the same figures.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The targets of the specification are compared with run 015 below. Figures
@@ -864,7 +1001,7 @@ Cells                                  about 50,000 (estimate)     36,819 synthe
                                                                    46,676 placed
 =====================================  ==========================  ============================
 
-6.4 Views
+7.4 Views
 ---------
 
 The hand-off views are built by ``make views`` into ``build/views``. Their
@@ -892,7 +1029,7 @@ The models were read back under a small parent at SS and at FF in run
 6 to 26 ps worse through the models, which cannot credit the clock path
 shared inside the block (integration notes, section 7.2).
 
-6.5 Open items and weaknesses
+7.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open. The weaknesses below are known and
@@ -934,11 +1071,10 @@ stay as they are in this release.
 - The design holds about 20% fewer cells than the plan's estimate, and was
   neither padded nor cut.
 
-7 Next steps
+8 Next steps
 ============
 
 The next work would rerun the sign-off with the production SRAMs' views at
-every corner and replace every estimate above. It would add a timing model
-of mode ``shift`` for the parent's test timing, time four instances flat
-with their parasitics in the analyzer's channel, and run a DRC deck over
-every window of the die.
+every corner and replace every estimate above. It would time four instances
+flat with their parasitics in the analyzer's channel, and run a DRC deck
+over every window of the die.

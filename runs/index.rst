@@ -16,8 +16,10 @@ run 016 on, setup is read at the 1351.68 MHz grade (739.8 ps), and TNS is
 the total of the negative slacks in ns. Runs 022 and 023 are release 1.2's
 change on release 1.1's routed layout, runs 024 to 026 are release 1.3,
 runs 027 and 028 are release 1.4's metal-only change on release 1.3's
-layout, and runs 029 on are release 1.5: run 029 rebuilt the 4:1 block from
-the mainline RTL, and the rows of run 030 give derivative B's figures.
+layout, runs 029 to 031 are release 1.5 (run 029 rebuilt the 4:1 block from
+the mainline RTL, and the rows of run 030 give derivative B's figures), and
+runs 032 on are release 1.6, where a row with two figures gives the 4:1
+block's, then B's.
 
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
 Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold WNS (ps)  Overflow  DRC  Area (utilization)
@@ -61,4 +63,12 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 030  030_derivative_b            trial 2, routed     +10.4 flow      0      +6.3 flow      0         0    \-
 030  030_derivative_b            trial 3, routed     +10.2 flow      0      +6.4 flow      0         0    \-
 031  031_release_1_5             whole sign-off run  +32.9, +38.2    0      +8.7, +7.3     0         0    11,353, 11,330 um2
+032  032_clock_measurement       run 031 measured    \-              \-     \-             \-        \-   \-
+033  033_pin_order_floorplan     routed, first       +8.6 flow       0      +5.7 flow      0         0    \-
+033  033_pin_order_floorplan     B routed, first     +7.9 flow       0      +6.0 flow      0         0    \-
+033  033_pin_order_floorplan     4:1 trial, routed   +7.8 flow       0      +6.5 flow      0         0    \-
+033  033_pin_order_floorplan     slew limit, timing  +34.7, +35.7    0      +5.5, +5.2     0         0    \-
+033  033_pin_order_floorplan     scan_en hold        +8.9, +13.2     0      +6.2, +7.7     0         0    \-
+                                 build, flow
+034  034_signoff_1_6             whole sign-off run  +26.2, +37.9    0      +5.7, +7.8     0         0    11,300, 11,316 um2
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
