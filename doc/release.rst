@@ -73,10 +73,27 @@ followed by ``make signoff`` (run 031).
 1.2 Verdict
 -----------
 
-Run 034 signed off both layouts under the four configurations, 26 checks
-passing in each, with the crossings of mode ``shift`` listed after the run
-and passing alone, and every project check passing on both layouts. The
-clean release run from the release commit is run 035.
+The release commit is ``1fa5be5``. Run 035 rebuilt it from a clean checkout
+with an empty build folder: ``make signoff`` built both layouts from
+synthesis to GDS and views, signed them off under the four configurations,
+and ran every project check on both layouts at both grades, and ``make
+release`` applied the release bars of all four. Both final DEFs equal those
+of run 034. The verdicts are listed below.
+
+=====================================  ================================================
+Part                                   Verdict
+=====================================  ================================================
+Sign-off command, ``prach``            SIGNOFF PASS, 29 checks passed, 5 not
+                                       applicable (frozen, antenna, rebuilt, levels,
+                                       faults)
+Sign-off command, ``prach_fast``       SIGNOFF PASS, the same
+Sign-off command, ``prach_b``          SIGNOFF PASS, the same
+Sign-off command, ``prach_b_fast``     SIGNOFF PASS, the same
+Release bars                           SIGNOFF PASS under each of the four
+Project checks, the 4:1 block          every one passed
+Project checks, derivative B           every one passed
+Continuous integration                 passed in 25.0 minutes
+=====================================  ================================================
 
 The project checks on each layout are those of release 1.5 (section 2.2)
 with the clock-slew measurement, the clock arrivals, the pin table and the
@@ -157,7 +174,7 @@ restated below.
   it. Its cause was not studied (run 033).
 - The record runs of run 034 read no lock, and the crossings check of mode
   ``shift`` was rerun alone under ``prach``. Run 035 ran both under all four
-  configurations.
+  configurations and passed.
 
 2 Release 1.5
 =============

@@ -71,4 +71,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 033  033_pin_order_floorplan     scan_en hold        +8.9, +13.2     0      +6.2, +7.7     0         0    \-
                                  build, flow
 034  034_signoff_1_6             whole sign-off run  +26.2, +37.9    0      +5.7, +7.8     0         0    11,300, 11,316 um2
+035  035_release_1_6             whole sign-off run  +26.2, +37.9    0      +5.7, +7.8     0         0    11,300, 11,316 um2
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================

@@ -29,13 +29,17 @@ Release 1.6 fixes the pin order on both layouts, times `scan_en` in mode
 shift and delivers models of both modes, limits the clock slew, publishes
 the clock arrivals, and moves derivative B's ingest macros to the corners
 (`doc/release.rst`, section 1). Both layouts are **signed off at both
-grades** by run 034, which signed off the layouts built at commit
-`ccf86ce` under `signoff/prach.toml`, `signoff/prach_fast.toml`,
-`signoff/prach_b.toml` and `signoff/prach_b_fast.toml` with 26 checks
-passed each and the crossings of mode shift failed, which were then listed
-and passed. Every project check passed on both layouts. Every figure below
-comes from run 034 unless another run is named. The clean release run from
-the release commit is recorded in `runs/` when it ends.
+grades**. Run 035 took the release commit `1fa5be5` from a clean checkout
+with an empty build folder: `make signoff` built both layouts, ended
+SIGNOFF PASS under `signoff/prach.toml`, `signoff/prach_fast.toml`,
+`signoff/prach_b.toml` and `signoff/prach_b_fast.toml` (29 checks passed
+each), and ran every project check on both layouts at both grades, every
+one passing, in 70 minutes. `make release` applied the release bars of all
+four with SIGNOFF PASS. Its final DEFs equal those of run 034 byte for
+byte, and every figure below comes from run 034, whose layouts were built
+at commit `ccf86ce`, unless another run is named. Local CI on the release
+commit passed in 25.0 minutes while it shared the machine with the release
+run.
 
 | Target | Specification | 4:1 block, 1105.92 MHz | 4:1 block, 1351.68 MHz | B, 1105.92 MHz | B, 1351.68 MHz | Release 1.5 (runs 029, 030), 4:1 and B | State |
 |---|---|---|---|---|---|---|---|
