@@ -107,12 +107,17 @@ figure = "bench_correlation_cycles"
 max    = 773
 
 # ------------------------------------------------------------------------------
-# Power at TT on the sustained run, 6% below release 1.2's 50.90 mW
+# Power at TT on the sustained run and standard-cell area, with the clock
+# gates shared, below release 1.7's 45.03 mW and 6,968 um2
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "power_mw"
-max    = 47.8
+max    = 44.3
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 6900
 
 # The run ends at 26,762 ns in release 1.2, so a longer run can't dilute the power
 [[goal]]

@@ -107,12 +107,17 @@ figure = "bench_correlation_cycles"
 max    = 773
 
 # ------------------------------------------------------------------------------
-# Power at TT on the sustained run, bounded as for the 4:1 layout
+# Power at TT on the sustained run and standard-cell area, with the clock
+# gates shared, below release 1.7's 44.43 mW and 6,982 um2
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "power_mw"
-max    = 47.8
+max    = 43.7
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 6915
 
 # The run ends at 26,762 ns in release 1.2, so a longer run can't dilute the power
 [[goal]]

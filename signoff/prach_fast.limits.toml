@@ -107,12 +107,17 @@ figure = "bench_correlation_cycles"
 max    = 773
 
 # ------------------------------------------------------------------------------
-# Power at TT on the sustained run, 6% below release 1.2's 58.81 mW
+# Power at TT on the sustained run and standard-cell area, with the clock
+# gates shared, below release 1.7's 51.65 mW and 6,968 um2
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "power_mw"
-max    = 55.2
+max    = 50.8
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 6900
 
 # The run ends at 21,943 ns in release 1.2, so a longer run can't dilute the power
 [[goal]]

@@ -25,9 +25,10 @@ package prach_tb_pkg;
   localparam logic [11:0] REG_PERF_CORR  = 12'h028;
   localparam logic [11:0] REG_PERF_SWEEP = 12'h02C;
   localparam logic [11:0] REG_DETECTIONS = 12'h030;
+  localparam logic [9:0]  LAST_WORD      = 10'h00C;
 
   localparam logic [31:0] ID_VALUE       = 32'h5052_4143;
-  localparam logic [31:0] VERSION_VALUE  = 32'h0001_0202;
+  localparam logic [31:0] VERSION_VALUE  = 32'h0001_0302;
 
   localparam logic [31:0] CTRL_START     = 32'h1;
   localparam logic [31:0] CTRL_PAUSE     = 32'h2;
