@@ -60,7 +60,7 @@ SIM_THREADS ?= 4
 # summary counts as many cases as it printed.
 CASE_DIR     := $(SIM_DIR)/cases
 CASE_PERIODS := 0.9042 0.7398
-CASE_BENCHES := prach_start_capture_tb prach_clock_relation_tb prach_reset_done_tb
+CASE_BENCHES := prach_start_capture_tb prach_clock_relation_tb prach_reset_done_tb prach_ahb_error_tb
 
 .PHONY: capture-cases
 
@@ -116,77 +116,3 @@ unit-wrapper-b:
 	if ! grep -Eq "^END $(UNIT_B_BENCH): one-half write in cycle [0-9]+, 0 errors in [0-9]+ reads$$" $$log; then \
 	    echo "UNIT WRAPPER B FAIL: the one-half write run did not reach the end of the bench with its checks clean"; exit 1; fi; \
 	echo "UNIT WRAPPER B PASS: the plain run passes, and a write with one half enabled fails the wrapper's assertion"
-
-# ------------------------------------------------------------------------------
-# Release 1.7
-# ------------------------------------------------------------------------------
-
-# Every unit bench on the patched copy, with its file list pointed there, and
-# the unit benches that release 1.7 adds
-ECO_UNIT_DIR     := $(SIM_DIR)/eco_units
-ECO_UNIT_BENCHES := $(sort $(UNIT_BENCHES) $(patsubst eco/tests/%.f,%,$(wildcard eco/tests/*.f)))
-
-.PHONY: eco-units $(addprefix eco-unit-,$(ECO_UNIT_BENCHES))
-
-eco-units: $(addprefix eco-unit-,$(ECO_UNIT_BENCHES))
-
-$(addprefix eco-unit-,$(ECO_UNIT_BENCHES)): eco-unit-%: $(ECO_SRC)/applied
-	mkdir -p $(ECO_UNIT_DIR)
-	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' -e 's#^tests/#$(ECO_SRC)/tests/#' $(ECO_SRC)/tests/unit/$*.f > $(ECO_UNIT_DIR)/$*.f
-	top=$$(basename $$(tail -1 $(ECO_SRC)/tests/unit/$*.f) .sv); \
-	$(POPPY) sim -f $(ECO_UNIT_DIR)/$*.f --top $$top --threads $(SIM_THREADS) --seed $(SEED) > $(ECO_UNIT_DIR)/$*.log 2>&1; \
-	status=$$?; tail -3 $(ECO_UNIT_DIR)/$*.log; exit $$status
-
-# The ERROR response bench on the patched RTL and on release 1.6's RTL at
-# both grades. The patched RTL must pass every case, and release 1.6's RTL
-# must fail exactly the cases of class "changed" and pass every other. A run
-# that ends without its summary, a case missing on one side or a class that
-# differs fails the target. ECO_CASE_RTL names another patched RTL to judge.
-ECO_CASE_DIR     := $(SIM_DIR)/eco_cases
-ECO_CASE_BENCH   := prach_ahb_error_tb
-ECO_CASE_PERIODS := $(CASE_PERIODS)
-ECO_CASE_RTL     ?= $(ECO_SRC)/rtl
-
-.PHONY: eco-cases
-
-eco-cases: $(ECO_SRC)/applied
-	rm -rf $(ECO_CASE_DIR)
-	mkdir -p $(ECO_CASE_DIR)
-	sed -e 's#^rtl/#$(ECO_CASE_RTL)/#' -e 's#^tests/#$(ECO_SRC)/tests/#' eco/tests/$(ECO_CASE_BENCH).f > $(ECO_CASE_DIR)/patched.f
-	sed -e 's#^tests/#$(ECO_SRC)/tests/#' eco/tests/$(ECO_CASE_BENCH).f > $(ECO_CASE_DIR)/released.f
-	failed=0; \
-	for period in $(ECO_CASE_PERIODS); do \
-	  for side in patched released; do \
-	    $(POPPY) sim -f $(ECO_CASE_DIR)/$$side.f --top $(ECO_CASE_BENCH) --threads $(SIM_THREADS) --seed 1 \
-	      +period_ns=$$period > $(ECO_CASE_DIR)/$${side}_$$period.log 2>&1; \
-	    echo $$? > $(ECO_CASE_DIR)/$${side}_$$period.status; \
-	  done; \
-	  awk -v period=$$period -v patched_status=$$(cat $(ECO_CASE_DIR)/patched_$$period.status) ' \
-	    FNR == 1 { side = (FILENAME ~ /patched_/) ? "patched" : "released" } \
-	    /^CASE / { if ((side, $$2) in verdict) repeated++; verdict[side, $$2] = $$4; class[side, $$2] = $$3; names[$$2] = 1; count[side]++ } \
-	    /^SUMMARY / { summary[side] = $$2 } \
-	    END { \
-	      bad = 0; \
-	      if (patched_status != 0) { print "eco-cases: the patched run at " period " ns exited with " patched_status; bad = 1 } \
-	      if (repeated > 0) { print "eco-cases: " repeated " cases reported twice at " period " ns"; bad = 1 } \
-	      split("patched released", sides, " "); \
-	      for (index_side = 1; index_side <= 2; index_side++) { \
-	        side = sides[index_side]; \
-	        if (count[side] == 0 || !(side in summary) || summary[side] != count[side]) { \
-	          print "eco-cases: the " side " run at " period " ns ended with " count[side] + 0 " CASE lines and summary \"" summary[side] "\""; bad = 1 } \
-	      } \
-	      for (name in names) { \
-	        if (!(("patched", name) in verdict) || !(("released", name) in verdict)) { print "eco-cases: case " name " missing on one side"; bad = 1; continue } \
-	        if (class["patched", name] != class["released", name]) { print "eco-cases: case " name " has two classes"; bad = 1; continue } \
-	        if (class["patched", name] != "changed" && class["patched", name] != "same") { print "eco-cases: case " name " has no known class"; bad = 1; continue } \
-	        if (verdict["patched", name] != "PASS") { print "eco-cases: case " name " fails on the patched RTL"; bad = 1 } \
-	        expected_verdict = (class["released", name] == "changed") ? "FAIL" : "PASS"; \
-	        if (class["released", name] == "changed") changed++; else same++; \
-	        if (verdict["released", name] != expected_verdict) { print "eco-cases: case " name " (" class["released", name] ") gives " verdict["released", name] " on release 1.6, expected " expected_verdict; bad = 1 } \
-	      } \
-	      if (changed == 0 || same == 0) { print "eco-cases: " changed + 0 " cases of class changed and " same + 0 " of class same at " period " ns"; bad = 1 } \
-	      printf "eco-cases %s ns: %d cases, %d changed and %d same, %s\n", period, count["patched"], changed, same, bad ? "FAIL" : "PASS"; \
-	      exit bad \
-	    }' $(ECO_CASE_DIR)/patched_$$period.log $(ECO_CASE_DIR)/released_$$period.log || failed=1; \
-	done; \
-	exit $$failed
