@@ -17,15 +17,10 @@ DESIGN_FILE      := design$(LEVEL_SUFFIX).json
 FAST_DESIGN_FILE := design$(LEVEL_SUFFIX)_fast.json
 CONFIG           := signoff/$(LEVEL).toml
 FAST_CONFIG      := signoff/$(LEVEL)_fast.toml
-ECO_CONFIG       := signoff/$(LEVEL)_eco.toml
-ECO_FAST_CONFIG  := signoff/$(LEVEL)_fast_eco.toml
-
-# Patched copies of the sources for release 1.7, one copy for both levels
-ECO_SRC ?= $(BUILD_DIR)/eco/src
 
 B_LEVEL     := prach_b
 B_BUILD_DIR := $(BUILD_DIR)/b
-B_MAKE      := $(MAKE) --no-print-directory LEVEL=$(B_LEVEL) BUILD_DIR=$(B_BUILD_DIR) ECO_SRC=$(ECO_SRC)
+B_MAKE      := $(MAKE) --no-print-directory LEVEL=$(B_LEVEL) BUILD_DIR=$(B_BUILD_DIR)
 
 # Each layout is built for the 1351.68 MHz grade
 LAYOUT_SDC := constraints/prach_fast_func.sdc
@@ -50,37 +45,6 @@ include tools/sim.mk
 include tools/trace.mk
 include tools/checks.mk
 include tools/clocks.mk
-
-# ------------------------------------------------------------------------------
-# Release 1.7 sources
-# ------------------------------------------------------------------------------
-
-# The released RTL, bench and unit benches stay as they are. The change is a
-# set of patches and new unit benches applied to copies, which the
-# configurations of release 1.7 and its layout stage read.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TESTS   := $(sort $(wildcard eco/tests/*))
-KEY_eco_src := $(call stage_key,eco_src,,$(ECO_PATCHES) $(ECO_TESTS) \
-                   $(sort $(wildcard rtl/*.sv rtl_b/*.sv tb/*.sv tests/unit/*)))
-
-# The copy is made by the 4:1 block's make alone, which B's make follows
-.PHONY: eco-sources
-ifeq ($(LEVEL),prach)
-$(ECO_SRC)/applied: $(KEY_DIR)/eco_src.key | $(TABLES_PACKAGE)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl rtl_b tb tests $(ECO_SRC)/
-	$(if $(ECO_TESTS),cp $(ECO_TESTS) $(ECO_SRC)/tests/unit/)
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-else
-$(ECO_SRC)/applied:
-	@test -f $@ || { echo "eco: $(ECO_SRC) has no patched copy, which the 4:1 block's make writes"; exit 1; }
-endif
-
-eco-sources: $(ECO_SRC)/applied
-
-# Synthesis of the patched copy, its cone and the change on the routed layout
 include tools/eco.mk
 
 .PHONY: all test check-tables function early signoff signoff-run release signoff-timing clean
@@ -104,26 +68,16 @@ check-tables:
 # ------------------------------------------------------------------------------
 
 # Lock, design rules, the bench, its coverage and its mutants under prach,
-# then lock, design rules and the bench under the other three released
-# configurations and under the 4:1 block's configurations of release 1.7 on
-# the patched copy. B's patched copy differs from the 4:1 block's in its
-# SRAM wrapper alone, which the bench under prach_b covers, so its two
-# configurations of release 1.7 take the lock and design rules.
-.PHONY: function-level function-level-eco
-function: $(ECO_SRC)/applied | $(TABLES_PACKAGE)
+# then lock, design rules and the bench under the other three configurations
+.PHONY: function-level
+function: | $(TABLES_PACKAGE)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_fast
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_eco
-	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_fast_eco
-	$(B_MAKE) function-level function-level-eco
+	$(B_MAKE) function-level
 
 function-level: | $(TABLES_PACKAGE)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_fast
-
-function-level-eco: $(ECO_SRC)/applied | $(TABLES_PACKAGE)
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD_DIR)/signoff/function_eco
-	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD_DIR)/signoff/function_fast_eco
 
 # Constraints and taps on the placed design, at each grade
 early: $(LAYOUT_DIR)/3_place.def
@@ -145,7 +99,6 @@ bump-sites: $(LAYOUT_DIR)/2_2_pdn.def
 	diff signoff/$(LEVEL)_power.toml $(CHECKS_DIR)/$(LEVEL)_power.toml && echo "bump-sites: signoff/$(LEVEL)_power.toml is up to date"
 
 test: check-tables function units unit-wrapper-b capture-cases trace-compare-b trace-compare-b-selftest \
-      eco-units eco-cases trace-compare-eco trace-compare-eco-selftest \
       place check-floorplan check-floorplan-selftest equiv early layout-b
 
 # ------------------------------------------------------------------------------
@@ -201,18 +154,6 @@ picture: $(FINAL).def
 	    CHANGE_CELLS="spare_*" QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
-# Picture of the spares that release 1.7's change uses. The changed
-# layout's units and routing look as release 1.6's, so those pictures stay
-# in its build folder.
-USED_SPARES = $(shell awk '$$1 == "use_spare" { print $$2 }' $(ECO_LIST))
-
-.PHONY: picture-eco
-picture-eco: $(ECO_FINAL).def
-	DEF_FILE=$(abspath $<) PNG_FILE=$(abspath $(ECO_FINAL_DIR))/layout.png ROUTED_PNG_FILE=$(abspath $(ECO_FINAL_DIR))/layout_routed.png \
-	    MICRONS_PER_PIXEL=0.3 MACRO_MASTERS="$(MACRO_MASTERS)" CHANGE_PNG_FILE=runs/$(PICTURE_NAME)_eco_spares.png \
-	    CHANGE_CELLS="$(USED_SPARES)" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init scripts/layout_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
-
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -229,36 +170,12 @@ SIGNOFF_PARTS := power-breakdown xcheck-rtl xcheck-netlist scan-chains stall-bro
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
-# Checks of the code that serve both layouts, run once, those of release
-# 1.7's patched copy included
+# Checks of the code that serve both layouts, run once
 SHARED_PARTS := units unit-wrapper-b capture-cases trace-compare-b trace-compare-b-selftest spare-checks-selftest \
-                check-floorplan-selftest clock-slew-selftest clock-arrivals-selftest \
-                eco-units eco-cases trace-compare-eco trace-compare-eco-selftest
+                check-floorplan-selftest clock-slew-selftest clock-arrivals-selftest
 
-# Release 1.7: each level's changed layout, with folders of its own. Its
-# views are delivered beside release 1.6's. The changed netlist is proved
-# against the patched copy, and equiv-final gives way to equiv-eco.
-ECO_VIEWS_DIR     := $(ECO_DIR)/views
-ECO_VIEW_VARS     := VIEW_FINAL_DIR=$(ECO_FINAL_DIR) VIEW_FINAL_KEY=$(KEY_eco_layout) VIEW_KEY_TAG=eco_ \
-                     VIEWS_DIR=$(ECO_VIEWS_DIR) READBACK_DIR=$(ECO_DIR)/readback READBACK_FAULT_DIR=$(ECO_DIR)/readback_faults
-ECO_SIGNOFF_PARTS := $(subst equiv-final,eco-verify equiv-eco,$(SIGNOFF_PARTS))
-ECO_INPUTS        := XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_FINAL).v SCAN_NETLIST=$(ECO_FINAL).v \
-                     TIMING_DEF=$(ECO_FINAL).def TIMING_SPEF=$(ECO_VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(ECO_FINAL).def \
-                     FLOORPLAN_DEF=$(ECO_FINAL).def CHECKS_DIR=$(ECO_DIR)/checks PATHS_DEF=$(ECO_FINAL).def \
-                     PATHS_DIR=$(ECO_DIR)/checks/paths PATHS_SPEF=$(BUILD_DIR)/signoff/$(LEVEL)_eco/parasitics \
-                     POWER_RUNS="$(LEVEL)_eco $(LEVEL)_fast_eco" POWER_NETLIST=$(ECO_FINAL).v \
-                     POWER_DIR=$(ECO_DIR)/checks/power CLOCK_LAYOUT=$(ECO_FINAL).def \
-                     CLOCK_SPEF_DIR=$(BUILD_DIR)/signoff/$(LEVEL)_eco/parasitics $(ECO_VIEW_VARS)
-
-# Release 1.7's configurations read the patched copy and its synthesis
-ECO_SIGNOFF_INPUTS := $(ECO_FINAL).gds $(ECO_NETLIST) $(ECO_SRC)/applied
-
-.PHONY: views-eco
-views-eco: $(ECO_SIGNOFF_INPUTS)
-	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
-
-signoff: $(ECO_SRC)/applied $(FINAL).gds views $(ECO_SIGNOFF_INPUTS) views-eco
-	$(B_MAKE) gds views views-eco
+signoff: $(FINAL).gds views
+	$(B_MAKE) gds views
 	failed=; \
 	$(MAKE) --no-print-directory signoff-runs || failed="$$failed signoff-runs"; \
 	for part in $(SHARED_PARTS); do \
@@ -270,32 +187,21 @@ signoff: $(ECO_SRC)/applied $(FINAL).gds views $(ECO_SIGNOFF_INPUTS) views-eco
 	for part in $(SIGNOFF_PARTS); do \
 	    $(B_MAKE) level-part PART=$$part || failed="$$failed b:$$part"; \
 	done; \
-	for part in $(ECO_SIGNOFF_PARTS); do \
-	    $(MAKE) --no-print-directory $$part $(ECO_INPUTS) || failed="$$failed eco:$$part"; \
-	done; \
-	for part in $(ECO_SIGNOFF_PARTS); do \
-	    $(B_MAKE) level-part-eco PART=$$part || failed="$$failed b:eco:$$part"; \
-	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-# One project check on this make's layout, or on its changed layout
-.PHONY: level-part level-part-eco
+# One project check on this make's layout
+.PHONY: level-part
 level-part:
 	$(MAKE) --no-print-directory $(PART) $(FINAL_INPUTS)
 
-level-part-eco:
-	$(MAKE) --no-print-directory $(PART) $(ECO_INPUTS)
-
-# The eight configurations four at a time, each with its own cores, or one
+# The four configurations side by side, each with its own cores, or one
 # after the other when they write the record file
-SIGNOFF_RUNS := signoff-run signoff-run-fast signoff-run-b signoff-run-b-fast \
-                signoff-run-eco signoff-run-fast-eco signoff-run-b-eco signoff-run-b-fast-eco
-
-.PHONY: signoff-runs $(SIGNOFF_RUNS)
-signoff-runs: $(FINAL).gds $(ECO_SIGNOFF_INPUTS)
-	$(B_MAKE) gds eco-gds eco-synth
-	$(MAKE) --no-print-directory -k -j $(if $(SIGNOFF_RECORD),1,4) --output-sync=target $(SIGNOFF_RUNS)
+.PHONY: signoff-runs signoff-run signoff-run-fast signoff-run-b signoff-run-b-fast
+signoff-runs: $(FINAL).gds
+	$(B_MAKE) gds
+	$(MAKE) --no-print-directory -k -j $(if $(SIGNOFF_RECORD),1,4) --output-sync=target \
+	    signoff-run signoff-run-fast signoff-run-b signoff-run-b-fast
 
 # SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv,
 # after a change that moves them
@@ -307,23 +213,15 @@ signoff-run: $(FINAL).gds
 signoff-run-fast: $(FINAL).gds
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(LEVEL)_fast
 
-signoff-run-eco: $(ECO_SIGNOFF_INPUTS)
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(LEVEL)_eco
-
-signoff-run-fast-eco: $(ECO_SIGNOFF_INPUTS)
-	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(LEVEL)_fast_eco
-
-signoff-run-b signoff-run-b-fast signoff-run-b-eco signoff-run-b-fast-eco:
+signoff-run-b signoff-run-b-fast:
 	$(B_MAKE) $(patsubst signoff-run-b%,signoff-run%,$@) SIGNOFF_RECORD=$(SIGNOFF_RECORD)
 
-# The release bars of the eight configurations on their layouts, four at a
-# time, after a whole sign-off run
-RELEASE_RUNS := release-base release-fast release-b release-b-fast release-eco release-fast-eco release-b-eco release-b-fast-eco
-
-.PHONY: $(RELEASE_RUNS)
-release: $(FINAL).gds $(ECO_SIGNOFF_INPUTS)
-	$(B_MAKE) gds eco-gds eco-synth
-	$(MAKE) --no-print-directory -k -j 4 --output-sync=target $(RELEASE_RUNS)
+# The release bars of the four configurations on their layouts, after a
+# whole sign-off run
+.PHONY: release-base release-fast release-b release-b-fast
+release: $(FINAL).gds
+	$(B_MAKE) gds
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target release-base release-fast release-b release-b-fast
 
 release-base: $(FINAL).gds
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release
@@ -331,17 +229,11 @@ release-base: $(FINAL).gds
 release-fast: $(FINAL).gds
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(FINAL) --release --out $(BUILD_DIR)/signoff/release_fast
 
-release-eco: $(ECO_SIGNOFF_INPUTS)
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) --release --out $(BUILD_DIR)/signoff/release_eco
-
-release-fast-eco: $(ECO_SIGNOFF_INPUTS)
-	$(SIGNOFF) run $(ECO_FAST_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(ECO_FINAL) --release --out $(BUILD_DIR)/signoff/release_fast_eco
-
 release-b:
 	$(B_MAKE) release-base
 
-release-b-fast release-b-eco release-b-fast-eco:
-	$(B_MAKE) $(patsubst release-b%,release%,$@)
+release-b-fast:
+	$(B_MAKE) release-fast
 
 # Power of each grade's sign-off run by class and unit, from its instance
 # table, activity and the final netlist

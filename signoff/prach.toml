@@ -2,7 +2,7 @@
 # prach.toml : sign-off of the 1105.92 MHz grade of prach
 # ==============================================================================
 
-include  = ["signoff/prach.limits.toml", "signoff/prach_layout.toml", "signoff/prach_common.toml", "signoff/prach_base.toml"]
+include  = ["signoff/prach.limits.toml", "signoff/prach_layout.toml", "signoff/prach_common.toml"]
 design   = "design.json"
 patience = 3
 

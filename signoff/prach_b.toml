@@ -2,7 +2,7 @@
 # prach_b.toml : sign-off of derivative B at 1105.92 MHz
 # ==============================================================================
 
-include  = ["signoff/prach_b.limits.toml", "signoff/prach_b_layout.toml", "signoff/prach_b_power.toml", "signoff/prach_common.toml", "signoff/prach_base.toml"]
+include  = ["signoff/prach_b.limits.toml", "signoff/prach_b_layout.toml", "signoff/prach_b_power.toml", "signoff/prach_common.toml"]
 design   = "design_b.json"
 patience = 3
 

@@ -2,7 +2,7 @@
 # prach_b_fast.toml : sign-off of derivative B at 1351.68 MHz
 # ==============================================================================
 
-include  = ["signoff/prach_b_fast.limits.toml", "signoff/prach_b_layout.toml", "signoff/prach_b_power.toml", "signoff/prach_common.toml", "signoff/prach_base.toml"]
+include  = ["signoff/prach_b_fast.limits.toml", "signoff/prach_b_layout.toml", "signoff/prach_b_power.toml", "signoff/prach_common.toml"]
 design   = "design_b_fast.json"
 patience = 3
 

@@ -2,7 +2,7 @@
 # prach_fast.toml : sign-off of the 1351.68 MHz grade of prach
 # ==============================================================================
 
-include  = ["signoff/prach_fast.limits.toml", "signoff/prach_layout.toml", "signoff/prach_common.toml", "signoff/prach_base.toml"]
+include  = ["signoff/prach_fast.limits.toml", "signoff/prach_layout.toml", "signoff/prach_common.toml"]
 design   = "design_fast.json"
 patience = 3
 

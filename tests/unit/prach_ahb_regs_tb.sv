@@ -359,12 +359,12 @@ module prach_ahb_regs_tb;
 
   task automatic test_registers();
     check_reg(ADDR_ID, 32'h5052_4143, "reset values");
-    check_reg(ADDR_VERSION, 32'h0001_0202, "reset values");
+    check_reg(ADDR_VERSION, 32'h0001_0302, "reset values");
     check_status(32'h1FF, ST_CORE_RESET, "reset values, core in reset");
     release_core();
     check_status(32'h1FF, 32'h0, "reset values, core released");
     write_reg(ADDR_VERSION, 32'h0);
-    check_reg(ADDR_VERSION, 32'h0001_0202, "VERSION after a write");
+    check_reg(ADDR_VERSION, 32'h0001_0302, "VERSION after a write");
   endtask
 
   // BUSY falls at the end of a sweep without a reset. START is refused while
