@@ -59,6 +59,26 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	    $(call checked,$(CHECKS_DIR)/xcheck/netlist_stall.log,^XCHECK PASS,XCHECK|unknown|ERROR)
 
 # ------------------------------------------------------------------------------
+# Clock-gate enables of an idle netlist
+# ------------------------------------------------------------------------------
+
+# Every gate's enable is sampled from X after reset, idle and then armed, for
+# the slot duty of the gating table
+GATING_NETLIST ?= $(FINAL).v
+GATING_DIR     := $(CHECKS_DIR)/gating
+
+.PHONY: gating-idle
+gating-idle: $(GATING_NETLIST)
+	mkdir -p $(GATING_DIR)
+	$(PYTHON) scripts/gating_table.py probes --netlist $(GATING_NETLIST) --include $(GATING_DIR)/gating_probes.svh \
+	    --names $(GATING_DIR)/gating_probes.txt
+	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELLS) --out $(GATING_DIR)/cells.v $(GATING_NETLIST)
+	$(POPPY) sim $(SIM_OPTIONS) -nospecify $(MACRO_MODELS) +incdir+$(GATING_DIR) tests/gating/prach_idle_tb.sv \
+	    $(GATING_DIR)/cells.v $(GATING_NETLIST) --top prach_idle_tb +samples=$(GATING_DIR)/idle_samples.txt \
+	    > $(GATING_DIR)/idle.log 2>&1; \
+	    $(call checked,$(GATING_DIR)/idle.log,^IDLE PASS,IDLE|ERROR)
+
+# ------------------------------------------------------------------------------
 # Scan shift simulation
 # ------------------------------------------------------------------------------
 
