@@ -250,6 +250,20 @@ power-breakdown: $(POWER_NETLIST)
 	    cat $(POWER_DIR)/$$run.txt; \
 	done; exit $$status
 
+# Every clock gate of a layout with its enable, registers, duty on the
+# workload and over a slot in service, and power at both grades, from the
+# sign-off runs of both grades and the idle enables
+GATING_RUN      ?= $(BUILD_DIR)/signoff/$(LEVEL)
+GATING_RUN_FAST ?= $(BUILD_DIR)/signoff/$(LEVEL)_fast
+GATING_SYNTH    ?= $(NETLIST)
+
+.PHONY: gating-table
+gating-table: gating-idle
+	$(PYTHON) scripts/gating_table.py table --netlist $(GATING_NETLIST) --synth $(GATING_SYNTH) \
+	    --run $(GATING_RUN) --run-fast $(GATING_RUN_FAST) --idle $(GATING_DIR)/idle_samples.txt \
+	    --names $(GATING_DIR)/gating_probes.txt --csv $(GATING_DIR)/gating_table.csv \
+	    --groups $(GATING_DIR)/gating_groups.csv --rst $(GATING_DIR)/gating_table.rst
+
 # Worst paths and port margins of mode func at each grade, setup at SS and
 # hold at FF, on the sign-off command's own parasitics. Mode shift, whose
 # paths have 1.5 ns of setup to spare, is read in the sign-off command's
