@@ -198,7 +198,7 @@ def read_instances(path):
             if len(fields) != 6:
                 fail(f"{path} line {number} has {len(fields)} fields")
             try:
-                table[fields[0]] = float(fields[5])
+                table[fields[0]] = (float(fields[2]), float(fields[5]))
             except ValueError:
                 fail(f"{path} line {number} is not numeric")
     if not table:
@@ -223,10 +223,10 @@ class Grade:
         if abs(measured - mhz) > 1e-3 * mhz:
             fail(f"{self.run}: clk runs at {measured:.2f} MHz in the workload, not {mhz:.2f} MHz")
 
-    def watts(self, instance):
+    def watts(self, instance, part=1):
         if instance not in self.power:
             fail(f"{self.run}: {instance} is not in the instance table")
-        return self.power[instance]
+        return self.power[instance][part]
 
     def duty(self, gate):
         key = f"{gate}.ENA"
@@ -416,6 +416,7 @@ def gate_rows(netlist, gates, grades, idle, synth_registers, valid_pattern):
             row[f"duty_workload_{grade.label}"] = workload
             row[f"duty_slot_{grade.label}"] = slot
             row[f"gate_uw_{grade.label}"] = 1e6 * grade.watts(gate)
+            row[f"gate_internal_uw_{grade.label}"] = 1e6 * grade.watts(gate, 0)
             row[f"buffers_uw_{grade.label}"] = 1e6 * sum(grade.watts(buffer) for buffer in buffers)
             row[f"registers_uw_{grade.label}"] = 1e6 * sum(grade.watts(register) for register in registers)
         rows.append(row)
@@ -529,12 +530,13 @@ def summary(options, netlist, rows, groups, grades, lengths):
               f"deep. The following table gives the {len(listed)} largest, and the groups file lists every "
               f"group. One gate of a group would remain.", ""]
     lines += rst_table(["Group", "Unit", "Modules", "Enable", "Gates", "Regs", f"Workload {b}", f"Slot {b}",
-                        f"Gate {b}", f"Gate {f}"],
+                        f"Gate {b}", f"Gate {f}", f"Internal {b}"],
                        [[members[0]["enable_group"], members[0]["unit"], modules_of(members),
                          shorten(members[0]["enable_logic"], 60), len(members),
                          sum(row["registers"] for row in members), span(row[f"duty_workload_{b}"] for row in members),
                          span(row[f"duty_slot_{b}"] for row in members), milliwatts(members, f"gate_uw_{b}"),
-                         milliwatts(members, f"gate_uw_{f}")] for members in listed])
+                         milliwatts(members, f"gate_uw_{f}"), milliwatts(members, f"gate_internal_uw_{b}")]
+                        for members in listed])
 
     # Same stage valid
     by_valid = collections.defaultdict(set)
@@ -608,6 +610,9 @@ def summary(options, netlist, rows, groups, grades, lengths):
                      f"{len(macros)} macros through {len(buffers)} buffers of "
                      + " and ".join(f"{1e3 * sum(grade.watts(buffer) for buffer in buffers):.3f}" for grade in grades)
                      + " mW, which the tables leave out.")
+    notes.append(f"Of the gates' power, {milliwatts(rows, f'gate_internal_uw_{b}')} and "
+                 f"{milliwatts(rows, f'gate_internal_uw_{f}')} mW are internal, and the rest is switching power "
+                 f"of the gated clock nets, which follows their duty and load and stays with a shared gate.")
     spread = max(abs(row[f"duty_workload_{b}"] - row[f"duty_workload_{f}"]) for row in rows)
     notes.append(f"The workload duty of an enable differs by at most {spread:.4f} between the grades.")
     return lines + [" ".join(notes)]
@@ -688,7 +693,7 @@ def main():
     columns = ["unit", "module", "gate", "kind", "cell", "clock", "enable_group", "enable_net", "enable_logic",
                "registers", "register_pattern", "gates_below", "macros_below", "buffers"]
     columns += per_grade("duty_workload") + ["idle_reset", "idle_armed"] + per_grade("duty_slot")
-    columns += per_grade("gate_uw", "buffers_uw", "registers_uw") + ["valid_registers"]
+    columns += per_grade("gate_uw", "gate_internal_uw", "buffers_uw", "registers_uw") + ["valid_registers"]
     write_csv(options.csv, columns, rows)
 
     group_rows = []
@@ -703,7 +708,7 @@ def main():
         for key in per_grade("duty_workload", "duty_slot"):
             values = [row[key] for row in members]
             group[key] = None if None in values else max(values)
-        for key in per_grade("gate_uw", "buffers_uw", "registers_uw"):
+        for key in per_grade("gate_uw", "gate_internal_uw", "buffers_uw", "registers_uw"):
             group[key] = sum(row[key] for row in members)
         group_rows.append(group)
     write_csv(options.groups, list(group_rows[0]), group_rows)
