@@ -21,10 +21,45 @@ if {[info exists ::env(PLACE_HOOK)]} { source $::env(PLACE_HOOK) }
 # tree and hold buffers in every bin.
 set place_density 0.60
 
+# Each SRAM and its halo, which has no rows, are closed to global placement,
+# so that setup repair times cells at positions that legalization keeps.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set halo_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set region [list [expr {max([$box xMin] / double($dbu) - $macro_halo, [$core xMin] / double($dbu))}] \
+                     [expr {max([$box yMin] / double($dbu) - $macro_halo, [$core yMin] / double($dbu))}] \
+                     [expr {min([$box xMax] / double($dbu) + $macro_halo, [$core xMax] / double($dbu))}] \
+                     [expr {min([$box yMax] / double($dbu) + $macro_halo, [$core yMax] / double($dbu))}]]
+    create_blockage -region $region
+    lappend halo_boxes [lmap value $region {expr {round($value * $dbu)}}]
+}
+
+# Standard cells that overlap an SRAM or its halo
+proc cells_in_halos {boxes} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set box [$inst getBBox]
+        foreach halo $boxes {
+            lassign $halo left bottom right top
+            if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
 # Chains follow a first placement, then placement runs again with them
 global_placement -density $place_density
 stitch_scan_chains
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+puts "place: [cells_in_halos $halo_boxes] cells in SRAM halos after global placement"
 
 # ------------------------------------------------------------------------------
 # Spare cells
@@ -38,6 +73,12 @@ keep_spare_cells 0
 # Repair
 # ------------------------------------------------------------------------------
 
+# The placer stops at 10% density overflow, which leaves a few hundred cells
+# over the edges of the closed halos. They are legalized before repair, so
+# that repair times the positions that the rows give them.
+detailed_placement
+puts "place: [cells_in_halos $halo_boxes] cells in SRAM halos after legalization"
+
 estimate_parasitics -placement
 
 # The functional constraints hold scan_en and test_mode constant, and repair
@@ -48,6 +89,7 @@ unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
 repair_timing -setup
+puts "place: repair ended at WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 detailed_placement
 check_placement
 
@@ -55,12 +97,8 @@ check_placement
 # Reports
 # ------------------------------------------------------------------------------
 
-# Setup repair times the cells where global placement left them, and a few
-# hundred still stand over the SRAMs and their halos until legalization moves
-# them off. These reports read the legal rows, so their slack can fall well
-# below the figure that the repair ended on. The clock-tree stage repairs the
-# legal rows.
 estimate_parasitics -placement
+puts "place: legal rows at WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, [cells_in_halos $halo_boxes] cells in SRAM halos"
 set report_file $results_dir/3_place_timing.rpt
 
 set macros       [get_cells -filter {ref_name =~ fake*} *]
