@@ -180,6 +180,27 @@ foreach {name iterm} $tap_clocks { delete_clock [get_clocks $name] }
 keep_spare_cells
 
 # ------------------------------------------------------------------------------
+# Entry delay
+# ------------------------------------------------------------------------------
+
+# The tree builder takes no latency target, so each clock's arrivals are set
+# to the published table by buffers between its pin and the root of its
+# tree, which delay every register, gate and SRAM of the clock alike.
+foreach {clock masters} $clock_entry_buffers {
+    set net [[$block findBTerm $clock] getNet]
+    lassign [[$block findBTerm $clock] getFirstPinLocation] found x y
+    set entry_cells {}
+    foreach master $masters {
+        lappend entry_cells [insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
+            -location [list [expr {$x / double($dbu) + 2.0}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${clock}_entry -net_name ${clock}_entry]
+    }
+    if {[llength $entry_cells]} { set_dont_touch $entry_cells }
+    puts "cts: [llength $entry_cells] entry buffers on $clock ([join $masters {, }])"
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins back on the tree
 # ------------------------------------------------------------------------------
 
@@ -360,5 +381,43 @@ report_checks -path_delay max -fields {slew cap fanout} >> $report_file
 report_checks -path_delay min -fields {slew cap fanout} >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_design_area >> $report_file
+
+# ------------------------------------------------------------------------------
+# Clock arrivals against the published table
+# ------------------------------------------------------------------------------
+
+# A parent has integrated the block on the published arrivals, so the mean
+# register arrival of each clock at both corners is held to the table before
+# routing. The table gives its reference register's early and late arrival,
+# and the middle of the two stands for the mean, since the views pick the
+# register nearest it. The wires estimated here give later arrivals than the
+# routed and extracted tree, by the level's measured offset, which is taken
+# off first.
+set arrival_bound 10.0
+set arrival_table $project_dir/doc/clock_arrivals.csv
+set channel [open $arrival_table]
+set arrival_rows [lrange [split [string trim [read $channel]] \n] 1 end]
+close $channel
+
+set arrival_misses {}
+set arrival_count 0
+foreach row $arrival_rows {
+    lassign [split $row ,] row_level clock corner pin early late
+    if {$row_level ne $level_name} continue
+    set estimated [mean_clock_arrival $clock [dict get {SS slow FF fast} $corner]]
+    set measured  [expr {$estimated - [dict get $clock_arrival_offsets $clock $corner]}]
+    set published [expr {($early + $late) / 2.0}]
+    set moved     [expr {$measured - $published}]
+    puts [format "cts: %s at %s mean arrival %.1f ps estimated, %.1f ps expected routed, published %.1f ps, moved %+.1f ps" \
+        $clock $corner $estimated $measured $published $moved]
+    if {abs($moved) > $arrival_bound} { lappend arrival_misses "$clock at $corner" }
+    incr arrival_count
+}
+if {$arrival_count != 4} {
+    error "cts: $arrival_table holds $arrival_count rows of $level_name, not 4"
+}
+if {[llength $arrival_misses]} {
+    error "cts: clock arrivals moved more than $arrival_bound ps from the published table: [join $arrival_misses {, }]"
+}
 
 save_stage 4_cts

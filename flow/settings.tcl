@@ -184,6 +184,7 @@ set trunk_buffer       BUFx16f_ASAP7_75t_L
 # Longest stretch of the trunk between two of its buffers, in um
 set trunk_spacing      170.0
 
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

@@ -54,3 +54,15 @@ set bump_rows    {18.0 54.0}
 
 set spare_columns 16
 set spare_rows    4
+
+# ------------------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------------------
+
+# Buffers between each clock pin and the root of its tree, first to last,
+# which delay every arrival of that clock alike
+set clock_entry_buffers {clk {} hclk {}}
+
+# Mean register arrival on the clock-tree stage's estimated wires less the
+# same on the routed and extracted layout, in ps (run 039)
+set clock_arrival_offsets {clk {SS 34.3 FF 27.5} hclk {SS 13.3 FF 11.1}}

@@ -52,3 +52,16 @@ set bump_rows    {17.28 51.84 86.40}
 
 set spare_columns 11
 set spare_rows    6
+
+# ------------------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------------------
+
+# Buffers between each clock pin and the root of its tree, first to last,
+# which delay every arrival of that clock alike. One BUFx4 on clk moves it
+# 17.6 ps at SS and 12.3 ps at FF (run 039).
+set clock_entry_buffers {clk {BUFx4_ASAP7_75t_L} hclk {}}
+
+# Mean register arrival on the clock-tree stage's estimated wires less the
+# same on the routed and extracted layout, in ps (run 039)
+set clock_arrival_offsets {clk {SS 27.3 FF 20.1} hclk {SS 16.1 FF 13.6}}
