@@ -16,6 +16,7 @@ module prach_regfile_128x64 (
 
   logic        read_clk;
   logic        write_clk;
+  logic        data_clk;
   logic [63:0] macro_data;
   logic        read_pending;
 
@@ -51,10 +52,15 @@ module prach_regfile_128x64 (
     read_pending <= read_enable;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_data;
-    end
+  prach_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    read_data <= macro_data;
   end
 
 endmodule
