@@ -75,6 +75,7 @@ module prach_lane
   ) u_product (
     .clk           (gated_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .cfg_shift     (cfg_shift),
     .ref_valid     (ref_valid),
     .ref_i         (ref_i),
@@ -102,7 +103,8 @@ module prach_lane
   logic [6:0] twiddle_index;
   logic [2:0] butterfly_valid;
   logic [2:0] butterfly_last_stage;
-  logic [1:0] power_valid;
+  logic [2:0] butterfly_clk;
+  logic [1:0] power_clk;
   logic       write_valid;
   logic       write_buffer;
   logic [5:0] write_word;
@@ -111,6 +113,7 @@ module prach_lane
   prach_lane_sequencer u_sequencer (
     .clk                  (gated_clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .input_valid          (input_valid),
     .input_first          (input_first),
     .input_root           (input_root),
@@ -122,7 +125,8 @@ module prach_lane
     .twiddle_index        (twiddle_index),
     .butterfly_valid      (butterfly_valid),
     .butterfly_last_stage (butterfly_last_stage),
-    .power_valid          (power_valid),
+    .butterfly_clk        (butterfly_clk),
+    .power_clk            (power_clk),
     .write_valid          (write_valid),
     .write_buffer         (write_buffer),
     .write_word           (write_word),
@@ -194,12 +198,21 @@ module prach_lane
 
   // The upper butterfly carries data in stages 0 to 6 only
   logic [2:0] upper_valid;
+  logic [2:0] upper_clk;
 
   assign upper_valid = butterfly_valid & ~butterfly_last_stage;
 
+  for (genvar s = 0; s < 3; s++) begin : gen_upper_gate
+    prach_clock_gate u_stage_gate (
+      .clk         (gated_clk),
+      .enable      (upper_valid[s]),
+      .test_enable (scan_en),
+      .gated_clk   (upper_clk[s])
+    );
+  end
+
   prach_lane_twiddle u_twiddle_low (
-    .clk         (gated_clk),
-    .enable      (butterfly_valid[0]),
+    .clk         (butterfly_clk[0]),
     .index       (twiddle_index),
     .twiddle_cos (cos_low),
     .twiddle_sin (sin_low)
@@ -207,16 +220,14 @@ module prach_lane
 
   // Stages 0 to 6 use n < 64 for word j, and n + 64 for word j + 64
   prach_lane_twiddle u_twiddle_high (
-    .clk         (gated_clk),
-    .enable      (upper_valid[0]),
+    .clk         (upper_clk[0]),
     .index       ({1'b1, twiddle_index[5:0]}),
     .twiddle_cos (cos_high),
     .twiddle_sin (sin_high)
   );
 
   prach_lane_butterfly u_butterfly_low (
-    .clk         (gated_clk),
-    .stage_valid (butterfly_valid),
+    .stage_clk   (butterfly_clk),
     .word        (word_low),
     .twiddle_cos (cos_low),
     .twiddle_sin (sin_low),
@@ -225,8 +236,7 @@ module prach_lane
   );
 
   prach_lane_butterfly u_butterfly_high (
-    .clk         (gated_clk),
-    .stage_valid (upper_valid),
+    .stage_clk   (upper_clk),
     .word        (word_high),
     .twiddle_cos (cos_high),
     .twiddle_sin (sin_high),
@@ -241,6 +251,7 @@ module prach_lane
   prach_lane_write u_write (
     .clk             (gated_clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .product_valid   (product_valid),
     .product_first   (product_first),
     .product_last    (product_last),
@@ -266,15 +277,13 @@ module prach_lane
   // In the last stage butterfly 0 alone carries data: its sum is bin
   // bitrev7(j) and its difference is that bin + 128.
   prach_lane_power u_power_low (
-    .clk         (gated_clk),
-    .stage_valid (power_valid),
+    .stage_clk   (power_clk),
     .sample      (sum_low),
     .power       (out_power_low)
   );
 
   prach_lane_power u_power_high (
-    .clk         (gated_clk),
-    .stage_valid (power_valid),
+    .stage_clk   (power_clk),
     .sample      (difference_low),
     .power       (out_power_high)
   );

@@ -5,8 +5,7 @@
 module prach_lane_butterfly
   import prach_pkg::*;
 (
-  input  logic                             clk,
-  input  logic [2:0]                       stage_valid,
+  input  logic [2:0]                       stage_clk,
 
   input  logic [4*SAMPLE_WIDTH-1:0]        word,
   input  logic signed [TWIDDLE_WIDTH-1:0]  twiddle_cos,
@@ -60,12 +59,10 @@ module prach_lane_butterfly
   logic signed [DIFF_WIDTH-1:0] d_i_q;
   logic signed [DIFF_WIDTH-1:0] d_q_q;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[0]) begin
-      half_q <= {total_q[DIFF_WIDTH-1:1], total_i[DIFF_WIDTH-1:1]};
-      d_i_q  <= DIFF_WIDTH'(a_i) - DIFF_WIDTH'(b_i);
-      d_q_q  <= DIFF_WIDTH'(a_q) - DIFF_WIDTH'(b_q);
-    end
+  always_ff @(posedge stage_clk[0]) begin
+    half_q <= {total_q[DIFF_WIDTH-1:1], total_i[DIFF_WIDTH-1:1]};
+    d_i_q  <= DIFF_WIDTH'(a_i) - DIFF_WIDTH'(b_i);
+    d_q_q  <= DIFF_WIDTH'(a_q) - DIFF_WIDTH'(b_q);
   end
 
   // ===========================================================================
@@ -113,18 +110,16 @@ module prach_lane_butterfly
   logic signed [HIGH_WIDTH-1:0] i_by_sin_high_q;
   logic signed [HIGH_WIDTH-1:0] q_by_cos_high_q;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      half_delay_q    <= half_q;
-      i_by_cos_low_q  <= i_by_cos_low;
-      q_by_sin_low_q  <= q_by_sin_low;
-      i_by_sin_low_q  <= i_by_sin_low;
-      q_by_cos_low_q  <= q_by_cos_low;
-      i_by_cos_high_q <= i_by_cos_high;
-      q_by_sin_high_q <= q_by_sin_high;
-      i_by_sin_high_q <= i_by_sin_high;
-      q_by_cos_high_q <= q_by_cos_high;
-    end
+  always_ff @(posedge stage_clk[1]) begin
+    half_delay_q    <= half_q;
+    i_by_cos_low_q  <= i_by_cos_low;
+    q_by_sin_low_q  <= q_by_sin_low;
+    i_by_sin_low_q  <= i_by_sin_low;
+    q_by_cos_low_q  <= q_by_cos_low;
+    i_by_cos_high_q <= i_by_cos_high;
+    q_by_sin_high_q <= q_by_sin_high;
+    i_by_sin_high_q <= i_by_sin_high;
+    q_by_cos_high_q <= q_by_cos_high;
   end
 
   // ===========================================================================
@@ -143,12 +138,10 @@ module prach_lane_butterfly
   logic signed [SAMPLE_WIDTH-1:0] difference_i_q;
   logic signed [SAMPLE_WIDTH-1:0] difference_q_q;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      sum_q          <= half_delay_q;
-      difference_i_q <= saturate(real_sum >>> FRACTION);
-      difference_q_q <= saturate(imag_sum >>> FRACTION);
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    sum_q          <= half_delay_q;
+    difference_i_q <= saturate(real_sum >>> FRACTION);
+    difference_q_q <= saturate(imag_sum >>> FRACTION);
   end
 
   assign sum        = sum_q;

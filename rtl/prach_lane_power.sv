@@ -5,8 +5,7 @@
 module prach_lane_power
   import prach_pkg::*;
 (
-  input  logic                      clk,
-  input  logic [1:0]                stage_valid,
+  input  logic [1:0]                stage_clk,
   input  logic [2*SAMPLE_WIDTH-1:0] sample,
   output logic [POWER_WIDTH-1:0]    power
 );
@@ -26,17 +25,13 @@ module prach_lane_power
   logic [2*SAMPLE_WIDTH-4:0] square_i_q;
   logic [2*SAMPLE_WIDTH-4:0] square_q_q;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[0]) begin
-      square_i_q <= square_i[2*SAMPLE_WIDTH-2:2];
-      square_q_q <= square_q[2*SAMPLE_WIDTH-2:2];
-    end
+  always_ff @(posedge stage_clk[0]) begin
+    square_i_q <= square_i[2*SAMPLE_WIDTH-2:2];
+    square_q_q <= square_q[2*SAMPLE_WIDTH-2:2];
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      power <= {1'b0, square_i_q} + {1'b0, square_q_q};
-    end
+  always_ff @(posedge stage_clk[1]) begin
+    power <= {1'b0, square_i_q} + {1'b0, square_q_q};
   end
 
 endmodule

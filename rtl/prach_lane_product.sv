@@ -9,6 +9,7 @@ module prach_lane_product
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic [4:0]                    cfg_shift,
   input  logic                          ref_valid,
@@ -83,21 +84,27 @@ module prach_lane_product
   logic signed [REF_WIDTH-1:0]        ref_q_q;
   root_desc_t                         desc_q;
   logic        [PASSES*ACC_FIELD-1:0] acc_q;
+  logic                               input_clk;
 
   always_ff @(posedge clk) begin
     ref_valid_q <= ref_valid;
     acc_valid_q <= acc_valid;
   end
 
-  // Loaded only with new data. The enable is acc_valid, which always equals
-  // ref_valid, so that the broadcast net drives no clock gate.
-  always_ff @(posedge clk) begin
-    if (acc_valid) begin
-      ref_i_q <= ref_i;
-      ref_q_q <= ref_q;
-      desc_q  <= ref_desc;
-      acc_q   <= lane_fields(acc_data);
-    end
+  // Loaded only with new data. The gate takes acc_valid, which always
+  // equals ref_valid, so that the broadcast net drives no clock gate.
+  prach_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (acc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    ref_i_q <= ref_i;
+    ref_q_q <= ref_q;
+    desc_q  <= ref_desc;
+    acc_q   <= lane_fields(acc_data);
   end
 
   assign input_valid = ref_valid_q & acc_valid_q;
@@ -111,16 +118,23 @@ module prach_lane_product
 
   logic [4:0]  shift_q;
   logic [30:0] round_q;
+  logic        partial_clk;
 
   always_ff @(posedge clk) begin
     shift_q <= cfg_shift;
   end
 
+  // Clock of the partial product stage
+  prach_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (input_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
   // Read only by the sum stage
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      round_q <= (shift_q == 5'd0) ? '0 : (31'(1) << (shift_q - 5'd1));
-    end
+  always_ff @(posedge partial_clk) begin
+    round_q <= (shift_q == 5'd0) ? '0 : (31'(1) << (shift_q - 5'd1));
   end
 
   // ===========================================================================
@@ -181,19 +195,17 @@ module prach_lane_product
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      partial_first_q <= desc_q.first;
-      partial_last_q  <= desc_q.last;
-      i_low_by_i_q    <= i_low_by_i;
-      q_low_by_q_q    <= q_low_by_q;
-      i_low_by_q_q    <= i_low_by_q;
-      q_low_by_i_q    <= q_low_by_i;
-      i_high_by_i_q   <= i_high_by_i;
-      q_high_by_q_q   <= q_high_by_q;
-      i_high_by_q_q   <= i_high_by_q;
-      q_high_by_i_q   <= q_high_by_i;
-    end
+  always_ff @(posedge partial_clk) begin
+    partial_first_q <= desc_q.first;
+    partial_last_q  <= desc_q.last;
+    i_low_by_i_q    <= i_low_by_i;
+    q_low_by_q_q    <= q_low_by_q;
+    i_low_by_q_q    <= i_low_by_q;
+    q_low_by_i_q    <= q_low_by_i;
+    i_high_by_i_q   <= i_high_by_i;
+    q_high_by_q_q   <= q_high_by_q;
+    i_high_by_q_q   <= i_high_by_q;
+    q_high_by_i_q   <= q_high_by_i;
   end
 
   // ===========================================================================
@@ -211,6 +223,7 @@ module prach_lane_product
   logic                   sum_last_q;
   logic signed [WIDE-1:0] real_sum_q;
   logic signed [WIDE-1:0] imag_sum_q;
+  logic                   sum_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,13 +234,18 @@ module prach_lane_product
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (partial_valid_q) begin
-      sum_first_q <= partial_first_q;
-      sum_last_q  <= partial_last_q;
-      real_sum_q  <= real_high + WIDE'(i_low_by_i_q) - WIDE'(q_low_by_q_q) + WIDE'(round_q);
-      imag_sum_q  <= imag_high + WIDE'(i_low_by_q_q) + WIDE'(q_low_by_i_q) + WIDE'(round_q);
-    end
+  prach_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (partial_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_first_q <= partial_first_q;
+    sum_last_q  <= partial_last_q;
+    real_sum_q  <= real_high + WIDE'(i_low_by_i_q) - WIDE'(q_low_by_q_q) + WIDE'(round_q);
+    imag_sum_q  <= imag_high + WIDE'(i_low_by_q_q) + WIDE'(q_low_by_i_q) + WIDE'(round_q);
   end
 
   // ===========================================================================
@@ -239,6 +257,7 @@ module prach_lane_product
   logic                          result_last_q;
   logic signed [SAMPLE_WIDTH-1:0] result_i_q;
   logic signed [SAMPLE_WIDTH-1:0] result_q_q;
+  logic                          result_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -249,13 +268,18 @@ module prach_lane_product
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid_q) begin
-      result_first_q <= sum_first_q;
-      result_last_q  <= sum_last_q;
-      result_i_q     <= saturate(real_sum_q >>> shift_q);
-      result_q_q     <= saturate(imag_sum_q >>> shift_q);
-    end
+  prach_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (sum_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_first_q <= sum_first_q;
+    result_last_q  <= sum_last_q;
+    result_i_q     <= saturate(real_sum_q >>> shift_q);
+    result_q_q     <= saturate(imag_sum_q >>> shift_q);
   end
 
   assign product_valid = result_valid_q;

@@ -7,6 +7,7 @@ module prach_lane_sequencer
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             input_valid,
   input  logic             input_first,
@@ -20,7 +21,8 @@ module prach_lane_sequencer
   output logic [6:0]       twiddle_index,
   output logic [2:0]       butterfly_valid,
   output logic [2:0]       butterfly_last_stage,
-  output logic [1:0]       power_valid,
+  output logic [2:0]       butterfly_clk,
+  output logic [1:0]       power_clk,
 
   output logic             write_valid,
   output logic             write_buffer,
@@ -137,11 +139,28 @@ module prach_lane_sequencer
       tag_last_stage_q[1] <= stage_q == LAST_STAGE;
       tag_index_q[1]      <= count_q;
     end
-    for (int t = 2; t <= TAGS; t++) begin
-      if (tag_valid_q[t-1]) begin
-        tag_last_stage_q[t] <= tag_last_stage_q[t-1];
-        tag_index_q[t]      <= tag_index_q[t-1];
-      end
+    if (tag_valid_q[1]) begin
+      tag_last_stage_q[2] <= tag_last_stage_q[1];
+      tag_index_q[2]      <= tag_index_q[1];
+    end
+    if (tag_valid_q[TAGS-1]) begin
+      tag_last_stage_q[TAGS] <= tag_last_stage_q[TAGS-1];
+      tag_index_q[TAGS]      <= tag_index_q[TAGS-1];
+    end
+  end
+
+  // Tags 3 to 5 move with the butterfly register stages, on their clocks
+  for (genvar s = 0; s < BUTTERFLY_LATENCY; s++) begin : gen_butterfly_gate
+    prach_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (tag_valid_q[READ_LATENCY+s]),
+      .test_enable (scan_en),
+      .gated_clk   (butterfly_clk[s])
+    );
+
+    always_ff @(posedge butterfly_clk[s]) begin
+      tag_last_stage_q[READ_LATENCY+s+1] <= tag_last_stage_q[READ_LATENCY+s];
+      tag_index_q[READ_LATENCY+s+1]      <= tag_index_q[READ_LATENCY+s];
     end
   end
 
@@ -195,12 +214,28 @@ module prach_lane_sequencer
   // ===========================================================================
 
   // Powers arrive with tag 6 and leave one cycle later
+  logic       square_valid;
   logic       final_valid;
   logic [6:0] final_index;
 
-  assign final_valid = tag_valid_q[TAGS] & tag_last_stage_q[TAGS];
-  assign final_index = tag_index_q[TAGS];
-  assign power_valid = {final_valid, tag_valid_q[TAGS-1] & tag_last_stage_q[TAGS-1]};
+  assign square_valid = tag_valid_q[TAGS-1] & tag_last_stage_q[TAGS-1];
+  assign final_valid  = tag_valid_q[TAGS] & tag_last_stage_q[TAGS];
+  assign final_index  = tag_index_q[TAGS];
+
+  // Squares, then powers and the output index
+  prach_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_valid),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk[0])
+  );
+
+  prach_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (final_valid),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk[1])
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -217,10 +252,8 @@ module prach_lane_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (final_valid) begin
-      out_index_q <= reverse(final_index);
-    end
+  always_ff @(posedge power_clk[1]) begin
+    out_index_q <= reverse(final_index);
   end
 
   assign out_valid      = out_valid_q;

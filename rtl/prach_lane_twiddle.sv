@@ -7,7 +7,6 @@ module prach_lane_twiddle
   import prach_tables_pkg::*;
 (
   input  logic                            clk,
-  input  logic                            enable,
   input  logic [6:0]                      index,
   output logic signed [TWIDDLE_WIDTH-1:0] twiddle_cos,
   output logic signed [TWIDDLE_WIDTH-1:0] twiddle_sin
@@ -18,10 +17,8 @@ module prach_lane_twiddle
   logic [TWIDDLE_WIDTH-2:0] sine_q;
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      twiddle_cos <= TWIDDLE_COS[index];
-      sine_q      <= TWIDDLE_SIN[index][TWIDDLE_WIDTH-2:0];
-    end
+    twiddle_cos <= TWIDDLE_COS[index];
+    sine_q      <= TWIDDLE_SIN[index][TWIDDLE_WIDTH-2:0];
   end
 
   assign twiddle_sin = {1'b0, sine_q};

@@ -7,6 +7,7 @@ module prach_lane_write
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   input  logic                      product_valid,
   input  logic                      product_first,
@@ -76,6 +77,7 @@ module prach_lane_write
   logic [HALF*2-1:0] data_q [2];
   logic              mask_lower_q;
   logic              load_done_q;
+  logic              write_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,8 +95,15 @@ module prach_lane_write
     end
   end
 
+  prach_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (product_valid | write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // Loading fills buffer 0, which stage 0 reads
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (product_valid) begin
       address_q     <= {1'b0, load_word[5:1]};
       address_bit_q <= {2{load_word[0]}};
@@ -102,7 +111,7 @@ module prach_lane_write
       data_q[1]     <= load_upper ? {product_data, HALF'(0)} : {HALF'(0), product_data};
       mask_lower_q  <= ~load_upper;
     end
-    else if (write_valid) begin
+    else begin
       address_q     <= {write_buffer, write_word[4:0]};
       address_bit_q <= {~swap, swap};
       data_q[0]     <= swap ? odd_word : even_word;
