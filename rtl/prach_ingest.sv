@@ -83,6 +83,7 @@ module prach_ingest
   logic [127:0] beat_data;
   logic         beat_last;
   logic         beat_user;
+  logic         beat_clk;
 
   assign spec_tready = tready_q & ~rst;
 
@@ -99,12 +100,17 @@ module prach_ingest
   // meets a single flop through at most one gate. A cycle with ready high is
   // always followed by one with ready low, which holds the beat for the two
   // cycles until stage b copies it.
-  always_ff @(posedge gated_clk) begin
-    if (tready_q) begin
-      beat_data <= spec_tdata;
-      beat_last <= spec_tlast;
-      beat_user <= spec_tuser;
-    end
+  prach_clock_gate u_beat_gate (
+    .clk         (gated_clk),
+    .enable      (tready_q),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= spec_tdata;
+    beat_last <= spec_tlast;
+    beat_user <= spec_tuser;
   end
 
   // ===========================================================================
@@ -225,6 +231,7 @@ module prach_ingest
   logic [7:0]   c_address;
   logic [7:0]   d_address;
   logic [127:0] sample;
+  logic         sample_clk;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -250,10 +257,6 @@ module prach_ingest
       b_first   <= position_repetition == 4'd1;
       b_address <= position;
     end
-    if (b_valid) begin
-      c_first   <= b_first;
-      c_address <= b_address;
-    end
     if (c_valid) begin
       d_first   <= c_first;
       d_address <= c_address;
@@ -261,10 +264,17 @@ module prach_ingest
   end
 
   // The input register is reloaded at the end of stage b at the earliest
-  always_ff @(posedge gated_clk) begin
-    if (b_valid) begin
-      sample <= beat_data;
-    end
+  prach_clock_gate u_sample_gate (
+    .clk         (gated_clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    c_first   <= b_first;
+    c_address <= b_address;
+    sample    <= beat_data;
   end
 
   logic [2*WORD_WIDTH-1:0] ram_0_read_data;
@@ -329,6 +339,7 @@ module prach_ingest
   logic                    ram_final;
   logic [7:0]              ram_address;
   logic [4*WORD_WIDTH-1:0] ram_write_data;
+  logic                    write_data_clk;
   logic                    accumulate_read;
 
   assign accumulate_read = beat_good & (position_repetition != 4'd1);
@@ -379,10 +390,15 @@ module prach_ingest
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (d_valid) begin
-      ram_write_data <= sum_words;
-    end
+  prach_clock_gate u_write_data_gate (
+    .clk         (gated_clk),
+    .enable      (d_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    ram_write_data <= sum_words;
   end
 
   // SRAM enables are off while the domain is in reset
@@ -430,6 +446,7 @@ module prach_ingest
   logic                load_data;
   logic                acc_loaded;
   logic [ANTENNAS-1:0] load_antennas;
+  logic                output_clk;
 
   assign load_antennas = pass_antennas(pass_q);
 
@@ -448,12 +465,19 @@ module prach_ingest
     end
   end
 
+  prach_clock_gate u_output_gate (
+    .clk         (gated_clk),
+    .enable      (load_data | acc_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   for (genvar a = 0; a < ANTENNAS; a++) begin : gen_output
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge output_clk) begin
       if (load_data && load_antennas[a]) begin
         acc_data[ACC_FIELD*a +: ACC_FIELD] <= read_words[WORD_WIDTH*a +: ACC_FIELD];
       end
-      else if (load_data || acc_loaded) begin
+      else begin
         acc_data[ACC_FIELD*a +: ACC_FIELD] <= '0;
       end
     end
