@@ -117,6 +117,7 @@ module prach_refgen
   logic [7:0] sample_q;
   logic [7:0] phase_q;
   logic [7:0] step_q;
+  logic       recurrence_clk;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -130,13 +131,20 @@ module prach_refgen
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  prach_clock_gate u_recurrence_gate (
+    .clk         (gated_clk),
+    .enable      (setup_q | generate_q),
+    .test_enable (scan_en),
+    .gated_clk   (recurrence_clk)
+  );
+
+  always_ff @(posedge recurrence_clk) begin
     if (setup_q) begin
       sample_q <= '0;
       phase_q <= '0;
       step_q <= half_mod(u_inv_q);
     end
-    else if (generate_q) begin
+    else begin
       sample_q <= sample_q + 8'd1;
       phase_q <= add_mod(phase_q, step_q);
       step_q <= add_mod(step_q, u_inv_q);
@@ -146,6 +154,8 @@ module prach_refgen
   // ===========================================================================
   // Output register
   // ===========================================================================
+
+  logic output_clk;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -160,13 +170,18 @@ module prach_refgen
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (generate_q) begin
-      ref_i <= COS_TABLE[phase_q];
-      ref_q <= -SIN_TABLE[phase_q];
-      ref_desc.root <= root_q;
-      ref_desc.pass <= pass_q;
-    end
+  prach_clock_gate u_output_gate (
+    .clk         (gated_clk),
+    .enable      (generate_q),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    ref_i <= COS_TABLE[phase_q];
+    ref_q <= -SIN_TABLE[phase_q];
+    ref_desc.root <= root_q;
+    ref_desc.pass <= pass_q;
   end
 
   // ===========================================================================
