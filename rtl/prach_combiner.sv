@@ -65,6 +65,7 @@ module prach_combiner
   root_desc_t                        input_desc;
   logic [LANES-1:0][POWER_WIDTH-1:0] input_low;
   logic [LANES-1:0][POWER_WIDTH-1:0] input_high;
+  logic                              input_clk;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -75,13 +76,18 @@ module prach_combiner
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (in_valid) begin
-      input_index <= in_index;
-      input_desc <= in_desc;
-      input_low <= in_power_low;
-      input_high <= in_power_high;
-    end
+  prach_clock_gate u_input_gate (
+    .clk         (gated_clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_index <= in_index;
+    input_desc <= in_desc;
+    input_low <= in_power_low;
+    input_high <= in_power_high;
   end
 
   // ===========================================================================
@@ -105,6 +111,7 @@ module prach_combiner
   root_desc_t                sum_desc [1:2];
   logic [LANE_SUM_WIDTH-1:0] sum_low [1:2];
   logic [LANE_SUM_WIDTH-1:0] sum_high [1:2];
+  logic [1:2]                sum_clk;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -118,19 +125,32 @@ module prach_combiner
   end
 
   // Delay the lane sums to meet the read data
-  always_ff @(posedge gated_clk) begin
-    if (input_valid) begin
-      sum_index[1] <= input_index;
-      sum_desc[1] <= input_desc;
-      sum_low[1] <= lane_low;
-      sum_high[1] <= lane_high;
-    end
-    if (sum_valid[1]) begin
-      sum_index[2] <= sum_index[1];
-      sum_desc[2] <= sum_desc[1];
-      sum_low[2] <= sum_low[1];
-      sum_high[2] <= sum_high[1];
-    end
+  prach_clock_gate u_sum_gate_1 (
+    .clk         (gated_clk),
+    .enable      (input_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk[1])
+  );
+
+  prach_clock_gate u_sum_gate_2 (
+    .clk         (gated_clk),
+    .enable      (sum_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk[2])
+  );
+
+  always_ff @(posedge sum_clk[1]) begin
+    sum_index[1] <= input_index;
+    sum_desc[1] <= input_desc;
+    sum_low[1] <= lane_low;
+    sum_high[1] <= lane_high;
+  end
+
+  always_ff @(posedge sum_clk[2]) begin
+    sum_index[2] <= sum_index[1];
+    sum_desc[2] <= sum_desc[1];
+    sum_low[2] <= sum_low[1];
+    sum_high[2] <= sum_high[1];
   end
 
   // ===========================================================================
@@ -178,6 +198,7 @@ module prach_combiner
   logic                 write_last;
   logic                 write_final;
   logic [7:0]           write_root;
+  logic                 update_clk;
 
   // Pass 0 writes the lane sum without reading
   assign old_low = sum_desc[2].pass != 2'd0 ? read_data[BIN_WIDTH-1:0] : '0;
@@ -192,16 +213,21 @@ module prach_combiner
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (sum_valid[2]) begin
-      write_address <= sum_index[2];
-      write_data[BIN_WIDTH-1:0] <= old_low + BIN_WIDTH'(sum_low[2]);
-      write_data[2*BIN_WIDTH-1:BIN_WIDTH] <= old_high + BIN_WIDTH'(sum_high[2]);
-      write_first <= sum_desc[2].first;
-      write_last <= sum_desc[2].last;
-      write_final <= sum_desc[2].pass == 2'(PASSES - 1);
-      write_root <= sum_desc[2].root;
-    end
+  prach_clock_gate u_update_gate (
+    .clk         (gated_clk),
+    .enable      (sum_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    write_address <= sum_index[2];
+    write_data[BIN_WIDTH-1:0] <= old_low + BIN_WIDTH'(sum_low[2]);
+    write_data[2*BIN_WIDTH-1:BIN_WIDTH] <= old_high + BIN_WIDTH'(sum_high[2]);
+    write_first <= sum_desc[2].first;
+    write_last <= sum_desc[2].last;
+    write_final <= sum_desc[2].pass == 2'(PASSES - 1);
+    write_root <= sum_desc[2].root;
   end
 
   // ===========================================================================
@@ -215,6 +241,8 @@ module prach_combiner
   logic [7:0]            pair_root;
   logic [SUM_WIDTH-1:0]  total;
   logic [SUM_WIDTH-1:0]  next_total;
+  logic                  pair_clk;
+  logic                  total_clk;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -225,26 +253,38 @@ module prach_combiner
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (write_valid) begin
-      pair <= PAIR_WIDTH'(write_data[BIN_WIDTH-1:0]) + PAIR_WIDTH'(write_data[2*BIN_WIDTH-1:BIN_WIDTH]);
-      pair_first <= write_first;
-      pair_last <= write_last;
-      pair_root <= write_root;
-    end
+  prach_clock_gate u_pair_gate (
+    .clk         (gated_clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair <= PAIR_WIDTH'(write_data[BIN_WIDTH-1:0]) + PAIR_WIDTH'(write_data[2*BIN_WIDTH-1:BIN_WIDTH]);
+    pair_first <= write_first;
+    pair_last <= write_last;
+    pair_root <= write_root;
   end
 
   assign next_total = (pair_first ? '0 : total) + SUM_WIDTH'(pair);
 
-  always_ff @(posedge gated_clk) begin
-    if (pair_valid) begin
-      total <= next_total;
-    end
+  prach_clock_gate u_total_gate (
+    .clk         (gated_clk),
+    .enable      (pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total <= next_total;
   end
 
   // ===========================================================================
   // Result
   // ===========================================================================
+
+  logic result_clk;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -255,11 +295,16 @@ module prach_combiner
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (pair_valid && pair_last) begin
-      pdp_sum <= next_total;
-      pdp_root <= pair_root;
-    end
+  prach_clock_gate u_result_gate (
+    .clk         (gated_clk),
+    .enable      (pair_valid & pair_last),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    pdp_sum <= next_total;
+    pdp_root <= pair_root;
   end
 
   // ===========================================================================
