@@ -95,6 +95,8 @@ module prach_peak
   logic [SUM_WIDTH+7:0]     partial_high;
   logic [SUM_WIDTH-1:0]     threshold;
   logic [SUM_WIDTH-1:0]     threshold_next;
+  logic                     setup_clk;
+  logic                     threshold_clk;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -111,19 +113,29 @@ module prach_peak
   // so only the upper bits of the two-stage product are kept.
   assign threshold_next = SUM_WIDTH'(((PRODUCT_WIDTH'(partial_high) << 8) + PRODUCT_WIDTH'(partial_low)) >> 16);
 
-  always_ff @(posedge gated_clk) begin
-    if (setup_q) begin
-      last_zone_q <= last_zone(cfg_ncs);
-      last_zone_lag_q <= last_zone_lag(cfg_ncs);
-      partial_low <= sum * cfg_factor[7:0];
-      partial_high <= sum * cfg_factor[15:8];
-    end
+  prach_clock_gate u_setup_gate (
+    .clk         (gated_clk),
+    .enable      (setup_q),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    last_zone_q <= last_zone(cfg_ncs);
+    last_zone_lag_q <= last_zone_lag(cfg_ncs);
+    partial_low <= sum * cfg_factor[7:0];
+    partial_high <= sum * cfg_factor[15:8];
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (multiply_q) begin
-      threshold <= threshold_next;
-    end
+  prach_clock_gate u_threshold_gate (
+    .clk         (gated_clk),
+    .enable      (multiply_q),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    threshold <= threshold_next;
   end
 
   // ===========================================================================
@@ -139,6 +151,7 @@ module prach_peak
   logic       hold;
   logic       return_valid [1:2];
   logic       return_high [1:2];
+  logic       address_clk;
 
   assign read = issuing & ~hold & ~rst & ~stall_q;
 
@@ -154,18 +167,30 @@ module prach_peak
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  prach_clock_gate u_address_gate (
+    .clk         (gated_clk),
+    .enable      (start | read),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (start) begin
       issued <= '0;
       address <= 7'd127;
-      high_half <= 1'b1;
     end
-    else if (read) begin
+    else begin
       issued <= issued + 9'd1;
       address <= address + 7'd1;
-      if (address == 7'd127) begin
-        high_half <= ~high_half;
-      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      high_half <= 1'b1;
+    end
+    else if (read && address == 7'd127) begin
+      high_half <= ~high_half;
     end
   end
 
@@ -194,13 +219,19 @@ module prach_peak
   logic [BIN_WIDTH-1:0] right;
   logic [1:0]           filled;
   logic                 center_valid;
+  logic                 window_clk;
 
-  always_ff @(posedge gated_clk) begin
-    if (return_valid[2]) begin
-      left <= center;
-      center <= right;
-      right <= return_high[2] ? data[2*BIN_WIDTH-1:BIN_WIDTH] : data[BIN_WIDTH-1:0];
-    end
+  prach_clock_gate u_window_gate (
+    .clk         (gated_clk),
+    .enable      (return_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    left <= center;
+    center <= right;
+    right <= return_high[2] ? data[2*BIN_WIDTH-1:BIN_WIDTH] : data[BIN_WIDTH-1:0];
   end
 
   always_ff @(posedge gated_clk) begin
@@ -237,28 +268,34 @@ module prach_peak
   logic [POSITION_WIDTH-1:0] zone_high;
   logic                      in_zone;
   logic                      zone_end;
+  logic                      position_clk;
 
   assign zone_low = {zone_lag, 8'b0};
   assign zone_high = {zone_lag + zone_width, 8'b0};
   assign in_zone = zones_left && position > zone_low && position <= zone_high;
   assign zone_end = in_zone && position + POSITION_WIDTH'(SUBCARRIERS) > zone_high;
 
-  always_ff @(posedge gated_clk) begin
+  prach_clock_gate u_position_gate (
+    .clk         (gated_clk),
+    .enable      (start | center_valid),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (start) begin
       bin <= '0;
       position <= POSITION_WIDTH'(SUBCARRIERS);
     end
-    else if (center_valid) begin
+    else begin
       bin <= bin + 8'd1;
       position <= position + POSITION_WIDTH'(SUBCARRIERS);
     end
   end
 
   // N_CS = 0 is one zone of lags [0, 139)
-  always_ff @(posedge gated_clk) begin
-    if (setup_q) begin
-      zone_width <= cfg_ncs == '0 ? 8'(SUBCARRIERS) : cfg_ncs;
-    end
+  always_ff @(posedge setup_clk) begin
+    zone_width <= cfg_ncs == '0 ? 8'(SUBCARRIERS) : cfg_ncs;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -305,6 +342,7 @@ module prach_peak
   logic [BIN_WIDTH-1:0] best_right;
   logic [7:0]           best_bin;
   logic                 detection;
+  logic                 best_clk;
 
   assign local_maximum = center >= left && center >= right;
   assign above = SUM_WIDTH'(center) > threshold;
@@ -323,14 +361,19 @@ module prach_peak
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (take) begin
-      best_above <= above;
-      best_power <= center;
-      best_left <= left;
-      best_right <= right;
-      best_bin <= bin;
-    end
+  prach_clock_gate u_best_gate (
+    .clk         (gated_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_above <= above;
+    best_power <= center;
+    best_left <= left;
+    best_right <= right;
+    best_bin <= bin;
   end
 
   // ===========================================================================
@@ -359,6 +402,8 @@ module prach_peak
   logic [7:0]           accept_bin;
   logic [6:0]           accept_zone;
   logic [7:0]           accept_lag;
+  logic                 queue;
+  logic                 waiting_clk;
 
   assign detected_power = take ? center : best_power;
   assign detected_left = take ? left : best_left;
@@ -373,12 +418,13 @@ module prach_peak
   assign accept_bin = waiting ? waiting_bin : detected_bin;
   assign accept_zone = waiting ? waiting_zone : zone;
   assign accept_lag = waiting ? waiting_lag : zone_lag;
+  assign queue = detection & (fit_busy | waiting);
 
   always_ff @(posedge gated_clk) begin
     if (rst || start) begin
       waiting <= 1'b0;
     end
-    else if (detection && (fit_busy || waiting)) begin
+    else if (queue) begin
       waiting <= 1'b1;
     end
     else if (accept) begin
@@ -386,20 +432,26 @@ module prach_peak
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (detection && (fit_busy || waiting)) begin
-      waiting_power <= detected_power;
-      waiting_left <= detected_left;
-      waiting_right <= detected_right;
-      waiting_bin <= detected_bin;
-      waiting_zone <= zone;
-      waiting_lag <= zone_lag;
-    end
+  prach_clock_gate u_waiting_gate (
+    .clk         (gated_clk),
+    .enable      (queue),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    waiting_power <= detected_power;
+    waiting_left <= detected_left;
+    waiting_right <= detected_right;
+    waiting_bin <= detected_bin;
+    waiting_zone <= zone;
+    waiting_lag <= zone_lag;
   end
 
   prach_peak_fit u_fit (
     .clk          (gated_clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .accept       (accept),
     .peak_power   (accept_power),
     .peak_left    (accept_left),

@@ -7,6 +7,7 @@ module prach_peak_fit
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic                 accept,
   input  logic [BIN_WIDTH-1:0] peak_power,
@@ -37,16 +38,22 @@ module prach_peak_fit
   logic [7:0]           bin;
   logic [6:0]           shift;
   logic [7:0]           lag;
+  logic                 candidate_clk;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      power <= peak_power;
-      left <= peak_left;
-      right <= peak_right;
-      bin <= peak_bin;
-      shift <= peak_shift;
-      lag <= peak_lag;
-    end
+  prach_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    power <= peak_power;
+    left <= peak_left;
+    right <= peak_right;
+    bin <= peak_bin;
+    shift <= peak_shift;
+    lag <= peak_lag;
   end
 
   // ===========================================================================
@@ -89,6 +96,7 @@ module prach_peak_fit
   logic [2:0]                 quotient;
   logic [DIVISOR_WIDTH-1:0]   trial;
   logic                       fits;
+  logic                       divide_clk;
 
   assign difference = left >= right ? left - right : right - left;
   assign curvature = {1'b0, power, 1'b0} - {2'b0, left} - {2'b0, right};
@@ -98,15 +106,27 @@ module prach_peak_fit
   always_ff @(posedge clk) begin
     if (step == 3'd1) begin
       remainder <= {difference, 3'b000};
-      divisor <= {curvature, 3'b000};
       negative <= left > right;
       flat <= curvature == '0;
+    end
+    else if (step != '0 && fits) begin
+      remainder <= trial[REMAINDER_WIDTH-1:0];
+    end
+  end
+
+  prach_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
+    if (step == 3'd1) begin
+      divisor <= {curvature, 3'b000};
       quotient <= '0;
     end
-    else if (step != '0) begin
-      if (fits) begin
-        remainder <= trial[REMAINDER_WIDTH-1:0];
-      end
+    else begin
       divisor <= divisor >> 1;
       quotient <= {quotient[1:0], fits};
     end
@@ -122,6 +142,7 @@ module prach_peak_fit
   logic signed [20:0] scaled;
   logic signed [12:0] advance;
   logic [3:0]         offset;
+  logic               result_clk;
 
   // The last quotient bit is taken straight from the final step
   assign offset = flat ? 4'd0 : {quotient, fits};
@@ -151,18 +172,23 @@ module prach_peak_fit
     end
   end
 
+  prach_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (position_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // The next candidate is accepted at the end of this stage, so the lag,
   // power and shift are taken here. Subtracting 4096 lag before the shift
   // gives floor(139 position / 256) - 16 lag.
-  always_ff @(posedge clk) begin
-    if (position_valid) begin
-      scaled <= 21'(position) * 21'sd139 - $signed({1'b0, lag, 12'b0});
-      result_data[31:0] <= power;
-      result_data[50:44] <= shift;
-      result_data[58:51] <= root;
-      result_data[62:59] <= tag;
-      result_data[63] <= 1'b0;
-    end
+  always_ff @(posedge result_clk) begin
+    scaled <= 21'(position) * 21'sd139 - $signed({1'b0, lag, 12'b0});
+    result_data[31:0] <= power;
+    result_data[50:44] <= shift;
+    result_data[58:51] <= root;
+    result_data[62:59] <= tag;
+    result_data[63] <= 1'b0;
   end
 
   assign advance = 13'(scaled >>> 8);
