@@ -106,12 +106,12 @@ module prach_combiner
     end
   end
 
-  logic                      sum_valid [1:2];
-  logic [6:0]                sum_index [1:2];
-  root_desc_t                sum_desc [1:2];
-  logic [LANE_SUM_WIDTH-1:0] sum_low [1:2];
-  logic [LANE_SUM_WIDTH-1:0] sum_high [1:2];
-  logic [1:2]                sum_clk;
+  logic                           sum_valid [1:2];
+  logic [1:2][6:0]                sum_index;
+  root_desc_t [1:2]               sum_desc;
+  logic [1:2][LANE_SUM_WIDTH-1:0] sum_low;
+  logic [1:2][LANE_SUM_WIDTH-1:0] sum_high;
+  logic [1:2]                     sum_clk;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin

@@ -120,9 +120,9 @@ module prach_lane_sequencer
   // Butterfly tags
   // ===========================================================================
 
-  logic [TAGS:1] tag_valid_q;
-  logic [TAGS:1] tag_last_stage_q;
-  logic [6:0]    tag_index_q [1:TAGS];
+  logic [TAGS:1]      tag_valid_q;
+  logic [TAGS:1]      tag_last_stage_q;
+  logic [TAGS:1][6:0] tag_index_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
