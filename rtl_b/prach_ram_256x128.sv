@@ -16,6 +16,7 @@ module prach_ram_256x128 (
   logic         macro_clk;
   logic [127:0] macro_data;
   logic [1:0]   read_pending;
+  logic [1:0]   data_clk;
 
   // Either half enables the whole macro
   assign macro_enable = |enable;
@@ -48,16 +49,26 @@ module prach_ram_256x128 (
     read_pending <= enable & {2{~write}};
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending[0]) begin
-      read_data[63:0] <= macro_data[63:0];
-    end
+  prach_clock_gate u_data_gate_0 (
+    .clk         (clk),
+    .enable      (read_pending[0]),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk[0])
+  );
+
+  prach_clock_gate u_data_gate_1 (
+    .clk         (clk),
+    .enable      (read_pending[1]),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk[1])
+  );
+
+  always_ff @(posedge data_clk[0]) begin
+    read_data[63:0] <= macro_data[63:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending[1]) begin
-      read_data[127:64] <= macro_data[127:64];
-    end
+  always_ff @(posedge data_clk[1]) begin
+    read_data[127:64] <= macro_data[127:64];
   end
 
 endmodule
