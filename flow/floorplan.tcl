@@ -68,11 +68,16 @@ puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, after repair and 
 puts [format "floorplan: %d rows of %d sites, core %.3f x %.3f um, expected utilization %.1f%%" \
     $rows $sites $core_width $core_height [expr {100.0 * $expected_utilization}]]
 
-if {abs($expected_utilization - $target_utilization) > $utilization_band} {
-    error [format "floorplan: expected utilization %.2f%% lies outside %.2f%% to %.2f%% of the fixed outline" \
-        [expr {100.0 * $expected_utilization}] \
-        [expr {100.0 * ($target_utilization - $utilization_band)}] \
-        [expr {100.0 * ($target_utilization + $utilization_band)}]]
+# The band sized the outline at RTL freeze. Since then a netlist that needs
+# less area leaves room in the fixed outline, and only one that needs more
+# than the band stops the stage.
+if {$expected_utilization > $target_utilization + $utilization_band} {
+    error [format "floorplan: expected utilization %.2f%% lies above %.2f%% of the fixed outline" \
+        [expr {100.0 * $expected_utilization}] [expr {100.0 * ($target_utilization + $utilization_band)}]]
+}
+if {$expected_utilization < $target_utilization - $utilization_band} {
+    puts [format "floorplan: expected utilization below the band, %.0f um2 free for later changes" \
+        [expr {($target_utilization - $utilization_band - $expected_utilization) * $core_width * $core_height}]]
 }
 
 initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area

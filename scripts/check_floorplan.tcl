@@ -73,13 +73,20 @@ set placed    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set projected [expr {100.0 * ($cell_area * $tree_growth + $macro_area) / $core_area}]
 expect [expr {abs(100.0 * $target_utilization - $specified_utilization) < 1e-6}] \
     "flow sizes the core for $specified_utilization% utilization"
+# The band of one point sized the outline at RTL freeze. The outline has
+# been fixed since, so a release that needs less area falls below the band,
+# and the core that it frees is reported as room for later changes. Above
+# the band the core would lack room for the tree and the routes.
+set figure [expr {$routed ? $placed : $projected}]
+set freed  [expr {max(0.0, ($specified_utilization - 1.0 - $figure) / 100.0 * $core_area)}]
 if {$routed} {
-    expect [expr {abs($placed - $specified_utilization) <= 1.0}] \
-        [format "utilization %.1f%% routed, within 1 of %.0f%%" $placed $specified_utilization]
+    expect [expr {$figure <= $specified_utilization + 1.0}] \
+        [format "utilization %.1f%% routed, at most 1 over %.0f%%, %.0f um2 freed below the band" \
+            $placed $specified_utilization $freed]
 } else {
-    expect [expr {abs($projected - $specified_utilization) <= 1.0}] \
-        [format "utilization %.1f%% placed, %.1f%% with the tree and hold growth, within 1 of %.0f%%" \
-            $placed $projected $specified_utilization]
+    expect [expr {$figure <= $specified_utilization + 1.0}] \
+        [format "utilization %.1f%% placed, %.1f%% with the tree and hold growth, at most 1 over %.0f%%, %.0f um2 freed below the band" \
+            $placed $projected $specified_utilization $freed]
 }
 
 # ------------------------------------------------------------------------------
