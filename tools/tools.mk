@@ -93,7 +93,7 @@ unit-synth:
 .PHONY: floorplan place check-floorplan
 
 LAYOUT_ENV := LEVEL=$(LEVEL) RESULTS_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(NETLIST)) \
-              PLACE_HOOK=$(abspath tools/hooks/place.tcl)
+              PLACE_HOOK=$(abspath tools/hooks/place.tcl) CTS_HOOK=$(abspath tools/hooks/cts.tcl)
 
 # (stage, stage before, flow script, further inputs)
 define layout_stage
@@ -134,7 +134,7 @@ FINAL_DIR   := $(BUILD_DIR)/final
 VIEWS_DIR   := $(BUILD_DIR)/views
 FINAL       := $(FINAL_DIR)/$(TOP)
 
-$(eval $(call layout_stage,4_cts,3_place,cts,flow/scan.tcl flow/spares.tcl $(FUNC_CONSTRAINTS)))
+$(eval $(call layout_stage,4_cts,3_place,cts,flow/scan.tcl flow/spares.tcl tools/hooks/cts.tcl $(FUNC_CONSTRAINTS)))
 $(eval $(call layout_stage,5_route,4_cts,route,flow/spares.tcl $(FUNC_CONSTRAINTS)))
 
 KEY_final := $(call stage_key,final,$(KEY_5_route) $(LAYPNR_VERSION),flow/eco.tcl flow/settings.tcl $(LEVEL_SETTINGS) flow/spares.tcl $(FUNC_CONSTRAINTS))
