@@ -170,11 +170,16 @@ foreach {name iterm} $tap_clocks {
         [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# Settings of the layout program itself, from the tools folder
+set cts_tool_options {}
+if {[info exists ::env(CTS_HOOK)]} { source $::env(CTS_HOOK) }
+
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -max_slew $tree_max_slew \
-    -max_skew $tree_max_skew
+    -max_skew $tree_max_skew \
+    {*}$cts_tool_options
 
 foreach {name iterm} $tap_clocks { delete_clock [get_clocks $name] }
 keep_spare_cells

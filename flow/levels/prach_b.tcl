@@ -58,9 +58,10 @@ set spare_rows    6
 # ------------------------------------------------------------------------------
 
 # Buffers between each clock pin and the root of its tree, first to last,
-# which delay every arrival of that clock alike. One BUFx4 on clk moves it
-# 17.6 ps at SS and 12.3 ps at FF (run 039).
-set clock_entry_buffers {clk {BUFx4_ASAP7_75t_L} hclk {}}
+# which delay every arrival of that clock alike. With the shared gates the
+# tree alone came 19 ps early at SS and 11 ps at FF on clk, and 1 ps and
+# 7 ps on hclk (run 040).
+set clock_entry_buffers {clk {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} hclk {BUFx8_ASAP7_75t_L}}
 
 # Mean register arrival on the clock-tree stage's estimated wires less the
 # same on the routed and extracted layout, in ps (run 039)
