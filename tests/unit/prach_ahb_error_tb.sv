@@ -781,6 +781,28 @@ module prach_ahb_error_tb;
     close_case();
   endtask
 
+  // Each writable register at one word-address bit above the map. A decode
+  // that drops the bit would write the register, so every write is read back
+  // from the register, which must keep its value. Its data differs from the
+  // register in every writable bit, and STATUS gets ones, since its bits are
+  // cleared by writing 1.
+  task automatic fold_case(input logic [11:0] lone_bit);
+    logic [11:0] writable[8];
+    item_t       items[$];
+    logic [31:0] word;
+
+    open_case($sformatf("write_fold_bit_0x%03h", lone_bit), 1'b1);
+    writable = '{ADDR_CTRL, ADDR_STATUS, ADDR_REPS, ADDR_ROOTS, ADDR_ZONE, ADDR_SCALE, ADDR_THRESH, ADDR_TAG};
+    foreach (writable[index]) begin
+      void'(model_read(writable[index], word));
+      items.push_back(write_item(lone_bit | writable[index], (writable[index] == ADDR_STATUS) ? 32'hFFFF_FFFF : ~word));
+      items.push_back(read_item(writable[index]));
+    end
+    run_bus(items);
+    check_responses(items);
+    close_case();
+  endtask
+
   task automatic check_swaps(input int expected);
     if (swaps_made != expected) fail($sformatf("the master replaced %0d pending items in ERROR cycles, expected %0d", swaps_made, expected));
   endtask
@@ -988,6 +1010,9 @@ module prach_ahb_error_tb;
       list_case($sformatf("read_lone_bit_0x%03h", lone_bits[index]), 1'b1, '{read_item(lone_bits[index]), read_item(ADDR_REPS)});
       list_case($sformatf("write_lone_bit_0x%03h", lone_bits[index]), 1'b1, '{write_item(lone_bits[index]), read_item(ADDR_REPS)});
     end
+
+    // The same bits over the writable registers
+    foreach (lone_bits[index]) fold_case(lone_bits[index]);
 
     // Back to back
     list_case("register_then_unmapped", 1'b1, '{write_item(ADDR_REPS, 32'h7), read_item(12'h034), read_item(ADDR_REPS)});
