@@ -116,3 +116,37 @@ unit-wrapper-b:
 	if ! grep -Eq "^END $(UNIT_B_BENCH): one-half write in cycle [0-9]+, 0 errors in [0-9]+ reads$$" $$log; then \
 	    echo "UNIT WRAPPER B FAIL: the one-half write run did not reach the end of the bench with its checks clean"; exit 1; fi; \
 	echo "UNIT WRAPPER B PASS: the plain run passes, and a write with one half enabled fails the wrapper's assertion"
+
+# ------------------------------------------------------------------------------
+# Unit benches on deliberate faults
+# ------------------------------------------------------------------------------
+
+# Each fault is a patch to a copy of rtl/, and the bench, run on the copy at
+# the 1105.92 MHz period, must fail in the named cases and pass every other.
+FAULT_DIR    := $(SIM_DIR)/faults
+FAULT_PERIOD := 0.9042
+
+# $(call fault_bench,NAME,PATCH,BENCH,CASES)
+define fault_bench
+rm -rf $(FAULT_DIR)/$(1)
+mkdir -p $(FAULT_DIR)/$(1)
+cp -r rtl $(FAULT_DIR)/$(1)
+patch --batch --forward --quiet -p1 -d $(FAULT_DIR)/$(1) < $(2)
+sed 's#^rtl/#$(FAULT_DIR)/$(1)/rtl/#' tests/unit/$(3).f > $(FAULT_DIR)/$(1)/$(3).f
+$(POPPY) sim -f $(FAULT_DIR)/$(1)/$(3).f --top $(3) --threads $(SIM_THREADS) --seed 1 +period_ns=$(FAULT_PERIOD) \
+    > $(FAULT_DIR)/$(1)/$(3).log 2>&1; \
+status=$$?; log=$(FAULT_DIR)/$(1)/$(3).log; \
+grep -E "^CASE .* FAIL$$|^SUMMARY " $$log; \
+failed=$$(awk '/^CASE / && $$NF != "PASS" { print $$2 }' $$log | sort | xargs); \
+cases=$$(grep -c "^CASE " $$log); summary=$$(awk '/^SUMMARY / { print $$2 }' $$log); \
+if [ $$status -ne 1 ]; then echo "FAULT $(1) FAIL: the bench ended with exit $$status on the faulty copy"; exit 1; fi; \
+if [ "$$failed" != "$(sort $(4))" ]; then echo "FAULT $(1) FAIL: failed cases '$$failed', expected '$(sort $(4))'"; exit 1; fi; \
+if [ "$$summary" != "$$cases" ]; then echo "FAULT $(1) FAIL: $$cases cases printed, summary '$$summary'"; exit 1; fi; \
+echo "FAULT $(1) PASS: $(3) fails on the faulty copy in $(sort $(4)) alone, of $$cases cases"
+endef
+
+.PHONY: error-decode-fault
+
+# A write decode that drops word-address bit 6
+error-decode-fault:
+	$(call fault_bench,error_decode,tests/faults/error_decode.patch,prach_ahb_error_tb,write_fold_bit_0x100)
