@@ -60,7 +60,8 @@ SIM_THREADS ?= 4
 # summary counts as many cases as it printed.
 CASE_DIR     := $(SIM_DIR)/cases
 CASE_PERIODS := 0.9042 0.7398
-CASE_BENCHES := prach_start_capture_tb prach_clock_relation_tb prach_reset_done_tb prach_ahb_error_tb
+CASE_BENCHES := prach_start_capture_tb prach_clock_relation_tb prach_reset_done_tb prach_ahb_error_tb \
+                prach_result_stall_tb
 
 .PHONY: capture-cases
 
@@ -145,8 +146,16 @@ if [ "$$summary" != "$$cases" ]; then echo "FAULT $(1) FAIL: $$cases cases print
 echo "FAULT $(1) PASS: $(3) fails on the faulty copy in $(sort $(4)) alone, of $$cases cases"
 endef
 
-.PHONY: error-decode-fault
+.PHONY: error-decode-fault result-stall-fault
 
 # A write decode that drops word-address bit 6
 error-decode-fault:
 	$(call fault_bench,error_decode,tests/faults/error_decode.patch,prach_ahb_error_tb,write_fold_bit_0x100)
+
+# Result FIFO slot 1 clocked below the control unit's stall gate
+RESULT_STALL_CASES := ready_release_two_queued ready_release_three_queued ready_release_three_queued_long_hold \
+                      ready_pulses_three_queued ready_pulses_back_to_back pause_with_three_queued pause_while_pushing \
+                      pause_behind_ready_low
+
+result-stall-fault:
+	$(call fault_bench,result_stall,tests/faults/result_slot_stall.patch,prach_result_stall_tb,$(RESULT_STALL_CASES))
