@@ -170,3 +170,57 @@ spare-checks-selftest: $(SPARE_DEF) $(SPARE_NETLIST)
 	        > $$folder/floorplan.log 2>&1; echo $$? > $$folder/floorplan.status; \
 	done
 	$(PYTHON) tests/spares/spare_copies.py --out $(SPARES_DIR) judge
+
+# ------------------------------------------------------------------------------
+# Lane netlist out of reset
+# ------------------------------------------------------------------------------
+
+# The lane is synthesized alone and run from X with the sequencer's stage
+# registers deposited in a running state in reset. No valid and no enable of
+# the working store may follow the release before the lane is started.
+# LANE_RESET_RTL may name another RTL folder.
+LANE_RESET_DIR       := $(CHECKS_DIR)/lane_reset
+LANE_RESET_RTL       ?= rtl
+LANE_RESET_PATCH     ?= tests/faults/lane_gate_reset.patch
+LANE_RESET_REGISTERS := transform_q reading_q stage_q count_q read_enable_q
+LANE_RESET_CASES     := power_up_last_stage reset_stage_0 reset_stage_0_stalled reset_last_stage_stalled
+
+# $(call lane_reset_run,FOLDER,RTL FOLDER) leaves the bench's exit status in
+# FOLDER/run.status
+define lane_reset_run
+$(MAKE) --no-print-directory unit-synth UNIT=prach_lane UNIT_DIR=$(1)/synth \
+    UNIT_FILES="$(patsubst rtl/%,$(2)/%,$(RTL_FILES))" > $(1)/synth.out 2>&1 || { tail -20 $(1)/synth.out; exit 1; }
+$(PYTHON) scripts/cell_models.py --kit $(KIT_CELLS) --out $(1)/cells.v $(1)/synth/prach_lane.v
+$(PYTHON) tests/lane_reset/power_up_state.py --netlist $(1)/synth/prach_lane.v --prefix u_sequencer \
+    --out $(1)/power_up_state.svh $(LANE_RESET_REGISTERS)
+$(POPPY) sim $(SIM_OPTIONS) -nospecify model/macros/fakeregfile_128x64.sv $(1)/cells.v $(1)/synth/prach_lane.v \
+    -I $(1) tests/lane_reset/prach_lane_reset_tb.sv --top prach_lane_reset_tb > $(1)/run.log 2>&1; \
+    echo $$? > $(1)/run.status; grep -E "LANE RESET|ERROR" $(1)/run.log
+endef
+
+.PHONY: lane-reset-gates lane-reset-gates-fault
+
+lane-reset-gates:
+	rm -rf $(LANE_RESET_DIR)/netlist
+	mkdir -p $(LANE_RESET_DIR)/netlist
+	$(call lane_reset_run,$(LANE_RESET_DIR)/netlist,$(LANE_RESET_RTL))
+	status=$$(cat $(LANE_RESET_DIR)/netlist/run.status); \
+	if [ $$status -ne 0 ] || ! grep -q "^LANE RESET PASS: no valid" $(LANE_RESET_DIR)/netlist/run.log; then \
+	    echo "LANE RESET GATES FAIL: the bench ended with exit $$status on the lane netlist of $(LANE_RESET_RTL)"; exit 1; fi; \
+	echo "LANE RESET GATES PASS: the lane netlist of $(LANE_RESET_RTL) stays quiet after each reset until started"
+
+# The copy whose sequencer gate lacks rst must fail in each of the four
+# resets, with every deposit made
+lane-reset-gates-fault:
+	rm -rf $(LANE_RESET_DIR)/fault
+	mkdir -p $(LANE_RESET_DIR)/fault
+	cp -r $(LANE_RESET_RTL) $(LANE_RESET_DIR)/fault/rtl
+	patch --batch --forward --quiet -p1 -d $(LANE_RESET_DIR)/fault < $(LANE_RESET_PATCH)
+	$(call lane_reset_run,$(LANE_RESET_DIR)/fault,$(LANE_RESET_DIR)/fault/rtl)
+	status=$$(cat $(LANE_RESET_DIR)/fault/run.status); log=$(LANE_RESET_DIR)/fault/run.log; \
+	if [ $$status -ne 1 ]; then echo "LANE RESET FAULT FAIL: the bench ended with exit $$status on the faulty copy"; exit 1; fi; \
+	if grep -q "not deposited" $$log; then echo "LANE RESET FAULT FAIL: a deposit did not take"; exit 1; fi; \
+	for case in $(LANE_RESET_CASES); do \
+	    grep -q "^LANE RESET FAIL: $$case: " $$log || { echo "LANE RESET FAULT FAIL: $$case passed on the faulty copy"; exit 1; }; \
+	done; \
+	echo "LANE RESET FAULT PASS: the copy whose sequencer gate lacks rst fails in each of $(LANE_RESET_CASES)"
