@@ -98,7 +98,8 @@ bump-sites: $(LAYOUT_DIR)/2_2_pdn.def
 	$(PYTHON) scripts/bump_sites.py --def $< --settings $(LEVEL_SETTINGS) > $(CHECKS_DIR)/$(LEVEL)_power.toml
 	diff signoff/$(LEVEL)_power.toml $(CHECKS_DIR)/$(LEVEL)_power.toml && echo "bump-sites: signoff/$(LEVEL)_power.toml is up to date"
 
-test: check-tables function units unit-wrapper-b capture-cases trace-compare-b trace-compare-b-selftest \
+test: check-tables function units unit-wrapper-b capture-cases error-decode-fault result-stall-fault \
+      lane-reset-gates lane-reset-gates-fault trace-compare-b trace-compare-b-selftest \
       place check-floorplan check-floorplan-selftest equiv early layout-b
 
 # ------------------------------------------------------------------------------
