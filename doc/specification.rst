@@ -160,7 +160,13 @@ read port and one write port with a bit mask (1 writes the bit).
 The wrappers register their read data. A read issued in cycle ``c`` is
 returned in cycle ``c + 2`` and held until the next read's data arrives. Each
 macro clock passes through a separate clock gate, enabled only on an access,
-and an idle macro sees no edge. The project writes its own simulation models
+and an idle macro sees no edge. From release 1.8 the read data register of
+each port or half sits behind a clock gate of its own, opened by that read.
+Like every clock gate it takes ``scan_en`` on its test enable, so while
+``scan_en`` is high the register loads at every edge, and the read data is
+undefined from the first edge with ``scan_en`` high until the next read of
+that port or half returns. In mode ``func`` ``scan_en`` is 0 and the data is
+held as stated. The project writes its own simulation models
 of both macros with the pin names of the PDK's LEF, because the PDK's
 register-file model does not match its LEF. In these models a write
 replaces the masked bits, and the read data changes only on a read.
