@@ -607,13 +607,14 @@ edge comes two edges after one at which ``res_tready`` was sampled high, where
 a queued result can move to the output register. The FIFO therefore never
 receives a push while full, which an assertion checks.
 
-While ``rst`` is asserted the clock gates are forced on, the SRAM enables are
-forced off and the stall registers reset to run. The synchronous resets
+While ``rst`` is asserted the unit gates are forced on, the SRAM enables are
+forced off and the stall registers reset to run. The shared gates below them
+hold no register with a reset (section 14.2). The synchronous resets
 therefore act even when ``res_tready`` is low.
 
 Below a unit's gate, the data registers of each pipeline stage load only
-when that stage holds valid data, and synthesis gives each such enable a
-clock gate of its own. In a lane these are the product stages during the
+when that stage holds valid data, through a clock gate that the registers
+of that stage valid share (section 14). In a lane these are the product stages during the
 load, the butterflies and twiddles while a stage issues reads, and the
 squaring stage in stage 7. Valid flags, counters and registers with a reset
 load in every running cycle as before. The lane's input registers take the
@@ -670,7 +671,9 @@ from one point near the center. The SRAM clock pins join the register tree
 after it is built, to avoid clocking the macros early. Each clock gate is an
 ``ICGx1_ASAP7_75t_L`` behind ``prach_clock_gate`` in the RTL, with
 ``scan_en`` on its test enable, and the layout sizes it to its load (the
-unit gates are ``ICGx5`` to ``ICGx8DC`` cells in run 014).
+unit gates are ``ICGx5`` to ``ICGx8DC`` cells in run 014). From release 1.8
+the layout also copies a shared gate beside each group of its registers,
+and buffers at each clock pin set the arrivals (section 14.5).
 
 A designed trunk, from the pin to the center column and on to one tap in
 each half, is kept in the flow behind a setting that is off. The ingest and
@@ -722,9 +725,10 @@ the ports is given in the interface specification, section 9.
 6.3 Minimum reset length
 ------------------------
 
-A reset must stay low until all the stages listed below have acted. The clock
+A reset must stay low until all the stages listed below have acted. The unit
 gates are forced on by ``rst`` through their latches, and the gated registers
-reset at the second ``clk`` edge. The in-reset flags cross through two-flop
+reset at the second ``clk`` edge. No register behind a shared gate has a
+reset. The in-reset flags cross through two-flop
 synchronizers, and one more edge is counted for an input that changes between
 edges.
 
@@ -1733,3 +1737,144 @@ If the logic could not be mapped onto spares within the timing of both
 grades, the change would fall back to release 1.2's cell-adding stage
 (``flow/eco_change.tcl``), under a frozen table without the base layers. The
 mapping met both grades, so release 1.7 is a metal-only change.
+
+14 Clock-gate sharing of release 1.8
+====================================
+
+Release 1.8 is a new build of both layouts at both grades, in their fixed
+outlines and with release 1.6's pins. Release 1.7's ERROR response is part
+of ``rtl/``, so the function, VERSION (0x0001_0302) and every cycle figure
+are release 1.7's. The build shares clock gates to save power and area, and
+it places cells on legal rows before timing repair (section 14.5).
+
+14.1 Shared gates
+-----------------
+
+Release 1.3 let synthesis gate the data registers of each pipeline stage on
+that stage's valid. Synthesis split each enable into gates of about seven
+registers, one set in each module, which gave 929 gates on the 4:1 block,
+each clocked in every running cycle. In release 1.8 the registers of one
+unit that load on the same stage valid sit behind one ``prach_clock_gate``,
+placed in the module that forms the valid, and its gated clock reaches the
+other modules through a port. The registers behind it carry no enable of
+their own, so synthesis adds no gate below it. The gates of each unit are
+listed below, with the registers of the 4:1 netlist (lane 1 where it
+differs).
+
+============================================  ==============================================  =========
+Gate                                          Enable                                          Registers
+============================================  ==============================================  =========
+Lane ``u_product.u_input_gate``               ``acc_valid`` from the ingest                   132 / 124
+Lane ``u_product.u_partial_gate``             ``input_valid``                                 225
+Lane ``u_product.u_sum_gate``                 ``partial_valid_q``                             76
+Lane ``u_product.u_result_gate``              ``sum_valid_q``                                 34
+Lane ``u_sequencer`` stage gates 0 to 2       ``tag_valid_q[2]`` to ``tag_valid_q[4]``        101, 228, 72
+Lane ``gen_upper_gate`` 0 to 2                the upper butterfly's valid of each stage       93, 220, 64
+Lane ``u_sequencer.u_square_gate``            ``tag_valid_q[5] & tag_last_stage_q[5]``        116
+Lane ``u_sequencer.u_power_gate``             ``final_valid``                                 67 / 60
+Lane ``u_write.u_write_gate``                 ``product_valid | write_valid``                 137
+Lane stores ``u_data_gate``                   ``read_pending``                                64 each
+``u_ingest.u_beat_gate``                      ``tready_q``                                    130
+``u_ingest.u_sample_gate``                    ``b_valid``                                     137
+``u_ingest.u_write_data_gate``                ``d_valid``                                     256
+``u_ingest.u_output_gate``                    ``load_data | acc_loaded``                      192
+Ingest memories ``u_data_gate_0``, ``_1``     ``read_pending`` of each half                   48 each
+``u_refgen.u_recurrence_gate``                ``setup_q | generate_q``                        24
+``u_refgen.u_output_gate``                    ``generate_q``                                  34
+``u_combiner.u_input_gate``                   ``in_valid`` from lane 0                        139
+``u_combiner`` sum, update, pair, total       the valid of each stage                         81, 81, 82, 43, 40
+``u_combiner.u_result_gate``                  ``pair_valid & pair_last``                      48
+``u_combiner.u_pdp.u_data_gate``              ``read_pending``                                64
+``u_peak`` setup, threshold, address          ``setup_q``, ``multiply_q``, ``start | read``   111, 40, 16
+``u_peak`` window, position                   ``return_valid[2]``, ``start | center_valid``   96, 24
+``u_peak.u_best_gate``                        ``take``                                        105
+``u_peak.u_waiting_gate``                     ``detection & (fit_busy | waiting)``            119
+``u_peak.u_fit`` candidate, divide, result    ``accept``, ``busy``, ``position_valid``        119, 40, 65
+============================================  ==============================================  =========
+
+The synthesized 4:1 netlist holds 142 gates in place of 929 (58 from
+synthesis and 84 written in the RTL), and B's 146 in place of 927. B's
+ingest memory wrapper takes the same two read-data gates as the 4:1
+wrapper.
+
+14.2 Stall, reset and scan
+--------------------------
+
+Every shared gate sits below its unit's gate (``run = ~stall_q | rst``) and
+no gate serves two units, so the stall of section 5 still holds every
+pipeline register and SRAM access within three cycles. The part of control
+that runs through a stall keeps its gates on the free ``clk`` as released:
+the result FIFO's slots and flags, the output register, the performance
+counters and the event senders. A FIFO slot below the stall would offer a
+taken beat again when ``res_tready`` rises with results queued.
+
+No group behind a shared gate holds a register with a synchronous reset.
+Valid flags, counters, state and every register with a reset stay on the
+unit's gated clock, which ``rst`` opens. The shared gates therefore need not
+open in reset, and their enables are known once the valids reset. A group
+that holds such a register would need a gate with the enable ``enable |
+rst``, because opening the unit gate alone does not open the gates below
+it.
+
+Every gate takes ``scan_en`` on its test enable, so each opens in shift and
+the scan chains see every register as before.
+
+14.3 Enables
+------------
+
+The gate's latch is transparent while the clock is low and holds its value
+from the rising edge, so an enable is due at the gate's clock pin a setup
+time (88.5 ps for ``ICGx1`` at SS) before the edge, whatever register it
+comes from. Every enable is timed to its gate's clock pin at both grades,
+the gates of the FIFO slots and of the lanes' input registers included. The
+enables of the peak search's best candidate, waiting detection and fit
+candidate come from 32-bit comparisons and are the latest. The reference
+sample still ends at a data pin of each lane's input register.
+
+14.4 Groups left to synthesis
+-----------------------------
+
+A group stays under synthesis gating, below its unit's gate, where its
+enable is not a stage valid or where it holds fewer than 16 registers. Its
+enable then keeps its own gate as in release 1.7. These are the lane
+sequencer's pass and stage control (14 registers with a synchronous reset)
+and tags, the small address and count registers of the ingest, the
+reference generator and the peak search, the fit's remainder (35 registers,
+loaded on the sign of the trial subtraction), and control's sequencer
+counts. The gating table of run 039 gives each group's duty on the workload
+and over a 0.5 ms slot in service.
+
+14.5 Placement and clock tree
+-----------------------------
+
+Each SRAM and its halo are closed to global placement, and the cells that the
+placer's last spread leaves over a halo's edge are legalized before timing
+repair. Repair therefore times the cells where they stay, and the placement
+report equals the figure that repair ended on (review finding K1).
+
+A shared gate drives up to 256 registers, which span the width of the die in
+the ingest. Trees below such gates would make the registers later than the
+published arrivals, so the layout copies a gate beside each group of its
+registers where the copies can be proved equivalent. Each copy takes the
+gate's enable and ``scan_en``. The tree builder takes no latency target.
+Buffers between each clock pin and the root of its tree, set per level, move
+every arrival of that clock alike, and the clock-tree stage compares each
+clock's mean register arrival at SS and FF with the published table and
+stops when one lies more than 10 ps from it. The stage's wires are estimated,
+so the level's measured offset of estimated against extracted arrivals is
+taken off first. The entry buffers are listed below.
+
+==========  ==========================  ============
+Level       ``clk``                     ``hclk``
+==========  ==========================  ============
+4:1 block   ``BUFx8``, ``BUFx12f``      ``BUFx8``
+B           ``BUFx12f``, ``BUFx12f``    ``BUFx8``
+==========  ==========================  ============
+
+14.6 Utilization
+----------------
+
+The outlines stay fixed, so the cell area that the change saves lowers the
+utilization. The floorplan stage and the floorplan check stop only above the
+band of one point that sized the outline at RTL freeze, and report the core
+that a smaller netlist frees below it as room for later changes.
