@@ -4,10 +4,11 @@
 
 module prach_ram_256x128_tb;
 
-  localparam int CYCLES       = 20000;
-  localparam int FILL_FIRST   = 4;
-  localparam int FILL_LAST    = FILL_FIRST + 255;
-  localparam int ERRORS_SHOWN = 20;
+  localparam int CYCLES           = 20000;
+  localparam int FILL_FIRST       = 4;
+  localparam int FILL_LAST        = FILL_FIRST + 255;
+  localparam int ERRORS_SHOWN     = 20;
+  localparam int MIN_JUDGED_READS = 4000;
 
   // Operations of one access cycle
   typedef enum int {IDLE, WRITE_BOTH, READ_BOTH, READ_LOW, READ_HIGH, WRITE_ONE_HALF} operation_t;
@@ -151,24 +152,44 @@ module prach_ram_256x128_tb;
   // ===========================================================================
 
   // Each half of read_data is loaded two clk edges after the edge that takes
-  // a read of that half, and holds in every other cycle, as in the 4:1 block
+  // a read of that half, and holds in every other cycle, as in the 4:1 block.
+  // A half is not judged from the first edge with scan_en high, which loads
+  // it through its clock gate, until a read of that half returns at an edge
+  // with scan_en low.
   logic [127:0] reference [256];
   logic [127:0] stage;
   logic [1:0]   stage_valid = 2'b00;
   logic [127:0] expected = 'x;
+  logic [1:0]   judged = 2'b11;
+  logic [1:0]   judged_next;
+  bit           mismatch;
   int           reads = 0;
+  int           judged_reads = 0;
+  int           unjudged_reads = 0;
+  int           unjudged_cycles = 0;
   int           half_reads = 0;
   int           visible_holds = 0;
   int           visible_loads = 0;
   int           writes = 0;
 
   always @(posedge clk) begin
-    if (read_data !== expected) begin
-      errors <= errors + 1;
-      if (errors < ERRORS_SHOWN) begin
-        $error("read data %h, expected %h in cycle %0d", read_data, expected, cycle);
+    mismatch = 1'b0;
+    for (int h = 0; h < 2; h++) begin
+      if (judged[h] && read_data[64*h +: 64] !== expected[64*h +: 64]) begin
+        mismatch = 1'b1;
       end
     end
+    if (mismatch) begin
+      errors <= errors + 1;
+      if (errors < ERRORS_SHOWN) begin
+        $error("read data %h, expected %h in cycle %0d, halves judged %b", read_data, expected, cycle, judged);
+      end
+    end
+    unjudged_cycles <= unjudged_cycles + int'(judged != 2'b11);
+
+    // Halves judged after this edge
+    judged_next = scan_en ? 2'b00 : (judged | stage_valid);
+    judged <= judged_next;
 
     for (int h = 0; h < 2; h++) begin
       if (enable[h] && write) begin
@@ -183,17 +204,19 @@ module prach_ram_256x128_tb;
     end
     stage_valid <= enable & {2{~write}};
 
-    // Loads and holds that a wrong latency or a shared load would show
+    // Judged loads and holds that a wrong latency or a shared load would show
     for (int h = 0; h < 2; h++) begin
-      if (stage_valid[h] && stage[64*h +: 64] !== expected[64*h +: 64]) begin
+      if (stage_valid[h] && judged_next[h] && stage[64*h +: 64] !== expected[64*h +: 64]) begin
         visible_loads <= visible_loads + 1;
       end
-      if (stage_valid == 2'(1 << h) && stage[64*(1-h) +: 64] !== expected[64*(1-h) +: 64]) begin
+      if (stage_valid == 2'(1 << h) && judged_next[1-h] && stage[64*(1-h) +: 64] !== expected[64*(1-h) +: 64]) begin
         visible_holds <= visible_holds + 1;
       end
     end
-    half_reads <= half_reads + int'(stage_valid == 2'b01 || stage_valid == 2'b10);
+    half_reads <= half_reads + int'(!scan_en && (stage_valid == 2'b01 || stage_valid == 2'b10));
     reads <= reads + int'(stage_valid != 2'b00);
+    judged_reads <= judged_reads + int'(stage_valid != 2'b00 && !scan_en);
+    unjudged_reads <= unjudged_reads + int'(stage_valid != 2'b00 && scan_en);
     writes <= writes + int'(enable != 2'b00 && write);
   end
 
@@ -233,19 +256,23 @@ module prach_ram_256x128_tb;
   always @(posedge clk) begin
     if (cycle == CYCLES) begin
       if (errors != 0) begin
-        $error("FAIL prach_ram_256x128_tb: %0d errors in %0d reads", errors, reads);
+        $error("FAIL prach_ram_256x128_tb: %0d errors in %0d reads, %0d of them judged", errors, reads, judged_reads);
+      end
+      else if (judged_reads < MIN_JUDGED_READS) begin
+        $error("FAIL prach_ram_256x128_tb: only %0d of %0d reads judged", judged_reads, reads);
       end
       else if (one_half_write) begin
         $display("END prach_ram_256x128_tb: one-half write in cycle %0d, 0 errors in %0d reads", one_half_cycle, reads);
       end
-      else if (reads < 2000 || visible_holds < 500 || visible_loads < 2000 || scan_cycles < 2000
+      else if (visible_holds < 500 || visible_loads < 2000 || scan_cycles < 2000 || unjudged_reads < 1000
                || scan_one_half_writes < 10) begin
-        $error("FAIL prach_ram_256x128_tb: too few cases, %0d reads, %0d holds, %0d loads, %0d scan cycles",
-               reads, visible_holds, visible_loads, scan_cycles);
+        $error("FAIL prach_ram_256x128_tb: too few cases, %0d judged reads, %0d holds, %0d loads, %0d scan cycles, %0d unjudged reads",
+               judged_reads, visible_holds, visible_loads, scan_cycles, unjudged_reads);
       end
       else begin
-        $display("PASS prach_ram_256x128_tb: %0d reads (%0d of one half, %0d holds and %0d loads visible), %0d writes, %0d scan cycles with %0d one-half writes",
-                 reads, half_reads, visible_holds, visible_loads, writes, scan_cycles, scan_one_half_writes);
+        $display("PASS prach_ram_256x128_tb: %0d reads judged (%0d of one half, %0d holds and %0d loads visible), %0d not judged, %0d writes, %0d scan cycles with %0d one-half writes, %0d cycles with a half not judged",
+                 judged_reads, half_reads, visible_holds, visible_loads, unjudged_reads, writes, scan_cycles,
+                 scan_one_half_writes, unjudged_cycles);
       end
       $finish;
     end
