@@ -224,3 +224,35 @@ lane-reset-gates-fault:
 	    grep -q "^LANE RESET FAIL: $$case: " $$log || { echo "LANE RESET FAULT FAIL: $$case passed on the faulty copy"; exit 1; }; \
 	done; \
 	echo "LANE RESET FAULT PASS: the copy whose sequencer gate lacks rst fails in each of $(LANE_RESET_CASES)"
+
+# ------------------------------------------------------------------------------
+# Clock gate faults in reset
+# ------------------------------------------------------------------------------
+
+# Each fault patch is applied to a copy of rtl/, which the released script
+# synthesizes whole, so that the gate reset check sees its gate under the
+# name it has in the block. Each key takes the level's synthesis key, so a
+# copy is made again when the RTL, the script or the tool changes.
+GATE_FAULT_DIR      := $(CHECKS_DIR)/gate_reset
+GATE_FAULTS         := lane_gate_reset peak_issuing_gate
+GATE_FAULT_NETLISTS := $(foreach fault,$(GATE_FAULTS),$(GATE_FAULT_DIR)/$(fault)/synth/$(TOP).v)
+
+# (fault)
+define gate_fault
+KEY_gate_fault_$(1) := $$(call stage_key,gate_fault_$(1),$$(KEY_synth),tests/faults/$(1).patch)
+
+$(GATE_FAULT_DIR)/$(1)/synth/$(TOP).v: $(KEY_DIR)/gate_fault_$(1).key | $(TABLES_PACKAGE)
+	rm -rf $(GATE_FAULT_DIR)/$(1)
+	mkdir -p $(GATE_FAULT_DIR)/$(1)/synth
+	cp -r rtl $(GATE_FAULT_DIR)/$(1)/rtl
+	patch --batch --forward --quiet -p1 -d $(GATE_FAULT_DIR)/$(1) < tests/faults/$(1).patch
+	MACRO_LIBS="$(MACRO_LIBS)" $(GATESYN) tools/synth.tcl $(TOP) $(GATE_FAULT_DIR)/$(1)/synth $(LAYOUT_SDC) \
+	    $(patsubst rtl/%,$(GATE_FAULT_DIR)/$(1)/rtl/%,$(RTL_FILES)) > $(GATE_FAULT_DIR)/$(1)/synth/synth.log 2>&1 \
+	    || { tail -20 $(GATE_FAULT_DIR)/$(1)/synth/synth.log; exit 1; }
+endef
+
+$(foreach fault,$(GATE_FAULTS),$(eval $(call gate_fault,$(fault))))
+
+.PHONY: gate-reset-faults
+
+gate-reset-faults: $(GATE_FAULT_NETLISTS)
