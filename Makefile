@@ -120,6 +120,54 @@ pin-table-check: $(VIEWS_DIR)/$(TOP).lef
 	$(PYTHON) scripts/pin_table.py --lef $< --title "$(LEVEL_TITLE)" --check $(PIN_TABLE)
 
 # ------------------------------------------------------------------------------
+# Clock gates in reset
+# ------------------------------------------------------------------------------
+
+# Every gate below a unit gate whose registers take their value from the
+# reset must open in reset. The selftest runs the check on each copy with a
+# gate fault, which must fail on its own gates and registers alone, and on the
+# level's netlist, which must pass.
+GATE_RESET_NETLIST ?= $(NETLIST)
+GATE_RESET_CHECK   := $(PYTHON) scripts/gate_reset.py $(addprefix --liberty ,$(EQUIV_LIBS))
+
+# Gates and register of each fault
+GATE_FAULT_GATES_lane_gate_reset      := $(foreach lane,0 1,gen_lane[$(lane)].u_lane.u_sequencer.u_stage_gate.u_icg)
+GATE_FAULT_REGISTER_lane_gate_reset   := u_sequencer.transform_q
+GATE_FAULT_GATES_peak_issuing_gate    := u_peak.u_address_gate.u_icg
+GATE_FAULT_REGISTER_peak_issuing_gate := u_peak.issuing
+
+.PHONY: gate-reset gate-reset-selftest
+
+gate-reset: $(GATE_RESET_NETLIST)
+	$(GATE_RESET_CHECK) $<
+
+define newline
+
+
+endef
+
+# $(call gate_fault_judge,fault) runs the check on the fault's netlist and
+# compares the gates that fail with the expected ones
+define gate_fault_judge
+log=$(GATE_FAULT_DIR)/$(1)/check.log; \
+$(GATE_RESET_CHECK) $(GATE_FAULT_DIR)/$(1)/synth/$(TOP).v > $$log 2>&1; status=$$?; grep "^GATE RESET" $$log; \
+if ! grep -qE "^GATE RESET (PASS|FAIL): [0-9]+ gates checked" $$log; then \
+    echo "GATE RESET SELFTEST FAIL: the check ended with exit $$status on $(1) before its verdict"; exit 1; fi; \
+if [ $$status -ne 1 ]; then echo "GATE RESET SELFTEST FAIL: $(1) passed the check"; exit 1; fi; \
+failed=$$(grep -oE "^GATE RESET FAIL: [^ ]+ \(" $$log | cut -d' ' -f4 | LC_ALL=C sort | xargs); \
+if [ "$$failed" != "$(sort $(GATE_FAULT_GATES_$(1)))" ]; then \
+    echo "GATE RESET SELFTEST FAIL: $(1) failed on '$$failed', not on '$(sort $(GATE_FAULT_GATES_$(1)))'"; exit 1; fi; \
+if [ $$(grep -cF "$(GATE_FAULT_REGISTER_$(1))" $$log) -ne $(words $(GATE_FAULT_GATES_$(1))) ]; then \
+    echo "GATE RESET SELFTEST FAIL: a failing gate of $(1) does not name $(GATE_FAULT_REGISTER_$(1))"; exit 1; fi
+endef
+
+gate-reset-selftest: $(NETLIST) $(GATE_FAULT_NETLISTS)
+	$(GATE_RESET_CHECK) $(NETLIST) > $(GATE_FAULT_DIR)/clean.log 2>&1; status=$$?; grep "^GATE RESET" $(GATE_FAULT_DIR)/clean.log; \
+	if [ $$status -ne 0 ]; then echo "GATE RESET SELFTEST FAIL: $(NETLIST) did not pass"; exit 1; fi
+	$(foreach fault,$(GATE_FAULTS),$(call gate_fault_judge,$(fault))$(newline))
+	@echo "GATE RESET SELFTEST PASS: $(NETLIST) passes, and $(GATE_FAULTS) fail on their own gates alone"
+
+# ------------------------------------------------------------------------------
 # GDS and picture
 # ------------------------------------------------------------------------------
 
