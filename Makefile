@@ -84,11 +84,11 @@ early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD_DIR)/signoff/early_fast
 
-# Placement, its floorplan and scan check, its bump sites, equivalence and the
-# early sign-off of B's layout
+# The gate reset check of B's netlist, then placement, its floorplan and scan
+# check, its bump sites, equivalence and the early sign-off of B's layout
 .PHONY: layout-b
 layout-b:
-	$(B_MAKE) place check-floorplan check-floorplan-selftest bump-sites equiv early
+	$(B_MAKE) gate-reset place check-floorplan check-floorplan-selftest bump-sites equiv early
 
 # The parent's bump sites of a level whose list is generated, written from
 # its grid and compared with the committed list
@@ -99,7 +99,7 @@ bump-sites: $(LAYOUT_DIR)/2_2_pdn.def
 	diff signoff/$(LEVEL)_power.toml $(CHECKS_DIR)/$(LEVEL)_power.toml && echo "bump-sites: signoff/$(LEVEL)_power.toml is up to date"
 
 test: check-tables function units unit-wrapper-b capture-cases error-decode-fault result-stall-fault \
-      lane-reset-gates lane-reset-gates-fault trace-compare-b trace-compare-b-selftest \
+      lane-reset-gates lane-reset-gates-fault gate-reset trace-compare-b trace-compare-b-selftest \
       place check-floorplan check-floorplan-selftest equiv early layout-b
 
 # ------------------------------------------------------------------------------
@@ -221,7 +221,7 @@ FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(
 
 # Checks of the code that serve both layouts, run once
 SHARED_PARTS := units unit-wrapper-b capture-cases trace-compare-b trace-compare-b-selftest spare-checks-selftest \
-                check-floorplan-selftest clock-slew-selftest clock-arrivals-selftest
+                check-floorplan-selftest clock-slew-selftest clock-arrivals-selftest gate-reset-selftest
 
 signoff: $(FINAL).gds views
 	$(B_MAKE) gds views
