@@ -215,12 +215,13 @@ picture: $(FINAL).def
 # did.
 SIGNOFF_PARTS := power-breakdown xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast vt-share \
                  check-floorplan-final equiv-final readback readback-selftest worst-paths worst-paths-fast clock-slew \
-                 clock-arrivals pin-table-check
+                 clock-arrivals pin-table-check gate-reset
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
 # Checks of the code that serve both layouts, run once
-SHARED_PARTS := units unit-wrapper-b capture-cases trace-compare-b trace-compare-b-selftest spare-checks-selftest \
+SHARED_PARTS := units unit-wrapper-b capture-cases error-decode-fault result-stall-fault lane-reset-gates \
+                lane-reset-gates-fault trace-compare-b trace-compare-b-selftest spare-checks-selftest \
                 check-floorplan-selftest clock-slew-selftest clock-arrivals-selftest gate-reset-selftest
 
 signoff: $(FINAL).gds views
