@@ -6,8 +6,10 @@
 import argparse
 import collections
 import csv
+import gzip
 import pathlib
 import re
+import statistics
 import sys
 
 UNITS = [("u_ingest", "ingest"), ("u_refgen", "reference generator"), ("gen_lane[0]", "lane 0"),
@@ -30,7 +32,10 @@ MACRO_CLOCK_PINS = ("clk", "rclk", "wclk")
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 INSTANCE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 SAMPLE = re.compile(r"^(\w+) (\d+) ([01xzXZ]+)$")
-SAMPLE_PHASES = ("idle", "armed")
+SAMPLE_PHASES = ("idle", "armed", "accumulating")
+
+# A symbol of 139 beats takes at least two cycles a beat
+SYMBOL_CYCLES = 278
 
 
 def fail(text):
@@ -198,7 +203,7 @@ def read_instances(path):
             if len(fields) != 6:
                 fail(f"{path} line {number} has {len(fields)} fields")
             try:
-                table[fields[0]] = (float(fields[2]), float(fields[5]))
+                table[fields[0]] = tuple(float(value) for value in fields[2:])
             except ValueError:
                 fail(f"{path} line {number} is not numeric")
     if not table:
@@ -206,14 +211,17 @@ def read_instances(path):
     return table
 
 
+POWER_PARTS = {"internal": 0, "switching": 1, "leakage": 2, "total": 3}
+
+
 class Grade:
-    def __init__(self, run, mhz, sweep_fraction):
+    def __init__(self, run, mhz, slot=None):
         self.run = pathlib.Path(run)
         self.mhz = mhz
         self.label = f"{int(mhz)}"
-        self.sweep_fraction = sweep_fraction
         self.activity = read_activity(self.run / "activity" / "activity.tcl")
         self.power = read_instances(self.run / "power" / "instances.tsv")
+        self.slot = slot.shares(mhz) if slot else None
 
         # A run of the other grade gives itself away by its clock rate
         clock = self.activity.get("clk")
@@ -223,16 +231,42 @@ class Grade:
         if abs(measured - mhz) > 1e-3 * mhz:
             fail(f"{self.run}: clk runs at {measured:.2f} MHz in the workload, not {mhz:.2f} MHz")
 
-    def watts(self, instance, part=1):
+    def watts(self, instance, part="total"):
         if instance not in self.power:
             fail(f"{self.run}: {instance} is not in the instance table")
-        return self.power[instance][part]
+        return self.power[instance][POWER_PARTS[part]]
+
+    def rate(self, pin):
+        if pin not in self.activity:
+            fail(f"{self.run}: no activity for {pin}")
+        return self.activity[pin][0]
 
     def duty(self, gate):
         key = f"{gate}.ENA"
         if key not in self.activity:
             fail(f"{self.run}: no activity for the enable of {gate} ({key})")
         return self.activity[key][1]
+
+
+class Slot:
+    """Shares of a slot in service: sweep, accumulation and armed wait."""
+
+    def __init__(self, slot_us, sweep_cycles, busy_sweep_cycles, reps):
+        self.slot_us = slot_us
+        self.sweep_cycles = sweep_cycles
+        self.busy_sweep_cycles = busy_sweep_cycles
+        self.reps = reps
+        self.accumulating_cycles = SYMBOL_CYCLES * reps
+
+    def shares(self, mhz):
+        cycles = self.slot_us * mhz
+        sweep = self.sweep_cycles / cycles
+        accumulating = self.accumulating_cycles / cycles
+        if sweep + accumulating >= 1:
+            fail(f"a sweep of {self.sweep_cycles} cycles and an accumulation of {self.accumulating_cycles} cycles "
+                 f"do not fit in a {self.slot_us:g} us slot at {mhz:g} MHz")
+        return {"cycles": cycles, "sweep": sweep, "accumulating": accumulating,
+                "armed": 1 - sweep - accumulating, "busy_sweep": self.busy_sweep_cycles / cycles}
 
 
 def read_idle(samples_path, names_path, gates):
@@ -383,6 +417,359 @@ def register_pattern(registers, module):
 
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+class Element:
+    """A clock gate or clock buffer with the net it drives."""
+
+    def __init__(self, netlist, name, source):
+        self.name = name
+        self.cell = netlist.cells[name]
+        self.gate = CLOCK_GATE.match(self.cell) is not None
+        self.input_pin, self.output_pin = ("CLK", "GCLK") if self.gate else ("A", "Y")
+        self.source = source
+        self.net = netlist.net(name, self.output_pin)
+        self.loads = netlist.loads.get(self.net, [])
+        self.registers = []
+        self.macros = []
+        self.children = []
+        self.original = name
+        self.unit = None
+
+
+class ClockTree:
+    """Every gate, buffer, register and macro reached from the free clock ports."""
+
+    def __init__(self, netlist, ports, original=None):
+        self.netlist = netlist
+        self.ports = ports
+        self.elements = {}
+        self.register_source = {}
+        self.port_loads = {}
+        for port in ports:
+            if port not in netlist.inputs:
+                fail(f"{netlist.path}: no input port {port}")
+            self.port_loads[port] = netlist.loads.get(port, [])
+            self.walk(port, port)
+
+        for element in self.elements.values():
+            if element.gate:
+                element.original = original(element.name) if original else element.name
+                element.unit = unit_of(element.original)
+        below = {}
+        for element in self.elements.values():
+            if not element.gate:
+                element.unit = self.buffer_unit(element, below)
+
+    def walk(self, net, source):
+        pending = [(net, source)]
+        while pending:
+            net, source = pending.pop()
+            for instance, pin in self.netlist.loads.get(net, []):
+                cell = self.netlist.cells[instance]
+                if REGISTER.match(cell) and pin == "CLK":
+                    self.register_source[instance] = source
+                    if source in self.elements:
+                        self.elements[source].registers.append(instance)
+                elif MACRO.match(cell) and pin in MACRO_CLOCK_PINS:
+                    if source in self.elements:
+                        self.elements[source].macros.append(instance)
+                elif (CLOCK_GATE.match(cell) and pin == "CLK") or (REPEATER.match(cell) and pin == "A"):
+                    if instance in self.elements:
+                        fail(f"{self.netlist.path}: {instance} is reached twice from the clock ports")
+                    element = Element(self.netlist, instance, source)
+                    self.elements[instance] = element
+                    if source in self.elements:
+                        self.elements[source].children.append(instance)
+                    pending.append((element.net, instance))
+                else:
+                    fail(f"{self.netlist.path}: clock {net} reaches pin {pin} of {instance} ({cell}), "
+                         f"which cannot be traced")
+
+    def gate_above(self, element):
+        source = element.source
+        while source in self.elements:
+            if self.elements[source].gate:
+                return self.elements[source]
+            source = self.elements[source].source
+        return None
+
+    def buffer_unit(self, element, below):
+        gate = self.gate_above(element)
+        if gate is not None:
+            return gate.unit
+        units = self.units_below(element, below)
+        return units.pop() if len(units) == 1 else "top"
+
+    def units_below(self, element, below):
+        if element.name in below:
+            return set(below[element.name])
+        units = {unit_of(instance) for instance in element.registers + element.macros}
+        for child in element.children:
+            child_element = self.elements[child]
+            units |= {child_element.unit} if child_element.gate else self.units_below(child_element, below)
+        below[element.name] = frozenset(units)
+        return set(units)
+
+    def gates(self):
+        return [element for element in self.elements.values() if element.gate]
+
+    def by_original(self):
+        copies = collections.defaultdict(list)
+        for element in self.gates():
+            copies[element.original].append(element)
+        return copies
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+LIBRARY_NAME = re.compile(r'"([^"\s]+\.lib(?:\.gz)?)"')
+CLOCK_LIBRARY = re.compile(r"SEQ|INVBUF|macro")
+LOAD_UNIT = {"ff": 1.0, "pf": 1e3}
+
+
+def run_libraries(run):
+    """Liberty files that the power run read, from its own script."""
+    text = existing(pathlib.Path(run) / "power" / "power.tcl").read_text()
+    libraries = [name for name in LIBRARY_NAME.findall(text) if CLOCK_LIBRARY.search(pathlib.Path(name).name)]
+    if not libraries:
+        fail(f"{run}/power/power.tcl names no register, clock-gate, buffer or macro library")
+    return libraries
+
+
+def read_pin_caps(libraries, cells):
+    """Input pin capacitance in fF of the given cells, and the nominal voltage."""
+    caps = {}
+    voltages = set()
+    for library in libraries:
+        opener = gzip.open if library.endswith(".gz") else open
+        unit = None
+        cell = pin = None
+        with opener(existing(library), "rt") as handle:
+            for line in handle:
+                found = re.match(r"\s*capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", line)
+                if found:
+                    if found.group(2).lower() not in LOAD_UNIT:
+                        fail(f"{library}: load unit {found.group(2)} not known")
+                    unit = float(found.group(1)) * LOAD_UNIT[found.group(2).lower()]
+                    continue
+                found = re.match(r"\s*nom_voltage\s*:\s*([\d.]+)", line)
+                if found:
+                    voltages.add(float(found.group(1)))
+                    continue
+                found = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+                if found:
+                    cell = found.group(1) if found.group(1) in cells else None
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                found = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r"\s*capacitance\s*:\s*([\d.eE+-]+)\s*;", line)
+                if found and pin and (cell, pin) not in caps:
+                    if unit is None:
+                        fail(f"{library}: capacitance of {cell} before the load unit")
+                    caps[(cell, pin)] = float(found.group(1)) * unit
+    if len(voltages) != 1:
+        fail(f"the libraries give {len(voltages)} nominal voltages, one is expected")
+    return caps, voltages.pop()
+
+
+def tree_pin_caps(run, trees):
+    cells = {tree.netlist.cells[instance] for tree in trees
+             for loads in [*(element.loads for element in tree.elements.values()), *tree.port_loads.values()]
+             for instance, _ in loads}
+    caps, voltage = read_pin_caps(run_libraries(run), cells)
+    for tree in trees:
+        for element in tree.elements.values():
+            for instance, pin in element.loads:
+                if (tree.netlist.cells[instance], pin) not in caps:
+                    fail(f"no capacitance of pin {pin} of {tree.netlist.cells[instance]} in the libraries")
+    return caps, voltage
+
+
+# ------------------------------------------------------------------------------
+# Clock power model
+# ------------------------------------------------------------------------------
+
+def fit_two(points):
+    """Least squares of y = a x1 + b x2, or None where the points fix no pair."""
+    xx = sum(x1 * x1 for x1, _, _ in points)
+    xy = sum(x1 * x2 for x1, x2, _ in points)
+    yy = sum(x2 * x2 for _, x2, _ in points)
+    xz = sum(x1 * z for x1, _, z in points)
+    yz = sum(x2 * z for _, x2, z in points)
+    determinant = xx * yy - xy * xy
+    if len(points) < 3 or determinant <= 1e-6 * xx * yy:
+        return None
+    return (xz * yy - yz * xy) / determinant, (yz * xx - xz * xy) / determinant
+
+
+def cell_key(cell):
+    """Family, threshold flavour, DC variant and drive of a kit cell."""
+    found = re.fullmatch(r"([A-Z]+)x(\d+)(?:p(\d+))?(f?)(DC)?_ASAP7_75t_(\w+)", cell)
+    if not found:
+        return None
+    drive = int(found.group(2)) + (int(found.group(3)) / 100 if found.group(3) else 0)
+    return found.group(1), found.group(6), bool(found.group(5)), drive
+
+
+def nearest_cell(cell, known):
+    """The fitted cell closest to one that the base build does not hold."""
+    key = cell_key(cell)
+    if key is None:
+        return None
+    family, flavour, dc, drive = key
+    candidates = [(other, cell_key(other)) for other in known if cell_key(other)]
+    for rule in (lambda k: k[:3] == (family, flavour, dc), lambda k: k[:2] == (family, flavour),
+                 lambda k: k[0] == family):
+        matching = [(abs(other_key[3] - drive), other) for other, other_key in candidates if rule(other_key)]
+        if matching:
+            return min(matching)[1]
+    return None
+
+
+class PowerModel:
+    """Energies of clock gates, clock buffers, clock nets and register clock
+    pins, fitted to one sign-off run of a build."""
+
+    def __init__(self, tree, grade, caps, voltage):
+        self.caps = caps
+        self.half_square = 0.5 * voltage ** 2
+        self.clock_rate = grade.rate("clk")
+        self.borrowed = {}
+
+        gate_points = collections.defaultdict(list)
+        buffer_points = collections.defaultdict(list)
+        leakage_points = collections.defaultdict(list)
+        wire_points = []
+        for element in tree.elements.values():
+            internal = grade.watts(element.name, "internal")
+            switching = grade.watts(element.name, "switching")
+            rate_in = grade.rate(f"{element.name}.{element.input_pin}")
+            rate_out = grade.rate(f"{element.name}.{element.output_pin}")
+            leakage_points[element.cell].append(grade.watts(element.name, "leakage"))
+            if element.gate:
+                gate_points[element.cell].append((rate_in, rate_out, internal))
+            elif rate_in > 0:
+                buffer_points[element.cell].append(internal / rate_in)
+            if rate_out > 0.01 * self.clock_rate and element.loads:
+                wire = 1e15 * switching / (rate_out * self.half_square) - self.pin_caps(tree.netlist, element)
+                wire_points.append((1.0, len(element.loads), wire))
+
+        fitted = fit_two(wire_points)
+        if fitted is None:
+            fail(f"{grade.run}: the clock nets fix no wire capacitance")
+        self.wire = fitted
+
+        self.gate_energy = {}
+        for cell, points in gate_points.items():
+            fitted = fit_two(points)
+            if fitted is not None and min(fitted) >= 0:
+                self.gate_energy[cell] = fitted
+        if not self.gate_energy:
+            fail(f"{grade.run}: no clock-gate cell has enough gates to fit its energy")
+        self.buffer_energy = {cell: statistics.median(values) for cell, values in buffer_points.items()}
+        self.leakage_of = {cell: statistics.median(values) for cell, values in leakage_points.items()}
+        self.register_edge = register_edge_energy(tree, grade)
+
+    def pin_caps(self, netlist, element):
+        return sum(self.caps[(netlist.cells[instance], pin)] for instance, pin in element.loads)
+
+    def net_energy(self, netlist, element):
+        """Energy of one transition of the net that an element drives."""
+        wire = self.wire[0] + self.wire[1] * len(element.loads)
+        return 1e-15 * self.half_square * (self.pin_caps(netlist, element) + wire)
+
+    def lookup(self, table, cell, what):
+        if cell in table:
+            return table[cell]
+        other = nearest_cell(cell, table)
+        if other is None:
+            fail(f"no {what} of cell {cell} and no cell of its kind in the base build")
+        self.borrowed[(cell, what)] = other
+        return table[other]
+
+    def element(self, netlist, element, rate_in, rate_out):
+        """Internal, switching and leakage power of a gate or buffer."""
+        if element.gate:
+            energy_in, energy_out = self.lookup(self.gate_energy, element.cell, "gate energy")
+            internal = energy_in * rate_in + energy_out * rate_out
+        else:
+            internal = self.lookup(self.buffer_energy, element.cell, "buffer energy") * rate_in
+        switching = self.net_energy(netlist, element) * rate_out
+        return internal, switching, self.lookup(self.leakage_of, element.cell, "leakage")
+
+    def register(self, cell, rate):
+        return self.lookup(self.register_edge, cell, "clock-pin energy") * rate
+
+
+def register_edge_energy(tree, grade):
+    """Internal energy of one clock transition at a register's clock pin,
+    taken from registers of the cell whose other pins never move, or else
+    from the quietest register of the cell."""
+    static = collections.defaultdict(list)
+    ratios = collections.defaultdict(list)
+    netlist = tree.netlist
+    for register in tree.register_source:
+        clock = grade.rate(f"{register}.CLK")
+        if clock <= 0:
+            continue
+        cell = netlist.cells[register]
+        internal = grade.watts(register, "internal")
+        ratios[cell].append(internal / clock)
+        if all(grade.activity.get(f"{register}.{pin}", (0.0,))[0] == 0 for pin in netlist.pins[register]
+               if pin != "CLK"):
+            static[cell].append(internal / clock)
+    if not ratios:
+        fail(f"{grade.run}: no clocked register")
+    return {cell: statistics.median(static[cell]) if static[cell] else min(values)
+            for cell, values in ratios.items()}
+
+
+class GateCost:
+    """A register's clock power at full duty and a gate's own power, from the
+    medians of one build's registers and gates behind gates."""
+
+    def __init__(self, tree, model, grade, gates):
+        netlist = tree.netlist
+        rate = model.clock_rate
+        wire = model.wire[1]
+        registers = [register for gate in gates for register in tree.elements[gate].registers]
+        if not registers:
+            fail("no register behind the table's gates")
+        self.register_uw = 1e6 * rate * statistics.median(
+            model.register_edge.get(netlist.cells[register], 0.0)
+            + 1e-15 * model.half_square * (model.caps[(netlist.cells[register], "CLK")] + wire)
+            for register in registers)
+        self.internal = [model.lookup(model.gate_energy, netlist.cells[gate], "gate energy") for gate in gates]
+        self.pin_uw = 1e6 * rate * statistics.median(
+            1e-15 * model.half_square * (model.caps[(netlist.cells[gate], "CLK")] + wire) for gate in gates)
+        self.leakage_uw = 1e6 * statistics.median(model.lookup(model.leakage_of, netlist.cells[gate], "leakage")
+                                                  for gate in gates)
+        self.rate = rate
+        self.grade = grade
+
+    def internal_uw(self, duty, pick=statistics.median):
+        return 1e6 * self.rate * pick(energy_in + energy_out * duty for energy_in, energy_out in self.internal)
+
+    def gate_uw(self, duty):
+        return self.internal_uw(duty) + self.pin_uw + self.leakage_uw
+
+    def break_even(self, duty):
+        """Registers at which a gate of this duty saves its own cost."""
+        if duty >= 1:
+            return float("inf")
+        return self.gate_uw(duty) / (self.register_uw * (1 - duty))
+
+
+# ------------------------------------------------------------------------------
 # Rows and groups
 # ------------------------------------------------------------------------------
 
@@ -405,18 +792,21 @@ def gate_rows(netlist, gates, grades, idle, synth_registers, valid_pattern):
             "enable_net": enable_net, "enable_logic": logic, "registers": len(registers),
             "register_pattern": register_pattern(registers, module), "gates_below": len(children),
             "macros_below": len(macros), "buffers": len(buffers), "valid_registers": " ".join(valids),
-            "idle_reset": idle[gate]["idle"][0], "idle_armed": idle[gate]["armed"][0],
+            "idle": idle[gate]["idle"][0], "armed": idle[gate]["armed"][0],
+            "accumulating": idle[gate]["accumulating"][0],
         }
-        idle_duty = idle[gate]["idle"][1]
+        armed = idle[gate]["armed"][1]
+        accumulating = idle[gate]["accumulating"][1]
         for grade in grades:
             workload = grade.duty(gate)
             slot = None
-            if idle_duty is not None:
-                slot = grade.sweep_fraction * workload + (1 - grade.sweep_fraction) * idle_duty
+            if armed is not None and accumulating is not None:
+                shares = grade.slot
+                slot = shares["sweep"] * workload + shares["accumulating"] * accumulating + shares["armed"] * armed
             row[f"duty_workload_{grade.label}"] = workload
             row[f"duty_slot_{grade.label}"] = slot
             row[f"gate_uw_{grade.label}"] = 1e6 * grade.watts(gate)
-            row[f"gate_internal_uw_{grade.label}"] = 1e6 * grade.watts(gate, 0)
+            row[f"gate_internal_uw_{grade.label}"] = 1e6 * grade.watts(gate, "internal")
             row[f"buffers_uw_{grade.label}"] = 1e6 * sum(grade.watts(buffer) for buffer in buffers)
             row[f"registers_uw_{grade.label}"] = 1e6 * sum(grade.watts(register) for register in registers)
         rows.append(row)
@@ -481,7 +871,7 @@ def section(number, title):
     return [heading, "-" * len(heading), ""]
 
 
-def summary(options, netlist, rows, groups, grades, lengths):
+def summary(options, netlist, rows, groups, grades, lengths, costs):
     base, fast = grades
     b, f = base.label, fast.label
     lines = ["Gating table", "============", ""]
@@ -490,14 +880,27 @@ def summary(options, netlist, rows, groups, grades, lengths):
               f"mW at TT over the whole workload. Gate power is the gate cell itself, buffer power that of the "
               f"clock tree buffers between the gate and its loads, and register power that of the registers "
               f"that the gate clocks directly.", ""]
-    lines += [f"Slot duty is an enable's duty over a {options.slot_us:g} us slot in service. A blind sweep fills "
-              f"{base.sweep_fraction:.3f} of the slot's {round(options.slot_us * base.mhz):,} cycles at "
-              f"{base.mhz:g} MHz and {fast.sweep_fraction:.3f} of its {round(options.slot_us * fast.mhz):,} "
-              f"cycles at {fast.mhz:g} MHz, at the workload's duty, and the block is idle and running for the "
-              f"rest, at the idle duty. The idle duty was sampled at every falling clk edge of a simulation of "
-              f"this netlist from X, over {lengths['idle']} cycles after both resets end, with no START and "
-              f"res_tready high (idle), and then over {lengths['armed']} cycles after a START with no spectrum "
-              f"beat (armed). Slot duty takes the idle value.", ""]
+    slot = grades[0].slot
+    fast_slot = grades[1].slot
+    lines += [f"Slot duty is an enable's duty over a {options.slot_us:g} us slot in service, with one occasion a "
+              f"slot. A blind sweep of 138 roots takes {options.sweep_cycles:,} cycles (specification, section "
+              f"4), {slot['sweep']:.3f} of the slot's {round(slot['cycles']):,} cycles at {base.mhz:g} MHz and "
+              f"{fast_slot['sweep']:.3f} of its {round(fast_slot['cycles']):,} cycles at {fast.mhz:g} MHz, and it "
+              f"takes the workload's duty. The next occasion, held upstream during the sweep, then arrives at the "
+              f"stream's full rate of one beat every second cycle, so its {options.reps} repetitions are "
+              f"accumulated in {options.reps * SYMBOL_CYCLES:,} cycles ({slot['accumulating']:.4f} and "
+              f"{fast_slot['accumulating']:.4f} of the slot) at the accumulating duty. Because software writes the "
+              f"next START as soon as BUSY reads 0 (interface specification, section 8), the block is armed and "
+              f"waits for the occasion's marked beat for the rest of the slot ({slot['armed']:.3f} and "
+              f"{fast_slot['armed']:.3f}), at the armed duty, and the few hclk cycles between DONE and that START "
+              f"are left out. A sweep with a detection in every zone takes {options.busy_sweep_cycles:,} cycles, "
+              f"{slot['busy_sweep']:.3f} and {fast_slot['busy_sweep']:.3f} of the slot, and moves a slot duty by "
+              f"at most {slot['busy_sweep'] - slot['sweep']:.3f} towards the workload duty.", ""]
+    lines += [f"The idle, armed and accumulating values were sampled at every falling clk edge of a simulation of "
+              f"this netlist from X: over {lengths['idle']} cycles after both resets end, with no START and "
+              f"res_tready high (idle), then over {lengths['armed']} cycles after a START for {options.reps} "
+              f"repetitions with no spectrum beat (armed), and then over the {lengths['accumulating']} cycles in "
+              f"which that occasion was offered back to back (accumulating).", ""]
 
     # By unit and module
     def totals(members):
@@ -559,49 +962,78 @@ def summary(options, netlist, rows, groups, grades, lengths):
               "read within two gates, with those groups. A group can read more than one valid.", ""]
     lines += rst_table(["Unit", "Valid", "Modules", "Groups", "Gates", "Regs", f"Gate {b}", f"Gate {f}"], valid_rows)
 
-    # High duty and few registers
-    high = [members for members in groups if max(row[f"duty_workload_{b}"] for row in members) > options.high_duty]
-    lines += section(5, "High duty")
-    lines += [f"The following table gives the groups with a workload duty above {options.high_duty:.0%}, with "
-              f"their idle value and slot duty.", ""]
-    lines += rst_table(["Group", "Unit", "Modules", "Gates", "Regs", f"Workload {b}", "Idle", f"Slot {b}",
-                        f"Slot {f}", f"Gate {b}"],
-                       [[members[0]["enable_group"], members[0]["unit"], modules_of(members), len(members),
-                         sum(row["registers"] for row in members), span(row[f"duty_workload_{b}"] for row in members),
-                         members[0]["idle_reset"], span(row[f"duty_slot_{b}"] for row in members),
-                         span(row[f"duty_slot_{f}"] for row in members), milliwatts(members, f"gate_uw_{b}")]
-                        for members in high])
-    few = [row for row in rows if row["registers"] < options.few_registers]
-    small = [members for members in groups
-             if sum(row["registers"] for row in members) < options.few_registers
-             and not any(row["gates_below"] or row["macros_below"] for row in members)]
-    lines += section(6, "Few registers")
-    lines += [f"{len(few)} of the {len(rows)} gates clock fewer than {options.few_registers} registers each, "
-              f"since synthesis spreads the registers of one enable over gates of a few registers. The following "
-              f"table gives the groups that clock fewer than {options.few_registers} registers together and no "
-              f"gate or macro.", ""]
-    lines += rst_table(["Group", "Unit", "Modules", "Gates", "Regs", f"Workload {b}", f"Slot {b}", f"Gate {b}"],
-                       [[members[0]["enable_group"], members[0]["unit"], modules_of(members), len(members),
-                         sum(row["registers"] for row in members), span(row[f"duty_workload_{b}"] for row in members),
-                         span(row[f"duty_slot_{b}"] for row in members), milliwatts(members, f"gate_uw_{b}")]
-                        for members in small])
+    # Break-even
+    base_cost, fast_cost = costs
+    lines += section(5, "Break-even")
+    lines += [f"A gate below the unit gate saves its registers' clock power in the cycles in which it is shut, "
+              f"N P_register (1 - d) for N registers at slot duty d, and costs its own internal power at duty d, "
+              f"the switching of its clock pin and wire on the net above and its leakage, P_gate(d). The figures "
+              f"are the medians over the gates and registers of this table, from the runs' own instance powers. A "
+              f"register clocked in every cycle takes {base_cost.register_uw:.2f} uW at {base.mhz:g} MHz and "
+              f"{fast_cost.register_uw:.2f} uW at {fast.mhz:g} MHz, its clock-pin energy with its pin and wire on "
+              f"the gated net. A gate takes {base_cost.internal_uw(0):.2f} to {base_cost.internal_uw(1):.2f} uW of "
+              f"internal power from duty 0 to 1 at {base.mhz:g} MHz (over its cells, "
+              f"{base_cost.internal_uw(0, min):.2f} to {base_cost.internal_uw(1, max):.2f} uW), "
+              f"{base_cost.pin_uw:.2f} uW at its clock pin and {base_cost.leakage_uw:.3f} uW of leakage, and "
+              f"{fast_cost.internal_uw(0):.2f} to {fast_cost.internal_uw(1):.2f}, {fast_cost.pin_uw:.2f} and "
+              f"{fast_cost.leakage_uw:.3f} uW at {fast.mhz:g} MHz. A gate therefore repays itself when "
+              f"N (1 - d) is at least P_gate(d) / P_register. The following table gives that register count by "
+              f"slot duty.", ""]
+    duties = [0.0, 0.25, 0.5, 0.75, 0.9, 0.95, 0.98]
+    lines += rst_table(["Slot duty", f"Registers {b}", f"Registers {f}"],
+                       [[f"{duty:.2f}", f"{base_cost.break_even(duty):.1f}", f"{fast_cost.break_even(duty):.1f}"]
+                        for duty in duties])
+
+    # Groups below break-even
+    def group_duty(members, label):
+        values = [row[f"duty_slot_{label}"] for row in members]
+        if None in values:
+            return max(row[f"duty_workload_{label}"] for row in members), True
+        return max(values), False
+
+    below = []
+    for members in groups:
+        if any(row["gates_below"] or row["macros_below"] for row in members):
+            continue
+        registers = sum(row["registers"] for row in members)
+        figures = []
+        for cost, label in ((base_cost, b), (fast_cost, f)):
+            duty, workload = group_duty(members, label)
+            figures.append((duty, workload, cost.break_even(duty)))
+        if any(registers < needed for _, _, needed in figures):
+            below.append((members, registers, figures))
+    lines += section(6, "Groups below break-even")
+    lines += [f"The following table gives the {len(below)} groups that clock no gate or macro and hold fewer "
+              f"registers than the break-even count at their slot duty at either grade, so that a gate of their "
+              f"own below the unit gate costs more than it saves. A duty marked w is the workload duty of a group "
+              f"whose idle value is unknown.", ""]
+    lines += rst_table(["Group", "Unit", "Modules", "Gates", "Regs", f"Slot {b}", f"Slot {f}", f"Break-even {b}",
+                        f"Break-even {f}", f"Gate {b}"],
+                       [[members[0]["enable_group"], members[0]["unit"], modules_of(members), len(members), registers]
+                        + [f"{duty:.3f}" + (" w" if workload else "") for duty, workload, _ in figures]
+                        + [f"{needed:.1f}" if needed < float("inf") else "never" for _, _, needed in figures] + [milliwatts(members, f"gate_uw_{b}")]
+                        for members, registers, figures in below])
 
     # Notes
     lines += section(7, "Notes")
-    values = collections.Counter(row["idle_reset"] for row in rows)
+    values = collections.Counter(row["idle"] for row in rows)
     notes = ["Idle values: " + ", ".join(f"{count} gates at {value}" for value, count in sorted(values.items())) + "."]
-    for state, text in (("unknown", "is unknown when idle, so its slot duty is unknown"),
-                        ("toggles", "toggles when idle, and its slot duty takes the sampled fraction")):
-        named = collections.Counter(row["enable_group"] for row in rows if row["idle_reset"].startswith(state))
+    for state, text in (("unknown", "is unknown when idle"),
+                        ("toggles", "toggles when idle")):
+        named = collections.Counter(row["enable_group"] for row in rows if row["idle"].startswith(state))
         if named:
             notes.append(f"The enable of {sum(named.values())} gates {text}: "
                          + ", ".join(f"{name} ({count} gates)" for name, count in sorted(named.items())) + ".")
-    changed = collections.Counter((row["enable_group"], row["idle_reset"], row["idle_armed"])
-                                  for row in rows if row["idle_reset"] != row["idle_armed"])
-    if changed:
-        notes.append(f"The enables of {sum(changed.values())} gates differ between idle and armed: "
-                     + ", ".join(f"{name} ({count} gates) from {reset} to {armed}"
-                                 for (name, reset, armed), count in sorted(changed.items())) + ".")
+    for phase, following in (("idle", "armed"), ("armed", "accumulating")):
+        changed = collections.Counter((row["enable_group"], row[phase], row[following])
+                                      for row in rows if row[phase] != row[following])
+        if changed:
+            notes.append(f"The enables of {sum(changed.values())} gates differ between {phase} and {following}: "
+                         + ", ".join(f"{name} ({count} gates) from {before} to {after}"
+                                     for (name, before, after), count in sorted(changed.items())) + ".")
+    unknown = sum(1 for row in rows if row[f"duty_slot_{b}"] is None)
+    if unknown:
+        notes.append(f"The slot duty of {unknown} gates is unknown, because their armed or accumulating value is.")
     for port in options.free_clocks:
         if port not in netlist.inputs:
             fail(f"{options.netlist}: no input port {port}")
@@ -626,6 +1058,14 @@ def shorten(text, length):
 # Main
 # ------------------------------------------------------------------------------
 
+def grade_options(command):
+    command.add_argument("--run", required=True, help="sign-off folder of the base grade")
+    command.add_argument("--run-fast", required=True, help="sign-off folder of the fast grade")
+    command.add_argument("--mhz", type=float, default=1105.92)
+    command.add_argument("--mhz-fast", type=float, default=1351.68)
+    command.add_argument("--free-clocks", nargs="+", default=["clk", "hclk"])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Table of every clock gate: enable, registers, duty and power.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -633,25 +1073,24 @@ def main():
     probes.add_argument("--netlist", required=True)
     probes.add_argument("--include", required=True, help="SystemVerilog include with one probe a gate")
     probes.add_argument("--names", required=True, help="gate names in probe order")
+
     table = commands.add_parser("table", help="write the gating table")
     table.add_argument("--netlist", required=True, help="final routed netlist")
     table.add_argument("--synth", help="synthesized netlist, whose registers behind each gate must agree")
-    table.add_argument("--run", required=True, help="sign-off folder of the base grade")
-    table.add_argument("--run-fast", required=True, help="sign-off folder of the fast grade")
-    table.add_argument("--mhz", type=float, default=1105.92)
-    table.add_argument("--mhz-fast", type=float, default=1351.68)
+    grade_options(table)
     table.add_argument("--idle", required=True, help="enable samples of the idle testbench")
     table.add_argument("--names", required=True, help="gate names in probe order")
     table.add_argument("--slot-us", type=float, default=500.0)
-    table.add_argument("--sweep-fraction", type=float, default=0.39, help="share of a slot a sweep fills at --mhz")
-    table.add_argument("--high-duty", type=float, default=0.95)
-    table.add_argument("--few-registers", type=int, default=16)
+    table.add_argument("--sweep-cycles", type=int, default=250609, help="cycles of a blind 138-root sweep")
+    table.add_argument("--busy-sweep-cycles", type=int, default=301531,
+                       help="cycles of a 138-root sweep with a detection in every zone")
+    table.add_argument("--reps", type=int, default=12, help="repetitions of the occasion accumulated in a slot")
     table.add_argument("--valid-pattern", default="valid", help="register names that mark a stage valid")
-    table.add_argument("--free-clocks", nargs="+", default=["clk", "hclk"])
     table.add_argument("--list-groups", type=int, default=30, help="groups of equal enables in the summary")
     table.add_argument("--csv", required=True, help="one row a gate")
     table.add_argument("--groups", required=True, help="one row a group of equal enables")
     table.add_argument("--rst", required=True, help="summary by unit and module, candidates and notes")
+
     options = parser.parse_args()
 
     netlist = Netlist(options.netlist)
@@ -667,11 +1106,8 @@ def main():
         print(f"gating probes: {len(gates)} gates")
         return
 
-    # A sweep takes the same cycles at each grade, so it fills less of a
-    # slot at the fast grade
-    base = Grade(options.run, options.mhz, options.sweep_fraction)
-    fast = Grade(options.run_fast, options.mhz_fast, options.sweep_fraction * options.mhz / options.mhz_fast)
-    grades = [base, fast]
+    slot = Slot(options.slot_us, options.sweep_cycles, options.busy_sweep_cycles, options.reps)
+    grades = [Grade(options.run, options.mhz, slot), Grade(options.run_fast, options.mhz_fast, slot)]
     idle, lengths = read_idle(options.idle, options.names, gates)
 
     synth_registers = None
@@ -686,13 +1122,17 @@ def main():
     rows = gate_rows(netlist, gates, grades, idle, synth_registers, options.valid_pattern)
     groups = enable_groups(rows)
 
+    tree = ClockTree(netlist, options.free_clocks)
+    caps, voltage = tree_pin_caps(options.run, [tree])
+    costs = [GateCost(tree, PowerModel(tree, grade, caps, voltage), grade, gates) for grade in grades]
+
     # Files
     def per_grade(*names):
         return [f"{name}_{grade.label}" for name in names for grade in grades]
 
     columns = ["unit", "module", "gate", "kind", "cell", "clock", "enable_group", "enable_net", "enable_logic",
                "registers", "register_pattern", "gates_below", "macros_below", "buffers"]
-    columns += per_grade("duty_workload") + ["idle_reset", "idle_armed"] + per_grade("duty_slot")
+    columns += per_grade("duty_workload") + ["idle", "armed", "accumulating"] + per_grade("duty_slot")
     columns += per_grade("gate_uw", "gate_internal_uw", "buffers_uw", "registers_uw") + ["valid_registers"]
     write_csv(options.csv, columns, rows)
 
@@ -704,18 +1144,22 @@ def main():
                  "registers": sum(row["registers"] for row in members),
                  "gates_below": sum(row["gates_below"] for row in members),
                  "macros_below": sum(row["macros_below"] for row in members),
-                 "idle_reset": first["idle_reset"], "idle_armed": first["idle_armed"]}
+                 "idle": first["idle"], "armed": first["armed"], "accumulating": first["accumulating"]}
         for key in per_grade("duty_workload", "duty_slot"):
             values = [row[key] for row in members]
             group[key] = None if None in values else max(values)
         for key in per_grade("gate_uw", "gate_internal_uw", "buffers_uw", "registers_uw"):
             group[key] = sum(row[key] for row in members)
+        for cost, grade in zip(costs, grades):
+            duty = group[f"duty_slot_{grade.label}"]
+            group[f"break_even_{grade.label}"] = None if duty is None else cost.break_even(duty)
         group_rows.append(group)
     write_csv(options.groups, list(group_rows[0]), group_rows)
 
-    lines = summary(options, netlist, rows, groups, grades, lengths)
+    lines = summary(options, netlist, rows, groups, grades, lengths, costs)
     pathlib.Path(options.rst).write_text("\n".join(lines) + "\n")
     print("\n".join(lines[lines.index("1 By unit"):lines.index("2 By module")]))
+    print("\n".join(lines[lines.index("5 Break-even"):lines.index("6 Groups below break-even")]))
     print(f"gating table: {len(rows)} gates, {sum(row['registers'] for row in rows)} registers, "
           f"{len(groups)} enable groups, written to {options.csv}, {options.groups} and {options.rst}")
 

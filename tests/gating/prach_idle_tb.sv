@@ -13,6 +13,9 @@ module prach_idle_tb;
   localparam int      SETTLE_HCLK  = 4;
   localparam int      WINDOW_CLK   = 400;
   localparam int      WRITE_WAIT   = 16;
+  localparam int      REPS         = 12;
+  localparam int      SUBCARRIERS  = 139;
+  localparam int      BEAT_WAIT    = 8;
 
   // ===========================================================================
   // Ports
@@ -99,7 +102,7 @@ module prach_idle_tb;
   endtask
 
   // ===========================================================================
-  // CTRL write
+  // Register write
   // ===========================================================================
 
   // Values as they were just before each hclk edge
@@ -108,14 +111,14 @@ module prach_idle_tb;
     input ahb_hreadyout;
   endclocking
 
-  bit start_written;
+  int writes_done;
 
-  task automatic write_start();
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
     int waited;
 
     @(negedge hclk);
     ahb_hsel   = 1'b1;
-    ahb_haddr  = 12'h008;
+    ahb_haddr  = address;
     ahb_htrans = 2'b10;
     ahb_hwrite = 1'b1;
     waited = 0;
@@ -128,14 +131,61 @@ module prach_idle_tb;
     ahb_hsel   = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
-    ahb_hwdata = 32'h0000_0001;
+    ahb_hwdata = data;
     do begin
       @(ahb_edge);
       waited++;
     end while (ahb_edge.ahb_hreadyout !== 1'b1 && waited < WRITE_WAIT);
-    start_written = ahb_edge.ahb_hreadyout === 1'b1;
+    writes_done += int'(ahb_edge.ahb_hreadyout === 1'b1);
     @(negedge hclk);
     ahb_hwdata = '0;
+  endtask
+
+  // ===========================================================================
+  // Occasion
+  // ===========================================================================
+
+  clocking spec_edge @(posedge clk);
+    default input #1step;
+    input spec_tready;
+  endclocking
+
+  int beats_taken;
+  int accumulating_cycles;
+
+  // Beats are offered back to back, as a source that held the occasion
+  // upstream during the previous sweep sends them
+  task automatic send_occasion();
+    int waited;
+
+    for (int repetition = 0; repetition < REPS; repetition++) begin
+      for (int subcarrier = 0; subcarrier < SUBCARRIERS; subcarrier++) begin
+        spec_tvalid = 1'b1;
+        spec_tdata  = {4{16'(subcarrier * 97 + repetition), 16'(subcarrier * 31 - repetition)}};
+        spec_tuser  = repetition == 0 && subcarrier == 0;
+        spec_tlast  = subcarrier == SUBCARRIERS - 1;
+        if (beats_taken == 0) begin
+          phase = "accumulating";
+          cycle = 0;
+        end
+        waited = 0;
+        do begin
+          @(spec_edge);
+          waited++;
+        end while (spec_edge.spec_tready !== 1'b1 && waited < BEAT_WAIT);
+        if (spec_edge.spec_tready !== 1'b1) begin
+          phase = "";
+          return;
+        end
+        beats_taken++;
+        #(CLK_PERIOD / 4);
+      end
+    end
+    accumulating_cycles = cycle;
+    phase       = "";
+    spec_tvalid = 1'b0;
+    spec_tuser  = 1'b0;
+    spec_tlast  = 1'b0;
   endtask
 
   // ===========================================================================
@@ -178,21 +228,28 @@ module prach_idle_tb;
     repeat (SETTLE_HCLK) @(posedge hclk);
     sample("idle");
 
-    // Armed with the configuration after reset, and no beat offered
-    write_start();
+    // Armed for an occasion of the most repetitions, and no beat offered
+    write_register(12'h010, REPS);
+    write_register(12'h008, 32'h0000_0001);
     repeat (SETTLE_HCLK) @(posedge hclk);
     sample("armed");
+
+    // The occasion at the stream's full rate
+    send_occasion();
     $fclose(samples_file);
 
-    if (!start_written) begin
-      $error("IDLE FAIL: the START write did not complete within %0d hclk edges", WRITE_WAIT);
+    if (writes_done != 2) begin
+      $error("IDLE FAIL: %0d of the 2 register writes completed within %0d hclk edges", writes_done, WRITE_WAIT);
     end
     else if (ready_cycles == 0) begin
       $error("IDLE FAIL: the ingest was not armed after START, spec_tready never high");
     end
+    else if (beats_taken != REPS * SUBCARRIERS) begin
+      $error("IDLE FAIL: %0d of the occasion's %0d beats were taken", beats_taken, REPS * SUBCARRIERS);
+    end
     else begin
-      $display("IDLE PASS: %0d enables sampled over %0d idle and %0d armed cycles, spec_tready high in %0d",
-               GATES, WINDOW_CLK, WINDOW_CLK, ready_cycles);
+      $display("IDLE PASS: %0d enables sampled over %0d idle, %0d armed and %0d accumulating cycles, spec_tready high in %0d armed",
+               GATES, WINDOW_CLK, WINDOW_CLK, accumulating_cycles, ready_cycles);
     end
     $finish;
   end
