@@ -62,8 +62,8 @@ xcheck-netlist: $(XCHECK_NETLIST)
 # Clock-gate enables of an idle netlist
 # ------------------------------------------------------------------------------
 
-# Every gate's enable is sampled from X after reset, idle and then armed, for
-# the slot duty of the gating table
+# Every gate's enable is sampled from X after reset, idle, armed and while an
+# occasion is accumulated, for the slot duty of the gating table
 GATING_NETLIST ?= $(FINAL).v
 GATING_DIR     := $(CHECKS_DIR)/gating
 
