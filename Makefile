@@ -314,6 +314,32 @@ gating-table: gating-idle
 	    --names $(GATING_DIR)/gating_probes.txt --csv $(GATING_DIR)/gating_table.csv \
 	    --groups $(GATING_DIR)/gating_groups.csv --rst $(GATING_DIR)/gating_table.rst
 
+# Expected saving of a new build's clock gates by unit, from the base build's
+# runs and the new build's synthesized and routed netlists, and the measured
+# saving beside it once the new build's runs exist. The base build is given
+# as for gating-table.
+GATING_NEW_NETLIST  ?=
+GATING_NEW_SYNTH    ?=
+GATING_NEW_RUN      ?=
+GATING_NEW_RUN_FAST ?=
+GATING_NEW_INPUTS    = --netlist $(GATING_NETLIST) --run $(GATING_RUN) --run-fast $(GATING_RUN_FAST) \
+                       --new-netlist $(GATING_NEW_NETLIST) --new-synth $(GATING_NEW_SYNTH)
+
+.PHONY: gating-expect gating-measure
+gating-expect:
+	@test -n "$(GATING_NEW_NETLIST)" -a -n "$(GATING_NEW_SYNTH)" || \
+	    { echo "gating-expect: GATING_NEW_NETLIST and GATING_NEW_SYNTH must name the new build's netlists"; exit 1; }
+	mkdir -p $(GATING_DIR)
+	$(PYTHON) scripts/gating_table.py expect $(GATING_NEW_INPUTS) \
+	    --csv $(GATING_DIR)/expected.csv --rst $(GATING_DIR)/expected.rst
+
+gating-measure:
+	@test -n "$(GATING_NEW_NETLIST)" -a -n "$(GATING_NEW_SYNTH)" -a -n "$(GATING_NEW_RUN)" -a -n "$(GATING_NEW_RUN_FAST)" || \
+	    { echo "gating-measure: GATING_NEW_NETLIST, GATING_NEW_SYNTH, GATING_NEW_RUN and GATING_NEW_RUN_FAST must be given"; exit 1; }
+	$(PYTHON) scripts/gating_table.py measure $(GATING_NEW_INPUTS) \
+	    --new-run $(GATING_NEW_RUN) --new-run-fast $(GATING_NEW_RUN_FAST) --expected $(GATING_DIR)/expected.csv \
+	    --csv $(GATING_DIR)/measured.csv --rst $(GATING_DIR)/measured.rst
+
 # Worst paths and port margins of mode func at each grade, setup at SS and
 # hold at FF, on the sign-off command's own parasitics. Mode shift, whose
 # paths have 1.5 ns of setup to spare, is read in the sign-off command's

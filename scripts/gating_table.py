@@ -522,6 +522,23 @@ class ClockTree:
         return copies
 
 
+def clone_originals(synth_gates):
+    """Map of routed gate names to the synthesized gates they copy."""
+    mangled = collections.defaultdict(list)
+    for name in synth_gates:
+        mangled[re.sub(r"\W", "_", name)].append(name)
+
+    def original(name):
+        if name in synth_gates:
+            return name
+        found = re.fullmatch(r"clone_\d+_(.+)", name)
+        if not found or len(mangled.get(found.group(1), [])) != 1:
+            fail(f"routed gate {name} is no synthesized gate and no copy of exactly one")
+        return mangled[found.group(1)][0]
+
+    return original
+
+
 # ------------------------------------------------------------------------------
 # Liberty
 # ------------------------------------------------------------------------------
@@ -731,6 +748,172 @@ def register_edge_energy(tree, grade):
         fail(f"{grade.run}: no clocked register")
     return {cell: statistics.median(static[cell]) if static[cell] else min(values)
             for cell, values in ratios.items()}
+
+
+def measured_rates(tree, grade):
+    rates = {}
+    for element in tree.elements.values():
+        rates[element.name] = (grade.rate(f"{element.name}.{element.input_pin}"),
+                               grade.rate(f"{element.name}.{element.output_pin}"))
+    return rates
+
+
+def register_rates(tree, grade):
+    return {register: grade.rate(f"{register}.CLK") for register in tree.register_source}
+
+
+def reach(tree, element):
+    """Registers, macros and gates that a gate or buffer clocks through buffers."""
+    registers, macros, gates = [], [], []
+    pending = [element]
+    while pending:
+        current = pending.pop()
+        registers += current.registers
+        macros += current.macros
+        for child in current.children:
+            child_element = tree.elements[child]
+            (gates.append if child_element.gate else pending.append)(child_element)
+    return registers, macros, gates
+
+
+def enable_duty(tree, element, base_names, grade):
+    """Share of cycles in which a gate's enable is high, where the enable is
+    a register of the base build behind buffers and inverters."""
+    netlist = tree.netlist
+    net, inverted = netlist.through_repeaters(netlist.net(element.name, "ENA"))
+    if net not in netlist.drivers:
+        return None
+    instance, pin = netlist.drivers[net]
+    if not REGISTER.match(netlist.cells[instance]) or register_name(instance) not in base_names:
+        return None
+    base = base_names[register_name(instance)]
+    if f"{base}.Q" in grade.activity:
+        high = grade.activity[f"{base}.Q"][1]
+    elif f"{base}.QN" in grade.activity:
+        high = 1 - grade.activity[f"{base}.QN"][1]
+    else:
+        fail(f"{grade.run}: no activity for the output of register {base}")
+    return high if (pin == "QN") == inverted else 1 - high
+
+
+def estimated_rates(tree, base_tree, grade):
+    """Clock rates of a new build's gates and buffers from the base build's
+    activity. A gate whose enable is a register of the base build runs at
+    that register's duty. Any other gate runs as often as the most often
+    clocked of its registers did in the base build, which is a lower bound
+    where its enable covers registers of several base enables."""
+    base_netlist = base_tree.netlist
+    base_names = {register_name(name): name for name, cell in base_netlist.cells.items() if REGISTER.match(cell)}
+    base_registers = {register_name(register): grade.rate(f"{register}.CLK") for register in base_tree.register_source}
+    base_gates = {element.original: grade.rate(f"{element.name}.GCLK") for element in base_tree.gates()}
+    copies = tree.by_original()
+    reached = {}
+    for original, elements in copies.items():
+        registers, macros, gates = set(), set(), set()
+        for element in elements:
+            found = reach(tree, element)
+            registers |= {register_name(register) for register in found[0]}
+            macros |= set(found[1])
+            gates |= {gate.original for gate in found[2]}
+        reached[original] = (registers, macros, gates)
+
+    # Each gate's figure is a duty of its input clock or a rate
+    sources = {}
+
+    def gate_figure(original, depth=0):
+        if original in sources:
+            return sources[original]
+        if depth > len(copies):
+            fail(f"gate {original} is reached from itself")
+        registers, macros, gates = reached[original]
+        duty = enable_duty(tree, copies[original][0], base_names, grade)
+        matched = [base_registers[register] for register in registers if register in base_registers]
+        if duty is not None:
+            sources[original] = ("duty", duty, "enable register")
+        elif matched:
+            sources[original] = ("rate", max(matched), "registers")
+        elif original in base_gates:
+            sources[original] = ("rate", base_gates[original], "gate of the same name")
+        elif gates:
+            below = [gate_figure(gate, depth + 1) for gate in gates]
+            if any(kind == "duty" for kind, _, _ in below):
+                fail(f"gate {original} takes its rate from the gates below it, and they give duties")
+            sources[original] = ("rate", max(value for _, value, _ in below), "gates below")
+        else:
+            fail(f"gate {original} clocks no register, macro or gate of the base build and its enable is no "
+                 f"register of it, so its rate is unknown")
+        return sources[original]
+
+    rates = {}
+    pending = [(port, grade.rate(port)) for port in tree.ports]
+    while pending:
+        source, rate = pending.pop()
+        loads = tree.port_loads[source] if source in tree.ports else \
+            [(child, "") for child in tree.elements[source].children]
+        for instance, _ in loads:
+            if instance not in tree.elements:
+                continue
+            element = tree.elements[instance]
+            output = rate
+            if element.gate:
+                kind, value, _ = gate_figure(element.original)
+                output = rate * value if kind == "duty" else min(rate, value)
+            rates[instance] = (rate, output)
+            pending.append((instance, output))
+    if len(rates) != len(tree.elements):
+        fail(f"{tree.netlist.path}: {len(tree.elements) - len(rates)} clock elements get no rate")
+    registers = {register: rates[source][1] if source in rates else grade.rate(source)
+                 for register, source in tree.register_source.items()}
+    how = collections.Counter(value[2] for value in sources.values())
+    return rates, registers, how
+
+
+def gate_status(tree, other_originals, base):
+    """Removed or kept for a base build's gates; kept or added for a new
+    build's gates and their copies."""
+    status = {}
+    for original, elements in tree.by_original().items():
+        if original not in other_originals:
+            for element in elements:
+                status[element.name] = "removed" if base else "added"
+            continue
+        elements = sorted(elements, key=lambda element: (element.name != original, element.name))
+        status[elements[0].name] = "kept"
+        for element in elements[1:]:
+            status[element.name] = "added"
+    return status
+
+
+EXPECT_PARTS = ["removed", "kept", "added", "buffers", "nets", "registers"]
+
+
+def clock_parts(model, tree, rates, register_rate, status):
+    """Modelled clock power by unit, in W, and the gate and buffer counts."""
+    parts = collections.defaultdict(lambda: collections.defaultdict(float))
+    for element in tree.elements.values():
+        rate_in, rate_out = rates[element.name]
+        internal, switching, leakage = model.element(tree.netlist, element, rate_in, rate_out)
+        unit = parts[element.unit]
+        kind = status[element.name] if element.gate else "buffers"
+        unit[kind] += internal + leakage
+        unit["nets"] += switching
+        unit["gates" if element.gate else "buffer_count"] += 1
+        if element.gate and status[element.name] != "kept":
+            unit[f"{status[element.name]}_count"] += 1
+    for register in tree.register_source:
+        parts[unit_of(register)]["registers"] += model.register(tree.netlist.cells[register], register_rate[register])
+    return parts
+
+
+def measured_clock(tree, grade, model):
+    """Measured clock power by unit: gates, buffers and register clock pins."""
+    parts = collections.defaultdict(lambda: collections.defaultdict(float))
+    for element in tree.elements.values():
+        parts[element.unit]["gates" if element.gate else "buffers"] += grade.watts(element.name)
+    for register in tree.register_source:
+        clock = model.register(tree.netlist.cells[register], grade.rate(f"{register}.CLK"))
+        parts[unit_of(register)]["registers"] += min(clock, grade.watts(register, "internal"))
+    return parts
 
 
 class GateCost:
@@ -1055,6 +1238,278 @@ def shorten(text, length):
 
 
 # ------------------------------------------------------------------------------
+# Expected and measured change
+# ------------------------------------------------------------------------------
+
+UNIT_ORDER = [unit for _, unit in UNITS] + ["top"]
+
+
+def new_build(options, ports):
+    synth = Netlist(options.new_synth)
+    synth_gates = {name for name, cell in synth.cells.items() if CLOCK_GATE.match(cell)}
+    if not synth_gates:
+        fail(f"{options.new_synth}: no clock gates")
+    tree = ClockTree(Netlist(options.new_netlist), ports, clone_originals(synth_gates))
+
+    # Every synthesized gate must stand in the routed netlist, itself or in
+    # copies, with the same registers behind them together
+    copies = tree.by_original()
+    missing = sorted(synth_gates - set(copies))
+    if missing:
+        fail(f"{options.new_netlist} holds no copy of {len(missing)} synthesized gates, first {missing[0]}")
+    for gate in sorted(synth_gates):
+        registers = sorted(trace_gate(synth, gate)[0])
+        routed = sorted(register for element in copies[gate] for register in reach(tree, element)[0])
+        if registers != routed:
+            fail(f"registers behind gate {gate} differ between the synthesized netlist and its routed copies "
+                 f"({len(registers)} against {len(routed)})")
+    return tree
+
+
+def base_build(options, ports):
+    tree = ClockTree(Netlist(options.netlist), ports)
+    copies = [element.name for element in tree.gates() if element.name.startswith("clone_")]
+    if copies:
+        fail(f"{options.netlist}: the base build holds copied gates ({copies[0]}), which the table cannot name")
+    return tree
+
+
+def unit_rows(values, total_keys):
+    rows = {unit: values[unit] for unit in UNIT_ORDER if unit in values}
+    total = collections.defaultdict(float)
+    for parts in rows.values():
+        for key in total_keys:
+            total[key] += parts.get(key, 0.0)
+    rows["total"] = total
+    return rows
+
+
+def expect(options):
+    ports = options.free_clocks
+    base_tree = base_build(options, ports)
+    new_tree = new_build(options, ports)
+    base_originals = {element.original for element in base_tree.gates()}
+    new_originals = {element.original for element in new_tree.gates()}
+    base_status = gate_status(base_tree, new_originals, True)
+    new_status = gate_status(new_tree, base_originals, False)
+    caps, voltage = tree_pin_caps(options.run, [base_tree, new_tree])
+
+    rows = []
+    notes = []
+    for run, mhz in ((options.run, options.mhz), (options.run_fast, options.mhz_fast)):
+        grade = Grade(run, mhz)
+        model = PowerModel(base_tree, grade, caps, voltage)
+        base = clock_parts(model, base_tree, measured_rates(base_tree, grade), register_rates(base_tree, grade),
+                           base_status)
+        rates, register_rate, how = estimated_rates(new_tree, base_tree, grade)
+        new = clock_parts(model, new_tree, rates, register_rate, new_status)
+        measured = measured_clock(base_tree, grade, model)
+
+        keys = ["removed", "kept", "added", "buffers", "nets", "registers", "gates", "buffer_count",
+                "added_count", "removed_count"]
+        base_rows = unit_rows(base, keys)
+        new_rows = unit_rows(new, keys)
+        measured_rows = unit_rows(measured, ["gates", "buffers", "registers"])
+        for unit in UNIT_ORDER + ["total"]:
+            if unit not in base_rows and unit not in new_rows:
+                continue
+            old = base_rows.get(unit, {})
+            fresh = new_rows.get(unit, {})
+            row = {"grade": grade.label, "unit": unit,
+                   "gates_base": int(old.get("gates", 0)), "gates_new": int(fresh.get("gates", 0)),
+                   "gates_removed": int(old.get("removed_count", 0)), "gates_added": int(fresh.get("added_count", 0)),
+                   "buffers_base": int(old.get("buffer_count", 0)), "buffers_new": int(fresh.get("buffer_count", 0))}
+            row["removed_mw"] = 1e3 * old.get("removed", 0.0)
+            row["added_mw"] = 1e3 * fresh.get("added", 0.0)
+            row["kept_change_mw"] = 1e3 * (fresh.get("kept", 0.0) - old.get("kept", 0.0))
+            row["buffers_change_mw"] = 1e3 * (fresh.get("buffers", 0.0) - old.get("buffers", 0.0))
+            row["nets_change_mw"] = 1e3 * (fresh.get("nets", 0.0) - old.get("nets", 0.0))
+            row["registers_change_mw"] = 1e3 * (fresh.get("registers", 0.0) - old.get("registers", 0.0))
+            row["expected_saving_mw"] = row["removed_mw"] - row["added_mw"] - row["kept_change_mw"] - \
+                row["buffers_change_mw"] - row["nets_change_mw"] - row["registers_change_mw"]
+            row["base_model_mw"] = 1e3 * sum(old.get(key, 0.0) for key in EXPECT_PARTS)
+            row["base_measured_mw"] = 1e3 * sum(measured_rows.get(unit, {}).values())
+            rows.append(row)
+        notes.append((grade, model, how))
+
+    write_csv(options.csv, list(rows[0]), rows)
+    lines = expect_summary(options, base_tree, new_tree, rows, notes)
+    pathlib.Path(options.rst).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+def expect_summary(options, base_tree, new_tree, rows, notes):
+    lines = ["Expected saving of clock-gate sharing", "=====================================", ""]
+    lines += [f"The expectation compares the clock network of {options.netlist} (base build, "
+              f"{len(base_tree.gates())} gates) with that of {options.new_netlist} ({len(new_tree.gates())} gates, "
+              f"copies of the {len(new_tree.by_original())} gates of {options.new_synth}). Every figure comes from "
+              f"the base build's sign-off runs in {options.run} and {options.run_fast} and from the new build's "
+              f"netlists, before the new build's power run. Power is in mW at TT over the whole workload, and a "
+              f"positive saving is power that leaves.", ""]
+    number = 0
+    for grade, _, _ in notes:
+        number += 1
+        lines += section(number, f"{grade.mhz:g} MHz")
+        lines += [f"The following table gives the expected saving of each unit at {grade.mhz:g} MHz.", ""]
+        lines += rst_table(["Unit", "Gates", "Copies", "Buffers", "Removed", "Added", "Kept", "Tree buffers",
+                            "Clock nets", "Registers", "Expected", "Base model", "Base measured"],
+                           [[row["unit"], f"{row['gates_base']} to {row['gates_new']}", row["gates_added"],
+                             f"{row['buffers_base']} to {row['buffers_new']}", f"{row['removed_mw']:.3f}",
+                             f"{row['added_mw']:.3f}", f"{row['kept_change_mw']:+.3f}",
+                             f"{row['buffers_change_mw']:+.3f}", f"{row['nets_change_mw']:+.3f}",
+                             f"{row['registers_change_mw']:+.3f}", f"{row['expected_saving_mw']:.3f}",
+                             f"{row['base_model_mw']:.3f}", f"{row['base_measured_mw']:.3f}"]
+                            for row in rows if row["grade"] == grade.label])
+
+    number += 1
+    lines += section(number, "Model")
+    lines += ["Each unit's expected saving is the internal and leakage power of the base build's gates that the "
+              "new build no longer holds (Removed), less that of the new gates and of every copy that the tree "
+              "builder placed (Added, with Copies counting the gates added), less the change of the gates kept "
+              "under their names (Kept), of the clock buffers above and below the gates (Tree buffers), of the "
+              "switching power of every net that a gate or buffer drives (Clock nets, which holds the clock pins "
+              "of the removed and added gates on the nets above them), and of the internal power of the "
+              "registers' clock pins (Registers). A net's switching power is booked to its driver, so the clock "
+              "pins above a removed gate leave the power of the unit gate or buffer that drove them. A gate or "
+              "buffer on the free clock trees above the unit gates belongs to a unit when everything below it "
+              "does, and to top otherwise.", ""]
+    (base_grade, base_model, how), (fast_grade, fast_model, _) = notes
+    common = collections.Counter(element.cell for element in base_tree.gates()).most_common(1)[0][0]
+    borrowed = collections.defaultdict(list)
+    for (cell, what), other in sorted({**base_model.borrowed, **fast_model.borrowed}.items()):
+        borrowed[cell].append(f"{what} from {other}")
+    lines += [f"The same model is applied to both builds, so that its errors cancel in the difference. Base model "
+              f"against Base measured gives its error on the base build's own clock network (gates, buffers and "
+              f"register clock pins). Its figures are fitted to the base build's run at each grade. A gate's "
+              f"internal energy is one figure for each clock transition at its input and one for each at its "
+              f"output, fitted cell by cell ({len(base_model.gate_energy)} cells, for {common} "
+              + " and ".join(f"{1e15 * model.gate_energy[common][0]:.3f} and {1e15 * model.gate_energy[common][1]:.3f}"
+                             f" fJ at {grade.mhz:g} MHz" for grade, model in ((base_grade, base_model),
+                                                                              (fast_grade, fast_model)))
+              + f"). A buffer's internal energy is one figure a transition ({len(base_model.buffer_energy)} cells). "
+              f"A net's switching energy is half the square of the supply times its pin capacitance from the "
+              f"libraries and its wire, fitted as {base_model.wire[0]:.2f} fF plus {base_model.wire[1]:.3f} fF a "
+              f"load ({fast_model.wire[0]:.2f} and {fast_model.wire[1]:.3f} fF at {fast_grade.mhz:g} MHz). A "
+              f"register's clock pin takes the energy of a clock transition of the static registers of its "
+              f"cell.", ""]
+    if borrowed:
+        lines += ["Cells of which the base build holds too few to fit take the figures of the nearest drive of "
+                  "their kind: " + ", ".join(f"{cell} ({', '.join(sources)})" for cell, sources in borrowed.items())
+                  + ".", ""]
+    lines += [f"A new gate whose enable is a register of the base build, behind buffers or inverters, runs at "
+              f"that register's duty of its input clock ({how['enable register']} gates). Any other new gate runs "
+              f"as often as the most often clocked of its registers was in the base build ({how['registers']} "
+              f"gates). That is a lower bound where its enable covers registers of several base enables, so "
+              f"Registers and Clock nets are then lower bounds of the cost. A gate without such registers takes "
+              f"the rate of the base gate of its name ({how['gate of the same name']} gates) or of the gates "
+              f"below it ({how['gates below']} gates)."]
+    return lines
+
+
+def read_expected(path):
+    with open(existing(path)) as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows or "expected_saving_mw" not in rows[0]:
+        fail(f"{path} is no table of expected savings")
+    try:
+        return {(row["grade"], row["unit"]): float(row["expected_saving_mw"]) for row in rows}
+    except ValueError:
+        fail(f"{path}: an expected saving is not numeric")
+
+
+def unit_totals(tree, grade, breakdown):
+    """Power of every instance by unit, attributed as the power breakdown does,
+    with the clock gates and buffers in the units of the clock tree."""
+    cells = breakdown.read_netlist(str(tree.netlist.path))
+    loads = collections.defaultdict(list)
+    for name, (_, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin not in ("Y", "Q", "QN", "GCLK", "CON", "SN"):
+                loads[net].append(name)
+    follow = breakdown.buffer_units(cells, loads)
+    totals = collections.defaultdict(float)
+    table = breakdown.read_instances(str(grade.run / "power" / "instances.tsv"))
+    for name, (cell, _, _, _, total) in table.items():
+        if name in tree.elements:
+            totals[tree.elements[name].unit] += total
+            continue
+        if name not in cells:
+            if total > 0:
+                fail(f"{grade.run}: {name} has power and is not in {tree.netlist.path}")
+            continue
+        unit = breakdown.unit_of(name) or follow(name, 0)
+        totals["top" if unit == "top" else breakdown.UNIT_NAMES[unit]] += total
+    return totals
+
+
+def measure(options):
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+    import power_breakdown as breakdown
+
+    expected = read_expected(options.expected)
+    ports = options.free_clocks
+    base_tree = base_build(options, ports)
+    new_tree = new_build(options, ports)
+    caps, voltage = tree_pin_caps(options.run, [base_tree, new_tree])
+
+    rows = []
+    pairs = ((options.run, options.new_run, options.mhz), (options.run_fast, options.new_run_fast, options.mhz_fast))
+    for base_run, new_run, mhz in pairs:
+        base_grade = Grade(base_run, mhz)
+        new_grade = Grade(new_run, mhz)
+        base_model = PowerModel(base_tree, base_grade, caps, voltage)
+        new_model = PowerModel(new_tree, new_grade, caps, voltage)
+        base_clock = unit_rows(measured_clock(base_tree, base_grade, base_model), ["gates", "buffers", "registers"])
+        new_clock = unit_rows(measured_clock(new_tree, new_grade, new_model), ["gates", "buffers", "registers"])
+        base_total = unit_totals(base_tree, base_grade, breakdown)
+        new_total = unit_totals(new_tree, new_grade, breakdown)
+        base_total["total"] = sum(base_total.values())
+        new_total["total"] = sum(new_total.values())
+        for unit in UNIT_ORDER + ["total"]:
+            if (base_grade.label, unit) not in expected:
+                fail(f"{options.expected} has no expectation for {unit} at {mhz:g} MHz")
+            old = base_clock.get(unit, {})
+            fresh = new_clock.get(unit, {})
+            row = {"grade": base_grade.label, "unit": unit,
+                   "expected_saving_mw": expected[(base_grade.label, unit)]}
+            for key in ("gates", "buffers", "registers"):
+                row[f"{key}_saving_mw"] = 1e3 * (old.get(key, 0.0) - fresh.get(key, 0.0))
+            row["clock_saving_mw"] = sum(row[f"{key}_saving_mw"] for key in ("gates", "buffers", "registers"))
+            row["clock_base_mw"] = 1e3 * sum(old.values())
+            row["clock_new_mw"] = 1e3 * sum(fresh.values())
+            row["unit_saving_mw"] = 1e3 * (base_total.get(unit, 0.0) - new_total.get(unit, 0.0))
+            row["unit_base_mw"] = 1e3 * base_total.get(unit, 0.0)
+            rows.append(row)
+
+    write_csv(options.csv, list(rows[0]), rows)
+    lines = ["Expected and measured saving of clock-gate sharing", "=" * 50, ""]
+    lines += [f"The measured saving is the power of {options.netlist} in {options.run} and {options.run_fast} less "
+              f"that of {options.new_netlist} in {options.new_run} and {options.new_run_fast}, by unit, at TT over "
+              f"the whole workload. The expectation is that of {options.expected}, written before these runs.", ""]
+    for number, mhz in enumerate((options.mhz, options.mhz_fast), 1):
+        label = f"{int(mhz)}"
+        lines += section(number, f"{mhz:g} MHz")
+        lines += [f"The following table sets the measured saving beside the expected one at {mhz:g} MHz.", ""]
+        lines += rst_table(["Unit", "Expected", "Measured clock", "Gates", "Buffers", "Register clock pins",
+                            "Clock base", "Clock new", "Unit base", "Unit saving"],
+                           [[row["unit"], f"{row['expected_saving_mw']:.3f}", f"{row['clock_saving_mw']:.3f}",
+                             f"{row['gates_saving_mw']:.3f}", f"{row['buffers_saving_mw']:.3f}",
+                             f"{row['registers_saving_mw']:.3f}", f"{row['clock_base_mw']:.3f}",
+                             f"{row['clock_new_mw']:.3f}", f"{row['unit_base_mw']:.3f}",
+                             f"{row['unit_saving_mw']:.3f}"]
+                            for row in rows if row["grade"] == label])
+    lines += section(3, "Notes")
+    lines += ["Measured clock is the saving of the unit's clock network, its gates and clock buffers with the "
+              "switching power of the nets they drive and the internal power of its registers' clock pins, "
+              "which the expectation covers. Unit saving is the change of every instance of the unit, the "
+              "datapath, repair buffers and memories included, attributed as the power breakdown does, except "
+              "that copied gates and the buffers around them are given the unit of their clock tree rather than "
+              "top."]
+    pathlib.Path(options.rst).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -1091,7 +1546,32 @@ def main():
     table.add_argument("--groups", required=True, help="one row a group of equal enables")
     table.add_argument("--rst", required=True, help="summary by unit and module, candidates and notes")
 
+    expected = commands.add_parser("expect", help="write the expected saving of a new build by unit")
+    expected.add_argument("--netlist", required=True, help="base build's final routed netlist")
+    grade_options(expected)
+    expected.add_argument("--new-netlist", required=True, help="new build's final routed netlist")
+    expected.add_argument("--new-synth", required=True, help="new build's synthesized netlist")
+    expected.add_argument("--csv", required=True, help="one row a unit and grade")
+    expected.add_argument("--rst", required=True, help="tables by grade and the model")
+
+    measured = commands.add_parser("measure", help="set the measured saving beside the expected one")
+    measured.add_argument("--netlist", required=True, help="base build's final routed netlist")
+    grade_options(measured)
+    measured.add_argument("--new-netlist", required=True, help="new build's final routed netlist")
+    measured.add_argument("--new-synth", required=True, help="new build's synthesized netlist")
+    measured.add_argument("--new-run", required=True, help="new build's sign-off folder of the base grade")
+    measured.add_argument("--new-run-fast", required=True, help="new build's sign-off folder of the fast grade")
+    measured.add_argument("--expected", required=True, help="table of the expect command")
+    measured.add_argument("--csv", required=True, help="one row a unit and grade")
+    measured.add_argument("--rst", required=True, help="tables by grade")
     options = parser.parse_args()
+
+    if options.command == "expect":
+        expect(options)
+        return
+    if options.command == "measure":
+        measure(options)
+        return
 
     netlist = Netlist(options.netlist)
     gates = sorted(name for name, cell in netlist.cells.items() if CLOCK_GATE.match(cell))
