@@ -215,7 +215,7 @@ picture: $(FINAL).def
 # did.
 SIGNOFF_PARTS := power-breakdown xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast vt-share \
                  check-floorplan-final equiv-final readback readback-selftest worst-paths worst-paths-fast clock-slew \
-                 clock-arrivals pin-table-check gate-reset
+                 clock-arrivals pin-table-check gate-reset gating-table
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
