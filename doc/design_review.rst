@@ -1251,3 +1251,178 @@ nine inputs. The findings are listed in the following table.
      - The force holds at power-up alone, while the master is in reset.
      - interface specification, section 5
      - met
+
+8 Release 1.8 clock-gate sharing on a new build
+===============================================
+
+Release 1.8 shares clock gates on a new build of both layouts at both
+grades, with release 1.7 merged into the mainline. Before the work its plan
+was reviewed by a reviewer who had no part in it and who read the
+requirements, the plan, the earlier findings and release 1.7 as released,
+for about ten minutes and with no tool run. R18-1 to R18-8 come from that
+review, and L1 from a reading of release 1.7 as released. After the work, a
+second reviewer who had no part in the RTL change or the gating table read
+all 15 changed RTL files against the specification, compared every common
+signal of release 1.7's RTL and the changed RTL over the twelve bench runs,
+tried a faulty copy, and read the synthesized netlists and the gating table.
+It did not check the enable slack, hold of the enables, the clock tree,
+measured power or area, scan stitching or mutants. F18-1 to F18-5 come from
+that review. Finding K1 of section 7 is removed by this build (run 039). The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R18-1
+     - Result A is on offer with B and C queued. A FIFO slot clocked below
+       the stall gets no edge at the first edge after ``res_tready`` rises,
+       while the taken flag moves on, so B is offered twice and C never.
+     - serious
+     - The result FIFO's slots and flags, the output register, the
+       performance counters and the event senders keep their gates on the
+       free ``clk``. The block's own schedule never takes a beat at a held
+       edge with another queued behind it, so the fault cannot show at the
+       block's ports, and the top-level bench passes with it.
+     - the result stall bench (8 cases at both periods, ``capture-cases``)
+       and ``result-stall-fault`` (all 8 cases fail with slot 1 below the
+       stall)
+     - met
+   * - R18-2
+     - A rule that barred enables from stall and broadcast registers would
+       remove the FIFO slot gates and the lanes' input register gates,
+       about 0.78 mW, more than the power goal asks.
+     - serious
+     - Every enable is timed to its gate's clock pin, whatever its source,
+       and both groups stay.
+     - the sign-off command's setup at both grades; run 040, section 3 (FIFO
+       slot gates +114.8 ps, lane input gates +210.1 ps at 739.8 ps)
+     - met
+   * - R18-3
+     - The lane sequencer's stage registers, gated on ``transform_q |
+       load_done`` without ``rst``, stay shut through reset in a lane that
+       powers up with ``transform_q`` 0 and ``reading_q`` 1, and the lane
+       then reads its store and sends bins after release.
+     - serious
+     - No shared gate holds a register with a synchronous reset. The
+       sequencer's stage group stays under synthesis gating, whose enable
+       holds ``rst``.
+     - ``lane-reset-gates`` on the lane netlist and
+       ``lane-reset-gates-fault`` (all four resets fail on a gate without
+       ``rst``); ``gate-reset`` on both levels
+     - met
+   * - R18-4
+     - Both published ``clk`` reference registers sit behind gates that the
+       change replaces, and the tree builder takes no latency target, while
+       smaller changes moved the arrivals by up to 24.4 ps.
+     - moderate
+     - The clock-tree stage compares each clock's mean register arrival at
+       SS and FF with the table and stops beyond 10 ps, and buffers at each
+       clock pin set the arrivals. The shared trees made ``clk`` 73 ps late,
+       which gate copies removed. Each view names the reference register of
+       the same role, and the published figures hold.
+     - the stage's check; ``clock-arrivals`` in ``make signoff``; run 040,
+       section 2
+     - met
+   * - R18-5
+     - Timing on legal positions resized and buffered more cells in run
+       036, which moves area and power that the goals credit to the gates.
+     - moderate
+     - The placement change was built alone first and signed off at both
+       grades as the base of the gating change.
+     - run 039 (4:1 block 45.76 and 52.54 mW, 6,985.7 um2)
+     - met
+   * - R18-6
+     - The power goal's reason said two thirds of the gates' power, while
+       0.73 and 0.85 mW are about half of 1.56 and 1.90 mW.
+     - minor
+     - The reason says close to half. The goals are unchanged.
+     - the limits' comments
+     - met
+   * - R18-7
+     - 68 um2 of 20,785 um2 of core is a third of a point of utilization,
+       not half.
+     - minor
+     - The change saved more area than the goal asks, and utilization fell
+       by about a point on each layout. The floorplan stage and check report
+       the freed core below the band.
+     - ``check-floorplan-final`` on both layouts (run 041)
+     - met
+   * - R18-8
+     - The workload is almost all sweep, so a group left ungated at 95%
+       workload duty would clock through the rest of a slot in service.
+     - minor
+     - The gating table gives each enable's duty over a 0.5 ms slot, with
+       the sweep, the accumulation and the armed wait.
+     - the gating table (run 039, section 4)
+     - met
+   * - L1
+     - The ERROR bench's single-bit addresses fold onto ID, which is read
+       only, so a decode that ignores one high bit and writes is caught by
+       the response alone.
+     - minor
+     - Six cases write every writable register through each high
+       word-address bit alone and read each back.
+     - the ERROR bench (95 cases at both periods) and
+       ``error-decode-fault``
+     - met
+   * - F18-1
+     - ``u_peak.issuing``, a register with a synchronous reset, moved behind
+       ``u_peak.u_address_gate`` (enable ``start | read``), passes every
+       bench, and after reset the copy makes 400 SRAM reads where the design
+       makes none. The lane case deposits the sequencer's registers alone.
+     - moderate
+     - A structural check on the synthesized netlist finds every gate below
+       a unit gate that clocks a register whose reset sets its value, and
+       fails unless the gate's enable is 1 in reset.
+     - ``gate-reset`` on both levels and ``gate-reset-selftest`` (fails on
+       both faults, naming the gate)
+     - met
+   * - F18-2
+     - The gating table cannot give the expected saving of the change: only
+       a gate's internal power leaves with it, the new gates and their trees
+       add power, and the tree above the removed gates is booked to the
+       unit gates.
+     - moderate
+     - A model of the clock network fitted to the base build gives the
+       expected saving by unit from the new netlists, and the measured
+       saving is set beside it.
+     - ``gating-expect`` and ``gating-measure``; run 040, section 5
+     - met
+   * - F18-3
+     - The slot duty took the plan's sweep share (0.39) and an idle rest,
+       while the specification gives 0.453 and the block is armed between
+       sweeps, and the 16-register threshold was not derived.
+     - minor
+     - The table takes the specification's sweep, the accumulation and the
+       armed wait, and a break-even register count from its own figures.
+     - the gating table's notes (run 039)
+     - met
+   * - F18-4
+     - Synthesis left ``u_ctrl.u_ahb_regs.held_config`` (53 ``hclk``
+       registers) ungated in the 4:1 netlist, though it gated them in
+       release 1.7 and in B.
+     - minor
+     - None in release 1.8. The registers load through a hold multiplexer at
+       250 MHz, a few microwatts, and the ``hclk`` arrivals meet the table.
+       An explicit gate would make the choice stable and waits for a later
+       build.
+     - \-
+     - open
+   * - F18-5
+     - The enables of control's three ``pass_cycles`` gates are unknown
+       after reset, because the count has no reset, as in release 1.7. The
+       specification still said that synthesis gates each stage and that
+       reset opens every gate.
+     - minor
+     - The specification says which gates reset opens (sections 5, 6.3 and
+       14.2). The count keeps no reset in release 1.8, and the gating table
+       reports its duty as unknown.
+     - the gating table's idle sample
+     - open
