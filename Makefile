@@ -215,7 +215,7 @@ picture: $(FINAL).def
 # did.
 SIGNOFF_PARTS := power-breakdown xcheck-rtl xcheck-netlist scan-chains stall-broadcast stall-broadcast-fast vt-share \
                  check-floorplan-final equiv-final readback readback-selftest worst-paths worst-paths-fast clock-slew \
-                 clock-arrivals pin-table-check gate-reset gating-table
+                 clock-arrivals pin-table-check gate-reset gating-table gate-copies-selftest
 FINAL_INPUTS  := XCHECK_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v TIMING_DEF=$(FINAL).def \
                  TIMING_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef VT_DESIGN=$(FINAL).def
 
@@ -383,3 +383,27 @@ signoff-timing: $(FINAL).def
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+# ------------------------------------------------------------------------------
+# Clock-gate copies
+# ------------------------------------------------------------------------------
+
+# A copy of the final netlist whose first gate copy takes another enable
+# must fail the merge of gate copies, naming that copy
+COPIES_SELFTEST_DIR := $(CHECKS_DIR)/gate_copies_selftest
+
+.PHONY: gate-copies-selftest
+gate-copies-selftest: $(FINAL).v
+	mkdir -p $(COPIES_SELFTEST_DIR)
+	$(PYTHON) scripts/merge_gate_copies.py --netlist $< --out $(COPIES_SELFTEST_DIR)/clean.v > $(COPIES_SELFTEST_DIR)/clean.log; \
+	    status=$$?; cat $(COPIES_SELFTEST_DIR)/clean.log; [ $$status -eq 0 ] || exit 1
+	copy=$$(grep -m1 -o 'ICG[A-Za-z0-9_]* clone_[0-9]*_[A-Za-z0-9_]*' $< | awk '{ print $$2 }'); \
+	    test -n "$$copy" || { echo "gate-copies-selftest: $< holds no gate copy"; exit 1; }; \
+	    other=$$(grep -m1 -o '\.ENA([A-Za-z0-9_]*)' $< | sed 's/.ENA(\(.*\))/\1/'); \
+	    awk -v copy="$$copy" -v other="$$other" '$$2 == copy { sub(/\.ENA\([^)]*\)/, ".ENA(" other "_stray)") } { print }' $< \
+	        | sed "s/^\(\s*wire \)$$other;/&\n\1$${other}_stray;/" > $(COPIES_SELFTEST_DIR)/stray.v; \
+	    $(PYTHON) scripts/merge_gate_copies.py --netlist $(COPIES_SELFTEST_DIR)/stray.v --out $(COPIES_SELFTEST_DIR)/stray_merged.v \
+	        > $(COPIES_SELFTEST_DIR)/stray.log; status=$$?; cat $(COPIES_SELFTEST_DIR)/stray.log; \
+	    if [ $$status -ne 0 ] && grep -q "^GATE COPIES FAIL: $$copy.ENA " $(COPIES_SELFTEST_DIR)/stray.log; then \
+	        echo "gate-copies-selftest: the copy $$copy with another enable fails the merge"; \
+	    else echo "gate-copies-selftest: the copy $$copy with another enable did not fail the merge"; exit 1; fi
