@@ -163,6 +163,9 @@ final: $(FINAL).odb
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real equivalence folder with its inputs one folder below.
 # Scan is compared in functional mode, with scan_out taken off both designs.
+# The tree builder's copies of clock gates in the final netlist are merged
+# into their gates first, each shown to take its gate's enable, test enable
+# and clock, since eqcheck had not paired them after 30 minutes.
 comma      := ,
 space      := $(subst ,, )
 EQUIV_LIBS := $(foreach flavour,LVT SLVT,$(foreach group,AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib,$(ASAP7_LIB)/asap7sc7p5t_$(group))) \
@@ -185,6 +188,7 @@ equiv equiv-final: tools/eqcheck.yaml
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	    -o $(PROOF_DIR)/inputs/reference.v --findings $(PROOF_DIR)/findings.txt $(RTL_FILES) > $(PROOF_DIR)/reference.log 2>&1
 	cp -r $(SYNTH_DIR)/hints $(PROOF_DIR)/inputs/hints
-	sed $(NO_SCAN_OUT) $(PROOF_NETLIST) > $(PROOF_DIR)/inputs/netlist.v
+	$(if $(filter equiv-final,$@),$(PYTHON) scripts/merge_gate_copies.py --netlist $(PROOF_NETLIST) --out $(PROOF_DIR)/merged.v)
+	sed $(NO_SCAN_OUT) $(if $(filter equiv-final,$@),$(PROOF_DIR)/merged.v,$(PROOF_NETLIST)) > $(PROOF_DIR)/inputs/netlist.v
 	sed $(EQUIV_FILL) -e 's|@NETLIST@|inputs/netlist.v|' tools/eqcheck.yaml > $(PROOF_DIR)/job.yaml
 	cd -P $(PROOF_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; grep "Verdict" equiv.log; exit $$status
