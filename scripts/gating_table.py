@@ -522,21 +522,62 @@ class ClockTree:
         return copies
 
 
-def clone_originals(synth_gates):
-    """Map of routed gate names to the synthesized gates they copy."""
+def clone_lookup(synth_gates):
+    """Synthesized gate of a routed gate name, or None."""
     mangled = collections.defaultdict(list)
     for name in synth_gates:
         mangled[re.sub(r"\W", "_", name)].append(name)
 
-    def original(name):
+    def lookup(name):
         if name in synth_gates:
             return name
         found = re.fullmatch(r"clone_\d+_(.+)", name)
         if not found or len(mangled.get(found.group(1), [])) != 1:
-            fail(f"routed gate {name} is no synthesized gate and no copy of exactly one")
+            return None
         return mangled[found.group(1)][0]
 
+    return lookup
+
+
+def clone_originals(synth_gates):
+    """Map of routed gate names to the synthesized gates they copy."""
+    lookup = clone_lookup(synth_gates)
+
+    def original(name):
+        found = lookup(name)
+        if found is None:
+            fail(f"routed gate {name} is no synthesized gate and no copy of exactly one")
+        return found
+
     return original
+
+
+def gate_copies(netlist, gates, synth_path, synth_gates):
+    """Copies that the tree builder added to each synthesized gate. The gate
+    itself must remain, since its enable gives the duty, and every copy must
+    take that enable through buffers or inverters alone."""
+    lookup = clone_lookup(set(synth_gates))
+    copies = {gate: [] for gate in synth_gates}
+    strangers = []
+    for gate in gates:
+        original = lookup(gate)
+        if original is None:
+            strangers.append(gate)
+        elif original != gate:
+            copies[original].append(gate)
+    if strangers:
+        fail(f"{synth_path} holds {len(synth_gates)} clock gates and the final netlist {len(gates)}, of which "
+             f"{strangers[0]} is no synthesized gate and no copy of exactly one ({len(strangers)} in all)")
+    missing = sorted(set(synth_gates) - set(gates))
+    if missing:
+        fail(f"{netlist.path} lacks {len(missing)} of the {len(synth_gates)} synthesized gates, first {missing[0]}")
+
+    for gate, names in copies.items():
+        enable = netlist.through_repeaters(netlist.net(gate, "ENA"))
+        for name in names:
+            if netlist.through_repeaters(netlist.net(name, "ENA")) != enable:
+                fail(f"copy {name} is not enabled by the enable of gate {gate}")
+    return copies
 
 
 # ------------------------------------------------------------------------------
@@ -956,13 +997,19 @@ class GateCost:
 # Rows and groups
 # ------------------------------------------------------------------------------
 
-def gate_rows(netlist, gates, grades, idle, synth_registers, valid_pattern):
+def gate_rows(netlist, copies, grades, idle, synth_registers, valid_pattern, original):
     rows = []
-    for gate in gates:
-        registers, children, macros, buffers = trace_gate(netlist, gate)
-        if synth_registers is not None and sorted(registers) != synth_registers[gate]:
-            fail(f"registers behind gate {gate} differ between the synthesized and the final netlist "
-                 f"({len(synth_registers[gate])} against {len(registers)})")
+    for gate, names in copies.items():
+        registers, children, macros, buffers = [], set(), [], []
+        for name in [gate] + names:
+            traced = trace_gate(netlist, name)
+            registers += traced[0]
+            children |= {original(child) for child in traced[1]}
+            macros += traced[2]
+            buffers += traced[3]
+        if sorted(registers) != synth_registers[gate]:
+            fail(f"registers behind gate {gate} and its {len(names)} copies differ from those behind it in the "
+                 f"synthesized netlist ({len(registers)} against {len(synth_registers[gate])})")
         sources = set()
         enable_net = netlist.net(gate, "ENA")
         logic = netlist.describe(enable_net, 2, sources).replace("~~", "")
@@ -971,7 +1018,7 @@ def gate_rows(netlist, gates, grades, idle, synth_registers, valid_pattern):
         module = module_of(gate)
         row = {
             "unit": unit_of(gate), "module": module, "gate": gate, "kind": kind_of(gate),
-            "cell": netlist.cells[gate], "clock": clock_source(netlist, gate),
+            "cell": netlist.cells[gate], "copies": len(names), "clock": clock_source(netlist, gate),
             "enable_net": enable_net, "enable_logic": logic, "registers": len(registers),
             "register_pattern": register_pattern(registers, module), "gates_below": len(children),
             "macros_below": len(macros), "buffers": len(buffers), "valid_registers": " ".join(valids),
@@ -988,8 +1035,9 @@ def gate_rows(netlist, gates, grades, idle, synth_registers, valid_pattern):
                 slot = shares["sweep"] * workload + shares["accumulating"] * accumulating + shares["armed"] * armed
             row[f"duty_workload_{grade.label}"] = workload
             row[f"duty_slot_{grade.label}"] = slot
-            row[f"gate_uw_{grade.label}"] = 1e6 * grade.watts(gate)
-            row[f"gate_internal_uw_{grade.label}"] = 1e6 * grade.watts(gate, "internal")
+            row[f"gate_uw_{grade.label}"] = 1e6 * sum(grade.watts(name) for name in [gate] + names)
+            row[f"gate_internal_uw_{grade.label}"] = 1e6 * sum(grade.watts(name, "internal")
+                                                               for name in [gate] + names)
             row[f"buffers_uw_{grade.label}"] = 1e6 * sum(grade.watts(buffer) for buffer in buffers)
             row[f"registers_uw_{grade.label}"] = 1e6 * sum(grade.watts(register) for register in registers)
         rows.append(row)
@@ -1058,11 +1106,13 @@ def summary(options, netlist, rows, groups, grades, lengths, costs):
     base, fast = grades
     b, f = base.label, fast.label
     lines = ["Gating table", "============", ""]
-    lines += [f"The table covers the {len(rows)} clock gates of {options.netlist} on the workload of the "
-              f"sign-off runs in {base.run} ({base.mhz:g} MHz) and {fast.run} ({fast.mhz:g} MHz). Power is in "
-              f"mW at TT over the whole workload. Gate power is the gate cell itself, buffer power that of the "
-              f"clock tree buffers between the gate and its loads, and register power that of the registers "
-              f"that the gate clocks directly.", ""]
+    lines += [f"The table covers the {len(rows)} clock gates of {options.synth} as routed in {options.netlist}, "
+              f"where the tree builder added {sum(row['copies'] for row in rows)} copies of them, on the workload "
+              f"of the sign-off runs in {base.run} ({base.mhz:g} MHz) and {fast.run} ({fast.mhz:g} MHz). Power is "
+              f"in mW at TT over the whole workload. Gate power is that of the gate cell and its copies, buffer "
+              f"power that of the clock tree buffers between them and their loads, and register power that of "
+              f"the registers that they clock directly. A copy takes the gate's enable through buffers, so duty "
+              f"and idle values are those of the gate's own enable.", ""]
     slot = grades[0].slot
     fast_slot = grades[1].slot
     lines += [f"Slot duty is an enable's duty over a {options.slot_us:g} us slot in service, with one occasion a "
@@ -1087,13 +1137,14 @@ def summary(options, netlist, rows, groups, grades, lengths, costs):
 
     # By unit and module
     def totals(members):
-        return [len(members), sum(row["registers"] for row in members), sum(row["buffers"] for row in members),
+        return [len(members), sum(row["copies"] for row in members), sum(row["registers"] for row in members),
+                sum(row["buffers"] for row in members),
                 span(row[f"duty_workload_{b}"] for row in members), span(row[f"duty_slot_{b}"] for row in members),
                 span(row[f"duty_slot_{f}"] for row in members)] + \
                [milliwatts(members, key) for key in (f"gate_uw_{b}", f"gate_uw_{f}", f"buffers_uw_{b}",
                                                      f"buffers_uw_{f}", f"registers_uw_{b}", f"registers_uw_{f}")]
 
-    header = ["Gates", "Regs", "Bufs", f"Workload {b}", f"Slot {b}", f"Slot {f}", f"Gate {b}", f"Gate {f}",
+    header = ["Gates", "Copies", "Regs", "Bufs", f"Workload {b}", f"Slot {b}", f"Slot {f}", f"Gate {b}", f"Gate {f}",
               f"Buf {b}", f"Buf {f}", f"Regs {b}", f"Regs {f}"]
     unit_names = [unit for _, unit in UNITS] + ["top"]
     by_unit = collections.defaultdict(list)
@@ -1190,9 +1241,10 @@ def summary(options, netlist, rows, groups, grades, lengths, costs):
               f"registers than the break-even count at their slot duty at either grade, so that a gate of their "
               f"own below the unit gate costs more than it saves. A duty marked w is the workload duty of a group "
               f"whose idle value is unknown.", ""]
-    lines += rst_table(["Group", "Unit", "Modules", "Gates", "Regs", f"Slot {b}", f"Slot {f}", f"Break-even {b}",
-                        f"Break-even {f}", f"Gate {b}"],
-                       [[members[0]["enable_group"], members[0]["unit"], modules_of(members), len(members), registers]
+    lines += rst_table(["Group", "Unit", "Modules", "Gates", "Copies", "Regs", f"Slot {b}", f"Slot {f}",
+                        f"Break-even {b}", f"Break-even {f}", f"Gate {b}"],
+                       [[members[0]["enable_group"], members[0]["unit"], modules_of(members), len(members),
+                         sum(row["copies"] for row in members), registers]
                         + [f"{duty:.3f}" + (" w" if workload else "") for duty, workload, _ in figures]
                         + [f"{needed:.1f}" if needed < float("inf") else "never" for _, _, needed in figures] + [milliwatts(members, f"gate_uw_{b}")]
                         for members, registers, figures in below])
@@ -1531,7 +1583,8 @@ def main():
 
     table = commands.add_parser("table", help="write the gating table")
     table.add_argument("--netlist", required=True, help="final routed netlist")
-    table.add_argument("--synth", help="synthesized netlist, whose registers behind each gate must agree")
+    table.add_argument("--synth", required=True,
+                       help="synthesized netlist, whose gates the table lists with their copies")
     grade_options(table)
     table.add_argument("--idle", required=True, help="enable samples of the idle testbench")
     table.add_argument("--names", required=True, help="gate names in probe order")
@@ -1590,19 +1643,19 @@ def main():
     grades = [Grade(options.run, options.mhz, slot), Grade(options.run_fast, options.mhz_fast, slot)]
     idle, lengths = read_idle(options.idle, options.names, gates)
 
-    synth_registers = None
-    if options.synth:
-        synth = Netlist(options.synth)
-        synth_gates = sorted(name for name, cell in synth.cells.items() if CLOCK_GATE.match(cell))
-        if synth_gates != gates:
-            fail(f"{options.synth} holds {len(synth_gates)} clock gates and the final netlist {len(gates)}, "
-                 f"not the same gates")
-        synth_registers = {gate: sorted(trace_gate(synth, gate)[0]) for gate in gates}
+    # Gate copies
+    synth = Netlist(options.synth)
+    synth_gates = sorted(name for name, cell in synth.cells.items() if CLOCK_GATE.match(cell))
+    if not synth_gates:
+        fail(f"{options.synth}: no clock gates")
+    copies = gate_copies(netlist, gates, options.synth, synth_gates)
+    original = clone_originals(set(synth_gates))
+    synth_registers = {gate: sorted(trace_gate(synth, gate)[0]) for gate in synth_gates}
 
-    rows = gate_rows(netlist, gates, grades, idle, synth_registers, options.valid_pattern)
+    rows = gate_rows(netlist, copies, grades, idle, synth_registers, options.valid_pattern, original)
     groups = enable_groups(rows)
 
-    tree = ClockTree(netlist, options.free_clocks)
+    tree = ClockTree(netlist, options.free_clocks, original)
     caps, voltage = tree_pin_caps(options.run, [tree])
     costs = [GateCost(tree, PowerModel(tree, grade, caps, voltage), grade, gates) for grade in grades]
 
@@ -1610,8 +1663,8 @@ def main():
     def per_grade(*names):
         return [f"{name}_{grade.label}" for name in names for grade in grades]
 
-    columns = ["unit", "module", "gate", "kind", "cell", "clock", "enable_group", "enable_net", "enable_logic",
-               "registers", "register_pattern", "gates_below", "macros_below", "buffers"]
+    columns = ["unit", "module", "gate", "kind", "cell", "copies", "clock", "enable_group", "enable_net",
+               "enable_logic", "registers", "register_pattern", "gates_below", "macros_below", "buffers"]
     columns += per_grade("duty_workload") + ["idle", "armed", "accumulating"] + per_grade("duty_slot")
     columns += per_grade("gate_uw", "gate_internal_uw", "buffers_uw", "registers_uw") + ["valid_registers"]
     write_csv(options.csv, columns, rows)
@@ -1621,6 +1674,7 @@ def main():
         first = members[0]
         group = {"enable_group": first["enable_group"], "unit": first["unit"], "modules": modules_of(members),
                  "enable_logic": first["enable_logic"], "gates": len(members),
+                 "copies": sum(row["copies"] for row in members),
                  "registers": sum(row["registers"] for row in members),
                  "gates_below": sum(row["gates_below"] for row in members),
                  "macros_below": sum(row["macros_below"] for row in members),
@@ -1640,7 +1694,8 @@ def main():
     pathlib.Path(options.rst).write_text("\n".join(lines) + "\n")
     print("\n".join(lines[lines.index("1 By unit"):lines.index("2 By module")]))
     print("\n".join(lines[lines.index("5 Break-even"):lines.index("6 Groups below break-even")]))
-    print(f"gating table: {len(rows)} gates, {sum(row['registers'] for row in rows)} registers, "
+    print(f"gating table: {len(rows)} gates, {sum(row['copies'] for row in rows)} copies, "
+          f"{sum(row['registers'] for row in rows)} registers, "
           f"{len(groups)} enable groups, written to {options.csv}, {options.groups} and {options.rst}")
 
 
