@@ -9,8 +9,12 @@ import re
 import shutil
 import sys
 
-# Every lowered arc is made faster or less demanding by this much
+# Every lowered arc is made faster or less demanding by this much, or by
+# the port's reconvergence credit in the parent's table and a margin beyond
+# it where that is more, since the read-back passes an output's arc within
+# its credit and 5 ps
 OFFSET_PS = 20.0
+CREDIT_MARGIN_PS = 10.0
 
 MODE_SUFFIX = {"func": "", "fast_func": "_fast", "shift": "_shift"}
 
@@ -79,10 +83,10 @@ def model_name(corner, mode):
     return f"prach_shift_{corner}.lib" if mode == "shift" else f"prach_{corner}.lib"
 
 
-def lower_values(line):
+def lower_values(line, offset):
     # Only the quoted numbers of a values line change
     def shift_string(match):
-        numbers = NUMBER.sub(lambda number: f"{float(number.group(0)) - OFFSET_PS:.2f}", match.group(1))
+        numbers = NUMBER.sub(lambda number: f"{float(number.group(0)) - offset:.2f}", match.group(1))
         return f'"{numbers}"'
     return re.sub(r'"([^"]*)"', shift_string, line)
 
@@ -91,7 +95,7 @@ def lower_values(line):
 # Model
 # ------------------------------------------------------------------------------
 
-def alter(text, case):
+def alter(text, case, offset=OFFSET_PS):
     lines = text.split("\n")
     depth = 0
     pin_depth = None
@@ -118,7 +122,7 @@ def alter(text, case):
             if match:
                 current = match.group(1)
             if wanted and current in case["tables"] and '"' in line and not line.lstrip().startswith("index_"):
-                out.append(lower_values(line))
+                out.append(lower_values(line, offset))
                 changed += 1
             else:
                 out.append(line)
@@ -181,16 +185,38 @@ def add_capture(text, case):
 # Copies of the views
 # ------------------------------------------------------------------------------
 
+# Largest reconvergence credit of the port's own rows in the parent's table
+def port_credit(parent, case):
+    if not parent.is_file():
+        raise SystemExit(f"model_faults: {parent} is missing")
+    group = case.get("group", case["pin"])
+    credits = []
+    for line in parent.read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 9 and fields[0] == group and fields[2] == "own":
+            try:
+                credits.append(float(fields[8]))
+            except ValueError:
+                raise SystemExit(f"model_faults: {parent} has no credit in: {line}")
+    if not credits:
+        raise SystemExit(f"model_faults: {parent} has no row of {group}")
+    return max(credits)
+
+
 def fault(case, views, block):
     # The changed file, its folder, the sessions of the fault copy and a note
     if case["change"] in ("lower", "drop"):
         model = model_name(case["corner"], case["mode"])
-        text, changed = alter((views / model).read_text(), case)
+        offset = OFFSET_PS
+        if case["change"] == "lower":
+            parent = block.with_name(block.name.replace("_block", "_parent"))
+            offset = max(OFFSET_PS, port_credit(parent, case) + CREDIT_MARGIN_PS)
+        text, changed = alter((views / model).read_text(), case, offset)
         arc = case["arc"] or "timing"
         if changed == 0:
             raise SystemExit(f"model_faults: {model} has no {arc} tables on {case['pin']}")
         if case["change"] == "lower":
-            note = f"{model}, {case['pin']} {case['arc'] or 'every arc'}, {changed} value lines lowered by {OFFSET_PS:.0f} ps"
+            note = f"{model}, {case['pin']} {case['arc'] or 'every arc'}, {changed} value lines lowered by {offset:.1f} ps"
         else:
             note = f"{model}, {case['pin']} {arc}, {changed} timing groups dropped"
         return "views", model, text, "parent", note
