@@ -126,11 +126,13 @@ clock-arrivals: $(ARRIVAL_VIEWS) $(CLOCK_ARRIVAL_TABLE)
 	exit $$status
 
 # The published table with the first clk figure of this level at SS moved
-# by 11 ps, once with the derates and once without, against which the
-# functional view must fail on the moved figure. (case, field, cause)
+# by 21 ps, once with the derates and once without, against which the
+# functional view must fail on the moved figure. A view may stand up to
+# 10 ps from the table on either side, so only a move of more than twice
+# the bound fails every view that passes. (case, field, cause)
 define arrival_selftest_case
 	awk -F, -v OFS=, -v level=$(LEVEL) -v field=$(2) \
-	    '$$1 == level && $$2 == "clk" && $$3 == "SS" && !moved { $$field = sprintf("%.1f", $$field + 11); moved = 1 } \
+	    '$$1 == level && $$2 == "clk" && $$3 == "SS" && !moved { $$field = sprintf("%.1f", $$field + 21); moved = 1 } \
 	    { print } END { if (!moved) exit 1 }' $(CLOCK_ARRIVAL_TABLE) > $(ARRIVAL_MOVED_DIR)/$(1)_table.csv \
 	    || { echo "clock-arrivals-selftest: no clk row of $(LEVEL) at SS in $(CLOCK_ARRIVAL_TABLE)"; exit 1; }
 	$(call arrival_session,ss,func,$(ARRIVAL_MOVED_DIR)/$(1)_table.csv,$(ARRIVAL_MOVED_DIR),$(1)); \
