@@ -1409,10 +1409,10 @@ findings are listed in the following table.
        registers) ungated in the 4:1 netlist, though it gated them in
        release 1.7 and in B.
      - minor
-     - None in release 1.8. The registers load through a hold multiplexer at
-       250 MHz, a few microwatts, and the ``hclk`` arrivals meet the table.
-       An explicit gate would make the choice stable and waits for a later
-       build.
+     - None in release 1.8. The registers load through a hold multiplexer
+       at 250 MHz, whose power was not measured apart, and the ``hclk``
+       arrivals meet the table. An explicit gate would make the choice
+       stable and waits for a later build.
      - \-
      - open
    * - F18-5

@@ -142,54 +142,36 @@ Sites of one rail stand 42 to 43.2 um apart.
 The static drop limit is shared between the levels because their drops add.
 The block's share is 2% of the supply on each rail, measured from the M9
 bump sites. The parent's drop to those sites comes on top of it. In release
-1.6 the block draws 45.03 mW at the typical corner at 1105.92 MHz and
-drops 1.14% on VDD and 0.84% on VSS. At 1351.68 MHz it draws 51.65 mW and
-drops 1.31% and 0.97% (run 034). All are estimates because the SRAM views are
-typical only. The power is taken over the whole sustained workload of the
-testbench at each grade's period. Its breakdown by class is listed below, in
-mW.
+1.8 the block draws 43.11 mW at the typical corner at 1105.92 MHz and 49.30
+mW at 1351.68 MHz (run 041), against 45.03 and 51.65 mW in releases 1.6 and
+1.7, and drops 1.15% on VDD and 0.86% on VSS at 1105.92 MHz and 1.33% and
+0.99% at 1351.68 MHz. All are estimates because the SRAM views are typical only. The power is
+taken over the whole sustained workload of the testbench at each grade's
+period. Its breakdown by class is listed below, in mW, beside release 1.7's
+(run 037).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
+==========================  ==========  ==========  ==========  ==========
+Class                       1.7, 1105   1.8, 1105   1.7, 1351   1.8, 1351
+==========================  ==========  ==========  ==========  ==========
+SRAMs, fixed in the limits  13.50       13.50       13.50       13.50
+SRAMs, from their views     16.59       16.55       19.98       19.93
+Register clock pins         2.71        2.71        3.30        3.29
+Clock tree buffers          3.59        1.67        4.37        2.04
+Datapath                    3.95        3.99        4.79        4.85
+Registers, data             1.82        1.84        2.22        2.24
+Clock gates                 1.44        1.42        1.75        1.73
+Repair buffers              0.90        0.92        1.09        1.11
+Hold and delay cells        0.53        0.51        0.64        0.62
+Total                       45.03       43.11       51.65       49.30
+==========================  ==========  ==========  ==========  ==========
 
-   * - Class
-     - 1105.92 MHz
-     - 1351.68 MHz
-   * - SRAMs, fixed in the limits
-     - 13.50
-     - 13.50
-   * - SRAMs, from their views
-     - 16.59
-     - 19.98
-   * - Register clock pins
-     - 2.71
-     - 3.30
-   * - Clock tree buffers
-     - 3.59
-     - 4.37
-   * - Datapath
-     - 3.95
-     - 4.79
-   * - Registers, data
-     - 1.82
-     - 2.22
-   * - Clock gates
-     - 1.44
-     - 1.75
-   * - Repair buffers
-     - 0.90
-     - 1.09
-   * - Hold and delay cells
-     - 0.53
-     - 0.64
-   * - Total
-     - 45.03
-     - 51.65
-
-The lanes take 24.97 mW at 1105.92 MHz, 13.96 of it in their SRAMs, the
-ingest 2.80 mW, the combiner 1.72 mW, and the peak search, the reference
-generator, the control unit and the clock roots 2.03 mW together.
+The clock gates are 929 in release 1.7 and 485 in release 1.8, 142 of the
+netlist and 343 copies that the tree builder placed beside groups of their
+registers. The tree that ran in every cycle to reach 929 gates is most of
+the saving. In release 1.8 the lanes take 23.25 mW at 1105.92 MHz, 13.91 of it in their
+SRAMs, the ingest 2.18 mW, the combiner 1.54 mW, and the peak search, the
+reference generator, the control unit and the clock roots 2.65 mW together,
+where the clock roots hold the gate copies.
 
 6 Scan
 ======
@@ -202,7 +184,9 @@ an inverted output, and a pattern is inverted at each flop along a chain.
 Chains 0 to 14 hold 434 or 435 flops and chain 15 holds
 215 in release 1.6. The 44 spare flops (50 in derivative B) are in
 no chain. In release 1.7 one spare flop joins chain 15 at its tail, which
-then holds 216 flops on both layouts (section 7.7). In functional use ``scan_en`` and
+then holds 216 flops on both layouts (section 7.7). In release 1.8 the
+register of the second ERROR cycle is part of the RTL, and chain 15 holds
+216 flops as stitched. In functional use ``scan_en`` and
 ``scan_in`` are held at 0.
 
 7 Hand-off
@@ -812,7 +796,7 @@ that build.
 
 Release 1.7 adds the ERROR response outside the register map and changes
 VERSION, in the metal layers alone, on both of release 1.6's layouts. At
-its release commit ``make views-eco`` writes the views of the changed 4:1
+its release commit (``14a22a4``) ``make views-eco`` writes the views of the changed 4:1
 block into ``build/eco/views``, and B's into ``build/b/eco/views``, beside
 release 1.6's views, which ``make views`` still builds. ``make signoff``
 builds both sets. The outline, the ports, the pin shapes and their order,
@@ -872,6 +856,39 @@ changed layouts within the check's 10 ps. The leaf that clocks the new flop
 moved by 0.4 ps on the 4:1 block and 1.4 ps on B (specification, section
 13.3), and no reference register of the table sits on it.
 
+7.8 Release 1.8
+---------------
+
+Release 1.8 is a new build of both layouts at both grades with release
+1.7's function, VERSION (0x0001_0302) and cycle figures, and with clock
+gates shared (specification, section 14). ``make views`` writes the views of
+the 4:1 block into ``build/views`` and B's into ``build/b/views``, all of them
+rebuilt: GDS, abstract LEF, netlists, SPEF, the SDC of each grade and mode,
+and the SS and FF Liberty models of ``func`` and ``shift``. Release 1.7's
+views are built from its release commit (``git checkout 14a22a4`` followed
+by ``make signoff``). The outline, the ports, their pins and order and the
+abstract's pins are release 1.6's, which ``pin-table-check`` holds against
+sections 2 and 8.2, and the bump sites of section 5 and B's generated list
+are unchanged. A parent that integrated release 1.6 or 1.7 must update the
+following.
+
+- Every view, and with it the netlist, the parasitics and the models. The
+  read-back of the new models passes in both modes at both grades.
+- The scan patterns. The flops are stitched anew on the new placement, so
+  every chain holds other flops in another order. Chains 0 to 14 hold 434
+  or 435 flops and chain 15 holds 216 on both layouts, and each pattern is
+  inverted at each flop as before.
+- The power figures: 43.11 and 49.30 mW for the 4:1 block, 42.96 and 49.18
+  mW for B, at 1105.92 and 1351.68 MHz (section 5 and 8.5).
+- The spare cells, which stand in new clusters of the same kinds and
+  counts, all unused. The spare tables of the final stage list them.
+
+The published clock arrivals of section 7.2 hold for both layouts within
+the check's 10 ps. Each view names its own reference register of the same
+role, because both published ``clk`` references now sit behind shared gates
+and lost their enables. Buffers at each clock pin bring the new trees to the
+table (specification, section 14.5).
+
 8 Derivative B
 ==============
 
@@ -928,8 +945,8 @@ VSS     86.40        26.68 + 43.2 k, k = 0 to 4        80.40 to 92.40
 
 Sites of one rail stand 43.2 um apart in a row and about 40.8 um apart
 between rows. Each rail has 19 M9 straps, 1.6 um wide at a 10.8 um pitch,
-joined through M8 and M7 to the grid below. The static drop is
-1.12% on VDD and 0.86% on VSS at 1105.92 MHz, and 1.31% and 1.02% at
+joined through M8 and M7 to the grid below. The static drop in release
+1.8 is 1.05% on VDD and 0.88% on VSS at 1105.92 MHz, and 1.22% and 1.05% at
 1351.68 MHz, an estimate that rests on the SRAMs' typical views, and
 the block's share of 2% on each rail applies as in section 7.3.
 
@@ -966,7 +983,8 @@ signoff`` holds within 10 ps.
 ---------
 
 B's power at the typical corner over the sustained workload of the
-testbench is 44.43 mW at 1105.92 MHz and 50.97 mW at 1351.68 MHz. The static drop counts 3.0 mW for each
+testbench is 42.96 mW at 1105.92 MHz and 49.18 mW at 1351.68 MHz in release
+1.8 (44.43 and 50.97 mW in releases 1.6 and 1.7). The static drop counts 3.0 mW for each
 ``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_128x64``, 13.5 mW in
 all as in the 4:1 block, added to what their Liberty views give.
 

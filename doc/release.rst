@@ -27,12 +27,139 @@ every edge, timing of ``scan_en`` and models of modes ``func`` and
 B's ingest macros to the corners, with the RTL and testbench unchanged.
 Release 1.7 adds an AHB ERROR response outside the register map to both
 of release 1.6's layouts in the metal layers alone, with a spare scan flop
-as its one new register.
+as its one new register. Release 1.8 makes that response the mainline and
+rebuilds both layouts with the clock gates of each unit's stages shared, for
+power and area.
 
-1 Release 1.7
+1 Release 1.8
 =============
 
 1.1 Content
+-----------
+
+The changes from release 1.7 are listed below.
+
+=====================  ===========================================================
+Item                   Change from release 1.7
+=====================  ===========================================================
+Function               None at any port. The ERROR response and VERSION
+                       0x0001_0302 are part of ``rtl/``, and every cycle
+                       figure is release 1.7's
+RTL                    Registers of one unit that load on the same stage valid
+                       share one clock gate, written in the RTL where the
+                       valid is formed (specification, section 14): 142 gates
+                       in the 4:1 netlist for 929, 146 in B's for 927. B's
+                       memory wrapper takes the same read-data gates
+Tests                  The ERROR bench with a written read-back of each folded
+                       address (finding L1) and a decode fault, the result
+                       stall bench with a FIFO fault (R18-1), the lane reset
+                       case on the lane netlist with a gate fault (R18-3), the
+                       gate reset check with two faults (F18-1), B's wrapper
+                       bench under ``scan_en``
+Flow                   SRAM halos closed to placement and the cells legalized
+                       before repair (finding K1, run 039); gate copies and
+                       entry buffers for the published clock arrivals, which
+                       the clock-tree stage checks (R18-4, run 040); the
+                       floorplan stage and check stop only above the band of
+                       the fixed outline
+Checks                 The gating table of each layout at both grades, its
+                       expected and measured saving, the gate reset check and
+                       the merge of gate copies for the equivalence proof
+Sign-off               ``prach``, ``prach_fast``, ``prach_b`` and
+                       ``prach_b_fast`` with goals on power and cell area. The
+                       four ECO configurations, the patches, the reconnection
+                       lists and the allow for a constant ``ahb_hresp`` leave
+Review                 Findings R18-1 to R18-8 of the plan, L1 of release 1.7
+                       as released, and F18-1 to F18-5 of the change
+=====================  ===========================================================
+
+Release 1.7 is rebuilt from its release commit: ``git checkout 14a22a4``
+followed by ``make signoff`` (run 038).
+
+1.2 Verdict
+-----------
+
+The figures were recorded under the four configurations on the layouts of
+run 040 (commit ``64d9cbd``), and each run ended SIGNOFF PASS with 28 checks
+passed and ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` not applicable. The release run from a clean checkout of the
+release commit is run 041, and its verdicts are added there.
+
+1.3 Figures
+-----------
+
+The figures of both layouts are compared with release 1.7's below (runs 037
+and 040).
+
+===========================  ===========  ===========  ===========  ===========
+Figure                       4:1, 1.7     4:1, 1.8     B, 1.7       B, 1.8
+===========================  ===========  ===========  ===========  ===========
+Setup at SS, 1105.92 MHz     +190.9 ps    +172.7 ps    +202.3 ps    +197.8 ps
+Setup at SS, 1351.68 MHz     +26.5 ps     +31.9 ps     +37.9 ps     +36.5 ps
+Hold at FF                   +5.7 ps      +4.6 ps      +7.4 ps      +7.2 ps
+Setup in ``shift`` at SS     +1,483.3 ps  +1,332.0 ps  +1,492.8 ps  +1,410.1 ps
+Power at TT, 1105.92 MHz     45.03 mW     43.11 mW     44.43 mW     42.96 mW
+Power at TT, 1351.68 MHz     51.65 mW     49.30 mW     50.97 mW     49.18 mW
+Cell area                    6,968.2 um2  6,860.2 um2  6,982.2 um2  6,795.5 um2
+Clock gates, netlist         929          142          927          146
+Clock gates, placed          929          485          927          477
+Routed utilization           54.4%        53.8%        54.2%        53.3%
+Static drop VDD, 1351.68     1.31%        1.33%        1.31%        1.22%
+SLVT share of cells          19.4%        21.0%        19.6%        20.1%
+Synthesized cells            39,632       38,970       40,482       38,782
+Mutants, all                 26 of 30     27 of 30     26 of 30     27 of 30
+Mutants, control             18 of 20     18 of 20     18 of 20     18 of 20
+===========================  ===========  ===========  ===========  ===========
+
+The goals hold on both layouts: at most 44.3 and 50.8 mW and 6,900 um2 on
+the 4:1 block, 43.7 and 50.1 mW and 6,915 um2 on B. The 4:1 block's setup at
+1105.92 MHz fell by 18.2 ps, to the functional-mode path from the tail of
+chain 12 (``u_ingest.beat_data[94]``) to ``scan_out[12]``, whose clock
+arrives at 297.3 ps through a copy of the ingest's gate and of its shared
+beat gate. The setup of mode ``shift`` fell by 151 and 83 ps on the path
+from ``hresetn`` to ``ahb_hreadyout``: a hold cell (``HB1xp67``, 60 ps) now
+stands on the ``hresetn`` input, and the AHB reset net reaches its loads
+through four buffers with 23, 46 and 21 loads where release 1.7 had two. It
+keeps 1.33 ns to spare. Hold lost 1.1 ps on the 4:1 block. Power, drop and
+SRAM timing remain estimates.
+
+1.4 Open items and weaknesses
+-----------------------------
+
+No item of the specification is open at either grade on either layout. The
+weaknesses of release 1.7 (section 2.4) that concern its metal-only change
+end with it, and finding K1 is removed (run 039). The others hold, except
+where they are restated below.
+
+- The tree builder copies 343 of the 4:1 block's gates and 329 of B's beside
+  groups of their registers, because without copies the shared trees made
+  ``clk`` 73 ps later than the published arrivals. The layouts therefore
+  hold about half as many clock gates as release 1.7, not a seventh.
+- The equivalence checker did not pair the gate copies with their gates
+  after 30 minutes, so ``equiv-final`` proves the final netlist with each
+  copy merged into its gate, after a script has shown that the copy takes
+  the gate's enable, test enable and clock.
+- Synthesis left 53 AHB registers (``held_config``) ungated in the 4:1
+  netlist, though it gated them in release 1.7 and in B (finding F18-4).
+- Control's three ``pass_cycles`` gates have unknown enables after reset,
+  because the count has no reset, as in release 1.7 (finding F18-5).
+- A FIFO slot clocked below the stall cannot show at the block's ports, so
+  the result stall bench alone guards finding R18-1, and slots 3 and 4 show
+  in no bench.
+- The expected saving of the change was computed from the base build after
+  the trial build had started, not before it (run 040, section 5).
+- The published ``clk`` reference registers lost their enables, so each view
+  names another register of the same role. The published figures hold.
+- The utilization of both layouts fell below the band of one point that
+  sized the outlines at RTL freeze (53.8% and 53.3%), since the outlines
+  are fixed. The freed area is room for later changes.
+- The 1105.92 MHz trial of the 4:1 block was killed for memory while eight
+  sign-off runs shared the machine, and ran again alone.
+
+2 Release 1.7
+=============
+
+2.1 Content
 -----------
 
 The changes from release 1.6 are listed below.
@@ -77,7 +204,7 @@ Release 1.6's layouts stay buildable and signed off at the same commit, and
 release 1.6 itself is rebuilt from its release commit: ``git checkout
 1fa5be5`` followed by ``make signoff`` (run 035).
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 The release commit is ``14a22a4``. Run 038 rebuilt it from a clean checkout
@@ -110,7 +237,7 @@ that serve both layouts gained the unit benches of the patched copy, the
 ERROR bench on both RTLs and the trace comparison of release 1.6 and the
 patched copy with its self-test.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of both changed layouts are compared with release 1.6's below
@@ -144,11 +271,11 @@ from ``hresetn`` to ``ahb_hreadyout`` that passes two spare gates, and has
 both layouts. Every other figure is release 1.6's. Power, drop and SRAM
 timing remain estimates.
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade on either layout. The
-weaknesses of release 1.6 (section 2.4) still hold, except where they are
+weaknesses of release 1.6 (section 3.4) still hold, except where they are
 restated below.
 
 - The placement report's disagreement with the repair (finding K1) is
@@ -180,10 +307,10 @@ restated below.
   file and on a run killed for memory, and were run again (run 037,
   section 1).
 
-2 Release 1.6
+3 Release 1.6
 =============
 
-2.1 Content
+3.1 Content
 -----------
 
 The changes from release 1.5 are listed below.
@@ -224,7 +351,7 @@ Review                 Findings R16-1 to R16-5 of the plan, J1 to J4 of release
 Release 1.5 is rebuilt from its release commit: ``git checkout 50b3169``
 followed by ``make signoff`` (run 031).
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 The release commit is ``1fa5be5``. Run 035 rebuilt it from a clean checkout
@@ -249,13 +376,13 @@ Project checks, derivative B           every one passed
 Continuous integration                 passed in 25.0 minutes
 =====================================  ================================================
 
-The project checks on each layout are those of release 1.5 (section 3.2)
+The project checks on each layout are those of release 1.5 (section 4.2)
 with the clock-slew measurement, the clock arrivals, the pin table and the
 read-back's self-test. The checks that serve both layouts gained the
 floorplan check's swapped-pin copy and the self-tests of the clock-slew
 measurement and the clock arrivals.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of both layouts are compared with release 1.5's below (runs 029,
@@ -292,11 +419,11 @@ limit is 150 ps at every corner. The published arrivals moved by at most
 stands below the west ingest macro and whose tree has 55 fewer buffers
 (integration notes, section 8.4).
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade on either layout. The
-weaknesses of release 1.5 (section 3.4) still hold, except where they are
+weaknesses of release 1.5 (section 4.4) still hold, except where they are
 restated below.
 
 - Either reset ends a START hung beyond the ``hclk`` limit, as the
@@ -330,10 +457,10 @@ restated below.
   ``shift`` was rerun alone under ``prach``. Run 035 ran both under all four
   configurations and passed.
 
-3 Release 1.5
+4 Release 1.5
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 The release commit is ``50b3169``. Run 031 rebuilt it from a clean
@@ -385,7 +512,7 @@ Review                 Findings D1 to D5 of the plan, H1 to H4 of release 1.4
 Release 1.4 is rebuilt from its release commit: ``git checkout c4744eb``
 followed by ``make signoff`` (run 028).
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 The verdicts of run 031 are listed below.
@@ -413,7 +540,7 @@ at each grade. Once for both layouts run the unit benches, B's wrapper
 bench, the directed cases at both grades, the port traces of the 4:1 RTL
 and B's RTL with their self-test, and the spare rule's self-test.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures of both layouts are compared with release 1.4's below (runs
@@ -447,11 +574,11 @@ Power rose by 0.70 and 0.86 mW in the 4:1 block, in its clock tree, which
 the tree builder gave 351 buffers on the new placement against 239 (run
 029, section 5). It stays within the goals of 47.8 and 55.2 mW.
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade on either layout. The
-weaknesses of release 1.4 (section 4.4) still hold, except where they are
+weaknesses of release 1.4 (section 5.4) still hold, except where they are
 restated below, and release 1.5 adds the following.
 
 - The start capture's limit on the ``hclk`` period is one ``clk`` period
@@ -493,10 +620,10 @@ restated below, and release 1.5 adds the following.
   check of the project's own runs. The sign-off's clocks check reads a
   worst clock slew of 34.5 ps in the 4:1 block and 31.2 ps in B.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
-4.1 Content
+5.1 Content
 -----------
 
 The release commit is ``c4744eb``. Run 028 rebuilt it from a clean checkout
@@ -535,7 +662,7 @@ Review                 Findings M1 to M4 of the plan and R14-1 and R14-2 of the
                        change
 =====================  ===========================================================
 
-4.2 Verdict
+5.2 Verdict
 -----------
 
 The verdicts of run 028 are listed below.
@@ -563,7 +690,7 @@ SLVT share, the floorplan and scan targets, the spare rule's self-test, the
 equivalence of the changed netlist with the patched RTL, the read-back of
 the views and the worst paths at each grade.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures of release 1.4 are compared with release 1.3's below (runs 026
@@ -589,11 +716,11 @@ No timing figure lost more than 0.2 ps. The paths through the spares keep
 at least 127 ps of setup slack at 739.8 ps and 52.8 ps of hold slack (run
 027).
 
-4.4 Open items and weaknesses
+5.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.3 (section 5.4) still hold, except where they are restated below,
+release 1.3 (section 6.4) still hold, except where they are restated below,
 and release 1.4 adds the following.
 
 - Review findings R13-2 and P4 of release 1.3 are closed for spare gates:
@@ -631,10 +758,10 @@ and release 1.4 adds the following.
   than one ``hclk`` period (1.29 ns of margin at 904.2 ps). Release 1.3 had
   the same limit on its window discard.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Content
+6.1 Content
 -----------
 
 The release commit is ``554ca93``. Run 026 rebuilt it from a clean
@@ -678,7 +805,7 @@ Runs                   Records 024 to 026
 Release 1.2 is rebuilt from its release commit ``5b1cbdc``, which builds
 release 1.1's layout and the change on it.
 
-5.2 Verdict
+6.2 Verdict
 -----------
 
 The verdicts of run 026 are listed below. The clean checkout stood in a
@@ -709,7 +836,7 @@ View read-back at SS and FF            pass at each grade
 Worst paths, mode ``func``             pass at each grade
 =====================================  ================================================
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The figures of release 1.3 are compared with release 1.2's below.
@@ -740,11 +867,11 @@ search qualifies with its ``run``, so the peak search's ``stall_q`` reaches
 five more gate enables at the south edge. The power by class and each
 change's expected and measured saving are given in run 025, section 3.
 
-5.4 Open items and weaknesses
+6.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.2 (section 6.4) still hold, except where they are restated below,
+release 1.2 (section 7.4) still hold, except where they are restated below,
 and release 1.3 adds the following.
 
 - Review finding G2 stays open: an AHB reset alone while a captured start
@@ -777,10 +904,10 @@ and release 1.3 adds the following.
   simulation, so glitch power is left out.
 
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Content
+7.1 Content
 -----------
 
 The release commit is ``5b1cbdc``. Run 023 rebuilt it from a clean checkout
@@ -823,7 +950,7 @@ At commit ``5b1cbdc``, release 1.1 is rebuilt and signed off by the same
 patches, configurations and targets that this section names are those of
 that commit, and release 1.3 folded them into ``rtl/`` and ``tb/``.
 
-6.2 Verdict
+7.2 Verdict
 -----------
 
 The verdicts of run 023 are listed below. ``make signoff`` ran every part on
@@ -849,12 +976,12 @@ View read-back at SS and FF            pass at each grade on both layouts
 Worst paths, mode ``func``             pass at each grade on both layouts
 =====================================  ================================================
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The figures of release 1.2 are compared with release 1.1's below. Only the
 slack and the cells of the change differ, and every other figure of
-section 7.3 holds for both.
+section 8.3 holds for both.
 
 ===========================  =====================  =====================  ====================
 Figure                       Release 1.1            Release 1.2,           Release 1.2,
@@ -884,11 +1011,11 @@ the new flop ``done_seen`` through the START acceptance, four gates deep,
 where in release 1.1 it ended at a clock gate's enable. Their budget is
 1.8 ns of the 4 ns ``hclk`` period.
 
-6.4 Open items and weaknesses
+7.4 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.1 (section 7.5) still hold, except where they are restated below,
+release 1.1 (section 8.5) still hold, except where they are restated below,
 and release 1.2 adds the following.
 
 - An AHB reset alone while a captured start waits for a stall lets a later
@@ -920,14 +1047,14 @@ and release 1.2 adds the following.
 - The frozen table lists the removed gates and added flops by name. A
   change of the patch that moves the plan needs the table and the goals
   written again from the new plan.
-- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 8.5), is
+- ABORT beside DONE, a weakness of release 1.0 and 1.1 (section 9.5), is
   removed by this release.
 
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Content
+8.1 Content
 -----------
 
 The release commit is ``3f1a1a0``, and the commits after it change only
@@ -960,7 +1087,7 @@ Runs                   Records 016 to 021
 Release 1.0's RTL and flow are rebuilt from commit ``33124bc`` (``git
 checkout 33124bc``, then ``make signoff``).
 
-7.2 Verdict
+8.2 Verdict
 -----------
 
 The verdicts of run 021 are listed below. ``make signoff`` ran every part.
@@ -985,7 +1112,7 @@ View read-back at SS and FF        pass at each grade, 299 ports timed through
 Worst paths, mode ``func``         pass at each grade
 =================================  ================================================
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The targets of the specification are compared with run 021 below, at each
@@ -1018,7 +1145,7 @@ Cells                        about 50,000          40,030 synthesized,    the sa
 The layout carries 2,012 hold cells and 498 other delay cells (5.5% of all
 cells), against 4,971 and 1,017 (12.8%) in release 1.0.
 
-7.4 Attempts at the faster grade
+8.4 Attempts at the faster grade
 --------------------------------
 
 The faster grade was closed in three steps, each recorded in ``runs/``. The
@@ -1031,11 +1158,11 @@ closed those with 13.3 ps in hand at 53.5% (run 019). Restructured
 multipliers, sums and dividers were written and left out, because no
 failing path asked for them (run 019, section 3).
 
-7.5 Open items and weaknesses
+8.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open at either grade. The weaknesses of
-release 1.0 (section 8.5) still hold, except where they are restated below,
+release 1.0 (section 9.5) still hold, except where they are restated below,
 and release 1.1 adds the following.
 
 - The whole draw of mutants keeps the three survivors of release 1.0 (27 of
@@ -1071,10 +1198,10 @@ and release 1.1 adds the following.
   count, the floorplan check and the equivalence proof run once, because
   both grades share the layout and the netlist.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Content
+9.1 Content
 -----------
 
 Release 1.0 is the ``prach`` hard macro on ASAP7: the PRACH preamble
@@ -1111,7 +1238,7 @@ Sign-off               ``signoff/``, the sign-off command's configuration and th
 Runs                   ``runs/``, run table and records 001 to 015
 =====================  ===========================================================
 
-8.2 Verdict
+9.2 Verdict
 -----------
 
 The verdicts of run 015 are listed below. ``make signoff`` ran every part,
@@ -1138,7 +1265,7 @@ Worst paths, mode ``func``         pass
 Run 015 gave the same final DEF, byte for byte, as the closure run 014, and
 the same figures.
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The targets of the specification are compared with run 015 below. Figures
@@ -1172,7 +1299,7 @@ Cells                                  about 50,000 (estimate)     36,819 synthe
                                                                    46,676 placed
 =====================================  ==========================  ============================
 
-8.4 Views
+9.4 Views
 ---------
 
 The hand-off views are built by ``make views`` into ``build/views``. Their
@@ -1200,7 +1327,7 @@ The models were read back under a small parent at SS and at FF in run
 6 to 26 ps worse through the models, which cannot credit the clock path
 shared inside the block (integration notes, section 7.2).
 
-8.5 Open items and weaknesses
+9.5 Open items and weaknesses
 -----------------------------
 
 No item of the specification is open. The weaknesses below are known and
@@ -1242,8 +1369,8 @@ stay as they are in this release.
 - The design holds about 20% fewer cells than the plan's estimate, and was
   neither padded nor cut.
 
-9 Next steps
-============
+10 Next steps
+=============
 
 The next work would rerun the sign-off with the production SRAMs' views at
 every corner and replace every estimate above. It would time four instances

@@ -112,15 +112,17 @@ enable is below 60 ps at 1351.68 MHz.
 The four configurations ran on these layouts. Every check passed except
 ``record``, whose figures the change moved. The 1105.92 MHz run of the 4:1
 block was killed by the system for memory while eight sign-off runs shared
-the machine, and ran again in the record runs of section 6.
+the machine. The four configurations then ran again with ``--record`` at
+commit ``64d9cbd``, each in a worktree of its own on the same layouts, and
+each ended SIGNOFF PASS with 28 checks passed. Their figures are below.
 
 ===================  ============  ============  ============  ============
 Figure               4:1 1105.92   4:1 1351.68   B 1105.92     B 1351.68
 ===================  ============  ============  ============  ============
-Power (mW)           see run 041   49.30         42.96         49.18
+Power (mW)           43.11         49.30         42.96         49.18
 Goal (mW)            44.3          50.8          43.7          50.1
 Cell area (um2)      6,860.2       6,860.2       6,795.5       6,795.5
-Setup WNS (ps)       see run 041   +31.9         +197.8        +36.5
+Setup WNS (ps)       +172.7        +31.9         +197.8        +36.5
 Hold WNS (ps)        +4.6          +4.6          +7.2          +7.2
 ===================  ============  ============  ============  ============
 
@@ -160,6 +162,15 @@ mW against release 1.7.
 
 The first tree without copies and the entry-buffer trials other than the
 chosen ones are listed above. The 1105.92 MHz trial of the 4:1 block was
-killed for memory. The enable slacks of section 3 come from the flow's
+killed for memory. The project checks on these layouts first failed three
+self-tests, each on a fixed size that the new layouts outgrew, and each was
+mended: the read-back's 20 ps faults on ``spec_tready`` and ``res_tdata[0]``
+fell inside those ports' reconvergence credit, which grew to 23.9 and 16.9
+ps, so a fault now exceeds its port's credit by 10 ps; the clock-arrival
+self-test's 11 ps move cancelled against the 4:1 view's own 5.6 ps, so the
+move is 21 ps; and the gating table refused the gate copies, which it now
+maps to their gates. The equivalence checker gave no answer on a final
+netlist with gate copies after 30 minutes, and proves it in under a minute
+with each copy merged into its gate (``scripts/merge_gate_copies.py``). The enable slacks of section 3 come from the flow's
 extraction, not from the sign-off command. The expectation of section 5 was
 written after the trial had started, not before the change was built.

@@ -18,8 +18,9 @@ change on release 1.1's routed layout, runs 024 to 026 are release 1.3,
 runs 027 and 028 are release 1.4's metal-only change on release 1.3's
 layout, runs 029 to 031 are release 1.5 (run 029 rebuilt the 4:1 block from
 the mainline RTL, and the rows of run 030 give derivative B's figures), and
-runs 032 to 035 are release 1.6, and runs 036 on are release 1.7's
-metal-only change on both of release 1.6's layouts. A row with two figures
+runs 032 to 035 are release 1.6, runs 036 to 038 are release 1.7's
+metal-only change on both of release 1.6's layouts, and runs 039 on are
+release 1.8, a new build of both layouts. A row with two figures
 gives the 4:1 block's, then B's.
 
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
@@ -77,4 +78,8 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
                                  flow
 037  037_signoff_1_7             whole sign-off run  +26.5, +37.9    0      +5.7, +7.4     0         0    11,300, 11,316 um2
 038  038_release_1_7             whole sign-off run  +26.5, +37.9    0      +5.7, +7.4     0         0    11,300, 11,316 um2
+039  039_placement_base          whole sign-off run  +4.7, +25.5     0      +5.0, +7.9     0         0    11,318, 11,251 um2
+040  040_gate_sharing            cts, first          +73.2 ps late   \-     \-             \-        \-   \-
+                                 clk arrival, flow
+040  040_gate_sharing            whole sign-off run  +31.9, +36.5    0      +4.6, +7.2     0         0    11,192, 11,129 um2
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
