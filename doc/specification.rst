@@ -1611,7 +1611,9 @@ the units of both halves. They span about 205 um in B against 292 um in the
 
 Release 1.7 adds the ERROR response of the interface specification,
 section 5.1, to both of release 1.6's routed layouts in the metal layers
-alone. The RTL in ``rtl/`` stays as released, and the change is the patch
+alone. The files that this section names are those of release 1.7's commit
+(``14a22a4``). Release 1.8 merged the change into ``rtl/`` and rebuilt both
+layouts (section 14). The RTL in ``rtl/`` stays as released, and the change is the patch
 ``eco/rtl.patch`` to a copy. Every cell, its place, the fill, the clock tree,
 the pins and the grid above M7 stay as in release 1.6, so the change can
 reuse a chip's base masks.
