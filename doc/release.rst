@@ -79,11 +79,31 @@ followed by ``make signoff`` (run 038).
 1.2 Verdict
 -----------
 
-The figures were recorded under the four configurations on the layouts of
-run 040 (commit ``64d9cbd``), and each run ended SIGNOFF PASS with 28 checks
-passed and ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
-``record`` not applicable. The release run from a clean checkout of the
-release commit is run 041, and its verdicts are added there.
+The release commit is ``5aa15dd``. Run 041 rebuilt it from a clean checkout
+with an empty build folder: ``make signoff`` built both layouts from
+synthesis to GDS and views, byte-identical to run 040's, signed both off
+under the four configurations and ran every project check on both, and
+``make release`` applied the release bars of all four. The verdicts are
+listed below.
+
+========================================  ================================================
+Part                                      Verdict
+========================================  ================================================
+Sign-off command, ``prach``               SIGNOFF PASS, 29 checks passed, 5 not applicable
+                                          (frozen, antenna, rebuilt, levels, faults)
+Sign-off command, ``prach_fast``          SIGNOFF PASS, the same
+Sign-off command, ``prach_b``             SIGNOFF PASS, the same
+Sign-off command, ``prach_b_fast``        SIGNOFF PASS, the same
+Release bars                              SIGNOFF PASS under each of the four
+Project checks, both layouts              every one passed
+Continuous integration                    passed in 25.6 minutes on the release commit
+========================================  ================================================
+
+The project checks on each layout are those of release 1.6, with the gate
+reset check, the gating table and the self-test of the gate-copy merge
+added. The checks that serve both layouts gained the ERROR decode fault, the
+result stall fault, the lane reset case with its fault and the gate reset
+check's self-test, and lost release 1.7's checks of its patched copy.
 
 1.3 Figures
 -----------

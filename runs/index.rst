@@ -82,4 +82,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 040  040_gate_sharing            cts, first          +73.2 ps late   \-     \-             \-        \-   \-
                                  clk arrival, flow
 040  040_gate_sharing            whole sign-off run  +31.9, +36.5    0      +4.6, +7.2     0         0    11,192, 11,129 um2
+041  041_release_1_8             whole sign-off run  +31.9, +36.5    0      +4.6, +7.2     0         0    11,192, 11,129 um2
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================

@@ -40,10 +40,15 @@ both grades**: the four configurations `signoff/prach.toml`,
 `signoff/prach_fast.toml`, `signoff/prach_b.toml` and
 `signoff/prach_b_fast.toml` ended SIGNOFF PASS with 28 checks passed on the
 layouts of run 040 when their figures were recorded (commit `64d9cbd`,
-layouts of `14131f3`), and the power and cell-area goals hold. The release
-run from a clean checkout is run 041. Figures below come from the recorded
-runs of run 040 for release 1.8 and from run 037 for release 1.7, unless
-another run is named.
+layouts of `14131f3`), and the power and cell-area goals hold. Run 041 took
+the release commit `5aa15dd` from a clean checkout with an empty build
+folder: `make signoff` rebuilt both layouts byte-identical to run 040's,
+ended SIGNOFF PASS under all four configurations with 29 checks passed and
+ran every project check on both layouts, every one passing, in 72 minutes,
+and `make release` applied the release bars of all four with SIGNOFF PASS.
+Local CI on the release commit passed in 25.6 minutes beside it. Figures
+below come from the recorded runs of run 040 for release 1.8 and from run
+037 for release 1.7, unless another run is named.
 
 | Target | Specification | 4:1 block, 1105.92 MHz | 4:1 block, 1351.68 MHz | B, 1105.92 MHz | B, 1351.68 MHz | Release 1.7 (run 037), 4:1 and B | State |
 |---|---|---|---|---|---|---|---|
@@ -60,7 +65,7 @@ another run is named.
 | Power at TT on the workload | goals at most 44.3 and 50.8 mW (4:1), 43.7 and 50.1 mW (B) | 43.11 mW | 49.30 mW | 42.96 mW | 49.18 mW | 45.03 and 51.65 mW, 44.43 and 50.97 mW | met |
 | Standard-cell area | goals at most 6,900 um2 (4:1) and 6,915 um2 (B) | 6,860.2 um2 | the same layout | 6,795.5 um2 | the same layout | 6,968.2 and 6,982.2 um2 | met |
 | Clock gates | shared within each unit (release 1.8) | 142 in the netlist, 485 placed | the same layout | 146, 477 placed | the same layout | 929 and 927 | met |
-| Clock slew on clock paths | at most 150 ps, set in the constraints | see run 041 | the same layout | worst clock-tree pin 50.3 ps at SS, 32.0 ps at FF | the same layout | 81.6 and 73.1 ps, 59.3 and 47.6 ps | met |
+| Clock slew on clock paths | at most 150 ps, set in the constraints | worst clock-tree pin 62.3 ps at SS, 52.1 ps at FF | the same layout | worst clock-tree pin 50.3 ps at SS, 32.0 ps at FF | the same layout | 81.6 and 73.1 ps, 59.3 and 47.6 ps | met |
 | Clock arrivals | within 10 ps of `doc/clock_arrivals.csv` | clk late arrival 299.2 ps at SS (293.6 published) | the same layout | 277.9 ps (279.4) | the same layout | within 10 ps | met |
 | Stall path, worst slack and slew | reported from the routed design | +409 ps, 117 ps | +245 ps, 117 ps | +398 ps, 135 ps | +233 ps, 135 ps | +427 and +263 ps, +466 and +302 ps | reported |
 | Broadcast path, worst slack and slew | reported from the routed design | +622 ps, 115 ps | +458 ps, 115 ps | +642 ps, 121 ps | +478 ps, 121 ps | +587 and +422 ps, +632 and +468 ps | reported |
