@@ -90,18 +90,41 @@ set_output_delay {*}$ahb_clock  -min 0                [get_ports {scan_out[15]}]
 # Resets
 # ------------------------------------------------------------------------------
 
-# rst_n asserts without a clock and reaches only the clear pins of the core
-# reset synchronizer, whose second stage times the release. Bound the pin to
-# the synchronizer to one core period.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# Each reset pin asserts its domain reset through the clear pins of its
+# synchronizer, so the clear-to-output arcs are timed here. The timer leaves
+# them out by default. The timer of the layout steps has no such setting and
+# reaches past the clear pins only through the test-mode bypass, which is
+# shorter, so the clock-tree stage builds the reset paths with margin.
+if {[llength [info commands sta::set_preset_clr_arcs_enabled]] > 0} {
+    sta::set_preset_clr_arcs_enabled 1
+}
+
+# rst_n asserts without a clock. Its bound covers the pin to the clear pins of
+# the core reset synchronizer, whose second stage times the release. The
+# assertion spreads from there to the core registers, which take it at a
+# clock edge, and is left unbounded: the minimum reset length spans many
+# periods more than it takes.
+set core_reset_clear_pins [get_pins {u_core_reset.*/RESETN}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_clear_pins
 
 # Same path: assertion is asynchronous, so no hold relation exists
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn does the same for the AHB reset synchronizer, within one hclk period
+# hresetn asserts without a clock. Its bound covers the pin to the clear pins
+# of the AHB reset synchronizer and, through their clear-to-output arcs, the
+# whole fan-out of hrst, within one hclk period.
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
 
-# Same path: assertion is asynchronous, so no hold relation exists
+# The core takes the AHB in-reset flag through u_ctrl.u_level_sync, bit 1.
+# The pin must reach its first stage within one core period of the
+# 1351.68 MHz grade at both grades, which gives the window at the pin of
+# interface specification section 6.2 and the edge count of specification
+# section 6.3.
+set reset_flag_bound 739.8
+set reset_flag_pins [get_pins {u_ctrl.u_level_sync.first_stage[1]*/D}]
+set_max_delay $reset_flag_bound -ignore_clock_latency -from [get_ports hresetn] -to $reset_flag_pins
+
+# Same paths: assertion is asynchronous, so no hold relation exists
 set_false_path -hold -from [get_ports hresetn]
 
 # ------------------------------------------------------------------------------

@@ -283,8 +283,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # than the wire gives. Func mode holds no hold check on these pins (they are
 # asynchronous there), so repair never pads them: each pin reaches its
 # synchronizer's clear pins through a fixed delay chain instead. Recovery in
-# func mode has some 800 ps to spare.
-set reset_delay_cells 3
+# func mode has some 800 ps to spare. The hresetn chain is one cell shorter,
+# because the pin must also reach the core's in-reset flag synchronizer
+# through the clear arc within the bound of the constraints, which this
+# stage's timer cannot see. hclk's shorter tree leaves that synchronizer
+# about 90 ps of removal in shift with two cells.
+set reset_delay_cells {rst_n 3 hresetn 2}
 set delay_chain {}
 # Placement repair may have put a slew buffer between a pin and its clear
 # pins, so the chain goes on the net that holds them.
@@ -317,7 +321,7 @@ foreach port {rst_n hresetn} {
         }
         puts "cts: the clear pins of $port came from [llength $clear_nets] nets and now hang on [$first_net getName]"
     }
-    for {set stage 0} {$stage < $reset_delay_cells} {incr stage} {
+    for {set stage 0} {$stage < [dict get $reset_delay_cells $port]} {incr stage} {
         set delay_cell [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $clear_pins \
             -buffer_name ${port}_delay -net_name ${port}_delayed]
         lappend delay_chain $delay_cell
