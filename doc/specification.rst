@@ -1869,8 +1869,8 @@ taken off first. The entry buffers are listed below.
 ==========  ==========================  ============
 Level       ``clk``                     ``hclk``
 ==========  ==========================  ============
-4:1 block   ``BUFx8``, ``BUFx12f``      ``BUFx8``
-B           ``BUFx12f``, ``BUFx12f``    ``BUFx8``
+4:1 block   ``BUFx8``, ``BUFx12f``      none
+B           ``BUFx12f``, ``BUFx12f``    none
 ==========  ==========================  ============
 
 14.6 Utilization
