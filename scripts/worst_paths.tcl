@@ -491,6 +491,43 @@ foreach {group side names period delay} $groups {
 out ""
 
 # ------------------------------------------------------------------------------
+# AHB reset into the core
+# ------------------------------------------------------------------------------
+
+# The bound from hresetn to the first stage of the core's in-reset flag
+# synchronizer gives the window at the pin. The worst path must pass the
+# clear-to-output arc of the AHB reset synchronizer, or the timer has left
+# that arc out and times only the test-mode bypass.
+if {$mode eq "func"} {
+    set flag_pins [get_pins -quiet {u_ctrl.u_level_sync.first_stage[1]*/D}]
+    set flag_paths {}
+    if {[llength $flag_pins] == 1} {
+        set flag_paths [find_timing_paths -path_delay max -from [get_ports hresetn] -to $flag_pins -group_path_count 1]
+    }
+    if {[llength $flag_paths] == 0} {
+        lappend failures "no timed path from hresetn to the in-reset flag synchronizer"
+    } else {
+        set flag_end [lindex $flag_paths 0]
+        set clear_arc 0
+        foreach point [get_property $flag_end points] {
+            if {[string match u_ahb_reset.*/RESETN [get_full_name [get_property $point pin]]]} { set clear_arc 1 }
+        }
+        set flag_end_name [end_name [get_property $flag_end endpoint]]
+        set arrival [ps [$flag_end data_arrival_time]]
+        set required [ps [$flag_end data_required_time]]
+        set flag_slack [ps [$flag_end slack]]
+        out "AHB in-reset flag from hresetn (ps)"
+        out [format "  %-30s %s" endpoint $flag_end_name]
+        out [format "  %-30s %.1f" "longest arrival" $arrival]
+        out [format "  %-30s %.1f" "required (bound less setup)" $required]
+        out [format "  %-30s %s" slack [fmt $flag_slack]]
+        out [format "  %-30s %s" "through the clear arc" [expr {$clear_arc ? "yes" : "no"}]]
+        out ""
+        if {!$clear_arc} { lappend failures "the path from hresetn to the in-reset flag synchronizer misses the clear arc" }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 
