@@ -708,10 +708,11 @@ occasion only, and the repetition count and the sweep both use that START's
 configuration.
 
 The flag follows ``hresetn`` through the AHB reset synchronizer, which asserts
-at once, and a two-flop synchronizer on ``clk``. A capture that waits for edge
-``E`` is therefore discarded if ``hresetn`` falls before ``clk`` edge
-``E - 2``, and armed if it falls after that edge. Where the fall meets the
-setup and hold window of edge ``E - 2``, the order is free. A stall from PAUSE
+at once, and a two-flop synchronizer on ``clk``. The pin reaches the first
+flop of that synchronizer within 739.8 ps, its setup time included, at both
+grades. A capture that waits for edge ``E`` is therefore discarded if
+``hresetn`` falls more than 739.8 ps before ``clk`` edge ``E - 2``, and armed
+if it falls after edge ``E - 2``. Between the two, the order is free. A stall from PAUSE
 alone always ends after the flag is seen, because the AHB reset clears PAUSE
 and the cleared bit still has to pass its synchronizer and the stall
 registers, so such a capture is always discarded.
@@ -994,10 +995,10 @@ address or resource. Where the order is free, both outcomes are listed.
        after the release is captured with its own configuration and TAG, and
        its flight ends on its own acknowledge.
    * - AHB reset and the end of a stall that holds a captured start's arm
-     - Discarded if ``hresetn`` falls before ``clk`` edge ``E - 2``, where
-       ``E`` is the first edge that the stall does not hold, and armed if it
-       falls after that edge. Order free within the setup and hold window of
-       edge ``E - 2`` (section 6.2).
+     - Discarded if ``hresetn`` falls more than 739.8 ps before ``clk`` edge
+       ``E - 2``, where ``E`` is the first edge that the stall does not
+       hold, and armed if it falls after edge ``E - 2``. Order free in
+       between (section 6.2).
    * - AHB reset after the sequencer has taken the arm
      - The occasion runs to its end with that START's configuration. BUSY
        reads 1 after release until the sweep ends, and a START written

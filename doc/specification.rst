@@ -730,7 +730,10 @@ gates are forced on by ``rst`` through their latches, and the gated registers
 reset at the second ``clk`` edge. No register behind a shared gate has a
 reset. The in-reset flags cross through two-flop
 synchronizers, and one more edge is counted for an input that changes between
-edges.
+edges. ``hresetn`` reaches the first flop of the AHB in-reset flag's
+synchronizer within 739.8 ps, its setup time included, which is at most one
+``clk`` period at either grade, so that flop takes the flag at the first or
+the second ``clk`` edge after the pin falls, as the count assumes.
 
 .. list-table::
    :header-rows: 1
