@@ -110,13 +110,14 @@ The result receiver must assert ``res_tready`` without waiting for
 stream included, so a receiver that waits for a beat before raising it can
 hang the block.
 
-A transfer to the block while its AHB reset is asserted gets wait states
-and completes after release (interface specification, section 5). After
-power-up the interconnect must drive ``ahb_hready`` high at one ``hclk`` edge
-or more while ``hresetn`` is low. A bus on which the block is the only slave
-must therefore not feed ``ahb_hreadyout`` back as ``ahb_hready`` during
-reset.
-``ahb_hresp`` is always OKAY.
+A transfer to a register while the AHB reset is asserted gets wait states
+and completes after release. A transfer to a word from 0x034 to 0xFFC gets
+the two-cycle ERROR response, in or out of reset (interface specification,
+sections 5 and 5.1). ``ahb_hresp`` carries that response, and the
+interconnect must pass it to the master. ``ahb_hready`` is fed from
+``ahb_hreadyout`` of the slave in its data phase, also during an AHB reset
+of the block alone. It may be forced to 1 only at power-up, while the master
+is held in reset and the bus is idle, as interface section 5 sets out.
 
 5 Power
 =======

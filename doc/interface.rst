@@ -200,9 +200,13 @@ beat. It is low in the following cases.
   the list.
 - During a stall. If ``res_tready`` is sampled low at edge ``n``, a beat can
   still be accepted at edge ``n + 1``, and ``spec_tready`` is low from edge
-  ``n + 1`` until the stall ends (specification, section 5). PAUSE acts in
-  the same way once it reaches the stall port register, which is at the
-  third or fourth ``clk`` edge after the write that sets it.
+  ``n + 1`` until the stall ends (specification, section 5). With
+  ``res_tready`` sampled high at edge ``m``, ``spec_tready`` can be 1 again
+  after edge ``m + 1``, so that a beat is accepted at edge ``m + 2``, the
+  first running edge. PAUSE acts in the same way once it reaches the stall
+  port register, which is at the third or fourth ``clk`` edge after the
+  write that sets it, and its end counts from the edge at which that
+  register loads 0.
 - From the fall of ``rst_n``, at once, and while the core is in reset.
 
 ``spec_tready`` can fall while ``spec_tvalid`` is low or high, and the source
@@ -258,7 +262,7 @@ table shows.
    * - Beat
      - Outcome
    * - ``spec_tlast`` on a beat before the 139th, or a 139th beat without
-       ``spec_tlast``
+       ``spec_tlast`` or ``spec_tuser``
      - LEN_ERR is set. The occasion is dropped, the beat is discarded and
        the ingest hunts again for a marked beat. The block stays armed.
    * - ``spec_tuser`` without ``spec_tlast`` on any beat other than the
@@ -703,7 +707,9 @@ does not hold (edge ``E`` below). The arm request is withheld in every
 ``clk`` cycle in which the synchronized AHB in-reset flag is 1. If the flag is
 1 at any edge from the capture up to and including edge ``E``, the capture is
 discarded and no occasion is armed. Otherwise the core arms the ingest, BUSY
-and ARMED rise, and the acknowledge ends the flight. One START arms one
+and ARMED rise, and the acknowledge ends the flight. The ingest is armed at
+the first running edge after ``E``, which is the arming edge ``a`` of
+section 3.2. One START arms one
 occasion only, and the repetition count and the sweep both use that START's
 configuration.
 
@@ -788,7 +794,12 @@ cycles, at 1105.92 MHz, and 5.48 ns, or 7.4 ``clk`` cycles, at
 1351.68 MHz.
 
 LEN_ERR and MARK_ERR are set by the framing rules of section 3.3. An event
-that occurs while the other domain is in reset is lost.
+that occurs while the other domain is in reset is lost. A core reset that
+begins before ``hclk`` has sampled the request of a LEN_ERR or MARK_ERR
+loses the event, as it loses DONE. The request rises at the second running
+edge after the edge that accepts the beat, or, while an earlier request of
+the same kind is in flight, once that handshake has ended. The next
+``hclk`` edge samples it, with the window of the table above.
 
 7 Interrupt
 ===========

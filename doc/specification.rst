@@ -522,13 +522,18 @@ detections, none of them in zone 1) measured 773 cycles in PERF_CORR and
 29,087 cycles in PERF_SWEEP, which is 1 + 16 x 1,816 + 5 x 6. The
 peak-search times were observed in the workload, zones and random runs.
 
-The rule of 5 cycles a detection does not hold where every zone has a
-detection and the zones are only 3 or 4 bins long. The full-sweep run of the
-testbench (``make full-sweep``, 138 roots, ``N_CS`` = 2, a flat
-profile that puts a detection in every zone) measured 301,531 cycles in
-PERF_SWEEP and 9,522 detections, which is 2,185 cycles a root, 21 more than
-1,816 + 5 x 69 + 3. The row of that case in the following table is this
-measurement, and the other cases are computed from the figures above.
+With ``N_CS`` = 2 the zones are 3 or 4 bins long, and a detection in a zone
+of 3 bins adds one cycle more when the zone before it in bin order also has
+a detection. That zone ends among the bins already read when the stream
+holds for the detection before it, so its detection waits for the divider
+and takes one cycle more to start. Zone 0, the first in bin order, is the
+only zone of 3 bins without a zone before it. The full-sweep run of the
+testbench (``make full-sweep``, 138 roots, ``N_CS`` = 2, a flat profile that
+puts a detection in every zone) measured 301,531 cycles in PERF_SWEEP and
+9,522 detections, which is 2,185 cycles a root: 1,816 + 5 x 69 + 3 and one
+cycle for each of the 21 other zones of 3 bins. The row of that case in the
+following table is this measurement, and the other cases are computed from
+the figures above.
 
 The cycle counts hold at both grades, and the times are given for each.
 
