@@ -337,11 +337,11 @@ arcs, while ``test_mode`` and ``scan_en`` are constant and have none. In
 ``shift`` ``scan_en`` gains setup and hold checks against both clocks, and
 ``rst_n`` and ``hresetn`` gain hold checks, since ``test_mode`` bypasses the
 reset synchronizers and the reset pins then drive the domain resets
-directly. ``test_mode`` has no arc in either mode. ``ahb_hresp`` is tied low
-and ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` reach no
-register, because transfers are word-wide, bit 1 of ``ahb_htrans`` alone
-marks a transfer, and no writable field lies above bit 15. Of the 323
-signal pins, 24 therefore have no arc in ``func`` and 23 in ``shift``.
+directly. ``test_mode`` has no arc in either mode. ``ahb_haddr[1:0]``,
+``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` reach no register, because
+transfers are word-wide, bit 1 of ``ahb_htrans`` alone marks a transfer,
+and no writable field lies above bit 15. Of the 323 signal pins, 21
+therefore have no arc in ``func`` and 20 in ``shift``.
 
 The block's derate of 5% (0.95 early, 1.05 late on cell and net delays) is
 inside the check arcs and outside the delay arcs, as the following table
