@@ -1877,7 +1877,7 @@ taken off first. The entry buffers are listed below.
 ==========  ==========================  ============
 Level       ``clk``                     ``hclk``
 ==========  ==========================  ============
-4:1 block   ``BUFx8``, ``BUFx12f``      none
+4:1 block   ``BUFx8``, ``BUFx12f``      ``BUFx6f``
 B           ``BUFx12f``, ``BUFx12f``    none
 ==========  ==========================  ============
 
