@@ -99,15 +99,19 @@ if {[llength [info commands sta::set_preset_clr_arcs_enabled]] > 0} {
     sta::set_preset_clr_arcs_enabled 1
 }
 
-# rst_n asserts without a clock. Its bound covers the pin to the clear pins of
-# the core reset synchronizer, whose second stage times the release. The
-# assertion spreads from there to the core registers, which take it at a
-# clock edge, and is left unbounded: the minimum reset length spans many
-# periods more than it takes.
+# rst_n asserts without a clock. Its first bound covers the pin to the clear
+# pins of the core reset synchronizer, whose second stage times the release,
+# within one core period.
 set core_reset_clear_pins [get_pins {u_core_reset.*/RESETN}]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_clear_pins
 
-# Same path: assertion is asynchronous, so no hold relation exists
+# The second covers the rest: through the clear-to-output arcs the whole
+# fan-out of rst, the core in-reset flag's synchronizer on hclk among it,
+# within one hclk period, as for hresetn. The core registers take the reset
+# at a clock edge, so more than a core period is no fault.
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports rst_n]
+
+# Same paths: assertion is asynchronous, so no hold relation exists
 set_false_path -hold -from [get_ports rst_n]
 
 # hresetn asserts without a clock. Its bound covers the pin to the clear pins
