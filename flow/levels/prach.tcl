@@ -62,11 +62,10 @@ set spare_rows    4
 # Buffers between each clock pin and the root of its tree, first to last,
 # which delay every arrival of that clock alike. With the shared gates the
 # tree alone came 32 ps early at SS and 19 ps at FF on clk (run 040). The
-# hclk tree of run 042 has one level more than run 040's. It came 10.1 ps
-# early at SS on the routed layout without a buffer and 12 ps late at the
-# clock-tree stage with a BUFx8, and BUFx6f, the fastest buffer here
-# (14.4 ps at SS), puts it between the two.
-set clock_entry_buffers {clk {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} hclk {BUFx6f_ASAP7_75t_L}}
+# hclk tree moves by up to 20 ps between builds whose placement differs,
+# more than the smallest entry buffer's 14.4 ps at SS (BUFx6f), so its
+# buffers are chosen on each new build. Run 042's hclk tree needs none.
+set clock_entry_buffers {clk {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} hclk {}}
 
 # Mean register arrival on the clock-tree stage's estimated wires less the
 # same on the routed and extracted layout, in ps (run 039)

@@ -60,8 +60,9 @@ set spare_rows    6
 # Buffers between each clock pin and the root of its tree, first to last,
 # which delay every arrival of that clock alike. With the shared gates the
 # tree alone came 19 ps early at SS and 11 ps at FF on clk (run 040). The
-# hclk tree of run 042 has one level more than run 040's and comes 5 ps
-# early at SS and 4 ps at FF without a buffer, 16 ps and 8 ps late with one.
+# hclk tree moves by up to 20 ps between builds whose placement differs,
+# more than the smallest entry buffer's 14.4 ps at SS (BUFx6f), so its
+# buffers are chosen on each new build. Run 042's hclk tree needs none.
 set clock_entry_buffers {clk {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} hclk {}}
 
 # Mean register arrival on the clock-tree stage's estimated wires less the
