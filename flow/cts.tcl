@@ -266,6 +266,7 @@ order_scan_chains_by_leaf
 # Port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
 load_constraints
+bound_reset_flag_bypass
 time_scan_enable_hold
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

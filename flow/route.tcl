@@ -9,6 +9,7 @@ load_corner_libraries
 read_db $results_dir/4_cts.odb
 set ::clock_tree_built 1
 load_constraints
+bound_reset_flag_bypass
 time_scan_enable_hold
 set_propagated_clock [all_clocks]
 source $flow_dir/spares.tcl

@@ -108,6 +108,20 @@ proc load_constraints {} {
     set_dont_use $::dont_use_cells
 }
 
+# This timer has no clear-to-output arcs, so it sees hresetn reach the core's
+# in-reset flag synchronizer only through the AHB synchronizer's test-mode
+# bypass, whose head is about 250 ps shorter at SS than that of the clear
+# path, which holds the delay chain and the clear arc (243 and 251 ps on the
+# two layouts of run 042). The stages from the clock tree on bound the bypass
+# to the constraints' 739.8 ps less that head and 40 ps of margin, so that
+# repair keeps the hrst tree fast enough for the path that sign-off times.
+set reset_flag_bypass_bound 450
+
+proc bound_reset_flag_bypass {} {
+    set_max_delay $::reset_flag_bypass_bound -ignore_clock_latency -from [get_ports hresetn] \
+        -to [get_pins {u_ctrl.u_level_sync.first_stage[1]*/D}]
+}
+
 # Mode func holds scan_en at 0, which leaves its paths untimed there, while
 # mode shift times their hold from the same port budget. A repair session
 # behind the tree therefore frees scan_en and times its hold as mode shift
