@@ -142,36 +142,36 @@ Sites of one rail stand 42 to 43.2 um apart.
 
 The static drop limit is shared between the levels because their drops add.
 The block's share is 2% of the supply on each rail, measured from the M9
-bump sites. The parent's drop to those sites comes on top of it. In release
-1.8 the block draws 43.11 mW at the typical corner at 1105.92 MHz and 49.30
-mW at 1351.68 MHz (run 041), against 45.03 and 51.65 mW in releases 1.6 and
-1.7, and drops 1.15% on VDD and 0.86% on VSS at 1105.92 MHz and 1.33% and
-0.99% at 1351.68 MHz. All are estimates because the SRAM views are typical only. The power is
-taken over the whole sustained workload of the testbench at each grade's
-period. Its breakdown by class is listed below, in mW, beside release 1.7's
-(run 037).
+bump sites. The parent's drop to those sites comes on top of it. On the
+layouts of run 042 the block draws 43.22 mW at the typical corner at
+1105.92 MHz and 49.44 mW at 1351.68 MHz, against 45.03 and 51.65 mW in
+releases 1.6 and 1.7, and drops 1.16% on VDD and 0.86% on VSS at 1105.92 MHz
+and 1.33% and 0.99% at 1351.68 MHz. All are estimates because the SRAM views
+are typical only. The power is taken over the whole sustained workload of
+the testbench at each grade's period. Its breakdown by class is listed
+below, in mW, beside release 1.7's (run 037).
 
 ==========================  ==========  ==========  ==========  ==========
 Class                       1.7, 1105   1.8, 1105   1.7, 1351   1.8, 1351
 ==========================  ==========  ==========  ==========  ==========
 SRAMs, fixed in the limits  13.50       13.50       13.50       13.50
 SRAMs, from their views     16.59       16.55       19.98       19.93
-Register clock pins         2.71        2.71        3.30        3.29
-Clock tree buffers          3.59        1.67        4.37        2.04
-Datapath                    3.95        3.99        4.79        4.85
-Registers, data             1.82        1.84        2.22        2.24
-Clock gates                 1.44        1.42        1.75        1.73
-Repair buffers              0.90        0.92        1.09        1.11
-Hold and delay cells        0.53        0.51        0.64        0.62
-Total                       45.03       43.11       51.65       49.30
+Register clock pins         2.71        2.70        3.30        3.27
+Clock tree buffers          3.59        1.71        4.37        2.08
+Datapath                    3.95        3.97        4.79        4.83
+Registers, data             1.82        1.85        2.22        2.25
+Clock gates                 1.44        1.44        1.75        1.76
+Repair buffers              0.90        0.92        1.09        1.12
+Hold and delay cells        0.53        0.58        0.64        0.71
+Total                       45.03       43.22       51.65       49.44
 ==========================  ==========  ==========  ==========  ==========
 
-The clock gates are 929 in release 1.7 and 485 in release 1.8, 142 of the
-netlist and 343 copies that the tree builder placed beside groups of their
+The clock gates are 929 in release 1.7 and 481 in release 1.8, 142 of the
+netlist and 339 copies that the tree builder placed beside groups of their
 registers. The tree that ran in every cycle to reach 929 gates is most of
-the saving. In release 1.8 the lanes take 23.25 mW at 1105.92 MHz, 13.91 of it in their
-SRAMs, the ingest 2.18 mW, the combiner 1.54 mW, and the peak search, the
-reference generator, the control unit and the clock roots 2.65 mW together,
+the saving. In release 1.8 the lanes take 23.23 mW at 1105.92 MHz, 13.91 of it in their
+SRAMs, the ingest 2.30 mW, the combiner 1.53 mW, and the peak search, the
+reference generator, the control unit and the clock roots 2.67 mW together,
 where the clock roots hold the gate copies.
 
 6 Scan
@@ -321,9 +321,11 @@ states the new figure and its cause in the release notes.
 
 The figures are in ps, for the rising edge. Each counts from the clock's
 edge at the input of the driver that the SDC views place on the clock port
-(``BUFx4_ASAP7_75t_R``), not from the port itself. That driver takes 8.7 to
-10.8 ps at SS and 3.8 to 4.7 ps at FF on ``clk`` of the 4:1 block, 17.4 to
-20.1 ps and 6.5 to 7.4 ps on B's ``clk``, and up to 5.2 ps on ``hclk``. The
+(``BUFx4_ASAP7_75t_R``), not from the port itself. That driver takes 3.7 to
+5.3 ps at SS and 2.0 to 2.7 ps at FF on ``clk`` of both layouts, 6.0 to 7.8
+ps and 2.8 to 3.6 ps on the 4:1 block's ``hclk``, and 16.1 to 18.7 ps and 6.4
+to 7.3 ps on B's ``hclk``, whose port drives its tree's root over a longer
+wire (run 042). The
 first two arrival columns carry the views' 5% derate (1.05 on the late
 arrival, 0.95 on the early one), as the parent times them with the views'
 derates, and the last two are the same arrivals without derate. A parent
@@ -374,16 +376,18 @@ tables are written without derate, so the parent's 0.95 applies to the
 early table and 1.05 to the late one.
 
 In ``func`` the reset pins are asynchronous. Each is asserted at any time
-and released through its own synchronizer inside the block, and the
-constraints bound only the path from the pin to that synchronizer, within
-one period of its clock and without clock latency (``set_max_delay
--ignore_clock_latency``). The writer leaves that bound out, and the setup
-arcs that the ``func`` models carry on ``rst_n`` and ``hresetn`` include the
-clock latency. Timed with an input delay of 0, they give up to 241 ps
-(``rst_n``) and 114 ps (``hresetn``) more than the block's own paths, so they
-are no limit. The parent treats both pins as asynchronous in ``func`` and
-does not time them against the block's clocks. The read-back marks them
-``--`` for that reason.
+and released through its own synchronizer inside the block. The
+constraints bound each pin to the clear pins of its synchronizer within one
+period of that synchronizer's clock, ``hresetn`` to the core's in-reset flag
+synchronizer within 739.8 ps, and each pin over the rest of its reset's
+fan-out within one ``hclk`` period, all without clock latency
+(``set_max_delay -ignore_clock_latency``). The SDC views keep only the
+bounds of one ``hclk`` period, and the setup arcs that the ``func`` models
+carry on ``rst_n`` and ``hresetn`` include the clock latency. Through the
+model these paths therefore read 2,960 to 3,217 ps more slack than in the
+block at SS on both layouts (run 042), and they are no limit. The parent
+treats both pins as asynchronous in ``func`` and does not time them against
+the block's clocks. The read-back marks them ``--`` for that reason.
 
 The writer leaves out every exception given with ``-to`` or ``-through``
 and warns of it. In this block those are the bounds between ``clk`` and

@@ -20,8 +20,9 @@ layout, runs 029 to 031 are release 1.5 (run 029 rebuilt the 4:1 block from
 the mainline RTL, and the rows of run 030 give derivative B's figures), and
 runs 032 to 035 are release 1.6, runs 036 to 038 are release 1.7's
 metal-only change on both of release 1.6's layouts, and runs 039 on are
-release 1.8, a new build of both layouts. A row with two figures
-gives the 4:1 block's, then B's.
+release 1.8, a new build of both layouts, run 042 on the build with
+the bound from ``hresetn`` to the core's in-reset flag. A row with two
+figures gives the 4:1 block's, then B's.
 
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
 Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold WNS (ps)  Overflow  DRC  Area (utilization)
@@ -83,4 +84,10 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
                                  clk arrival, flow
 040  040_gate_sharing            whole sign-off run  +31.9, +36.5    0      +4.6, +7.2     0         0    11,192, 11,129 um2
 041  041_release_1_8             whole sign-off run  +31.9, +36.5    0      +4.6, +7.2     0         0    11,192, 11,129 um2
+042  042_reset_flag_bound        1.8 timed, flag     -33.5, +15.1    \-     \-             \-        \-   11,192, 11,129 um2
+                                 path
+042  042_reset_flag_bound        cts, hclk arrival,  +12.4 ps late   \-     \-             \-        \-   \-
+                                 flow
+042  042_reset_flag_bound        sign-off, c49db9b   -24.2, +39.2    -0.02  \-, +7.2       0         0    \-
+042  042_reset_flag_bound        whole sign-off run  +13.8, +25.9    0      +7.8, +7.4     0         0    11,180, 11,066 um2
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================

@@ -17,7 +17,7 @@ area, with release 1.7's AHB ERROR response in the mainline RTL.
 
 ![Floorplan of the routed derivative B](runs/layout_b.png)
 
-*The 4:1 block (top) and derivative B (bottom) of release 1.8 (run 040):
+*The 4:1 block (top) and derivative B (bottom) as built in run 042:
 ingest SRAMs along the north edge, in B in the corners, lane and
 power-delay SRAMs along the south edge, standard cells coloured by unit.
 The routed pictures are `runs/layout_routed.png` and
@@ -31,88 +31,101 @@ that was not kept.*
 Release 1.8 (`doc/release.rst`, section 1) shares the clock gates of each
 unit's pipeline stages: registers of one unit that load on the same stage
 valid sit behind one gate, so the 4:1 netlist holds 142 clock gates where
-release 1.7 held 929 (B 146 for 927), and the layout copies some of them
-beside their registers, 485 and 477 in all. It keeps standard cells out of
-the SRAM halos from global placement on, so that timing repair works on legal
-positions (review finding K1). The function, VERSION (0x0001_0302), the pins
-and every cycle figure are release 1.7's. Both layouts are **signed off at
-both grades**: the four configurations `signoff/prach.toml`,
-`signoff/prach_fast.toml`, `signoff/prach_b.toml` and
-`signoff/prach_b_fast.toml` ended SIGNOFF PASS with 28 checks passed on the
-layouts of run 040 when their figures were recorded (commit `64d9cbd`,
-layouts of `14131f3`), and the power and cell-area goals hold. Run 041 took
-the release commit `5aa15dd` from a clean checkout with an empty build
-folder: `make signoff` rebuilt both layouts byte-identical to run 040's,
-ended SIGNOFF PASS under all four configurations with 29 checks passed and
-ran every project check on both layouts, every one passing, in 72 minutes,
-and `make release` applied the release bars of all four with SIGNOFF PASS.
-Local CI on the release commit passed in 25.6 minutes beside it. Figures
-below come from the recorded runs of run 040 for release 1.8 and from run
-037 for release 1.7, unless another run is named.
+release 1.7 held 929 (B 148 for 927), and the layout copies some of them
+beside their registers. It keeps standard cells out of the SRAM halos from
+global placement on, so that timing repair works on legal positions (review
+finding K1). Run 042 (`runs/042_reset_flag_bound.rst`) then bounded the
+path from `hresetn` to the first flop of the core's in-reset flag
+synchronizer to 739.8 ps, on which the window at the pin of interface
+specification section 6.2 rests. The sign-off timing now includes the
+clear-to-output arcs of the reset synchronizers, which the timer leaves out
+by default, and both layouts were built anew for it: the `hresetn` delay
+chain is one cell shorter, the layout stages bound the path's test-mode
+bypass, and `hclk` takes no entry buffer. The function, VERSION
+(0x0001_0302), the pins, the published clock arrivals and every cycle figure
+are release 1.7's.
 
-| Target | Specification | 4:1 block, 1105.92 MHz | 4:1 block, 1351.68 MHz | B, 1105.92 MHz | B, 1351.68 MHz | Release 1.7 (run 037), 4:1 and B | State |
+Both layouts are **signed off at both grades** on the build of run 042: the
+four configurations `signoff/prach.toml`, `signoff/prach_fast.toml`,
+`signoff/prach_b.toml` and `signoff/prach_b_fast.toml` ended SIGNOFF PASS
+with 28 checks passed when their figures were recorded (commit `045fee0`,
+layouts of `f74d9ea`), every project check passed on both layouts, and the
+power and cell-area goals hold. A run of `make signoff` and `make release` from a clean checkout of `045fee0` is under way and is recorded in run 042, section 5. Figures below come from the recorded
+runs of run 042 and, for release 1.8 as released, from run 040, unless
+another run is named.
+
+| Target | Specification | 4:1 block, 1105.92 MHz | 4:1 block, 1351.68 MHz | B, 1105.92 MHz | B, 1351.68 MHz | Release 1.8 as released (run 040), 4:1 and B | State |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 904.2 or 739.8 ps, 27 ps uncertainty | WNS +172.7 ps, TNS 0 | WNS +31.9 ps, TNS 0 | WNS +197.8 ps, TNS 0 | WNS +36.5 ps, TNS 0 | +190.9 and +26.5 ps, +202.3 and +37.9 ps | met |
-| Hold at FF | 8 ps uncertainty | WNS +4.6 ps | the same layout | WNS +7.2 ps | the same layout | +5.7 ps, +7.4 ps | met |
+| Core clock, setup at SS 0.63 V 100 C | 904.2 or 739.8 ps, 27 ps uncertainty | WNS +178.2 ps, TNS 0 | WNS +13.8 ps, TNS 0 | WNS +134.0 ps, TNS 0 | WNS +25.9 ps, TNS 0 | +172.7 and +31.9 ps, +197.8 and +36.5 ps | met |
+| Hold at FF | 8 ps uncertainty | WNS +7.8 ps | the same layout | WNS +7.4 ps | the same layout | +4.6 ps, +7.2 ps | met |
 | HCLK | 4.0 ns, asynchronous, 120 ps setup uncertainty | met in func and shift; every crossing listed and bounded | the same | the same | the same | met | met |
-| Modes | func, and scan shift at 100 MHz | both timed at SS, TT and FF, `scan_en` timed in shift; shift setup +1,332.0 ps | the same | shift setup +1,410.1 ps | the same | +1,483.3 and +1,492.8 ps in shift | met |
+| AHB reset into the core | `hresetn` to the first flop of the in-reset flag synchronizer within 739.8 ps with its setup (interface specification, section 6.2) | arrival 478.0 ps, slack +226.7 ps at SS, +473.7 ps at FF | the same path and bound | arrival 574.7 ps, slack +134.0 ps at SS, +417.0 ps at FF | the same path and bound | 773.3 and 724.7 ps with setup at SS, unbounded | met |
+| Modes | func, and scan shift at 100 MHz | both timed at SS, TT and FF, `scan_en` timed in shift; shift setup +1,414.4 ps | the same | shift setup +1,442.2 ps | the same | +1,332.0 and +1,410.1 ps in shift | met |
 | Scan | 16 chains, clock gating throughout | 16 chains (15 of up to 435 flops on clk, 216 on hclk), shift simulation clean | the same layout | the same | the same layout | the same lengths | met |
-| Input and output delays | spectrum 400 / 450 ps, results 360 / 500 ps, AHB 1.8 ns | worst margin +172.7 ps (`scan_out[12]`) | worst margin +31.9 ps | worst margin +197.8 ps | worst margin +36.5 ps | +190.9 and +26.5 ps, +202.3 and +37.9 ps | met |
-| Outline and utilization | 54% at RTL freeze; 4:1 die 21,573.7 um2, B's 2:1 die 21,499.1 um2 | 53.8% in 293.76 x 73.44 um | the same layout | 53.3% in 207.36 x 103.68 um | the same layout | 54.4% and 54.2% | outlines fixed, the freed area kept |
+| Input and output delays | spectrum 400 / 450 ps, results 360 / 500 ps, AHB 1.8 ns | worst margin +178.2 ps (`spec_tdata[44]`) | worst margin +13.8 ps | worst margin +190.3 ps (`res_tready`) | worst margin +25.9 ps | +172.7 and +31.9 ps, +197.8 and +36.5 ps | met |
+| Outline and utilization | 54% at RTL freeze; 4:1 die 21,573.7 um2, B's 2:1 die 21,499.1 um2 | 53.8% in 293.76 x 73.44 um | the same layout | 53.1% in 207.36 x 103.68 um | the same layout | 53.8% and 53.3% | outlines fixed, the freed area kept |
 | Layers | M1 to M7 signals, M8 and M9 power | routed nets on M1 to M7 only | the same layout | the same | the same layout | the same | met |
-| SLVT share | at most 32% of cells | 21.0% of 45,833 cells, 21.3% of functional cells | the same layout | 20.1% of 44,967, 20.5% | the same layout | 19.4% and 19.6% | met |
-| Static IR drop | 2% per rail | VDD 1.15% (estimate) | 1.33% | 1.05% | 1.22% | 1.14% and 1.31%, 1.12% and 1.31% | met |
-| Power at TT on the workload | goals at most 44.3 and 50.8 mW (4:1), 43.7 and 50.1 mW (B) | 43.11 mW | 49.30 mW | 42.96 mW | 49.18 mW | 45.03 and 51.65 mW, 44.43 and 50.97 mW | met |
-| Standard-cell area | goals at most 6,900 um2 (4:1) and 6,915 um2 (B) | 6,860.2 um2 | the same layout | 6,795.5 um2 | the same layout | 6,968.2 and 6,982.2 um2 | met |
-| Clock gates | shared within each unit (release 1.8) | 142 in the netlist, 485 placed | the same layout | 146, 477 placed | the same layout | 929 and 927 | met |
-| Clock slew on clock paths | at most 150 ps, set in the constraints | worst clock-tree pin 62.3 ps at SS, 52.1 ps at FF | the same layout | worst clock-tree pin 50.3 ps at SS, 32.0 ps at FF | the same layout | 81.6 and 73.1 ps, 59.3 and 47.6 ps | met |
-| Clock arrivals | within 10 ps of `doc/clock_arrivals.csv` | clk late arrival 299.2 ps at SS (293.6 published) | the same layout | 277.9 ps (279.4) | the same layout | within 10 ps | met |
-| Stall path, worst slack and slew | reported from the routed design | +409 ps, 117 ps | +245 ps, 117 ps | +398 ps, 135 ps | +233 ps, 135 ps | +427 and +263 ps, +466 and +302 ps | reported |
-| Broadcast path, worst slack and slew | reported from the routed design | +622 ps, 115 ps | +458 ps, 115 ps | +642 ps, 121 ps | +478 ps, 121 ps | +587 and +422 ps, +632 and +468 ps | reported |
+| SLVT share | at most 32% of cells | 20.9% of 45,733 cells, 21.3% of functional cells | the same layout | 18.8% of 44,786, 19.2% | the same layout | 21.0% and 20.1% | met |
+| Static IR drop | 2% per rail | VDD 1.16% (estimate) | 1.33% | 1.06% | 1.22% | 1.15% and 1.33%, 1.05% and 1.22% | met |
+| Power at TT on the workload | goals at most 44.3 and 50.8 mW (4:1), 43.7 and 50.1 mW (B) | 43.22 mW | 49.44 mW | 42.76 mW | 48.94 mW | 43.11 and 49.30 mW, 42.96 and 49.18 mW | met |
+| Standard-cell area | goals at most 6,900 um2 (4:1) and 6,915 um2 (B) | 6,849.3 um2 | the same layout | 6,767.2 um2 | the same layout | 6,860.2 and 6,795.5 um2 | met |
+| Clock gates | shared within each unit (release 1.8) | 142 in the netlist, 481 placed | the same layout | 148, 466 placed | the same layout | 485 and 477 placed | met |
+| Clock slew on clock paths | at most 150 ps, set in the constraints | worst clock-tree pin 73.1 ps at SS, 63.6 ps at FF | the same layout | worst clock-tree pin 52.6 ps at SS, 43.1 ps at FF | the same layout | 62.3 and 52.1 ps, 50.3 and 32.0 ps | met |
+| Clock arrivals | within 10 ps of `doc/clock_arrivals.csv` | clk 7.9 ps and hclk 0.5 ps from the table at SS | the same layout | clk 2.5 ps and hclk 3.6 ps | the same layout | within 10 ps | met |
+| Stall path, worst slack and slew | reported from the routed design | +396 ps, 147 ps | +232 ps, 147 ps | +425 ps, 126 ps | +261 ps, 126 ps | +409 and +245 ps, +398 and +233 ps | reported |
+| Broadcast path, worst slack and slew | reported from the routed design | +596 ps, 119 ps | +432 ps, 119 ps | +631 ps, 159 ps | +466 ps, 159 ps | +622 and +458 ps, +642 and +478 ps | reported |
 | Correlation time per lane | at most 1,152 cycles, no more than 773 | 773 cycles | 773 cycles | 773 cycles | 773 cycles | the same | met |
 | 16-root sweep | under 40,000 cycles, no more than 29,087 | 29,087 cycles (26.3 us) | 29,087 cycles (21.5 us) | 29,087 cycles | 29,087 cycles | the same | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 26 of 30, 18 of 20 | met |
-| Cell count | about 50,000 | 38,970 synthesized | the same layout | 38,782 synthesized | the same layout | 39,632 and 40,482 synthesized (1.7's patched copy) | 22% below the plan, not padded |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | the same | met |
+| Cell count | about 50,000 | 38,970 synthesized | the same layout | 38,782 synthesized | the same layout | the same | 22% below the plan, not padded |
 
-The power breakdown by class and unit, before and after, is in the
-integration notes, section 5, and in run 040, section 5. The worst setup
-at 1105.92 MHz fell by 18.2 ps on the 4:1 block, to a functional-mode path
-from the tail of chain 12 (`u_ingest.beat_data[94]`) to `scan_out[12]`,
-whose register now sits behind a copy of the ingest's shared beat gate. The
-setup of mode `shift` fell by 151 and 83 ps on the path from `hresetn` to
-`ahb_hreadyout`, which now passes a hold cell on the `hresetn` input and a
-deeper buffer tree on the AHB reset net, with 1.33 ns still to spare (run
-041).
+The power breakdown by class and unit is in the integration notes, section
+5. On the 4:1 block the worst setup at both grades is the input path from
+`spec_tdata[44]` to `u_ingest.beat_data[44]`, +13.8 ps at 1351.68 MHz, where
+run 040 had +31.9 ps on a path from chain 12's tail to `scan_out[12]`. On
+B the worst setup at 1105.92 MHz is the new bound from `hresetn`, whose
+739.8 ps do not scale with the grade, and at 1351.68 MHz the path from
+`res_tready` to the stall port register.
 
 Nothing is open against the specification at either grade on either
-layout. Release 1.8's own weaknesses are in `doc/release.rst`, section 1.4:
-the tree builder copies 343 and 329 gates, so the layouts hold half as many
-gates as release 1.7 rather than a seventh, and the equivalence proof of
-the final netlist merges the copies first; 53 AHB registers lost their
-synthesis gate in the 4:1 netlist (review finding F18-4); control's
-`pass_cycles` gates have unknown enables after reset (F18-5); a FIFO slot
-below the stall cannot show at the block's ports, so only the result stall
-bench guards finding R18-1; and the gating table's expected saving was
-computed after the trial build had started. Known weaknesses of earlier
-releases, listed with their reasons in sections 2.4 to 9.5: the start
-capture needs an `hclk` period longer than one `clk` period and a flop's
-window, beyond which a START right after an AHB reset can hang until either
-reset (interface specification, section 9); three mutants of the whole draw
-and two of the control draw survive the locked bench; the AHB registers lie
-where the placer draws them, not at the west end; the read-back finds an
-output's arc error only beyond that port's pessimism plus 5 ps; the models'
-func setup arcs on the reset pins are no limit; the SRAMs are placeholder
-memories with typical-only views, so power, drop and SRAM timing are
-estimates; the kit has no LVS deck; and after power-up `ahb_hready` must be
-high at one `hclk` edge while `hresetn` is low and the bus is idle, followed
-by one more `hclk` edge (interface specification, section 5).
+layout. Weaknesses of this build (run 042, section 6): the layout stages'
+timer has no clear-to-output arcs and keeps the reset flag path within its
+bound only through a tighter bound on the test-mode bypass, so sign-off and
+`make worst-paths` are the checks that time it; the core reset reaches the
+core registers up to 1.05 ns on the 4:1 block and 0.90 ns on B after `rst_n` falls at SS, more than a
+core period at 1351.68 MHz, which the counts of one and two `clk` edges in
+specification section 6.3 do not allow for; and the `hclk` tree moves by up
+to 20 ps with the placement, so its entry buffers are chosen on each build.
+Release 1.8's own weaknesses are in `doc/release.rst`, section 1.4: the
+tree builder copies 339 and 318 gates on this build, so the layouts hold
+half as many gates as release 1.7 rather than a seventh, and the
+equivalence proof of the final netlist merges the copies first; 53 AHB
+registers lost their synthesis gate in the 4:1 netlist (review finding
+F18-4); control's `pass_cycles` gates have unknown enables after reset
+(F18-5); a FIFO slot below the stall cannot show at the block's ports, so
+only the result stall bench guards finding R18-1; and the gating table's
+expected saving was computed after the trial build had started. Known
+weaknesses of earlier releases, listed with their reasons in sections 2.4
+to 9.5: the start capture needs an `hclk` period longer than one `clk`
+period and a flop's window, beyond which a START right after an AHB reset
+can hang until either reset (interface specification, section 9); three
+mutants of the whole draw and two of the control draw survive the locked
+bench; the AHB registers lie where the placer draws them, not at the west
+end; the read-back finds an output's arc error only beyond that port's
+pessimism plus 5 ps; the models' func setup arcs on the reset pins are no
+limit; the SRAMs are placeholder memories with typical-only views, so
+power, drop and SRAM timing are estimates; the kit has no LVS deck; and
+after power-up `ahb_hready` must be high at one `hclk` edge while `hresetn`
+is low and the bus is idle, followed by one more `hclk` edge (interface
+specification, section 5).
 
 The pin tables of both layouts, the published clock arrivals and the
 timing models of both modes with their derates are in the integration
 notes, sections 2, 7 and 8.
 
 Earlier releases are rebuilt from their release commits: `git checkout
-14a22a4` followed by `make signoff` rebuilds release 1.6's layouts and
+5aa15dd` followed by `make signoff` rebuilds release 1.8 as released, before
+the bound of run 042 (run 041), `git checkout 14a22a4` rebuilds release 1.6's layouts and
 release 1.7's metal-only change on both (run 038), `git checkout 1fa5be5`
 release 1.6 alone (run 035), `git checkout 50b3169` release 1.5 (run 031),
 `git checkout c4744eb` release 1.3's layout and release 1.4's metal-only
