@@ -287,8 +287,8 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # func mode has some 800 ps to spare. The hresetn chain is one cell shorter,
 # because the pin must also reach the core's in-reset flag synchronizer
 # through the clear arc within the bound of the constraints, which this
-# stage's timer cannot see. hclk's shorter tree leaves that synchronizer
-# 70 ps of removal and more in shift at FF with two cells (run 042).
+# stage's timer cannot see. With two cells that synchronizer keeps 66 to
+# 90 ps of removal in shift at FF on the layouts of run 042.
 set reset_delay_cells {rst_n 3 hresetn 2}
 set delay_chain {}
 # Placement repair may have put a slew buffer between a pin and its clear
