@@ -158,9 +158,30 @@ The power and cell-area goals of release 1.8 hold on both layouts.
 The record runs of ``045fee0`` ended SIGNOFF PASS under all four
 configurations with 28 checks passed, and every project check of ``make
 signoff`` passed on both layouts when run part by part on the same build.
-A run of ``make signoff`` and ``make release`` from a clean checkout of
-``045fee0`` was started afterwards and had not ended when this was
-written.
+A clean checkout of ``045fee0``, with an empty build folder, an empty home
+folder and the lock beside it, then ran ``make signoff``, and ``make
+release`` once the four sign-off runs had ended. Both final DEFs are
+byte-identical to those of the record runs.
+
+=====================================  ==============================================
+Part                                   Verdict
+=====================================  ==============================================
+Sign-off command, ``prach``            SIGNOFF PASS, 29 checks passed, 5 not
+                                       applicable (frozen, antenna, rebuilt, levels,
+                                       faults)
+Sign-off command, ``prach_fast``       SIGNOFF PASS, the same
+Sign-off command, ``prach_b``          SIGNOFF PASS, the same
+Sign-off command, ``prach_b_fast``     SIGNOFF PASS, the same
+Project checks, both layouts           ``signoff: every part passed``, 89 minutes
+                                       after the start
+Release bars, four configurations      SIGNOFF PASS under each, ended 98 minutes
+                                       after the start
+Local CI on ``f74d9ea``                passed in 4,420 s, beside the record runs and
+                                       the clean run, which slowed it
+=====================================  ==============================================
+
+Commit ``f23b874`` changes only a comment of the clock-tree stage, and
+both levels rebuilt from that stage with it give the same final DEFs.
 
 6 Not checked and weaknesses
 ----------------------------

@@ -50,7 +50,13 @@ four configurations `signoff/prach.toml`, `signoff/prach_fast.toml`,
 `signoff/prach_b.toml` and `signoff/prach_b_fast.toml` ended SIGNOFF PASS
 with 28 checks passed when their figures were recorded (commit `045fee0`,
 layouts of `f74d9ea`), every project check passed on both layouts, and the
-power and cell-area goals hold. A run of `make signoff` and `make release` from a clean checkout of `045fee0` is under way and is recorded in run 042, section 5. Figures below come from the recorded
+power and cell-area goals hold. Run 042 then took `045fee0` from a clean checkout with an empty build
+folder: `make signoff` rebuilt both layouts byte-identical to the recorded
+ones, ended SIGNOFF PASS under all four configurations with 29 checks passed
+(`record` included) and ran every project check on both layouts, every one
+passing, in 89 minutes. `make release` then applied the release bars of all four
+configurations with SIGNOFF PASS, ending 98 minutes after the start. Local CI
+on `f74d9ea` passed. Figures below come from the recorded
 runs of run 042 and, for release 1.8 as released, from run 040, unless
 another run is named.
 
