@@ -491,40 +491,83 @@ foreach {group side names period delay} $groups {
 out ""
 
 # ------------------------------------------------------------------------------
-# AHB reset into the core
+# Reset bounds
 # ------------------------------------------------------------------------------
 
-# The bound from hresetn to the first stage of the core's in-reset flag
-# synchronizer gives the window at the pin. The worst path must pass the
-# clear-to-output arc of the AHB reset synchronizer, or the timer has left
-# that arc out and times only the test-mode bypass.
-if {$mode eq "func"} {
-    set flag_pins [get_pins -quiet {u_ctrl.u_level_sync.first_stage[1]*/D}]
-    set flag_paths {}
-    if {[llength $flag_pins] == 1} {
-        set flag_paths [find_timing_paths -path_delay max -from [get_ports hresetn] -to $flag_pins -group_path_count 1]
-    }
-    if {[llength $flag_paths] == 0} {
-        lappend failures "no timed path from hresetn to the in-reset flag synchronizer"
-    } else {
-        set flag_end [lindex $flag_paths 0]
-        set clear_arc 0
-        foreach point [get_property $flag_end points] {
-            if {[string match u_ahb_reset.*/RESETN [get_full_name [get_property $point pin]]]} { set clear_arc 1 }
+# Every endpoint that a reset pin reaches falls under one bound of the
+# constraints, and each bound is reported by its worst path. A path into a
+# register must pass the clear-to-output arc of the pin's reset synchronizer,
+# or the timer has left that arc out and times only the test-mode bypass.
+# Port rows count the output budget in the required time. Other endpoints
+# are gate pins on the bypass whose arcs the mode's constants block.
+proc reset_class {port pin} {
+    set end_name [get_full_name $pin]
+    if {$port eq "rst_n"} {
+        switch -glob -- $end_name {
+            u_core_reset.*/RESETN                                  { return "clear pins of u_core_reset" }
+            {u_ctrl.u_ahb_regs.u_status_sync.first_stage\[2\]*/D} { return "core in-reset flag synchronizer" }
+            spec_tready - res_tvalid                               { return $end_name }
         }
-        set flag_end_name [end_name [get_property $flag_end endpoint]]
-        set arrival [ps [$flag_end data_arrival_time]]
-        set required [ps [$flag_end data_required_time]]
-        set flag_slack [ps [$flag_end slack]]
-        out "AHB in-reset flag from hresetn (ps)"
-        out [format "  %-30s %s" endpoint $flag_end_name]
-        out [format "  %-30s %.1f" "longest arrival" $arrival]
-        out [format "  %-30s %.1f" "required (bound less setup)" $required]
-        out [format "  %-30s %s" slack [fmt $flag_slack]]
-        out [format "  %-30s %s" "through the clear arc" [expr {$clear_arc ? "yes" : "no"}]]
-        out ""
-        if {!$clear_arc} { lappend failures "the path from hresetn to the in-reset flag synchronizer misses the clear arc" }
+        set domain "core registers, gates and SRAMs"
+    } else {
+        switch -glob -- $end_name {
+            u_ahb_reset.*/RESETN                                   { return "clear pins of u_ahb_reset" }
+            {u_ctrl.u_level_sync.first_stage\[1\]*/D}             { return "AHB in-reset flag synchronizer" }
+            ahb_hreadyout                                          { return ahb_hreadyout }
+        }
+        set domain "AHB registers"
     }
+    set master [master_of $pin]
+    if {[is_register $master] || [is_sram $master] || [string match ICG* $master]} { return $domain }
+    return "other endpoints"
+}
+
+set reset_classes {
+    rst_n   {"clear pins of u_core_reset" "core registers, gates and SRAMs" "core in-reset flag synchronizer"
+             spec_tready res_tvalid}
+    hresetn {"clear pins of u_ahb_reset" "AHB registers" "AHB in-reset flag synchronizer" ahb_hreadyout}
+}
+set reset_synchronizers {rst_n u_core_reset hresetn u_ahb_reset}
+
+if {$mode eq "func"} {
+    out "Reset bounds (ps)"
+    out [format "  %-8s %-34s %6s %9s %9s %8s  %s" from to paths arrival required slack "clear arc"]
+    dict for {port classes} $reset_classes {
+        array unset reset_worst
+        array unset reset_count
+        foreach path_end [find_timing_paths -path_delay max -from [get_ports $port] \
+                              -group_path_count 1000000 -endpoint_path_count 1] {
+            set class [reset_class $port [get_property $path_end endpoint]]
+            incr reset_count($class)
+            set slack [ps [$path_end slack]]
+            if {![info exists reset_worst($class)] || $slack < [lindex $reset_worst($class) 0]} {
+                set clear_arc 0
+                foreach point [get_property $path_end points] {
+                    set name [get_full_name [get_property $point pin]]
+                    if {[string match [dict get $reset_synchronizers $port].*/RESETN $name]} { set clear_arc 1 }
+                }
+                set reset_worst($class) [list $slack [ps [$path_end data_arrival_time]] \
+                                             [ps [$path_end data_required_time]] $clear_arc]
+            }
+        }
+        foreach class [concat $classes {"other endpoints"}] {
+            if {$class eq "other endpoints" && ![info exists reset_worst($class)]} continue
+            if {![info exists reset_worst($class)]} {
+                lappend failures "no timed path from $port to $class"
+                out [format "  %-8s %-34s %6s %9s %9s %8s  %s" $port $class 0 - - none -]
+                continue
+            }
+            lassign $reset_worst($class) slack arrival required clear_arc
+            set arc_needed [expr {$class ni {"clear pins of u_core_reset" "clear pins of u_ahb_reset" "other endpoints"}}]
+            set arc_text [expr {$arc_needed ? ($clear_arc ? "yes" : "no") : "-"}]
+            out [format "  %-8s %-34s %6d %9.1f %9.1f %8s  %s" $port $class $reset_count($class) \
+                     $arrival $required [fmt $slack] $arc_text]
+            if {$arc_needed && !$clear_arc} {
+                lappend failures "the worst path from $port to $class misses the clear arc"
+            }
+        }
+    }
+    out ""
 }
 
 # ------------------------------------------------------------------------------
