@@ -93,22 +93,24 @@ set_output_delay {*}$ahb_clock  -min 0                [get_ports {scan_out[15]}]
 # Each reset pin asserts its domain reset through the clear pins of its
 # synchronizer, so the clear-to-output arcs are timed here. The timer leaves
 # them out by default.
-#
+if {[llength [info commands sta::set_preset_clr_arcs_enabled]] > 0} {
+    sta::set_preset_clr_arcs_enabled 1
+}
+
 # Interface specification section 9 states how soon each reset pin reaches
 # the logic behind it, and specification section 6.3 counts clock edges from
 # these bounds. 1479.6 ps is two core periods of the 1351.68 MHz grade, so at
 # either grade every register of a domain takes its reset by the third clk
 # edge or the second hclk edge after the pin falls.
 #
-# The timer of the layout steps has no such setting and reaches past the
-# clear pins only through the test-mode bypass, a path that func never takes,
-# so there the bounds stay at one hclk period. The stages from the clock tree
-# bound the bypass of the AHB flag path more tightly (flow settings), and the
-# sign-off timing and make worst-paths judge the real paths.
-if {[llength [info commands sta::set_preset_clr_arcs_enabled]] > 0} {
-    sta::set_preset_clr_arcs_enabled 1
-    set reset_reach 1479.6
-} else {
+# The timer of the layout stages has no clear arcs and reaches past the clear
+# pins only through the test-mode bypass, a path that func never takes. Those
+# stages set reset_bounds_on_bypass, which keeps the bounds at one hclk
+# period, and the stages from the clock tree bound the bypass of the AHB flag
+# path more tightly (flow settings). The sign-off timing and make
+# worst-paths judge the real paths.
+set reset_reach 1479.6
+if {[info exists ::reset_bounds_on_bypass] && $::reset_bounds_on_bypass} {
     set reset_reach $hclk_period
 }
 
@@ -117,7 +119,7 @@ if {[llength [info commands sta::set_preset_clr_arcs_enabled]] > 0} {
 # res_tvalid as the neighbours sample them, their output budgets included.
 set_max_delay $reset_reach -ignore_clock_latency -from [get_ports rst_n]
 
-# The layout steps time nothing past the clear pins of the core reset
+# The layout stages time nothing past the clear pins of the core reset
 # synchronizer, so the delay chain ahead of them gets one core period of its
 # own, which they can see.
 set core_reset_clear_pins [get_pins {u_core_reset.*/RESETN}]
@@ -126,19 +128,13 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $cor
 # Same paths: assertion is asynchronous, so no hold relation exists
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn reaches ahb_hreadyout as the master samples it, its 1.8 ns budget
-# included, within one hclk period, so a data phase that ends at the second
-# hclk edge after the fall or later gets the wait state of interface
-# specification section 5. This bound covers the whole fan-out, and the two
-# below tighten it for the AHB registers and the core's flag synchronizer.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
+# hresetn reaches every AHB register
+set_max_delay $reset_reach -ignore_clock_latency -from [get_ports hresetn]
 
-# hresetn reaches every AHB register. Where the bound equals the one above,
-# the copy is left out, because synthesis maps differently under a bound on
-# every register pin.
-if {$reset_reach < $hclk_period} {
-    set_max_delay $reset_reach -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -clock hclk -data_pins]
-}
+# ahb_hreadyout as the master samples it, its 1.8 ns budget included, within
+# one hclk period, so a data phase that ends at the second hclk edge after the
+# fall or later gets the wait state of interface specification section 5
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
 
 # The core takes the AHB in-reset flag through u_ctrl.u_level_sync, bit 1.
 # The pin must reach its first stage within one core period of the

@@ -99,7 +99,10 @@ proc load_corner_libraries {} {
     }
 }
 
+# The layout's timer has no clear-to-output arcs, so the constraints keep
+# the reset bounds on the test-mode bypass at one hclk period here
 proc load_constraints {} {
+    set ::reset_bounds_on_bypass 1
     read_sdc $::func_sdc
     source $::platform_dir/setRC.tcl
     # Clock wires run on M5, whose resistance is far below the platform's
