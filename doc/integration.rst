@@ -102,7 +102,13 @@ the ports with the Liberty views.
 Each of ``rst_n`` and ``hresetn`` is asserted asynchronously and synchronized
 inside the block. The two resets are independent, and either may be released
 first. Each must be held low for at least 5 ``hclk`` periods, which is
-20 ns (interface specification, section 9). ``test_mode`` is held at 0 in functional use, since 1 bypasses
+20 ns (interface specification, section 9). The fall of ``rst_n`` reaches
+the core registers and the ports ``spec_tready`` and ``res_tvalid`` within
+1,479.6 ps, and the fall of ``hresetn`` reaches the AHB registers within
+1,479.6 ps and ``ahb_hreadyout`` within one ``hclk`` period, the output
+budgets included, so a clock edge just after a fall may not see the reset.
+The interface specification (section 9) gives each time and its outcome at
+the ports. ``test_mode`` is held at 0 in functional use, since 1 bypasses
 the reset synchronizers.
 
 The result receiver must assert ``res_tready`` without waiting for
@@ -270,11 +276,12 @@ view but the functional constraints.
      - Constraints as sign-off reads them, with every value resolved,
        ``clk`` at 904.2 ps (1105.92 MHz grade)
      - ``func``
-     - Nothing
+     - The timer's setting that times the clear-to-output arcs of the
+       reset synchronizers (section 7.2)
    * - ``prach_fast_func.sdc``
      - As ``prach_func.sdc``, ``clk`` at 739.8 ps (1351.68 MHz grade)
      - ``func``
-     - Nothing
+     - As ``prach_func.sdc``
    * - ``prach_shift.sdc``
      - As ``prach_func.sdc``
      - ``shift``
@@ -377,22 +384,32 @@ early table and 1.05 to the late one.
 
 In ``func`` the reset pins are asynchronous. Each is asserted at any time
 and released through its own synchronizer inside the block. The
-constraints bound each pin to the clear pins of its synchronizer within one
-period of that synchronizer's clock, ``hresetn`` to the core's in-reset flag
-synchronizer within 739.8 ps, and each pin over the rest of its reset's
-fan-out within one ``hclk`` period, all without clock latency
-(``set_max_delay -ignore_clock_latency``). The SDC views keep only the
-bounds of one ``hclk`` period, and the setup arcs that the ``func`` models
-carry on ``rst_n`` and ``hresetn`` include the clock latency. Through the
-model these paths therefore read 2,960 to 3,217 ps more slack than in the
-block at SS on both layouts (run 042), and they are no limit. The parent
-treats both pins as asynchronous in ``func`` and does not time them against
-the block's clocks. The read-back marks them ``--`` for that reason.
+constraints bound the reach of each pin that interface specification
+section 9 gives, without clock latency (``set_max_delay
+-ignore_clock_latency``). ``rst_n`` reaches its whole fan-out within
+1,479.6 ps, the budgets of ``spec_tready`` and ``res_tvalid`` included, and
+the clear pins of its synchronizer within one ``clk`` period. ``hresetn``
+reaches its whole fan-out within 1,479.6 ps, the core's in-reset flag
+synchronizer within 739.8 ps, and ``ahb_hreadyout`` with its budget within
+one ``hclk`` period. The SDC views carry every one of these bounds, and at
+the parent those that name no pin inside the block apply to the model's
+arcs: the combinational arcs to the three ports, and the setup arcs that the
+``func`` models carry on ``rst_n`` and ``hresetn``, which include the clock
+latency. Through the setup arcs these paths therefore read 428.7 to
+732.8 ps more slack than in the block at SS on both layouts (run 043), and
+they are no limit. The parent treats both
+pins as asynchronous in ``func`` and does not time them against the
+block's clocks. The read-back marks them ``--`` for that reason. A parent
+that times the block's netlist with the SDC views must turn on the timing
+of the clear-to-output arcs of flip-flops, a setting of the timer that no
+SDC command carries. Without it the bounds time only the synchronizers'
+test-mode bypass, which is shorter.
 
 The writer leaves out every exception given with ``-to`` or ``-through``
 and warns of it. In this block those are the bounds between ``clk`` and
-``hclk``. In ``func`` they end inside the block and reach no port. In
-``shift`` they also cover the paths from ``scan_en`` into the registers of
+``hclk`` and the reset bounds given with ``-to``. In ``func`` they end
+inside the block, except the bound from ``hresetn`` to ``ahb_hreadyout``,
+which the SDC view carries to the parent. In ``shift`` they also cover the paths from ``scan_en`` into the registers of
 the other clock, and from each reset pin into the registers of the other
 domain. The model holds the capturing clock's latency inside its checks,
 which a bound without clock latency cannot remove, so through the model

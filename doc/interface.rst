@@ -54,13 +54,15 @@ are timed on ``clk`` and the AHB ports on ``hclk``.
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low. Asserts at once and releases at the second
-       ``clk`` edge after the pin rises.
+     - Core reset, active low. Asserts without a clock, within the time of
+       section 9, and releases at the second ``clk`` edge after the pin
+       rises.
    * - ``hresetn``
      - in
      - 1
-     - AHB reset, active low. Asserts at once and releases at the second
-       ``hclk`` edge after the pin rises.
+     - AHB reset, active low. Asserts without a clock, within the times of
+       section 9, and releases at the second ``hclk`` edge after the pin
+       rises.
    * - ``spec_tdata``
      - in
      - 128
@@ -207,7 +209,8 @@ beat. It is low in the following cases.
   port register, which is at the third or fourth ``clk`` edge after the
   write that sets it, and its end counts from the edge at which that
   register loads 0.
-- From the fall of ``rst_n``, at once, and while the core is in reset.
+- While the core is in reset, from the first ``clk`` edge that comes
+  1,479.6 ps or more after ``rst_n`` falls (section 9).
 
 ``spec_tready`` can fall while ``spec_tvalid`` is low or high, and the source
 must hold its beat until it is accepted.
@@ -319,8 +322,9 @@ rise while ``res_tready`` is low, and queued results drain whenever
 ``res_tready`` is high.
 
 Once ``res_tvalid`` is 1, ``res_tdata`` holds until the beat is accepted. A
-core reset is the one exception. It drops ``res_tvalid`` at once and the beat
-is lost.
+core reset is the one exception. ``res_tvalid`` is 0 at every ``clk`` edge
+that comes 1,479.6 ps or more after ``rst_n`` falls (section 9), and a beat
+not accepted before then is lost.
 
 4.3 Ready rule
 --------------
@@ -352,10 +356,10 @@ The address phase is registered at every ``hclk`` edge at which
 ``ahb_hready`` is 1, also while the AHB reset is asserted, because these
 registers have no reset. Apart from the ERROR response, ``ahb_hreadyout``
 is 0 only in the data phase of a transfer to a register while the AHB reset
-synchronizer is asserted, from the fall of ``hresetn`` until the second
-``hclk`` edge after it rises. It is 1 at every other time, in reset
-included. The master therefore sees the following for a transfer to a
-register.
+is asserted, from the time that the fall of ``hresetn`` reaches the port
+(section 9) until the second ``hclk`` edge after the pin rises. It is 1 at
+every other time, in reset included. The master therefore sees the
+following for a transfer to a register.
 
 - A transfer whose address phase ends while the AHB reset is asserted, with
   ``ahb_hready`` driven by this block or by another slave, gets wait states
@@ -363,7 +367,13 @@ register.
   release, with an OKAY response. A write is then made to the register as it
   is after reset, and a read returns the register's value after reset.
 - A transfer whose data phase is under way when ``hresetn`` falls gets wait
-  states in the same way and completes after release.
+  states in the same way and completes after release if its data phase
+  would end at the second ``hclk`` edge after the fall or later. A data
+  phase that ends at the first edge after the fall may end there with OKAY,
+  because the fall reaches the master through ``ahb_hreadyout`` within one
+  ``hclk`` period. A write so completed takes effect and is then cleared by
+  the reset, and a read returns the register's value before the reset. A
+  START so written is a start in flight at the AHB reset (section 10).
 - A transfer in the first cycle after release completes with zero wait
   states.
 
@@ -714,9 +724,9 @@ occasion only, and the repetition count and the sweep both use that START's
 configuration.
 
 The flag follows ``hresetn`` through the AHB reset synchronizer, which asserts
-at once, and a two-flop synchronizer on ``clk``. The pin reaches the first
-flop of that synchronizer within 739.8 ps, its setup time included, at both
-grades. A capture that waits for edge ``E`` is therefore discarded if
+without a clock, and a two-flop synchronizer on ``clk``. The pin reaches the
+first flop of that synchronizer within 739.8 ps, its setup time included, at
+both grades (section 9). A capture that waits for edge ``E`` is therefore discarded if
 ``hresetn`` falls more than 739.8 ps before ``clk`` edge ``E - 2``, and armed
 if it falls after edge ``E - 2``. Between the two, the order is free. A stall from PAUSE
 alone always ends after the flag is seen, because the AHB reset clears PAUSE
@@ -762,13 +772,16 @@ core reset after the core has issued its DONE, but before the request has
 been sampled in ``hclk``, loses that DONE. ABORT is then set alone, the
 performance registers keep the figures of the sweep before, and the results
 of that sweep's TAG must be treated as incomplete, although every beat may
-have been accepted. The window is given in the following table, in which
-``A`` is the ``clk`` edge at which the last result beat is accepted and
-edges are counted while the block runs (a stall delays them). The request
-rises at ``clk`` edge ``A + 2`` and is first captured by the next ``hclk``
-edge. Where edge ``A + 2`` falls within the setup and hold window of an
-``hclk`` edge, that edge may capture the request or not, and the first
-capture may be the edge after it.
+have been accepted. The request rises at ``clk`` edge ``A + 2``, where ``A``
+is the ``clk`` edge at which the last result beat is accepted and edges are
+counted while the block runs (a stall delays them). Edge ``H`` is the
+``hclk`` edge that first captures the request, normally the first after
+``A + 2``. Where edge ``A + 2`` falls within the setup and hold window of an
+``hclk`` edge, that edge or the next one is edge ``H``. The AHB side blocks
+the DONE if the first flop of its synchronizer of the core in-reset flag
+takes the reset at edge ``H`` or earlier, and sets it otherwise. ``rst_n``
+reaches that flop within 1,479.6 ps (section 9). The outcome at the pin is given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -776,30 +789,31 @@ capture may be the edge after it.
 
    * - ``rst_n`` falls
      - Outcome
-   * - Before ``clk`` edge ``A + 2``, at which the core's DONE request rises
+   * - More than 1,479.6 ps before edge ``H``
      - ABORT alone
-   * - After edge ``A + 2`` and before the ``hclk`` edge that first captures
-       the request
-     - ABORT alone
-   * - At that ``hclk`` edge, within its setup and hold window, or between
-       the two edges that may first capture a request that met an ``hclk``
-       edge
+   * - Within 1,479.6 ps before edge ``H``, or within its setup and hold
+       window
      - Order free: ABORT alone, or DONE alone
-   * - After the ``hclk`` edge that first captures the request
+   * - After edge ``H`` and its hold window
      - DONE alone
 
-The window thus ends at most 2 ``clk`` cycles and 1 ``hclk`` cycle after
-edge ``A``, plus the setup window of a flop: 5.81 ns, or 6.4 ``clk``
-cycles, at 1105.92 MHz, and 5.48 ns, or 7.4 ``clk`` cycles, at
-1351.68 MHz.
+Where either of two ``hclk`` edges may be edge ``H``, the first row counts
+from the earlier one and the last row from the later one, and the order is
+free in between.
+
+A fall up to 1,479.6 ps before edge ``A + 2`` can thus still leave DONE.
+The last fall that can lose DONE comes at edge ``H``, at most 2 ``clk``
+cycles and 1 ``hclk`` cycle after edge ``A``, plus the setup window of a
+flop: 5.81 ns, or 6.4 ``clk`` cycles, at 1105.92 MHz, and 5.48 ns, or
+7.4 ``clk`` cycles, at 1351.68 MHz.
 
 LEN_ERR and MARK_ERR are set by the framing rules of section 3.3. An event
-that occurs while the other domain is in reset is lost. A core reset that
-begins before ``hclk`` has sampled the request of a LEN_ERR or MARK_ERR
-loses the event, as it loses DONE. The request rises at the second running
-edge after the edge that accepts the beat, or, while an earlier request of
-the same kind is in flight, once that handshake has ended. The next
-``hclk`` edge samples it, with the window of the table above.
+that occurs while the other domain is in reset is lost. The request of a
+LEN_ERR or MARK_ERR rises at the second running edge after the edge that
+accepts the beat, or, while an earlier request of the same kind is in
+flight, once that handshake has ended. A core reset loses the event or
+keeps it as the table above gives for DONE, with the ``hclk`` edge that
+first captures that request as edge ``H``.
 
 7 Interrupt
 ===========
@@ -810,7 +824,8 @@ the same kind is in flight, once that handshake has ended. The next
 
 It follows the status bits by one ``hclk`` edge. It falls when the set bits
 are cleared or IRQ_EN is cleared. During the AHB reset it is 0 from the first
-``hclk`` edge after ``hresetn`` falls.
+``hclk`` edge that comes 1,479.6 ps or more after ``hresetn`` falls
+(section 9), which is the first or the second edge after the fall.
 
 8 Programming sequence
 ======================
@@ -850,6 +865,37 @@ which is 20 ns. The derivation is in the specification, section 6.3. In
 ``test_mode`` the reset pins act directly on their domains, and a reset must
 span two edges of its domain's clock.
 
+In ``func`` mode the fall of a reset pin passes an input buffer, a chain of
+delay cells, its synchronizer and a buffer tree before it reaches the logic
+behind it. It arrives within the times in the following table, at either
+grade and corner, with the setup time of each flop included. A clock edge
+that comes at least that time after the fall sees the reset, while an edge
+within that time may see it or not. Each rule in this document that counts
+from the fall of a pin is stated with these times.
+
+=============  =================================================  ==========
+Pin            Reaches                                            Within
+=============  =================================================  ==========
+``rst_n``      every core register, clock gate and SRAM input,    1,479.6 ps
+               and the first flop of the synchronizer that
+               carries the core in-reset flag to ``hclk``
+``rst_n``      ``spec_tready`` and ``res_tvalid`` as sampled by   1,479.6 ps
+               the neighbour, the output budgets of section 2
+               included
+``hresetn``    every AHB register                                 1,479.6 ps
+``hresetn``    the first flop of the synchronizer that carries    739.8 ps
+               the AHB in-reset flag to ``clk``
+``hresetn``    ``ahb_hreadyout`` as sampled by the master, its    4.0 ns
+               1.8 ns budget included
+=============  =================================================  ==========
+
+1,479.6 ps is two ``clk`` periods at 1351.68 MHz and 1.64 at 1105.92 MHz.
+Every core register therefore takes the core reset by the third ``clk``
+edge after the fall of ``rst_n``, and every AHB register takes the AHB
+reset by the second ``hclk`` edge after the fall of ``hresetn``. The master
+sees ``ahb_hreadyout`` low from the second ``hclk`` edge after the fall. The
+constraints bound each of these paths and the sign-off timing checks them.
+
 No port accepts a transfer while the logic behind it is in reset. The effect
 of each reset is listed in the following table.
 
@@ -861,12 +907,15 @@ of each reset is listed in the following table.
      - Core reset alone
      - AHB reset alone
    * - Spectrum stream
-     - ``spec_tready`` falls at once. The ingest is idle after release and
-       takes no beat before the next START.
+     - ``spec_tready`` is 0 at every ``clk`` edge 1,479.6 ps or more after
+       the fall. A beat accepted at an earlier edge is lost with the
+       occasion. The ingest is idle after release and takes no beat before
+       the next START.
      - Unaffected. An armed occasion goes on.
    * - Result stream
-     - ``res_tvalid`` falls at once. The FIFO and output register are
-       cleared.
+     - ``res_tvalid`` is 0 at every ``clk`` edge 1,479.6 ps or more after
+       the fall, and the FIFO and output register are cleared. Beats
+       accepted at earlier edges are results of the sweep.
      - Unaffected. The sweep goes on.
    * - Sweep
      - Abandoned. DONE is not set.
@@ -876,8 +925,10 @@ of each reset is listed in the following table.
    * - AHB port
      - Unaffected. A START is refused with START_ERR while CORE_RESET is 1.
      - A transfer to a register waits with ``ahb_hreadyout`` low and
-       completes after release. A transfer outside the register map gets
-       its ERROR response without wait states (section 5.1).
+       completes after release, unless its data phase ends at the first
+       ``hclk`` edge after the fall (section 5). A transfer outside the
+       register map gets its ERROR response without wait states
+       (section 5.1).
    * - Registers
      - Unchanged. ABORT is set if a start was in flight, or if a sweep ran
        whose own DONE had not been set (section 6.3). BUSY and ARMED read 0
@@ -887,7 +938,8 @@ of each reset is listed in the following table.
        (section 10).
    * - ``ahb_irq``
      - Rises with ABORT if IRQ_EN is 1.
-     - 0 from the first ``hclk`` edge after ``hresetn`` falls.
+     - 0 from the first ``hclk`` edge 1,479.6 ps or more after the fall,
+       the second edge at the latest.
 
 While one domain is in reset, the other holds its side of each handshake at
 the idle value, and no event appears at release. When both domains are reset
@@ -981,14 +1033,14 @@ address or resource. Where the order is free, both outcomes are listed.
        the cycle between is refused with START_ERR.
    * - START accepted while DONE or ABORT is set
      - Both are cleared at the edge that accepts the START.
-   * - Core reset after the core has issued DONE and before ``hclk`` has
-       sampled its request
+   * - ``rst_n`` falls more than 1,479.6 ps before the ``hclk`` edge that
+       first samples the core's DONE request
      - ABORT alone. The performance registers keep the figures of the sweep
        before (section 6.3).
-   * - Core reset at the ``hclk`` edge that first samples the core's DONE
-       request
+   * - ``rst_n`` falls within 1,479.6 ps before the ``hclk`` edge that first
+       samples the core's DONE request, or at that edge
      - Order free. Either DONE alone with the sweep's figures, or ABORT alone
-       with the figures of the sweep before.
+       with the figures of the sweep before (section 6.3).
    * - Core reset from the setting of DONE through the fall of BUSY, or at any
        time after it until the next accepted START
      - No ABORT, also when software has cleared DONE. The performance
@@ -1031,7 +1083,9 @@ address or resource. Where the order is free, both outcomes are listed.
    * - Spectrum beat at an edge where the block is stalled
      - Not accepted.
    * - ``rst_n`` falls while ``spec_tvalid`` is 1
-     - The beat is not accepted.
+     - The beat is not accepted at any ``clk`` edge 1,479.6 ps or more after
+       the fall. If it is accepted at an earlier edge, it is lost with the
+       occasion.
    * - Spectrum beat in the first cycle after the core reset ends
      - Not accepted. The ingest stays idle until the next START.
    * - AHB access while the AHB reset synchronizer is asserted
@@ -1068,7 +1122,8 @@ address or resource. Where the order is free, both outcomes are listed.
        DONE reads 1 returns the new figure.
    * - Core reset during a sweep
      - The sweep, the FIFO and the output register are cleared, and
-       ``res_tvalid`` falls at once. ABORT is set alone, BUSY falls and DONE
+       ``res_tvalid`` is 0 at every ``clk`` edge 1,479.6 ps or more after
+       the fall of ``rst_n``. ABORT is set alone, BUSY falls and DONE
        is not set. The performance registers keep the previous sweep's
        figures. A DONE or ABORT left set from the sweep before was cleared
        when this sweep's START was accepted.
@@ -1082,7 +1137,10 @@ address or resource. Where the order is free, both outcomes are listed.
      - The write is made at the first edge after release, on the
        configuration after reset, and the START is handled as in
        section 6.2. If CORE_RESET still reads 1 at that edge, as it can when
-       both resets end together, START_ERR is set instead.
+       both resets end together, START_ERR is set instead. A data phase that
+       ends at the first ``hclk`` edge after the fall may complete there
+       (section 5), and a START so accepted is a start in flight at the AHB
+       reset.
    * - Status event while the AHB domain is in reset
      - Lost.
 

@@ -691,8 +691,8 @@ a third more hold cells for 12 ps of setup slack (run 012).
 
 Each domain has an active-low reset pin and a reset synchronizer
 (``prach_reset_sync``, instances ``u_core_reset`` and ``u_ahb_reset``). The
-synchronizer asserts its active-high output (``rst`` or ``hrst``) at once and
-releases it on the second clock edge after the pin rises. Its two flops are
+synchronizer asserts its active-high output (``rst`` or ``hrst``) without a
+clock edge and releases it on the second clock edge after the pin rises. Its two flops are
 the only flops with an asynchronous reset. All other registers take a
 synchronous reset from its domain's synchronizer output, or none in the
 datapath, because the scan flops of the PDK have no reset pin. In
@@ -701,7 +701,7 @@ datapath, because the scan flops of the PDK have no reset pin. In
 
 The core reset (``rst_n``) alone clears the ingest, the sequencer, the
 pipelines, the result FIFO and the output register, and it drops
-``spec_tready`` and ``res_tvalid`` at once. The AHB domain sees the core
+``spec_tready`` and ``res_tvalid`` without waiting for a clock edge. The AHB domain sees the core
 reset through a synchronized in-reset flag, abandons a start in flight and
 sets ABORT if the occasion of the latest START was lost (interface
 specification, section 6.3).
@@ -730,15 +730,26 @@ the ports is given in the interface specification, section 9.
 6.3 Minimum reset length
 ------------------------
 
-A reset must stay low until all the stages listed below have acted. The unit
-gates are forced on by ``rst`` through their latches, and the gated registers
-reset at the second ``clk`` edge. No register behind a shared gate has a
-reset. The in-reset flags cross through two-flop
-synchronizers, and one more edge is counted for an input that changes between
-edges. ``hresetn`` reaches the first flop of the AHB in-reset flag's
-synchronizer within 739.8 ps, its setup time included, which is at most one
-``clk`` period at either grade, so that flop takes the flag at the first or
-the second ``clk`` edge after the pin falls, as the count assumes.
+A reset must stay low until all the stages listed below have acted. Edges
+are counted from the fall of the pin, with the times within which each pin
+reaches the logic behind it (interface specification, section 9). The
+constraints bound these paths, and the sign-off timing checks them at both
+grades.
+
+``rst_n`` reaches every core register, clock gate and SRAM input within
+1,479.6 ps, its setup time included. This is two ``clk`` periods at
+1351.68 MHz and 1.64 at 1105.92 MHz, so the core registers take the reset
+by the third ``clk`` edge after the fall. The unit gates are forced on by
+``rst`` through their latches, and the gated registers are counted one edge
+later. No register behind a shared gate has a reset. The in-reset flags
+cross through two-flop synchronizers, and one more edge is counted for an
+input that changes between edges. ``hresetn`` reaches the first flop of the
+AHB in-reset flag's synchronizer within 739.8 ps, at most one ``clk`` period
+at either grade, so that flop takes the flag at the first or the second
+``clk`` edge after the fall. ``rst_n`` reaches the first flop of the core
+in-reset flag's synchronizer, and ``hresetn`` every AHB register, within
+1,479.6 ps, less than one ``hclk`` period, so each takes its reset at the
+first or the second ``hclk`` edge after the fall.
 
 .. list-table::
    :header-rows: 1
@@ -746,17 +757,20 @@ the second ``clk`` edge after the pin falls, as the count assumes.
 
    * - Stage
      - Clock
-     - Edges after assertion
+     - Edges after the pin falls
    * - Stall port register, stall registers, result FIFO
      - ``clk``
-     - 1
+     - 3
    * - Gated registers, through the forced-on clock gates
      - ``clk``
-     - 2
+     - 4
    * - AHB in-reset flag into the core, then discard of a capture and idle
        handshake side
      - ``clk``
      - 3 + 1
+   * - AHB registers
+     - ``hclk``
+     - 2
    * - Core in-reset flag into the AHB domain
      - ``hclk``
      - 3
@@ -767,14 +781,15 @@ the second ``clk`` edge after the pin falls, as the count assumes.
 The synchronizers that carry the in-reset flags, PAUSE, BUSY and ARMED take
 no reset, so that each follows the other domain through a reset of its own
 domain. A core reset must last 4 ``hclk`` edges (16 ns), because the AHB side
-must drop its request before the core leaves reset. An AHB reset needs 4
-``clk`` edges for the core side and 2 ``hclk`` edges for its own registers.
-One rule therefore serves both pins, and the interface specification
-(section 9) states it as 5 ``hclk`` periods, which is 20 ns in ``func`` mode.
-The fifth period is a margin over the 4 edges of the core reset, and 20 ns
-spans 22 ``clk`` periods (27 at the 1351.68 MHz grade), well beyond the 4
-edges of the AHB reset. The
-top-level testbench holds the resets for exactly this minimum.
+must drop its request before the core leaves reset, and 4 ``clk`` edges for
+the core's own registers. An AHB reset needs 4 ``clk`` edges for the core
+side and 2 ``hclk`` edges for its own registers. One rule therefore serves
+both pins, and the interface specification (section 9) states it as
+5 ``hclk`` periods, which is 20 ns in ``func`` mode. The fifth period is a
+margin over the 4 ``hclk`` edges of the core reset, and 20 ns spans 22
+``clk`` periods (27 at the 1351.68 MHz grade), well beyond the 4 ``clk``
+edges that either reset needs. The top-level testbench holds the resets for
+exactly this minimum.
 
 6.4 Clock slew
 --------------
