@@ -21,7 +21,8 @@ the mainline RTL, and the rows of run 030 give derivative B's figures), and
 runs 032 to 035 are release 1.6, runs 036 to 038 are release 1.7's
 metal-only change on both of release 1.6's layouts, and runs 039 on are
 release 1.8, a new build of both layouts, run 042 on the build with
-the bound from ``hresetn`` to the core's in-reset flag. A row with two
+the bound from ``hresetn`` to the core's in-reset flag, and run 043 the
+same layouts under the bounds on the reach of both reset pins. A row with two
 figures gives the 4:1 block's, then B's.
 
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================
@@ -90,4 +91,7 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
                                  flow
 042  042_reset_flag_bound        sign-off, c49db9b   -24.2, +39.2    -0.02  \-, +7.2       0         0    \-
 042  042_reset_flag_bound        whole sign-off run  +13.8, +25.9    0      +7.8, +7.4     0         0    11,180, 11,066 um2
+043  043_reset_reach             cts, bypass at      clk > 10 ps     \-     \-             \-        \-   \-
+                                 1479.6 ps, flow     off the table
+043  043_reset_reach             sign-off, 807032f   +13.8, +25.9    0      +7.8, +7.4     0         0    11,180, 11,066 um2
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================

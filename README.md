@@ -34,38 +34,40 @@ valid sit behind one gate, so the 4:1 netlist holds 142 clock gates where
 release 1.7 held 929 (B 148 for 927), and the layout copies some of them
 beside their registers. It keeps standard cells out of the SRAM halos from
 global placement on, so that timing repair works on legal positions (review
-finding K1). Run 042 (`runs/042_reset_flag_bound.rst`) then bounded the
-path from `hresetn` to the first flop of the core's in-reset flag
-synchronizer to 739.8 ps, on which the window at the pin of interface
-specification section 6.2 rests. The sign-off timing now includes the
-clear-to-output arcs of the reset synchronizers, which the timer leaves out
-by default, and both layouts were built anew for it: the `hresetn` delay
-chain is one cell shorter, the layout stages bound the path's test-mode
-bypass, and `hclk` takes no entry buffer. The function, VERSION
-(0x0001_0302), the pins, the published clock arrivals and every cycle figure
-are release 1.7's.
+finding K1). Run 042 (`runs/042_reset_flag_bound.rst`) bounded the path
+from `hresetn` to the first flop of the core's in-reset flag synchronizer
+to 739.8 ps and built both layouts anew for it. The sign-off timing
+includes the clear-to-output arcs of the reset synchronizers, which the
+timer leaves out by default, the `hresetn` delay chain is one cell shorter,
+the layout stages bound the path's test-mode bypass, and `hclk` takes no
+entry buffer. Run 043 (`runs/043_reset_reach.rst`) bounds how soon each
+reset pin reaches the logic behind it: `rst_n` every core register, clock
+gate and SRAM input, the AHB side's in-reset flag synchronizer and the two
+stream ports within 1,479.6 ps, and `hresetn` every AHB register within
+1,479.6 ps and `ahb_hreadyout` within one `hclk` period, the output budgets
+included. Interface specification section 9 gives these times, every rule
+of the interface that counts from the fall of a reset pin is stated with
+them, and specification section 6.3 counts its clock edges from them. The
+layouts are those of run 042, rebuilt byte-identical. The function, VERSION
+(0x0001_0302), the pins, the published clock arrivals and every cycle
+figure are release 1.7's.
 
-Both layouts are **signed off at both grades** on the build of run 042: the
-four configurations `signoff/prach.toml`, `signoff/prach_fast.toml`,
-`signoff/prach_b.toml` and `signoff/prach_b_fast.toml` ended SIGNOFF PASS
-with 28 checks passed when their figures were recorded (commit `045fee0`,
-layouts of `f74d9ea`), every project check passed on both layouts, and the
-power and cell-area goals hold. Run 042 then took `045fee0` from a clean checkout with an empty build
-folder: `make signoff` rebuilt both layouts byte-identical to the recorded
-ones, ended SIGNOFF PASS under all four configurations with 29 checks passed
-(`record` included) and ran every project check on both layouts, every one
-passing, in 89 minutes. `make release` then applied the release bars of all four
-configurations with SIGNOFF PASS, ending 98 minutes after the start. Local CI
-on `f74d9ea` passed. Figures below come from the recorded
-runs of run 042 and, for release 1.8 as released, from run 040, unless
-another run is named.
+Both layouts are **signed off at both grades** on the layouts of run 042
+under the constraints of run 043: the four configurations
+`signoff/prach.toml`, `signoff/prach_fast.toml`, `signoff/prach_b.toml`
+and `signoff/prach_b_fast.toml` ended SIGNOFF PASS with 28 checks passed
+when their figures were recorded (commit `717ab92`, constraints of
+`807032f`), `make worst-paths` and `make readback` passed on both layouts,
+and the power and cell-area goals hold. Figures below come from the
+recorded runs of run 043 and, for release 1.8 as released, from run 040,
+unless another run is named.
 
 | Target | Specification | 4:1 block, 1105.92 MHz | 4:1 block, 1351.68 MHz | B, 1105.92 MHz | B, 1351.68 MHz | Release 1.8 as released (run 040), 4:1 and B | State |
 |---|---|---|---|---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C | 904.2 or 739.8 ps, 27 ps uncertainty | WNS +178.2 ps, TNS 0 | WNS +13.8 ps, TNS 0 | WNS +134.0 ps, TNS 0 | WNS +25.9 ps, TNS 0 | +172.7 and +31.9 ps, +197.8 and +36.5 ps | met |
 | Hold at FF | 8 ps uncertainty | WNS +7.8 ps | the same layout | WNS +7.4 ps | the same layout | +4.6 ps, +7.2 ps | met |
 | HCLK | 4.0 ns, asynchronous, 120 ps setup uncertainty | met in func and shift; every crossing listed and bounded | the same | the same | the same | met | met |
-| AHB reset into the core | `hresetn` to the first flop of the in-reset flag synchronizer within 739.8 ps with its setup (interface specification, section 6.2) | arrival 478.0 ps, slack +226.7 ps at SS, +473.7 ps at FF | the same path and bound | arrival 574.7 ps, slack +134.0 ps at SS, +417.0 ps at FF | the same path and bound | 773.3 and 724.7 ps with setup at SS, unbounded | met |
+| Reset reach | `rst_n` to every core register, gate and SRAM input, the AHB side's flag synchronizer and the stream ports within 1,479.6 ps; `hresetn` to every AHB register within 1,479.6 ps, to the core's flag synchronizer within 739.8 ps and to `ahb_hreadyout` within 4.0 ns; with setup or output budgets (interface specification, section 9) | worst slack at SS +374.8 ps (`spec_tready`), core registers +384.0 ps, AHB registers +632.5 ps, flag from `hresetn` +226.7 ps; worst at FF +473.7 ps (that flag) | the same paths and bounds | at SS +471.2 ps (`spec_tready`), core registers +557.8 ps, AHB registers +481.2 ps, flag from `hresetn` +134.0 ps; worst at FF +417.0 ps (that flag) | the same paths and bounds | one `hclk` period on both pins, flag 773.3 and 724.7 ps with setup at SS, unbounded | met |
 | Modes | func, and scan shift at 100 MHz | both timed at SS, TT and FF, `scan_en` timed in shift; shift setup +1,414.4 ps | the same | shift setup +1,442.2 ps | the same | +1,332.0 and +1,410.1 ps in shift | met |
 | Scan | 16 chains, clock gating throughout | 16 chains (15 of up to 435 flops on clk, 216 on hclk), shift simulation clean | the same layout | the same | the same layout | the same lengths | met |
 | Input and output delays | spectrum 400 / 450 ps, results 360 / 500 ps, AHB 1.8 ns | worst margin +178.2 ps (`spec_tdata[44]`) | worst margin +13.8 ps | worst margin +190.3 ps (`res_tready`) | worst margin +25.9 ps | +172.7 and +31.9 ps, +197.8 and +36.5 ps | met |
@@ -89,19 +91,19 @@ The power breakdown by class and unit is in the integration notes, section
 5. On the 4:1 block the worst setup at both grades is the input path from
 `spec_tdata[44]` to `u_ingest.beat_data[44]`, +13.8 ps at 1351.68 MHz, where
 run 040 had +31.9 ps on a path from chain 12's tail to `scan_out[12]`. On
-B the worst setup at 1105.92 MHz is the new bound from `hresetn`, whose
-739.8 ps do not scale with the grade, and at 1351.68 MHz the path from
+B the worst setup at 1105.92 MHz is the bound from `hresetn` to the core's
+in-reset flag synchronizer, whose 739.8 ps do not scale with the grade, and
+at 1351.68 MHz the path from
 `res_tready` to the stall port register.
 
 Nothing is open against the specification at either grade on either
-layout. Weaknesses of this build (run 042, section 6): the layout stages'
-timer has no clear-to-output arcs and keeps the reset flag path within its
-bound only through a tighter bound on the test-mode bypass, so sign-off and
-`make worst-paths` are the checks that time it; the core reset reaches the
-core registers up to 1.05 ns on the 4:1 block and 0.90 ns on B after `rst_n` falls at SS, more than a
-core period at 1351.68 MHz, which the counts of one and two `clk` edges in
-specification section 6.3 do not allow for; and the `hclk` tree moves by up
-to 20 ps with the placement, so its entry buffers are chosen on each build.
+layout. Weaknesses of this build (run 042, section 6, and run 043,
+section 6): the layout stages' timer has no clear-to-output arcs, so those
+stages keep the reset bounds only on the test-mode bypass, at one `hclk`
+period and at 450 ps for the path from `hresetn` to the core's in-reset
+flag, and sign-off and `make worst-paths` are the checks that time the real
+paths; and the `hclk` tree moves by up to 20 ps with the placement, so its
+entry buffers are chosen on each build.
 Release 1.8's own weaknesses are in `doc/release.rst`, section 1.4: the
 tree builder copies 339 and 318 gates on this build, so the layouts hold
 half as many gates as release 1.7 rather than a seventh, and the
@@ -199,7 +201,8 @@ sign-off command under the four configurations side by side, the checks
 that serve both layouts once, and then each project check on both layouts:
 the power breakdown and the gating table of each run, the reset X check on
 the RTL and the final netlist, the scan shift through all chains, the stall
-and broadcast figures and the worst paths at each grade, the SLVT share, the
+and broadcast figures, the worst paths and the bounds of both reset pins at
+each grade, the SLVT share, the
 floorplan and scan targets on the routed layout, the equivalence of each
 final netlist with its RTL (the tree builder's gate copies merged into their
 gates, with a self-test), the gate reset check, the read-back of the views in
