@@ -101,6 +101,16 @@ constraints without the clear arcs it failed with seven misses, among them:
     FAIL the worst path from hresetn to AHB in-reset flag synchronizer misses the clear arc
     WORST PATHS FAIL: 7
 
+The sign-off command's setup check judges every bound. Run on the 4:1
+layout with a copy of the constraints that set the reach to 900 ps, its
+timing group failed:
+
+::
+
+    FAIL  slack        42 of 45 items passed, 547 s
+        fail output_setup/func/SS: -0.20482 ns (at least 0), rst_n to spec_tready; 2 of 117 endpoints miss, by 0.3929 ns in all
+        fail setup/func/SS: -0.1956 ns (at least 0), rst_n to u_ingest.u_ram_0.u_macro_1/ce_in; 322 of 14707 endpoints miss, by 14.81 ns in all
+
 3 Documents
 -----------
 
@@ -169,6 +179,53 @@ differently (16,703 excepted endpoints), so its rows were not kept.
 ``make worst-paths`` and ``make readback`` passed on both layouts of the
 same build.
 
+A clean checkout of ``cb26ec5``, with an empty build folder, an empty home
+folder and the lock beside it, then ran ``make signoff``, and ``make
+release`` once the four sign-off runs had ended. Both final DEFs are
+byte-identical to those of the record runs and of run 042.
+
+=====================================  ==============================================
+Part                                   Verdict
+=====================================  ==============================================
+Sign-off command, ``prach``            SIGNOFF PASS, 29 checks passed, 5 not
+                                       applicable (frozen, antenna, rebuilt, levels,
+                                       faults)
+Sign-off command, ``prach_fast``       SIGNOFF PASS, the same
+Sign-off command, ``prach_b``          SIGNOFF PASS, the same
+Sign-off command, ``prach_b_fast``     SIGNOFF PASS, the same
+Project checks, both layouts           ``signoff: every part passed``, 90 minutes
+                                       after the start
+Release bars, ``prach``,               SIGNOFF PASS under each, ended 100 minutes
+``prach_fast``, ``prach_b_fast``       after the start
+Release bars, ``prach_b``              SIGNOFF FAIL in that run, check ``rtl``
+                                       alone (see below). Repeated alone on the
+                                       same checkout: SIGNOFF PASS, 29 checks
+Local CI on ``cb26ec5``                failed once beside the clean run (two trace
+                                       runs of ``reset_cdc`` hit their 60 s limit),
+                                       then passed in 1,503 s beside a single
+                                       sign-off run
+=====================================  ==============================================
+
+The failed release bar of ``prach_b`` read, on the same netlist and RTL
+whose ``rtl`` check had passed in the sign-off run of ``prach_b`` an hour
+before:
+
+::
+
+    FAIL  rtl          6 of 7 items passed, 2877 s
+        fail random: 65 differences from the RTL in 64 random runs of 20000 cycles: res_tdata[63] in cycle 0, u_ingest.u_ram_1.u_macro/wd_in[48] in cycle 0, ...
+
+Its proof left 1,540 of 21,200 compare points to the random cycles, where
+the sign-off run and the repeat below counted 1,539 of 21,419, it wrote an
+RTL reading of its own (``read_slang-optimised``) that the other runs did
+not write, and every
+difference lies in cycle 0. The run shared the machine with the project
+checks and the three other release runs. ``make release-b`` on the same
+checkout, with one other job on the machine, then ended SIGNOFF PASS with 29
+checks passed (``rtl`` 7 of 7 items in 2,008 s). The cause of the failed
+run was not found, and its folder was emptied by the repeat, so only the
+lines above remain. It stays listed in section 6.
+
 6 Not checked and weaknesses
 ----------------------------
 
@@ -178,5 +235,13 @@ same build.
   between a later build and a miss that only sign-off would find.
 - No simulation with delays was run for the rules restated here. Each was
   derived from the RTL and the bounds.
+- The release bars of ``prach_b`` failed once in the clean run, on the
+  ``rtl`` check's random cycles (65 differences, all in cycle 0), and
+  passed when repeated alone on the same checkout. The same netlist and RTL
+  passed that check in every other run of run 042 and run 043. The cause
+  was not found.
+- Local CI failed once while the clean run loaded the machine, because two
+  trace runs of ``reset_cdc`` exceeded their 60 s limit, and passed when
+  repeated.
 - The minimum delay of the reset paths is not bounded, so an edge just after
   a fall may already see the reset, which the rules allow as order free.

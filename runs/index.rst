@@ -94,4 +94,5 @@ Run  Record                      Stage reached       Setup WNS (ps)  TNS    Hold
 043  043_reset_reach             cts, bypass at      clk > 10 ps     \-     \-             \-        \-   \-
                                  1479.6 ps, flow     off the table
 043  043_reset_reach             sign-off, 807032f   +13.8, +25.9    0      +7.8, +7.4     0         0    11,180, 11,066 um2
+043  043_reset_reach             whole sign-off run  +13.8, +25.9    0      +7.8, +7.4     0         0    11,180, 11,066 um2
 ===  ==========================  ==================  ==============  =====  =============  ========  ===  ==================

@@ -57,10 +57,19 @@ under the constraints of run 043: the four configurations
 `signoff/prach.toml`, `signoff/prach_fast.toml`, `signoff/prach_b.toml`
 and `signoff/prach_b_fast.toml` ended SIGNOFF PASS with 28 checks passed
 when their figures were recorded (commit `717ab92`, constraints of
-`807032f`), `make worst-paths` and `make readback` passed on both layouts,
-and the power and cell-area goals hold. Figures below come from the
-recorded runs of run 043 and, for release 1.8 as released, from run 040,
-unless another run is named.
+`807032f`), and the power and cell-area goals hold. Run 043 then took
+`cb26ec5` from a clean checkout with an empty build folder: `make signoff`
+rebuilt both layouts byte-identical to run 042's, ended SIGNOFF PASS under
+all four configurations with 29 checks passed (`record` included) and ran
+every project check on both layouts, every one passing, in 90 minutes.
+`make release` then applied the release bars with SIGNOFF PASS under
+`prach`, `prach_fast` and `prach_b_fast`. Under `prach_b` its `rtl` check
+found 65 differences in cycle 0 of its random cycles, on the netlist and
+RTL that had passed that check an hour before, and the release bars of
+`prach_b` repeated on the same checkout ended SIGNOFF PASS (run 043,
+section 5, where the failed run stays listed). Local CI on `cb26ec5`
+passed. Figures below come from the recorded runs of run 043 and, for
+release 1.8 as released, from run 040, unless another run is named.
 
 | Target | Specification | 4:1 block, 1105.92 MHz | 4:1 block, 1351.68 MHz | B, 1105.92 MHz | B, 1351.68 MHz | Release 1.8 as released (run 040), 4:1 and B | State |
 |---|---|---|---|---|---|---|---|
@@ -103,7 +112,9 @@ stages keep the reset bounds only on the test-mode bypass, at one `hclk`
 period and at 450 ps for the path from `hresetn` to the core's in-reset
 flag, and sign-off and `make worst-paths` are the checks that time the real
 paths; and the `hclk` tree moves by up to 20 ps with the placement, so its
-entry buffers are chosen on each build.
+entry buffers are chosen on each build. The release bars of `prach_b`
+failed once on the `rtl` check's random cycles and passed when repeated,
+with the cause not found.
 Release 1.8's own weaknesses are in `doc/release.rst`, section 1.4: the
 tree builder copies 339 and 318 gates on this build, so the layouts hold
 half as many gates as release 1.7 rather than a seventh, and the
