@@ -880,8 +880,8 @@ Pin            Reaches                                            Within
                and the first flop of the synchronizer that
                carries the core in-reset flag to ``hclk``
 ``rst_n``      ``spec_tready`` and ``res_tvalid`` as sampled by   1,479.6 ps
-               the neighbour, the output budgets of section 2
-               included
+               the neighbour, their output budgets of 450 and
+               360 ps included (integration notes, section 7.3)
 ``hresetn``    every AHB register                                 1,479.6 ps
 ``hresetn``    the first flop of the synchronizer that carries    739.8 ps
                the AHB in-reset flag to ``clk``
